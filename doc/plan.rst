@@ -1,0 +1,697 @@
+=====================
+Markab-DESP plan
+=====================
+
+Markab-DESP is the despreader of the access point's receive channel. It
+stores one frame of 8,192 samples from the digital front end, finds the users
+in it with an FFT correlator, despreads up to ``LANES`` users at a time in
+parallel lanes, and subtracts each despread user from the stored frame before
+it searches the residual again. Soft symbols and detection reports leave on
+two AXI4-Stream ports to the decoder. Software sets the block up and reads the
+user table over AHB-Lite.
+
+The block is built from sky130_fd_sc_hd cells and fifteen sky130 SRAM macros.
+It is closed at 105 MHz in the slow corner (ss, 1.60 V, 100 C), with hold also
+checked at the fast corner. What is seen at the ports and registers is given
+in the interface specification (Markab-DESP interface, all sections). This
+document is the design: numbers, formats and algorithms that the reference
+model (``model/``) and the RTL share bit for bit.
+
+Signal and code
+===============
+
+A frame is 8,192 chips at one sample per chip. Every endpoint sends the same
+extended Gold code of 8,192 chips, cyclically shifted by a code phase ``p``
+that it picks from 0 to 1,023. A user's symbol ``i`` (0 to 31, BPSK, 256
+chips) starts at sample ``(p + 256 i) mod 8192``.
+
+Code generator
+--------------
+
+Two 13-bit Fibonacci LFSRs run side by side.
+
+========  ==================================  ===========
+LFSR      feedback taps (polynomial)          seed
+========  ==================================  ===========
+A         x^13 + x^4 + x^3 + x + 1            0x0001
+B         x^13 + x^12 + x^10 + x^9 + 1        0x1FFF
+========  ==================================  ===========
+
+For a state ``s`` the output bit is ``s[12]``, the feedback bit is the XOR of
+``s[t-1]`` over the taps ``t`` of the polynomial (13, 4, 3, 1 for A; 13, 12,
+10, 9 for B), and the next state is ``{s[11:0], feedback}``. Chip ``k`` for
+``k`` from 0 to 8,190 is ``a[12] XOR b[12]`` of the states after ``k`` steps
+from the seeds. Chip 8,191 is the appended chip and is always 0. The LFSRs do
+not step when they leave chip 8,191, because after 8,191 steps they are back
+at their seeds. Chip bit 0 stands for +1 and bit 1 for -1.
+
+A generator that must start at chip ``k`` takes the states ``M^(k mod 8191)``
+applied to the seeds, where ``M`` is the one-step matrix over GF(2). The RTL
+computes this by square-and-multiply with the constant matrices
+``M^(2^i)``, one bit of ``k`` per cycle (13 cycles).
+
+Frame processing
+================
+
+One frame goes through these phases. Each phase owns the frame buffer.
+
+=========  ===================================================  ===================
+phase      what happens                                         frame buffer use
+=========  ===================================================  ===================
+ingest     8,192 samples from the west port, two to a word      port 0 writes
+search     FFT correlation for one frequency hypothesis          port 1 reads
+detect     peaks of the accumulator into the user table          none
+report     one report per user found in this iteration          none
+pass       each lane cancels its previous user, despreads a      port 1 reads,
+           new one                                               port 0 writes
+=========  ===================================================  ===================
+
+Search and detect alternate once for each of the ``hyp_count`` hypotheses.
+Reports leave after the last hypothesis, so that a user's entry holds its best
+hypothesis when it is reported and despread (see Detect). Passes then repeat
+until every user found in this iteration has been despread, plus one more
+pass that cancels the last group. Search then runs on the residual, up to
+``max_iter`` iterations or until an iteration finds no new user. The block
+then raises the frame-done event and, while running, reopens ingest.
+
+Frame buffer
+============
+
+Eight ``sram_512x32`` banks hold 8,192 samples. Sample ``n`` lives in bank
+``(n >> 1) mod 8``, word ``n >> 4``, half ``n & 1`` (half 0 in bits 15:0).
+In each half-word, I is in bits 7:0 and Q in bits 15:8, both two's
+complement. A half-word is written with byte-mask bits 1:0 (half 0) or 3:2
+(half 1).
+
+Lane schedule
+-------------
+
+A lane reads the frame circularly, one sample per cycle, starting at the code
+phase ``p`` of the user it despreads (of its cancel user in the last pass of a
+group). If lane ``k`` reads its first sample at cycle ``s_k`` of the pass, it
+reads sample ``n`` at cycle ``s_k + ((n - p_k) mod 8192)``. With ``e_k = (s_k
+- p_k) mod 8192``, the scheduler picks ``s_k`` for lanes in index order, each
+the smallest value in 0 to 255 for which, against every lane already placed:
+
+1. ``e_k`` is even and ``(e_k / 2) mod 8`` differs,
+2. ``|e_k - e_j|`` modulo 8,192 (the shorter way round) is at least 8,
+3. ``s_k`` differs.
+
+A choice always exists for up to eight lanes. Cycle 0 of a pass is the cycle
+after the pass's set-up ends (see Pass timing).
+
+Read and write-back pipeline
+----------------------------
+
+Counting rising edges from the one at which a bank samples a lane's read
+address:
+
+====  ====================================================================
+edge  register
+====  ====================================================================
+0     bank samples the read address on port 1
+1     bank read register (in ``sram_512x32``, next to the macro)
+2     read crossbar register, next to the lane column
+3     lane input register ``smp_*`` at the lane's pins
+4     lane residual register ``res_*`` at the lane's pins
+5     write crossbar register, next to the bank
+6     bank samples write address, half and byte mask on port 0
+====  ====================================================================
+
+Write-back is exactly 6 cycles after the read in every lane. At each cycle a
+lane writes to the bank three behind the one it reads. A lane with no cancel
+user writes nothing back.
+
+FFT engine
+==========
+
+Number format
+-------------
+
+Work and code-spectrum words hold one complex value: real part in bits 15:0,
+imaginary part in bits 31:16, both 16-bit two's complement. Element ``a``
+(0 to 1,023) lives in bank ``parity(a)`` (XOR of its ten bits), word ``a >>
+1``. Accumulator bin ``k`` lives in accumulator bank ``k & 1``, word ``k >>
+1``, as an unsigned 32-bit sum.
+
+``round1(v) = (v + 1) >>> 1`` and ``roundn(v, n) = (v + 2^(n-1)) >>> n``, with
+``>>>`` an arithmetic shift. ``sat16`` clamps to -32,768 .. 32,767.
+
+Twiddle table
+-------------
+
+The table holds ``c(k) = round(32767 cos(2 pi k / 1024))`` and ``s(k) =
+round(32767 sin(2 pi k / 1024))`` for ``k`` = 0 to 128 (``round`` to nearest,
+half away from zero). For ``k`` from 0 to 511 the cosine ``C(k)`` and sine
+``S(k)`` are
+
+==============  ==============  ==============
+k               C(k)            S(k)
+==============  ==============  ==============
+0 .. 128        c(k)            s(k)
+129 .. 256      s(256 - k)      c(256 - k)
+257 .. 384      -s(k - 256)     c(k - 256)
+385 .. 511      -c(512 - k)     s(512 - k)
+==============  ==============  ==============
+
+The forward twiddle is ``W(k) = C(k) - j S(k)`` and the inverse ``C(k) + j
+S(k)``.
+
+Transforms
+----------
+
+Both transforms work in place, one butterfly per cycle, and let the pipeline
+drain between stages.
+
+The forward transform is decimation in frequency, natural order in and
+bit-reversed order out. In stage ``t`` (0 to 9) the span is ``h = 512 >>
+t``. Butterfly ``j`` (0 to 511) takes ``i = ((j >> (9 - t)) << (10 - t)) + (j
+& (h - 1))`` and ``i + h``, with twiddle index ``(i & (h - 1)) << t``::
+
+    s = a + b                  d = a - b              (17 bits)
+    A = round1(s)              B = sat16(roundn(d * W, 16))
+
+where ``d * W`` is the complex product of the 17-bit ``d`` and the 16-bit
+twiddle, each part rounded on its own.
+
+The inverse transform is decimation in time, bit-reversed order in and natural
+order out. In stage ``t`` the span is ``h = 1 << t``; butterfly ``j`` takes ``i
+= ((j >> t) << (t + 1)) + (j & (h - 1))`` and ``i + h``, with twiddle index
+``(i & (h - 1)) << (9 - t)`` and the inverse twiddle::
+
+    u = roundn(b * W, 15)                             (17 bits)
+    A = sat16(round1(a + u))   B = sat16(round1(a - u))
+
+Each transform therefore divides by 1,024. It takes 10 x (512 + 8) = 5,200
+cycles, against the limit of 5,400 from the first read of stage 0 to the last
+write of stage 9 (testbench figure ``fft_cycles``).
+
+Search
+------
+
+For each code segment ``i`` (0 to ``segments - 1``) and each lag block ``b``
+(0 and 1), search correlates 256 code chips against 1,024 samples:
+
+1. Code load: work element ``m`` gets ``+16384`` or ``-16384`` (chip bit 0 or
+   1) of chip ``256 i + m`` for ``m < 256``, and 0 above. The forward
+   transform's last stage writes into the code-spectrum banks instead of the
+   work banks. This runs once per segment.
+2. Sample load: work element ``m`` gets ``I << 7`` (real) and ``Q << 7``
+   (imaginary) of sample ``(256 i + 512 b + m) mod 8192``; forward transform.
+3. Product: for each position ``q`` holding ``X[k]`` (``k = bitrev(q)``), with
+   ``h`` the hypothesis, ``Z = X[k] * conj(C[(k - h) mod 1024])``, each part
+   ``sat16(roundn(., 6))``, written back to ``q``. One element per cycle.
+4. Inverse transform.
+5. Magnitude: for ``l`` from 0 to 511, ``mag = max(|re|, |im|) + (min(|re|,
+   |im|) >> 1)`` of element ``l`` is added to accumulator bin ``512 b + l``.
+
+Applying the hypothesis to the code spectrum's index moves the correlation
+output only by a phase per lag, which the magnitude removes. A segment takes
+about 512 + 5,200 + 2 x (512 + 5,200 + 1,024 + 5,200 + 512) = 30,608 cycles,
+so a hypothesis with 32 segments takes about 9.3 ms at 105 MHz.
+
+Hypotheses are ``hyp_first + n`` bins for ``n`` from 0 to ``hyp_count - 1``.
+One bin is 1/1,024 cycle per chip, or 90 degrees per symbol.
+
+Detect
+------
+
+Detect reads the 1,024 bins twice. The first scan sums them, so ``mean = sum
+>> 10`` and the threshold is ``T = (mean * threshold) >> 4`` (``threshold`` is
+unsigned Q4.4). The second scan clears every bin and finds the peaks: bin
+``k`` is a peak when ``v[k] >= T``, ``v[k] > v[k-1]`` and ``v[k] >= v[k+1]``,
+where bins outside 0 to 1,023 read 0. The user's pair of taps is the peak and
+its stronger neighbour, so ``p = k - 1`` if ``v[k-1] > v[k+1]``, else ``p =
+k``. The amplitude is ``min(v[k] >> 4, 65535)``.
+
+For each peak in bin order the table is searched for an entry of this frame
+within one chip (``|p - p_entry| <= 1``):
+
+* none, and the table has a free entry: the lowest free entry gets state
+  DETECTED, ``p``, the amplitude, the hypothesis and its frequency word
+  ``h << 14``;
+* none, and the table is full: the peak is dropped and counted, and the
+  table-full event is raised;
+* an entry in state DETECTED of this iteration whose amplitude is lower: the
+  entry takes ``p``, amplitude, hypothesis and frequency word of the peak;
+* any other entry: nothing (a duplicate, or a residual of a cancelled user).
+
+Report
+------
+
+After the last hypothesis each DETECTED entry of this iteration, in index
+order, gives one report (format in the interface specification). The report
+FIFO holds 8 reports; when it is full the report step waits. tlast marks the
+last report of the iteration. An iteration that found nobody sends nothing.
+
+Lane
+====
+
+A lane serves two users in a pass. It cancels the user it despread in the
+previous pass (the cancel user) and despreads a new one (the despread user)
+from the residual. Read index ``r`` runs from 0 to 8,191 in the pass; the lane
+reads sample ``(p_read + r) mod 8192``.
+
+NCOs
+----
+
+Phases are 24-bit, in units of 2^-24 cycle. Frequency words are signed 24-bit,
+in cycles per chip times 2^24. The cosine and sine of phase ``phi`` are
+``round(127 cos(2 pi m / 256))`` and ``round(127 sin(2 pi m / 256))`` with ``m
+= phi[23:16]``, from a quarter-wave table of 65 entries.
+
+Despreading
+-----------
+
+Residual sample ``x = xI + j xQ`` (8-bit parts) is derotated by the despread
+NCO phase ``phi``::
+
+    yI = roundn(xI cos + xQ sin, 7)      yQ = roundn(xQ cos - xI sin, 7)
+
+Tap 0 correlates with chip ``r`` of the despread user's code and tap 1 with
+chip ``r - 1`` (chip 8,191 for ``r = 0``). Each tap sums ``+y`` for chip bit 0
+and ``-y`` for bit 1 over the 256 chips of a symbol, giving 17-bit parts
+``S0`` and ``S1``. The combined symbol is ``S = S0 + S1`` (18 bits).
+
+Despread NCO
+------------
+
+The despread NCO starts each pass at phase 0 with the user's frequency word
+``F`` from the table. It adds ``F`` after every chip. When the lane reads
+sample 0 (read index ``w = 8192 - p``, for ``p > 0``) the phase is set by the
+wrap rule below instead.
+
+Loop
+----
+
+After each symbol ``i >= 1`` the loop forms ``P = s_i conj(s_(i-1))`` from
+``s = S >>> 6`` (12-bit parts) and the error ``e = sign(Re P) Im P`` (24-bit;
+sign of 0 is +1). The error is normalised by ``L``, the bit length of
+``max(|Re s_(i-1)|, |Im s_(i-1)|)``: ``en = e >>> (2L - 10)`` when ``2L >=
+10``, else ``e << (10 - 2L)``, clamped to +-32,767. The second-order filter
+is::
+
+    rate = rate + (en >>> ki)
+    F    = F + (en << kp) + rate
+
+with ``rate`` 24-bit, both reset to 0 at pass start, and ``kp`` and ``ki``
+from the configuration. The new ``F`` applies from the next symbol's first
+chip. The loop does not update after the symbol that contains the wrap and the
+one after it, because their phases straddle the wrap step. The lane is locked
+after 8 consecutive symbols with ``|en| < lock_threshold``; the lock flag is
+sticky for the rest of the pass.
+
+Wrap rule
+---------
+
+Reading sample 0 goes back 8,192 chips in time. Subtracting ``8192 F`` there
+would multiply any frequency error by 8,192 chips, so the lane measures the
+step instead. After each symbol ``i >= 1`` it computes ``D_i = s_0 conj(s_i)``,
+negated when its real part is negative (the data sign removed), and the angle
+``delta_i`` of ``D_i`` in units of 2^-16 cycle by a 16-step CORDIC. ``delta_i``
+is ready 24 cycles after the symbol's last chip. At read index ``w`` the NCO
+phase becomes::
+
+    phi = (delta << 8) - F * p        (24-bit, wrapping)
+
+where ``delta`` is the latest ``delta_i`` that was ready at ``w`` (0 if none)
+and ``F`` the frequency word in use. This extrapolates only ``p`` chips back
+from symbol 0, and keeps the symbol that straddles the wrap coherent.
+
+Symbol store
+------------
+
+For each symbol ``i`` the store keeps ``S0`` and ``S1`` cut to 12-bit parts
+(``>>> 5``), the phase ``phi_i`` applied to the symbol's first chip and the
+frequency word ``F_i`` used through the symbol (96 bits). It also keeps the
+phase ``phi_w`` applied to sample 0. The store has 33 entries: the cancel
+user's symbol that straddles the pass start is needed at both ends of the
+pass, while the despread user fills the entries the cancel user has finished
+with.
+
+Regeneration and cancellation
+-----------------------------
+
+For the cancel user the lane knows the chip ``c = (p_read - p_cancel + r) mod
+8192`` at each read index, its symbol ``c >> 8`` and offset ``c & 255``. The
+cancel NCO loads ``phi_i`` at each symbol's first chip, loads ``phi_w`` when
+the lane reads sample 0, and otherwise adds ``F_i``. At pass set-up it starts
+at ``phi_i + m F_i`` for the offset ``m`` of the first chip, or at ``phi_w +
+(m - m_w) F_i`` when sample 0 lies at offset ``m_w <= m`` of the same symbol.
+Its code generator jumps to chip ``c`` of read index 0 and to ``c - 1`` for
+tap 1. With ``T0`` and ``T1`` the stored taps::
+
+    u  = (+-T0) + (+-T1)                       (chip bits of c and c - 1)
+    gI = roundn(uI cos - uQ sin, 10)    gQ = roundn(uQ cos + uI sin, 10)
+    residual = sat8(x - g)                      (each part)
+
+The regenerated sample is ready before the frame sample arrives, so the
+subtraction fits between edges 3 and 4.
+
+End of pass
+-----------
+
+At the end of a pass the lane returns the final ``F``, the lock flag and the
+amplitude ``(sum over the 32 symbols of max(|SI|, |SQ|) + (min >> 1)) >> 5``,
+cut to 16 bits. The user table takes them and sets the user's state to
+DESPREAD. In the next pass the same lane cancels the user, which is then set
+to CANCELLED.
+
+Soft symbols
+------------
+
+The soft symbol sent for symbol ``i`` is ``sat16(S >>> 2)`` of each part, with
+the fields given in the interface specification.
+
+Pass timing
+===========
+
+The scheduler plans the next pass while the current one runs. A pass has a
+set-up of 256 cycles (code jump-ahead, cancel phase and lane configuration),
+after which lanes start at their ``s_k`` (at most 255) and read for 8,192
+cycles. The pass ends 8 cycles after the last read, when the last write-back
+has landed. One pass so takes 8,192 + 256 + 8 = 8,456 cycles (testbench
+figure ``pass_cycles``, not a limit). With ``N`` users in an iteration there
+are ``ceil(N / LANES) + 1`` passes.
+
+Symbol FIFO
+-----------
+
+Symbols from the lanes are merged into a 16-entry FIFO with a bypass. Rule 3
+of the schedule means no two lanes finish a symbol in the same cycle. One
+entry is reserved for each lane's last symbol (tlast) of the pass: a symbol
+that is not a user's last is dropped, counted and raises the symbol-drop
+event unless more entries are free than there are lanes with a despread user
+still to send their last symbol, so a packet never loses its end. A pass starts only when
+the FIFO has at least ``LANES`` free entries.
+
+Clocks, resets and modes
+========================
+
+=========  ==========  =====================  =============
+clock      port        functional             scan shift
+=========  ==========  =====================  =============
+core_clk   core_clk    105 MHz (9.52 ns)      25 MHz (40 ns)
+hclk       hclk        50 MHz (20 ns), async  25 MHz (40 ns)
+=========  ==========  =====================  =============
+
+Modes are ``func`` (scan_en = 0, test_mode = 0) and ``shift`` (scan_en = 1,
+test_mode = 1). Every flip-flop has a synchronous reset or none.
+
+Each reset input is brought into its own domain by a two-stage
+``sync_reset``, and into the other domain by another one. A crossing's
+receiver ignores events while either reset it sees is active and for two
+cycles after (the synchronizer depth), while its last-seen registers follow
+the synchronizer outputs.
+
+Minimum reset length
+--------------------
+
+A reset must reach both domains and every gated register:
+
+* the other domain's two-stage synchronizer needs up to 3 of its cycles to
+  see the reset (60 ns at hclk);
+* a clock gate opens one cycle after the reset reaches it, and its registers
+  reset on the next edge (2 core cycles);
+* a handshake in flight is abandoned only once both sides have seen the reset.
+
+The minimum length of core_rst_n and of hresetn is therefore 6 hclk periods,
+120 ns (12.6 core cycles). The testbench applies resets of exactly that
+length.
+
+Scan and clock gating
+=====================
+
+Every flip-flop is a scan flip-flop after the floorplan. Chains never mix
+clock domains and never end on a synchronizer's first stage. The top has 16
+chains; chain 15 is the hclk domain. Each lane has two chains, threaded into
+the top's core chains. Clock gates are ``clock_gate`` wrappers around
+``sky130_fd_sc_hd__sdlclkp``, one for each of ingest, FFT engine, peak
+detector and output, and one inside each lane. The gate's enable is the unit
+enable OR its domain's synchronous reset, and the test enable is test_mode.
+
+Units and their interfaces
+==========================
+
+=========  ===============  ==================================================
+unit       module           function
+=========  ===============  ==================================================
+ingest     ``desp_ingest``  AXI4-Stream slave, sample pairs, tlast check
+frame      ``desp_frame``   8 banks, read and write crossbars, lane rotation
+FFT        ``desp_fft``     transforms, product, magnitudes; 6 SRAMs
+code       ``desp_code``    Gold code generator with jump-ahead
+peak       ``desp_peak``    threshold, peaks, duplicate check, reports
+users      ``desp_users``   user table (``sram_256x32``) and its arbiter
+scheduler  ``desp_sched``   groups, lane set-up, start cycles ``s_k``
+lane       ``desp_lane``    NCOs, despreading, loop, store, regeneration
+output     ``desp_out``     symbol merge, FIFOs, AXI4-Stream masters
+sequencer  ``desp_seq``     phases of a frame
+registers  ``desp_regs``    hclk registers, with ``desp_ahb`` as bus slave
+crossings  ``desp_cdc``     configuration, commands, status, table, events
+=========  ===============  ==================================================
+
+Wrappers: ``sram_512x32``, ``sram_256x32``, ``clock_gate``, ``sync_bit``,
+``sync_reset``. The top instantiates the clock gates of ingest, FFT, peak and
+output and gives each unit its gated clock.
+
+Memory wrappers
+---------------
+
+``sram_512x32`` and ``sram_256x32`` use port 0 for writes only and port 1 for
+reads only. ``rd_data`` comes from the bank read register and is valid the
+cycle after ``rd_en`` (edge 1); it holds until the next read. In test mode both
+chip selects are inactive.
+
+============  ====  =========================================
+port          dir   function
+============  ====  =========================================
+clk           in    core clock
+test_mode     in    holds both chip selects inactive
+wr_en         in    write on port 0
+wr_addr       in    9 (8) bits
+wr_mask       in    4 bits, one per byte
+wr_data       in    32 bits
+rd_en         in    read on port 1
+rd_addr       in    9 (8) bits
+rd_data       out   32 bits, from the bank read register
+============  ====  =========================================
+
+desp_code
+---------
+
+=============  ====  ======================================================
+port           dir   function
+=============  ====  ======================================================
+clk, rst_n     in    clock, synchronous reset
+load           in    pulse: jump to chip ``index_in`` (13 cycles)
+index_in       in    13 bits
+ready          out   high once the jump is done, until the next load
+step           in    advance one chip (ignored while not ready)
+chip           out   chip bit of the current index
+index          out   current chip index, 13 bits
+=============  ====  ======================================================
+
+desp_lane
+---------
+
+Every input and output of the lane is registered next to its pin. The top
+adds the lane index and user index to its symbols.
+
+=================  ====  ====  ==============================================
+port               dir   bits  function
+=================  ====  ====  ==============================================
+core_clk           in    1     core clock
+rst_n              in    1     synchronous reset, from the top's synchronizer
+lane_en            in    1     enable of the lane's own clock gate
+scan_en            in    1
+test_mode          in    1
+scan_in            in    2
+scan_out           out   2
+cfg_load           in    1     pulse: set up the next pass (done in 64 cycles)
+cfg_desp_valid     in    1     the pass has a despread user
+cfg_desp_phase     in    13    its code phase
+cfg_desp_freq      in    24    its frequency word
+cfg_cancel_valid   in    1     the pass has a cancel user
+cfg_cancel_phase   in    13    its code phase
+cfg_kp             in    4     loop gains and lock threshold
+cfg_ki             in    4
+cfg_lock_thr       in    16
+smp_valid          in    1     a sample of this lane's pass, in read order
+smp_data           in    16    I in 7:0, Q in 15:8
+res_valid          out   1     a residual to write back
+res_data           out   16
+sym_valid          out   1     a soft symbol
+sym_i              out   16
+sym_q              out   16
+sym_index          out   5
+sym_lock           out   1
+sym_last           out   1     symbol 31
+stat_valid         out   1     end of pass, with the results below
+stat_freq          out   24
+stat_amp           out   16
+stat_lock          out   1
+=================  ====  ====  ==============================================
+
+``smp_data`` is captured at edge 3 and ``res_data`` leaves its register at
+edge 4, so ``res_valid`` follows ``smp_valid`` by one cycle at the ports. The
+lane's read index counts ``smp_valid`` beats from the first after
+``cfg_load``. A soft symbol leaves the lane's symbol register at edge 6 after
+the read of its last sample.
+
+desp_fft
+--------
+
+The top starts a hypothesis's search and the engine reads the frame through
+the frame buffer. Detect reaches the accumulator through the engine while
+the engine is idle.
+
+=================  ====  ====  ==============================================
+port               dir   bits  function
+=================  ====  ====  ==============================================
+clk, rst_n         in    1     gated core clock, synchronous reset
+test_mode          in    1
+start              in    1     pulse: search one hypothesis
+hyp                in    8     hypothesis, signed bins
+segments           in    6     1 to 32
+busy, done         out   1     done is a pulse
+frm_rd_en          out   1     frame read: one word, two samples
+frm_rd_bank        out   3
+frm_rd_word        out   9
+frm_rd_data        in    32    two cycles after the request
+acc_rd_en          in    1     accumulator access for detect
+acc_rd_bin         in    10
+acc_rd_data        out   32    two cycles after the request
+acc_wr_en          in    1
+acc_wr_bin         in    10
+acc_wr_data        in    32
+=================  ====  ====  ==============================================
+
+desp_cdc
+--------
+
+Core side (core_clk):
+
+===================  ====  ====  ============================================
+port                 dir   bits  function
+===================  ====  ====  ============================================
+core_rst_n           in    1     core reset, synchronized
+core_hrst_n          in    1     fabric reset as seen in the core
+cfg_req              in    1     pulse: take a configuration copy
+cfg_done             out   1     pulse: copy taken or abandoned
+cfg_hyp_count        out   5     the shadow configuration, clamped
+cfg_hyp_first        out   8
+cfg_segments         out   6
+cfg_max_iter         out   4
+cfg_threshold        out   8
+cfg_kp, cfg_ki       out   4
+cfg_lock_thr         out   16
+cmd_start            out   1     command pulses
+cmd_stop             out   1
+cmd_clear            out   1
+status               in    32    STATUS word
+drops                in    32    DROPS word
+frames               in    32    FRAMES word
+tbl_req              out   1     held until tbl_ack
+tbl_addr             out   8     table word
+tbl_write            out   1
+tbl_wdata            out   32
+tbl_ack              in    1     pulse, with tbl_rdata
+tbl_rdata            in    32
+evt_frame_done       in    1     event pulses
+evt_sym_drop         in    1
+evt_table_full       in    1
+evt_framing          in    1
+===================  ====  ====  ============================================
+
+Fabric side (hclk), to ``desp_regs``:
+
+===================  ====  ====  ============================================
+port                 dir   bits  function
+===================  ====  ====  ============================================
+hrst_n               in    1     fabric reset, synchronized
+hcore_rst_n          in    1     core reset as seen in the fabric domain
+h_cfg_live           in    64    SEARCH (31:0) and DETECT/LOOP packed (63:32):
+                                 7:0 threshold, 11:8 kp, 15:12 ki, 31:16
+                                 lock_thr
+h_cmd                in    3     pulses: start, stop, clear
+h_req                in    1     core access, held until h_ack
+h_addr               in    9     word offset: 2 STATUS, 8 DROPS, 9 FRAMES,
+                                 256 to 511 TABLE
+h_write              in    1
+h_wdata              in    32
+h_ack                out   1     pulse, with h_rdata and h_error
+h_rdata              out   32
+h_error              out   1
+h_core_down          out   1     the core is in reset, or was within 4 cycles
+h_irq_set            out   4     pulses: set IRQ_STATUS bits
+===================  ====  ====  ============================================
+
+desp_ingest
+-----------
+
+Ingest packs two samples into a word and writes it on frame port 0 at the
+second of them (mask 1111). ``open`` is high in the ingest phase; tready is
+``open`` while the unit is not in reset.
+
+==============  ====  ====  ==================================================
+port            dir   bits  function
+==============  ====  ====  ==================================================
+clk, rst_n      in    1     gated core clock, synchronous reset
+open            in    1     ingest phase
+s_axis_*        -     -     the west port
+wr_en           out   1     frame port 0 write
+wr_bank         out   3
+wr_word         out   9
+wr_data         out   32
+done            out   1     pulse: sample 8,191 stored with tlast
+framing_error   out   1     pulse: framing-error event
+==============  ====  ====  ==================================================
+
+desp_frame
+----------
+
+The frame unit owns the eight banks. ``mode`` gives port 0 and port 1 to
+ingest (1), search (2) or the lanes (5), as the phase codes of STATUS.
+
+==================  ====  ==========  ==========================================
+port                dir   bits        function
+==================  ====  ==========  ==========================================
+clk, rst_n          in    1
+test_mode           in    1
+mode                in    3           phase code
+ing_wr_*            in    -           from ingest (en, bank, word, data)
+fft_rd_en           in    1           search reads (port 1)
+fft_rd_bank         in    3
+fft_rd_word         in    9
+fft_rd_data         out   32          two cycles after the request
+pass_start          in    1           pulse: cycle 0 of the pass is the next
+lane_active         in    LANES       lane reads in this pass
+lane_write          in    LANES       lane writes back (has a cancel user)
+lane_start          in    8 x LANES   ``s_k``
+lane_phase          in    13 x LANES  ``p_read`` of the lane
+smp_valid, smp_data out   per lane    read crossbar registers (edge 2)
+res_valid, res_data in    per lane    from the lanes' residual registers
+pass_done           out   1           pulse: last write-back has landed
+==================  ====  ==========  ==========================================
+
+desp_out
+--------
+
+==================  ====  ==========  ==========================================
+port                dir   bits        function
+==================  ====  ==========  ==========================================
+clk, rst_n          in    1
+pass_start          in    1           pulse, as for the frame unit
+lane_desp           in    LANES       lanes with a despread user in this pass
+lane_user           in    7 x LANES   their user index
+sym_*               in    per lane    from the lanes' symbol registers
+fifo_room           out   1           at least LANES free symbol entries
+rpt_valid           in    1           report step
+rpt_data            in    64
+rpt_last            in    1
+rpt_ready           out   1           report FIFO not full
+m_axis_sym_*        -     -           east port
+m_axis_rpt_*        -     -           east port
+evt_sym_drop        out   1           pulse
+drop_count          out   16          saturating
+==================  ====  ==========  ==========================================
