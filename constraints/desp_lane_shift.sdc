@@ -1,0 +1,24 @@
+# Despread lane, scan shift at 25 MHz
+
+source /opt/signoff/sdc.tcl
+
+# Clock
+create_clock -name core_clk -period 40.0 [get_ports core_clk]
+set_clock_uncertainty -setup 0.6 [get_clocks core_clk]
+set_clock_uncertainty -hold 0.05 [get_clocks core_clk]
+
+# Mode
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports test_mode]
+
+# Drivers and loads
+set_driving_cell -lib_cell sky130_fd_sc_hd__clkbuf_4 [get_ports core_clk]
+set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 [all_inputs -no_clocks]
+set_load 0.010 [all_outputs]
+
+# Every port at half the test clock
+set lane_ref [at_mean_arrival core_clk]
+set_input_delay {*}$lane_ref -max 20.0 [all_inputs -no_clocks]
+set_input_delay {*}$lane_ref -min 0.0 [all_inputs -no_clocks]
+set_output_delay {*}$lane_ref -max 20.0 [all_outputs]
+set_output_delay {*}$lane_ref -min 0.0 [all_outputs]
