@@ -318,6 +318,41 @@ where ``delta`` is the latest ``delta_i`` that was ready at ``w`` (0 if none)
 and ``F`` the frequency word in use. This extrapolates only ``p`` chips back
 from symbol 0, and keeps the symbol that straddles the wrap coherent.
 
+The wrap also holds in the symbol that contains it: its chips before ``w``
+take ``phi_i + m F_i``, chip ``w`` takes the phase above, and each later chip
+adds ``F_i`` to it. For ``p = 0`` there is no wrap and the phase is never set.
+
+Wrap CORDIC
+~~~~~~~~~~~
+
+The angle comes from a CORDIC in vectoring mode on ``D_i = x + j y``, whose
+parts are 25-bit two's complement (at most 2^23 in magnitude). The data-sign
+removal above is the pre-rotation into the right half plane, so ``x >= 0`` on
+entry, and the angle accumulator ``z`` starts at 0. Step ``i`` (0 to 15) is::
+
+    y >= 0:   x' = x + (y >>> i)   y' = y - (x >>> i)   z' = z + A(i)
+    y <  0:   x' = x - (y >>> i)   y' = y + (x >>> i)   z' = z - A(i)
+
+where ``A(i) = round(65536 atan(2^-i) / (2 pi))``, rounded half away from
+zero:
+
+=====  =====  =====  =====  =====  =====  =====  =====
+i      0      1      2      3      4      5      6      7
+A(i)   8192   4836   2555   1297   651    326    163    81
+i      8      9      10     11     12     13     14     15
+A(i)   41     20     10     5      3      1      1      0
+=====  =====  =====  =====  =====  =====  =====  =====
+
+``delta_i`` is ``z`` after step 15, a 16-bit two's complement value that never
+exceeds 18,182 in magnitude. ``x`` and ``y`` grow by at most a factor 1.65, so
+26-bit registers hold them. A zero ``D_i`` gives 18,182, which only a lane
+without a signal sees. For inputs of 10,000 and more the angle is within 5
+units (0.03 degrees) of the exact one.
+
+``delta_i`` counts as ready at ``w`` when ``256 i + 255 + 24 <= w``, in read
+indices. For ``p = 300`` (``w = 7,892``) the wrap uses ``delta_29``, because
+symbol 30 ends at read index 7,935.
+
 Symbol store
 ------------
 
