@@ -1,0 +1,144 @@
+// AHB-Lite slave for the block's registers and core resources.
+// hclk registers answer in the data phase without a wait state. Core resources
+// (STATUS, DROPS, FRAMES and the user table) hold hreadyout low while the
+// crossing runs, and illegal sizes, misaligned addresses and refused core
+// accesses end with the two-cycle ERROR response.
+module desp_ahb (
+  input  logic        hclk,
+  input  logic        hrst_n,
+
+  // Bus
+  input  logic        hsel,
+  input  logic [11:0] haddr,
+  input  logic [1:0]  htrans,
+  input  logic        hwrite,
+  input  logic [2:0]  hsize,
+  input  logic [31:0] hwdata,
+  input  logic        hready,
+  output logic        hreadyout,
+  output logic        hresp,
+  output logic [31:0] hrdata,
+
+  // hclk registers
+  output logic [9:0]  reg_addr,
+  output logic        reg_write,
+  output logic [31:0] reg_wdata,
+  input  logic [31:0] reg_rdata,
+
+  // Core resources, through the crossing
+  output logic        h_req,
+  output logic [8:0]  h_addr,
+  output logic        h_write,
+  output logic [31:0] h_wdata,
+  input  logic        h_ack,
+  input  logic [31:0] h_rdata,
+  input  logic        h_error,
+  input  logic        h_core_down
+);
+
+  typedef enum logic [2:0] {
+    ST_IDLE,
+    ST_REG,
+    ST_ERROR1,
+    ST_ERROR2,
+    ST_CORE_DATA,
+    ST_CORE_WAIT,
+    ST_CORE_DONE
+  } state_t;
+
+  state_t      state;
+  logic [9:0]  addr_q;
+  logic        write_q;
+  logic [31:0] core_rdata;
+
+  // Address phase decode
+  logic [9:0] word;
+  logic       start;
+  logic       legal;
+  logic       to_core;
+
+  assign word    = haddr[11:2];
+  assign start   = hsel && hready && htrans[1] && hreadyout;
+  assign legal   = hsize == 3'd2 && haddr[1:0] == 2'b00;
+  assign to_core = word == 10'd2 || word == 10'd8 || word == 10'd9 || word[9:8] == 2'b01;
+
+  always_ff @(posedge hclk) begin
+    if (start) begin
+      addr_q  <= word;
+      write_q <= hwrite;
+    end
+  end
+
+  always_ff @(posedge hclk) begin
+    if (!hrst_n) begin
+      state     <= ST_IDLE;
+      hreadyout <= 1'b1;
+      hresp     <= 1'b0;
+      h_req     <= 1'b0;
+    end else begin
+      case (state)
+        ST_ERROR1: begin
+          hreadyout <= 1'b1;
+          state     <= ST_ERROR2;
+        end
+
+        ST_CORE_DATA: begin
+          h_req <= 1'b1;
+          state <= ST_CORE_WAIT;
+        end
+
+        ST_CORE_WAIT: begin
+          if (h_ack) begin
+            h_req <= 1'b0;
+            if (h_error) begin
+              hresp <= 1'b1;
+              state <= ST_ERROR1;
+            end else begin
+              hreadyout <= 1'b1;
+              state     <= ST_CORE_DONE;
+            end
+          end
+        end
+
+        default: begin
+          hresp <= 1'b0;
+          if (!start) begin
+            state <= ST_IDLE;
+          end else if (!legal || (to_core && h_core_down)) begin
+            hreadyout <= 1'b0;
+            hresp     <= 1'b1;
+            state     <= ST_ERROR1;
+          end else if (to_core) begin
+            hreadyout <= 1'b0;
+            state     <= ST_CORE_DATA;
+          end else begin
+            state <= ST_REG;
+          end
+        end
+      endcase
+    end
+  end
+
+  // Core write data is taken in the first data cycle
+  always_ff @(posedge hclk) begin
+    if (state == ST_CORE_DATA) begin
+      h_wdata <= hwdata;
+    end
+  end
+
+  always_ff @(posedge hclk) begin
+    if (state == ST_CORE_WAIT && h_ack) begin
+      core_rdata <= h_rdata;
+    end
+  end
+
+  assign h_addr  = addr_q[8:0];
+  assign h_write = write_q;
+
+  assign reg_addr  = addr_q;
+  assign reg_write = state == ST_REG && write_q;
+  assign reg_wdata = hwdata;
+
+  assign hrdata = state == ST_CORE_DONE ? core_rdata : reg_rdata;
+
+endmodule

@@ -1,0 +1,165 @@
+// hclk registers, interrupt output and the fabric side of the crossings
+module desp_regs (
+  input  logic        hclk,
+  input  logic        hrst_n,
+
+  // AHB-Lite slave
+  input  logic        hsel,
+  input  logic [11:0] haddr,
+  input  logic [1:0]  htrans,
+  input  logic        hwrite,
+  input  logic [2:0]  hsize,
+  input  logic [31:0] hwdata,
+  input  logic        hready,
+  output logic        hreadyout,
+  output logic        hresp,
+  output logic [31:0] hrdata,
+  output logic        irq,
+
+  // To desp_cdc
+  output logic [63:0] h_cfg_live,
+  output logic [2:0]  h_cmd,
+  output logic        h_req,
+  output logic [8:0]  h_addr,
+  output logic        h_write,
+  output logic [31:0] h_wdata,
+  input  logic        h_ack,
+  input  logic [31:0] h_rdata,
+  input  logic        h_error,
+  input  logic        h_core_down,
+  input  logic [3:0]  h_irq_set
+);
+
+  logic [9:0]  reg_addr;
+  logic        reg_write;
+  logic [31:0] reg_wdata;
+  logic [31:0] reg_rdata;
+
+  desp_ahb u_ahb (
+    .hclk        (hclk),
+    .hrst_n      (hrst_n),
+    .hsel        (hsel),
+    .haddr       (haddr),
+    .htrans      (htrans),
+    .hwrite      (hwrite),
+    .hsize       (hsize),
+    .hwdata      (hwdata),
+    .hready      (hready),
+    .hreadyout   (hreadyout),
+    .hresp       (hresp),
+    .hrdata      (hrdata),
+    .reg_addr    (reg_addr),
+    .reg_write   (reg_write),
+    .reg_wdata   (reg_wdata),
+    .reg_rdata   (reg_rdata),
+    .h_req       (h_req),
+    .h_addr      (h_addr),
+    .h_write     (h_write),
+    .h_wdata     (h_wdata),
+    .h_ack       (h_ack),
+    .h_rdata     (h_rdata),
+    .h_error     (h_error),
+    .h_core_down (h_core_down)
+  );
+
+  localparam logic [31:0] ID_VALUE = 32'h4D44_0001;
+
+  // Registers
+  logic [3:0]  irq_status;
+  logic [3:0]  irq_enable;
+  logic [4:0]  hyp_count;
+  logic [7:0]  hyp_first;
+  logic [5:0]  segments;
+  logic [3:0]  max_iter;
+  logic [7:0]  threshold;
+  logic [3:0]  kp;
+  logic [3:0]  ki;
+  logic [15:0] lock_thr;
+
+  logic [31:0] search_word;
+  logic [31:0] detect_word;
+  logic [31:0] loop_word;
+
+  assign search_word = {4'd0, max_iter, 2'd0, segments, hyp_first, 3'd0, hyp_count};
+  assign detect_word = {24'd0, threshold};
+  assign loop_word   = {8'd0, lock_thr, ki, kp};
+
+  logic wr_cmd;
+  logic wr_irq_status;
+  logic wr_irq_enable;
+  logic wr_search;
+  logic wr_detect;
+  logic wr_loop;
+
+  assign wr_cmd        = reg_write && reg_addr == 10'd1;
+  assign wr_irq_status = reg_write && reg_addr == 10'd3;
+  assign wr_irq_enable = reg_write && reg_addr == 10'd4;
+  assign wr_search     = reg_write && reg_addr == 10'd5;
+  assign wr_detect     = reg_write && reg_addr == 10'd6;
+  assign wr_loop       = reg_write && reg_addr == 10'd7;
+
+  always_ff @(posedge hclk) begin
+    if (!hrst_n) begin
+      h_cmd      <= 3'b000;
+      irq_status <= 4'd0;
+      irq_enable <= 4'd0;
+      hyp_count  <= 5'd5;
+      hyp_first  <= 8'hFE;
+      segments   <= 6'd32;
+      max_iter   <= 4'd2;
+      threshold  <= 8'h60;
+      kp         <= 4'd3;
+      ki         <= 4'd6;
+      lock_thr   <= 16'd256;
+      irq        <= 1'b0;
+    end else begin
+      h_cmd <= wr_cmd ? reg_wdata[2:0] : 3'b000;
+
+      // A set in the same cycle as its clear wins
+      if (wr_irq_status) begin
+        irq_status <= (irq_status & ~reg_wdata[3:0]) | h_irq_set;
+      end else begin
+        irq_status <= irq_status | h_irq_set;
+      end
+
+      if (wr_irq_enable) begin
+        irq_enable <= reg_wdata[3:0];
+      end
+
+      if (wr_search) begin
+        hyp_count <= reg_wdata[4:0];
+        hyp_first <= reg_wdata[15:8];
+        segments  <= reg_wdata[21:16];
+        max_iter  <= reg_wdata[27:24];
+      end
+
+      if (wr_detect) begin
+        threshold <= reg_wdata[7:0];
+      end
+
+      if (wr_loop) begin
+        kp       <= reg_wdata[3:0];
+        ki       <= reg_wdata[7:4];
+        lock_thr <= reg_wdata[23:8];
+      end
+
+      irq <= |(irq_status & irq_enable);
+    end
+  end
+
+  // Read back
+  always_comb begin
+    case (reg_addr)
+      10'd0:   reg_rdata = ID_VALUE;
+      10'd3:   reg_rdata = {28'd0, irq_status};
+      10'd4:   reg_rdata = {28'd0, irq_enable};
+      10'd5:   reg_rdata = search_word;
+      10'd6:   reg_rdata = detect_word;
+      10'd7:   reg_rdata = loop_word;
+      default: reg_rdata = 32'd0;
+    endcase
+  end
+
+  assign h_cfg_live = {lock_thr, ki, kp, threshold, search_word};
+
+endmodule
