@@ -15,3 +15,17 @@ all: flow
 # Tool commands and the flow's own targets
 include tools/tools.mk
 include flow/flow.mk
+
+# Sign-off command and the checks that CI runs
+SIGNOFF   ?= signoff
+SO_JOBS   ?= 4
+
+.PHONY: ci bench-top bench-lane
+
+bench-top:
+	$(SIGNOFF) run signoff/markab_desp.toml -j $(SO_JOBS) --only lock,design,bench --out $(BUILD)/signoff/bench_top
+
+bench-lane:
+	$(SIGNOFF) run signoff/desp_lane.toml -j $(SO_JOBS) --only lock,design,bench --out $(BUILD)/signoff/bench_lane
+
+ci: bench-top bench-lane
