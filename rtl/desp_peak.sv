@@ -1,0 +1,531 @@
+// Peak detector and report step
+// Detect reads the 1,024 accumulator bins twice through the FFT engine. The
+// first scan sums them for the threshold, the second clears each bin and
+// stops at every peak to search the user table for an entry within one chip,
+// then adds, replaces or drops the user. The report step walks the entries
+// detected in this iteration and sends one 64-bit report for each.
+module desp_peak (
+  input  logic         clk,
+  input  logic         rst_n,
+
+  // Sequencer
+  input  logic         detect_start,
+  output logic         detect_done,
+  input  logic         report_start,
+  output logic         report_done,
+  input  logic [7:0]   hyp,
+  input  logic [7:0]   threshold,
+  input  logic [3:0]   iteration,
+  input  logic [11:0]  frame_number,
+
+  // Accumulator through the FFT engine
+  output logic         acc_rd_en,
+  output logic [9:0]   acc_rd_bin,
+  input  logic [31:0]  acc_rd_data,
+  output logic         acc_wr_en,
+  output logic [9:0]   acc_wr_bin,
+  output logic [31:0]  acc_wr_data,
+
+  // User table
+  output logic         tbl_rd_en,
+  output logic         tbl_wr_en,
+  output logic [7:0]   tbl_addr,
+  output logic [31:0]  tbl_wdata,
+  output logic         tbl_fresh,
+  input  logic [31:0]  tbl_rd_data,
+  input  logic [127:0] fresh,
+
+  // Reports
+  output logic         rpt_valid,
+  output logic [63:0]  rpt_data,
+  output logic         rpt_last,
+  input  logic         rpt_ready,
+
+  // Full table
+  output logic         evt_table_full,
+  output logic [15:0]  peak_drops
+);
+
+  localparam logic [1:0] STATE_FREE     = 2'd0;
+  localparam logic [1:0] STATE_DETECTED = 2'd1;
+
+  typedef enum logic [4:0] {
+    D_IDLE,
+    D_SUM,
+    D_SUM_DRAIN,
+    D_MULTIPLY,
+    D_LEVEL,
+    D_READ,
+    D_WAIT,
+    D_WAIT2,
+    D_SHIFT,
+    D_COMPARE,
+    D_DECIDE,
+    D_LOOKUP,
+    D_LOOKUP_DRAIN,
+    D_UPDATE,
+    D_WRITE0,
+    D_WRITE1,
+    D_NEXT,
+    D_DONE
+  } detect_state_t;
+
+  typedef enum logic [2:0] {
+    R_IDLE,
+    R_FIND,
+    R_READ0,
+    R_READ1,
+    R_WAIT,
+    R_CAPTURE,
+    R_SEND,
+    R_DONE
+  } report_state_t;
+
+  detect_state_t detect_state;
+  report_state_t report_state;
+
+  // First scan
+  logic [10:0] sum_bin;
+  logic [1:0]  sum_valid;
+  logic [23:0] sum_low;
+  logic [17:0] sum_high;
+  logic        sum_carry;
+  logic [7:0]  sum_top_byte;
+  logic        sum_high_valid;
+  logic [24:0] sum_low_next;
+  logic [31:0] mean;
+
+  // Threshold
+  logic [39:0] product;
+  logic [2:0]  multiply_bit;
+  logic [35:0] level;
+
+  // Second scan
+  logic [10:0] bin;
+  logic [31:0] value_prev;
+  logic [31:0] value_peak;
+  logic [31:0] value_next;
+  logic        over_level;
+  logic        above_prev;
+  logic        not_below_next;
+  logic        left_stronger;
+  logic [9:0]  peak_phase;
+  logic [15:0] peak_amp;
+
+  // Table lookup
+  logic [7:0]  lookup_issue;
+  logic [1:0]  lookup_valid;
+  logic [6:0]  lookup_index_1;
+  logic [6:0]  lookup_index_2;
+  logic [10:0] phase_low;
+  logic [10:0] phase_high;
+  logic [1:0]  entry_state;
+  logic [9:0]  entry_phase;
+  logic [15:0] entry_amp;
+  logic        entry_near;
+  logic        match_found;
+  logic [6:0]  match_index;
+  logic        match_replace;
+  logic        free_found;
+  logic [6:0]  free_index;
+  logic [6:0]  target_index;
+  logic [23:0] hyp_freq;
+
+  // Report walk
+  logic [7:0]  cursor;
+  logic        pending;
+  logic [6:0]  report_user;
+  logic [9:0]  report_phase;
+  logic [15:0] report_amp;
+
+  logic        detect_rd_en;
+  logic [7:0]  detect_addr;
+  logic        report_rd_en;
+  logic [7:0]  report_addr;
+
+  // First scan sum
+  // The 42-bit sum is kept as a 24-bit low part and an 18-bit high part
+  // whose carry is added one cycle later.
+  assign sum_low_next = {1'b0, sum_low} + {1'b0, acc_rd_data[23:0]};
+  assign mean         = {sum_high, sum_low[23:10]};
+
+  // Second scan values
+  assign entry_state = tbl_rd_data[13:12];
+  assign entry_phase = tbl_rd_data[9:0];
+  assign entry_amp   = tbl_rd_data[31:16];
+  assign entry_near  = ({1'b0, entry_phase} == phase_low) |
+                       (entry_phase == peak_phase) |
+                       ({1'b0, entry_phase} == phase_high);
+  assign hyp_freq    = {{2{hyp[7]}}, hyp, 14'd0};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      detect_state   <= D_IDLE;
+      detect_done    <= 1'b0;
+      sum_bin        <= 11'd0;
+      sum_valid      <= 2'b00;
+      sum_low        <= 24'd0;
+      sum_high       <= 18'd0;
+      sum_carry      <= 1'b0;
+      sum_top_byte   <= 8'd0;
+      sum_high_valid <= 1'b0;
+      product        <= 40'd0;
+      multiply_bit   <= 3'd7;
+      level          <= 36'd0;
+      bin            <= 11'd0;
+      value_prev     <= 32'd0;
+      value_peak     <= 32'd0;
+      value_next     <= 32'd0;
+      over_level     <= 1'b0;
+      above_prev     <= 1'b0;
+      not_below_next <= 1'b0;
+      left_stronger  <= 1'b0;
+      peak_phase     <= 10'd0;
+      peak_amp       <= 16'd0;
+      phase_low      <= 11'd0;
+      phase_high     <= 11'd0;
+      lookup_issue   <= 8'd0;
+      lookup_valid   <= 2'b00;
+      lookup_index_1 <= 7'd0;
+      lookup_index_2 <= 7'd0;
+      match_found    <= 1'b0;
+      match_index    <= 7'd0;
+      match_replace  <= 1'b0;
+      free_found     <= 1'b0;
+      free_index     <= 7'd0;
+      target_index   <= 7'd0;
+      evt_table_full <= 1'b0;
+      peak_drops     <= 16'd0;
+      acc_rd_en      <= 1'b0;
+      acc_rd_bin     <= 10'd0;
+      acc_wr_en      <= 1'b0;
+      acc_wr_bin     <= 10'd0;
+    end else begin
+      detect_done    <= 1'b0;
+      evt_table_full <= 1'b0;
+      acc_rd_en      <= 1'b0;
+      acc_wr_en      <= 1'b0;
+
+      // Sum pipeline, running under the first scan
+      sum_valid <= {sum_valid[0], acc_rd_en & ((detect_state == D_SUM) | (detect_state == D_SUM_DRAIN))};
+      if (sum_valid[1]) begin
+        sum_low      <= sum_low_next[23:0];
+        sum_carry    <= sum_low_next[24];
+        sum_top_byte <= acc_rd_data[31:24];
+      end else begin
+        sum_carry    <= 1'b0;
+        sum_top_byte <= 8'd0;
+      end
+      sum_high_valid <= sum_valid[1];
+      if (sum_high_valid) begin
+        sum_high <= sum_high + {10'd0, sum_top_byte} + {17'd0, sum_carry};
+      end
+
+      // Lookup read pipeline
+      lookup_valid   <= {lookup_valid[0], detect_rd_en & (detect_state == D_LOOKUP)};
+      lookup_index_1 <= detect_addr[7:1];
+      lookup_index_2 <= lookup_index_1;
+
+      case (detect_state)
+        D_IDLE: begin
+          if (detect_start) begin
+            sum_bin      <= 11'd0;
+            sum_low      <= 24'd0;
+            sum_high     <= 18'd0;
+            detect_state <= D_SUM;
+          end
+        end
+
+        D_SUM: begin
+          acc_rd_en  <= 1'b1;
+          acc_rd_bin <= sum_bin[9:0];
+          sum_bin    <= sum_bin + 11'd1;
+          if (sum_bin == 11'd1023) begin
+            sum_bin      <= 11'd0;
+            detect_state <= D_SUM_DRAIN;
+          end
+        end
+
+        D_SUM_DRAIN: begin
+          // Two cycles of read latency and one of carry
+          sum_bin <= sum_bin + 11'd1;
+          if (sum_bin == 11'd4) begin
+            product      <= 40'd0;
+            multiply_bit <= 3'd7;
+            detect_state <= D_MULTIPLY;
+          end
+        end
+
+        D_MULTIPLY: begin
+          // Shift and add, most significant bit of the threshold first
+          product      <= {product[38:0], 1'b0} + (threshold[multiply_bit] ? {8'd0, mean} : 40'd0);
+          multiply_bit <= multiply_bit - 3'd1;
+          if (multiply_bit == 3'd0) begin
+            detect_state <= D_LEVEL;
+          end
+        end
+
+        D_LEVEL: begin
+          level        <= product[39:4];
+          bin          <= 11'd0;
+          value_peak   <= 32'd0;
+          value_next   <= 32'd0;
+          detect_state <= D_READ;
+        end
+
+        D_READ: begin
+          if (bin != 11'd1024) begin
+            acc_rd_en  <= 1'b1;
+            acc_rd_bin <= bin[9:0];
+          end
+          detect_state <= D_WAIT;
+        end
+
+        D_WAIT: begin
+          detect_state <= D_WAIT2;
+        end
+
+        D_WAIT2: begin
+          detect_state <= D_SHIFT;
+        end
+
+        D_SHIFT: begin
+          value_prev <= value_peak;
+          value_peak <= value_next;
+          if (bin != 11'd1024) begin
+            value_next  <= acc_rd_data;
+            acc_wr_en   <= 1'b1;
+            acc_wr_bin  <= bin[9:0];
+          end else begin
+            value_next <= 32'd0;
+          end
+          detect_state <= (bin == 11'd0) ? D_NEXT : D_COMPARE;
+        end
+
+        D_COMPARE: begin
+          // Candidate bin is bin - 1
+          over_level     <= {4'd0, value_peak} >= level;
+          above_prev     <= value_peak > value_prev;
+          not_below_next <= value_peak >= value_next;
+          left_stronger  <= value_prev > value_next;
+          detect_state   <= D_DECIDE;
+        end
+
+        D_DECIDE: begin
+          if (over_level && above_prev && not_below_next) begin
+            peak_phase   <= left_stronger ? bin[9:0] - 10'd2 : bin[9:0] - 10'd1;
+            peak_amp     <= (value_peak[31:20] != 12'd0) ? 16'hFFFF : value_peak[19:4];
+            lookup_issue <= 8'd0;
+            match_found  <= 1'b0;
+            free_found   <= 1'b0;
+            detect_state <= D_LOOKUP;
+          end else begin
+            detect_state <= D_NEXT;
+          end
+          phase_low  <= left_stronger ? bin - 11'd3 : bin - 11'd2;
+          phase_high <= left_stronger ? bin - 11'd1 : bin;
+        end
+
+        D_LOOKUP: begin
+          // Reads go out one per cycle and are judged two cycles later
+          if (lookup_issue != 8'd128) begin
+            lookup_issue <= lookup_issue + 8'd1;
+          end
+          if (lookup_valid[1] && !match_found) begin
+            if (entry_state != STATE_FREE && entry_near) begin
+              match_found   <= 1'b1;
+              match_index   <= lookup_index_2;
+              match_replace <= fresh[lookup_index_2] & (entry_state == STATE_DETECTED) & (entry_amp < peak_amp);
+              detect_state  <= D_LOOKUP_DRAIN;
+            end else begin
+              if (entry_state == STATE_FREE && !free_found) begin
+                free_found <= 1'b1;
+                free_index <= lookup_index_2;
+              end
+              if (lookup_index_2 == 7'd127) begin
+                detect_state <= D_LOOKUP_DRAIN;
+              end
+            end
+          end
+        end
+
+        D_LOOKUP_DRAIN: begin
+          // Reads still in flight are ignored
+          if (lookup_valid == 2'b00) begin
+            detect_state <= D_UPDATE;
+          end
+        end
+
+        D_UPDATE: begin
+          if (match_found) begin
+            target_index <= match_index;
+            detect_state <= match_replace ? D_WRITE0 : D_NEXT;
+          end else if (free_found) begin
+            target_index <= free_index;
+            detect_state <= D_WRITE0;
+          end else begin
+            evt_table_full <= 1'b1;
+            if (peak_drops != 16'hFFFF) begin
+              peak_drops <= peak_drops + 16'd1;
+            end
+            detect_state <= D_NEXT;
+          end
+        end
+
+        D_WRITE0: begin
+          detect_state <= D_WRITE1;
+        end
+
+        D_WRITE1: begin
+          detect_state <= D_NEXT;
+        end
+
+        D_NEXT: begin
+          if (bin == 11'd1024) begin
+            detect_state <= D_DONE;
+          end else begin
+            bin          <= bin + 11'd1;
+            detect_state <= D_READ;
+          end
+        end
+
+        D_DONE: begin
+          detect_done  <= 1'b1;
+          detect_state <= D_IDLE;
+        end
+
+        default: begin
+          detect_state <= D_IDLE;
+        end
+      endcase
+    end
+  end
+
+  assign acc_wr_data = 32'd0;
+
+  // Detect's table port
+  always_comb begin
+    detect_rd_en = 1'b0;
+    detect_addr  = 8'd0;
+    tbl_wr_en    = 1'b0;
+    tbl_wdata    = 32'd0;
+    tbl_fresh    = 1'b0;
+    case (detect_state)
+      D_LOOKUP: begin
+        detect_rd_en = (lookup_issue != 8'd128) & ~match_found;
+        detect_addr  = {lookup_issue[6:0], 1'b0};
+      end
+      D_WRITE0: begin
+        tbl_wr_en   = 1'b1;
+        detect_addr = {target_index, 1'b0};
+        tbl_wdata   = {peak_amp, 2'b00, STATE_DETECTED, 2'b00, peak_phase};
+        tbl_fresh   = 1'b1;
+      end
+      D_WRITE1: begin
+        tbl_wr_en   = 1'b1;
+        detect_addr = {target_index, 1'b1};
+        tbl_wdata   = {hyp, hyp_freq};
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  // Report step
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      report_state <= R_IDLE;
+      report_done  <= 1'b0;
+      cursor       <= 8'd0;
+      pending      <= 1'b0;
+      report_user  <= 7'd0;
+      report_phase <= 10'd0;
+      report_amp   <= 16'd0;
+      rpt_valid    <= 1'b0;
+      rpt_data     <= 64'd0;
+      rpt_last     <= 1'b0;
+    end else begin
+      report_done <= 1'b0;
+      case (report_state)
+        R_IDLE: begin
+          if (report_start) begin
+            cursor       <= 8'd0;
+            pending      <= 1'b0;
+            report_state <= R_FIND;
+          end
+        end
+
+        R_FIND: begin
+          // One entry is held back until the next one is found, so that we
+          // know whether it is the last of the iteration
+          if (cursor[7]) begin
+            if (pending) begin
+              rpt_valid    <= 1'b1;
+              rpt_last     <= 1'b1;
+              report_state <= R_SEND;
+            end else begin
+              report_state <= R_DONE;
+            end
+          end else if (fresh[cursor[6:0]]) begin
+            if (pending) begin
+              rpt_valid    <= 1'b1;
+              rpt_last     <= 1'b0;
+              report_state <= R_SEND;
+            end else begin
+              report_user  <= cursor[6:0];
+              report_state <= R_READ0;
+            end
+          end else begin
+            cursor <= cursor + 8'd1;
+          end
+        end
+
+        R_READ0: begin
+          report_state <= R_READ1;
+        end
+
+        R_READ1: begin
+          report_state <= R_WAIT;
+        end
+
+        R_WAIT: begin
+          report_phase <= tbl_rd_data[9:0];
+          report_amp   <= tbl_rd_data[31:16];
+          report_state <= R_CAPTURE;
+        end
+
+        R_CAPTURE: begin
+          rpt_data     <= {frame_number, iteration, 1'b0, report_user, tbl_rd_data[31:24],
+                           report_amp, 6'd0, report_phase};
+          pending      <= 1'b1;
+          cursor       <= cursor + 8'd1;
+          report_state <= R_FIND;
+        end
+
+        R_SEND: begin
+          if (rpt_ready) begin
+            rpt_valid    <= 1'b0;
+            pending      <= 1'b0;
+            report_state <= rpt_last ? R_DONE : R_FIND;
+          end
+        end
+
+        R_DONE: begin
+          report_done  <= 1'b1;
+          report_state <= R_IDLE;
+        end
+
+        default: begin
+          report_state <= R_IDLE;
+        end
+      endcase
+    end
+  end
+
+  assign report_rd_en = (report_state == R_READ0) | (report_state == R_READ1);
+  assign report_addr  = {report_user, report_state == R_READ1};
+
+  assign tbl_rd_en = detect_rd_en | report_rd_en;
+  assign tbl_addr  = report_rd_en ? report_addr : detect_addr;
+
+endmodule
