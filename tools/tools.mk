@@ -1,0 +1,36 @@
+# Commands of the team's synthesis, layout, simulation and equivalence tools
+
+SYNTH_EXE  ?= gatesyn
+LAYOUT_EXE ?= laypnr
+SIM_EXE    ?= poppy
+EQUIV_EXE  ?= eqcheck
+
+SYNTH_SCRIPT  := tools/synth.tcl
+SYNTH_SDC_DIR ?= /opt/signoff
+SYNTH_EFFORT  ?= medium
+
+# Synthesis of one level
+# $(call synthesize,TOP,FILELIST,SDC,NETLIST,LIBS,BLACKBOXES,KEEP_MODULES,THREADS)
+# The reports and log land beside the netlist.
+define synthesize
+	mkdir -p $(dir $(4))
+	SYNTH_TOP='$(1)' SYNTH_FILELIST='$(abspath $(2))' SYNTH_SDC='$(abspath $(3))' \
+	SYNTH_NETLIST='$(abspath $(4))' SYNTH_REPORT_DIR='$(abspath $(dir $(4)))' \
+	SYNTH_LIBS='$(5)' SYNTH_TECH_LEF='$(FLOW_TECH_LEF)' \
+	SYNTH_BLACKBOXES='$(6)' SYNTH_KEEP_MODULES='$(7)' SYNTH_THREADS='$(8)' \
+	SYNTH_SDC_DIR='$(SYNTH_SDC_DIR)' SYNTH_EFFORT='$(SYNTH_EFFORT)' \
+	$(SYNTH_EXE) $(SYNTH_SCRIPT) > $(dir $(4))synth.log 2>&1 \
+	  || { tail -20 $(dir $(4))synth.log; exit 1; }
+endef
+
+# Layout
+# The ORFS makefile runs every OpenROAD step on the layout tool, and the
+# flow's own OpenROAD scripts run on it the same way.
+LAYOUT_PATH := $(shell command -v $(LAYOUT_EXE))
+LAYOUT_MAKE_VARS = OPENROAD_EXE=$(LAYOUT_PATH)
+
+# $(call layout-script,SCRIPT,LOG,THREADS)
+define layout-script
+	$(LAYOUT_EXE) -exit -no_init -threads $(3) $(1) > $(2) 2>&1 \
+	  || { tail -20 $(2); exit 1; }
+endef
