@@ -18,6 +18,28 @@ def symbol_errors(soft, data):
     return min(wrong, len(data) - wrong)
 
 
+def tracked_errors(soft, data, half_window=3):
+    # A decoder's view: the BPSK phase from the squared symbols of a sliding
+    # window, kept on the branch nearest the previous symbol's, then the
+    # global sign that fits the sent data best
+    reference = None
+    decisions = []
+    for i in range(len(soft)):
+        window = soft[max(0, i - half_window):i + half_window + 1]
+        total = sum(complex(re, im) ** 2 for re, im in window)
+        estimate = cmath.phase(total) / 2 if total != 0 else 0.0
+        if reference is not None:
+            while estimate - reference > math.pi / 2:
+                estimate -= math.pi
+            while estimate - reference < -math.pi / 2:
+                estimate += math.pi
+        reference = estimate
+        value = complex(*soft[i]) * cmath.exp(-1j * reference)
+        decisions.append(1 if value.real >= 0 else -1)
+    wrong = sum(1 for decided, sent in zip(decisions, data) if decided != sent)
+    return min(wrong, len(data) - wrong)
+
+
 def differential_errors(soft, data):
     wrong = 0
     for i in range(1, len(soft)):
@@ -47,3 +69,7 @@ def residual_ratio(before, after, cancelled_waveform):
 
 def ratio_db(ratio):
     return 10 * math.log10(ratio) if ratio > 0 else float("-inf")
+
+
+def evaluate_magnitude(value):
+    return round(abs(complex(*value)), 1)
