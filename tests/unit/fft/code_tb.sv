@@ -45,6 +45,23 @@ module code_tb;
     end
   end
 
+  // The reference model's chips, when given
+  logic model_chips [8192];
+  string chips_file;
+
+  initial begin
+    if ($value$plusargs("chips=%s", chips_file)) begin
+      $readmemb(chips_file, model_chips);
+      for (int k = 0; k < 8192; k++) begin
+        if (model_chips[k] !== expected[k]) begin
+          $error("chip %0d: model %b, LFSR reference %b", k, model_chips[k], expected[k]);
+          errors++;
+        end
+      end
+      $display("model chips compared");
+    end
+  end
+
   task automatic jump(input int target);
     int waited;
     @(negedge clk);

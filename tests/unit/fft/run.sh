@@ -1,0 +1,62 @@
+#!/bin/bash
+# Unit tests of the code generator and the FFT engine, against model/
+set -u
+cd "$(dirname "$0")/../../.."
+out=build/fft
+mkdir -p "$out"
+failures=0
+
+report() {
+  if [ "$2" -eq 0 ]; then
+    echo "PASS $1"
+  else
+    echo "FAIL $1"
+    failures=$((failures + 1))
+  fi
+}
+
+build() {
+  local top=$1
+  shift
+  verilator --binary --timing -j 2 -Wno-fatal --assert --timescale 1ns/1ps \
+    --top-module "$top" -Mdir "$out/$top" "$@" > "$out/$top.build.log" 2>&1
+}
+
+# Twiddle table against its generator
+python3 tests/unit/fft/twiddle_table.py --check rtl/desp_fft_twiddle.sv
+report twiddle_table $?
+
+# Code generator
+build code_tb rtl/desp_code.sv tests/unit/fft/code_tb.sv
+report code_tb.build $?
+python3 -c "import sys; sys.path.insert(0, '.'); from model import code; print('\n'.join(str(c) for c in code.CHIP_BITS))" > "$out/chips.txt"
+"$out/code_tb/Vcode_tb" +chips="$out/chips.txt" > "$out/code_tb.log" 2>&1
+grep -q "^model chips compared" "$out/code_tb.log" && grep -q "^BENCH PASS" "$out/code_tb.log"
+report code_tb $?
+
+# The memory model must flag a same-word read and write
+build collision_tb rtl/sram_512x32.sv tests/unit/fft/sky130_sram_2kbyte_1rw1r_32x512_8.sv tests/unit/fft/collision_tb.sv
+report collision_tb.build $?
+"$out/collision_tb/Vcollision_tb" > "$out/collision_tb.log" 2>&1
+collision=$?
+grep -q "read and write of word 17" "$out/collision_tb.log" && [ $collision -ne 0 ]
+report collision_flagged $?
+
+# FFT engine: frame kind, seed, hypothesis, segments
+build fft_tb rtl/desp_code.sv rtl/desp_fft_twiddle.sv rtl/desp_fft_butterfly.sv \
+  rtl/desp_fft_control.sv rtl/desp_fft.sv rtl/sram_512x32.sv \
+  tests/unit/fft/sky130_sram_2kbyte_1rw1r_32x512_8.sv tests/unit/fft/fft_tb.sv
+report fft_tb.build $?
+for case in "users 1 0 2" "users 5 -2 3" "users 3 127 1" "full 7 -5 1" "full 9 -128 1"; do
+  set -- $case
+  name="fft_$1_seed$2_hyp$3_seg$4"
+  vectors="$out/vectors/$name"
+  python3 tests/unit/fft/make_vectors.py "$vectors" --frame "$1" --seed "$2" --hyp "$3" --segments "$4" > "$out/$name.log" 2>&1 &&
+    "$out/fft_tb/Vfft_tb" +vectors="$vectors" +hyp="$3" +segments="$4" >> "$out/$name.log" 2>&1
+  grep -q "^BENCH PASS" "$out/$name.log"
+  report "$name" $?
+  grep "^FIGURE" "$out/$name.log"
+done
+
+echo "$failures failed"
+[ $failures -eq 0 ]
