@@ -46,6 +46,16 @@ def schedule(read_phases):
     return starts
 
 
+def check_rules(read_phases, starts):
+    placed = [(starts[k], (starts[k] - phase) % 8192) for k, phase in enumerate(read_phases) if phase is not None]
+    for n, (start, e) in enumerate(placed):
+        if e % 2 or not 0 <= start <= 255:
+            raise RuntimeError("start %d gives an odd offset or lies outside 0 to 255" % start)
+        for other_start, other_e in placed[:n]:
+            if (e // 2) % 8 == (other_e // 2) % 8 or circular_distance(e, other_e) < 8 or start == other_start:
+                raise RuntimeError("starts %d and %d break the schedule rules" % (other_start, start))
+
+
 def check_schedule(read_phases, starts):
     # Bank, word and port conflicts of one pass, cycle by cycle
     reads = {}

@@ -1,13 +1,22 @@
 # Self-tests of the reference model, run as python3 -m model.selftest
 
 import math
+import os
 import random
 import sys
 
 import numpy
 
 from . import code
+from . import evaluate
 from . import fft
+from . import frame as frame_model
+from . import lane
+from . import make_cases
+from . import search
+from . import stimulus
+from . import top
+from .table import CANCELLED, DESPREAD, FREE, Entry, empty_table
 
 FAILURES = []
 
@@ -132,7 +141,199 @@ def test_bad_input_detected():
     check("transform check rejects a wrong twiddle sign", worst >= 5.0, "max error %.1f LSB" % worst)
 
 
-TESTS = [test_code, test_twiddles, test_transforms, test_bad_input_detected]
+def test_nco_table():
+    differences = 0
+    for m in range(256):
+        cosine = fft.round_half_away(127 * math.cos(2 * math.pi * m / 256))
+        sine = fft.round_half_away(127 * math.sin(2 * math.pi * m / 256))
+        if (cosine, sine) != (lane.COSINE[m], lane.SINE[m]):
+            differences += 1
+    check("NCO quarter-wave table", differences == 0 and len(lane.QUARTER) == 65,
+          "%d of 256 phases differ from direct rounding" % differences)
+
+
+def cordic_worst(minimum):
+    generator = random.Random(11)
+    worst = 0.0
+    for _ in range(4000):
+        angle = generator.uniform(-math.pi / 2, math.pi / 2)
+        size = generator.uniform(minimum, 1 << 23)
+        x = int(size * math.cos(angle))
+        y = int(size * math.sin(angle))
+        exact = math.atan2(y, x) / (2 * math.pi) * 65536
+        worst = max(worst, abs(lane.cordic_angle(x, y) - exact))
+    return worst
+
+
+def test_cordic():
+    worst = cordic_worst(10000)
+    check("wrap CORDIC accuracy", worst <= 5.0, "worst %.2f units of 2^-16 cycle for inputs of 10,000 and more" % worst)
+    saved = list(lane.ARCTAN)
+    lane.ARCTAN[:] = [value if i != 3 else value + 40 for i, value in enumerate(saved)]
+    try:
+        broken = cordic_worst(10000)
+    finally:
+        lane.ARCTAN[:] = saved
+    check("CORDIC check rejects a wrong arctan entry", broken > 5.0, "worst %.1f units" % broken)
+    check("CORDIC sign", lane.cordic_angle(1000, 1000) > 0 and lane.cordic_angle(1000, -1000) < 0
+          and abs(lane.cordic_angle(1 << 20, 0)) <= 1, "45 degrees gives %d" % lane.cordic_angle(1000, 1000))
+
+
+def test_loop_error():
+    # s_(i-1) = (100, 0) has bit length 7, so e is shifted right by 4
+    cases = [((100, 10), (100, 0), (10 * 100) >> 4),
+             ((-100, -10), (100, 0), (10 * 100) >> 4),
+             ((0, 5), (3, 0), (15 << 6)),
+             ((2047, 2047), (2047, -2047), (2 * 2047 * 2047) >> 12),
+             ((2047, 2047), (1, 0), 2047 << 8)]
+    results = [lane.loop_error(current, previous) for current, previous, _ in cases]
+    expected = [value if abs(value) <= 32767 else 32767 for _, _, value in cases]
+    check("loop error and normalisation", results == expected, "%s against %s" % (results, expected))
+
+
+def clean_user_residuals(phase, frequency, delay, amplitude=40.0):
+    sent = stimulus.User(phase, amplitude, frequency, 0.3, delay, seed=5)
+    waveform = sent.waveform()
+    samples = [(stimulus.quantize(value.real), stimulus.quantize(value.imag)) for value in waveform]
+    return sent, samples
+
+
+def test_replay():
+    mismatched = []
+    cancelled = []
+    for phase in (0, 1, 128, 256, 300, 1023):
+        sent, samples = clean_user_residuals(phase, 0.2 / 1024, 0.3)
+        residuals = [samples[(phase + r) % 8192] for r in range(8192)]
+        outcome = lane.despread(residuals, phase, 0, 3, 6, 256)
+        replay = [outcome.store.chip_phase(c) for c in range(8192)]
+        if replay != outcome.chip_phases:
+            mismatched.append(phase)
+        for read_phase in (phase, (phase + 517) % 8192):
+            regenerated = lane.regenerate(outcome.store, read_phase)
+            frame = [samples[(read_phase + r) % 8192] for r in range(8192)]
+            left = lane.cancel(frame, regenerated)
+            ratio = evaluate.integer_energy(left) / evaluate.integer_energy(frame)
+            cancelled.append(ratio)
+    check("cancel NCO replays the despread phase of every chip", not mismatched,
+          "phases with a mismatch: %s" % mismatched)
+    worst = max(cancelled)
+    check("noise-free user cancelled", worst < 0.02,
+          "worst residual energy %.1f dB over 12 start points" % evaluate.ratio_db(worst))
+
+
+def test_schedule():
+    generator = random.Random(21)
+    failures = 0
+    for trial in range(300):
+        phases = [generator.randrange(8192) for _ in range(8)]
+        starts = frame_model.schedule(phases)
+        try:
+            frame_model.check_rules(phases, starts)
+            if trial < 10:
+                frame_model.check_schedule(phases, starts)
+        except RuntimeError:
+            failures += 1
+    check("lane schedule over 300 random sets of eight phases", failures == 0,
+          "%d failures, rules checked on all, cycle by cycle on 10" % failures)
+    rejected = 0
+    for check_function in (frame_model.check_rules, frame_model.check_schedule):
+        try:
+            check_function([100, 102], [0, 1])
+        except RuntimeError:
+            rejected += 1
+    check("schedule checks reject two lanes on one bank", rejected == 2)
+
+
+def test_peaks():
+    accumulator = [10] * 1024
+    accumulator[0] = 900
+    accumulator[1] = 300
+    accumulator[400] = 200
+    accumulator[401] = 800
+    accumulator[402] = 100
+    accumulator[700] = 500
+    accumulator[701] = 500
+    accumulator[1022] = 20
+    accumulator[1023] = 700
+    level = search.threshold_level(accumulator, 0x60)
+    found = [(phase, amplitude) for phase, amplitude, _ in search.peaks(accumulator, 0x60)]
+    expected = [(0, 56), (400, 50), (700, 31), (1022, 43)]
+    check("peak rule and tap pair", found == expected, "level %d, peaks %s" % (level, found))
+
+
+def test_table_rules():
+    table = empty_table()
+    counters = {"peaks_dropped": 0, "table_full_events": 0, "symbols_dropped": 0}
+    found = set()
+    accumulator = [10] * 1024
+    accumulator[300] = 800
+    search.detect(accumulator, -1, 0x60, table, found, counters)
+    accumulator[300] = 900
+    accumulator[301] = 850
+    search.detect(accumulator, 0, 0x60, table, found, counters)
+    first = (table[0].phase, table[0].amplitude, table[0].hypothesis, table[0].frequency)
+    accumulator[300] = 700
+    search.detect(accumulator, 1, 0x60, table, found, counters)
+    second = (table[0].phase, table[0].amplitude, table[0].hypothesis)
+    check("detect replaces a weaker entry of this iteration", first == (300, 56, 0, 0) and second == (300, 56, 0)
+          and table[1].state == FREE, "after hypothesis 0 %s, after 1 %s" % (first, second))
+    table[0].state = CANCELLED
+    accumulator = [10] * 1024
+    accumulator[301] = 2000
+    events = search.detect(accumulator, 0, 0x60, table, set(), counters)
+    check("detect ignores the residual of a cancelled user", events[0][0] == "duplicate" and table[1].state == FREE)
+    full = [Entry(phase=4 * n + 2, state=DESPREAD) for n in range(128)]
+    accumulator = [10] * 1024
+    accumulator[900] = 3000
+    search.detect(accumulator, 0, 0x60, full, set(), counters)
+    check("a peak is dropped and counted on a full table", counters["peaks_dropped"] == 1)
+
+
+def test_fifo():
+    # Five lanes finish their symbols 256 cycles apart while tready is low from
+    # symbol 20 on: 11 entries stay free for non-last symbols
+    finish = [(256 * i + 255 + k, k, k, i) for i in range(32) for k in range(5)]
+    finish.sort()
+    low_from = 256 * 20 + 100
+    fifo = frame_model.SymbolFifo(range(5))
+    sent, dropped = fifo.run(finish, lambda cycle: not (low_from <= cycle <= 9000), 9200)
+    lasts = sum(1 for item in sent if item[3] == 31)
+    check("symbol FIFO keeps one entry per lane for its last symbol",
+          len(dropped) == 5 * 11 - 11 and lasts == 5 and len(sent) == 160 - len(dropped),
+          "%d sent, %d dropped, %d last symbols sent" % (len(sent), len(dropped), lasts))
+
+
+def test_search():
+    sent = stimulus.User(517, 30, 1.05 / 1024, 0.2, 0.25, seed=9)
+    words, samples, clean = stimulus.make_frame([sent], 6.0, 31)
+    frame = [top.unpack_sample(word) for word in words]
+    results = []
+    for hypothesis in (0, 1, 2):
+        found = search.peaks(search.search(frame, hypothesis, 1), 0x60)
+        results.append([(phase, amplitude) for phase, amplitude, _ in found])
+    strongest = max(range(3), key=lambda h: max([a for _, a in results[h]] + [0]))
+    check("search finds a user at its phase and hypothesis",
+          results[1] and results[1][0][0] == 517 and strongest == 1, "peaks per hypothesis %s" % results)
+
+
+def test_cases_up_to_date():
+    folder = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
+    if not os.path.isdir(folder):
+        check("generated cases match tests/cases", False, "no folder %s" % folder)
+        return
+    stale = []
+    for case in make_cases.CASES:
+        files, _ = make_cases.build_case(case)
+        for name, text in files.items():
+            path = os.path.join(folder, case["name"], name)
+            if not os.path.exists(path) or open(path).read() != text:
+                stale.append(case["name"] + "/" + name)
+    check("generated cases match tests/cases", not stale, "%d cases, stale files: %s" % (len(make_cases.CASES), stale))
+
+
+TESTS = [test_code, test_twiddles, test_transforms, test_bad_input_detected, test_nco_table, test_cordic,
+         test_loop_error, test_replay, test_schedule, test_peaks, test_table_rules, test_fifo, test_search,
+         test_cases_up_to_date]
 
 
 def main():
