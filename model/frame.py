@@ -169,20 +169,24 @@ def store_occupancy(task, read_phase):
 
 
 class SymbolFifo:
-    # Per-cycle model of the merge FIFO of one pass; tready(cycle) gives the
-    # decoder's ready in pass cycles
+    # Per-cycle model of the merge FIFO in one pass, which it starts empty;
+    # tready(cycle) gives the decoder's ready in pass cycles
     def __init__(self, lanes_with_last):
         self.entries = []
         self.pending = set(lanes_with_last)
         self.sent = []
         self.dropped = []
-        self.margin = None
+        self.drained = None
 
-    def run(self, finish, tready, cycles):
+    def run(self, finish, tready, limit=1 << 20):
         arrivals = {}
         for cycle, lane, user, index in finish:
             arrivals.setdefault(cycle + SYMBOL_VALID_CYCLES, []).append((lane, user, index))
-        for cycle in range(cycles):
+        last_arrival = max(arrivals) if arrivals else -1
+        cycle = 0
+        while cycle <= last_arrival or self.entries:
+            if cycle >= limit:
+                raise RuntimeError("symbol FIFO not drained after %d cycles" % limit)
             for lane, user, index in arrivals.get(cycle, []):
                 free = FIFO_ENTRIES - len(self.entries)
                 if index == 31:
@@ -195,4 +199,6 @@ class SymbolFifo:
                     self.dropped.append((cycle, lane, user, index))
             if self.entries and tready(cycle):
                 self.sent.append((cycle,) + self.entries.pop(0))
+            cycle += 1
+        self.drained = cycle
         return self.sent, self.dropped

@@ -153,9 +153,13 @@ def window_margins(result, pass_number, low_from, low_to):
     queued = sum(1 for a in arrivals if low_from <= a <= low_to)
     drained_at = low_to + 1 + queued
     after_drain = min([a - drained_at for a in arrivals if a > low_to] + [10 ** 6])
+    # The next pass's first symbol can come no sooner than set-up plus one symbol after this pass ends
+    next_arrival = record["pass_end"] + 256 + 255 + 7
     return {"arrival_before_fall": before_fall, "arrival_after_fall": after_fall,
             "arrival_after_drain": after_drain,
-            "exact": before_fall >= 3 and after_fall >= 3 and after_drain >= 3}
+            "drained_before_next_pass": record["fifo_drained"] < next_arrival,
+            "exact": (before_fall >= 3 and after_fall >= 3 and after_drain >= 3
+                      and record["fifo_drained"] < next_arrival)}
 
 
 def find_entry(table, phase):

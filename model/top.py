@@ -128,18 +128,19 @@ def run_frame(samples, config, table_in=None, lanes=5, frame_count=0, tready=alw
                 previous[k] = (index, result.store)
 
             fifo = frame_model.SymbolFifo(outcome.despread.keys())
-            length = max([cycle for cycle, _, _, _ in outcome.finish] + [0]) + 64
             this_pass = pass_number
-            sent, dropped = fifo.run(outcome.finish, lambda cycle: tready(this_pass, cycle), length)
-            assert not fifo.entries
+            sent, dropped = fifo.run(outcome.finish, lambda cycle: tready(this_pass, cycle))
             for cycle, k, index, i in sent:
                 result = outcome.despread[k]
                 symbols.append(symbol_word(result.soft[i], i, index, result.lock_flags[i], k))
                 symbol_last.append(1 if i == 31 else 0)
             counters["symbols_dropped"] = min(counters["symbols_dropped"] + len(dropped), 65535)
 
+            reading = [start for start in outcome.starts if start is not None]
+            pass_end = max(reading) + 8192 + frame_model.DRAIN_CYCLES if reading else 0
             passes.append({"pass": pass_number, "iteration": iteration, "group": g, "tasks": tasks,
-                           "outcome": outcome, "sent": sent, "dropped": dropped})
+                           "outcome": outcome, "sent": sent, "dropped": dropped,
+                           "fifo_drained": fifo.drained, "pass_end": pass_end})
             pass_number += 1
 
     result = FrameResult()
