@@ -90,7 +90,8 @@ module desp_ahb (
         ST_CORE_WAIT: begin
           if (h_ack) begin
             h_req <= 1'b0;
-            if (h_error) begin
+            // A core reset in the acknowledge cycle also ends the access
+            if (h_error || h_core_down) begin
               hresp <= 1'b1;
               state <= ST_ERROR1;
             end else begin

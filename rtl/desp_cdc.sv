@@ -446,7 +446,8 @@ module desp_cdc (
     end
   end
 
-  // Command queue, one toggle every other cycle
+  // Command queue, one toggle every other cycle. Commands that meet the core
+  // in reset are dropped here, so none is taken late once the core is back.
   logic [2:0] cmd_queue [4];
   logic [2:0] cmd_count;
   logic       cmd_gap;
@@ -485,6 +486,9 @@ module desp_cdc (
       for (int i = 0; i < 4; i++) begin
         cmd_queue[i] <= 3'b000;
       end
+    end else if (h_core_down) begin
+      cmd_count <= 3'd0;
+      cmd_gap   <= 1'b0;
     end else begin
       cmd_gap <= cmd_fire;
       if (cmd_fire) begin
