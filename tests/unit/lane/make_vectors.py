@@ -1,0 +1,119 @@
+#!/usr/bin/env python3
+"""Vectors for the lane testbench from the reference model.
+
+One lane runs a chain of passes over one frame. Each pass cancels the user
+that the lane despread in the pass before and despreads the next one from the
+residual, which is also written back to the frame. The last pass only cancels.
+The despread phases put the wrap at offsets 10, 23, none, 20 and 0 of a symbol.
+"""
+
+import argparse
+import os
+import sys
+
+sys.path.insert(0, os.path.join(os.path.dirname(__file__), "..", "..", ".."))
+
+from model import lane, stimulus  # noqa: E402
+
+KP = 3
+KI = 6
+LOCK_THRESHOLD = 256
+
+# phase, amplitude, frequency in bins, carrier phase, delay in chips
+USERS = [
+    (1014, 30.0, 0.30, 0.10, 0.25),
+    (1001, 24.0, -0.45, 0.62, 0.50),
+    (0, 28.0, 0.12, 0.33, 0.00),
+    (1004, 22.0, -0.20, 0.81, 0.75),
+    (768, 26.0, 0.40, 0.05, 0.10),
+]
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("out")
+    parser.add_argument("--seed", type=int, default=3)
+    parser.add_argument("--noise", type=float, default=6.0)
+    args = parser.parse_args()
+    os.makedirs(args.out, exist_ok=True)
+
+    users = [stimulus.User(phase, amplitude, bins / 1024.0, carrier, delay, seed=args.seed + n)
+             for n, (phase, amplitude, bins, carrier, delay) in enumerate(USERS)]
+    _, samples, _ = stimulus.make_frame(users, args.noise, args.seed)
+    frame = list(samples)
+
+    # The lane starts from the nearest bin, so the loop has the rest to pull in
+    starting_word = [int(round(bins)) << 14 for _, _, bins, _, _ in USERS]
+
+    passes = []
+    previous = None
+    for k in range(len(USERS) + 1):
+        despread_user = k if k < len(USERS) else None
+        read_phase = USERS[despread_user][0] if despread_user is not None else previous[1].phase
+        ordered = [frame[(read_phase + r) % 8192] for r in range(8192)]
+        if previous is not None:
+            regenerated = lane.regenerate(previous[1], read_phase)
+            residuals = lane.cancel(ordered, regenerated)
+            for r in range(8192):
+                frame[(read_phase + r) % 8192] = residuals[r]
+        else:
+            residuals = ordered
+        result = None
+        if despread_user is not None:
+            result = lane.despread(residuals, read_phase, starting_word[k], KP, KI, LOCK_THRESHOLD)
+        passes.append((despread_user, previous, ordered, residuals, result))
+        previous = (despread_user, result.store) if result is not None else None
+
+    with open(os.path.join(args.out, "config.hex"), "w") as config:
+        for despread_user, cancel, _, _, _ in passes:
+            desp_valid = 1 if despread_user is not None else 0
+            desp_phase = USERS[despread_user][0] if desp_valid else 0
+            desp_freq = starting_word[despread_user] & 0xFFFFFF if desp_valid else 0
+            cancel_valid = 1 if cancel is not None else 0
+            cancel_phase = cancel[1].phase if cancel_valid else 0
+            word = desp_valid
+            word = word << 13 | desp_phase
+            word = word << 24 | desp_freq
+            word = word << 1 | cancel_valid
+            word = word << 13 | cancel_phase
+            word = word << 4 | KP
+            word = word << 4 | KI
+            word = word << 16 | LOCK_THRESHOLD
+            config.write(f"{word:019x}\n")
+
+    def half_word(value):
+        return (value[1] & 0xFF) << 8 | (value[0] & 0xFF)
+
+    for n, (despread_user, cancel, ordered, residuals, result) in enumerate(passes):
+        with open(os.path.join(args.out, f"samples{n}.hex"), "w") as out:
+            out.writelines(f"{half_word(v):04x}\n" for v in ordered)
+        with open(os.path.join(args.out, f"residuals{n}.hex"), "w") as out:
+            out.writelines(f"{half_word(v):04x}\n" for v in residuals)
+        with open(os.path.join(args.out, f"symbols{n}.hex"), "w") as out:
+            for i in range(32):
+                if result is None:
+                    out.write("0000000000\n")
+                    continue
+                soft_i, soft_q = result.soft[i]
+                word = (soft_q & 0xFFFF) << 16 | (soft_i & 0xFFFF)
+                word = word << 5 | i
+                word = word << 1 | result.lock_flags[i]
+                word = word << 1 | (1 if i == 31 else 0)
+                out.write(f"{word:010x}\n")
+        with open(os.path.join(args.out, f"stats{n}.hex"), "w") as out:
+            if result is None:
+                out.write("00000000000\n")
+            else:
+                word = (result.frequency & 0xFFFFFF) << 17 | (result.amplitude & 0xFFFF) << 1 | result.lock
+                out.write(f"{word:011x}\n")
+        if result is not None:
+            print(f"pass {n}: despread phase {USERS[despread_user][0]}, wrap index {result.wrap_index}, "
+                  f"frequency {result.frequency}, amplitude {result.amplitude}, lock {result.lock}, "
+                  f"cancel {'yes' if cancel else 'no'}")
+        else:
+            print(f"pass {n}: cancel only")
+    print(f"passes {len(passes)}")
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,50 @@
+#!/bin/bash
+# Lane unit test against the reference model, and the bench's own failure check
+set -u
+cd "$(dirname "$0")/../../.."
+out=build/lane
+mkdir -p "$out"
+failures=0
+
+report() {
+  if [ "$2" -eq 0 ]; then
+    echo "PASS $1"
+  else
+    echo "FAIL $1"
+    failures=$((failures + 1))
+  fi
+}
+
+verilator --binary --timing -j 2 -Wno-fatal --assert --timescale 1ns/1ps \
+  --top-module lane_tb -Mdir "$out/lane_tb" \
+  rtl/desp_code.sv rtl/clock_gate.sv rtl/desp_lane*.sv \
+  tests/unit/lane/clock_gate_cell.sv tests/unit/lane/lane_tb.sv > "$out/lane_tb.build.log" 2>&1
+report lane_tb.build $?
+
+python3 tests/unit/lane/make_vectors.py "$out/vectors" > "$out/vectors.log" 2>&1
+report vectors $?
+
+"$out/lane_tb/Vlane_tb" +vectors="$out/vectors" > "$out/lane_tb.log" 2>&1
+grep -q "^BENCH PASS: 6 passes, 5 end-of-pass results" "$out/lane_tb.log"
+report lane_tb $?
+
+# One wrong residual, one wrong symbol and one wrong end-of-pass result must each fail
+for target in residuals2.hex symbols3.hex stats4.hex; do
+  bad="$out/vectors_bad_${target%.hex}"
+  rm -rf "$bad"
+  cp -r "$out/vectors" "$bad"
+  python3 - "$bad/$target" <<'PY'
+import sys
+path = sys.argv[1]
+lines = open(path).read().split()
+line = min(5, len(lines) - 1)
+lines[line] = format(int(lines[line], 16) ^ 1, "0%dx" % len(lines[line]))
+open(path, "w").write("\n".join(lines) + "\n")
+PY
+  "$out/lane_tb/Vlane_tb" +vectors="$bad" > "$bad.log" 2>&1
+  grep -q "^BENCH FAIL" "$bad.log" && grep -q "^MISMATCH" "$bad.log"
+  report "bad_${target%.hex}_flagged" $?
+done
+
+echo "$failures failed"
+[ $failures -eq 0 ]
