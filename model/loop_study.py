@@ -42,6 +42,7 @@ def trial(generator, offset_bins, kp, ki, interference):
         "locks": [locked_with(outcome.errors, threshold) for threshold in THRESHOLDS],
         "collapse": weakest < 0.5,
         "errors": evaluate.tracked_errors(outcome.soft, users[0].data),
+        "differential": evaluate.differential_errors(outcome.soft, users[0].data),
     }
 
 
@@ -56,14 +57,15 @@ def main(argv=None):
     print("kp %d ki %d, %d trials per row, noise 8 LSB per part, amplitude 14 to 36"
           % (arguments.kp, arguments.ki, arguments.trials))
     print("%-8s %-6s " % ("offset", "users") + " ".join("lock<%d" % t for t in THRESHOLDS)
-          + "  collapsed  with_errors")
+          + "  collapsed  with_errors  with_differential_errors")
     for interference in (0, 4):
         for offset in (0.0, 0.1, 0.2, 0.3, 0.4, 0.5):
             rows = [trial(generator, offset, arguments.kp, arguments.ki, interference)
                     for _ in range(arguments.trials)]
             locks = [sum(row["locks"][n] for row in rows) for n in range(len(THRESHOLDS))]
             print("%-8.2f %-6d " % (offset, interference + 1) + " ".join("%8d" % value for value in locks)
-                  + "  %9d  %11d" % (sum(row["collapse"] for row in rows), sum(row["errors"] > 0 for row in rows)))
+                  + "  %9d  %11d  %24d" % (sum(row["collapse"] for row in rows), sum(row["errors"] > 0 for row in rows),
+                                           sum(row["differential"] > 0 for row in rows)))
     return 0
 
 

@@ -262,6 +262,8 @@ def build_case(case):
                "symbols_sent": len(record["sent"]), "symbols_dropped": len(record["dropped"])}
               for record in result.passes]
     search, detect, loop = top.register_words(config)
+    searched = sum(len(record["hypotheses"]) for record in result.iterations)
+    cycles = 8192 + searched * (config["segments"] * 30608 + 2048) + len(result.passes) * 8456
 
     checks = []
     for row in rows:
@@ -307,6 +309,9 @@ def build_case(case):
             "residual_energy_ratio_db": evaluate.ratio_db(ratio),
             "frame_energy_before": evaluate.integer_energy(samples),
             "frame_energy_after": evaluate.integer_energy(result.frame),
+            "estimated_core_cycles": cycles,
+            "estimated_core_cycles_basis": ("8,192 ingest, then per hypothesis searched about 30,608 per segment "
+                                            "and 2,048 for detect, and 8,456 per pass, as the plan estimates them"),
             "passes_detail": passes,
             "search": [{"iteration": record["iteration"], "hypothesis": h["hypothesis"],
                         "threshold_level": h["threshold_level"],

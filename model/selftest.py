@@ -221,6 +221,19 @@ def test_replay():
           "worst residual energy %.1f dB over 12 start points" % evaluate.ratio_db(worst))
 
 
+def test_loop_pull_in():
+    results = []
+    for bins in (0.4, -0.4):
+        sent, samples = clean_user_residuals(300, bins / 1024, 0.2, amplitude=30.0)
+        residuals = [samples[(300 + r) % 8192] for r in range(8192)]
+        outcome = lane.despread(residuals, 300, 0, 3, 6, 256)
+        error_bins = (outcome.frequency - bins * 16384) / 16384
+        results.append((bins, outcome.lock, round(error_bins, 3), evaluate.tracked_errors(outcome.soft, sent.data)))
+    check("loop pulls in 0.4 bin from a zero start", all(lock and abs(error) < 0.05 and not wrong
+                                                          for _, lock, error, wrong in results),
+          "(offset, lock, final error in bins, symbol errors) %s" % results)
+
+
 def test_schedule():
     generator = random.Random(21)
     failures = 0
@@ -316,6 +329,37 @@ def test_search():
           results[1] and results[1][0][0] == 517 and strongest == 1, "peaks per hypothesis %s" % results)
 
 
+def float_accumulator(frame, hypothesis, segments):
+    # Direct correlation in floating point: the engine's scaling (x << 7, code
+    # at 16384, product >> 6, two divisions by 1024) leaves correlation / 32
+    x = numpy.array([complex(i, q) for i, q in frame])
+    reference = numpy.zeros(1024)
+    for segment in range(segments):
+        chips = numpy.array([code.chip_sign(256 * segment + m) for m in range(256)])
+        rotated = chips * numpy.exp(-2j * math.pi * hypothesis * numpy.arange(256) / 1024)
+        for block in range(2):
+            window = x[(256 * segment + 512 * block + numpy.arange(1024)) % 8192]
+            correlation = numpy.array([numpy.sum(window[l:l + 256] * rotated) for l in range(512)]) / 32
+            re = numpy.abs(correlation.real)
+            im = numpy.abs(correlation.imag)
+            reference[512 * block:512 * block + 512] += numpy.maximum(re, im) + numpy.minimum(re, im) / 2
+    return reference
+
+
+def test_search_against_float():
+    users = [stimulus.User(517, 30, 1.05 / 1024, 0.2, 0.25, seed=9),
+             stimulus.User(100, 20, -0.3 / 1024, 0.6, 0.1, seed=3)]
+    words, samples, clean = stimulus.make_frame(users, 6.0, 31)
+    frame = [top.unpack_sample(word) for word in words]
+    accumulator = numpy.array(search.search(frame, 1, 2), dtype=float)
+    worst = float(numpy.max(numpy.abs(accumulator - float_accumulator(frame, 1, 2))))
+    wrong = float(numpy.max(numpy.abs(accumulator - float_accumulator(frame, -1, 2))))
+    # Three transforms and the product round on the way, so the bins differ by a few LSB
+    check("search accumulator against a floating-point correlation", worst <= 12.0,
+          "hypothesis 1, two segments, worst %.1f LSB on a peak of %d" % (worst, accumulator[517]))
+    check("search comparison rejects the wrong hypothesis sign", wrong > 12.0, "worst %.1f LSB" % wrong)
+
+
 def test_cases_up_to_date():
     folder = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
     if not os.path.isdir(folder):
@@ -332,7 +376,8 @@ def test_cases_up_to_date():
 
 
 TESTS = [test_code, test_twiddles, test_transforms, test_bad_input_detected, test_nco_table, test_cordic,
-         test_loop_error, test_replay, test_schedule, test_peaks, test_table_rules, test_fifo, test_search,
+         test_loop_error, test_loop_pull_in, test_replay, test_schedule, test_peaks, test_table_rules, test_fifo, test_search,
+         test_search_against_float,
          test_cases_up_to_date]
 
 
