@@ -58,7 +58,6 @@ module desp_fft (
   logic [1:0]  data_mode;
   logic        data_second_bank;
   logic        data_spec_bank;
-  logic        data_sample;
   logic        data_acc_bank;
   logic        data_acc_first;
   logic [1:0]  work_wr_en;
@@ -103,7 +102,6 @@ module desp_fft (
     .data_mode        (data_mode),
     .data_second_bank (data_second_bank),
     .data_spec_bank   (data_spec_bank),
-    .data_sample      (data_sample),
     .data_acc_bank    (data_acc_bank),
     .data_acc_first   (data_acc_first),
     .work_wr_en       (work_wr_en),
@@ -224,10 +222,8 @@ module desp_fft (
   logic [31:0] sample_odd;
 
   always_ff @(posedge clk) begin
-    if (data_sample) begin
-      sample_even <= {frm_rd_data[15], frm_rd_data[15:8], 7'd0, frm_rd_data[7], frm_rd_data[7:0], 7'd0};
-      sample_odd  <= {frm_rd_data[31], frm_rd_data[31:24], 7'd0, frm_rd_data[23], frm_rd_data[23:16], 7'd0};
-    end
+    sample_even <= {frm_rd_data[15], frm_rd_data[15:8], 7'd0, frm_rd_data[7], frm_rd_data[7:0], 7'd0};
+    sample_odd  <= {frm_rd_data[31], frm_rd_data[31:24], 7'd0, frm_rd_data[23], frm_rd_data[23:16], 7'd0};
   end
 
   // Code load: +16384 for chip bit 0, -16384 for chip bit 1
@@ -358,5 +354,19 @@ module desp_fft (
   end
 
   assign acc_rd_data = detect_bank_data ? acc_rd_data1 : acc_rd_data0;
+
+  // No bank reads and writes one word in one cycle
+  work0_same_word : assert property (@(posedge clk) disable iff (!rst_n)
+    !(work_rd_en[0] && work_wr_en[0] && (work_rd_addr0 == wr_addr0)));
+  work1_same_word : assert property (@(posedge clk) disable iff (!rst_n)
+    !(work_rd_en[1] && work_wr_en[1] && (work_rd_addr1 == wr_addr1)));
+  spec0_same_word : assert property (@(posedge clk) disable iff (!rst_n)
+    !(spec_rd_en[0] && spec_wr_en[0] && (spec_rd_addr0 == wr_addr0)));
+  spec1_same_word : assert property (@(posedge clk) disable iff (!rst_n)
+    !(spec_rd_en[1] && spec_wr_en[1] && (spec_rd_addr1 == wr_addr1)));
+  acc0_same_word : assert property (@(posedge clk) disable iff (!rst_n)
+    !(acc_port_rd_en[0] && acc_port_wr_en[0] && (acc_port_rd_word == acc_port_wr_word)));
+  acc1_same_word : assert property (@(posedge clk) disable iff (!rst_n)
+    !(acc_port_rd_en[1] && acc_port_wr_en[1] && (acc_port_rd_word == acc_port_wr_word)));
 
 endmodule

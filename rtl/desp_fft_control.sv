@@ -36,7 +36,6 @@ module desp_fft_control (
   output logic [1:0]  data_mode,
   output logic        data_second_bank,
   output logic        data_spec_bank,
-  output logic        data_sample,
   output logic        data_acc_bank,
   output logic        data_acc_first,
 
@@ -253,10 +252,14 @@ module desp_fft_control (
     if (!rst_n) begin
       pipe_valid   <= '0;
       frm_rd_en    <= 1'b0;
+      frm_rd_bank  <= 3'd0;
+      frm_rd_word  <= 9'd0;
       pipe_spec_en <= 2'b00;
     end else begin
       pipe_valid   <= {pipe_valid[DEPTH-1:0], issue_valid};
       frm_rd_en    <= issue_frm;
+      frm_rd_bank  <= issue_frm_bank;
+      frm_rd_word  <= issue_frm_word;
       pipe_spec_en <= issue_valid ? issue_spec_en : 2'b00;
     end
   end
@@ -266,8 +269,6 @@ module desp_fft_control (
     pipe_chip_first  <= issue_chip_first;
     pipe_chip_second <= issue_chip_second;
     pipe_code_zero   <= issue_code_zero;
-    frm_rd_bank      <= issue_frm_bank;
-    frm_rd_word      <= issue_frm_word;
     spec_rd_addr0    <= spec_position[9:1];
     spec_rd_addr1    <= spec_position[9:1];
     twiddle_index    <= issue_twiddle;
@@ -301,7 +302,6 @@ module desp_fft_control (
 
   assign data_second_bank = pipe[2].second_bank;
   assign data_spec_bank   = pipe[2].spec_bank;
-  assign data_sample      = pipe_valid[2] && (pipe[2].kind == KIND_SAMPLE);
   assign data_acc_bank    = pipe[4].bin[0];
   assign data_acc_first   = pipe[4].first_segment;
 

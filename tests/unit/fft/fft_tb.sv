@@ -283,6 +283,21 @@ module fft_tb;
     rst_n = 1'b1;
     repeat (2) @(negedge clk);
 
+    // Bad input on purpose: detect reads and writes one word in one cycle
+    if ($test$plusargs("collide")) begin
+      @(negedge clk);
+      acc_rd_en   = 1'b1;
+      acc_rd_bin  = 10'd6;
+      acc_wr_en   = 1'b1;
+      acc_wr_bin  = 10'd6;
+      @(negedge clk);
+      acc_rd_en = 1'b0;
+      acc_wr_en = 1'b0;
+      repeat (2) @(negedge clk);
+      $display("BENCH FAIL same-word access not flagged");
+      $finish;
+    end
+
     // Leave stale sums in the accumulator, which the first segment must overwrite
     for (int n = 0; n < 1024; n++) begin
       acc_write(n, 32'hA5000000 + 32'(n * 977));

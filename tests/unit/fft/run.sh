@@ -58,5 +58,11 @@ for case in "users 1 0 2" "users 5 -2 3" "users 3 127 1" "full 7 -5 1" "full 9 -
   grep "^FIGURE" "$out/$name.log"
 done
 
+# The engine's own same-word assertion must fire on detect's colliding access
+"$out/fft_tb/Vfft_tb" +collide +vectors="$out/vectors/fft_users_seed1_hyp0_seg2" > "$out/fft_collide.log" 2>&1
+collision=$?
+grep -q "acc0_same_word" "$out/fft_collide.log" && [ $collision -ne 0 ]
+report fft_same_word_flagged $?
+
 echo "$failures failed"
 [ $failures -eq 0 ]
