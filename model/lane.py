@@ -111,7 +111,9 @@ class DespreadResult:
     pass
 
 
-def despread(residuals, phase, frequency, kp, ki, lock_threshold):
+def despread(residuals, phase, frequency, kp, ki, lock_threshold, accumulate_wrap_step=False):
+    # accumulate_wrap_step is not the plan's rule: it sums the per-symbol steps
+    # instead, for the loop study only
     # residuals[r] is the residual of read index r, the lane reads sample (phase + r) mod 8192
     w = wrap_index(phase)
     wrap_symbol = None if w is None else w >> 8
@@ -179,6 +181,10 @@ def despread(residuals, phase, frequency, kp, ki, lock_threshold):
 
         if i >= 1:
             d, angle = wrap_step(short[0], short[i])
+            if accumulate_wrap_step:
+                step_angle = wrap_step(short[i - 1], short[i])[1]
+                accumulated = step_angle if i == 1 else accumulated + step_angle
+                angle = wrap(accumulated, 16)
             deltas.append((i, d, angle))
             ready = CHIPS_PER_SYMBOL * i + CHIPS_PER_SYMBOL - 1 + CORDIC_LATENCY
             if w is not None and ready <= w:
