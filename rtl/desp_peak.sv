@@ -53,6 +53,7 @@ module desp_peak (
     D_IDLE,
     D_SUM,
     D_SUM_DRAIN,
+    D_MEAN,
     D_MULTIPLY,
     D_LEVEL,
     D_READ,
@@ -86,17 +87,31 @@ module desp_peak (
 
   // First scan
   logic [10:0] sum_bin;
-  logic [1:0]  sum_valid;
-  logic [23:0] sum_low;
-  logic [17:0] sum_high;
-  logic        sum_carry;
-  logic [7:0]  sum_top_byte;
-  logic        sum_high_valid;
-  logic [24:0] sum_low_next;
+  logic [2:0]  sum_valid;
+  logic [31:0] acc_data;
+  logic [13:0] sum_part0;
+  logic [13:0] sum_part1;
+  logic [13:0] sum_part2;
+  logic [14:0] sum_part0_next;
+  logic [14:0] sum_part1_next;
+  logic        sum_carry0;
+  logic        sum_carry1;
+  logic [17:0] sum_upper;
+  logic [3:0]  sum_top;
+  logic        sum_valid1;
+  logic        sum_valid2;
   logic [31:0] mean;
 
   // Threshold
+  logic [31:0] mean_held;
   logic [39:0] product;
+  logic [39:0] product_shifted;
+  logic [31:0] addend;
+  logic [14:0] product_part0_next;
+  logic [14:0] product_part1_next;
+  logic [25:0] upper_shifted;
+  logic        multiply_carry;
+  logic [1:0]  multiply_part;
   logic [2:0]  multiply_bit;
   logic [35:0] level;
 
@@ -144,10 +159,18 @@ module desp_peak (
   logic [7:0]  report_addr;
 
   // First scan sum
-  // The 42-bit sum is kept as a 24-bit low part and an 18-bit high part
-  // whose carry is added one cycle later.
-  assign sum_low_next = {1'b0, sum_low} + {1'b0, acc_rd_data[23:0]};
-  assign mean         = {sum_high, sum_low[23:10]};
+  // The 42-bit sum is kept in three 14-bit parts, each of which adds the
+  // carry of the part below one cycle later, so that no carry chain is
+  // longer than 14 bits.
+  assign sum_part0_next = {1'b0, sum_part0} + {1'b0, acc_data[13:0]};
+  assign sum_part1_next = {1'b0, sum_part1} + {1'b0, sum_upper[13:0]} + {14'd0, sum_carry0};
+  assign mean           = {sum_part2, sum_part1, sum_part0[13:10]};
+
+  // Threshold product, most significant bit of the threshold first
+  // Each shift-and-add step takes three cycles, one for each 14-bit part.
+  assign product_shifted    = {product[38:0], 1'b0};
+  assign product_part0_next = {1'b0, product_shifted[13:0]} + {1'b0, addend[13:0]};
+  assign product_part1_next = {1'b0, upper_shifted[13:0]} + {1'b0, addend[27:14]} + {14'd0, multiply_carry};
 
   // Second scan values
   assign entry_state = tbl_rd_data[13:12];
@@ -163,12 +186,22 @@ module desp_peak (
       detect_state   <= D_IDLE;
       detect_done    <= 1'b0;
       sum_bin        <= 11'd0;
-      sum_valid      <= 2'b00;
-      sum_low        <= 24'd0;
-      sum_high       <= 18'd0;
-      sum_carry      <= 1'b0;
-      sum_top_byte   <= 8'd0;
-      sum_high_valid <= 1'b0;
+      sum_valid      <= 3'b000;
+      acc_data       <= 32'd0;
+      mean_held      <= 32'd0;
+      addend         <= 32'd0;
+      upper_shifted  <= 26'd0;
+      multiply_carry <= 1'b0;
+      multiply_part  <= 2'd0;
+      sum_part0      <= 14'd0;
+      sum_part1      <= 14'd0;
+      sum_part2      <= 14'd0;
+      sum_carry0     <= 1'b0;
+      sum_carry1     <= 1'b0;
+      sum_upper      <= 18'd0;
+      sum_top        <= 4'd0;
+      sum_valid1     <= 1'b0;
+      sum_valid2     <= 1'b0;
       product        <= 40'd0;
       multiply_bit   <= 3'd7;
       level          <= 36'd0;
@@ -207,18 +240,23 @@ module desp_peak (
       acc_wr_en      <= 1'b0;
 
       // Sum pipeline, running under the first scan
-      sum_valid <= {sum_valid[0], acc_rd_en & ((detect_state == D_SUM) | (detect_state == D_SUM_DRAIN))};
-      if (sum_valid[1]) begin
-        sum_low      <= sum_low_next[23:0];
-        sum_carry    <= sum_low_next[24];
-        sum_top_byte <= acc_rd_data[31:24];
-      end else begin
-        sum_carry    <= 1'b0;
-        sum_top_byte <= 8'd0;
+      // Read data are registered once before the adder
+      acc_data  <= acc_rd_data;
+      sum_valid <= {sum_valid[1:0], acc_rd_en & ((detect_state == D_SUM) | (detect_state == D_SUM_DRAIN))};
+      sum_valid1 <= sum_valid[2];
+      sum_valid2 <= sum_valid1;
+      if (sum_valid[2]) begin
+        sum_part0  <= sum_part0_next[13:0];
+        sum_carry0 <= sum_part0_next[14];
+        sum_upper  <= acc_data[31:14];
       end
-      sum_high_valid <= sum_valid[1];
-      if (sum_high_valid) begin
-        sum_high <= sum_high + {10'd0, sum_top_byte} + {17'd0, sum_carry};
+      if (sum_valid1) begin
+        sum_part1  <= sum_part1_next[13:0];
+        sum_carry1 <= sum_part1_next[14];
+        sum_top    <= sum_upper[17:14];
+      end
+      if (sum_valid2) begin
+        sum_part2 <= sum_part2 + {10'd0, sum_top} + {13'd0, sum_carry1};
       end
 
       // Lookup read pipeline
@@ -230,8 +268,9 @@ module desp_peak (
         D_IDLE: begin
           if (detect_start) begin
             sum_bin      <= 11'd0;
-            sum_low      <= 24'd0;
-            sum_high     <= 18'd0;
+            sum_part0    <= 14'd0;
+            sum_part1    <= 14'd0;
+            sum_part2    <= 14'd0;
             detect_state <= D_SUM;
           end
         end
@@ -247,22 +286,44 @@ module desp_peak (
         end
 
         D_SUM_DRAIN: begin
-          // Two cycles of read latency and one of carry
+          // Two cycles of read latency, the capture register and two carries
           sum_bin <= sum_bin + 11'd1;
-          if (sum_bin == 11'd4) begin
-            product      <= 40'd0;
-            multiply_bit <= 3'd7;
-            detect_state <= D_MULTIPLY;
+          if (sum_bin == 11'd6) begin
+            detect_state <= D_MEAN;
           end
         end
 
+        D_MEAN: begin
+          mean_held    <= mean;
+          addend       <= threshold[7] ? mean : 32'd0;
+          product       <= 40'd0;
+          multiply_bit  <= 3'd7;
+          multiply_part <= 2'd0;
+          detect_state  <= D_MULTIPLY;
+        end
+
         D_MULTIPLY: begin
-          // Shift and add, most significant bit of the threshold first
-          product      <= {product[38:0], 1'b0} + (threshold[multiply_bit] ? {8'd0, mean} : 40'd0);
-          multiply_bit <= multiply_bit - 3'd1;
-          if (multiply_bit == 3'd0) begin
-            detect_state <= D_LEVEL;
-          end
+          multiply_part <= multiply_part + 2'd1;
+          case (multiply_part)
+            2'd0: begin
+              product[13:0]  <= product_part0_next[13:0];
+              multiply_carry <= product_part0_next[14];
+              upper_shifted  <= product_shifted[39:14];
+            end
+            2'd1: begin
+              product[27:14] <= product_part1_next[13:0];
+              multiply_carry <= product_part1_next[14];
+            end
+            default: begin
+              product[39:28] <= upper_shifted[25:14] + {8'd0, addend[31:28]} + {11'd0, multiply_carry};
+              multiply_part  <= 2'd0;
+              multiply_bit   <= multiply_bit - 3'd1;
+              addend         <= threshold[multiply_bit - 3'd1] ? mean_held : 32'd0;
+              if (multiply_bit == 3'd0) begin
+                detect_state <= D_LEVEL;
+              end
+            end
+          endcase
         end
 
         D_LEVEL: begin

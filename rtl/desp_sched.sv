@@ -72,6 +72,7 @@ module desp_sched #(
     PL_WAIT,
     PL_CAPTURE,
     PL_PLACE,
+    PL_START,
     PL_CHECK,
     PL_JUDGE,
     PL_DONE
@@ -129,6 +130,7 @@ module desp_sched #(
   logic [12:0]      offset;
   logic [9:0]       lane_read_phase;
   logic             lane_has_read;
+  logic [9:0]       place_phase;
   logic [LANES-1:0] bank_clash;
   logic [LANES-1:0] start_clash;
   logic [12:0]      distance [LANES];
@@ -143,6 +145,8 @@ module desp_sched #(
 
   logic             stat_write;
   logic [LANE_BITS-1:0] write_lane;
+  logic [LANE_BITS-1:0] write_pick;
+  logic [LANE_BITS-1:0] lane_pick;
   logic [LANE_BITS-1:0] stat_lane;
   logic [LANE_BITS-1:0] cancel_lane;
 
@@ -367,8 +371,13 @@ module desp_sched #(
   end
 
   // Planner
-  assign lane_has_read   = next_valid[lane] | desp_valid[lane];
-  assign lane_read_phase = next_valid[lane] ? next_phase[lane] : desp_phase[lane];
+  // Lane indexes are held inside the arrays, so that the lane count need not
+  // be a power of 2
+  assign lane_pick  = (lane < LANE_BITS'(LANES)) ? lane : '0;
+  assign write_pick = (write_lane < LANE_BITS'(LANES)) ? write_lane : '0;
+
+  assign lane_has_read   = next_valid[lane_pick] | desp_valid[lane_pick];
+  assign lane_read_phase = next_valid[lane_pick] ? next_phase[lane_pick] : desp_phase[lane_pick];
 
   always_comb begin
     for (int j = 0; j < LANES; j++) begin
@@ -386,6 +395,7 @@ module desp_sched #(
       lane        <= '0;
       plan_user   <= 7'd0;
       plan_phase  <= 10'd0;
+      place_phase <= 10'd0;
       candidate   <= 9'd0;
       offset      <= 13'd0;
       placed      <= '0;
@@ -463,14 +473,19 @@ module desp_sched #(
             plan_ready <= 1'b1;
             plan_state <= PL_DONE;
           end else if (!lane_has_read) begin
-            next_start[lane] <= 8'd0;
+            next_start[lane_pick] <= 8'd0;
             lane             <= lane + 1'b1;
           end else begin
-            // Only starts of the read phase's parity give an even offset
-            candidate  <= {8'd0, lane_read_phase[0]};
-            offset     <= {12'd0, lane_read_phase[0]} - {3'd0, lane_read_phase};
-            plan_state <= PL_CHECK;
+            place_phase <= lane_read_phase;
+            plan_state  <= PL_START;
           end
+        end
+
+        PL_START: begin
+          // Only starts of the read phase's parity give an even offset
+          candidate  <= {8'd0, place_phase[0]};
+          offset     <= {12'd0, place_phase[0]} - {3'd0, place_phase};
+          plan_state <= PL_CHECK;
         end
 
         PL_CHECK: begin
@@ -484,9 +499,9 @@ module desp_sched #(
 
         PL_JUDGE: begin
           if (bank_clash == '0 && start_clash == '0 && near == '0) begin
-            next_start[lane]  <= candidate[7:0];
-            next_offset[lane] <= offset;
-            placed[lane]      <= 1'b1;
+            next_start[lane_pick]  <= candidate[7:0];
+            next_offset[lane_pick] <= offset;
+            placed[lane_pick]      <= 1'b1;
             lane              <= lane + 1'b1;
             plan_state        <= PL_PLACE;
           end else begin
@@ -544,21 +559,21 @@ module desp_sched #(
       W_WORD0: begin
         tbl_wr_en = 1'b1;
         if (stat_write) begin
-          tbl_addr  = {desp_user[write_lane], 1'b0};
-          tbl_wdata = {result_amp[write_lane], 2'b00, STATE_DESPREAD, 1'b0,
-                       desp_lock[write_lane], desp_phase[write_lane]};
+          tbl_addr  = {desp_user[write_pick], 1'b0};
+          tbl_wdata = {result_amp[write_pick], 2'b00, STATE_DESPREAD, 1'b0,
+                       desp_lock[write_pick], desp_phase[write_pick]};
         end else begin
           // Only the byte that holds the state is written
-          tbl_addr  = {cancel_user[write_lane], 1'b0};
+          tbl_addr  = {cancel_user[write_pick], 1'b0};
           tbl_mask  = 4'b0010;
           tbl_wdata = {16'd0, 2'b00, STATE_CANCELLED, 1'b0,
-                       cancel_lock[write_lane], cancel_phase[write_lane]};
+                       cancel_lock[write_pick], cancel_phase[write_pick]};
         end
       end
       W_WORD1: begin
         tbl_wr_en = 1'b1;
-        tbl_addr  = {desp_user[write_lane], 1'b1};
-        tbl_wdata = {desp_hyp[write_lane], result_freq[write_lane]};
+        tbl_addr  = {desp_user[write_pick], 1'b1};
+        tbl_wdata = {desp_hyp[write_pick], result_freq[write_pick]};
       end
       default: begin
       end

@@ -202,20 +202,33 @@ module desp_users (
   end
 
   logic [127:0] used;
+  logic         count_up;
+  logic         count_down;
 
   assign track_was_used = used[track_index];
 
+  // The count follows one cycle behind the flags, for the same reason
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       used       <= 128'd0;
-      user_count <= 8'd0;
-    end else if (track_valid) begin
-      used[track_index] <= track_used;
-      if (track_used && !track_was_used) begin
-        user_count <= user_count + 8'd1;
-      end else if (!track_used && track_was_used) begin
-        user_count <= user_count - 8'd1;
+      count_up   <= 1'b0;
+      count_down <= 1'b0;
+    end else begin
+      count_up   <= track_valid & track_used & ~track_was_used;
+      count_down <= track_valid & ~track_used & track_was_used;
+      if (track_valid) begin
+        used[track_index] <= track_used;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      user_count <= 8'd0;
+    end else if (count_up) begin
+      user_count <= user_count + 8'd1;
+    end else if (count_down) begin
+      user_count <= user_count - 8'd1;
     end
   end
 
