@@ -20,11 +20,11 @@ module desp_fft_butterfly (
   localparam logic [1:0] MODE_DIF = 2'd0;
   localparam logic [1:0] MODE_DIT = 2'd1;
 
-  function automatic logic signed [15:0] sat16(input logic signed [19:0] value);
-    if (value > 20'sd32767) begin
+  function automatic logic signed [15:0] sat16(input logic signed [33:0] value);
+    if (value > 34'sd32767) begin
       return 16'sh7FFF;
     end
-    if (value < -20'sd32768) begin
+    if (value < -34'sd32768) begin
       return -16'sh8000;
     end
     return value[15:0];
@@ -164,35 +164,17 @@ module desp_fft_butterfly (
     sum_hold_im <= part_hold_im;
   end
 
-  // Shift, add and saturate
-  logic signed [19:0] dif_re;
-  logic signed [19:0] dif_im;
+  // Shift, add and saturate. With |b| below 46,341 and |W| below 32,768 the
+  // inverse's u fits in 17 bits, so it is cut from the sum without a clamp.
   logic signed [19:0] u_re;
   logic signed [19:0] u_im;
-  logic signed [19:0] product_re;
-  logic signed [19:0] product_im;
   logic signed [19:0] dit_sum_re;
   logic signed [19:0] dit_sum_im;
   logic signed [19:0] dit_difference_re;
   logic signed [19:0] dit_difference_im;
 
-  // Products that overflow 20 bits after the shift saturate all the same
-  function automatic logic signed [19:0] clip20(input logic signed [33:0] value);
-    if (value > 34'sd262143) begin
-      return 20'sd262143;
-    end
-    if (value < -34'sd262144) begin
-      return -20'sd262144;
-    end
-    return value[19:0];
-  endfunction
-
-  assign dif_re     = clip20(sum_re >>> 16);
-  assign dif_im     = clip20(sum_im >>> 16);
-  assign u_re       = clip20(sum_re >>> 15);
-  assign u_im       = clip20(sum_im >>> 15);
-  assign product_re = clip20(sum_re >>> 6);
-  assign product_im = clip20(sum_im >>> 6);
+  assign u_re = 20'(sum_re >>> 15);
+  assign u_im = 20'(sum_im >>> 15);
 
   assign dit_sum_re        = (20'(sum_hold_re) + u_re + 20'sd1) >>> 1;
   assign dit_sum_im        = (20'(sum_hold_im) + u_im + 20'sd1) >>> 1;
@@ -204,12 +186,12 @@ module desp_fft_butterfly (
     if (sum_mode == MODE_DIF) begin
       out_a <= {16'((sum_hold_im + 17'sd1) >>> 1), 16'((sum_hold_re + 17'sd1) >>> 1)};
     end else begin
-      out_a <= {sat16(dit_sum_im), sat16(dit_sum_re)};
+      out_a <= {sat16(34'(dit_sum_im)), sat16(34'(dit_sum_re))};
     end
     case (sum_mode)
-      MODE_DIF: out_b <= {sat16(dif_im), sat16(dif_re)};
-      MODE_DIT: out_b <= {sat16(dit_difference_im), sat16(dit_difference_re)};
-      default:  out_b <= {sat16(product_im), sat16(product_re)};
+      MODE_DIF: out_b <= {sat16(sum_im >>> 16), sat16(sum_re >>> 16)};
+      MODE_DIT: out_b <= {sat16(34'(dit_difference_im)), sat16(34'(dit_difference_re))};
+      default:  out_b <= {sat16(sum_im >>> 6), sat16(sum_re >>> 6)};
     endcase
   end
 

@@ -31,6 +31,9 @@ def write(path, lines):
 def make_frame(kind, seed):
     generator = random.Random(seed)
     frame = []
+    if kind == "dc":
+        # A constant at full scale, whose product with the code spectrum clamps
+        return [(127, -128)] * 8192
     if kind == "full":
         # Full-scale noise, to drive the saturating steps
         for _ in range(8192):
@@ -55,7 +58,7 @@ def make_frame(kind, seed):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("directory")
-    parser.add_argument("--frame", choices=["users", "full"], default="users")
+    parser.add_argument("--frame", choices=["users", "full", "dc"], default="users")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--hyp", type=int, default=0)
     parser.add_argument("--segments", type=int, default=1)

@@ -47,7 +47,7 @@ build fft_tb rtl/desp_code.sv rtl/desp_fft_twiddle.sv rtl/desp_fft_butterfly.sv 
   rtl/desp_fft_control.sv rtl/desp_fft.sv rtl/sram_512x32.sv \
   tests/unit/fft/sky130_sram_2kbyte_1rw1r_32x512_8.sv tests/unit/fft/fft_tb.sv
 report fft_tb.build $?
-for case in "users 1 0 2" "users 5 -2 3" "users 3 127 1" "full 7 -5 1" "full 9 -128 1"; do
+for case in "users 1 0 2" "users 5 -2 3" "users 3 127 1" "full 7 -5 1" "full 9 -128 1" "dc 1 0 1" "dc 1 -3 1"; do
   set -- $case
   name="fft_$1_seed$2_hyp$3_seg$4"
   vectors="$out/vectors/$name"
