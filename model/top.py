@@ -154,4 +154,12 @@ def run_frame(samples, config, table_in=None, lanes=5, frame_count=0, tready=alw
     result.iterations = iterations
     result.frame = frame
     result.config = config
+    result.figures = {
+        "reports": len(reports),
+        "symbols": len(symbols),
+        "passes": len(passes),
+        "iterations": len(iterations),
+        "symbols_dropped": counters["symbols_dropped"],
+        "peaks_dropped": counters["peaks_dropped"],
+    }
     return result
