@@ -81,8 +81,7 @@ module desp_seq (
     S_SEARCH,
     S_DETECT,
     S_REPORT,
-    S_PASS,
-    S_FRAME_DONE
+    S_PASS
   } state_t;
 
   state_t state;
@@ -94,6 +93,8 @@ module desp_seq (
   logic [15:0] framing_errors;
   logic        stop_now;
   logic        start_now;
+  logic        frame_end;
+  state_t      after_frame;
 
   logic [TAIL-1:0] ingest_tail;
   logic [TAIL-1:0] fft_tail;
@@ -107,6 +108,12 @@ module desp_seq (
   // Commands of one CMD write are taken in the order start, stop, clear
   assign start_now = cmd_start & ~cmd_stop;
   assign stop_now  = cmd_stop;
+
+  // End of a frame: after a report step that found nobody, or after the
+  // passes of the last iteration
+  assign frame_end = ((state == S_REPORT) & report_done & ~found) |
+                     ((state == S_PASS) & sched_done & ({1'b0, iteration} + 5'd1 >= {1'b0, cfg_max_iter}));
+  assign after_frame = (running | start_now) & ~stop_now ? S_INGEST : S_IDLE;
 
   // Frame state machine
   always_ff @(posedge clk) begin
@@ -124,9 +131,6 @@ module desp_seq (
       report_start   <= 1'b0;
       sched_start    <= 1'b0;
       fresh_clear    <= 1'b0;
-      evt_frame_done <= 1'b0;
-      frames_done    <= 16'd0;
-      frame_number   <= 12'd0;
     end else begin
       cfg_req        <= 1'b0;
       fft_start      <= 1'b0;
@@ -134,7 +138,6 @@ module desp_seq (
       report_start   <= 1'b0;
       sched_start    <= 1'b0;
       fresh_clear    <= 1'b0;
-      evt_frame_done <= 1'b0;
 
       if (cmd_start) begin
         running <= 1'b1;
@@ -147,7 +150,7 @@ module desp_seq (
         S_CLEAR: begin
           clr_addr <= clr_addr + 8'd1;
           if (clr_addr == 8'd255) begin
-            state <= (running | start_now) & ~stop_now ? S_INGEST : S_IDLE;
+            state <= after_frame;
           end
         end
 
@@ -213,7 +216,7 @@ module desp_seq (
               sched_start <= 1'b1;
               state       <= S_PASS;
             end else begin
-              state <= S_FRAME_DONE;
+              state <= after_frame;
             end
           end
         end
@@ -228,18 +231,9 @@ module desp_seq (
               fft_start   <= 1'b1;
               state       <= S_SEARCH;
             end else begin
-              state <= S_FRAME_DONE;
+              state <= after_frame;
             end
           end
-        end
-
-        S_FRAME_DONE: begin
-          evt_frame_done <= 1'b1;
-          frame_number   <= frame_number + 12'd1;
-          if (frames_done != 16'hFFFF) begin
-            frames_done <= frames_done + 16'd1;
-          end
-          state <= (running | start_now) & ~stop_now ? S_INGEST : S_IDLE;
         end
 
         default: begin
@@ -297,6 +291,23 @@ module desp_seq (
   assign fft_en    = fft_phase | (|fft_tail);
   assign peak_en   = peak_phase | (|peak_tail);
   assign out_en    = out_phase | (|out_tail);
+
+  // Frame counters
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      evt_frame_done <= 1'b0;
+      frames_done    <= 16'd0;
+      frame_number   <= 12'd0;
+    end else begin
+      evt_frame_done <= frame_end;
+      if (frame_end) begin
+        frame_number <= frame_number + 12'd1;
+        if (frames_done != 16'hFFFF) begin
+          frames_done <= frames_done + 16'd1;
+        end
+      end
+    end
+  end
 
   // Framing errors
   always_ff @(posedge clk) begin
