@@ -133,6 +133,7 @@ module desp_lane (
     IDLE,
     DRAIN,
     SWAP,
+    DERIVE,
     START,
     SETUP,
     RUN
@@ -165,6 +166,9 @@ module desp_lane (
           end
         end
         SWAP: begin
+          state <= DERIVE;
+        end
+        DERIVE: begin
           state <= START;
         end
         START: begin
@@ -209,22 +213,31 @@ module desp_lane (
     end
   end
 
-  // Read order and the cancel user's start
+  // Read order and the cancel user's start, registered for the set-up
   logic [12:0] read_phase;
   logic [12:0] read_wrap;
   logic        read_wrap_valid;
   logic [12:0] cancel_start;
   logic [12:0] cancel_wrap;
   logic        cancel_from_wrap;
+  logic [12:0] start_chip;
+  logic [12:0] sample0_chip;
 
-  assign read_phase       = desp_valid ? desp_phase : cancel_phase;
-  assign read_wrap        = 13'd0 - read_phase;
-  assign read_wrap_valid  = (read_phase != 13'd0);
-  assign cancel_start     = cancel_valid ? (read_phase - cancel_phase) : 13'd0;
-  assign cancel_wrap      = 13'd0 - cancel_phase;
-  assign cancel_from_wrap = (cancel_phase != 13'd0)
-                         && (cancel_wrap[12:8] == cancel_start[12:8])
-                         && (cancel_wrap[7:0] <= cancel_start[7:0]);
+  assign read_phase   = desp_valid ? desp_phase : cancel_phase;
+  assign start_chip   = cancel_valid ? (read_phase - cancel_phase) : 13'd0;
+  assign sample0_chip = 13'd0 - cancel_phase;
+
+  always_ff @(posedge clk) begin
+    if (state == DERIVE) begin
+      read_wrap        <= 13'd0 - read_phase;
+      read_wrap_valid  <= (read_phase != 13'd0);
+      cancel_start     <= start_chip;
+      cancel_wrap      <= sample0_chip;
+      cancel_from_wrap <= (cancel_phase != 13'd0)
+                       && (sample0_chip[12:8] == start_chip[12:8])
+                       && (sample0_chip[7:0] <= start_chip[7:0]);
+    end
+  end
 
   logic start;
 
@@ -303,6 +316,12 @@ module desp_lane (
     end
   endfunction
 
+  // A second copy feeds the despreading, so the port register drives only the pin
+  logic [15:0] residual_next;
+  logic [15:0] residual_copy;
+
+  assign residual_next = {residual(smp_data_pin[15:8], regen_q), residual(smp_data_pin[7:0], regen_i)};
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       res_valid <= 1'b0;
@@ -310,8 +329,14 @@ module desp_lane (
     end else begin
       res_valid <= take && cancel_valid;
       if (take) begin
-        res_data <= {residual(smp_data_pin[15:8], regen_q), residual(smp_data_pin[7:0], regen_i)};
+        res_data <= residual_next;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take) begin
+      residual_copy <= residual_next;
     end
   end
 
@@ -333,7 +358,7 @@ module desp_lane (
     .read_wrap_valid  (read_wrap_valid),
     .ready            (despread_ready),
     .take             (take),
-    .residual         (res_data),
+    .residual         (residual_copy),
     .frequency_valid  (frequency_valid),
     .frequency_next   (frequency_next),
     .delta_valid      (delta_valid),

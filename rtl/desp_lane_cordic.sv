@@ -1,7 +1,7 @@
 // Vectoring CORDIC: angle of (x, y) with x >= 0, in units of 2^-16 cycle.
-// Sixteen micro-rotations, two a cycle, so the angle is out eight cycles
-// after start. Each rotation turns the vector towards the x axis by
-// atan(2^-i) and adds that angle with the opposite sign.
+// Sixteen micro-rotations, one a cycle, so the angle is out 17 cycles after
+// start. Each rotation turns the vector towards the x axis by atan(2^-i) and
+// adds that angle with the opposite sign.
 module desp_lane_cordic (
   input  logic               clk,
   input  logic               rst_n,
@@ -37,61 +37,38 @@ module desp_lane_cordic (
   logic signed [26:0] x;
   logic signed [26:0] y;
   logic signed [16:0] z;
-  logic [2:0]         pair;
+  logic [3:0]         count;
   logic               busy;
 
-  // First rotation of the pair
-  logic [3:0]         first;
-  logic signed [26:0] x_mid;
-  logic signed [26:0] y_mid;
-  logic signed [16:0] z_mid;
-
-  assign first = {pair, 1'b0};
-
-  always_comb begin
-    if (y >= 0) begin
-      x_mid = x + (y >>> first);
-      y_mid = y - (x >>> first);
-      z_mid = z + arctan(first);
-    end else begin
-      x_mid = x - (y >>> first);
-      y_mid = y + (x >>> first);
-      z_mid = z - arctan(first);
-    end
-  end
-
-  // Second rotation
-  logic [3:0]         second;
+  // One rotation
   logic signed [26:0] x_next;
   logic signed [26:0] y_next;
   logic signed [16:0] z_next;
 
-  assign second = {pair, 1'b1};
-
   always_comb begin
-    if (y_mid >= 0) begin
-      x_next = x_mid + (y_mid >>> second);
-      y_next = y_mid - (x_mid >>> second);
-      z_next = z_mid + arctan(second);
+    if (y >= 0) begin
+      x_next = x + (y >>> count);
+      y_next = y - (x >>> count);
+      z_next = z + arctan(count);
     end else begin
-      x_next = x_mid - (y_mid >>> second);
-      y_next = y_mid + (x_mid >>> second);
-      z_next = z_mid - arctan(second);
+      x_next = x - (y >>> count);
+      y_next = y + (x >>> count);
+      z_next = z - arctan(count);
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      busy <= 1'b0;
-      pair <= '0;
-      done <= 1'b0;
+      busy  <= 1'b0;
+      count <= '0;
+      done  <= 1'b0;
     end else if (start) begin
-      busy <= 1'b1;
-      pair <= '0;
-      done <= 1'b0;
+      busy  <= 1'b1;
+      count <= '0;
+      done  <= 1'b0;
     end else if (busy) begin
-      pair <= pair + 3'd1;
-      if (pair == 3'd7) begin
+      count <= count + 4'd1;
+      if (count == 4'd15) begin
         busy <= 1'b0;
         done <= 1'b1;
       end

@@ -272,6 +272,9 @@ module desp_lane_despread (
   logic               chip1_b;
   logic               valid_b;
   logic [12:0]        index_b;
+  logic               first_b;
+  logic               last_b;
+  logic               late_b;
 
   assign res_i = residual[7:0];
   assign res_q = residual[15:8];
@@ -293,6 +296,9 @@ module desp_lane_despread (
       chip0_b <= chip0_a;
       chip1_b <= chip1_a;
       index_b <= index_a;
+      first_b <= (index_a[7:0] == 8'd0);
+      last_b  <= (index_a[7:0] == 8'd255);
+      late_b  <= (index_a[7:0] >= 8'(EARLY));
     end
   end
 
@@ -442,10 +448,10 @@ module desp_lane_despread (
   logic signed [17:0] next_i;
   logic signed [17:0] next_q;
 
-  assign main_on      = valid_b && (index_b[7:0] >= 8'(EARLY));
+  assign main_on      = valid_b && late_b;
   assign catch_on     = catch_valid_c;
-  assign symbol_first = valid_b && (index_b[7:0] == 8'd0);
-  assign symbol_end   = valid_b && (index_b[7:0] == 8'd255);
+  assign symbol_first = valid_b && first_b;
+  assign symbol_end   = valid_b && last_b;
 
   assign main0_i  = !main_on ? 17'sd0 : (chip0_b ? -17'(y_i_b) : 17'(y_i_b));
   assign main0_q  = !main_on ? 17'sd0 : (chip0_b ? -17'(y_q_b) : 17'(y_q_b));

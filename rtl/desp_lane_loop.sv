@@ -1,6 +1,6 @@
 // Frequency loop, wrap measurement and amplitude of the despread user.
-// After each symbol a shared conjugate multiplier forms P = s_i conj(s_(i-1))
-// and then D_i = s_0 conj(s_i), one a cycle. The error from P is normalised by
+// After each symbol a shared conjugate multiplier forms D_i = s_0 conj(s_i)
+// and then P = s_i conj(s_(i-1)), one a cycle. The error from P is normalised by
 // the previous symbol's size and drives the second-order filter, whose new
 // frequency word goes to the despread NCO for the next symbol. D_i, with the
 // data sign removed, goes to the CORDIC for the wrap step.
@@ -31,7 +31,7 @@ module desp_lane_loop (
   output logic               stat_lock
 );
 
-  logic [5:0] step;
+  logic [6:0] step;
   logic [4:0] index;
   logic       update;
   logic       last;
@@ -53,7 +53,7 @@ module desp_lane_loop (
     end else if (start) begin
       step <= '0;
     end else begin
-      step <= {step[4:0], symbol_done && enable};
+      step <= {step[5:0], symbol_done && enable};
     end
   end
 
@@ -68,7 +68,7 @@ module desp_lane_loop (
     end
   end
 
-  // Conjugate multiplier: a conj(b), P in the first cycle and D in the second
+  // Conjugate multiplier: a conj(b), D in the first cycle and P in the second
   logic signed [11:0] a_i;
   logic signed [11:0] a_q;
   logic signed [11:0] b_i;
@@ -78,15 +78,15 @@ module desp_lane_loop (
 
   always_comb begin
     if (step[0]) begin
-      a_i = (index == 5'd0) ? short_i : first_i;
-      a_q = (index == 5'd0) ? short_q : first_q;
-      b_i = short_i;
-      b_q = short_q;
-    end else begin
       a_i = short_i;
       a_q = short_q;
       b_i = previous_i;
       b_q = previous_q;
+    end else begin
+      a_i = (symbol_index == 5'd0) ? short_i : first_i;
+      a_q = (symbol_index == 5'd0) ? short_q : first_q;
+      b_i = short_i;
+      b_q = short_q;
     end
   end
 
@@ -135,7 +135,7 @@ module desp_lane_loop (
   logic signed [23:0] error;
 
   always_ff @(posedge clk) begin
-    if (step[0]) begin
+    if (step[1]) begin
       error <= product_re[24] ? -product_im[23:0] : product_im[23:0];
     end
   end
@@ -158,7 +158,7 @@ module desp_lane_loop (
   end
 
   always_ff @(posedge clk) begin
-    if (step[1]) begin
+    if (step[2]) begin
       if (scaled > 35'sd32767) begin
         normalised <= 16'sd32767;
       end else if (scaled < -35'sd32767) begin
@@ -174,7 +174,7 @@ module desp_lane_loop (
   logic signed [26:0] wrap_y;
 
   always_ff @(posedge clk) begin
-    if (step[1]) begin
+    if (step[0]) begin
       wrap_x <= product_re[24] ? -27'(product_re) : 27'(product_re);
       wrap_y <= product_re[24] ? -27'(product_im) : 27'(product_im);
     end
@@ -183,7 +183,7 @@ module desp_lane_loop (
   desp_lane_cordic u_cordic (
     .clk   (clk),
     .rst_n (rst_n),
-    .start (step[2]),
+    .start (step[1]),
     .x_in  (wrap_x),
     .y_in  (wrap_y),
     .angle (delta),
@@ -207,7 +207,7 @@ module desp_lane_loop (
       run            <= '0;
       lock           <= 1'b0;
     end else begin
-      if (step[2] && update) begin
+      if (step[3] && update) begin
         rate         <= rate + 24'(normalised >>> ki);
         proportional <= 24'(normalised) << kp;
         if (quiet) begin
@@ -219,7 +219,7 @@ module desp_lane_loop (
           run <= '0;
         end
       end
-      if (step[3] && update) begin
+      if (step[4] && update) begin
         frequency_next <= frequency_next + proportional + rate;
       end
     end
@@ -261,8 +261,8 @@ module desp_lane_loop (
       stat_amp   <= '0;
       stat_lock  <= 1'b0;
     end else begin
-      stat_valid <= step[5] && last;
-      if (step[5] && last) begin
+      stat_valid <= step[6] && last;
+      if (step[6] && last) begin
         stat_freq <= frequency_next;
         stat_amp  <= amplitude_sum[20:5];
         stat_lock <= lock;

@@ -1,23 +1,24 @@
-// Sequential multiply, four multiplier bits a cycle, low 24 bits of the product
+// Sequential multiply, WIDTH multiplier bits a cycle, low 24 bits of the product
 module desp_lane_mult #(
-  parameter int DIGITS = 4
+  parameter int DIGITS = 4,
+  parameter int WIDTH  = 4
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
   input  logic                  start,
   input  logic [23:0]           multiplicand,
-  input  logic [4*DIGITS-1:0]   multiplier,
+  input  logic [WIDTH*DIGITS-1:0] multiplier,
   output logic [23:0]           product,
   output logic                  done
 );
 
-  logic [23:0]         shifted;
-  logic [4*DIGITS-1:0] remaining;
-  logic [3:0]          count;
-  logic                busy;
-  logic [27:0]         partial;
+  logic [23:0]             shifted;
+  logic [WIDTH*DIGITS-1:0] remaining;
+  logic [4:0]              count;
+  logic                    busy;
+  logic [23:0]             partial;
 
-  assign partial = shifted * remaining[3:0];
+  assign partial = 24'(shifted * remaining[WIDTH-1:0]);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -26,11 +27,11 @@ module desp_lane_mult #(
       done  <= 1'b0;
     end else if (start) begin
       busy  <= 1'b1;
-      count <= 4'(DIGITS);
+      count <= 5'(DIGITS);
       done  <= 1'b0;
     end else if (busy) begin
-      count <= count - 4'd1;
-      if (count == 4'd1) begin
+      count <= count - 5'd1;
+      if (count == 5'd1) begin
         busy <= 1'b0;
         done <= 1'b1;
       end
@@ -45,9 +46,9 @@ module desp_lane_mult #(
       shifted   <= multiplicand;
       remaining <= multiplier;
     end else if (busy) begin
-      product   <= product + partial[23:0];
-      shifted   <= shifted << 4;
-      remaining <= remaining >> 4;
+      product   <= product + partial;
+      shifted   <= shifted << WIDTH;
+      remaining <= remaining >> WIDTH;
     end
   end
 

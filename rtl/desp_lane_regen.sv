@@ -49,14 +49,14 @@ module desp_lane_regen (
     RUN
   } state_t;
 
+  // The store's read register holds the next symbol's entry from the read
+  // after each boundary until the next boundary takes it.
   state_t      state;
   logic [2:0]  wait_count;
   entry_t      current;
-  entry_t      upcoming;
   entry_t      fetched;
   logic [4:0]  upcoming_symbol;
   logic        fetch_request;
-  logic [1:0]  fetch_delay;
 
   assign fetched = entry_t'(rd_data);
 
@@ -89,7 +89,7 @@ module desp_lane_regen (
 
   assign multiply_count = from_wrap ? (first_offset - wrap_offset) : first_offset;
 
-  desp_lane_mult #(.DIGITS(2)) u_start_phase (
+  desp_lane_mult #(.DIGITS(8), .WIDTH(1)) u_start_phase (
     .clk          (clk),
     .rst_n        (rst_n),
     .start        (multiply_start),
@@ -182,29 +182,22 @@ module desp_lane_regen (
   assign code_step = stage_advance || (state == CODE_STEP) || (state == CODE_TAKE);
 
   // Store reads: the first symbol, the next one, then one after each boundary
-  logic fetch_live;
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rd_en         <= 1'b0;
       fetch_request <= 1'b0;
-      fetch_live    <= 1'b0;
-      fetch_delay   <= '0;
     end else begin
-      rd_en       <= 1'b0;
-      fetch_live  <= 1'b0;
-      fetch_delay <= {fetch_delay[0], fetch_live};
+      rd_en <= 1'b0;
       if (start && enable) begin
         rd_en     <= 1'b1;
         rd_symbol <= first_symbol;
       end
-      if (state == READ_FIRST && wait_count == 3'd0) begin
+      if (state == READ_FIRST && wait_count == 3'd2) begin
         rd_en     <= 1'b1;
         rd_symbol <= first_symbol + 5'd1;
       end
       if (fetch_request) begin
         rd_en         <= 1'b1;
-        fetch_live    <= 1'b1;
         rd_symbol     <= upcoming_symbol;
         fetch_request <= 1'b0;
       end
@@ -216,18 +209,12 @@ module desp_lane_regen (
 
   always_ff @(posedge clk) begin
     if (state == READ_FIRST && wait_count == 3'd2) begin
-      current <= fetched;
-    end
-    if (state == READ_NEXT && wait_count == 3'd2) begin
-      upcoming        <= fetched;
+      current         <= fetched;
       upcoming_symbol <= first_symbol + 5'd1;
     end
     if (stage_advance && boundary) begin
-      current         <= upcoming;
+      current         <= fetched;
       upcoming_symbol <= upcoming_symbol + 5'd1;
-    end
-    if (fetch_delay[1]) begin
-      upcoming <= fetched;
     end
   end
 
@@ -247,7 +234,7 @@ module desp_lane_regen (
       chip1      <= chip0;
       chip0      <= code_chip;
       if (boundary) begin
-        phase <= upcoming.phase;
+        phase <= fetched.phase;
       end else if (read_wrap_valid && read_next == read_wrap) begin
         phase <= wrap_phase;
       end else begin

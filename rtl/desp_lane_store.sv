@@ -27,9 +27,6 @@ module desp_lane_store (
   // Write address
   logic [4:0]  reuse_symbol;
   logic [5:0]  wr_target;
-  logic        wr_pending;
-  logic [5:0]  wr_entry;
-  logic [95:0] wr_word;
 
   assign reuse_symbol = first_symbol + wr_symbol;
   assign wr_target    = (wr_symbol == 5'd0) ? free_entry : cancel_map[reuse_symbol];
@@ -54,26 +51,11 @@ module desp_lane_store (
     end
   end
 
-  // Entries, written a cycle after the request
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      wr_pending <= 1'b0;
-    end else begin
-      wr_pending <= wr_en;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (wr_en) begin
-      wr_entry <= wr_target;
-      wr_word  <= wr_data;
-    end
-  end
-
+  // Entries
   always_ff @(posedge clk) begin
     for (int e = 0; e < ENTRIES; e++) begin
-      if (wr_pending && wr_entry == 6'(e)) begin
-        entry[e] <= wr_word;
+      if (wr_en && wr_target == 6'(e)) begin
+        entry[e] <= wr_data;
       end
     end
   end
