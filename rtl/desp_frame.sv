@@ -36,7 +36,6 @@ module desp_frame #(
 
   logic [7:0]       lane_issue_bank   [LANES];
   logic [8:0]       lane_issue_word   [LANES];
-  logic [LANES-1:0] lane_issue_valid;
   logic [LANES-1:0] lane_return_valid;
   logic [15:0]      lane_return_select [LANES];
   logic [7:0]       lane_write_bank   [LANES];
@@ -111,7 +110,6 @@ module desp_frame #(
       .start_window    (start_window),
       .pass_cycle      (pass_cycle[7:0]),
       .finished        (lane_finished[k]),
-      .issue_valid     (lane_issue_valid[k]),
       .issue_bank      (lane_issue_bank[k]),
       .issue_word      (lane_issue_word[k]),
       .return_valid    (lane_return_valid[k]),

@@ -14,7 +14,6 @@ module desp_frame_lane (
   input  logic        start_window,
   input  logic [7:0]  pass_cycle,
   output logic        finished,
-  output logic        issue_valid,
   output logic [7:0]  issue_bank,
   output logic [8:0]  issue_word,
   output logic        return_valid,
@@ -31,6 +30,7 @@ module desp_frame_lane (
   logic [7:0]  start;
   logic [12:0] phase;
   logic        begin_read;
+  logic        issue_valid;
   logic [12:0] issue_index;
   logic [12:0] issue_count;
   logic        issue_last;

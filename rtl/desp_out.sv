@@ -46,6 +46,9 @@ module desp_out #(
   logic [47:0]      merged;
   logic             merged_last;
   logic             offered;
+  logic             room_last;
+  logic             room_plain;
+  logic [LANES-1:0] lane_accept;
   logic             accept;
   logic             drop;
   logic [3:0]       report_count;
@@ -92,8 +95,12 @@ module desp_out #(
   assign offered = |sym_valid;
 
   // Reserve rule
+  // Both room tests come from registers, so each lane's offer only picks one.
   assign symbol_free = 5'(SYMBOL_DEPTH) - symbol_count;
-  assign accept      = offered & (merged_last ? (symbol_free != 5'd0) : (symbol_free > {1'b0, owed}));
+  assign room_last   = (symbol_free != 5'd0);
+  assign room_plain  = (symbol_free > {1'b0, owed});
+  assign lane_accept = sym_valid & ((sym_last & {LANES{room_last}}) | (~sym_last & {LANES{room_plain}}));
+  assign accept      = |lane_accept;
   assign drop        = offered & ~accept;
 
   desp_out_fifo #(
@@ -104,6 +111,7 @@ module desp_out #(
   ) u_symbol_fifo (
     .clk       (clk),
     .rst_n     (rst_n),
+    .offer     (offered),
     .push      (accept),
     .push_data ({merged_last, merged}),
     .out_valid (m_axis_sym_tvalid),
@@ -123,10 +131,12 @@ module desp_out #(
     end
   end
 
+  // The count follows the registered event, one cycle after the drop, to keep
+  // its carry chain off the merge path.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       drop_count <= 16'd0;
-    end else if (drop & ~(&drop_count)) begin
+    end else if (evt_sym_drop & ~(&drop_count)) begin
       drop_count <= drop_count + 16'd1;
     end
   end
@@ -142,6 +152,7 @@ module desp_out #(
   ) u_report_fifo (
     .clk       (clk),
     .rst_n     (rst_n),
+    .offer     (rpt_valid & rpt_ready),
     .push      (rpt_valid & rpt_ready),
     .push_data ({rpt_last, rpt_data}),
     .out_valid (m_axis_rpt_tvalid),

@@ -1,6 +1,8 @@
 // First-word-fall-through FIFO whose head is the output register at the pins.
 // DEPTH counts the head, so the store holds DEPTH - 1 entries. A push into an
-// empty FIFO goes straight to the head register in the same cycle.
+// empty FIFO goes straight to the head register in the same cycle. An offer
+// writes the free entry at the tail before the push decision is known, and
+// only a push keeps it.
 module desp_out_fifo #(
   parameter int WIDTH        = 49,
   parameter int DEPTH        = 16,
@@ -9,6 +11,7 @@ module desp_out_fifo #(
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  offer,
   input  logic                  push,
   input  logic [WIDTH-1:0]      push_data,
   output logic                  out_valid,
@@ -24,17 +27,27 @@ module desp_out_fifo #(
   logic [POINTER_BITS-1:0] tail;
   logic [COUNT_BITS-1:0]   stored;
   logic                    store_empty;
+  logic                    store_full;
   logic                    load;
   logic                    take_store;
   logic                    bypass;
   logic                    write_store;
+  logic                    write_slot;
   logic                    pop;
+  logic [POINTER_BITS-1:0] tail_next;
+  logic [POINTER_BITS-1:0] head_next;
+  logic [COUNT_BITS-1:0]   stored_up;
+  logic [COUNT_BITS-1:0]   stored_down;
+  logic [COUNT_BITS-1:0]   count_up;
+  logic [COUNT_BITS-1:0]   count_down;
 
   assign store_empty = (stored == '0);
+  assign store_full  = (stored == COUNT_BITS'(STORE));
   assign load        = ~out_valid | out_ready;
   assign take_store  = load & ~store_empty;
   assign bypass      = load & store_empty & push;
   assign write_store = push & ~bypass;
+  assign write_slot  = offer & ~store_full;
   assign pop         = out_valid & out_ready;
 
   // Head register
@@ -46,26 +59,35 @@ module desp_out_fifo #(
     end
   end
 
+  // Only the load enable waits for out_ready
   always_ff @(posedge clk) begin
-    if (take_store) begin
-      out_data <= store[head];
-    end else if (bypass) begin
-      out_data <= push_data;
+    if (load) begin
+      out_data <= store_empty ? push_data : store[head];
     end
   end
 
   // Store
   always_ff @(posedge clk) begin
-    if (write_store) begin
+    if (write_slot) begin
       store[tail] <= push_data;
     end
   end
+
+  // Pointers and counts
+  // The next values are formed from the registers alone, so the late push
+  // and out_ready only select among them.
+  assign tail_next   = (tail == POINTER_BITS'(STORE - 1)) ? '0 : tail + 1'b1;
+  assign head_next   = (head == POINTER_BITS'(STORE - 1)) ? '0 : head + 1'b1;
+  assign stored_up   = stored + 1'b1;
+  assign stored_down = stored - 1'b1;
+  assign count_up    = count + 1'b1;
+  assign count_down  = count - 1'b1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tail <= '0;
     end else if (write_store) begin
-      tail <= (tail == POINTER_BITS'(STORE - 1)) ? '0 : tail + 1'b1;
+      tail <= tail_next;
     end
   end
 
@@ -73,7 +95,7 @@ module desp_out_fifo #(
     if (!rst_n) begin
       head <= '0;
     end else if (take_store) begin
-      head <= (head == POINTER_BITS'(STORE - 1)) ? '0 : head + 1'b1;
+      head <= head_next;
     end
   end
 
@@ -81,9 +103,9 @@ module desp_out_fifo #(
     if (!rst_n) begin
       stored <= '0;
     end else if (write_store & ~take_store) begin
-      stored <= stored + 1'b1;
+      stored <= stored_up;
     end else if (take_store & ~write_store) begin
-      stored <= stored - 1'b1;
+      stored <= stored_down;
     end
   end
 
@@ -91,14 +113,14 @@ module desp_out_fifo #(
     if (!rst_n) begin
       count <= '0;
     end else if (push & ~pop) begin
-      count <= count + 1'b1;
+      count <= count_up;
     end else if (pop & ~push) begin
-      count <= count - 1'b1;
+      count <= count_down;
     end
   end
 
   // Overflow
   no_push_when_full : assert property (@(posedge clk) disable iff (!rst_n)
-    push |-> (count < COUNT_BITS'(DEPTH)) || pop);
+    push |-> offer && (count < COUNT_BITS'(DEPTH)));
 
 endmodule

@@ -86,6 +86,7 @@ module tb_out;
   logic [LANES-1:0] owed;
   logic [6:0]       pass_user [LANES];
   int               model_drops;
+  int               counted_drops;
   int               accepted;
   bit               want_drop_event;
   int               latency_max;
@@ -112,6 +113,7 @@ module tb_out;
       offered_at.delete();
       bypass_case.delete();
       model_drops = 0;
+      counted_drops = 0;
       want_drop_event = 0;
       if (in_reset && (m_axis_sym_tvalid !== 1'b0 || m_axis_rpt_tvalid !== 1'b0)) begin
         $error("cycle %0d: tvalid during reset", cycle);
@@ -126,11 +128,13 @@ module tb_out;
         $error("cycle %0d: fifo_room %0b with %0d held", cycle, fifo_room, held);
         errors++;
       end
-      if (evt_sym_drop !== want_drop_event || drop_count !== 16'(model_drops)) begin
+      // The count follows the event by one cycle
+      if (evt_sym_drop !== want_drop_event || drop_count !== 16'(counted_drops)) begin
         $error("cycle %0d: drop event %0b count %0d, expected %0b %0d", cycle, evt_sym_drop, drop_count,
-               want_drop_event, model_drops);
+               want_drop_event, counted_drops);
         errors++;
       end
+      counted_drops = model_drops;
       if (m_axis_sym_tvalid !== (symbol_queue.size() != 0)) begin
         $error("cycle %0d: symbol tvalid %0b with %0d queued", cycle, m_axis_sym_tvalid, symbol_queue.size());
         errors++;
@@ -261,9 +265,17 @@ module tb_out;
   int          next_symbol [LANES];
   logic [15:0] symbol_gap;
 
+  // Idle lanes show random fields, as a lane's symbol register holds its
+  // last symbol
   task automatic clear_lanes();
     sym_valid = '0;
-    sym_last  = '0;
+    sym_last  = LANES'(next_random(1 << LANES));
+    sym_lock  = LANES'(next_random(1 << LANES));
+    for (int k = 0; k < LANES; k++) begin
+      sym_index[5*k +: 5] = 5'(next_random(32));
+      sym_i[16*k +: 16]   = 16'(next_random(65536));
+      sym_q[16*k +: 16]   = 16'(next_random(65536));
+    end
   endtask
 
   // One pass: each lane with a despread user sends 32 symbols in order, at
