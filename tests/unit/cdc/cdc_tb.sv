@@ -358,7 +358,10 @@ module cdc_tb;
           addr      = tbl_addr;
           write     = tbl_write;
           wdata     = tbl_wdata;
-          wait_left = table_latency >= 0 ? table_latency : $urandom_range(20, 0);
+          // The engine can hold the table for a long time now and then
+          if (table_latency >= 0) wait_left = table_latency;
+          else if ($urandom_range(7, 0) == 0) wait_left = $urandom_range(60, 21);
+          else wait_left = $urandom_range(20, 0);
         end
       end
       #1;
@@ -378,12 +381,15 @@ module cdc_tb;
   int     event_rate = 400;
   bit     event_pair_request = 0;
   int     event_pair_bit = 1;
+  int     event_pair_gap = 1;
 
   initial begin : event_source
     int pair_left;
     int pair_bit;
+    int pair_wait;
     pair_left = 0;
     pair_bit  = 0;
+    pair_wait = 0;
     forever begin
       automatic logic [3:0] next = 4'd0;
       @(posedge core_clk);
@@ -392,8 +398,12 @@ module cdc_tb;
           event_pair_request = 0;
           pair_left = 2;
           pair_bit  = event_pair_bit;
+          pair_wait = 0;
         end
-        if (pair_left > 0) begin
+        if (pair_wait > 0) begin
+          pair_wait--;
+        end else if (pair_left > 0) begin
+          pair_wait = pair_left == 2 ? event_pair_gap - 1 : 0;
           next[pair_bit] = 1'b1;
           fired.push_back('{pair_bit, $time});
           pair_left--;
@@ -959,19 +969,21 @@ module cdc_tb;
     cfg_auto = 1;
   endtask
 
-  // Reset of one side at each offset across a table read or write
+  // Reset of one side at each offset across a table read or write. The next
+  // accesses wait in the queue, so after a fabric reset they start at once,
+  // and with the long latency they meet the core still busy with the first.
   task automatic sweep_table(int side);
-    table_latency = 6;
-    for (int step = 0; step < 80; step++) begin
+    for (int step = 0; step < 160; step++) begin
       quiet();
-      queue(step % 4 == 3, A_TABLE + {2'b00, 8'($urandom_range(255, 0)), 2'b00}, table_data());
+      table_latency = step % 2 == 0 ? 6 : 50;
       fork
-        pulse_reset(side, step * 4 * NS, RESET_LENGTH);
+        pulse_reset(side, (step / 2) * 4 * NS, RESET_LENGTH);
       join_none
-      #(1500 * NS);
+      queue(step % 4 == 3, A_TABLE + {2'b00, 8'($urandom_range(255, 0)), 2'b00}, table_data());
       queue(1'b0, A_TABLE + {2'b00, 8'($urandom_range(255, 0)), 2'b00}, 0);
       queue(1'b0, A_STATUS, 0);
       drain();
+      #(1000 * NS);
     end
     table_latency = -1;
   endtask
@@ -1131,6 +1143,15 @@ module cdc_tb;
     queue(1'b0, A_IRQ_STATUS, 0);
     queue(1'b1, A_IRQ_STATUS, 32'h2);
     drain();
+
+    // Second event at each distance from the first, across the handshake
+    for (int gap = 1; gap <= 80; gap++) begin
+      event_pair_bit = gap % 4;
+      event_pair_gap = gap;
+      event_pair_request = 1;
+      #(3000 * NS);
+    end
+    event_pair_gap = 1;
     event_rate = 400;
 
     // Four commands of several bits back to back
