@@ -27,6 +27,12 @@ BREAKS = {
          "  assign core_live = core_quiet[1] & core_rst_n;\n"],
         "core receivers that ignore the fabric reset",
     ),
+    "cmd_order": (
+        "desp_cdc.sv",
+        "    if (cmd_head[0]) begin\n      cmd_pick = 3'b001;\n    end else if (cmd_head[1]) begin\n      cmd_pick = 3'b010;\n",
+        "    if (cmd_head[1]) begin\n      cmd_pick = 3'b010;\n    end else if (cmd_head[0]) begin\n      cmd_pick = 3'b001;\n",
+        "stop sent ahead of start from one CMD write",
+    ),
     "table_no_abandon": (
         "desp_cdc.sv",
         "          if (!hcore_rst_n || !fab_live) begin\n",
