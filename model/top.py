@@ -61,9 +61,10 @@ class FrameResult:
 
 
 def run_frame(samples, config, table_in=None, lanes=5, frame_count=0, tready=always_ready, check=True):
-    # samples are s_axis_tdata words; tready(pass_number, pass_cycle) is the decoder's ready
+    # samples are s_axis_tdata words or (I, Q) pairs; tready(pass_number,
+    # pass_cycle) is the decoder's ready
     config = clamp_config(config)
-    frame = [unpack_sample(word) for word in samples]
+    frame = [tuple(value) if isinstance(value, (tuple, list)) else unpack_sample(value) for value in samples]
     assert len(frame) == 8192
     table = [entry.copy() for entry in table_in] if table_in is not None else empty_table()
     counters = {"peaks_dropped": 0, "table_full_events": 0, "symbols_dropped": 0}
