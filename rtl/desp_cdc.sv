@@ -257,7 +257,7 @@ module desp_cdc (
   assign acc_take = acc_state == ACC_IDLE && core_live && acc_hreq_core;
 
   always_ff @(posedge core_clk) begin
-    if (acc_take) begin
+    if (acc_state == ACC_IDLE && acc_hreq_core) begin
       acc_caddr <= acc_haddr;
       tbl_write <= acc_hwrite;
       tbl_wdata <= acc_hwdata;
