@@ -153,7 +153,7 @@ offset   name          access  content
                                reset 2)
 0x018    DETECT        RW      7:0 threshold, Q4.4 (reset 0x60)
 0x01C    LOOP          RW      3:0 kp (reset 3), 7:4 ki (reset 6), 23:8
-                               lock_threshold (reset 256)
+                               lock_threshold (reset 384)
 0x020    DROPS         RO      core: 15:0 symbols dropped, 31:16 peaks
                                dropped on a full table
 0x024    FRAMES        RO      core: 15:0 frames completed, 31:16 framing

@@ -202,8 +202,9 @@ For each code segment ``i`` (0 to ``segments - 1``) and each lag block ``b``
    ``h`` the hypothesis, ``Z = X[k] * conj(C[(k - h) mod 1024])``, each part
    ``sat16(roundn(., 6))``, written back to ``q``. One element per cycle.
 4. Inverse transform.
-5. Magnitude: for ``l`` from 0 to 511, ``mag = max(|re|, |im|) + (min(|re|,
-   |im|) >> 1)`` of element ``l`` is added to accumulator bin ``512 b + l``.
+5. Magnitude: for ``l`` from 0 to 511 (to 512 in lag block 1), ``mag =
+   max(|re|, |im|) + (min(|re|, |im|) >> 1)`` of element ``l`` is added to
+   accumulator bin ``512 b + l``.
 
 Applying the hypothesis to the code spectrum's index moves the correlation
 output only by a phase per lag, which the magnitude removes. A segment takes
@@ -216,13 +217,19 @@ One bin is 1/1,024 cycle per chip, or 90 degrees per symbol.
 Detect
 ------
 
-Detect reads the 1,024 bins twice. The first scan sums them, so ``mean = sum
->> 10`` and the threshold is ``T = (mean * threshold) >> 4`` (``threshold`` is
-unsigned Q4.4). The second scan clears every bin and finds the peaks: bin
-``k`` is a peak when ``v[k] >= T``, ``v[k] > v[k-1]`` and ``v[k] >= v[k+1]``,
-where bins outside 0 to 1,023 read 0. The user's pair of taps is the peak and
-its stronger neighbour, so ``p = k - 1`` if ``v[k-1] > v[k+1]``, else ``p =
-k``. The amplitude is ``min(v[k] >> 4, 65535)``.
+Detect reads the bins twice. The first scan sums bins 0 to 1,023, so ``mean =
+sum >> 10`` and the threshold is ``T = (mean * threshold) >> 4``
+(``threshold`` is unsigned Q4.4). The second scan clears every bin and finds
+the peaks in bins 0 to 1,024: bin ``k`` is a peak when ``v[k] >= T``, ``v[k] >
+v[k-1]`` and ``v[k] >= v[k+1]``, where bins outside 0 to 1,024 read 0. The
+user's pair of taps is the peak and its stronger neighbour, so ``p = k - 1``
+if ``v[k-1] > v[k+1]``, else ``p = k``, and ``p`` is then limited to 1,023. The
+amplitude is ``min(v[k], 65535)``.
+
+Bin 1,024 (lag 1,024) is needed because a user at phase 1,023 puts part of
+its energy there. It comes from element 512 of lag block 1, which is still a
+valid lag, and the engine keeps it in a register next to the accumulator
+banks.
 
 For each peak in bin order the table is searched for an entry of this frame
 within one chip (``|p - p_entry| <= 1``):
@@ -306,15 +313,19 @@ Wrap rule
 
 Reading sample 0 goes back 8,192 chips in time. Subtracting ``8192 F`` there
 would multiply any frequency error by 8,192 chips, so the lane measures the
-step instead. After each symbol ``i >= 1`` it computes ``D_i = s_0 conj(s_i)``,
-negated when its real part is negative (the data sign removed), and the angle
-``delta_i`` of ``D_i`` in units of 2^-16 cycle by a 16-step CORDIC. ``delta_i``
-is ready 24 cycles after the symbol's last chip. At read index ``w`` the NCO
-phase becomes::
+step instead. After each symbol ``i >= 1`` it takes the loop's ``P_i = s_i
+conj(s_(i-1))``, negated when its real part is negative (the data sign
+removed), and the angle ``alpha_i`` of that value in units of 2^-16 cycle by a
+16-step CORDIC. The angles add up to the phase that the signal has turned
+since symbol 0, ``theta_i = theta_(i-1) + alpha_i`` with ``theta_0 = 0``
+(16-bit, wrapping). Each step lies within a quarter cycle, so the sum has no
+180-degree ambiguity, which a direct comparison of ``s_i`` with ``s_0`` after
+sign removal would have. ``theta_i`` is ready 24 cycles after the symbol's
+last chip. At read index ``w`` the NCO phase becomes::
 
-    phi = (delta << 8) - F * p        (24-bit, wrapping)
+    phi = ((-theta) << 8) - F * p        (24-bit, wrapping)
 
-where ``delta`` is the latest ``delta_i`` that was ready at ``w`` (0 if none)
+where ``theta`` is the latest ``theta_i`` that was ready at ``w`` (0 if none)
 and ``F`` the frequency word in use. This extrapolates only ``p`` chips back
 from symbol 0, and keeps the symbol that straddles the wrap coherent.
 
@@ -325,8 +336,9 @@ adds ``F_i`` to it. For ``p = 0`` there is no wrap and the phase is never set.
 Wrap CORDIC
 ~~~~~~~~~~~
 
-The angle comes from a CORDIC in vectoring mode on ``D_i = x + j y``, whose
-parts are 25-bit two's complement (at most 2^23 in magnitude). The data-sign
+The angle comes from a CORDIC in vectoring mode on the sign-corrected ``P_i =
+x + j y``, whose parts are 25-bit two's complement (at most 2^23 in
+magnitude). The data-sign
 removal above is the pre-rotation into the right half plane, so ``x >= 0`` on
 entry, and the angle accumulator ``z`` starts at 0. Step ``i`` (0 to 15) is::
 
@@ -343,14 +355,14 @@ i      8      9      10     11     12     13     14     15
 A(i)   41     20     10     5      3      1      1      0
 =====  =====  =====  =====  =====  =====  =====  =====
 
-``delta_i`` is ``z`` after step 15, a 16-bit two's complement value that never
+``alpha_i`` is ``z`` after step 15, a 16-bit two's complement value that never
 exceeds 18,182 in magnitude. ``x`` and ``y`` grow by at most a factor 1.65, so
-26-bit registers hold them. A zero ``D_i`` gives 18,182, which only a lane
+26-bit registers hold them. A zero ``P_i`` gives 18,182, which only a lane
 without a signal sees. For inputs of 10,000 and more the angle is within 5
 units (0.03 degrees) of the exact one.
 
-``delta_i`` counts as ready at ``w`` when ``256 i + 255 + 24 <= w``, in read
-indices. For ``p = 300`` (``w = 7,892``) the wrap uses ``delta_29``, because
+``theta_i`` counts as ready at ``w`` when ``256 i + 255 + 24 <= w``, in read
+indices. For ``p = 300`` (``w = 7,892``) the wrap uses ``theta_29``, because
 symbol 30 ends at read index 7,935.
 
 Symbol store
@@ -594,10 +606,10 @@ frm_rd_bank        out   3
 frm_rd_word        out   9
 frm_rd_data        in    32    two cycles after the request
 acc_rd_en          in    1     accumulator access for detect
-acc_rd_bin         in    10
+acc_rd_bin         in    11
 acc_rd_data        out   32    two cycles after the request
 acc_wr_en          in    1
-acc_wr_bin         in    10
+acc_wr_bin         in    11
 acc_wr_data        in    32
 =================  ====  ====  ==============================================
 
@@ -704,8 +716,10 @@ lane_active         in    LANES       lane reads in this pass
 lane_write          in    LANES       lane writes back (has a cancel user)
 lane_start          in    8 x LANES   ``s_k``
 lane_phase          in    13 x LANES  ``p_read`` of the lane
-smp_valid, smp_data out   per lane    read crossbar registers (edge 2)
-res_valid, res_data in    per lane    from the lanes' residual registers
+smp_valid           out   LANES       read crossbar registers (edge 2)
+smp_data            out   16 x LANES
+res_valid           in    LANES       from the lanes' residual registers
+res_data            in    16 x LANES
 pass_done           out   1           pulse: last write-back has landed
 ==================  ====  ==========  ==========================================
 
