@@ -1,6 +1,6 @@
 // Frequency loop, wrap measurement and amplitude of the despread user.
-// After each symbol a shared conjugate multiplier forms D_i = s_0 conj(s_i)
-// and then P = s_i conj(s_(i-1)), one a cycle. The error from P is normalised by
+// After each symbol one dot-product unit forms Re D, Im D, Re P and Im P in
+// four cycles, with D_i = s_0 conj(s_i) and P = s_i conj(s_(i-1)). The error from P is normalised by
 // the previous symbol's size and drives the second-order filter, whose new
 // frequency word goes to the despread NCO for the next symbol. D_i, with the
 // data sign removed, goes to the CORDIC for the wrap step.
@@ -31,7 +31,7 @@ module desp_lane_loop (
   output logic               stat_lock
 );
 
-  logic [6:0] step;
+  logic [7:0] step;
   logic [4:0] index;
   logic       update;
   logic       last;
@@ -53,7 +53,7 @@ module desp_lane_loop (
     end else if (start) begin
       step <= '0;
     end else begin
-      step <= {step[5:0], symbol_done && enable};
+      step <= {step[6:0], symbol_done && enable};
     end
   end
 
@@ -68,31 +68,45 @@ module desp_lane_loop (
     end
   end
 
-  // Conjugate multiplier: a conj(b), D in the first cycle and P in the second
-  logic signed [11:0] a_i;
-  logic signed [11:0] a_q;
-  logic signed [11:0] b_i;
-  logic signed [11:0] b_q;
-  logic signed [24:0] product_re;
-  logic signed [24:0] product_im;
+  // One dot product a cycle: Re D, Im D, Re P, Im P
+  logic signed [12:0] left_1;
+  logic signed [12:0] right_1;
+  logic signed [12:0] left_2;
+  logic signed [12:0] right_2;
+  logic signed [24:0] dot;
+  logic signed [11:0] base_i;
+  logic signed [11:0] base_q;
+  logic               have_first;
+
+  assign base_i = have_first ? first_i : short_i;
+  assign base_q = have_first ? first_q : short_q;
 
   always_comb begin
     if (step[0]) begin
-      a_i = short_i;
-      a_q = short_q;
-      b_i = previous_i;
-      b_q = previous_q;
+      left_1  = 13'(base_q);
+      right_1 = 13'(short_i);
+      left_2  = -13'(base_i);
+      right_2 = 13'(short_q);
+    end else if (step[1]) begin
+      left_1  = 13'(short_i);
+      right_1 = 13'(previous_i);
+      left_2  = 13'(short_q);
+      right_2 = 13'(previous_q);
+    end else if (step[2]) begin
+      left_1  = 13'(short_q);
+      right_1 = 13'(previous_i);
+      left_2  = -13'(short_i);
+      right_2 = 13'(previous_q);
     end else begin
-      a_i = (symbol_index == 5'd0) ? short_i : first_i;
-      a_q = (symbol_index == 5'd0) ? short_q : first_q;
-      b_i = short_i;
-      b_q = short_q;
+      left_1  = 13'(base_i);
+      right_1 = 13'(short_i);
+      left_2  = 13'(base_q);
+      right_2 = 13'(short_q);
     end
   end
 
   always_ff @(posedge clk) begin
-    product_re <= a_i * b_i + a_q * b_q;
-    product_im <= a_q * b_i - a_i * b_q;
+    dot <= 25'(left_1 * right_1 + left_2 * right_2);
   end
 
   // Size of the previous symbol
@@ -121,22 +135,34 @@ module desp_lane_loop (
   end
 
   always_ff @(posedge clk) begin
-    if (step[0]) begin
+    if (start) begin
+      have_first <= 1'b0;
+    end else if (step[1]) begin
+      have_first <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (step[0] && !have_first) begin
+      first_i <= short_i;
+      first_q <= short_q;
+    end
+    if (step[2]) begin
       previous_i <= short_i;
       previous_q <= short_q;
-      if (index == 5'd0) begin
-        first_i <= short_i;
-        first_q <= short_q;
-      end
     end
   end
 
   // Error, decision-directed by the sign of Re P
+  logic               p_negative;
   logic signed [23:0] error;
 
   always_ff @(posedge clk) begin
-    if (step[1]) begin
-      error <= product_re[24] ? -product_im[23:0] : product_im[23:0];
+    if (step[2]) begin
+      p_negative <= dot[24];
+    end
+    if (step[3]) begin
+      error <= p_negative ? -dot[23:0] : dot[23:0];
     end
   end
 
@@ -158,7 +184,7 @@ module desp_lane_loop (
   end
 
   always_ff @(posedge clk) begin
-    if (step[2]) begin
+    if (step[4]) begin
       if (scaled > 35'sd32767) begin
         normalised <= 16'sd32767;
       end else if (scaled < -35'sd32767) begin
@@ -170,15 +196,18 @@ module desp_lane_loop (
   end
 
   // D with the data sign removed, into the CORDIC
+  logic signed [24:0] wrap_re;
   logic signed [26:0] wrap_x;
   logic signed [26:0] wrap_y;
 
   always_ff @(posedge clk) begin
     if (step[0]) begin
-      wrap_x <= product_re[24] ? -27'(product_re) : 27'(product_re);
-      wrap_y <= product_re[24] ? -27'(product_im) : 27'(product_im);
+      wrap_re <= dot;
     end
   end
+
+  assign wrap_x = wrap_re[24] ? -27'(wrap_re) : 27'(wrap_re);
+  assign wrap_y = wrap_re[24] ? -27'(dot) : 27'(dot);
 
   desp_lane_cordic u_cordic (
     .clk   (clk),
@@ -207,7 +236,7 @@ module desp_lane_loop (
       run            <= '0;
       lock           <= 1'b0;
     end else begin
-      if (step[3] && update) begin
+      if (step[5] && update) begin
         rate         <= rate + 24'(normalised >>> ki);
         proportional <= 24'(normalised) << kp;
         if (quiet) begin
@@ -219,7 +248,7 @@ module desp_lane_loop (
           run <= '0;
         end
       end
-      if (step[4] && update) begin
+      if (step[6] && update) begin
         frequency_next <= frequency_next + proportional + rate;
       end
     end
@@ -229,7 +258,7 @@ module desp_lane_loop (
     if (!rst_n) begin
       frequency_valid <= 1'b0;
     end else begin
-      frequency_valid <= step[4];
+      frequency_valid <= step[6];
     end
   end
 
@@ -261,8 +290,8 @@ module desp_lane_loop (
       stat_amp   <= '0;
       stat_lock  <= 1'b0;
     end else begin
-      stat_valid <= step[6] && last;
-      if (step[6] && last) begin
+      stat_valid <= step[7] && last;
+      if (step[7] && last) begin
         stat_freq <= frequency_next;
         stat_amp  <= amplitude_sum[20:5];
         stat_lock <= lock;
