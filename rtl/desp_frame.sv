@@ -49,11 +49,31 @@ module desp_frame #(
   logic [LANES-1:0] write_select [8];
   logic [255:0]     bank_data;
 
+  logic             ingest_owner;
+  logic             search_owner;
+  logic             pass_owner;
   logic             pass_active;
   logic [8:0]       pass_cycle;
   logic             start_window;
   logic [2:0]       tail;
   logic             all_finished;
+
+  // Port owners
+  // The phase code is registered here, so that it only has to reach
+  // registers on its way from the sequencer. An owner takes the ports one
+  // cycle after the phase changes, and every phase starts using them later
+  // than that.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ingest_owner <= 1'b0;
+      search_owner <= 1'b0;
+      pass_owner   <= 1'b0;
+    end else begin
+      ingest_owner <= (mode == MODE_INGEST);
+      search_owner <= (mode == MODE_SEARCH);
+      pass_owner   <= (mode == MODE_PASS);
+    end
+  end
 
   // Pass timing
   assign start_window = pass_active & ~pass_cycle[8];
@@ -169,12 +189,12 @@ module desp_frame #(
       end
     end
 
-    assign lane_read     = (mode == MODE_PASS) & (|read_select[b]);
-    assign lane_write_en = (mode == MODE_PASS) & (|write_select[b]);
+    assign lane_read     = pass_owner & (|read_select[b]);
+    assign lane_write_en = pass_owner & (|write_select[b]);
 
     // Port 0 owner
     always_comb begin
-      if (mode == MODE_INGEST) begin
+      if (ingest_owner) begin
         write_en_next   = ing_wr_en & (ing_wr_bank == b);
         write_addr_next = ing_wr_word;
         write_mask_next = 4'b1111;
@@ -191,7 +211,7 @@ module desp_frame #(
       .clk             (clk),
       .rst_n           (rst_n),
       .test_mode       (test_mode),
-      .search          (mode == MODE_SEARCH),
+      .search          (search_owner),
       .search_en       (fft_rd_en & (fft_rd_bank == b)),
       .search_addr     (fft_rd_word),
       .read_en_next    (lane_read),
@@ -219,7 +239,7 @@ module desp_frame #(
     if (!rst_n) begin
       search_valid <= 1'b0;
     end else begin
-      search_valid <= fft_rd_en & (mode == MODE_SEARCH);
+      search_valid <= fft_rd_en & search_owner;
     end
   end
 

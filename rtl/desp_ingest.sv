@@ -1,7 +1,7 @@
-// West sample port. Beats are counted at the pins, pairs of samples are packed
-// into one frame word and written at the second sample of the pair. A tlast on
-// the wrong beat restarts the frame, and a missing tlast on sample 8,191 makes
-// us discard beats up to the next tlast.
+// West sample port. Beats are counted and registered at the pins, then pairs
+// of samples are packed into one frame word, which is written at the second
+// sample of the pair. A tlast on the wrong beat restarts the frame, and a
+// missing tlast on sample 8,191 makes us discard beats up to the next tlast.
 module desp_ingest (
   input  logic        clk,
   input  logic        rst_n,
@@ -26,6 +26,12 @@ module desp_ingest (
   logic        discarding;
   logic        complete;
   logic [15:0] first_half;
+  logic        beat_take;
+  logic        beat_write;
+  logic        beat_done;
+  logic        beat_error;
+  logic [15:0] beat_data;
+  logic [12:0] beat_sample;
 
   assign accept     = s_axis_tvalid & s_axis_tready;
   assign take       = accept & open;
@@ -76,37 +82,51 @@ module desp_ingest (
     end
   end
 
+  // Pin registers
+  always_ff @(posedge clk) begin
+    beat_data   <= s_axis_tdata;
+    beat_sample <= sample;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_take  <= 1'b0;
+      beat_write <= 1'b0;
+      beat_done  <= 1'b0;
+      beat_error <= 1'b0;
+    end else begin
+      beat_take  <= take;
+      beat_write <= take & sample[0] & ~discarding;
+      beat_done  <= frame_end;
+      beat_error <= take & ~discarding & (final_beat ^ s_axis_tlast);
+    end
+  end
+
   // Word packing
   always_ff @(posedge clk) begin
-    if (take & ~sample[0]) begin
-      first_half <= s_axis_tdata;
+    if (beat_take & ~beat_sample[0]) begin
+      first_half <= beat_data;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (take & sample[0]) begin
-      wr_data <= {s_axis_tdata, first_half};
-      wr_bank <= sample[3:1];
-      wr_word <= sample[12:4];
+    if (beat_write) begin
+      wr_data <= {beat_data, first_half};
+      wr_bank <= beat_sample[3:1];
+      wr_word <= beat_sample[12:4];
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      wr_en <= 1'b0;
-    end else begin
-      wr_en <= take & sample[0] & ~discarding;
-    end
-  end
-
-  // Events
+  // Write and events
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      wr_en         <= 1'b0;
       done          <= 1'b0;
       framing_error <= 1'b0;
     end else begin
-      done          <= frame_end;
-      framing_error <= take & ~discarding & (final_beat ^ s_axis_tlast);
+      wr_en         <= beat_write;
+      done          <= beat_done;
+      framing_error <= beat_error;
     end
   end
 

@@ -57,6 +57,11 @@ module tb_ingest;
   int          want_word_index;
   bit          want_done;
   bit          want_error;
+  bit          pending_write;
+  logic [31:0] pending_data;
+  int          pending_word_index;
+  bit          pending_done;
+  bit          pending_error;
   bit          frame_complete;
   int          writes_seen = 0;
   int          done_seen = 0;
@@ -89,9 +94,15 @@ module tb_ingest;
       if (framing_error) errors_seen++;
     end
 
-    want_write = 0;
-    want_done  = 0;
-    want_error = 0;
+    // Outputs follow a transfer by two edges: pin registers, then the write
+    want_write      = pending_write;
+    want_data       = pending_data;
+    want_word_index = pending_word_index;
+    want_done       = pending_done;
+    want_error      = pending_error;
+    pending_write = 0;
+    pending_done  = 0;
+    pending_error = 0;
     if (moved) begin
       if (model_discarding) begin
         if (s_axis_tlast) begin
@@ -102,28 +113,28 @@ module tb_ingest;
         if (model_index % 2 == 0) begin
           model_first = s_axis_tdata;
         end else begin
-          want_write = 1;
-          want_data = {s_axis_tdata, model_first};
-          want_word_index = model_index / 2;
+          pending_write = 1;
+          pending_data = {s_axis_tdata, model_first};
+          pending_word_index = model_index / 2;
         end
         if (model_index == 8191) begin
           if (s_axis_tlast) begin
-            want_done = 1;
+            pending_done = 1;
             frame_complete = 1;
           end else begin
-            want_error = 1;
+            pending_error = 1;
             model_discarding = 1;
           end
           model_index = 0;
         end else if (s_axis_tlast) begin
-          want_error = 1;
+          pending_error = 1;
           model_index = 0;
         end else begin
           model_index++;
         end
       end
     end
-    if (fault == "corrupt_expect" && moved && model_index == 78) want_data = ~want_data;
+    if (fault == "corrupt_expect" && moved && model_index == 78) pending_data = ~pending_data;
   end
 
   // Ready is low after every edge that sees reset, so also in the first
@@ -184,6 +195,9 @@ module tb_ingest;
     want_write = 0;
     want_done = 0;
     want_error = 0;
+    pending_write = 0;
+    pending_done = 0;
+    pending_error = 0;
     rst_n = 1'b0;
     open = 1'b1;
     s_axis_tvalid = 1'b1;
