@@ -124,6 +124,10 @@ module peak_tb;
 
   int errors = 0;
 
+  // +fault changes one reference word, which the table check must report
+  bit fault;
+  initial fault = $test$plusargs("fault");
+
   task automatic fail(input string text);
     errors++;
     $display("ERROR %0t: %s", $time, text);
@@ -271,6 +275,9 @@ module peak_tb;
     threshold <= thr;
     @(posedge clk);
     reference_detect(h, thr);
+    if (fault) begin
+      ref_word[0] ^= 32'h1;
+    end
     detect_start <= 1'b1;
     @(posedge clk);
     detect_start <= 1'b0;
@@ -408,7 +415,9 @@ module peak_tb;
       ref_fresh[u] = 1'b0;
     end
     repeat (4) @(posedge clk);
-    rst_n <= 1'b1;
+    // Reset leaves between edges, so that no sampling races it
+    #2;
+    rst_n = 1'b1;
     repeat (4) @(posedge clk);
 
     // Empty table, then entries of earlier frames

@@ -97,6 +97,10 @@ module sched_tb;
 
   int errors = 0;
 
+  // +fault moves one reference start, which the checks must report
+  bit fault;
+  initial fault = $test$plusargs("fault");
+
   task automatic fail(input string text);
     errors++;
     $display("ERROR %0t: %s", $time, text);
@@ -259,6 +263,9 @@ module sched_tb;
       last_desp[k] = desp;
     end
     reference_starts(phases, reads, starts);
+    if (fault) begin
+      starts[0] += 2;
+    end
     for (int k = 0; k < LANES; k++) begin
       if (reads[k] && got[k] != starts[k]) begin
         fail($sformatf("pass %0d lane %0d start %0d, expected %0d", pass_number, k, got[k], starts[k]));
@@ -344,7 +351,9 @@ module sched_tb;
     end
     checker_self_test();
     repeat (4) @(posedge clk);
-    rst_n <= 1'b1;
+    // Reset leaves between edges, so that no sampling races it
+    #2;
+    rst_n = 1'b1;
     repeat (4) @(posedge clk);
 
     for (int run = 0; run < RUNS; run++) begin
