@@ -135,6 +135,7 @@ module fft_tb;
   int fft_worst = 0;
   int transforms = 0;
 
+`ifndef GATE_LEVEL
   always @(posedge clk) begin
     if (dut.work_wr_en != 2'b00 || dut.spec_wr_en != 2'b00) begin
       last_write <= cycle;
@@ -202,6 +203,7 @@ module fft_tb;
       endcase
     end
   end
+`endif
 
   // Detect's side of the accumulator
   task automatic acc_write(input int bin, input logic [31:0] value);
@@ -333,6 +335,12 @@ module fft_tb;
       errors++;
     end
 
+`ifdef GATE_LEVEL
+    // What the banks hold at the end: the last segment's code spectrum and
+    // the last block's inverse transform
+    compare($sformatf("s%0d_spectrum", segment_count - 1), 1, 1024);
+    compare($sformatf("s%0d_b1_inverse", segment_count - 1), 0, 1024);
+`endif
     acc_read_all($sformatf("s%0d_b1_acc", segment_count - 1));
 
     // Clear through the port and read back
@@ -343,6 +351,13 @@ module fft_tb;
       errors++;
     end
 
+`ifdef GATE_LEVEL
+    // A netlist keeps no sequencer names, so only the end state is compared
+    if (checks != 3) begin
+      $error("%0d comparisons made, expected 3", checks);
+      errors++;
+    end
+`else
     $display("FIGURE fft_cycles %0d", fft_worst);
     if (fft_worst > FFT_LIMIT) begin
       $error("transform took %0d cycles, limit %0d", fft_worst, FFT_LIMIT);
@@ -356,6 +371,7 @@ module fft_tb;
       $error("%0d comparisons made, expected %0d", checks, 12 * segment_count);
       errors++;
     end
+`endif
 
     if (errors == 0) begin
       $display("BENCH PASS");

@@ -15,11 +15,13 @@ report() {
   fi
 }
 
+# Build folder name, top module, then options and sources
 build() {
-  local top=$1
-  shift
+  local name=$1
+  local top=$2
+  shift 2
   verilator --binary --timing -j 2 -Wno-fatal --assert --timescale 1ns/1ps \
-    --top-module "$top" -Mdir "$out/$top" "$@" > "$out/$top.build.log" 2>&1
+    --top-module "$top" -Mdir "$out/$name" "$@" > "$out/$name.build.log" 2>&1
 }
 
 # Twiddle table against its generator
@@ -27,7 +29,7 @@ python3 tests/unit/fft/twiddle_table.py --check rtl/desp_fft_twiddle.sv
 report twiddle_table $?
 
 # Code generator
-build code_tb rtl/desp_code.sv tests/unit/fft/code_tb.sv
+build code_tb code_tb rtl/desp_code.sv tests/unit/fft/code_tb.sv
 report code_tb.build $?
 python3 -c "import sys; sys.path.insert(0, '.'); from model import code; print('\n'.join(str(c) for c in code.CHIP_BITS))" > "$out/chips.txt"
 "$out/code_tb/Vcode_tb" +chips="$out/chips.txt" > "$out/code_tb.log" 2>&1
@@ -35,7 +37,7 @@ grep -q "^model chips compared" "$out/code_tb.log" && grep -q "^BENCH PASS" "$ou
 report code_tb $?
 
 # The memory model must flag a same-word read and write
-build collision_tb rtl/sram_512x32.sv tests/unit/fft/sky130_sram_2kbyte_1rw1r_32x512_8.sv tests/unit/fft/collision_tb.sv
+build collision_tb collision_tb rtl/sram_512x32.sv tests/unit/fft/sky130_sram_2kbyte_1rw1r_32x512_8.sv tests/unit/fft/collision_tb.sv
 report collision_tb.build $?
 "$out/collision_tb/Vcollision_tb" > "$out/collision_tb.log" 2>&1
 collision=$?
@@ -43,7 +45,7 @@ grep -q "read and write of word 17" "$out/collision_tb.log" && [ $collision -ne 
 report collision_flagged $?
 
 # FFT engine: frame kind, seed, hypothesis, segments
-build fft_tb rtl/desp_code.sv rtl/desp_fft_twiddle.sv rtl/desp_fft_butterfly.sv \
+build fft_tb fft_tb rtl/desp_code.sv rtl/desp_fft_twiddle.sv rtl/desp_fft_butterfly.sv \
   rtl/desp_fft_control.sv rtl/desp_fft.sv rtl/sram_512x32.sv \
   tests/unit/fft/sky130_sram_2kbyte_1rw1r_32x512_8.sv tests/unit/fft/fft_tb.sv
 report fft_tb.build $?
@@ -57,6 +59,25 @@ for case in "users 1 0 2" "users 5 -2 3" "users 3 127 1" "full 7 -5 1" "full 9 -
   report "$name" $?
   grep "^FIGURE" "$out/$name.log"
 done
+
+# A netlist of desp_fft, when NETLIST and CELL_MODELS name it and its cell
+# models, runs every case from three random starts
+if [ -n "${NETLIST:-}" ]; then
+  build fft_gate fft_tb --x-initial unique --x-assign unique +define+GATE_LEVEL -Wno-lint -Wno-style \
+    "$CELL_MODELS" "$NETLIST" tests/unit/fft/sky130_sram_2kbyte_1rw1r_32x512_8.sv tests/unit/fft/fft_tb.sv
+  report fft_gate.build $?
+  for vectors in "$out"/vectors/fft_*; do
+    name=$(basename "$vectors")
+    hyp=$(echo "$name" | sed 's/.*_hyp\(-\{0,1\}[0-9]*\)_seg.*/\1/')
+    segments=$(echo "$name" | sed 's/.*_seg\([0-9]*\)$/\1/')
+    for seed in 1 2 3; do
+      "$out/fft_gate/Vfft_tb" +vectors="$vectors" +hyp="$hyp" +segments="$segments" \
+        +verilator+rand+reset+2 +verilator+seed+$seed > "$out/gate_${name}_$seed.log" 2>&1
+      grep -q "^BENCH PASS" "$out/gate_${name}_$seed.log"
+      report "gate_${name}_start$seed" $?
+    done
+  done
+fi
 
 # The engine's own same-word assertion must fire on detect's colliding access
 "$out/fft_tb/Vfft_tb" +collide +vectors="$out/vectors/fft_users_seed1_hyp0_seg2" > "$out/fft_collide.log" 2>&1
