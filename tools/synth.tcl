@@ -64,6 +64,12 @@ foreach module [setting SYNTH_KEEP_MODULES] {
   set_keep_hierarchy -ports $module
 }
 
+# For a count by unit, the cells are grouped into their modules after an
+# optimisation across the borders, which leaves the logic as in a flat run.
+if {[setting SYNTH_GROUP_MODULES 0]} {
+  set_keep_hierarchy -all -across
+}
+
 link_design $top
 
 # Constraints

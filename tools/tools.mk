@@ -9,6 +9,10 @@ SYNTH_SCRIPT  := tools/synth.tcl
 SYNTH_SDC_DIR ?= /opt/signoff
 SYNTH_EFFORT  ?= medium
 
+# Cells are grouped into their RTL modules, for counts by unit and names
+# that show the unit in layout reports
+SYNTH_GROUP_MODULES ?= 1
+
 # Synthesis of one level
 # $(call synthesize,TOP,FILELIST,SDC,NETLIST,LIBS,BLACKBOXES,KEEP_MODULES,THREADS)
 # The reports and log land beside the netlist.
@@ -18,7 +22,7 @@ define synthesize
 	SYNTH_NETLIST='$(abspath $(4))' SYNTH_REPORT_DIR='$(abspath $(dir $(4)))' \
 	SYNTH_LIBS='$(5)' SYNTH_TECH_LEF='$(FLOW_TECH_LEF)' \
 	SYNTH_BLACKBOXES='$(6)' SYNTH_KEEP_MODULES='$(7)' SYNTH_THREADS='$(8)' \
-	SYNTH_SDC_DIR='$(SYNTH_SDC_DIR)' SYNTH_EFFORT='$(SYNTH_EFFORT)' \
+	SYNTH_SDC_DIR='$(SYNTH_SDC_DIR)' SYNTH_EFFORT='$(SYNTH_EFFORT)' SYNTH_GROUP_MODULES='$(SYNTH_GROUP_MODULES)' \
 	$(SYNTH_EXE) $(SYNTH_SCRIPT) > $(dir $(4))synth.log 2>&1 \
 	  || { tail -20 $(dir $(4))synth.log; exit 1; }
 endef
