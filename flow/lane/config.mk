@@ -1,0 +1,33 @@
+# Lane partition, desp_lane
+
+export DESIGN_NAME = desp_lane
+export PLATFORM = sky130hd
+export SDC_FILE = $(FLOW_REPO)/constraints/desp_lane.sdc
+
+# Corners
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(FLOW_SLOW_LIB)
+export FAST_LIB_FILES = $(FLOW_FAST_LIB)
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# Floorplan
+include $(FLOW_LEVEL_BUILD)/floorplan/floorplan.mk
+export IO_CONSTRAINTS = $(FLOW_REPO)/flow/pins_lane.tcl
+export TAPCELL_TCL = $(FLOW_REPO)/flow/tapcell.tcl
+export MACRO_HALO = 10
+export PDN_TCL = $(FLOW_REPO)/flow/pdn_lane.tcl
+export MIN_ROUTING_LAYER = met1
+export MAX_ROUTING_LAYER = met4
+
+# Scan
+export POST_FLOORPLAN_TCL = $(FLOW_REPO)/flow/hooks/scan_swap.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_REPO)/flow/hooks/scan_stitch.tcl
+export SCAN_CHAINS = 2
+export SCAN_CLOCKS = core_clk
+export SCAN_REPORT = $(FLOW_LEVEL_BUILD)/scan/chains.json
+export SCAN_SYNC_FIRST_STAGE = *stage1*
+
+# Placement
+export PLACE_DENSITY = 0.65
+export HOLD_SLACK_MARGIN = 0.15
+export SETUP_SLACK_MARGIN = 0.0

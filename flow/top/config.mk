@@ -1,0 +1,50 @@
+# Top level, markab_desp, with the lanes as hardened blocks
+
+export DESIGN_NAME = markab_desp
+export PLATFORM = sky130hd
+export SDC_FILE = $(FLOW_REPO)/constraints/markab_desp.sdc
+
+# Macros
+# The SRAMs have a typical view only, which serves both corners.
+export ADDITIONAL_LEFS = $(FLOW_SRAM_LEFS) $(FLOW_LANE_LEF)
+export ADDITIONAL_GDS = $(FLOW_SRAM_GDS)
+
+# Corners
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(FLOW_SLOW_LIB) $(FLOW_SRAM_SLOW_LIBS) $(FLOW_LANE_SLOW_LIB)
+export FAST_LIB_FILES = $(FLOW_FAST_LIB) $(FLOW_SRAM_FAST_LIBS) $(FLOW_LANE_FAST_LIB)
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# Floorplan
+include $(FLOW_LEVEL_BUILD)/floorplan/floorplan.mk
+export MACRO_PLACEMENT_TCL = $(FLOW_REPO)/flow/macro_place.tcl
+export MACRO_SLOTS_TCL = $(FLOW_LEVEL_BUILD)/floorplan/macro_slots.tcl
+export MACRO_ROLES = \
+  frame:sky130_sram_2kbyte*:*u_frame* \
+  fft_work:sky130_sram_2kbyte*:*u_fft*work* \
+  fft_code:sky130_sram_2kbyte*:*u_fft*spec* \
+  fft_acc:sky130_sram_2kbyte*:*u_fft*acc* \
+  users:sky130_sram_1kbyte*:*u_users* \
+  lane:desp_lane:*
+export MACRO_HALO = 10
+export MACRO_PLACE_HALO = 10 10
+export IO_CONSTRAINTS = $(FLOW_REPO)/flow/pins_top.tcl
+export TAPCELL_TCL = $(FLOW_REPO)/flow/tapcell.tcl
+export PDN_TCL = $(FLOW_REPO)/flow/pdn_top.tcl
+export MIN_ROUTING_LAYER = met1
+export MAX_ROUTING_LAYER = met4
+
+# Scan
+# Chain 15 is the hclk domain. Each lane's two chains join core chains.
+export POST_FLOORPLAN_TCL = $(FLOW_REPO)/flow/hooks/scan_swap.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_REPO)/flow/hooks/scan_stitch.tcl
+export SCAN_CHAINS = 16
+export SCAN_CLOCKS = core_clk:15 hclk:1
+export SCAN_BLOCK_CHAINS = $(FLOW_LANE_SCAN_CHAINS)
+export SCAN_REPORT = $(FLOW_LEVEL_BUILD)/scan/chains.json
+export SCAN_SYNC_FIRST_STAGE = *stage1*
+
+# Placement
+export PLACE_DENSITY = 0.60
+export HOLD_SLACK_MARGIN = 0.15
+export SETUP_SLACK_MARGIN = 0.0
