@@ -994,52 +994,92 @@ module cdc_tb;
 
   // Commands taken must be the commands written, in order, each at most once.
   // One written clear of every reset must arrive within 600 ns, and one
-  // written well inside a core reset must not arrive at all.
+  // written well inside a core reset must not arrive at all. The pairing of
+  // taken to written commands is the one with the fewest faults, so that a
+  // command lost to a reset cannot shift the blame onto its neighbours.
   task automatic check_commands();
-    int next;
-    int lost;
-    int invented;
-    next     = 0;
+    int  ns;
+    int  nr;
+    int  cost [];
+    byte step [];
+    bit  must [];
+    bit  banned [];
+    int  i;
+    int  j;
+    int  lost;
+    int  invented;
+    ns = sent.size();
+    nr = received.size();
+    if ($test$plusargs("dump_commands")) begin
+      foreach (sent[k]) $display("sent %0d at %0t", sent[k].code, sent[k].at);
+      foreach (received[k]) $display("received %0d at %0t", received[k].code, received[k].at);
+      foreach (resets[k]) $display("reset %0d from %0t to %0t", resets[k].side, resets[k].start, resets[k].stop);
+    end
+    must   = new[ns];
+    banned = new[ns];
+    foreach (sent[k]) begin
+      must[k]   = !reset_near(SIDE_BOTH, sent[k].at - 200 * NS, sent[k].at + 1200 * NS);
+      banned[k] = reset_covers(SIDE_CORE, sent[k].at - 80 * NS, sent[k].at + 20 * NS);
+    end
+
+    cost = new[(ns + 1) * (nr + 1)];
+    step = new[(ns + 1) * (nr + 1)];
+    for (i = 0; i <= ns; i++) begin
+      for (j = 0; j <= nr; j++) begin
+        automatic int index = i * (nr + 1) + j;
+        automatic int best = 1 << 30;
+        automatic int choice = 0;
+        if (i == 0 && j == 0) begin
+          best = 0;
+        end
+        if (i > 0 && cost[index - nr - 1] + int'(must[i - 1]) < best) begin
+          best   = cost[index - nr - 1] + int'(must[i - 1]);
+          choice = 1;
+        end
+        if (j > 0 && cost[index - 1] + 1 < best) begin
+          best   = cost[index - 1] + 1;
+          choice = 2;
+        end
+        if (i > 0 && j > 0 && !banned[i - 1] && sent[i - 1].code == received[j - 1].code
+            && sent[i - 1].at < received[j - 1].at && sent[i - 1].at + 1200 * NS > received[j - 1].at
+            && cost[index - nr - 2] <= best) begin
+          best   = cost[index - nr - 2];
+          choice = 3;
+        end
+        cost[index] = best;
+        step[index] = byte'(choice);
+      end
+    end
+
     lost     = 0;
     invented = 0;
-    if ($test$plusargs("dump_commands")) begin
-      foreach (sent[i]) $display("sent %0d at %0t", sent[i].code, sent[i].at);
-      foreach (received[i]) $display("received %0d at %0t", received[i].code, received[i].at);
-      foreach (resets[i]) $display("reset %0d from %0t to %0t", resets[i].side, resets[i].start, resets[i].stop);
-    end
-    foreach (received[r]) begin
-      int found;
-      found = -1;
-      for (int i = next; i < sent.size() && sent[i].at < received[r].at; i++) begin
-        if (found < 0 && sent[i].code == received[r].code && sent[i].at + 600 * NS > received[r].at
-            && !reset_covers(SIDE_CORE, sent[i].at - 80 * NS, sent[i].at + 20 * NS)) begin
-          found = i;
-        end
-      end
-      if (found < 0) begin
-        fail($sformatf("command %0d at %0t ns was never written, or repeats one", received[r].code, received[r].at / NS));
-        invented++;
-      end else begin
-        for (int i = next; i < found; i++) begin
-          if (!reset_near(SIDE_BOTH, sent[i].at - 200 * NS, sent[i].at + 1200 * NS)) begin
-            fail($sformatf("command %0d written at %0t ns lost", sent[i].code, sent[i].at / NS));
+    i = ns;
+    j = nr;
+    while (i > 0 || j > 0) begin
+      case (step[i * (nr + 1) + j])
+        1: begin
+          if (must[i - 1]) begin
+            fail($sformatf("command %0d written at %0t ns lost", sent[i - 1].code, sent[i - 1].at / NS));
             lost++;
           end
+          i--;
         end
-        if (received[r].at > sent[found].at + 600 * NS && !reset_near(SIDE_BOTH, sent[found].at - 200 * NS, sent[found].at + 1200 * NS)) begin
-          fail($sformatf("command %0d written at %0t ns arrived late", sent[found].code, sent[found].at / NS));
+        2: begin
+          fail($sformatf("command %0d at %0t ns was never written, or repeats one", received[j - 1].code, received[j - 1].at / NS));
+          invented++;
+          j--;
         end
-        next = found + 1;
-      end
-    end
-    for (int i = next; i < sent.size(); i++) begin
-      if (!reset_near(SIDE_BOTH, sent[i].at - 200 * NS, sent[i].at + 1200 * NS)) begin
-        fail($sformatf("command %0d written at %0t ns lost", sent[i].code, sent[i].at / NS));
-        lost++;
-      end
+        default: begin
+          if (must[i - 1] && received[j - 1].at > sent[i - 1].at + 600 * NS) begin
+            fail($sformatf("command %0d written at %0t ns arrived late", sent[i - 1].code, sent[i - 1].at / NS));
+          end
+          i--;
+          j--;
+        end
+      endcase
     end
     if (lost == 0 && invented == 0) pass();
-    $display("commands: %0d written, %0d taken by the core, %0d lost, %0d invented or repeated", sent.size(), received.size(), lost, invented);
+    $display("commands: %0d written, %0d taken by the core, %0d lost, %0d invented or repeated", ns, nr, lost, invented);
   endtask
 
   task automatic check_events();
