@@ -3,8 +3,11 @@
 
 module lane_tb;
 
-  localparam int PASSES = 6;
+  localparam int MAX_PASSES = 8;
   localparam int SETUP_CYCLES = 64;
+
+  int passes = 6;
+  int gaps = 0;
 
   logic        core_clk = 1'b0;
   logic        rst_n = 1'b0;
@@ -70,12 +73,12 @@ module lane_tb;
   );
 
   // Expected values
-  logic [75:0] config_word [PASSES];
+  logic [75:0] config_word [MAX_PASSES];
   logic [15:0] samples [8192];
   logic [15:0] residuals [8192];
   logic [39:0] symbols [32];
   logic [40:0] stats [1];
-  logic [40:0] expected_stats [PASSES];
+  logic [40:0] expected_stats [MAX_PASSES];
   int          stat_passes = 0;
   string       folder;
 
@@ -86,6 +89,15 @@ module lane_tb;
   int sym_count = 0;
   int stat_count = 0;
   int drive_cycle [8192];
+  int load_cycle = 0;
+  int setup_done_cycle = -1;
+
+  // The lane is ready for samples once both set-up paths report ready
+  always @(posedge core_clk) begin
+    if (setup_done_cycle < 0 && cycle > load_cycle + 2 && dut.state == dut.RUN) begin
+      setup_done_cycle <= cycle;
+    end
+  end
 
   always @(posedge core_clk) begin
     cycle <= cycle + 1;
@@ -152,8 +164,10 @@ module lane_tb;
       $display("BENCH FAIL: no +vectors=DIR");
       $finish;
     end
-    $readmemh({folder, "/config.hex"}, config_word);
-    for (int n = 0; n < PASSES; n++) begin
+    void'($value$plusargs("passes=%d", passes));
+    void'($value$plusargs("gaps=%d", gaps));
+    $readmemh({folder, "/config.hex"}, config_word, 0, passes - 1);
+    for (int n = 0; n < passes; n++) begin
       if (config_word[n][75]) begin
         $readmemh($sformatf("%s/stats%0d.hex", folder, n), stats);
         expected_stats[stat_passes] = stats[0];
@@ -166,7 +180,7 @@ module lane_tb;
     rst_n <= 1'b1;
     repeat (4) @(posedge core_clk);
 
-    for (int n = 0; n < PASSES; n++) begin
+    for (int n = 0; n < passes; n++) begin
       pass_index = n;
       $readmemh($sformatf("%s/samples%0d.hex", folder, n), samples);
       $readmemh($sformatf("%s/residuals%0d.hex", folder, n), residuals);
@@ -178,24 +192,38 @@ module lane_tb;
       {cfg_desp_valid, cfg_desp_phase, cfg_desp_freq, cfg_cancel_valid, cfg_cancel_phase, cfg_kp, cfg_ki,
        cfg_lock_thr} <= config_word[n];
       cfg_load <= 1'b1;
+      load_cycle = cycle;
+      setup_done_cycle = -1;
       @(posedge core_clk);
       cfg_load <= 1'b0;
       {cfg_desp_valid, cfg_desp_phase, cfg_desp_freq, cfg_cancel_valid, cfg_cancel_phase, cfg_kp, cfg_ki,
        cfg_lock_thr} <= '1;
       repeat (SETUP_CYCLES - 1) @(posedge core_clk);
 
+      if (setup_done_cycle < 0 || setup_done_cycle - load_cycle > SETUP_CYCLES) begin
+        fail($sformatf("set-up not done %0d cycles after cfg_load", SETUP_CYCLES));
+      end else begin
+        $display("pass %0d: set-up took %0d cycles", n, setup_done_cycle - load_cycle);
+      end
+
+      // With +gaps=N a sample is followed by an idle cycle at random, one time in N
       for (int r = 0; r < 8192; r++) begin
         smp_valid <= 1'b1;
         smp_data <= samples[r];
         drive_cycle[r] = cycle;
         @(posedge core_clk);
+        if (gaps > 0 && ($urandom % gaps) == 0) begin
+          smp_valid <= 1'b0;
+          smp_data <= 'x;
+          @(posedge core_clk);
+        end
       end
       smp_valid <= 1'b0;
       smp_data <= 'x;
 
       // The next set-up may start as soon as the pass has ended
       repeat (6) @(posedge core_clk);
-      if (n == PASSES - 1) begin
+      if (n == passes - 1) begin
         repeat (40) @(posedge core_clk);
       end
 
@@ -212,7 +240,7 @@ module lane_tb;
       fail($sformatf("%0d stats for %0d despread passes", stat_count, stat_passes));
     end
     if (errors == 0) begin
-      $display("BENCH PASS: %0d passes, %0d end-of-pass results compared with the model", PASSES, stat_count);
+      $display("BENCH PASS: %0d passes, %0d end-of-pass results compared with the model", passes, stat_count);
     end else begin
       $display("BENCH FAIL: %0d mismatches", errors);
     end

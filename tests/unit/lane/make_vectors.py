@@ -4,7 +4,7 @@
 One lane runs a chain of passes over one frame. Each pass cancels the user
 that the lane despread in the pass before and despreads the next one from the
 residual, which is also written back to the frame. The last pass only cancels.
-The despread phases put the wrap at offsets 10, 23, none, 20 and 0 of a symbol.
+The scenarios below choose the users, their phases and the loop gains.
 """
 
 import argparse
@@ -15,41 +15,68 @@ sys.path.insert(0, os.path.join(os.path.dirname(__file__), "..", "..", ".."))
 
 from model import lane, stimulus  # noqa: E402
 
-KP = 3
-KI = 6
-LOCK_THRESHOLD = 256
-
 # phase, amplitude, frequency in bins, carrier phase, delay in chips
-USERS = [
-    (1014, 30.0, 0.30, 0.10, 0.25),
-    (1001, 24.0, -0.45, 0.62, 0.50),
-    (0, 28.0, 0.12, 0.33, 0.00),
-    (1004, 22.0, -0.20, 0.81, 0.75),
-    (768, 26.0, 0.40, 0.05, 0.10),
-]
+SCENARIOS = {
+    # The despread phases put the wrap at offsets 10, 23, none, 20 and 0 of a symbol
+    "chain": {
+        "gains": (3, 6, 256),
+        "users": [
+            (1014, 30.0, 0.30, 0.10, 0.25),
+            (1001, 24.0, -0.45, 0.62, 0.50),
+            (0, 28.0, 0.12, 0.33, 0.00),
+            (1004, 22.0, -0.20, 0.81, 0.75),
+            (768, 26.0, 0.40, 0.05, 0.10),
+        ],
+    },
+    # A strong user whose residual reaches the rails of 8 bits,
+    # other gains, and wraps at offsets 19, 21, 22, 24 and 255
+    "edges": {
+        "gains": (0, 15, 40),
+        "users": [
+            (1005, 120.0, -0.35, 0.45, 0.50),
+            (1003, 20.0, 0.49, 0.20, 0.30),
+            (1002, 25.0, -1.20, 0.90, 0.00),
+            (1000, 18.0, 0.25, 0.70, 0.90),
+            (769, 30.0, -0.48, 0.15, 0.40),
+        ],
+    },
+    # Fast loop gains, a threshold that every error passes, and a wrap at the
+    # last read index
+    "fast": {
+        "gains": (6, 2, 65535),
+        "users": [
+            (520, 35.0, 1.30, 0.55, 0.20),
+            (270, 30.0, -0.30, 0.35, 0.60),
+            (1, 33.0, 0.45, 0.75, 0.05),
+        ],
+    },
+}
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("out")
+    parser.add_argument("--scenario", choices=sorted(SCENARIOS), default="chain")
     parser.add_argument("--seed", type=int, default=3)
     parser.add_argument("--noise", type=float, default=6.0)
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
+    kp, ki, lock_threshold = SCENARIOS[args.scenario]["gains"]
+    table = SCENARIOS[args.scenario]["users"]
 
     users = [stimulus.User(phase, amplitude, bins / 1024.0, carrier, delay, seed=args.seed + n)
-             for n, (phase, amplitude, bins, carrier, delay) in enumerate(USERS)]
+             for n, (phase, amplitude, bins, carrier, delay) in enumerate(table)]
     _, samples, _ = stimulus.make_frame(users, args.noise, args.seed)
     frame = list(samples)
 
     # The lane starts from the nearest bin, so the loop has the rest to pull in
-    starting_word = [int(round(bins)) << 14 for _, _, bins, _, _ in USERS]
+    starting_word = [int(round(bins)) << 14 for _, _, bins, _, _ in table]
 
     passes = []
     previous = None
-    for k in range(len(USERS) + 1):
-        despread_user = k if k < len(USERS) else None
-        read_phase = USERS[despread_user][0] if despread_user is not None else previous[1].phase
+    for k in range(len(table) + 1):
+        despread_user = k if k < len(table) else None
+        read_phase = table[despread_user][0] if despread_user is not None else previous[1].phase
         ordered = [frame[(read_phase + r) % 8192] for r in range(8192)]
         if previous is not None:
             regenerated = lane.regenerate(previous[1], read_phase)
@@ -60,14 +87,14 @@ def main():
             residuals = ordered
         result = None
         if despread_user is not None:
-            result = lane.despread(residuals, read_phase, starting_word[k], KP, KI, LOCK_THRESHOLD)
+            result = lane.despread(residuals, read_phase, starting_word[k], kp, ki, lock_threshold)
         passes.append((despread_user, previous, ordered, residuals, result))
         previous = (despread_user, result.store) if result is not None else None
 
     with open(os.path.join(args.out, "config.hex"), "w") as config:
         for despread_user, cancel, _, _, _ in passes:
             desp_valid = 1 if despread_user is not None else 0
-            desp_phase = USERS[despread_user][0] if desp_valid else 0
+            desp_phase = table[despread_user][0] if desp_valid else 0
             desp_freq = starting_word[despread_user] & 0xFFFFFF if desp_valid else 0
             cancel_valid = 1 if cancel is not None else 0
             cancel_phase = cancel[1].phase if cancel_valid else 0
@@ -76,9 +103,9 @@ def main():
             word = word << 24 | desp_freq
             word = word << 1 | cancel_valid
             word = word << 13 | cancel_phase
-            word = word << 4 | KP
-            word = word << 4 | KI
-            word = word << 16 | LOCK_THRESHOLD
+            word = word << 4 | kp
+            word = word << 4 | ki
+            word = word << 16 | lock_threshold
             config.write(f"{word:019x}\n")
 
     def half_word(value):
@@ -107,11 +134,13 @@ def main():
                 word = (result.frequency & 0xFFFFFF) << 17 | (result.amplitude & 0xFFFF) << 1 | result.lock
                 out.write(f"{word:011x}\n")
         if result is not None:
-            print(f"pass {n}: despread phase {USERS[despread_user][0]}, wrap index {result.wrap_index}, "
+            print(f"pass {n}: despread phase {table[despread_user][0]}, wrap index {result.wrap_index}, "
                   f"frequency {result.frequency}, amplitude {result.amplitude}, lock {result.lock}, "
                   f"cancel {'yes' if cancel else 'no'}")
         else:
             print(f"pass {n}: cancel only")
+    with open(os.path.join(args.out, "passes.txt"), "w") as out:
+        out.write(f"{len(passes)}\n")
     print(f"passes {len(passes)}")
 
 

@@ -21,18 +21,27 @@ verilator --binary --timing -j 2 -Wno-fatal --assert --timescale 1ns/1ps \
   tests/unit/lane/clock_gate_cell.sv tests/unit/lane/lane_tb.sv > "$out/lane_tb.build.log" 2>&1
 report lane_tb.build $?
 
-python3 tests/unit/lane/make_vectors.py "$out/vectors" > "$out/vectors.log" 2>&1
-report vectors $?
+# Scenario, then the number of passes
+for case in "chain 6" "edges 6" "fast 4"; do
+  set -- $case
+  vectors="$out/vectors_$1"
+  python3 tests/unit/lane/make_vectors.py "$vectors" --scenario "$1" > "$out/vectors_$1.log" 2>&1
+  report "vectors_$1" $?
+  "$out/lane_tb/Vlane_tb" +vectors="$vectors" +passes="$2" > "$out/lane_$1.log" 2>&1
+  grep -q "^BENCH PASS: $2 passes" "$out/lane_$1.log"
+  report "lane_$1" $?
+done
 
-"$out/lane_tb/Vlane_tb" +vectors="$out/vectors" > "$out/lane_tb.log" 2>&1
-grep -q "^BENCH PASS: 6 passes, 5 end-of-pass results" "$out/lane_tb.log"
-report lane_tb $?
+# Idle cycles between samples, which the frame never leaves, must change nothing
+"$out/lane_tb/Vlane_tb" +vectors="$out/vectors_chain" +passes=6 +gaps=7 +verilator+seed+5 > "$out/lane_chain_gaps.log" 2>&1
+grep -q "^BENCH PASS: 6 passes" "$out/lane_chain_gaps.log"
+report lane_chain_gaps $?
 
 # One wrong residual, one wrong symbol and one wrong end-of-pass result must each fail
 for target in residuals2.hex symbols3.hex stats4.hex; do
   bad="$out/vectors_bad_${target%.hex}"
   rm -rf "$bad"
-  cp -r "$out/vectors" "$bad"
+  cp -r "$out/vectors_chain" "$bad"
   python3 - "$bad/$target" <<'PY'
 import sys
 path = sys.argv[1]
