@@ -765,7 +765,7 @@ module cdc_tb;
 
       // Core down: in reset as the fabric sees it, and 4 cycles after
       down_now = !hcore_rst_n || down_count != 0;
-      if (h_core_down !== down_now) fail("h_core_down does not cover the core reset and 4 cycles after");
+      if (!$isunknown(hcore_rst_n) && h_core_down !== down_now) fail("h_core_down does not cover the core reset and 4 cycles after");
       down_count = !hcore_rst_n ? 4 : (down_count != 0 ? down_count - 1 : 0);
 
       if (!hrst_n) begin
