@@ -88,7 +88,8 @@ module lane_tb;
   int res_count = 0;
   int sym_count = 0;
   int stat_count = 0;
-  int drive_cycle [8192];
+  int capture_cycle [8192];
+  int capture_count = 0;
   int load_cycle = 0;
   int setup_done_cycle = -1;
 
@@ -110,7 +111,18 @@ module lane_tb;
     end
   endtask
 
-  // Residuals: one cycle after the sample register, in read order
+  // Monitors see the values before each edge, so the sample register
+  // (edge 3) takes a sample at the edge where smp_valid is seen high, the
+  // residual register (edge 4) is seen two edges later and the symbol
+  // register (edge 6) four edges later.
+  always @(posedge core_clk) begin
+    if (rst_n && smp_valid) begin
+      capture_cycle[capture_count] <= cycle;
+      capture_count <= capture_count + 1;
+    end
+  end
+
+  // Residuals, in read order
   always @(posedge core_clk) begin
     if (rst_n && res_valid) begin
       if (res_count >= 8192) begin
@@ -119,8 +131,9 @@ module lane_tb;
         if (res_data !== residuals[res_count]) begin
           fail($sformatf("residual %0d is %04h, model %04h", res_count, res_data, residuals[res_count]));
         end
-        if (cycle != drive_cycle[res_count] + 2) begin
-          fail($sformatf("residual %0d at cycle %0d, sample driven at %0d", res_count, cycle, drive_cycle[res_count]));
+        if (cycle != capture_cycle[res_count] + 2) begin
+          fail($sformatf("residual %0d seen at cycle %0d, sample taken at %0d", res_count, cycle,
+                         capture_cycle[res_count]));
         end
       end
       res_count <= res_count + 1;
@@ -137,9 +150,9 @@ module lane_tb;
           fail($sformatf("symbol %0d is i %0d q %0d index %0d lock %0d last %0d, model %010h", sym_count,
                          $signed(sym_i), $signed(sym_q), sym_index, sym_lock, sym_last, symbols[sym_count]));
         end
-        if (cycle != drive_cycle[256 * sym_count + 255] + 4) begin
-          fail($sformatf("symbol %0d at cycle %0d, last sample driven at %0d", sym_count, cycle,
-                         drive_cycle[256 * sym_count + 255]));
+        if (cycle != capture_cycle[256 * sym_count + 255] + 4) begin
+          fail($sformatf("symbol %0d seen at cycle %0d, last sample taken at %0d", sym_count, cycle,
+                         capture_cycle[256 * sym_count + 255]));
         end
       end
       sym_count <= sym_count + 1;
@@ -187,6 +200,7 @@ module lane_tb;
       $readmemh($sformatf("%s/symbols%0d.hex", folder, n), symbols);
       res_count = 0;
       sym_count = 0;
+      capture_count = 0;
 
       @(posedge core_clk);
       {cfg_desp_valid, cfg_desp_phase, cfg_desp_freq, cfg_cancel_valid, cfg_cancel_phase, cfg_kp, cfg_ki,
@@ -210,7 +224,6 @@ module lane_tb;
       for (int r = 0; r < 8192; r++) begin
         smp_valid <= 1'b1;
         smp_data <= samples[r];
-        drive_cycle[r] = cycle;
         @(posedge core_clk);
         if (gaps > 0 && ($urandom % gaps) == 0) begin
           smp_valid <= 1'b0;
@@ -242,7 +255,7 @@ module lane_tb;
     if (errors == 0) begin
       $display("BENCH PASS: %0d passes, %0d end-of-pass results compared with the model", passes, stat_count);
     end else begin
-      $display("BENCH FAIL: %0d mismatches", errors);
+      $error("BENCH FAIL: %0d mismatches", errors);
     end
     $finish;
   end
