@@ -51,7 +51,7 @@ lines[line] = format(int(lines[line], 16) ^ 1, "0%dx" % len(lines[line]))
 open(path, "w").write("\n".join(lines) + "\n")
 PY
   "$out/lane_tb/Vlane_tb" +vectors="$bad" > "$bad.log" 2>&1
-  grep -q "^BENCH FAIL" "$bad.log" && grep -q "^MISMATCH" "$bad.log"
+  grep -q "BENCH FAIL" "$bad.log" && grep -q "^MISMATCH" "$bad.log"
   report "bad_${target%.hex}_flagged" $?
 done
 
