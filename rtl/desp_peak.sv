@@ -71,11 +71,12 @@ module desp_peak (
     D_DONE
   } detect_state_t;
 
-  typedef enum logic [2:0] {
+  typedef enum logic [3:0] {
     R_IDLE,
     R_FIND,
     R_READ0,
     R_READ1,
+    R_WAIT0,
     R_WAIT,
     R_CAPTURE,
     R_SEND,
@@ -129,9 +130,10 @@ module desp_peak (
 
   // Table lookup
   logic [7:0]  lookup_issue;
-  logic [1:0]  lookup_valid;
+  logic [2:0]  lookup_valid;
   logic [6:0]  lookup_index_1;
   logic [6:0]  lookup_index_2;
+  logic [6:0]  lookup_index_3;
   logic [10:0] phase_low;
   logic [10:0] phase_high;
   logic [1:0]  entry_state;
@@ -218,9 +220,10 @@ module desp_peak (
       phase_low      <= 11'd0;
       phase_high     <= 11'd0;
       lookup_issue   <= 8'd0;
-      lookup_valid   <= 2'b00;
+      lookup_valid   <= 3'b000;
       lookup_index_1 <= 7'd0;
       lookup_index_2 <= 7'd0;
+      lookup_index_3 <= 7'd0;
       match_found    <= 1'b0;
       match_index    <= 7'd0;
       match_replace  <= 1'b0;
@@ -238,6 +241,11 @@ module desp_peak (
       evt_table_full <= 1'b0;
       acc_rd_en      <= 1'b0;
       acc_wr_en      <= 1'b0;
+
+      // Each full-table event counts one dropped peak
+      if (evt_table_full && peak_drops != 16'hFFFF) begin
+        peak_drops <= peak_drops + 16'd1;
+      end
 
       // Sum pipeline, running under the first scan
       // Read data are registered once before the adder
@@ -260,9 +268,10 @@ module desp_peak (
       end
 
       // Lookup read pipeline
-      lookup_valid   <= {lookup_valid[0], detect_rd_en & (detect_state == D_LOOKUP)};
+      lookup_valid   <= {lookup_valid[1:0], detect_rd_en & (detect_state == D_LOOKUP)};
       lookup_index_1 <= detect_addr[7:1];
       lookup_index_2 <= lookup_index_1;
+      lookup_index_3 <= lookup_index_2;
 
       case (detect_state)
         D_IDLE: begin
@@ -388,22 +397,22 @@ module desp_peak (
         end
 
         D_LOOKUP: begin
-          // Reads go out one per cycle and are judged two cycles later
+          // Reads go out one per cycle and are judged three cycles later
           if (lookup_issue != 8'd128) begin
             lookup_issue <= lookup_issue + 8'd1;
           end
-          if (lookup_valid[1] && !match_found) begin
+          if (lookup_valid[2] && !match_found) begin
             if (entry_state != STATE_FREE && entry_near) begin
               match_found   <= 1'b1;
-              match_index   <= lookup_index_2;
-              match_replace <= fresh[lookup_index_2] & (entry_state == STATE_DETECTED) & (entry_amp < peak_amp);
+              match_index   <= lookup_index_3;
+              match_replace <= fresh[lookup_index_3] & (entry_state == STATE_DETECTED) & (entry_amp < peak_amp);
               detect_state  <= D_LOOKUP_DRAIN;
             end else begin
               if (entry_state == STATE_FREE && !free_found) begin
                 free_found <= 1'b1;
-                free_index <= lookup_index_2;
+                free_index <= lookup_index_3;
               end
-              if (lookup_index_2 == 7'd127) begin
+              if (lookup_index_3 == 7'd127) begin
                 detect_state <= D_LOOKUP_DRAIN;
               end
             end
@@ -412,7 +421,7 @@ module desp_peak (
 
         D_LOOKUP_DRAIN: begin
           // Reads still in flight are ignored
-          if (lookup_valid == 2'b00) begin
+          if (lookup_valid == 3'b000) begin
             detect_state <= D_UPDATE;
           end
         end
@@ -426,10 +435,7 @@ module desp_peak (
             detect_state <= D_WRITE0;
           end else begin
             evt_table_full <= 1'b1;
-            if (peak_drops != 16'hFFFF) begin
-              peak_drops <= peak_drops + 16'd1;
-            end
-            detect_state <= D_NEXT;
+            detect_state   <= D_NEXT;
           end
         end
 
@@ -546,6 +552,10 @@ module desp_peak (
         end
 
         R_READ1: begin
+          report_state <= R_WAIT0;
+        end
+
+        R_WAIT0: begin
           report_state <= R_WAIT;
         end
 

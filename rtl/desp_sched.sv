@@ -69,6 +69,7 @@ module desp_sched #(
     PL_SCAN,
     PL_READ0,
     PL_READ1,
+    PL_WAIT0,
     PL_WAIT,
     PL_CAPTURE,
     PL_PLACE,
@@ -448,6 +449,10 @@ module desp_sched #(
         end
 
         PL_READ1: begin
+          plan_state <= PL_WAIT0;
+        end
+
+        PL_WAIT0: begin
           plan_state <= PL_WAIT;
         end
 

@@ -300,7 +300,7 @@ module desp_seq (
       frame_number   <= 12'd0;
     end else begin
       evt_frame_done <= frame_end;
-      if (frame_end) begin
+      if (evt_frame_done) begin
         frame_number <= frame_number + 12'd1;
         if (frames_done != 16'hFFFF) begin
           frames_done <= frames_done + 16'd1;

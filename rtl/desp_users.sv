@@ -74,14 +74,22 @@ module desp_users (
   logic [7:0]  mem_wr_addr;
   logic [3:0]  mem_wr_mask;
   logic [31:0] mem_wr_data;
+  logic        mem_wr_fresh;
   logic        mem_rd_en;
   logic [7:0]  mem_rd_addr;
   logic [31:0] mem_rd_data;
 
+  logic        port_wr_en;
+  logic [7:0]  port_wr_addr;
+  logic [3:0]  port_wr_mask;
+  logic [31:0] port_wr_data;
+  logic        port_wr_fresh;
+  logic        port_rd_en;
+  logic [7:0]  port_rd_addr;
+
   logic        track_valid;
   logic [6:0]  track_index;
   logic        track_used;
-  logic        track_fresh;
   logic        track_was_used;
 
   // Engine clients
@@ -135,7 +143,7 @@ module desp_users (
               tbl_ack    <= 1'b1;
               host_state <= HOST_DONE;
             end else begin
-              host_rd_wait <= 2'd1;
+              host_rd_wait <= 2'd2;
               host_state   <= HOST_READ;
             end
           end
@@ -163,43 +171,55 @@ module desp_users (
   end
 
   // Memory ports
-  assign mem_wr_en   = eng_wr_en | host_wr;
-  assign mem_wr_addr = eng_wr_en ? eng_addr : tbl_addr;
-  assign mem_wr_mask = eng_wr_en ? eng_mask : 4'b1111;
-  assign mem_wr_data = eng_wr_en ? eng_wdata : host_wdata;
-  assign mem_rd_en   = eng_rd_en | host_rd;
-  assign mem_rd_addr = eng_rd_en ? eng_addr : tbl_addr;
+  // Every macro input comes from a register beside it, which costs the
+  // engine one cycle: its read data arrive three cycles after the read.
+  assign mem_wr_en    = eng_wr_en | host_wr;
+  assign mem_wr_addr  = eng_wr_en ? eng_addr : tbl_addr;
+  assign mem_wr_mask  = eng_wr_en ? eng_mask : 4'b1111;
+  assign mem_wr_data  = eng_wr_en ? eng_wdata : host_wdata;
+  assign mem_wr_fresh = eng_wr_en & eng_fresh;
+  assign mem_rd_en    = eng_rd_en | host_rd;
+  assign mem_rd_addr  = eng_rd_en ? eng_addr : tbl_addr;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      port_wr_en    <= 1'b0;
+      port_wr_fresh <= 1'b0;
+      port_rd_en    <= 1'b0;
+    end else begin
+      port_wr_en    <= mem_wr_en;
+      port_wr_fresh <= mem_wr_fresh;
+      port_rd_en    <= mem_rd_en;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    port_wr_addr <= mem_wr_addr;
+    port_wr_mask <= mem_wr_mask;
+    port_wr_data <= mem_wr_data;
+    port_rd_addr <= mem_rd_addr;
+  end
 
   sram_256x32 u_table (
     .clk       (clk),
     .test_mode (test_mode),
-    .wr_en     (mem_wr_en),
-    .wr_addr   (mem_wr_addr),
-    .wr_mask   (mem_wr_mask),
-    .wr_data   (mem_wr_data),
-    .rd_en     (mem_rd_en),
-    .rd_addr   (mem_rd_addr),
+    .wr_en     (port_wr_en),
+    .wr_addr   (port_wr_addr),
+    .wr_mask   (port_wr_mask),
+    .wr_data   (port_wr_data),
+    .rd_en     (port_rd_en),
+    .rd_addr   (port_rd_addr),
     .rd_data   (mem_rd_data)
   );
 
   assign eng_rd_data = mem_rd_data;
 
   // Entry tracking
-  // Every write that covers the state byte of word 0 is seen here one cycle
-  // late, which keeps the 128-way decode off the client multiplexers.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      track_valid <= 1'b0;
-      track_index <= 7'd0;
-      track_used  <= 1'b0;
-      track_fresh <= 1'b0;
-    end else begin
-      track_valid <= mem_wr_en & ~mem_wr_addr[0] & mem_wr_mask[1];
-      track_index <= mem_wr_addr[7:1];
-      track_used  <= mem_wr_data[13:12] != 2'd0;
-      track_fresh <= eng_wr_en & eng_fresh;
-    end
-  end
+  // Every write that covers the state byte of word 0 is taken from the port
+  // registers, which keeps the 128-way decode off the client multiplexers.
+  assign track_valid = port_wr_en & ~port_wr_addr[0] & port_wr_mask[1];
+  assign track_index = port_wr_addr[7:1];
+  assign track_used  = port_wr_data[13:12] != 2'd0;
 
   logic [127:0] used;
   logic         count_up;
@@ -237,7 +257,7 @@ module desp_users (
       fresh <= 128'd0;
     end else if (fresh_clear) begin
       fresh <= 128'd0;
-    end else if (track_valid && track_fresh) begin
+    end else if (track_valid && port_wr_fresh) begin
       fresh[track_index] <= 1'b1;
     end
   end

@@ -77,13 +77,17 @@ module sched_tb;
     .fifo_room        (fifo_room)
   );
 
-  // Table with the memory's read latency
+  // Table with the read latency of the user table unit, three cycles
   logic [31:0] table_words [256];
   logic [31:0] read_stage;
+  logic        read_go;
+  logic [7:0]  read_addr;
 
   always @(posedge clk) begin
-    if (tbl_rd_en) begin
-      read_stage <= table_words[tbl_addr];
+    read_go   <= tbl_rd_en;
+    read_addr <= tbl_addr;
+    if (read_go) begin
+      read_stage <= table_words[read_addr];
     end
     tbl_rd_data <= read_stage;
     if (tbl_wr_en) begin
