@@ -1,9 +1,9 @@
-// Despread lane. In one pass it reads the 8,192 samples of the frame in
-// circular order, subtracts the regenerated cancel user to give the residual
-// that goes back to the frame, and despreads a new user from that residual
-// into soft symbols, keeping its symbols in the store for the next pass. A
-// cfg_load sets up the next pass: the store maps swap, the cancel pipeline is
-// filled ahead of the samples and the despread NCO and loop start afresh.
+// Despread lane. In a pass it reads the frame in circular order, subtracts the
+// regenerated cancel user to give the residual that goes back to the frame,
+// and despreads a new user from that residual into soft symbols, which it
+// keeps in the store for the next pass. A cfg_load sets up the next pass once
+// the last symbol has left, so the store maps swap and the cancel pipeline is
+// filled ahead of the first sample.
 module desp_lane (
   input  logic        core_clk,
   input  logic        rst_n,

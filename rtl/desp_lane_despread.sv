@@ -1,10 +1,9 @@
-// Despreading of the residual. The main path derotates each residual by the
-// despread NCO and adds it to the two tap sums with the chips r and r - 1.
-// The loop's new frequency word for a symbol is known only some cycles after
-// the symbol's first chips are read, so the first EARLY chips of every symbol
-// are kept and derotated again by a catch-up path with the right phases, and
-// the main path takes over at chip EARLY from a phase computed in closed form.
-// The wrap rule sets the phase at read index w from the latest measured step.
+// Despreading of the residual into the two tap sums, with chips r and r - 1.
+// The loop's frequency word for a symbol arrives some cycles after the
+// symbol's first chips have been read, so we keep the first EARLY residuals of
+// each symbol and derotate them on a catch-up path once the word is known.
+// The main path skips those chips and resumes at chip EARLY from a phase
+// computed in closed form, so every chip sees the phase the model gives it.
 module desp_lane_despread (
   input  logic               clk,
   input  logic               rst_n,
@@ -38,6 +37,10 @@ module desp_lane_despread (
   output logic               sym_last
 );
 
+  // The phase for chip EARLY is ready 21 edges after the read of the previous
+  // symbol's last chip, and the NCO takes it 24 edges after. EARLY must stay
+  // below 23, because a wrap inside the early chips takes the wrap step that
+  // was active before chip 23 of its symbol.
   localparam int EARLY = 20;
 
   logic [7:0] wrap_offset;
@@ -50,7 +53,6 @@ module desp_lane_despread (
   logic        code_load;
   logic        code_ready;
   logic        code_chip;
-  logic [12:0] code_position;
   logic        chip_prev;
 
   desp_code u_code (
@@ -61,7 +63,7 @@ module desp_lane_despread (
     .ready    (code_ready),
     .step     (take),
     .chip     (code_chip),
-    .index    (code_position)
+    .index    ()
   );
 
   // Frequency word of the symbol being started, with F p and n F
@@ -74,7 +76,6 @@ module desp_lane_despread (
   logic [23:0] wrap_product;
   logic        wrap_product_done;
   logic [23:0] step_product;
-  logic        step_product_done;
   logic [23:0] symbol_wrap_product;
   logic [23:0] early_wrap_phase;
   logic [23:0] handover_phase;
@@ -101,7 +102,7 @@ module desp_lane_despread (
     .multiplicand (word_start),
     .multiplier   (early_steps),
     .product      (step_product),
-    .done         (step_product_done)
+    .done         ()
   );
 
   // Measured wrap step, moved to the active copy at chip 23 of the next symbol
@@ -271,7 +272,7 @@ module desp_lane_despread (
   logic               chip0_b;
   logic               chip1_b;
   logic               valid_b;
-  logic [12:0]        index_b;
+  logic [4:0]         symbol_b;
   logic               first_b;
   logic               last_b;
   logic               late_b;
@@ -295,7 +296,7 @@ module desp_lane_despread (
       y_q_b   <= rot_q[15:7];
       chip0_b <= chip0_a;
       chip1_b <= chip1_a;
-      index_b <= index_a;
+      symbol_b <= index_a[12:8];
       first_b <= (index_a[7:0] == 8'd0);
       last_b  <= (index_a[7:0] == 8'd255);
       late_b  <= (index_a[7:0] >= 8'(EARLY));
@@ -498,7 +499,7 @@ module desp_lane_despread (
 
   always_ff @(posedge clk) begin
     if (symbol_end) begin
-      symbol_index     <= index_b[12:8];
+      symbol_index     <= symbol_b;
       symbol_sum_i     <= next_i;
       symbol_sum_q     <= next_q;
       symbol_taps      <= {next1_q[16:5], next1_i[16:5], next0_q[16:5], next0_i[16:5]};
@@ -526,9 +527,9 @@ module desp_lane_despread (
       if (symbol_end && enable) begin
         sym_i     <= soft_value(next_i);
         sym_q     <= soft_value(next_q);
-        sym_index <= index_b[12:8];
+        sym_index <= symbol_b;
         sym_lock  <= lock;
-        sym_last  <= (index_b[12:8] == 5'd31);
+        sym_last  <= (symbol_b == 5'd31);
       end
     end
   end

@@ -32,7 +32,6 @@ module desp_lane_loop (
 );
 
   logic [7:0] step;
-  logic [4:0] index;
   logic       update;
   logic       last;
 
@@ -61,7 +60,6 @@ module desp_lane_loop (
 
   always_ff @(posedge clk) begin
     if (symbol_done) begin
-      index  <= symbol_index;
       update <= (symbol_index != 5'd0)
              && !(wrap_valid && (symbol_index == wrap_symbol || {1'b0, symbol_index} == {1'b0, wrap_symbol} + 6'd1));
       last   <= (symbol_index == 5'd31);

@@ -1,11 +1,9 @@
-// Regeneration of the cancel user. A three-stage pipeline runs ahead of the
-// samples: stage 1 holds the cancel NCO phase, the two chips and the stored
-// taps of a read index, stage 2 the cosine, sine and tap sum, and stage 3 the
-// regenerated sample that the residual register takes. The set-up fills the
-// pipeline with read indices 0 to 2, and from then on every sample taken
-// advances it by one. The NCO loads each symbol's stored phase at its first
-// chip and the stored wrap phase at sample 0, and otherwise adds the symbol's
-// frequency word.
+// Regeneration of the cancel user, in a three-stage pipeline that runs ahead
+// of the samples (NCO phase and chips, then cosine, sine and tap sum, then the
+// regenerated sample). The set-up fills it with read indices 0 to 2, and every
+// sample taken advances it by one. The NCO loads each symbol's stored phase at
+// its first chip and the stored wrap phase at sample 0, and otherwise adds the
+// symbol's frequency word.
 module desp_lane_regen (
   input  logic               clk,
   input  logic               rst_n,
@@ -66,7 +64,6 @@ module desp_lane_regen (
   logic        code_ready;
   logic        code_step;
   logic        code_chip;
-  logic [12:0] code_position;
 
   assign code_index = start_chip - 13'd1;
 
@@ -78,7 +75,7 @@ module desp_lane_regen (
     .ready    (code_ready),
     .step     (code_step),
     .chip     (code_chip),
-    .index    (code_position)
+    .index    ()
   );
 
   // Start phase: m F of the first symbol, from its first chip or from sample 0

@@ -1,9 +1,8 @@
-// Symbol store: 33 entries of 96 bits in flip-flops, with the maps that
-// place symbols in entries. The cancel map gives the entry of each symbol of
-// the user being cancelled. A despread symbol j >= 1 takes the entry of cancel
-// symbol (k0 + j) mod 32, which the cancel user has finished with by then, and
-// symbol 0 takes the free entry. The cancel symbol k0 straddles the pass start,
-// so its entry is kept to the end and becomes the next free entry.
+// Symbol store of 33 entries of 96 bits in flip-flops, with a map from symbol
+// to entry for the cancel user and one for the despread user. Despread symbol
+// j >= 1 takes the entry of cancel symbol (k0 + j) mod 32, which has been
+// replayed by then, and symbol 0 takes the free entry. Cancel symbol k0
+// straddles the pass start, so its entry is kept and becomes the next free one.
 module desp_lane_store (
   input  logic        clk,
   input  logic        rst_n,
