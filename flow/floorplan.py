@@ -274,7 +274,9 @@ def plan(args):
         data_edge = "north" if row % 2 == 0 else "south"
         add(role, 0, x_fft_a, fft[row], big, data_edge, "east")
         add(role, 1, x_fft_b, fft[row], big, data_edge, "west")
-    add("users", 0, x_fft_b, fft[3], small, "south", "west")
+    # The table writes from its south edge, facing the engine's accumulator
+    # row, and reads from its north edge, toward the AHB side.
+    add("users", 0, x_fft_b, fft[3], small, "north", "west")
 
     # Frame banks: two columns of four, bank 2r + c in row r, alternate rows
     # mirrored so that rows 0-1 and 2-3 share a read channel and rows 1-2 a
@@ -291,6 +293,24 @@ def plan(args):
         y = core_y0 + core_height - HALO - lane_height - index * (lane_height + LANE_CHANNEL)
         lane_slots.append({"role": "lane", "index": index, "x": dbu(x_lanes),
                            "y": dbu(snap_down(y, 0.005)), "orient": "R0"})
+
+    # Unit regions: the ingest strip at the s_axis pins, the output strip
+    # east of the lanes, the user table's logic around the table, and the
+    # AHB slave, registers and crossings at the middle of the north edge
+    core_x1 = core_x0 + core_width
+    core_y1 = core_y0 + core_height
+    middle_x = core_x0 + core_width / 2
+    middle_y = core_y0 + core_height / 2
+    table = next(slot for slot in slots if slot["role"] == "users")
+    top_frame = max(slot["y"] for slot in slots if slot["role"] == "frame") + big["height"]
+    below_table = max(slot["y"] for slot in slots if slot["role"] == "fft_acc") + big["height"]
+    regions = {
+        "ingest_strip": [core_x0, middle_y - 250, x_fft_a - HALO, middle_y + 250],
+        "output_strip": [x_lanes + lane_width + HALO, core_y0, core_x1, core_y1],
+        "user_table": [x_fft_b, below_table + HALO, x_fft_b + big["width"], core_y1],
+        "fabric": [middle_x - 500, top_frame + HALO, middle_x + 500, core_y1],
+    }
+    regions = {name: [dbu(v) for v in box] for name, box in regions.items()}
 
     record = {
         "lanes": lanes,
@@ -309,6 +329,7 @@ def plan(args):
             "regions_um": {"ingest_strip": INGEST_STRIP, **{k: round(v, 2) for k, v in gaps.items()}},
             "macros": slots,
             "lanes": lane_slots,
+            "unit_regions": regions,
         },
         "lane": {
             "die": lane_box["die"],
@@ -327,8 +348,8 @@ def plan(args):
         entry["utilization_pct"] = round(100 * used / core_area, 2)
     record["all_levels_cells"] = top["cells"] + lanes * lane["cells"]
 
-    write_level_files(Path(args.out_top), record["top"], slots + lane_slots)
-    write_level_files(Path(args.out_lane), record["lane"], [])
+    write_level_files(Path(args.out_top), record["top"], slots + lane_slots, regions)
+    write_level_files(Path(args.out_lane), record["lane"], [], {})
     (Path(args.out_top) / "floorplan.json").write_text(json.dumps(record, indent=1) + "\n")
     (Path(args.out_lane) / "floorplan.json").write_text(json.dumps(record, indent=1) + "\n")
     print(f"top die {die_width:.2f} x {die_height:.2f} um, core {core_width:.2f} x {core_height:.2f} um, "
@@ -337,7 +358,7 @@ def plan(args):
     print(f"all levels {record['all_levels_cells']} cells")
 
 
-def write_level_files(folder, entry, slots):
+def write_level_files(folder, entry, slots, regions):
     folder.mkdir(parents=True, exist_ok=True)
     die = " ".join(f"{v:.3f}" for v in entry["die"])
     core = " ".join(f"{v:.3f}" for v in entry["core"])
@@ -351,6 +372,11 @@ def write_level_files(folder, entry, slots):
         lines.append(f"  {{{slot['role']} {slot['index']} {slot['x']:.3f} {slot['y']:.3f} {slot['orient']}}}")
     lines.append("}")
     lines.append(f"set macro_halo {HALO}")
+    lines.append("# Unit regions as name, x0, y0, x1, y1")
+    lines.append("set unit_regions {")
+    for name, box in regions.items():
+        lines.append("  {" + name + " " + " ".join(f"{v:.3f}" for v in box) + "}")
+    lines.append("}")
     (folder / "macro_slots.tcl").write_text("\n".join(lines) + "\n")
 
 

@@ -201,13 +201,13 @@ TOP_REPORT_PATHS  := \
   crossbar_to_lane -to {u_lane*/smp_*} \
   lane_to_crossbar -through {u_lane*/res_*} \
   bank_to_crossbar -through {u_frame*rd_data*/Q} \
-  butterfly -through {u_fft*mul*/X}
+  butterfly -to {u_fft/u_butterfly/*/D}
 
 $(LANE_BUILD)/reports/place_timing.rpt: $(LANE_RESULTS)/3_place.odb flow/report_place.tcl
 	mkdir -p $(dir $@)
 	REPORT_DB=$< REPORT_SDC=$(LANE_RESULTS)/3_place.sdc CORNERS='slow fast' \
 	SLOW_LIB_FILES='$(FLOW_SLOW_LIB)' FAST_LIB_FILES='$(FLOW_FAST_LIB)' \
-	REPORT_PATHS='$(LANE_REPORT_PATHS)' FLOW_PLATFORM_DIR=$(FLOW_PLATFORM_DIR) \
+	REPORT_PATHS='$(LANE_REPORT_PATHS)' REPORT_FUNC_ZERO='scan_en test_mode' FLOW_PLATFORM_DIR=$(FLOW_PLATFORM_DIR) \
 	$(call layout-script,flow/report_place.tcl,$@,$(FLOW_THREADS))
 
 $(TOP_BUILD)/reports/place_timing.rpt: $(TOP_RESULTS)/3_place.odb flow/report_place.tcl
@@ -215,7 +215,7 @@ $(TOP_BUILD)/reports/place_timing.rpt: $(TOP_RESULTS)/3_place.odb flow/report_pl
 	REPORT_DB=$< REPORT_SDC=$(TOP_RESULTS)/3_place.sdc CORNERS='slow fast' \
 	SLOW_LIB_FILES='$(FLOW_SLOW_LIB) $(FLOW_SRAM_SLOW_LIBS) $(LANE_VIEWS)/desp_lane_slow.lib' \
 	FAST_LIB_FILES='$(FLOW_FAST_LIB) $(FLOW_SRAM_FAST_LIBS) $(LANE_VIEWS)/desp_lane_fast.lib' \
-	REPORT_PATHS='$(TOP_REPORT_PATHS)' FLOW_PLATFORM_DIR=$(FLOW_PLATFORM_DIR) \
+	REPORT_PATHS='$(TOP_REPORT_PATHS)' REPORT_FUNC_ZERO='scan_en test_mode' FLOW_PLATFORM_DIR=$(FLOW_PLATFORM_DIR) \
 	$(call layout-script,flow/report_place.tcl,$@,$(FLOW_THREADS))
 
 # DEF and pictures

@@ -42,3 +42,44 @@ foreach inst [$block getInsts] {
   }
 }
 puts "Placed [llength $placed] macros into their slots"
+
+# Unit regions
+# Each entry of UNIT_REGIONS is region:instance_pattern,instance_pattern. The
+# region is inclusive, so the unit's cells stay inside it while other cells
+# may use its rows too.
+set dbu [$block getDbUnitsPerMicron]
+foreach entry $::env(UNIT_REGIONS) {
+  lassign [split $entry :] name patterns
+  set box ""
+  foreach candidate $unit_regions {
+    if {[lindex $candidate 0] eq $name} {
+      set box [lrange $candidate 1 4]
+    }
+  }
+  if {$box eq ""} {
+    utl::error FLW 904 "No floorplan region $name"
+  }
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  lassign $box x0 y0 x1 y1
+  odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+  set group [odb::dbGroup_create $region $name]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach pattern [split $patterns ,] {
+      if {[string match $pattern [$inst getName]]} {
+        $group addInst $inst
+        incr count
+        break
+      }
+    }
+  }
+  if {$count == 0} {
+    utl::error FLW 905 "Region $name holds no instance of $patterns"
+  }
+  puts "Region $name: $count instances"
+}

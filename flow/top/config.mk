@@ -26,6 +26,11 @@ export MACRO_ROLES = \
   fft_acc:sky130_sram_2kbyte*:*u_fft*acc* \
   users:sky130_sram_1kbyte*:*u_users* \
   lane:desp_lane:*
+export UNIT_REGIONS = \
+  ingest_strip:u_ingest/* \
+  output_strip:u_out/* \
+  user_table:u_users/* \
+  fabric:u_regs/*,u_cdc/*
 export MACRO_HALO = 10
 export MACRO_PLACE_HALO = 10 10
 export IO_CONSTRAINTS = $(FLOW_REPO)/flow/pins_top.tcl
