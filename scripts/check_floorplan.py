@@ -296,6 +296,27 @@ def check_macros(check, design, cells, record, macros):
     check.expect(not intruders, f"top: {len(intruders)} cells in macro halos, such as {intruders[:3]}")
 
 
+def check_regions(check, design, cells, record, settings):
+    """Each unit's cells inside the region that the floorplan gave it."""
+    regions = record["top"].get("unit_regions", {})
+    for entry in settings.get("UNIT_REGIONS", "").split():
+        name, _, patterns = entry.partition(":")
+        if not check.expect(name in regions, f"top: no floorplan region {name}"):
+            continue
+        box = regions[name]
+        members = [(cell_name, c) for cell_name, c in design["components"].items()
+                   if c["x"] is not None and cells[c["master"]]["class"] == "CORE"
+                   and any(fnmatch.fnmatchcase(cell_name, p) for p in patterns.split(","))]
+        outside = [cell_name for cell_name, c in members
+                   if not (box[0] - 1e-3 <= outline(c, cells[c["master"]])[0]
+                           and outline(c, cells[c["master"]])[2] <= box[2] + 1e-3
+                           and box[1] - 1e-3 <= c["y"] and outline(c, cells[c["master"]])[3] <= box[3] + 1e-3)]
+        check.expect(members, f"top: region {name} holds no cell of {patterns}")
+        check.expect(not outside, f"top: {len(outside)} of {len(members)} cells of {patterns} "
+                                  f"outside region {name}, such as {outside[:3]}")
+        print(f"top: region {name}: {len(members)} cells, {len(outside)} outside")
+
+
 def check_pins(check, design, cells, level, lane_lef):
     die = design["die"]
     rules = TOP_PIN_EDGES if level == "top" else LANE_PIN_EDGES
@@ -561,6 +582,7 @@ def main():
     macros = check_floorplan(check, design, cells, record, args.level)
     if args.level == "top":
         check_macros(check, design, cells, record, macros)
+        check_regions(check, design, cells, record, settings)
     else:
         check.expect(not macros, f"lane: {len(macros)} macros, none expected")
     check_pins(check, design, cells, args.level, "desp_lane" in cells)
