@@ -62,6 +62,7 @@ module desp_peak (
     D_SHIFT,
     D_COMPARE,
     D_DECIDE,
+    D_BOUNDS,
     D_LOOKUP,
     D_LOOKUP_DRAIN,
     D_UPDATE,
@@ -126,6 +127,8 @@ module desp_peak (
   logic        not_below_next;
   logic        left_stronger;
   logic [9:0]  peak_phase;
+  logic [9:0]  bin_less_1;
+  logic [9:0]  bin_less_2;
   logic [15:0] peak_amp;
 
   // Table lookup
@@ -182,6 +185,8 @@ module desp_peak (
                        (entry_phase == peak_phase) |
                        ({1'b0, entry_phase} == phase_high);
   assign hyp_freq    = {{2{hyp[7]}}, hyp, 14'd0};
+  assign bin_less_1  = bin[9:0] - 10'd1;
+  assign bin_less_2  = bin[9:0] - 10'd2;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -383,17 +388,22 @@ module desp_peak (
 
         D_DECIDE: begin
           if (over_level && above_prev && not_below_next) begin
-            peak_phase   <= left_stronger ? bin[9:0] - 10'd2 : bin[9:0] - 10'd1;
+            peak_phase   <= left_stronger ? bin_less_2 : bin_less_1;
             peak_amp     <= (value_peak[31:20] != 12'd0) ? 16'hFFFF : value_peak[19:4];
             lookup_issue <= 8'd0;
             match_found  <= 1'b0;
             free_found   <= 1'b0;
-            detect_state <= D_LOOKUP;
+            detect_state <= D_BOUNDS;
           end else begin
             detect_state <= D_NEXT;
           end
-          phase_low  <= left_stronger ? bin - 11'd3 : bin - 11'd2;
-          phase_high <= left_stronger ? bin - 11'd1 : bin;
+        end
+
+        D_BOUNDS: begin
+          // The 11-bit bounds never match an entry below 0 or above 1,023
+          phase_low    <= {1'b0, peak_phase} - 11'd1;
+          phase_high   <= {1'b0, peak_phase} + 11'd1;
+          detect_state <= D_LOOKUP;
         end
 
         D_LOOKUP: begin

@@ -132,6 +132,8 @@ module desp_sched #(
   logic [9:0]       lane_read_phase;
   logic             lane_has_read;
   logic [9:0]       place_phase;
+  logic [12:0]      start_offset;
+  logic [12:0]      next_candidate_offset;
   logic [LANES-1:0] bank_clash;
   logic [LANES-1:0] start_clash;
   logic [12:0]      distance [LANES];
@@ -377,6 +379,11 @@ module desp_sched #(
   assign lane_pick  = (lane < LANE_BITS'(LANES)) ? lane : '0;
   assign write_pick = (write_lane < LANE_BITS'(LANES)) ? write_lane : '0;
 
+  // Offsets are formed outside the state machine, so that synthesis does not
+  // share one adder between the start and the step
+  assign start_offset          = 13'd0 - {3'd0, place_phase[9:1], 1'b0};
+  assign next_candidate_offset = offset + 13'd2;
+
   assign lane_has_read   = next_valid[lane_pick] | desp_valid[lane_pick];
   assign lane_read_phase = next_valid[lane_pick] ? next_phase[lane_pick] : desp_phase[lane_pick];
 
@@ -489,7 +496,7 @@ module desp_sched #(
         PL_START: begin
           // Only starts of the read phase's parity give an even offset
           candidate  <= {8'd0, place_phase[0]};
-          offset     <= {12'd0, place_phase[0]} - {3'd0, place_phase};
+          offset     <= start_offset;
           plan_state <= PL_CHECK;
         end
 
@@ -511,7 +518,7 @@ module desp_sched #(
             plan_state        <= PL_PLACE;
           end else begin
             candidate  <= candidate + 9'd2;
-            offset     <= offset + 13'd2;
+            offset     <= next_candidate_offset;
             plan_state <= PL_CHECK;
           end
         end
