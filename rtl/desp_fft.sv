@@ -19,10 +19,10 @@ module desp_fft (
   output logic [8:0]  frm_rd_word,
   input  logic [31:0] frm_rd_data,
   input  logic        acc_rd_en,
-  input  logic [9:0]  acc_rd_bin,
+  input  logic [10:0] acc_rd_bin,
   output logic [31:0] acc_rd_data,
   input  logic        acc_wr_en,
-  input  logic [9:0]  acc_wr_bin,
+  input  logic [10:0] acc_wr_bin,
   input  logic [31:0] acc_wr_data
 );
 
@@ -59,6 +59,7 @@ module desp_fft (
   logic        data_second_bank;
   logic        data_spec_bank;
   logic        data_acc_bank;
+  logic        data_acc_extra;
   logic        data_acc_first;
   logic [1:0]  work_wr_en;
   logic [1:0]  spec_wr_en;
@@ -75,6 +76,7 @@ module desp_fft (
   logic        engine_acc_wr_en;
   logic        engine_acc_wr_bank;
   logic [8:0]  engine_acc_wr_word;
+  logic        engine_acc_extra_wr_en;
 
   desp_fft_control u_control (
     .clk              (clk),
@@ -103,6 +105,7 @@ module desp_fft (
     .data_second_bank (data_second_bank),
     .data_spec_bank   (data_spec_bank),
     .data_acc_bank    (data_acc_bank),
+    .data_acc_extra   (data_acc_extra),
     .data_acc_first   (data_acc_first),
     .work_wr_en       (work_wr_en),
     .spec_wr_en       (spec_wr_en),
@@ -118,7 +121,8 @@ module desp_fft (
     .acc_rd_word      (engine_acc_rd_word),
     .acc_wr_en        (engine_acc_wr_en),
     .acc_wr_bank      (engine_acc_wr_bank),
-    .acc_wr_word      (engine_acc_wr_word)
+    .acc_wr_word      (engine_acc_wr_word),
+    .acc_extra_wr_en  (engine_acc_extra_wr_en)
   );
 
   // Work and code-spectrum banks
@@ -286,10 +290,37 @@ module desp_fft (
   logic [8:0]  acc_port_wr_word;
   logic [31:0] acc_port_wr_data;
 
-  assign acc_previous = data_acc_bank ? acc_rd_data1 : acc_rd_data0;
+  logic [31:0] acc_extra;
+
+  always_comb begin
+    if (data_acc_extra) begin
+      acc_previous = acc_extra;
+    end else if (data_acc_bank) begin
+      acc_previous = acc_rd_data1;
+    end else begin
+      acc_previous = acc_rd_data0;
+    end
+  end
 
   always_ff @(posedge clk) begin
     acc_sum <= (data_acc_first ? 32'd0 : acc_previous) + {15'd0, magnitude};
+  end
+
+  // Detect's accesses: bins 0 to 1,023 in the banks, bin 1,024 in acc_extra
+  logic detect_rd_bank;
+  logic detect_wr_bank;
+  logic detect_wr_extra;
+
+  assign detect_rd_bank  = acc_rd_en & ~acc_rd_bin[10];
+  assign detect_wr_bank  = acc_wr_en & ~acc_wr_bin[10];
+  assign detect_wr_extra = acc_wr_en & acc_wr_bin[10] & ~busy;
+
+  always_ff @(posedge clk) begin
+    if (engine_acc_extra_wr_en) begin
+      acc_extra <= acc_sum;
+    end else if (detect_wr_extra) begin
+      acc_extra <= acc_wr_data;
+    end
   end
 
   always_comb begin
@@ -300,9 +331,9 @@ module desp_fft (
       acc_port_wr_word = engine_acc_wr_word;
       acc_port_wr_data = acc_sum;
     end else begin
-      acc_port_rd_en   = {acc_rd_en & acc_rd_bin[0], acc_rd_en & ~acc_rd_bin[0]};
+      acc_port_rd_en   = {detect_rd_bank & acc_rd_bin[0], detect_rd_bank & ~acc_rd_bin[0]};
       acc_port_rd_word = acc_rd_bin[9:1];
-      acc_port_wr_en   = {acc_wr_en & acc_wr_bin[0], acc_wr_en & ~acc_wr_bin[0]};
+      acc_port_wr_en   = {detect_wr_bank & acc_wr_bin[0], detect_wr_bank & ~acc_wr_bin[0]};
       acc_port_wr_word = acc_wr_bin[9:1];
       acc_port_wr_data = acc_wr_data;
     end
@@ -332,11 +363,13 @@ module desp_fft (
     .rd_data   (acc_rd_data1)
   );
 
-  // Detect's read data, two cycles after its request. The bank select
-  // holds between reads, as the bank read registers do.
-  logic detect_read;
-  logic detect_bank;
-  logic detect_bank_data;
+  // Detect's read data, two cycles after its request. The source select
+  // holds between reads, as the bank read registers do, and bin 1,024 is
+  // copied one cycle after its request to arrive alongside.
+  logic        detect_read;
+  logic [1:0]  detect_source;
+  logic [1:0]  detect_source_data;
+  logic [31:0] detect_extra_data;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -347,13 +380,22 @@ module desp_fft (
   end
 
   always_ff @(posedge clk) begin
-    detect_bank <= acc_rd_bin[0];
+    detect_source <= {acc_rd_bin[10], acc_rd_bin[0]};
     if (detect_read) begin
-      detect_bank_data <= detect_bank;
+      detect_source_data <= detect_source;
+    end
+    if (detect_read && detect_source[1]) begin
+      detect_extra_data <= acc_extra;
     end
   end
 
-  assign acc_rd_data = detect_bank_data ? acc_rd_data1 : acc_rd_data0;
+  always_comb begin
+    case (detect_source_data)
+      2'b00:   acc_rd_data = acc_rd_data0;
+      2'b01:   acc_rd_data = acc_rd_data1;
+      default: acc_rd_data = detect_extra_data;
+    endcase
+  end
 
   // No bank reads and writes one word in one cycle
   work0_same_word : assert property (@(posedge clk) disable iff (!rst_n)

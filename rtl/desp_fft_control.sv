@@ -37,6 +37,7 @@ module desp_fft_control (
   output logic        data_second_bank,
   output logic        data_spec_bank,
   output logic        data_acc_bank,
+  output logic        data_acc_extra,
   output logic        data_acc_first,
 
   output logic [1:0]  work_wr_en,
@@ -54,7 +55,8 @@ module desp_fft_control (
   output logic [8:0]  acc_rd_word,
   output logic        acc_wr_en,
   output logic        acc_wr_bank,
-  output logic [8:0]  acc_wr_word
+  output logic [8:0]  acc_wr_word,
+  output logic        acc_extra_wr_en
 );
 
   localparam logic [2:0] KIND_CODE      = 3'd0;
@@ -87,7 +89,7 @@ module desp_fft_control (
     logic       spec_bank;
     logic       to_spec;
     logic       first_segment;
-    logic [9:0] bin;
+    logic [10:0] bin;
   } record_t;
 
   state_t      state;
@@ -102,11 +104,21 @@ module desp_fft_control (
   logic [5:0]  segments_held;
   logic        chip_previous;
 
-  // Pass lengths
+  // Pass lengths. The magnitude pass of lag block 1 also takes element 512
+  // (lag 1,024) into bin 1,024.
   logic [10:0] last_count;
   logic        last_op;
 
-  assign last_count = (kind == KIND_PRODUCT) ? 11'd1023 : 11'd511;
+  always_comb begin
+    if (kind == KIND_PRODUCT) begin
+      last_count = 11'd1023;
+    end else if (kind == KIND_MAGNITUDE && block) begin
+      last_count = 11'd512;
+    end else begin
+      last_count = 11'd511;
+    end
+  end
+
   assign last_op    = (count == last_count);
 
   logic last_segment;
@@ -193,7 +205,7 @@ module desp_fft_control (
     issue_valid         = (state == S_ISSUE);
     issue.kind          = kind;
     issue.first_segment = (segment == 6'd0);
-    issue.bin           = {block, count[8:0]};
+    issue.bin           = {1'b0, block, 9'd0} + count;
     issue_chip_first    = chip_previous;
     issue_chip_second   = code_chip;
     issue_code_zero     = code_zero;
@@ -225,10 +237,10 @@ module desp_fft_control (
         issue_spec_en     = ^spec_position ? 2'b10 : 2'b01;
       end
       KIND_MAGNITUDE: begin
-        issue.bank_en     = ^count[8:0] ? 2'b10 : 2'b01;
-        issue.addr0       = {1'b0, count[8:1]};
-        issue.addr1       = {1'b0, count[8:1]};
-        issue.second_bank = ^count[8:0];
+        issue.bank_en     = ^count[9:0] ? 2'b10 : 2'b01;
+        issue.addr0       = count[9:1];
+        issue.addr1       = count[9:1];
+        issue.second_bank = ^count[9:0];
       end
       default: begin
         issue.bank_en     = 2'b11;
@@ -303,6 +315,7 @@ module desp_fft_control (
   assign data_second_bank = pipe[2].second_bank;
   assign data_spec_bank   = pipe[2].spec_bank;
   assign data_acc_bank    = pipe[4].bin[0];
+  assign data_acc_extra   = pipe[4].bin[10];
   assign data_acc_first   = pipe[4].first_segment;
 
   // Writes: code load at the issue stage, sample load at stage 3, butterflies
@@ -347,15 +360,22 @@ module desp_fft_control (
   assign wr_code_first  = pipe_chip_first;
   assign wr_code_second = pipe_chip_second;
 
-  // Accumulator: read at stage 2, written at stage 5. The first segment
-  // writes its magnitudes without reading, so no clear is needed before a
-  // search.
-  assign acc_rd_en   = pipe_valid[2] && (pipe[2].kind == KIND_MAGNITUDE) && !pipe[2].first_segment;
-  assign acc_rd_bank = pipe[2].bin[0];
-  assign acc_rd_word = pipe[2].bin[9:1];
-  assign acc_wr_en   = pipe_valid[5] && (pipe[5].kind == KIND_MAGNITUDE);
-  assign acc_wr_bank = pipe[5].bin[0];
-  assign acc_wr_word = pipe[5].bin[9:1];
+  // Accumulator: read at stage 2, written at stage 5, with bin 1,024 in a
+  // register of its own. The first segment writes its magnitudes without
+  // reading, so no clear is needed before a search.
+  logic magnitude_read;
+  logic magnitude_write;
+
+  assign magnitude_read  = pipe_valid[2] && (pipe[2].kind == KIND_MAGNITUDE) && !pipe[2].first_segment;
+  assign magnitude_write = pipe_valid[5] && (pipe[5].kind == KIND_MAGNITUDE);
+
+  assign acc_rd_en       = magnitude_read && !pipe[2].bin[10];
+  assign acc_rd_bank     = pipe[2].bin[0];
+  assign acc_rd_word     = pipe[2].bin[9:1];
+  assign acc_wr_en       = magnitude_write && !pipe[5].bin[10];
+  assign acc_wr_bank     = pipe[5].bin[0];
+  assign acc_wr_word     = pipe[5].bin[9:1];
+  assign acc_extra_wr_en = magnitude_write && pipe[5].bin[10];
 
   // Code generator jump at each segment start
   logic new_segment;

@@ -11,6 +11,11 @@ module fft_tb;
   localparam int STATE_ISSUE    = 2;
   localparam int FFT_LIMIT      = 5400;
 
+  // A pass is 512 operations (1,024 for the product, 513 for the magnitudes
+  // of lag block 1) and 6 cycles of drain, and the code jump takes 13 cycles:
+  // 13 + 11 x 518 + 2 x (22 x 518 + 1,030) + 1
+  localparam int SEGMENT_CYCLES = 30564;
+
   logic        clk = 1'b0;
   logic        rst_n = 1'b0;
   logic        start = 1'b0;
@@ -23,10 +28,10 @@ module fft_tb;
   logic [8:0]  frm_rd_word;
   logic [31:0] frm_rd_data;
   logic        acc_rd_en = 1'b0;
-  logic [9:0]  acc_rd_bin = '0;
+  logic [10:0] acc_rd_bin = '0;
   logic [31:0] acc_rd_data;
   logic        acc_wr_en = 1'b0;
-  logic [9:0]  acc_wr_bin = '0;
+  logic [10:0] acc_wr_bin = '0;
   logic [31:0] acc_wr_data = '0;
 
   desp_fft dut (
@@ -77,7 +82,7 @@ module fft_tb;
   string       directory;
   int          errors = 0;
   int          checks = 0;
-  logic [31:0] expected [1024];
+  logic [31:0] expected [1025];
 
   function automatic logic [31:0] work_element(input int element);
     if (^element[9:0]) begin
@@ -93,7 +98,13 @@ module fft_tb;
     return dut.u_spec0.u_macro.mem[element >> 1];
   endfunction
 
+  // Bin 1,024 is a register, whose name only the RTL has
   function automatic logic [31:0] acc_bin(input int bin);
+`ifndef GATE_LEVEL
+    if (bin == 1024) begin
+      return dut.acc_extra;
+    end
+`endif
     if (bin[0]) begin
       return dut.u_acc1.u_macro.mem[bin >> 1];
     end
@@ -169,7 +180,7 @@ module fft_tb;
       case (kind)
         KIND_CODE: begin
           if (segment > 0) begin
-            compare($sformatf("s%0d_b1_acc", segment - 1), 2, 1024);
+            compare($sformatf("s%0d_b1_acc", segment - 1), 2, 1025);
           end
         end
         KIND_SAMPLE: begin
@@ -177,7 +188,7 @@ module fft_tb;
             transform_done();
             compare({prefix, "_spectrum"}, 1, 1024);
           end else begin
-            compare({prefix, "_b0_acc"}, 2, (segment == 0) ? 512 : 1024);
+            compare({prefix, "_b0_acc"}, 2, (segment == 0) ? 512 : 1025);
           end
         end
         KIND_DIF: begin
@@ -209,7 +220,7 @@ module fft_tb;
   task automatic acc_write(input int bin, input logic [31:0] value);
     @(negedge clk);
     acc_wr_en   = 1'b1;
-    acc_wr_bin  = 10'(bin);
+    acc_wr_bin  = 11'(bin);
     acc_wr_data = value;
     @(negedge clk);
     acc_wr_en = 1'b0;
@@ -218,15 +229,15 @@ module fft_tb;
   // Reads back to back, each checked two cycles after its request
   task automatic acc_read_all(input string name);
     int misses;
-    logic [31:0] result [1024];
+    logic [31:0] result [1025];
     misses = 0;
     $readmemh({directory, "/", name, ".hex"}, expected);
     fork
       begin
-        for (int n = 0; n < 1024; n++) begin
+        for (int n = 0; n < 1025; n++) begin
           @(negedge clk);
           acc_rd_en  = 1'b1;
-          acc_rd_bin = 10'(n);
+          acc_rd_bin = 11'(n);
         end
         @(negedge clk);
         acc_rd_en = 1'b0;
@@ -234,13 +245,13 @@ module fft_tb;
       begin
         @(negedge clk);
         @(negedge clk);
-        for (int n = 0; n < 1024; n++) begin
+        for (int n = 0; n < 1025; n++) begin
           @(negedge clk);
           result[n] = acc_rd_data;
         end
       end
     join
-    for (int n = 0; n < 1024; n++) begin
+    for (int n = 0; n < 1025; n++) begin
       if (result[n] !== expected[n]) begin
         if (misses < 5) begin
           $error("acc port bin %0d reads %08h, expected %08h", n, result[n], expected[n]);
@@ -254,6 +265,22 @@ module fft_tb;
       errors++;
     end else begin
       $display("match acc port read of %s", name);
+    end
+  endtask
+
+  task automatic acc_read_hold(input int bin, input logic [31:0] value);
+    @(negedge clk);
+    acc_rd_en  = 1'b1;
+    acc_rd_bin = 11'(bin);
+    @(negedge clk);
+    acc_rd_en  = 1'b0;
+    acc_rd_bin = 11'(bin ^ 1);
+    for (int n = 2; n < 8; n++) begin
+      @(negedge clk);
+      if (acc_rd_data !== value) begin
+        $error("acc port bin %0d reads %08h %0d cycles after its request, expected %08h", bin, acc_rd_data, n, value);
+        errors++;
+      end
     end
   endtask
 
@@ -281,7 +308,15 @@ module fft_tb;
     end
     $readmemh({directory, "/frame.hex"}, frame);
 
-    repeat (4) @(negedge clk);
+    // Control outputs are low from the first edge in reset
+    @(negedge clk);
+    repeat (3) begin
+      @(negedge clk);
+      if (busy !== 1'b0 || done !== 1'b0 || frm_rd_en !== 1'b0) begin
+        $error("busy %b, done %b, frm_rd_en %b in reset", busy, done, frm_rd_en);
+        errors++;
+      end
+    end
     rst_n = 1'b1;
     repeat (2) @(negedge clk);
 
@@ -301,10 +336,14 @@ module fft_tb;
     end
 
     // Leave stale sums in the accumulator, which the first segment must overwrite
-    for (int n = 0; n < 1024; n++) begin
+    for (int n = 0; n < 1025; n++) begin
       acc_write(n, 32'hA5000000 + 32'(n * 977));
     end
+`ifdef GATE_LEVEL
     for (int n = 0; n < 1024; n++) begin
+`else
+    for (int n = 0; n < 1025; n++) begin
+`endif
       value = 32'hA5000000 + n * 977;
       if (acc_bin(n) !== 32'(value)) begin
         $error("acc bin %0d holds %08h after a port write", n, acc_bin(n));
@@ -324,11 +363,21 @@ module fft_tb;
       errors++;
     end
 
-    // Port writes while busy must not reach the accumulator
+    // Port writes while busy must not reach the accumulator, and a second
+    // start must not restart the search
     acc_write(5, 32'h12345678);
+    acc_write(1024, 32'h12345678);
+    repeat (20000) @(negedge clk);
+    start = 1'b1;
+    @(negedge clk);
+    start = 1'b0;
 
     @(posedge done);
     $display("FIGURE search_cycles %0d", cycle - search_start);
+    if (cycle - search_start != SEGMENT_CYCLES * segment_count + 2) begin
+      $error("search took %0d cycles, expected %0d", cycle - search_start, SEGMENT_CYCLES * segment_count + 2);
+      errors++;
+    end
     @(negedge clk);
     if (busy) begin
       $error("busy high after done");
@@ -350,6 +399,13 @@ module fft_tb;
       $error("acc port writes after the search did not land");
       errors++;
     end
+
+    // Single reads hold their data until the next read
+    acc_write(1024, 32'h00C0FFEE);
+    acc_read_hold(1022, 32'hFFFFFFFF);
+    acc_read_hold(3, 32'd0);
+    acc_read_hold(1024, 32'h00C0FFEE);
+    acc_read_hold(1022, 32'hFFFFFFFF);
 
 `ifdef GATE_LEVEL
     // A netlist keeps no sequencer names, so only the end state is compared

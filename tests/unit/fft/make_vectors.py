@@ -69,7 +69,8 @@ def main():
     write(os.path.join(arguments.directory, "frame.hex"),
           ["%04x" % (((q & 0xFF) << 8) | (i & 0xFF)) for i, q in frame])
 
-    accumulator = [0] * 1024
+    # Bins 0 to 1,023 and bin 1,024, which element 512 of lag block 1 feeds
+    accumulator = [0] * 1025
     for segment in range(arguments.segments):
         load = [(0, 0)] * fft.POINTS
         for m in range(256):
@@ -84,9 +85,9 @@ def main():
             forward = fft.forward(samples)
             product = fft.product(forward, spectrum, arguments.hyp)
             inverse = fft.inverse(product)
-            magnitudes = [fft.magnitude(re, im) for re, im in inverse[:512]]
-            for l in range(512):
-                accumulator[512 * block + l] += magnitudes[l]
+            magnitudes = [fft.magnitude(re, im) for re, im in inverse[:512 + block]]
+            for l, value in enumerate(magnitudes):
+                accumulator[512 * block + l] += value
             name = "%s_b%d" % (prefix, block)
             write(name + "_samples.hex", [word(v) for v in samples])
             write(name + "_forward.hex", [word(v) for v in forward])
@@ -95,10 +96,14 @@ def main():
             write(name + "_acc.hex", ["%08x" % v for v in accumulator])
 
     # The whole search, as the model's own search function gives it
-    assert accumulator == search.search(frame, arguments.hyp, arguments.segments)
+    model_accumulator = search.search(frame, arguments.hyp, arguments.segments)
+    if model_accumulator != accumulator:
+        print("model/search.py gives another accumulator (%d bins) than its own passes (%d bins)"
+              % (len(model_accumulator), len(accumulator)))
+        sys.exit(1)
     print("vectors in %s: %s frame, hyp %d, %d segments, peak bin %d" % (
         arguments.directory, arguments.frame, arguments.hyp, arguments.segments,
-        max(range(1024), key=lambda k: accumulator[k])))
+        max(range(1025), key=lambda k: accumulator[k])))
 
 
 if __name__ == "__main__":
