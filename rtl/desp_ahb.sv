@@ -43,12 +43,15 @@ module desp_ahb (
     ST_ERROR2,
     ST_CORE_DATA,
     ST_CORE_WAIT,
-    ST_CORE_DONE
+    ST_CORE_DONE,
+    ST_RESET_WAIT
   } state_t;
 
   state_t      state;
   logic [9:0]  addr_q;
   logic        write_q;
+  logic        legal_q;
+  logic        core_q;
   logic [31:0] core_rdata;
 
   // Address phase decode
@@ -66,15 +69,50 @@ module desp_ahb (
     if (start) begin
       addr_q  <= word;
       write_q <= hwrite;
+      legal_q <= legal;
+      core_q  <= to_core;
+    end
+  end
+
+  // First state of a transfer, from the bus or held over the end of a reset
+  state_t next_state;
+  logic   next_ready;
+  logic   next_error;
+  logic   next_legal;
+  logic   next_core;
+
+  assign next_legal = state == ST_RESET_WAIT ? legal_q : legal;
+  assign next_core  = state == ST_RESET_WAIT ? core_q : to_core;
+
+  always_comb begin
+    if (!next_legal || (next_core && h_core_down)) begin
+      next_state = ST_ERROR1;
+      next_ready = 1'b0;
+      next_error = 1'b1;
+    end else if (next_core) begin
+      next_state = ST_CORE_DATA;
+      next_ready = 1'b0;
+      next_error = 1'b0;
+    end else begin
+      next_state = ST_REG;
+      next_ready = 1'b1;
+      next_error = 1'b0;
     end
   end
 
   always_ff @(posedge hclk) begin
     if (!hrst_n) begin
-      state     <= ST_IDLE;
-      hreadyout <= 1'b1;
-      hresp     <= 1'b0;
-      h_req     <= 1'b0;
+      hresp <= 1'b0;
+      h_req <= 1'b0;
+      // The synchronized reset ends two cycles after hresetn, when the master
+      // may already have started a transfer. It waits until the reset is over.
+      if (start || state == ST_RESET_WAIT) begin
+        hreadyout <= 1'b0;
+        state     <= ST_RESET_WAIT;
+      end else begin
+        hreadyout <= 1'b1;
+        state     <= ST_IDLE;
+      end
     end else begin
       case (state)
         ST_ERROR1: begin
@@ -101,19 +139,20 @@ module desp_ahb (
           end
         end
 
+        ST_RESET_WAIT: begin
+          hreadyout <= next_ready;
+          hresp     <= next_error;
+          state     <= next_state;
+        end
+
         default: begin
-          hresp <= 1'b0;
-          if (!start) begin
-            state <= ST_IDLE;
-          end else if (!legal || (to_core && h_core_down)) begin
-            hreadyout <= 1'b0;
-            hresp     <= 1'b1;
-            state     <= ST_ERROR1;
-          end else if (to_core) begin
-            hreadyout <= 1'b0;
-            state     <= ST_CORE_DATA;
+          if (start) begin
+            hreadyout <= next_ready;
+            hresp     <= next_error;
+            state     <= next_state;
           end else begin
-            state <= ST_REG;
+            hresp <= 1'b0;
+            state <= ST_IDLE;
           end
         end
       endcase

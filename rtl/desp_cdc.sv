@@ -544,11 +544,12 @@ module desp_cdc (
       h_error <= 1'b0;
       case (fab_state)
         FAB_IDLE: begin
+          // Just after a fabric reset the request waits for the quiet window
           if (fab_start) begin
-            if (h_core_down || !fab_live) begin
+            if (h_core_down) begin
               h_ack   <= 1'b1;
               h_error <= 1'b1;
-            end else begin
+            end else if (fab_live) begin
               acc_hreq  <= 1'b1;
               fab_state <= FAB_WAIT_ACK;
             end
