@@ -83,9 +83,15 @@ BREAKS = {
     ),
     "error_one_cycle": (
         "desp_ahb.sv",
-        "            hreadyout <= 1'b0;\n            hresp     <= 1'b1;\n            state     <= ST_ERROR1;\n",
-        "            hreadyout <= 1'b1;\n            hresp     <= 1'b1;\n            state     <= ST_ERROR2;\n",
+        "      next_state = ST_ERROR1;\n      next_ready = 1'b0;\n",
+        "      next_state = ST_ERROR2;\n      next_ready = 1'b1;\n",
         "one-cycle ERROR response",
+    ),
+    "reset_drops_transfer": (
+        "desp_ahb.sv",
+        "      if (start || state == ST_RESET_WAIT) begin\n",
+        "      if (1'b0) begin\n",
+        "transfer in the last cycles of the synchronized reset answered as if done",
     ),
     "rw1c_clear_wins": (
         "desp_regs.sv",

@@ -256,6 +256,8 @@ module cdc_tb;
       core_rst_raw = 1'b0;
     end else begin
       hresetn_raw = 1'b0;
+      hsel        = 1'b0;
+      htrans      = 2'b00;
     end
     #(length);
     if (side == SIDE_CORE) begin
@@ -565,6 +567,7 @@ module cdc_tb;
   typedef struct {
     request_t    req;
     time         at;
+    bit          in_reset;
     bit          down_at_address;
     bit          core_reset_seen;
     logic [31:0] count_low;
@@ -576,6 +579,7 @@ module cdc_tb;
   int       completed = 0;
   int       aborted = 0;
   int       error_responses = 0;
+  int       taken_in_reset = 0;
 
   // Register model
   logic [3:0]  m_irq_status;
@@ -647,7 +651,7 @@ module cdc_tb;
     if (!is_core(t.req.addr)) begin
       if (resp) begin
         fail($sformatf("register access at %h got ERROR", t.req.addr));
-      end else if (t.waits != 0) begin
+      end else if (t.waits != 0 && !t.in_reset) begin
         fail($sformatf("register access at %h had %0d wait states", t.req.addr, t.waits));
       end else if (!t.req.write && rdata != model_read(t.req.addr)) begin
         fail($sformatf("read of %h gave %h, expected %h", t.req.addr, rdata, model_read(t.req.addr)));
@@ -768,15 +772,20 @@ module cdc_tb;
       if (!$isunknown(hcore_rst_n) && h_core_down !== down_now) fail("h_core_down does not cover the core reset and 4 cycles after");
       down_count = !hcore_rst_n ? 4 : (down_count != 0 ? down_count - 1 : 0);
 
-      if (!hrst_n) begin
-        if (dp_valid) abort_transfer(dp.req);
-        if (ap_valid) abort_transfer(ap.req);
-        dp_valid = 0;
+      // The master drops its address phase as hresetn falls. A data phase
+      // in flight ends when the slave's own reset takes it.
+      if (!hresetn_raw && ap_valid) begin
+        abort_transfer(ap.req);
         ap_valid = 0;
-        model_reset();
-        settle = 3;
+      end
+      if (!hrst_n && dp_valid && !dp.in_reset) begin
+        abort_transfer(dp.req);
+        dp_valid = 0;
+      end
+
+      if (!hrst_n) begin
         // The slave's outputs settle one cycle after its synchronized reset
-        if (reset_cycles > 0 && (!s_hreadyout || s_hresp)) fail("hreadyout low or ERROR during the fabric reset");
+        if (!hresetn_raw && reset_cycles > 0 && (!s_hreadyout || s_hresp)) fail("hreadyout low or ERROR during the fabric reset");
         if (reset_cycles > 0 && s_irq) fail("irq high during the fabric reset");
         reset_cycles++;
       end else begin
@@ -789,57 +798,65 @@ module cdc_tb;
         end else begin
           settle--;
         end
+      end
 
-        // Data phase that ends at this edge
-        if (dp_valid) begin
-          if (s_hreadyout) begin
-            finish(dp, s_hresp, s_hrdata, core_count);
+      // Data phase that ends at this edge
+      if (dp_valid) begin
+        if (s_hreadyout) begin
+          finish(dp, s_hresp, s_hrdata, core_count);
+          dp_valid = 0;
+        end else begin
+          if (!hcore_rst_n) dp.core_reset_seen = 1;
+          if (s_hresp) dp.error_first = 1;
+          else if (dp.error_first) fail("hresp fell before the second ERROR cycle");
+          dp.waits++;
+          if (dp.waits > 1000) begin
+            fail($sformatf("access at %h hangs", dp.req.addr));
             dp_valid = 0;
-          end else begin
-            if (!hcore_rst_n) dp.core_reset_seen = 1;
-            if (s_hresp) dp.error_first = 1;
-            else if (dp.error_first) fail("hresp fell before the second ERROR cycle");
-            dp.waits++;
-            if (dp.waits > 1000) begin
-              fail($sformatf("access at %h hangs", dp.req.addr));
-              dp_valid = 0;
-            end
           end
-        end else if (s_hresp) begin
-          fail("ERROR response outside a transfer");
         end
+      end else if (s_hresp && hrst_n && hresetn_raw && reset_cycles == 0) begin
+        fail("ERROR response outside a transfer");
+      end
 
-        // Address phase taken at this edge
-        if (ap_valid && s_hreadyout) begin
-          dp = ap;
-          dp.at = $time;
-          dp.down_at_address = down_now;
-          dp.core_reset_seen = !hcore_rst_n;
-          dp.count_low = core_count;
-          dp.error_first = 0;
-          dp.waits = 0;
-          dp_valid = 1;
-          ap_valid = 0;
-        end
+      // Address phase taken at this edge
+      if (ap_valid && s_hreadyout) begin
+        dp = ap;
+        dp.at = $time;
+        dp.in_reset = !hrst_n;
+        dp.down_at_address = down_now;
+        dp.core_reset_seen = !hcore_rst_n;
+        dp.count_low = core_count;
+        dp.error_first = 0;
+        dp.waits = 0;
+        dp_valid = 1;
+        ap_valid = 0;
+        if (dp.in_reset) taken_in_reset++;
+      end
 
-        // Model: interrupt sets win over a clear in the same cycle
+      // Model: interrupt sets win over a clear in the same cycle, and the
+      // slave's reset puts every register back
+      if (hrst_n) begin
         m_irq_status = m_irq_status | s_set;
         for (int b = 0; b < 4; b++) begin
           if (s_set[b]) taken.push_back('{b, $time});
         end
-
-        if (collecting && hrst_n) begin
-          automatic logic [54:0] value = clamp_cfg(s_live);
-          automatic bit          known = 0;
-          foreach (candidates[i]) begin
-            if (candidates[i] == value) known = 1;
-          end
-          if (!known) candidates.push_back(value);
-        end
+      end else begin
+        model_reset();
+        settle = 3;
       end
 
-      // Next address phase
-      if (!ap_valid && hrst_n && hresetn_raw && requests.size() > 0) begin
+      if (collecting && hrst_n) begin
+        automatic logic [54:0] value = clamp_cfg(s_live);
+        automatic bit          known = 0;
+        foreach (candidates[i]) begin
+          if (candidates[i] == value) known = 1;
+        end
+        if (!known) candidates.push_back(value);
+      end
+
+      // Next address phase, from the first cycle after hresetn rises
+      if (!ap_valid && hresetn_raw && requests.size() > 0) begin
         if (gap_count < requests[0].gap) begin
           gap_count++;
         end else if (!requests[0].unspaced && requests[0].write && requests[0].addr == A_CMD && since_cmd < 8) begin
@@ -853,8 +870,8 @@ module cdc_tb;
       end
 
       #1;
-      hsel   = ap_valid;
-      htrans = ap_valid ? 2'b10 : 2'b00;
+      hsel   = ap_valid && hresetn_raw;
+      htrans = ap_valid && hresetn_raw ? 2'b10 : 2'b00;
       haddr  = ap.req.addr;
       hwrite = ap.req.write;
       hsize  = ap.req.size;
@@ -1231,7 +1248,8 @@ module cdc_tb;
     check_commands();
     check_events();
     check_effects();
-    $display("transfers: %0d completed, %0d ERROR responses, %0d cut by a fabric reset", completed, error_responses, aborted);
+    $display("transfers: %0d completed, %0d ERROR responses, %0d cut by a fabric reset, %0d started in the first cycles after one", completed, error_responses, aborted, taken_in_reset);
+    if (taken_in_reset == 0) fail("no transfer started in the first cycle after hresetn rises");
     $display("configuration copies: %0d, %0d taken, %0d abandoned", cfg_copies, cfg_taken, cfg_abandoned);
     $display("resets: %0d", resets.size());
     $display("%0d passed, %0d failed", checks, errors);
