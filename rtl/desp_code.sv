@@ -2,9 +2,8 @@
 // Two 13-bit Fibonacci LFSRs give chips 0 to 8,190, and chip 8,191 is the
 // appended 0, after which the LFSRs are back at their seeds. A load jumps to
 // chip k by square-and-multiply over the bits of k, most significant first:
-// each cycle squares the state's power of M with the constant map F and then
-// multiplies by M when the bit is set, so 13 cycles give M^k applied to the
-// seeds. F and M^(2^i) are built by constant functions at elaboration.
+// each of 13 cycles squares the state's power of M with a constant map F,
+// built at elaboration, and multiplies by M when the bit is set.
 module desp_code (
   input  logic        clk,
   input  logic        rst_n,

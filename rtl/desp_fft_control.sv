@@ -1,11 +1,10 @@
 // Search sequencer and address generator of the FFT engine.
-// A search is a list of passes over the work banks: for each code segment
-// the code load and its forward transform into the code spectrum, then for
-// each lag block the sample load, forward transform, product, inverse
-// transform and magnitude pass. A pass issues one operation per cycle and
-// then waits six cycles, so that its last write lands before the next pass
-// reads. Each operation carries its addresses down a pipeline record, from
-// which the writes are taken at the stage where the data path has them.
+// For each code segment it runs the code load and its transform into the
+// code spectrum, then for each lag block the sample load, forward transform,
+// product, inverse transform and magnitudes. Each pass issues one operation
+// per cycle and then waits six cycles, so that its last write lands before
+// the next pass reads, and each operation carries its addresses down a
+// pipeline record to the stage where the data path writes it back.
 module desp_fft_control (
   input  logic        clk,
   input  logic        rst_n,
