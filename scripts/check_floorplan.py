@@ -257,14 +257,17 @@ def check_macros(check, design, cells, record, macros):
             check.expect(min(remainder, grid - remainder) < 0.01,
                          f"top: SRAM {name} top edge {box[3]:.3f} is not {offset} um above a {grid} um line")
 
-        # Read data toward the neighbour with which the macro shares a channel
+        # Read data toward the neighbour of the same kind with which the
+        # macro shares a channel
         pins = cells[component["master"]]["pins"]
         if "dout1[0]" in pins:
             flipped = orient in ("MX", "R180")
             reads_up = not flipped
             row_above = [other for other in macros if other != name
+                         and macros[other]["master"] == component["master"]
                          and abs(boxes[other][0] - box[0]) < 1 and boxes[other][1] > box[3]]
             row_below = [other for other in macros if other != name
+                         and macros[other]["master"] == component["master"]
                          and abs(boxes[other][0] - box[0]) < 1 and boxes[other][3] < box[1]]
             facing = row_above if reads_up else row_below
             if facing:
@@ -296,8 +299,12 @@ def check_macros(check, design, cells, record, macros):
     check.expect(not intruders, f"top: {len(intruders)} cells in macro halos, such as {intruders[:3]}")
 
 
+REPAIR_PREFIXES = ("max_cap", "rebuffer", "wire", "split", "clone", "max_length", "hold", "load_slew", "fanout")
+
+
 def check_regions(check, design, cells, record, settings):
-    """Each unit's cells inside the region that the floorplan gave it."""
+    """Each unit's cells inside the region that the floorplan gave it. The
+    placer's repair buffers join no region and are left out."""
     regions = record["top"].get("unit_regions", {})
     for entry in settings.get("UNIT_REGIONS", "").split():
         name, _, patterns = entry.partition(":")
@@ -306,7 +313,8 @@ def check_regions(check, design, cells, record, settings):
         box = regions[name]
         members = [(cell_name, c) for cell_name, c in design["components"].items()
                    if c["x"] is not None and cells[c["master"]]["class"] == "CORE"
-                   and any(fnmatch.fnmatchcase(cell_name, p) for p in patterns.split(","))]
+                   and any(fnmatch.fnmatchcase(cell_name, p) for p in patterns.split(","))
+                   and not cell_name.rsplit("/", 1)[-1].startswith(REPAIR_PREFIXES)]
         outside = [cell_name for cell_name, c in members
                    if not (box[0] - 1e-3 <= outline(c, cells[c["master"]])[0]
                            and outline(c, cells[c["master"]])[2] <= box[2] + 1e-3
