@@ -65,12 +65,18 @@ module desp_ahb (
   assign legal   = hsize == 3'd2 && haddr[1:0] == 2'b00;
   assign to_core = word == 10'd2 || word == 10'd8 || word == 10'd9 || word[9:8] == 2'b01;
 
+  // A transfer taken in the last cycle of the reset keeps its address
   always_ff @(posedge hclk) begin
     if (start) begin
       addr_q  <= word;
       write_q <= hwrite;
       legal_q <= legal;
       core_q  <= to_core;
+    end else if (!hrst_n) begin
+      addr_q  <= 10'd0;
+      write_q <= 1'b0;
+      legal_q <= 1'b0;
+      core_q  <= 1'b0;
     end
   end
 
