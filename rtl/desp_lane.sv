@@ -343,8 +343,8 @@ module desp_lane (
   // Despread user
   logic               frequency_valid;
   logic [23:0]        frequency_next;
-  logic               delta_valid;
-  logic signed [15:0] delta;
+  logic               theta_valid;
+  logic signed [15:0] theta;
   logic               lock;
 
   desp_lane_despread u_despread (
@@ -361,8 +361,8 @@ module desp_lane (
     .residual         (residual_copy),
     .frequency_valid  (frequency_valid),
     .frequency_next   (frequency_next),
-    .delta_valid      (delta_valid),
-    .delta            (delta),
+    .theta_valid      (theta_valid),
+    .theta            (theta),
     .lock             (lock),
     .symbol_done      (symbol_done),
     .symbol_index     (symbol_index),
@@ -397,8 +397,8 @@ module desp_lane (
     .symbol_sum_q    (symbol_sum_q),
     .frequency_valid (frequency_valid),
     .frequency_next  (frequency_next),
-    .delta_valid     (delta_valid),
-    .delta           (delta),
+    .theta_valid     (theta_valid),
+    .theta           (theta),
     .lock            (lock),
     .busy            (loop_busy),
     .stat_valid      (stat_valid),

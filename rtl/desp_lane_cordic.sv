@@ -1,15 +1,17 @@
-// Vectoring CORDIC: angle of (x, y) with x >= 0, in units of 2^-16 cycle.
-// Sixteen micro-rotations, one a cycle, so the angle is out 17 cycles after
-// start. Each rotation turns the vector towards the x axis by atan(2^-i) and
-// adds that angle with the opposite sign.
+// Vectoring CORDIC: the angle of (x, y) with x >= 0, in units of 2^-16 cycle,
+// added to z_in. Sixteen micro-rotations, one a cycle, so the sum is out 17
+// cycles after start. Each rotation turns the vector towards the x axis by
+// atan(2^-i) and adds that angle with the opposite sign.
 module desp_lane_cordic (
   input  logic               clk,
   input  logic               rst_n,
   input  logic               start,
   input  logic signed [26:0] x_in,
   input  logic signed [26:0] y_in,
+  input  logic signed [15:0] z_in,
   output logic signed [15:0] angle,
-  output logic               done
+  output logic               done,
+  output logic               busy
 );
 
   // round(2^16 atan(2^-i) / 2 pi), half away from zero
@@ -38,7 +40,6 @@ module desp_lane_cordic (
   logic signed [26:0] y;
   logic signed [16:0] z;
   logic [3:0]         count;
-  logic               busy;
 
   // One rotation
   logic signed [26:0] x_next;
@@ -81,7 +82,7 @@ module desp_lane_cordic (
     if (start) begin
       x <= x_in;
       y <= y_in;
-      z <= '0;
+      z <= 17'(z_in);
     end else if (busy) begin
       x <= x_next;
       y <= y_next;

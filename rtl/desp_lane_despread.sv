@@ -18,8 +18,8 @@ module desp_lane_despread (
   input  logic [15:0]        residual,
   input  logic               frequency_valid,
   input  logic [23:0]        frequency_next,
-  input  logic               delta_valid,
-  input  logic signed [15:0] delta,
+  input  logic               theta_valid,
+  input  logic signed [15:0] theta,
   input  logic               lock,
   output logic               symbol_done,
   output logic [4:0]         symbol_index,
@@ -39,8 +39,8 @@ module desp_lane_despread (
 
   // The phase for chip EARLY is ready 21 edges after the read of the previous
   // symbol's last chip, and the NCO takes it 24 edges after. EARLY must stay
-  // below 23, because a wrap inside the early chips takes the wrap step that
-  // was active before chip 23 of its symbol.
+  // below 23, because a wrap inside the early chips takes the theta that was
+  // active before chip 23 of its symbol.
   localparam int EARLY = 20;
 
   logic [7:0] wrap_offset;
@@ -105,14 +105,15 @@ module desp_lane_despread (
     .done         ()
   );
 
-  // Measured wrap step, moved to the active copy at chip 23 of the next symbol
-  logic signed [15:0] delta_ready;
-  logic signed [15:0] delta_active;
-  logic signed [15:0] delta_wrap;
+  // Phase turned since symbol 0, moved to the active copy at chip 23 of the
+  // next symbol, when it counts as ready
+  logic signed [15:0] theta_ready;
+  logic signed [15:0] theta_active;
+  logic signed [15:0] theta_wrap;
 
   always_ff @(posedge clk) begin
-    if (delta_valid) begin
-      delta_ready <= delta;
+    if (theta_valid) begin
+      theta_ready <= theta;
     end
   end
 
@@ -131,8 +132,8 @@ module desp_lane_despread (
   assign phase_step      = phase + nco_word;
   assign handover        = (nco_next[7:0] == 8'(EARLY));
   assign main_wrap       = read_wrap_valid && (nco_next == read_wrap) && (nco_next[7:0] >= 8'(EARLY));
-  assign delta_wrap      = (wrap_offset == 8'd23 && wrap_symbol >= 5'd2) ? delta_ready : delta_active;
-  assign main_wrap_phase = {delta_wrap, 8'd0} - (handover ? symbol_wrap_product : nco_wrap_product);
+  assign theta_wrap      = (wrap_offset == 8'd23 && wrap_symbol >= 5'd2) ? theta_ready : theta_active;
+  assign main_wrap_phase = {16'(-theta_wrap), 8'd0} - (handover ? symbol_wrap_product : nco_wrap_product);
 
   // Set-up and symbol start
   always_ff @(posedge clk) begin
@@ -185,11 +186,11 @@ module desp_lane_despread (
   end
 
   // Phase at chip EARLY in closed form, and the wrap phase of a wrap inside
-  // the early chips. Both take the active delta before chip 23 moves the
+  // the early chips. Both take the active theta before chip 23 moves the
   // next one in, which for such a wrap is the latest that was ready.
   logic [23:0] early_wrap_now;
 
-  assign early_wrap_now = {delta_active, 8'd0} - wrap_product;
+  assign early_wrap_now = {16'(-theta_active), 8'd0} - wrap_product;
 
   always_ff @(posedge clk) begin
     if (wrap_product_done) begin
@@ -205,7 +206,7 @@ module desp_lane_despread (
       nco_index        <= '0;
       nco_word         <= frequency;
       nco_wrap_product <= '0;
-      delta_active     <= '0;
+      theta_active     <= '0;
     end else if (take) begin
       nco_index <= nco_next;
       if (main_wrap) begin
@@ -220,7 +221,7 @@ module desp_lane_despread (
         nco_wrap_product <= symbol_wrap_product;
       end
       if (nco_next[7:0] == 8'd23 && nco_next[12:8] >= 5'd2) begin
-        delta_active <= delta_ready;
+        theta_active <= theta_ready;
       end
     end
   end
@@ -506,6 +507,13 @@ module desp_lane_despread (
       symbol_frequency <= nco_word;
     end
   end
+
+  // Latencies the catch-up relies on: the phase for chip EARLY is there
+  // before the NCO takes it, and the catch-up ends before the symbol does
+  handover_in_time: assert property (@(posedge clk) disable iff (!rst_n || start)
+    (enable && take && handover) |-> handover_ready);
+  catch_up_in_time: assert property (@(posedge clk) disable iff (!rst_n)
+    symbol_end |-> !(catch_active || catch_valid_b || catch_valid_c));
 
   // Soft symbol register
   function automatic logic [15:0] soft_value(input logic signed [17:0] value);

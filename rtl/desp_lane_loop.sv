@@ -1,9 +1,9 @@
 // Frequency loop, wrap measurement and amplitude of the despread user.
-// After each symbol one dot-product unit forms Re D, Im D, Re P and Im P in
-// four cycles, with D_i = s_0 conj(s_i) and P = s_i conj(s_(i-1)). The error from P is normalised by
-// the previous symbol's size and drives the second-order filter, whose new
-// frequency word goes to the despread NCO for the next symbol. D_i, with the
-// data sign removed, goes to the CORDIC for the wrap step.
+// After each symbol one dot-product unit forms Re P and then Im P of
+// P = s_i conj(s_(i-1)). The error from P, normalised by the previous
+// symbol's size, drives the second-order filter, whose new frequency word goes
+// to the despread NCO for the next symbol. P with the data sign removed goes
+// to the CORDIC, which adds its angle to the phase turned since symbol 0.
 module desp_lane_loop (
   input  logic               clk,
   input  logic               rst_n,
@@ -21,8 +21,8 @@ module desp_lane_loop (
   input  logic signed [17:0] symbol_sum_q,
   output logic               frequency_valid,
   output logic [23:0]        frequency_next,
-  output logic               delta_valid,
-  output logic signed [15:0] delta,
+  output logic               theta_valid,
+  output logic signed [15:0] theta,
   output logic               lock,
   output logic               busy,
   output logic               stat_valid,
@@ -31,15 +31,14 @@ module desp_lane_loop (
   output logic               stat_lock
 );
 
-  logic [7:0] step;
+  logic [5:0] step;
+  logic       measured;
   logic       update;
   logic       last;
 
   // Short symbols s = S >>> 6
   logic signed [11:0] short_i;
   logic signed [11:0] short_q;
-  logic signed [11:0] first_i;
-  logic signed [11:0] first_q;
   logic signed [11:0] previous_i;
   logic signed [11:0] previous_q;
 
@@ -52,59 +51,34 @@ module desp_lane_loop (
     end else if (start) begin
       step <= '0;
     end else begin
-      step <= {step[6:0], symbol_done && enable};
+      step <= {step[4:0], symbol_done && enable};
     end
   end
 
-  assign busy = |step;
+  // The set-up of the next pass waits for the last symbol's wrap step too
+  logic cordic_busy;
+
+  assign busy = (|step) || cordic_busy;
 
   always_ff @(posedge clk) begin
     if (symbol_done) begin
-      update <= (symbol_index != 5'd0)
-             && !(wrap_valid && (symbol_index == wrap_symbol || {1'b0, symbol_index} == {1'b0, wrap_symbol} + 6'd1));
-      last   <= (symbol_index == 5'd31);
+      measured <= (symbol_index != 5'd0);
+      update   <= (symbol_index != 5'd0)
+               && !(wrap_valid && (symbol_index == wrap_symbol || {1'b0, symbol_index} == {1'b0, wrap_symbol} + 6'd1));
+      last     <= (symbol_index == 5'd31);
     end
   end
 
-  // One dot product a cycle: Re D, Im D, Re P, Im P
-  logic signed [12:0] left_1;
-  logic signed [12:0] right_1;
+  // One dot product a cycle: Re P, then Im P
   logic signed [12:0] left_2;
-  logic signed [12:0] right_2;
+  logic signed [11:0] left_1;
   logic signed [24:0] dot;
-  logic signed [11:0] base_i;
-  logic signed [11:0] base_q;
-  logic               have_first;
 
-  assign base_i = have_first ? first_i : short_i;
-  assign base_q = have_first ? first_q : short_q;
-
-  always_comb begin
-    if (step[0]) begin
-      left_1  = 13'(base_q);
-      right_1 = 13'(short_i);
-      left_2  = -13'(base_i);
-      right_2 = 13'(short_q);
-    end else if (step[1]) begin
-      left_1  = 13'(short_i);
-      right_1 = 13'(previous_i);
-      left_2  = 13'(short_q);
-      right_2 = 13'(previous_q);
-    end else if (step[2]) begin
-      left_1  = 13'(short_q);
-      right_1 = 13'(previous_i);
-      left_2  = -13'(short_i);
-      right_2 = 13'(previous_q);
-    end else begin
-      left_1  = 13'(base_i);
-      right_1 = 13'(short_i);
-      left_2  = 13'(base_q);
-      right_2 = 13'(short_q);
-    end
-  end
+  assign left_1 = step[0] ? short_q : short_i;
+  assign left_2 = step[0] ? -13'(short_i) : 13'(short_q);
 
   always_ff @(posedge clk) begin
-    dot <= 25'(left_1 * right_1 + left_2 * right_2);
+    dot <= 25'(left_1 * previous_i + left_2 * previous_q);
   end
 
   // Size of the previous symbol
@@ -133,34 +107,22 @@ module desp_lane_loop (
   end
 
   always_ff @(posedge clk) begin
-    if (start) begin
-      have_first <= 1'b0;
-    end else if (step[1]) begin
-      have_first <= 1'b1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (step[0] && !have_first) begin
-      first_i <= short_i;
-      first_q <= short_q;
-    end
-    if (step[2]) begin
+    if (step[0]) begin
       previous_i <= short_i;
       previous_q <= short_q;
     end
   end
 
   // Error, decision-directed by the sign of Re P
-  logic               p_negative;
+  logic signed [24:0] real_part;
   logic signed [23:0] error;
 
   always_ff @(posedge clk) begin
-    if (step[2]) begin
-      p_negative <= dot[24];
+    if (step[0]) begin
+      real_part <= dot;
     end
-    if (step[3]) begin
-      error <= p_negative ? -dot[23:0] : dot[23:0];
+    if (step[1]) begin
+      error <= real_part[24] ? -dot[23:0] : dot[23:0];
     end
   end
 
@@ -182,7 +144,7 @@ module desp_lane_loop (
   end
 
   always_ff @(posedge clk) begin
-    if (step[4]) begin
+    if (step[2]) begin
       if (scaled > 35'sd32767) begin
         normalised <= 16'sd32767;
       end else if (scaled < -35'sd32767) begin
@@ -193,29 +155,39 @@ module desp_lane_loop (
     end
   end
 
-  // D with the data sign removed, into the CORDIC
-  logic signed [24:0] wrap_re;
+  // Wrap step: the CORDIC starts from the phase turned so far, so it ends on
+  // theta_i = theta_(i-1) + alpha_i
   logic signed [26:0] wrap_x;
   logic signed [26:0] wrap_y;
+  logic signed [15:0] turned;
+  logic signed [15:0] angle;
+  logic               angle_done;
+
+  assign wrap_x = real_part[24] ? -27'(real_part) : 27'(real_part);
+  assign wrap_y = real_part[24] ? -27'(dot) : 27'(dot);
+
+  desp_lane_cordic u_cordic (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .start   (step[1] && measured),
+    .x_in    (wrap_x),
+    .y_in    (wrap_y),
+    .z_in    (turned),
+    .angle   (angle),
+    .done    (angle_done),
+    .busy    (cordic_busy)
+  );
 
   always_ff @(posedge clk) begin
-    if (step[0]) begin
-      wrap_re <= dot;
+    if (start) begin
+      turned <= '0;
+    end else if (angle_done) begin
+      turned <= angle;
     end
   end
 
-  assign wrap_x = wrap_re[24] ? -27'(wrap_re) : 27'(wrap_re);
-  assign wrap_y = wrap_re[24] ? -27'(dot) : 27'(dot);
-
-  desp_lane_cordic u_cordic (
-    .clk   (clk),
-    .rst_n (rst_n),
-    .start (step[1]),
-    .x_in  (wrap_x),
-    .y_in  (wrap_y),
-    .angle (delta),
-    .done  (delta_valid)
-  );
+  assign theta       = angle;
+  assign theta_valid = angle_done;
 
   // Second-order filter and lock
   logic signed [23:0] rate;
@@ -234,7 +206,7 @@ module desp_lane_loop (
       run            <= '0;
       lock           <= 1'b0;
     end else begin
-      if (step[5] && update) begin
+      if (step[3] && update) begin
         rate         <= rate + 24'(normalised >>> ki);
         proportional <= 24'(normalised) << kp;
         if (quiet) begin
@@ -246,7 +218,7 @@ module desp_lane_loop (
           run <= '0;
         end
       end
-      if (step[6] && update) begin
+      if (step[4] && update) begin
         frequency_next <= frequency_next + proportional + rate;
       end
     end
@@ -256,7 +228,7 @@ module desp_lane_loop (
     if (!rst_n) begin
       frequency_valid <= 1'b0;
     end else begin
-      frequency_valid <= step[6];
+      frequency_valid <= step[4];
     end
   end
 
@@ -288,8 +260,8 @@ module desp_lane_loop (
       stat_amp   <= '0;
       stat_lock  <= 1'b0;
     end else begin
-      stat_valid <= step[7] && last;
-      if (step[7] && last) begin
+      stat_valid <= step[5] && last;
+      if (step[5] && last) begin
         stat_freq <= frequency_next;
         stat_amp  <= amplitude_sum[20:5];
         stat_lock <= lock;

@@ -215,6 +215,10 @@ module desp_lane_regen (
     end
   end
 
+  // The next symbol's entry has reached the store's read register
+  fetch_in_time: assert property (@(posedge clk) disable iff (!rst_n || start)
+    (stage_advance && boundary) |-> !(fetch_request || rd_en));
+
   // Stage 1 contents
   always_ff @(posedge clk) begin
     if (state == MULTIPLY && multiply_done) begin
