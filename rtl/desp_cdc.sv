@@ -251,7 +251,6 @@ module desp_cdc (
   acc_state_t acc_state;
   logic [8:0] acc_caddr;
   logic       acc_orphan;
-
   logic       acc_take;
 
   assign acc_take = acc_state == ACC_IDLE && core_live && acc_hreq_core;
@@ -314,10 +313,6 @@ module desp_cdc (
             acc_cack  <= 1'b0;
             acc_state <= ACC_IDLE;
           end
-        end
-
-        default: begin
-          acc_state <= ACC_IDLE;
         end
       endcase
     end

@@ -1,4 +1,4 @@
-// hclk registers, interrupt output and the fabric side of the crossings
+// hclk registers and interrupt behind the AHB slave, with the fabric end of the crossings
 module desp_regs (
   input  logic        hclk,
   input  logic        hrst_n,
