@@ -378,7 +378,7 @@ module desp_lane_despread (
     if (catch_active) begin
       catch_cos  <= catch_cosine;
       catch_sin  <= catch_sine;
-      catch_chip <= early_chip[catch_count];
+      catch_chip <= (catch_count < 5'(EARLY)) ? early_chip[catch_count] : '0;
     end
   end
 

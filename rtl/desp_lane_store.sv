@@ -68,8 +68,13 @@ module desp_lane_store (
     end
   end
 
+  // Entry numbers above 32 never occur, and read as 0 so that every tool agrees
   always_ff @(posedge clk) begin
-    rd_data <= entry[rd_entry];
+    if (rd_entry < 6'(ENTRIES)) begin
+      rd_data <= entry[rd_entry];
+    end else begin
+      rd_data <= '0;
+    end
   end
 
 endmodule
