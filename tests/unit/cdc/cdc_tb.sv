@@ -940,8 +940,9 @@ module cdc_tb;
       if ($urandom_range(1, 0) == 1) queue(1'($urandom_range(1, 0)), addr, $urandom, 0, 3'($urandom_range(1, 0)));
       else queue(1'($urandom_range(1, 0)), addr + 12'($urandom_range(3, 1)), $urandom, 0);
     end else if (pick < 92) begin
+      // Unmapped words: 10 to 255 and 512 to 1023
       addr = {2'b00, 8'($urandom_range(255, 10)), 2'b00};
-      if ($urandom_range(1, 0) == 1) addr = addr | 12'h800;
+      if ($urandom_range(1, 0) == 1) addr = addr | {1'b1, 1'($urandom_range(1, 0)), 10'd0};
       queue(1'($urandom_range(1, 0)), addr, $urandom, $urandom_range(3, 0));
     end else begin
       queue(1'b1, A_IRQ_ENABLE, {28'd0, 4'($urandom)}, 0);
