@@ -268,20 +268,26 @@ module fft_tb;
     end
   endtask
 
+  // The bin is rewritten while its read data are held, and the read must
+  // still give the old value until the next read
   task automatic acc_read_hold(input int bin, input logic [31:0] value);
     @(negedge clk);
     acc_rd_en  = 1'b1;
     acc_rd_bin = 11'(bin);
     @(negedge clk);
-    acc_rd_en  = 1'b0;
-    acc_rd_bin = 11'(bin ^ 1);
+    acc_rd_en = 1'b0;
     for (int n = 2; n < 8; n++) begin
+      acc_wr_en = (n == 3);
+      acc_wr_bin = 11'(bin);
+      acc_wr_data = ~value;
       @(negedge clk);
       if (acc_rd_data !== value) begin
         $error("acc port bin %0d reads %08h %0d cycles after its request, expected %08h", bin, acc_rd_data, n, value);
         errors++;
       end
     end
+    acc_wr_en = 1'b0;
+    acc_write(bin, value);
   endtask
 
   // Watchdog
