@@ -76,11 +76,19 @@ link_design $top
 read_sdc -read_dir [setting SYNTH_SDC_DIR /opt/signoff] [setting SYNTH_SDC]
 
 # Clock gates
-# An always-enabled gate would be removed as a buffer without dont_touch.
-set gates [get_cells -hierarchical -quiet -filter "ref_name =~ sky130_fd_sc_hd__sdlclkp*"]
+# An always-enabled gate would be removed as a buffer without dont_touch. The
+# gates are found by the clock_gate wrapper's instance name first, since a
+# filter on every cell also meets registers that have no cell yet.
+set gates {}
+foreach cell [get_cells -hierarchical -quiet *u_cell] {
+  if {[string match sky130_fd_sc_hd__sdlclkp* [get_property $cell ref_name]]} {
+    lappend gates $cell
+  }
+}
 if {[llength $gates] > 0} {
   set_dont_touch $gates
 }
+puts "Clock gates kept: [llength $gates]"
 
 synthesize -effort [setting SYNTH_EFFORT medium]
 
