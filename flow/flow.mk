@@ -7,7 +7,7 @@ PICTURE_EXE  ?= openroad
 PICTURE_WIDTH ?= 4000
 
 .PHONY: synth-lane synth-top floorplan-lane floorplan-top place-lane place-top \
-        views-lane pictures check-floorplan flow
+        views-lane pictures supply-feeds check-floorplan flow
 .PHONY: FORCE
 FORCE:
 
@@ -243,6 +243,12 @@ $(TOP_BUILD)/pictures/markab_desp_%.png: $(TOP_BUILD)/def/%.def flow/picture.tcl
 
 pictures: $(LANE_BUILD)/pictures/desp_lane_3_place.png $(TOP_BUILD)/pictures/markab_desp_3_place.png
 
+# Feed points of the top's grid, for the IR-drop analysis
+$(TOP_BUILD)/reports/supply_feeds.json: $(TOP_BUILD)/def/3_place.def flow/supply_feeds.py
+	$(FLOW_PYTHON) flow/supply_feeds.py --def $< --out $@
+
+supply-feeds: $(TOP_BUILD)/reports/supply_feeds.json
+
 # Floorplan and scan targets
 check-floorplan: $(LANE_BUILD)/def/3_place.def $(TOP_BUILD)/def/3_place.def
 	$(FLOW_PYTHON) scripts/check_floorplan.py --level lane --def $(LANE_BUILD)/def/3_place.def \
@@ -253,4 +259,4 @@ check-floorplan: $(LANE_BUILD)/def/3_place.def $(TOP_BUILD)/def/3_place.def
 	  --lane-scan $(LANE_BUILD)/scan/chains.json \
 	  --config flow/top/config.mk --lef $(FLOW_TECH_LEF) $(FLOW_SC_LEF) $(FLOW_SRAM_LEFS) $(LANE_VIEWS)/desp_lane.lef
 
-flow: place-lane place-top pictures check-floorplan
+flow: place-lane place-top pictures supply-feeds check-floorplan
