@@ -1,7 +1,7 @@
 // Peak detector and report step
-// Detect reads the 1,024 accumulator bins twice through the FFT engine. The
-// first scan sums them for the threshold, the second clears each bin and
-// stops at every peak to search the user table for an entry within one chip,
+// Detect reads the accumulator twice through the FFT engine. The first scan
+// sums bins 0 to 1,023 for the threshold, the second clears bins 0 to 1,024
+// and stops at every peak to search the user table for an entry within one chip,
 // then adds, replaces or drops the user. The report step walks the entries
 // detected in this iteration and sends one 64-bit report for each.
 module desp_peak (
@@ -20,10 +20,10 @@ module desp_peak (
 
   // Accumulator through the FFT engine
   output logic         acc_rd_en,
-  output logic [9:0]   acc_rd_bin,
+  output logic [10:0]  acc_rd_bin,
   input  logic [31:0]  acc_rd_data,
   output logic         acc_wr_en,
-  output logic [9:0]   acc_wr_bin,
+  output logic [10:0]  acc_wr_bin,
   output logic [31:0]  acc_wr_data,
 
   // User table
@@ -127,8 +127,9 @@ module desp_peak (
   logic        not_below_next;
   logic        left_stronger;
   logic [9:0]  peak_phase;
-  logic [9:0]  bin_less_1;
-  logic [9:0]  bin_less_2;
+  logic [10:0] bin_less_1;
+  logic [10:0] bin_less_2;
+  logic [10:0] pair_phase;
   logic [15:0] peak_amp;
 
   // Table lookup
@@ -185,8 +186,9 @@ module desp_peak (
                        (entry_phase == peak_phase) |
                        ({1'b0, entry_phase} == phase_high);
   assign hyp_freq    = {{2{hyp[7]}}, hyp, 14'd0};
-  assign bin_less_1  = bin[9:0] - 10'd1;
-  assign bin_less_2  = bin[9:0] - 10'd2;
+  assign bin_less_1  = bin - 11'd1;
+  assign bin_less_2  = bin - 11'd2;
+  assign pair_phase  = left_stronger ? bin_less_2 : bin_less_1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -238,9 +240,9 @@ module desp_peak (
       evt_table_full <= 1'b0;
       peak_drops     <= 16'd0;
       acc_rd_en      <= 1'b0;
-      acc_rd_bin     <= 10'd0;
+      acc_rd_bin     <= 11'd0;
       acc_wr_en      <= 1'b0;
-      acc_wr_bin     <= 10'd0;
+      acc_wr_bin     <= 11'd0;
     end else begin
       detect_done    <= 1'b0;
       evt_table_full <= 1'b0;
@@ -291,7 +293,7 @@ module desp_peak (
 
         D_SUM: begin
           acc_rd_en  <= 1'b1;
-          acc_rd_bin <= sum_bin[9:0];
+          acc_rd_bin <= {1'b0, sum_bin[9:0]};
           sum_bin    <= sum_bin + 11'd1;
           if (sum_bin == 11'd1023) begin
             sum_bin      <= 11'd0;
@@ -349,9 +351,9 @@ module desp_peak (
         end
 
         D_READ: begin
-          if (bin != 11'd1024) begin
+          if (bin != 11'd1025) begin
             acc_rd_en  <= 1'b1;
-            acc_rd_bin <= bin[9:0];
+            acc_rd_bin <= bin;
           end
           detect_state <= D_WAIT;
         end
@@ -367,10 +369,10 @@ module desp_peak (
         D_SHIFT: begin
           value_prev <= value_peak;
           value_peak <= value_next;
-          if (bin != 11'd1024) begin
+          if (bin != 11'd1025) begin
             value_next  <= acc_rd_data;
             acc_wr_en   <= 1'b1;
-            acc_wr_bin  <= bin[9:0];
+            acc_wr_bin  <= bin;
           end else begin
             value_next <= 32'd0;
           end
@@ -388,8 +390,9 @@ module desp_peak (
 
         D_DECIDE: begin
           if (over_level && above_prev && not_below_next) begin
-            peak_phase   <= left_stronger ? bin_less_2 : bin_less_1;
-            peak_amp     <= (value_peak[31:20] != 12'd0) ? 16'hFFFF : value_peak[19:4];
+            // Bin 1,024 is a lag, not a phase, so its users sit at 1,023
+            peak_phase   <= pair_phase[10] ? 10'd1023 : pair_phase[9:0];
+            peak_amp     <= (value_peak[31:16] != 16'd0) ? 16'hFFFF : value_peak[15:0];
             lookup_issue <= 8'd0;
             match_found  <= 1'b0;
             free_found   <= 1'b0;
@@ -458,7 +461,7 @@ module desp_peak (
         end
 
         D_NEXT: begin
-          if (bin == 11'd1024) begin
+          if (bin == 11'd1025) begin
             detect_state <= D_DONE;
           end else begin
             bin          <= bin + 11'd1;

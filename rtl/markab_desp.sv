@@ -127,10 +127,10 @@ module markab_desp #(
   logic [8:0]  fft_rd_word;
   logic [31:0] fft_rd_data;
   logic        acc_rd_en;
-  logic [9:0]  acc_rd_bin;
+  logic [10:0] acc_rd_bin;
   logic [31:0] acc_rd_data;
   logic        acc_wr_en;
-  logic [9:0]  acc_wr_bin;
+  logic [10:0] acc_wr_bin;
   logic [31:0] acc_wr_data;
 
   // Detect and report

@@ -15,10 +15,10 @@ module peak_tb;
   logic [3:0]   iteration;
   logic [11:0]  frame_number;
   logic         acc_rd_en;
-  logic [9:0]   acc_rd_bin;
+  logic [10:0]  acc_rd_bin;
   logic [31:0]  acc_rd_data;
   logic         acc_wr_en;
-  logic [9:0]   acc_wr_bin;
+  logic [10:0]  acc_wr_bin;
   logic [31:0]  acc_wr_data;
   logic         peak_rd_en;
   logic         peak_wr_en;
@@ -104,8 +104,9 @@ module peak_tb;
     .tbl_rdata   (tbl_rdata)
   );
 
-  // Accumulator behind the FFT engine, two cycles of read latency
-  logic [31:0] acc [1024];
+  // Accumulator behind the FFT engine, two cycles of read latency; bin 1,024
+  // is the engine's extra register
+  logic [31:0] acc [1025];
   logic [31:0] acc_stage;
   int          acc_clash = 0;
 
@@ -140,7 +141,7 @@ module peak_tb;
   int          ref_full_events;
 
   function automatic logic [31:0] acc_value(input int k);
-    return (k < 0 || k > 1023) ? 32'd0 : acc[k];
+    return (k < 0 || k > 1024) ? 32'd0 : acc[k];
   endfunction
 
   task automatic reference_detect(input logic [7:0] h, input logic [7:0] thr);
@@ -153,7 +154,7 @@ module peak_tb;
     end
     mean  = sum >> 10;
     level = (mean * thr) >> 4;
-    for (int k = 0; k < 1024; k++) begin
+    for (int k = 0; k < 1025; k++) begin
       longint v;
       int p;
       int amp;
@@ -164,7 +165,8 @@ module peak_tb;
         continue;
       end
       p     = (acc_value(k - 1) > acc_value(k + 1)) ? k - 1 : k;
-      amp   = ((v >> 4) > 65535) ? 65535 : int'(v >> 4);
+      p     = (p > 1023) ? 1023 : p;
+      amp   = (v > 65535) ? 65535 : int'(v);
       match = -1;
       free_entry = -1;
       for (int u = 0; u < 128; u++) begin
@@ -289,7 +291,7 @@ module peak_tb;
     if (!detect_done) begin
       fail("detect never finished");
     end
-    for (int k = 0; k < 1024; k++) begin
+    for (int k = 0; k < 1025; k++) begin
       if (acc[k] != 32'd0) begin
         fail($sformatf("bin %0d not cleared", k));
         break;
@@ -379,13 +381,13 @@ module peak_tb;
     if (k > 0) begin
       acc[k - 1] = left;
     end
-    if (k < 1023) begin
+    if (k < 1024) begin
       acc[k + 1] = right;
     end
   endtask
 
   task automatic flat_floor(input int level);
-    for (int k = 0; k < 1024; k++) begin
+    for (int k = 0; k < 1025; k++) begin
       acc[k] = level + ((k * 7) % 5);
     end
   endtask
@@ -440,25 +442,38 @@ module peak_tb;
       fail("write outside the idle phase changed the table");
     end
 
-    // Hypothesis -2: pair rule both ways, edges, a plateau, duplicates
+    // A lone peak in bin 1,024, whose phase is limited to 1,023
     clear_fresh();
+    flat_floor(0);
+    acc[1023] = 0;
+    acc[1024] = 20000;
+    run_detect(8'hFD, 8'hF0);
+    repeat (20) @(posedge clk);
+    check_table("bin 1,024");
+    if (shadow[0][13:12] != 2'd1 || shadow[0][9:0] != 10'd1023) begin
+      fail("lone peak in bin 1,024 not entered at phase 1,023");
+    end
+
+    // Hypothesis -2: pair rule both ways, edges, a plateau, duplicates
     flat_floor(1000);
-    place_peak(0, 90000, 0, 20000);
-    place_peak(100, 80000, 30000, 20000);
-    place_peak(200, 80000, 20000, 30000);
-    place_peak(501, 70000, 5000, 6000);
-    place_peak(700, 70000, 5000, 6000);
-    acc[300] = 60000;
-    acc[301] = 60000;
-    place_peak(1023, 50000, 40000, 0);
-    place_peak(600, 1200, 1000, 1000);
-    place_peak(400, 80000, 20000, 10000);
+    place_peak(0, 45000, 0, 10000);
+    place_peak(100, 40000, 15000, 10000);
+    place_peak(200, 40000, 10000, 15000);
+    place_peak(501, 35000, 2500, 3000);
+    place_peak(700, 35000, 2500, 3000);
+    acc[300] = 30000;
+    acc[301] = 30000;
+    acc[1022] = 20000;
+    acc[1023] = 25000;
+    acc[1024] = 30000;
+    place_peak(600, 600, 500, 500);
+    place_peak(400, 40000, 10000, 5000);
     // A bin equal to its left neighbour is no peak, even two chips from one
-    acc[447] = 70000;
-    acc[448] = 80000;
-    acc[449] = 60000;
-    acc[450] = 60000;
-    acc[451] = 100;
+    acc[447] = 35000;
+    acc[448] = 40000;
+    acc[449] = 30000;
+    acc[450] = 30000;
+    acc[451] = 50;
     host_reading = 1'b1;
     run_detect(8'hFE, 8'h60);
     host_reading = 1'b0;
@@ -467,12 +482,12 @@ module peak_tb;
 
     // Hypothesis -1: stronger at 100 and 1022, weaker at 200
     flat_floor(1000);
-    place_peak(101, 120000, 90000, 10000);
-    place_peak(201, 40000, 10000, 30000);
-    place_peak(1022, 90000, 20000, 30000);
-    place_peak(800, 5000000, 1000, 1000);
+    place_peak(101, 60000, 45000, 5000);
+    place_peak(201, 20000, 5000, 15000);
+    place_peak(1022, 45000, 10000, 15000);
+    place_peak(800, 5000000, 500, 500);
     // An equal amplitude does not replace
-    place_peak(400, 80000, 10000, 20000);
+    place_peak(400, 40000, 5000, 10000);
     run_detect(8'hFF, 8'h60);
     repeat (20) @(posedge clk);
     check_table("second hypothesis");
@@ -490,11 +505,11 @@ module peak_tb;
     for (int round = 0; round < 6; round++) begin
       clear_fresh();
       for (int h = 0; h < 3; h++) begin
-        for (int k = 0; k < 1024; k++) begin
+        for (int k = 0; k < 1025; k++) begin
           acc[k] = $urandom_range(0, 3000);
         end
         for (int n = 0; n < 12; n++) begin
-          acc[$urandom_range(0, 1023)] = $urandom_range(5000, 200000);
+          acc[$urandom_range(0, 1024)] = $urandom_range(5000, 200000);
         end
         host_reading = (round % 2 == 1);
         run_detect(8'(h + round), 8'($urandom_range(16, 160)));
