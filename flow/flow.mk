@@ -243,6 +243,12 @@ $(TOP_BUILD)/pictures/markab_desp_%.png: $(TOP_BUILD)/def/%.def flow/picture.tcl
 
 pictures: $(LANE_BUILD)/pictures/desp_lane_3_place.png $(TOP_BUILD)/pictures/markab_desp_3_place.png
 
+# Cells of the top's layout netlist, against which the check judges the
+# floorplan's utilization
+$(TOP_BUILD)/cells_placed.json: $(TOP_BUILD)/synth/markab_desp.v flow/floorplan.py
+	$(FLOW_PYTHON) flow/floorplan.py stats --netlist $< --top markab_desp \
+	  --lef $(FLOW_SC_LEF) $(FLOW_SRAM_LEFS) $(LANE_VIEWS)/desp_lane.lef --exclude desp_lane --out $@
+
 # Feed points of the top's grid, for the IR-drop analysis
 $(TOP_BUILD)/reports/supply_feeds.json: $(TOP_BUILD)/def/3_place.def flow/supply_feeds.py
 	$(FLOW_PYTHON) flow/supply_feeds.py --def $< --out $@
@@ -250,13 +256,13 @@ $(TOP_BUILD)/reports/supply_feeds.json: $(TOP_BUILD)/def/3_place.def flow/supply
 supply-feeds: $(TOP_BUILD)/reports/supply_feeds.json
 
 # Floorplan and scan targets
-check-floorplan: $(LANE_BUILD)/def/3_place.def $(TOP_BUILD)/def/3_place.def
+check-floorplan: $(LANE_BUILD)/def/3_place.def $(TOP_BUILD)/def/3_place.def $(LANE_BUILD)/cells.json $(TOP_BUILD)/cells_placed.json
 	$(FLOW_PYTHON) scripts/check_floorplan.py --level lane --def $(LANE_BUILD)/def/3_place.def \
 	  --floorplan $(LANE_BUILD)/floorplan/floorplan.json --scan $(LANE_BUILD)/scan/chains.json \
-	  --config flow/lane/config.mk --lef $(FLOW_TECH_LEF) $(FLOW_SC_LEF)
+	  --config flow/lane/config.mk --cells $(LANE_BUILD)/cells.json --lef $(FLOW_TECH_LEF) $(FLOW_SC_LEF)
 	$(FLOW_PYTHON) scripts/check_floorplan.py --level top --def $(TOP_BUILD)/def/3_place.def \
 	  --floorplan $(TOP_BUILD)/floorplan/floorplan.json --scan $(TOP_BUILD)/scan/chains.json \
-	  --lane-scan $(LANE_BUILD)/scan/chains.json \
+	  --lane-scan $(LANE_BUILD)/scan/chains.json --cells $(TOP_BUILD)/cells_placed.json \
 	  --config flow/top/config.mk --lef $(FLOW_TECH_LEF) $(FLOW_SC_LEF) $(FLOW_SRAM_LEFS) $(LANE_VIEWS)/desp_lane.lef
 
 flow: place-lane place-top pictures supply-feeds check-floorplan

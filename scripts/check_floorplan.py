@@ -180,7 +180,7 @@ def edge_of(pin, die):
 
 # Checks
 
-def check_floorplan(check, design, cells, record, level):
+def check_floorplan(check, design, cells, record, level, netlist_area):
     entry = record[level]
     core = entry["core"]
     die = design["die"]
@@ -192,10 +192,14 @@ def check_floorplan(check, design, cells, record, level):
     macros = {name: c for name, c in design["components"].items()
               if cells.get(c["master"], {}).get("class") == "BLOCK"}
     macro_area = sum(cells[c["master"]]["width"] * cells[c["master"]]["height"] for c in macros.values())
-    utilization = 100 * (entry["cell_area_um2"] + macro_area) / core_area
+    # The netlist that was placed can differ a little from the one that
+    # sized the floorplan (the top's is synthesized again against the lane's
+    # view), so both are shown and the placed one is judged.
+    cell_area = netlist_area if netlist_area is not None else entry["cell_area_um2"]
+    utilization = 100 * (cell_area + macro_area) / core_area
     print(f"{level}: core {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um, "
-          f"utilization at the floorplan {utilization:.2f}% ({entry['cell_area_um2']:.0f} um2 of cells, "
-          f"{macro_area:.0f} um2 of macros)")
+          f"utilization at the floorplan {utilization:.2f}% ({cell_area:.0f} um2 of cells in the placed "
+          f"netlist, {entry['cell_area_um2']:.0f} um2 when sized, {macro_area:.0f} um2 of macros)")
     check.expect(abs(utilization - 100 * record["utilization"]) <= UTILIZATION_TOLERANCE_PCT,
                  f"{level}: utilization at the floorplan {utilization:.2f}% is not "
                  f"{100 * record['utilization']:.0f}% +- {UTILIZATION_TOLERANCE_PCT}")
@@ -574,6 +578,7 @@ def main():
     parser.add_argument("--config", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--lane-scan", help="the lane's chain record, for the top")
+    parser.add_argument("--cells", help="cell count of the netlist that was placed")
     args = parser.parse_args()
 
     check = Check()
@@ -587,7 +592,8 @@ def main():
     if missing:
         sys.exit(f"check_floorplan: no LEF for {missing[:5]}")
 
-    macros = check_floorplan(check, design, cells, record, args.level)
+    netlist_area = json.loads(Path(args.cells).read_text())["area_um2"] if args.cells else None
+    macros = check_floorplan(check, design, cells, record, args.level, netlist_area)
     if args.level == "top":
         check_macros(check, design, cells, record, macros)
         check_regions(check, design, cells, record, settings)
