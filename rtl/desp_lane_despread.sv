@@ -177,7 +177,8 @@ module desp_lane_despread (
         word_start   <= frequency_next;
         symbol_word  <= frequency_next;
         early_symbol <= early_symbol + 5'd1;
-        early_wrap   <= read_wrap_valid && (wrap_symbol == early_symbol + 5'd1) && (wrap_offset < 8'(EARLY));
+        early_wrap   <= read_wrap_valid && ({1'b0, wrap_symbol} == {1'b0, early_symbol} + 6'd1)
+                     && (wrap_offset < 8'(EARLY));
       end
       if (take && nco_next[7:0] == 8'd0) begin
         symbol_base <= phase_step;

@@ -228,7 +228,7 @@ module desp_lane_loop (
     if (!rst_n) begin
       frequency_valid <= 1'b0;
     end else begin
-      frequency_valid <= step[4];
+      frequency_valid <= step[4] && !last;
     end
   end
 
