@@ -40,6 +40,17 @@ SCENARIOS = {
             (769, 30.0, -0.48, 0.15, 0.40),
         ],
     },
+    # Phases beyond the 1,023 that endpoints pick, which the lane takes all the
+    # same: wraps inside the early chips of symbol 0, at read index 1 and 256
+    "far": {
+        "gains": (3, 6, 384),
+        "users": [
+            (8180, 28.0, 0.22, 0.40, 0.30),
+            (8191, 26.0, -0.33, 0.10, 0.60),
+            (7936, 30.0, 0.41, 0.85, 0.15),
+            (4095, 24.0, -0.05, 0.25, 0.45),
+        ],
+    },
     # Fast loop gains, a threshold that every error passes, and a wrap at the
     # last read index
     "fast": {

@@ -22,7 +22,7 @@ verilator --binary --timing -j 2 -Wno-fatal --assert --timescale 1ns/1ps \
 report lane_tb.build $?
 
 # Scenario, then the number of passes
-for case in "chain 6" "edges 6" "fast 4"; do
+for case in "chain 6" "edges 6" "fast 4" "far 5"; do
   set -- $case
   vectors="$out/vectors_$1"
   python3 tests/unit/lane/make_vectors.py "$vectors" --scenario "$1" > "$out/vectors_$1.log" 2>&1
