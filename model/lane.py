@@ -10,7 +10,7 @@ CHIPS_PER_SYMBOL = 256
 PHASE_BITS = 24
 PHASE_MASK = (1 << PHASE_BITS) - 1
 
-# delta_i is ready this many read cycles after the symbol's last chip
+# theta_i is ready this many read cycles after the symbol's last chip
 CORDIC_LATENCY = 24
 
 QUARTER = [round_half_away(127 * math.sin(2 * math.pi * m / 256)) for m in range(65)]
@@ -60,14 +60,20 @@ def cordic_angle(x, y):
     return angle
 
 
-def wrap_step(s0, si):
-    # D_i = s_0 conj(s_i) with the data sign removed, and its angle
-    d_re = s0[0] * si[0] + s0[1] * si[1]
-    d_im = s0[1] * si[0] - s0[0] * si[1]
-    if d_re < 0:
-        d_re = -d_re
-        d_im = -d_im
-    return (d_re, d_im), cordic_angle(d_re, d_im)
+def loop_product(current, previous):
+    # P = s_i conj(s_(i-1)), shared by the loop error and the wrap step
+    re_p = current[0] * previous[0] + current[1] * previous[1]
+    im_p = current[1] * previous[0] - current[0] * previous[1]
+    return re_p, im_p
+
+
+def wrap_step(current, previous):
+    # P_i with the data sign removed, and its angle alpha_i
+    re_p, im_p = loop_product(current, previous)
+    if re_p < 0:
+        re_p = -re_p
+        im_p = -im_p
+    return (re_p, im_p), cordic_angle(re_p, im_p)
 
 
 def wrap_index(phase):
@@ -78,8 +84,7 @@ def wrap_index(phase):
 
 
 def loop_error(current, previous):
-    re_p = current[0] * previous[0] + current[1] * previous[1]
-    im_p = current[1] * previous[0] - current[0] * previous[1]
+    re_p, im_p = loop_product(current, previous)
     error = wrap(im_p if re_p >= 0 else -im_p, 24)
     length = max(abs(previous[0]), abs(previous[1])).bit_length()
     if 2 * length >= 10:
@@ -111,9 +116,7 @@ class DespreadResult:
     pass
 
 
-def despread(residuals, phase, frequency, kp, ki, lock_threshold, accumulate_wrap_step=False):
-    # accumulate_wrap_step is not the plan's rule: it sums the per-symbol steps
-    # instead, for the loop study only
+def despread(residuals, phase, frequency, kp, ki, lock_threshold):
     # residuals[r] is the residual of read index r, the lane reads sample (phase + r) mod 8192
     w = wrap_index(phase)
     wrap_symbol = None if w is None else w >> 8
@@ -125,27 +128,28 @@ def despread(residuals, phase, frequency, kp, ki, lock_threshold, accumulate_wra
     lock_flags = []
     errors = []
     frequencies = []
-    deltas = []
+    angles = []
     chip_phases = []
 
     nco = 0
     rate = 0
     locked = False
     run = 0
-    delta = 0
-    delta_source = None
-    wrap_delta = None
-    wrap_delta_source = None
+    theta = 0
+    ready_theta = 0
+    ready_source = None
+    wrap_theta = None
+    wrap_theta_source = None
 
     for i in range(SYMBOLS):
         sum0_re = sum0_im = sum1_re = sum1_im = 0
         for m in range(CHIPS_PER_SYMBOL):
             r = CHIPS_PER_SYMBOL * i + m
             if r == w:
-                nco = ((delta << 8) - frequency * phase) & PHASE_MASK
+                nco = (((-ready_theta) << 8) - frequency * phase) & PHASE_MASK
                 store.wrap_phase = nco
-                wrap_delta = delta
-                wrap_delta_source = delta_source
+                wrap_theta = ready_theta
+                wrap_theta_source = ready_source
             if m == 0:
                 store.symbol_phase.append(nco)
                 store.symbol_frequency.append(frequency)
@@ -180,16 +184,13 @@ def despread(residuals, phase, frequency, kp, ki, lock_threshold, accumulate_wra
         lock_flags.append(1 if locked else 0)
 
         if i >= 1:
-            d, angle = wrap_step(short[0], short[i])
-            if accumulate_wrap_step:
-                step_angle = wrap_step(short[i - 1], short[i])[1]
-                accumulated = step_angle if i == 1 else accumulated + step_angle
-                angle = wrap(accumulated, 16)
-            deltas.append((i, d, angle))
+            step, alpha = wrap_step(short[i], short[i - 1])
+            theta = wrap(theta + alpha, 16)
+            angles.append((i, step, alpha, theta))
             ready = CHIPS_PER_SYMBOL * i + CHIPS_PER_SYMBOL - 1 + CORDIC_LATENCY
             if w is not None and ready <= w:
-                delta = angle
-                delta_source = i
+                ready_theta = theta
+                ready_source = i
 
         skip = wrap_symbol is not None and (i == wrap_symbol or i == wrap_symbol + 1)
         if i >= 1 and not skip:
@@ -214,10 +215,10 @@ def despread(residuals, phase, frequency, kp, ki, lock_threshold, accumulate_wra
     result.store = store
     result.errors = errors
     result.frequencies = frequencies
-    result.deltas = deltas
+    result.angles = angles
     result.wrap_index = w
-    result.wrap_delta = wrap_delta
-    result.wrap_delta_source = wrap_delta_source
+    result.wrap_theta = wrap_theta
+    result.wrap_theta_source = wrap_theta_source
     result.chip_phases = chip_phases
     return result
 

@@ -24,7 +24,7 @@ def locked_with(errors, threshold):
     return False
 
 
-def trial(generator, offset_bins, kp, ki, interference, accumulate):
+def trial(generator, offset_bins, kp, ki, interference):
     phase = generator.randrange(1, 1024)
     amplitude = generator.uniform(14, 36)
     users = [stimulus.User(phase, amplitude, offset_bins / 1024.0, generator.random(),
@@ -35,7 +35,7 @@ def trial(generator, offset_bins, kp, ki, interference, accumulate):
                                    generator.uniform(0, 0.45), seed=generator.randrange(1 << 30)))
     words, samples, clean = stimulus.make_frame(users, 8.0, generator.randrange(1 << 30))
     residuals = [samples[(phase + r) % 8192] for r in range(8192)]
-    outcome = lane.despread(residuals, phase, 0, kp, ki, 256, accumulate_wrap_step=accumulate)
+    outcome = lane.despread(residuals, phase, 0, kp, ki, THRESHOLDS[0])
     magnitudes = [abs(complex(*s)) for s in outcome.soft]
     weakest = min(magnitudes) / statistics.median(magnitudes)
     return {
@@ -52,18 +52,15 @@ def main(argv=None):
     parser.add_argument("--kp", type=int, default=3)
     parser.add_argument("--ki", type=int, default=6)
     parser.add_argument("--seed", type=int, default=1)
-    parser.add_argument("--accumulate", action="store_true",
-                        help="measure the wrap step as a sum of symbol-to-symbol steps instead of the plan's rule")
     arguments = parser.parse_args(argv)
     generator = random.Random(arguments.seed)
-    print("kp %d ki %d, %d trials per row, noise 8 LSB per part, amplitude 14 to 36, wrap step %s"
-          % (arguments.kp, arguments.ki, arguments.trials,
-             "summed from symbol to symbol" if arguments.accumulate else "as planned"))
+    print("kp %d ki %d, %d trials per row, noise 8 LSB per part, amplitude 14 to 36"
+          % (arguments.kp, arguments.ki, arguments.trials))
     print("%-8s %-6s " % ("offset", "users") + " ".join("lock<%d" % t for t in THRESHOLDS)
           + "  collapsed  with_errors  with_differential_errors")
     for interference in (0, 4):
         for offset in (0.0, 0.1, 0.2, 0.3, 0.4, 0.5):
-            rows = [trial(generator, offset, arguments.kp, arguments.ki, interference, arguments.accumulate)
+            rows = [trial(generator, offset, arguments.kp, arguments.ki, interference)
                     for _ in range(arguments.trials)]
             locks = [sum(row["locks"][n] for row in rows) for n in range(len(THRESHOLDS))]
             print("%-8.2f %-6d " % (offset, interference + 1) + " ".join("%8d" % value for value in locks)

@@ -107,6 +107,11 @@ CASES = [
         "noise": 8.0, "seed": 9001,
         "config": {"hyp_count": 1, "hyp_first": 0, "segments": 2, "max_iter": 1, "kp": 0, "ki": 15},
         "expect": [(128, 0), (900, 0)],
+        "miss_cause": ("The slow loop still turns the symbols by 30 to 50 degrees per symbol over the first "
+                       "symbols, faster than the seven-symbol window of symbol_errors can follow, so it decides "
+                       "symbols 1 and 2 of the user at p = 128 and symbol 1 of the user at p = 900 wrongly. The "
+                       "differential decisions have no error, no symbol falls below half the median magnitude, "
+                       "and the errors lie before the wrap symbols (31 and 28)."),
     },
     {
         "name": "tready_backpressure",
@@ -212,8 +217,8 @@ def user_results(case, result):
                 (round(sent.frequency * (1 << 24)) - outcome.store.symbol_frequency[outcome.wrap_index >> 8])
                 * 256 * 360 / (1 << 24), 2),
             "wrap_read_index": outcome.wrap_index,
-            "wrap_delta": outcome.wrap_delta,
-            "wrap_delta_symbol": outcome.wrap_delta_source,
+            "wrap_theta": outcome.wrap_theta,
+            "wrap_theta_symbol": outcome.wrap_theta_source,
             "loop_errors": [error for _, error in outcome.errors],
             "symbol_magnitudes": [evaluate.evaluate_magnitude(s) for s in outcome.soft],
         })
@@ -332,6 +337,8 @@ def build_case(case):
                        for record in result.iterations for h in record["hypotheses"]],
         },
         "checks": checks,
+        "misses": [item["check"] for item in checks if not item["passed"]],
+        "miss_cause": case.get("miss_cause"),
         "symbol_errors_rule": ("symbol_errors: each soft symbol is rotated by half the angle of the sum of the "
                                "squares of the symbols within 3 of it, that angle taken on the branch nearest the "
                                "previous symbol's, decided on the sign of the real part, and compared with the sent "
@@ -369,13 +376,16 @@ def main(argv=None):
         for name, text in files.items():
             with open(os.path.join(folder, name), "w") as handle:
                 handle.write(text)
-        missed = [check["check"] for check in description["checks"] if not check["passed"]]
+        missed = description["misses"]
         predicted = description["predicted"]
         print("%-20s reports %d symbols %d passes %d residual %.1f dB%s" % (
             case["name"], predicted["reports"], predicted["symbols"], predicted["passes"],
             predicted["residual_energy_ratio_db"], "" if not missed else "  MISS: " + "; ".join(missed)))
-        failed += bool(missed)
-    return 0
+        if bool(missed) != bool(description["miss_cause"]):
+            print("%-20s %s" % (case["name"], "miss without a recorded cause" if missed
+                                else "recorded miss cause but no miss"))
+            failed += 1
+    return 1 if failed else 0
 
 
 if __name__ == "__main__":

@@ -6,6 +6,12 @@ from .table import DETECTED, FREE, Entry
 
 CODE_LEVEL = 16384
 
+# Bins 0 to 1,023 are the accumulator banks, and bin 1,024 is the engine's
+# register for element 512 of lag block 1
+BINS = 1025
+MEAN_BINS = 1024
+PHASES = 1024
+
 _code_spectra = {}
 
 
@@ -31,15 +37,15 @@ def sample_load(frame, segment, block):
 def correlate(frame, segment, block, hypothesis):
     spectrum = fft.forward(sample_load(frame, segment, block))
     result = fft.inverse(fft.product(spectrum, code_spectrum(segment), hypothesis))
-    return [fft.magnitude(re, im) for re, im in result[:512]]
+    return [fft.magnitude(re, im) for re, im in result[:512 + block]]
 
 
 def search(frame, hypothesis, segments):
-    accumulator = [0] * 1024
+    accumulator = [0] * BINS
     for segment in range(segments):
         for block in range(2):
             magnitudes = correlate(frame, segment, block, hypothesis)
-            for l in range(512):
+            for l in range(len(magnitudes)):
                 accumulator[512 * block + l] += magnitudes[l]
     for value in accumulator:
         assert value < 1 << 32
@@ -47,20 +53,20 @@ def search(frame, hypothesis, segments):
 
 
 def threshold_level(accumulator, threshold):
-    mean = sum(accumulator) >> 10
+    mean = sum(accumulator[:MEAN_BINS]) >> 10
     return (mean * threshold) >> 4
 
 
 def peaks(accumulator, threshold):
     level = threshold_level(accumulator, threshold)
     found = []
-    for k in range(1024):
+    for k in range(BINS):
         value = accumulator[k]
         below = accumulator[k - 1] if k > 0 else 0
-        above = accumulator[k + 1] if k < 1023 else 0
+        above = accumulator[k + 1] if k < BINS - 1 else 0
         if value >= level and value > below and value >= above:
-            phase = k - 1 if below > above else k
-            found.append((phase, min(value >> 4, 65535), k))
+            phase = min(k - 1 if below > above else k, PHASES - 1)
+            found.append((phase, min(value, 65535), k))
     return found
 
 

@@ -3,6 +3,7 @@
 import math
 import os
 import random
+import re
 import sys
 
 import numpy
@@ -258,7 +259,7 @@ def test_schedule():
 
 
 def test_peaks():
-    accumulator = [10] * 1024
+    accumulator = [10] * 1025
     accumulator[0] = 900
     accumulator[1] = 300
     accumulator[400] = 200
@@ -270,15 +271,53 @@ def test_peaks():
     accumulator[1023] = 700
     level = search.threshold_level(accumulator, 0x60)
     found = [(phase, amplitude) for phase, amplitude, _ in search.peaks(accumulator, 0x60)]
-    expected = [(0, 56), (400, 50), (700, 31), (1022, 43)]
+    expected = [(0, 900), (400, 800), (700, 500), (1022, 700)]
     check("peak rule and tap pair", found == expected, "level %d, peaks %s" % (level, found))
+
+    # Bin 1,024 takes part in the peak rule but not in the mean
+    accumulator[1024] = 100000
+    check("mean over bins 0 to 1,023 only", search.threshold_level(accumulator, 0x60) == level,
+          "level %d with a large bin 1,024" % search.threshold_level(accumulator, 0x60))
+    edge = [10] * 1025
+    edge[1022] = 100
+    edge[1023] = 300
+    edge[1024] = 700
+    found = [(phase, amplitude, k) for phase, amplitude, k in search.peaks(edge, 0x60)]
+    edge[1022] = 10
+    edge[1023] = 0
+    alone = [(phase, amplitude, k) for phase, amplitude, k in search.peaks(edge, 0x60)]
+    check("peak in bin 1,024 gives p = 1,023", found == [(1023, 700, 1024)] and alone == [(1023, 700, 1024)],
+          "with bin 1,023 at 300 %s, at 0 %s" % (found, alone))
+    edge[1023] = 70000
+    check("amplitude limited to 65,535", search.peaks(edge, 0x60)[0][1] == 65535)
+
+
+def phase_edge_user(delay):
+    sent = stimulus.User(1023, 30, 0.1 / 1024, 0.4, delay, seed=12)
+    words, samples, clean = stimulus.make_frame([sent], 6.0, 33)
+    return search.search([top.unpack_sample(word) for word in words], 0, 2)
+
+
+def test_phase_1023():
+    # A late user at p = 1,023 puts most of its energy in bin 1,024
+    accumulator = phase_edge_user(0.6)
+    found = [(phase, k) for phase, _, k in search.peaks(accumulator, 0x60)]
+    check("user at p = 1,023 with energy in bin 1,024 gives p = 1,023", found == [(1023, 1024)],
+          "bins 1,022 to 1,024 %s, peaks (p, bin) %s" % (accumulator[1022:], found))
+    accumulator = phase_edge_user(0.3)
+    found = [(phase, k) for phase, _, k in search.peaks(accumulator, 0x60)]
+    check("user at p = 1,023 with its peak in bin 1,023 gives p = 1,023", found == [(1023, 1023)],
+          "bins 1,022 to 1,024 %s, peaks (p, bin) %s" % (accumulator[1022:], found))
+    accumulator[1024] = 0
+    found = [(phase, k) for phase, _, k in search.peaks(accumulator, 0x60)]
+    check("phase check rejects a bin 1,024 that reads 0", found != [(1023, 1023)], "peaks (p, bin) %s" % found)
 
 
 def test_table_rules():
     table = empty_table()
     counters = {"peaks_dropped": 0, "table_full_events": 0, "symbols_dropped": 0}
     found = set()
-    accumulator = [10] * 1024
+    accumulator = [10] * 1025
     accumulator[300] = 800
     search.detect(accumulator, -1, 0x60, table, found, counters)
     accumulator[300] = 900
@@ -288,15 +327,15 @@ def test_table_rules():
     accumulator[300] = 700
     search.detect(accumulator, 1, 0x60, table, found, counters)
     second = (table[0].phase, table[0].amplitude, table[0].hypothesis)
-    check("detect replaces a weaker entry of this iteration", first == (300, 56, 0, 0) and second == (300, 56, 0)
+    check("detect replaces a weaker entry of this iteration", first == (300, 900, 0, 0) and second == (300, 900, 0)
           and table[1].state == FREE, "after hypothesis 0 %s, after 1 %s" % (first, second))
     table[0].state = CANCELLED
-    accumulator = [10] * 1024
+    accumulator = [10] * 1025
     accumulator[301] = 2000
     events = search.detect(accumulator, 0, 0x60, table, set(), counters)
     check("detect ignores the residual of a cancelled user", events[0][0] == "duplicate" and table[1].state == FREE)
     full = [Entry(phase=4 * n + 2, state=DESPREAD) for n in range(128)]
-    accumulator = [10] * 1024
+    accumulator = [10] * 1025
     accumulator[900] = 3000
     search.detect(accumulator, 0, 0x60, full, set(), counters)
     check("a peak is dropped and counted on a full table", counters["peaks_dropped"] == 1)
@@ -333,16 +372,17 @@ def float_accumulator(frame, hypothesis, segments):
     # Direct correlation in floating point: the engine's scaling (x << 7, code
     # at 16384, product >> 6, two divisions by 1024) leaves correlation / 32
     x = numpy.array([complex(i, q) for i, q in frame])
-    reference = numpy.zeros(1024)
+    reference = numpy.zeros(1025)
     for segment in range(segments):
         chips = numpy.array([code.chip_sign(256 * segment + m) for m in range(256)])
         rotated = chips * numpy.exp(-2j * math.pi * hypothesis * numpy.arange(256) / 1024)
         for block in range(2):
+            lags = 512 + block
             window = x[(256 * segment + 512 * block + numpy.arange(1024)) % 8192]
-            correlation = numpy.array([numpy.sum(window[l:l + 256] * rotated) for l in range(512)]) / 32
+            correlation = numpy.array([numpy.sum(window[l:l + 256] * rotated) for l in range(lags)]) / 32
             re = numpy.abs(correlation.real)
             im = numpy.abs(correlation.imag)
-            reference[512 * block:512 * block + 512] += numpy.maximum(re, im) + numpy.minimum(re, im) / 2
+            reference[512 * block:512 * block + lags] += numpy.maximum(re, im) + numpy.minimum(re, im) / 2
     return reference
 
 
@@ -358,6 +398,146 @@ def test_search_against_float():
     check("search accumulator against a floating-point correlation", worst <= 12.0,
           "hypothesis 1, two segments, worst %.1f LSB on a peak of %d" % (worst, accumulator[517]))
     check("search comparison rejects the wrong hypothesis sign", wrong > 12.0, "worst %.1f LSB" % wrong)
+
+
+def case_frame(name):
+    case = [item for item in make_cases.CASES if item["name"] == name][0]
+    words, samples, clean = stimulus.make_frame(case["users"], case["noise"], case["seed"])
+    return case, [top.unpack_sample(word) for word in words]
+
+
+def test_hypothesis_amplitudes():
+    # The workload user at p = 389 lies 1.05 bins up, and a shift by 4 gave its
+    # hypotheses 0 and 1 the same amplitude
+    case, frame = case_frame("workload")
+    amplitudes = []
+    for hypothesis in (0, 1):
+        found = search.peaks(search.search(frame, hypothesis, case["config"]["segments"]), case["config"]["threshold"])
+        amplitudes.append([amplitude for phase, amplitude, _ in found if phase == 389][0])
+    table = empty_table()
+    counters = {"peaks_dropped": 0, "table_full_events": 0, "symbols_dropped": 0}
+    found = set()
+    for hypothesis in (-1, 0, 1):
+        accumulator = search.search(frame, hypothesis, case["config"]["segments"])
+        search.detect(accumulator, hypothesis, case["config"]["threshold"], table, found, counters)
+    entry = [entry for entry in table if entry.state != FREE and entry.phase == 389][0]
+    check("neighbouring hypotheses of the user at p = 389 differ in amplitude",
+          amplitudes[0] < amplitudes[1] and entry.hypothesis == 1,
+          "amplitudes %s on hypotheses 0 and 1, entry on hypothesis %d" % (amplitudes, entry.hypothesis))
+    shifted = [amplitude >> 4 for amplitude in amplitudes]
+    check("amplitude check rejects the amplitude shifted by 4", not shifted[0] < shifted[1],
+          "shifted amplitudes %s" % shifted)
+
+
+def despread_case(name, make_wrap_step=None):
+    # Lanes of the case's first pass, which read the frame without a cancel user
+    case, frame = case_frame(name)
+    config = top.clamp_config(case["config"])
+    saved = lane.wrap_step
+    try:
+        outcomes = []
+        for sent in case["users"]:
+            if make_wrap_step is not None:
+                lane.wrap_step = make_wrap_step()
+            residuals = [frame[(sent.phase + r) % 8192] for r in range(8192)]
+            outcome = lane.despread(residuals, sent.phase, fft.wrap(config["hyp_first"] << 14, 24),
+                                    config["kp"], config["ki"], config["lock_threshold"])
+            magnitudes = [abs(complex(*s)) for s in outcome.soft]
+            outcomes.append((sent.phase, round(float(min(magnitudes) / numpy.median(magnitudes)), 2),
+                             evaluate.differential_errors(outcome.soft, sent.data)))
+    finally:
+        lane.wrap_step = saved
+    return outcomes
+
+
+WRAP_STEP = lane.wrap_step
+
+
+def direct_wrap_step():
+    # The earlier rule, angle of s_i conj(s_0) after the sign removal, handed
+    # to the sum as increments so that theta_i becomes that angle
+    state = {"first": None, "last": 0}
+    original = WRAP_STEP
+
+    def step(current, previous):
+        if state["first"] is None:
+            state["first"] = previous
+        value, angle = original(current, state["first"])
+        alpha = angle - state["last"]
+        state["last"] = angle
+        return value, alpha
+    return step
+
+
+def test_wrap():
+    outcomes = despread_case("wrap_loop_error")
+    check("wrap keeps the straddling symbol of the slow-loop users",
+          all(ratio >= 0.5 and errors == 0 for _, ratio, errors in outcomes),
+          "(p, weakest to median, differential errors) %s" % outcomes)
+    outcomes = despread_case("wrap_loop_error", direct_wrap_step)
+    check("wrap check rejects the direct comparison with s_0", any(ratio < 0.5 for _, ratio, _ in outcomes),
+          "(p, weakest to median, differential errors) %s" % outcomes)
+
+
+def wrap_sources():
+    sources = []
+    for phase in (300, 502):
+        sent, samples = clean_user_residuals(phase, 0.3 / 1024, 0.2)
+        residuals = [samples[(phase + r) % 8192] for r in range(8192)]
+        outcome = lane.despread(residuals, phase, 0, 3, 6, 384)
+        source = outcome.wrap_theta_source
+        theta = fft.wrap(sum(alpha for i, _, alpha, _ in outcome.angles if i <= source), 16)
+        frequency = outcome.store.symbol_frequency[outcome.wrap_index >> 8]
+        expected = ((-theta << 8) - frequency * phase) & lane.PHASE_MASK
+        sources.append((phase, outcome.wrap_index, source, outcome.store.wrap_phase == expected))
+    return sources
+
+
+def test_wrap_timing():
+    # Read index 7,690 of p = 502 lies 10 chips into symbol 30, before theta_29 is ready
+    sources = wrap_sources()
+    check("wrap takes the latest ready theta_i, summed from alpha_i",
+          sources == [(300, 7892, 29, True), (502, 7690, 28, True)],
+          "(p, w, source symbol, phase matches) %s" % sources)
+    saved = lane.CORDIC_LATENCY
+    lane.CORDIC_LATENCY = 0
+    try:
+        broken = wrap_sources()
+    finally:
+        lane.CORDIC_LATENCY = saved
+    check("wrap timing check rejects a CORDIC latency of 0", broken != sources,
+          "(p, w, source symbol, phase matches) %s" % broken)
+
+
+def reset_values(text):
+    # Field resets from the register map's content column, "name (..., reset N)"
+    start = text.index("Register map")
+    section = " ".join(text[start:text.index("Other offsets", start)].split())
+    values = {}
+    field = r"([a-z_]+)(?:, [^\s(),]+)? \((?:[^()]*, )?reset (-?(?:0x[0-9A-Fa-f]+|[0-9]+))\)"
+    for match in re.finditer(field, section):
+        values[match.group(1)] = int(match.group(2), 0)
+    return values
+
+
+def reset_mismatches(text):
+    values = reset_values(text)
+    wrong = {name: (values.get(name), value) for name, value in top.DEFAULTS.items() if values.get(name) != value}
+    return values, wrong
+
+
+def test_reset_values():
+    path = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "doc", "interface.rst")
+    if not os.path.exists(path):
+        check("register reset values match the interface specification", False, "no file %s" % path)
+        return
+    text = open(path).read()
+    values, wrong = reset_mismatches(text)
+    check("register reset values match the interface specification", not wrong,
+          "%d fields read, (specification, model) where they differ: %s" % (len(values), wrong))
+    changed = re.sub(r"lock_threshold \(reset [0-9]+\)", "lock_threshold (reset 256)", text)
+    values, wrong = reset_mismatches(changed)
+    check("reset check rejects a lock_threshold reset of 256", "lock_threshold" in wrong, "differences %s" % wrong)
 
 
 def test_cases_up_to_date():
@@ -376,8 +556,9 @@ def test_cases_up_to_date():
 
 
 TESTS = [test_code, test_twiddles, test_transforms, test_bad_input_detected, test_nco_table, test_cordic,
-         test_loop_error, test_loop_pull_in, test_replay, test_schedule, test_peaks, test_table_rules, test_fifo, test_search,
-         test_search_against_float,
+         test_loop_error, test_loop_pull_in, test_replay, test_schedule, test_peaks, test_phase_1023, test_table_rules,
+         test_fifo, test_search, test_search_against_float, test_hypothesis_amplitudes, test_wrap, test_wrap_timing,
+         test_reset_values,
          test_cases_up_to_date]
 
 

@@ -13,7 +13,7 @@ DEFAULTS = {
     "threshold": 0x60,
     "kp": 3,
     "ki": 6,
-    "lock_threshold": 256,
+    "lock_threshold": 384,
 }
 
 

@@ -231,28 +231,18 @@ module desp_frame #(
   end
 
   // Search read return
-  logic       search_valid;
   logic [7:0] search_select_1;
   logic [7:0] search_select_2;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      search_valid <= 1'b0;
-    end else begin
-      search_valid <= fft_rd_en & search_owner;
-    end
-  end
 
   always_ff @(posedge clk) begin
     search_select_1 <= 8'd0;
     search_select_1[fft_rd_bank] <= 1'b1;
   end
 
-  // The select holds between reads, as the bank read register does.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       search_select_2 <= 8'd0;
-    end else if (search_valid) begin
+    end else begin
       search_select_2 <= search_select_1;
     end
   end

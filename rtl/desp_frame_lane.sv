@@ -57,7 +57,8 @@ module desp_frame_lane (
     end
   end
 
-  assign begin_read = start_window & active & ~finished & ~issue_valid & (pass_cycle == start);
+  // The start cycle comes round once in the window of 256 cycles
+  assign begin_read = start_window & active & (pass_cycle == start);
 
   // Read issue
   assign issue_last = &issue_count;

@@ -83,6 +83,8 @@ module desp_ingest (
   end
 
   // Pin registers
+  // The sample count stays at 0 while beats are discarded, so a discarded
+  // beat never looks like the second sample of a pair.
   always_ff @(posedge clk) begin
     beat_data   <= s_axis_tdata;
     beat_sample <= sample;
@@ -96,7 +98,7 @@ module desp_ingest (
       beat_error <= 1'b0;
     end else begin
       beat_take  <= take;
-      beat_write <= take & sample[0] & ~discarding;
+      beat_write <= take & sample[0];
       beat_done  <= frame_end;
       beat_error <= take & ~discarding & (final_beat ^ s_axis_tlast);
     end

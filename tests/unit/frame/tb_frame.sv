@@ -162,6 +162,8 @@ module tb_frame;
   int          smp_count   [LANES];
   int          pass_end;
   bit          pass_checking;
+  bit          pass_owned;
+  bit          idle_checking;
   int          writeback_max;
   int          writeback_min;
   int          lane_pass_max;
@@ -227,7 +229,7 @@ module tb_frame;
       for (int k = 0; k < LANES; k++) begin
         int r;
         int n;
-        if (!active[k]) continue;
+        if (!active[k] || !pass_owned) continue;
         r = cycle - base - start_cycle[k] - OFFSET;
         if (r >= 0 && r < 8192) begin
           n = (phase[k] + r) % 8192;
@@ -294,9 +296,28 @@ module tb_frame;
     end
   end
 
+  // Outside its own phases the frame leaves every macro port idle, also in
+  // reset, and raises no pass_done
+  always @(posedge clk) begin
+    if (idle_checking && cycle > 2 && !pass_checking) begin
+      if (pin_read !== 8'd0 || pin_write !== 8'd0) begin
+        $error("cycle %0d: macro access while idle (read %b, write %b)", cycle, pin_read, pin_write);
+        errors++;
+      end
+    end
+    if (cycle > 2 && !pass_checking && pass_done !== 1'b0) begin
+      $error("cycle %0d: pass_done outside a pass", cycle);
+      errors++;
+    end
+  end
+
   // Samples at the lane ports, three cycles after the macro read
   always @(posedge clk) begin
-    if (pass_checking) begin
+    if (rst_n && (^{smp_valid, pass_done} === 1'bx)) begin
+      $error("cycle %0d: smp_valid or pass_done unknown", cycle);
+      errors++;
+    end
+    if (pass_checking && pass_owned) begin
       for (int k = 0; k < LANES; k++) begin
         if (smp_valid[k]) begin
           int r;
@@ -326,7 +347,8 @@ module tb_frame;
   end
 
   // One pass
-  task automatic run_pass(input bit [LANES-1:0] use_lanes, input bit [LANES-1:0] write_lanes);
+  task automatic run_pass(input bit [LANES-1:0] use_lanes, input bit [LANES-1:0] write_lanes,
+                          input bit owned = 1, input bit late = 0);
     int latest;
     for (int k = 0; k < LANES; k++) begin
       active[k] = use_lanes[k];
@@ -336,6 +358,15 @@ module tb_frame;
       smp_count[k] = 0;
     end
     plan_starts();
+
+    // Late starts up to 255 that keep rules 1 to 3, with e_k = 18 k
+    if (late) begin
+      int late_start [5] = '{255, 254, 129, 128, 200};
+      for (int k = 0; k < LANES; k++) begin
+        start_cycle[k] = late_start[k];
+        phase[k] = (late_start[k] - 18 * k + 8192) % 8192;
+      end
+    end
     latest = 0;
     for (int k = 0; k < LANES; k++) begin
       if (active[k] && start_cycle[k] > latest) latest = start_cycle[k];
@@ -343,7 +374,8 @@ module tb_frame;
                start_cycle[k]);
     end
 
-    mode = 3'd5;
+    mode = owned ? 3'd5 : 3'd3;
+    pass_owned = owned;
     @(posedge clk);
     #1;
     for (int k = 0; k < LANES; k++) begin
@@ -373,6 +405,7 @@ module tb_frame;
     end
     for (int k = 0; k < LANES; k++) begin
       int want;
+      if (!owned) break;
       want = active[k] ? 8192 : 0;
       if (smp_count[k] != want) begin
         $error("lane %0d: %0d samples, expected %0d", k, smp_count[k], want);
@@ -391,6 +424,7 @@ module tb_frame;
     int word_q [$];
     int when_q [$];
     mode = 3'd2;
+    idle_checking = 0;
     requested = 0;
     fork
       begin
@@ -437,12 +471,16 @@ module tb_frame;
         end
       end
     join
+    repeat (3) @(posedge clk);
+    mode = 3'd0;
+    idle_checking = 1;
   endtask
 
   // Frame load through the west port
   task automatic load_frame();
     int sent;
     mode = 3'd1;
+    idle_checking = 0;
     open = 1'b1;
     sent = 0;
     while (sent < 8192) begin
@@ -470,6 +508,8 @@ module tb_frame;
     #1;
     open = 1'b0;
     repeat (4) @(posedge clk);
+    mode = 3'd0;
+    idle_checking = 1;
   endtask
 
   // Ingest events during the load
@@ -490,6 +530,8 @@ module tb_frame;
     writeback_min = 1000;
     lane_pass_max = 0;
     pass_checking = 0;
+    pass_owned = 1;
+    idle_checking = 1;
     rst_n = 1'b0;
     mode = 3'd0;
     open = 1'b0;
@@ -518,6 +560,13 @@ module tb_frame;
     run_pass(5'b11111, 5'b01011);
     read_back();
     run_pass(5'b10111, 5'b10101);
+    read_back();
+
+    run_pass(5'b11111, 5'b11010, 1, 1);
+    read_back();
+
+    // A pass outside the pass phase gets no bank port
+    run_pass(5'b11111, 5'b11111, 0);
     read_back();
     mode = 3'd0;
 

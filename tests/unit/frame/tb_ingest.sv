@@ -69,7 +69,8 @@ module tb_ingest;
 
   always @(posedge clk) begin
     bit moved;
-    moved = rst_n && s_axis_tvalid && s_axis_tready;
+    // A beat that ready lets through after the phase closed is ignored
+    moved = rst_n && s_axis_tvalid && s_axis_tready && open;
 
     // Outputs of the transfer at the previous edge
     if (rst_n) begin
@@ -142,7 +143,7 @@ module tb_ingest;
   logic reset_before = 1'b0;
 
   always @(posedge clk) begin
-    if (reset_before && s_axis_tready) begin
+    if (reset_before && s_axis_tready !== 1'b0) begin
       $error("cycle %0d: ready during reset or the cycle after", cycle);
       errors++;
     end
@@ -221,6 +222,23 @@ module tb_ingest;
     send(8192, 8191);
     reopen();
 
+    // Closed before the first sample, with a beat that ready still takes
+    repeat (5) @(posedge clk);
+    #1;
+    open = 1'b0;
+    s_axis_tvalid = 1'b1;
+    s_axis_tdata  = 16'hBEEF;
+    s_axis_tlast  = 1'b1;
+    @(posedge clk);
+    #1;
+    s_axis_tvalid = 1'b0;
+    s_axis_tlast  = 1'b0;
+    repeat (3) @(posedge clk);
+    #1;
+    open = 1'b1;
+    send(8192, 8191);
+    reopen();
+
     // Reset in mid-frame, then a good frame
     send(3000, -1);
     #1;
@@ -233,8 +251,8 @@ module tb_ingest;
     send(8192, 8191);
     repeat (4) @(posedge clk);
 
-    if (done_seen != 4 || errors_seen != 2) begin
-      $error("done %0d times and framing errors %0d times, expected 4 and 2", done_seen, errors_seen);
+    if (done_seen != 5 || errors_seen != 2) begin
+      $error("done %0d times and framing errors %0d times, expected 5 and 2", done_seen, errors_seen);
       errors++;
     end
     $display("writes %0d, done %0d, framing errors %0d", writes_seen, done_seen, errors_seen);

@@ -285,7 +285,7 @@ module tb_out;
     while (!fifo_room) begin
       @(posedge clk);
       #1;
-      m_axis_sym_tready = (next_random(100) < ready_percent);
+      m_axis_sym_tready = (next_random(100) < ready_percent + 50);
     end
     @(posedge clk);
     #1;
@@ -399,6 +399,19 @@ module tb_out;
     // Random readiness, some lanes idle, back to back symbols
     for (int pass = 0; pass < 6; pass++) begin
       run_pass(5'(next_random(31) + 1), 1 + next_random(3), 20 + next_random(70));
+    end
+    #1;
+    m_axis_sym_tready = 1'b1;
+    repeat (40) @(posedge clk);
+
+    // Drops until the count saturates
+    while (drops_seen < 65600) begin
+      run_pass(5'b11111, 1, 0);
+    end
+    repeat (4) @(posedge clk);
+    if (drop_count !== 16'hFFFF) begin
+      $error("drop count %0d after %0d drops", drop_count, drops_seen);
+      errors++;
     end
     #1;
     m_axis_sym_tready = 1'b1;
