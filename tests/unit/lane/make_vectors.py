@@ -9,6 +9,7 @@ The scenarios below choose the users, their phases and the loop gains.
 
 import argparse
 import os
+import random
 import sys
 
 sys.path.insert(0, os.path.join(os.path.dirname(__file__), "..", "..", ".."))
@@ -64,16 +65,31 @@ SCENARIOS = {
 }
 
 
+def random_scenario(seed):
+    # Seven users at any phase, with gains and threshold drawn too
+    generator = random.Random(seed)
+    users = []
+    for _ in range(7):
+        users.append((generator.randrange(8192), generator.uniform(10.0, 60.0), generator.uniform(-1.5, 1.5),
+                      generator.random(), generator.random()))
+    gains = (generator.randrange(8), generator.randrange(16), generator.randrange(1024))
+    return {"gains": gains, "users": users}
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("out")
-    parser.add_argument("--scenario", choices=sorted(SCENARIOS), default="chain")
+    parser.add_argument("--scenario", choices=sorted(SCENARIOS) + ["random"], default="chain")
     parser.add_argument("--seed", type=int, default=3)
     parser.add_argument("--noise", type=float, default=6.0)
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
-    kp, ki, lock_threshold = SCENARIOS[args.scenario]["gains"]
-    table = SCENARIOS[args.scenario]["users"]
+    if args.scenario == "random":
+        scenario = random_scenario(args.seed)
+    else:
+        scenario = SCENARIOS[args.scenario]
+    kp, ki, lock_threshold = scenario["gains"]
+    table = scenario["users"]
 
     users = [stimulus.User(phase, amplitude, bins / 1024.0, carrier, delay, seed=args.seed + n)
              for n, (phase, amplitude, bins, carrier, delay) in enumerate(table)]

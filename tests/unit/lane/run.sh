@@ -32,6 +32,16 @@ for case in "chain 6" "edges 6" "fast 4" "far 5"; do
   report "lane_$1" $?
 done
 
+# Seven users at random phases, gains and frequencies, for a few seeds
+for seed in 11 12 13 14 15 16; do
+  vectors="$out/vectors_random$seed"
+  python3 tests/unit/lane/make_vectors.py "$vectors" --scenario random --seed "$seed" > "$out/vectors_random$seed.log" 2>&1
+  report "vectors_random$seed" $?
+  "$out/lane_tb/Vlane_tb" +vectors="$vectors" +passes=8 > "$out/lane_random$seed.log" 2>&1
+  grep -q "^BENCH PASS: 8 passes" "$out/lane_random$seed.log"
+  report "lane_random$seed" $?
+done
+
 # Idle cycles between samples, which the frame never leaves, must change nothing
 "$out/lane_tb/Vlane_tb" +vectors="$out/vectors_chain" +passes=6 +gaps=7 +verilator+seed+5 > "$out/lane_chain_gaps.log" 2>&1
 grep -q "^BENCH PASS: 6 passes" "$out/lane_chain_gaps.log"
