@@ -41,7 +41,6 @@ module desp_out_fifo #(
   logic [COUNT_BITS-1:0]   count_up;
   logic [COUNT_BITS-1:0]   count_down;
 
-  assign store_empty = (stored == '0);
   assign store_full  = (stored == COUNT_BITS'(STORE));
   assign load        = ~out_valid | out_ready;
   assign take_store  = load & ~store_empty;
@@ -96,6 +95,18 @@ module desp_out_fifo #(
       head <= '0;
     end else if (take_store) begin
       head <= head_next;
+    end
+  end
+
+  // The empty flag is a register of its own, because it selects the head
+  // register's input on the longest path of the FIFO.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      store_empty <= 1'b1;
+    end else if (write_store & ~take_store) begin
+      store_empty <= 1'b0;
+    end else if (take_store & ~write_store) begin
+      store_empty <= (stored == COUNT_BITS'(1));
     end
   end
 
