@@ -45,7 +45,7 @@ grep -q "read and write of word 17" "$out/collision_tb.log" && [ $collision -ne 
 report collision_flagged $?
 
 # FFT engine: frame kind, seed, hypothesis, segments
-build fft_tb fft_tb rtl/desp_code.sv rtl/desp_fft_twiddle.sv rtl/desp_fft_butterfly.sv \
+build fft_tb fft_tb rtl/desp_code.sv rtl/desp_fft_twiddle.sv rtl/desp_fft_multiplier.sv rtl/desp_fft_butterfly.sv \
   rtl/desp_fft_control.sv rtl/desp_fft.sv rtl/sram_512x32.sv \
   tests/unit/fft/sky130_sram_2kbyte_1rw1r_32x512_8.sv tests/unit/fft/fft_tb.sv
 report fft_tb.build $?
