@@ -103,8 +103,9 @@ module desp_frame_lane (
   assign issue_word = issue_index[12:4];
 
   // Reads in flight
-  // Stage 1 is the bank register, stage 3 the read crossbar register and
-  // stage 6 the write crossbar register.
+  // Bit i marks the read issued i cycles ago. The bank register holds it in
+  // stage 1, the read crossbar register loads at the end of stage 3 and the
+  // write crossbar register at the end of stage 6.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       in_flight <= 6'd0;
