@@ -22,10 +22,17 @@ SO_JOBS   ?= 4
 
 .PHONY: ci bench-top bench-lane
 
+# Reference model self-test, and the committed cases rebuilt from it
+model:
+	$(PYTHON) -m model.selftest
+
+cases:
+	$(PYTHON) -m model.make_cases --out tests/cases
+
 bench-top:
 	$(SIGNOFF) run signoff/markab_desp.toml -j $(SO_JOBS) --only lock,design,bench --out $(BUILD)/signoff/bench_top
 
 bench-lane:
 	$(SIGNOFF) run signoff/desp_lane.toml -j $(SO_JOBS) --only lock,design,bench --out $(BUILD)/signoff/bench_lane
 
-ci: bench-top bench-lane
+ci: model bench-top bench-lane
