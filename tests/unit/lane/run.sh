@@ -21,6 +21,20 @@ verilator --binary --timing -j 2 -Wno-fatal --assert --timescale 1ns/1ps \
   tests/unit/lane/clock_gate_cell.sv tests/unit/lane/lane_tb.sv > "$out/lane_tb.build.log" 2>&1
 report lane_tb.build $?
 
+# Cosine and sine table, all 256 phase indices
+verilator --binary --timing -j 2 -Wno-fatal --assert --timescale 1ns/1ps \
+  --top-module trig_tb -Mdir "$out/trig_tb" rtl/desp_lane_trig.sv tests/unit/lane/trig_tb.sv > "$out/trig_tb.build.log" 2>&1
+report trig_tb.build $?
+python3 -c "import sys; sys.path.insert(0, '.'); from model import lane; \
+print('\n'.join('%02x%02x' % (lane.COSINE[m] & 0xFF, lane.SINE[m] & 0xFF) for m in range(256)))" > "$out/trig.hex"
+"$out/trig_tb/Vtrig_tb" +table="$out/trig.hex" > "$out/trig_tb.log" 2>&1
+grep -q "^BENCH PASS: 256 table entries" "$out/trig_tb.log"
+report trig_tb $?
+sed '100s/^./f/' "$out/trig.hex" > "$out/trig_bad.hex"
+"$out/trig_tb/Vtrig_tb" +table="$out/trig_bad.hex" > "$out/trig_bad.log" 2>&1
+grep -q "BENCH FAIL" "$out/trig_bad.log" && grep -q "^MISMATCH index 99" "$out/trig_bad.log"
+report trig_bad_flagged $?
+
 # Scenario, then the number of passes
 for case in "chain 6" "edges 6" "fast 4" "far 5"; do
   set -- $case
