@@ -31,9 +31,10 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-# Sources from the file list, one path or option a line
+# Sources from the file list, one path or option a line, with paths from
+# the source tree's root
 set sources {}
-set list_dir [file dirname [setting SYNTH_FILELIST]]
+set root [setting SYNTH_SOURCE_ROOT [pwd]]
 set handle [open [setting SYNTH_FILELIST]]
 foreach line [split [read $handle] "\n"] {
   set line [string trim [regsub {(#|//).*$} $line ""]]
@@ -41,10 +42,10 @@ foreach line [split [read $handle] "\n"] {
     continue
   }
   if {[regexp {^\+incdir\+(.*)$} $line -> folder]} {
-    read_rtl -include $folder
+    read_rtl -include [file join $root $folder]
     continue
   }
-  lappend sources $line
+  lappend sources [file join $root $line]
 }
 close $handle
 

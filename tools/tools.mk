@@ -23,6 +23,7 @@ define synthesize
 	SYNTH_LIBS='$(5)' SYNTH_TECH_LEF='$(FLOW_TECH_LEF)' \
 	SYNTH_BLACKBOXES='$(6)' SYNTH_KEEP_MODULES='$(7)' SYNTH_THREADS='$(8)' \
 	SYNTH_SDC_DIR='$(SYNTH_SDC_DIR)' SYNTH_EFFORT='$(SYNTH_EFFORT)' SYNTH_GROUP_MODULES='$(SYNTH_GROUP_MODULES)' \
+	SYNTH_SOURCE_ROOT='$(abspath $(FLOW_SOURCES))' \
 	$(SYNTH_EXE) $(SYNTH_SCRIPT) > $(dir $(4))synth.log 2>&1 \
 	  || { tail -20 $(dir $(4))synth.log; exit 1; }
 endef
