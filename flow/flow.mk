@@ -6,7 +6,7 @@ FLOW_PYTHON  ?= python3
 PICTURE_EXE  ?= openroad
 PICTURE_WIDTH ?= 4000
 
-.PHONY: synth-lane synth-top floorplan-lane floorplan-top place-lane place-top \
+.PHONY: sources-head synth-lane synth-top floorplan-lane floorplan-top place-lane place-top \
         views-lane pictures supply-feeds check-floorplan flow
 .PHONY: FORCE
 FORCE:
@@ -18,6 +18,7 @@ FLOW_TECH_LEF     := $(FLOW_PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
 FLOW_SC_LEF       := $(FLOW_PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
 FLOW_SLOW_LIB     := $(FLOW_KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 FLOW_FAST_LIB     := $(FLOW_KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+FLOW_TYPICAL_LIB  := $(FLOW_KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
 FLOW_SRAMS        := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
 FLOW_SRAM_LEFS    := $(foreach sram,$(FLOW_SRAMS),$(FLOW_KIT)/sky130_sram_macros/lef/$(sram).lef)
 FLOW_SRAM_GDS     := $(foreach sram,$(FLOW_SRAMS),$(FLOW_KIT)/sky130_sram_macros/gds/$(sram).gds)
@@ -29,9 +30,22 @@ TOP_BUILD    := $(FLOW_BUILD)/flow_top
 LANE_RESULTS := $(LANE_BUILD)/results/sky130hd/desp_lane/base
 TOP_RESULTS  := $(TOP_BUILD)/results/sky130hd/markab_desp/base
 LANE_VIEWS   := $(LANE_BUILD)/views
-LANE_SDC     := constraints/desp_lane.sdc
-TOP_SDC      := constraints/markab_desp.sdc
-FLOW_RTL     := $(shell sed -e 's|#.*||' -e 's|//.*||' rtl/files.f 2>/dev/null | grep -v '^ *+')
+
+# Sources
+# The flow reads the checkout by default. Several engineers edit it at once,
+# so 'make sources-head' takes a copy of the last commit's RTL and
+# constraints, which FLOW_SOURCES=build/flow_head then points the flow at.
+FLOW_SOURCES  ?= $(CURDIR)
+FLOW_HEAD     := $(FLOW_BUILD)/flow_head
+FLOW_FILELIST  = $(FLOW_SOURCES)/rtl/files.f
+LANE_SDC       = $(FLOW_SOURCES)/constraints/desp_lane.sdc
+TOP_SDC        = $(FLOW_SOURCES)/constraints/markab_desp.sdc
+FLOW_RTL       = $(addprefix $(FLOW_SOURCES)/,$(shell sed -e 's|#.*||' -e 's|//.*||' $(FLOW_FILELIST) 2>/dev/null | grep -v '^ *+'))
+
+sources-head:
+	rm -rf $(FLOW_HEAD)
+	mkdir -p $(FLOW_HEAD)
+	git archive HEAD rtl constraints | tar -x -C $(FLOW_HEAD)
 
 # SRAM views
 # The SRAMs' Liberty has a typical corner only, and a 0.04 ns limit on the
@@ -85,10 +99,10 @@ FLOW_LANE_SCAN_CHAINS = desp_lane:$(shell $(FLOW_PYTHON) -c 'import json,sys; pr
 
 # Synthesis
 $(LANE_BUILD)/synth/inputs.sha: FORCE
-	$(call stamp,rtl/files.f $(FLOW_RTL) $(LANE_SDC) $(SYNTH_SCRIPT) $(FLOW_SLOW_LIB),$(SYNTH_EFFORT))
+	$(call stamp,$(FLOW_FILELIST) $(FLOW_RTL) $(LANE_SDC) $(SYNTH_SCRIPT) $(FLOW_SLOW_LIB),$(SYNTH_EFFORT))
 
 $(LANE_BUILD)/synth/desp_lane.v: $(LANE_BUILD)/synth/inputs.sha
-	$(call synthesize,desp_lane,rtl/files.f,$(LANE_SDC),$@,$(FLOW_SLOW_LIB),,,$(FLOW_THREADS))
+	$(call synthesize,desp_lane,$(FLOW_FILELIST),$(LANE_SDC),$@,$(FLOW_SLOW_LIB),,,$(FLOW_THREADS))
 
 synth-lane: $(LANE_BUILD)/synth/desp_lane.v
 
@@ -96,16 +110,16 @@ synth-lane: $(LANE_BUILD)/synth/desp_lane.v
 # the floorplan's sizes, and again with the lane as a black box of its
 # placed view, for layout.
 $(TOP_BUILD)/estimate/inputs.sha: $(FLOW_SRAM_SLOW_LIBS) FORCE
-	$(call stamp,rtl/files.f $(FLOW_RTL) $(TOP_SDC) $(SYNTH_SCRIPT) $(FLOW_SLOW_LIB) $(FLOW_SRAM_SLOW_LIBS),$(SYNTH_EFFORT))
+	$(call stamp,$(FLOW_FILELIST) $(FLOW_RTL) $(TOP_SDC) $(SYNTH_SCRIPT) $(FLOW_SLOW_LIB) $(FLOW_SRAM_SLOW_LIBS),$(SYNTH_EFFORT))
 
 $(TOP_BUILD)/estimate/markab_desp.v: $(TOP_BUILD)/estimate/inputs.sha
-	$(call synthesize,markab_desp,rtl/files.f,$(TOP_SDC),$@,$(FLOW_SLOW_LIB) $(FLOW_SRAM_SLOW_LIBS),,desp_lane,$(FLOW_THREADS))
+	$(call synthesize,markab_desp,$(FLOW_FILELIST),$(TOP_SDC),$@,$(FLOW_SLOW_LIB) $(FLOW_SRAM_SLOW_LIBS),,desp_lane,$(FLOW_THREADS))
 
 $(TOP_BUILD)/synth/inputs.sha: $(FLOW_SRAM_SLOW_LIBS) $(LANE_VIEWS)/desp_lane_slow.lib FORCE
-	$(call stamp,rtl/files.f $(FLOW_RTL) $(TOP_SDC) $(SYNTH_SCRIPT) $(FLOW_SLOW_LIB) $(FLOW_SRAM_SLOW_LIBS) $(LANE_VIEWS)/desp_lane_slow.lib,$(SYNTH_EFFORT))
+	$(call stamp,$(FLOW_FILELIST) $(FLOW_RTL) $(TOP_SDC) $(SYNTH_SCRIPT) $(FLOW_SLOW_LIB) $(FLOW_SRAM_SLOW_LIBS) $(LANE_VIEWS)/desp_lane_slow.lib,$(SYNTH_EFFORT))
 
 $(TOP_BUILD)/synth/markab_desp.v: $(TOP_BUILD)/synth/inputs.sha
-	$(call synthesize,markab_desp,rtl/files.f,$(TOP_SDC),$@,$(FLOW_SLOW_LIB) $(FLOW_SRAM_SLOW_LIBS) $(LANE_VIEWS)/desp_lane_slow.lib,desp_lane,,$(FLOW_THREADS))
+	$(call synthesize,markab_desp,$(FLOW_FILELIST),$(TOP_SDC),$@,$(FLOW_SLOW_LIB) $(FLOW_SRAM_SLOW_LIBS) $(LANE_VIEWS)/desp_lane_slow.lib,desp_lane,,$(FLOW_THREADS))
 
 synth-top: $(TOP_BUILD)/synth/markab_desp.v
 
@@ -148,23 +162,27 @@ $(LANE_RESULTS)/3_place.odb: $(LANE_BUILD)/place.sha
 place-lane: $(LANE_BUILD)/reports/place_timing.rpt
 
 # Lane views
-# Each corner's Liberty is written in a session of its own, since with both
-# corners loaded the fast view takes the slow clock-to-output. The views'
-# SDC has no driving cell, which would count into every arc, and no derates,
-# which the top applies to the lane's arcs itself.
+# Slow, typical and fast views of the lane, for the flow's two corners and
+# sign-off's three. Each corner's Liberty is written in a session of its
+# own, since with several corners loaded the fast view takes the slow
+# clock-to-output. The views' SDC has no driving cell, which would count
+# into every arc, and no derates, which the top applies to the lane itself.
+corner_lib = $(if $(filter slow,$(1)),$(FLOW_SLOW_LIB),$(if $(filter fast,$(1)),$(FLOW_FAST_LIB),$(FLOW_TYPICAL_LIB)))
+
 $(LANE_VIEWS)/views.sdc: $(LANE_RESULTS)/3_place.odb
 	mkdir -p $(LANE_VIEWS)
 	grep -v -e set_driving_cell -e set_timing_derate $(LANE_RESULTS)/3_place.sdc > $@
 
 $(LANE_VIEWS)/desp_lane_%.lib: $(LANE_VIEWS)/views.sdc
 	VIEW_DB=$(LANE_RESULTS)/3_place.odb VIEW_SDC=$< VIEW_LIBRARY=desp_lane_$* VIEW_LIB=$@ \
-	VIEW_LIB_FILES='$(if $(filter slow,$*),$(FLOW_SLOW_LIB),$(FLOW_FAST_LIB))' \
+	VIEW_LIB_FILES='$(call corner_lib,$*)' \
 	VIEW_LEF=$(if $(filter slow,$*),$(LANE_VIEWS)/desp_lane.lef,) FLOW_PLATFORM_DIR=$(FLOW_PLATFORM_DIR) \
 	$(call layout-script,flow/write_views.tcl,$(LANE_VIEWS)/views_$*.log,$(FLOW_THREADS))
 
 $(LANE_VIEWS)/desp_lane.lef: $(LANE_VIEWS)/desp_lane_slow.lib
 
-views-lane: $(LANE_VIEWS)/desp_lane_slow.lib $(LANE_VIEWS)/desp_lane_fast.lib $(LANE_VIEWS)/desp_lane.lef
+views-lane: $(LANE_VIEWS)/desp_lane_slow.lib $(LANE_VIEWS)/desp_lane_typical.lib \
+            $(LANE_VIEWS)/desp_lane_fast.lib $(LANE_VIEWS)/desp_lane.lef
 
 # Top floorplan and placement
 $(TOP_BUILD)/floorplan.sha: $(TOP_BUILD)/synth/markab_desp.v $(TOP_BUILD)/floorplan/floorplan.json \
@@ -189,7 +207,7 @@ $(TOP_BUILD)/place.sha: $(TOP_RESULTS)/2_floorplan.odb $(LANE_BUILD)/scan/chains
 $(TOP_RESULTS)/3_place.odb: $(TOP_BUILD)/place.sha
 	$(call orfs,$(TOP_BUILD),flow/top/config.mk,do-place,place)
 
-place-top: $(TOP_BUILD)/reports/place_timing.rpt
+place-top: $(TOP_BUILD)/reports/place_timing.rpt views-lane
 
 $(LANE_BUILD)/scan/chains.json: $(LANE_RESULTS)/3_place.odb
 
