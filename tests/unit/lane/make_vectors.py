@@ -1,10 +1,8 @@
 #!/usr/bin/env python3
-"""Vectors for the lane testbench from the reference model.
+"""Vectors for the lane testbench: one lane's chain of passes over a frame, from the reference model.
 
-One lane runs a chain of passes over one frame. Each pass cancels the user
-that the lane despread in the pass before and despreads the next one from the
-residual, which is also written back to the frame. The last pass only cancels.
-The scenarios below choose the users, their phases and the loop gains.
+Each pass cancels the user despread in the pass before and despreads the next one from the
+residual, which also goes back to the frame. The last pass only cancels.
 """
 
 import argparse
