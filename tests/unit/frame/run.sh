@@ -66,10 +66,22 @@ build tb_frame tb_frame --assert "${frame_rtl[@]}"
 build tb_frame_model tb_frame --no-assert "${frame_rtl[@]}"
 build tb_out tb_out --assert rtl/desp_out.sv rtl/desp_out_fifo.sv "$here/tb_out.sv"
 
+# Random start state: every register and memory bit starts random
+random_start="--assert --x-initial unique --x-assign unique"
+build tb_ingest_random tb_ingest "$random_start" rtl/desp_ingest.sv "$here/tb_ingest.sv"
+build tb_frame_random tb_frame "$random_start" "${frame_rtl[@]}"
+build tb_out_random tb_out "$random_start" rtl/desp_out.sv rtl/desp_out_fifo.sv "$here/tb_out.sv"
+
 for seed in 1 2 3; do
   expect_pass tb_ingest seed$seed +seed=$seed
   expect_pass tb_frame seed$seed +seed=$seed
   expect_pass tb_out seed$seed +seed=$seed
+done
+
+for seed in 4 5; do
+  for name in tb_ingest_random tb_frame_random tb_out_random; do
+    expect_pass $name seed$seed +seed=$seed +verilator+rand+reset+2 +verilator+seed+$seed
+  done
 done
 
 expect_fail tb_ingest corrupt_expect 'expected pair' +fault=corrupt_expect

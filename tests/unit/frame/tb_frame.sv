@@ -515,7 +515,7 @@ module tb_frame;
   // Ingest events during the load
   int done_count = 0;
   always @(posedge clk) begin
-    if (ing_done) done_count++;
+    if (rst_n && ing_done) done_count++;
     if (rst_n && ing_framing_error) begin
       $error("framing error on a clean frame");
       errors++;
