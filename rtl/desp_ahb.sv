@@ -1,8 +1,9 @@
 // AHB-Lite slave for the block's registers and core resources.
-// hclk registers answer in the data phase without a wait state. Core resources
-// (STATUS, DROPS, FRAMES and the user table) hold hreadyout low while the
-// crossing runs, and illegal sizes, misaligned addresses and refused core
-// accesses end with the two-cycle ERROR response.
+// hclk registers answer in the data phase without a wait state, but for a CMD
+// write that finds the command queue full. Core resources (STATUS, DROPS,
+// FRAMES and the user table) hold hreadyout low while the crossing runs, and
+// illegal sizes, misaligned addresses and refused core accesses end with the
+// two-cycle ERROR response.
 module desp_ahb (
   input  logic        hclk,
   input  logic        hrst_n,
@@ -24,6 +25,7 @@ module desp_ahb (
   output logic        reg_write,
   output logic [31:0] reg_wdata,
   input  logic [31:0] reg_rdata,
+  input  logic        cmd_busy,
 
   // Core resources, through the crossing
   output logic        h_req,
@@ -36,7 +38,7 @@ module desp_ahb (
   input  logic        h_core_down
 );
 
-  typedef enum logic [2:0] {
+  typedef enum logic [3:0] {
     ST_IDLE,
     ST_REG,
     ST_ERROR1,
@@ -44,7 +46,8 @@ module desp_ahb (
     ST_CORE_DATA,
     ST_CORE_WAIT,
     ST_CORE_DONE,
-    ST_RESET_WAIT
+    ST_RESET_WAIT,
+    ST_CMD_WAIT
   } state_t;
 
   state_t      state;
@@ -52,6 +55,7 @@ module desp_ahb (
   logic        write_q;
   logic        legal_q;
   logic        core_q;
+  logic        cmd_q;
   logic [31:0] core_rdata;
 
   // Address phase decode
@@ -59,11 +63,13 @@ module desp_ahb (
   logic       start;
   logic       legal;
   logic       to_core;
+  logic       to_cmd;
 
   assign word    = haddr[11:2];
   assign start   = hsel && hready && htrans[1] && hreadyout;
   assign legal   = hsize == 3'd2 && haddr[1:0] == 2'b00;
   assign to_core = word == 10'd2 || word == 10'd8 || word == 10'd9 || word[9:8] == 2'b01;
+  assign to_cmd  = word == 10'd1 && hwrite;
 
   // A transfer taken in the last cycle of the reset keeps its address
   always_ff @(posedge hclk) begin
@@ -72,11 +78,13 @@ module desp_ahb (
       write_q <= hwrite;
       legal_q <= legal;
       core_q  <= to_core;
+      cmd_q   <= to_cmd;
     end else if (!hrst_n) begin
       addr_q  <= 10'd0;
       write_q <= 1'b0;
       legal_q <= 1'b0;
       core_q  <= 1'b0;
+      cmd_q   <= 1'b0;
     end
   end
 
@@ -86,9 +94,11 @@ module desp_ahb (
   logic   next_error;
   logic   next_legal;
   logic   next_core;
+  logic   next_cmd;
 
   assign next_legal = state == ST_RESET_WAIT ? legal_q : legal;
   assign next_core  = state == ST_RESET_WAIT ? core_q : to_core;
+  assign next_cmd   = state == ST_RESET_WAIT ? cmd_q : to_cmd;
 
   always_comb begin
     if (!next_legal || (next_core && h_core_down)) begin
@@ -97,6 +107,10 @@ module desp_ahb (
       next_error = 1'b1;
     end else if (next_core) begin
       next_state = ST_CORE_DATA;
+      next_ready = 1'b0;
+      next_error = 1'b0;
+    end else if (next_cmd && cmd_busy) begin
+      next_state = ST_CMD_WAIT;
       next_ready = 1'b0;
       next_error = 1'b0;
     end else begin
@@ -149,6 +163,13 @@ module desp_ahb (
           hreadyout <= next_ready;
           hresp     <= next_error;
           state     <= next_state;
+        end
+
+        ST_CMD_WAIT: begin
+          if (!cmd_busy) begin
+            hreadyout <= 1'b1;
+            state     <= ST_REG;
+          end
         end
 
         default: begin

@@ -441,69 +441,13 @@ module desp_cdc (
     end
   end
 
-  // Command queue, one toggle every other cycle. Commands that meet the core
-  // in reset are dropped here, so none is taken late once the core is back.
-  logic [2:0] cmd_queue [4];
-  logic [2:0] cmd_count;
-  logic       cmd_gap;
-  logic [2:0] cmd_head;
-  logic [2:0] cmd_pick;
-  logic [2:0] cmd_rest;
-  logic       cmd_fire;
-  logic       cmd_pop;
-  logic       cmd_push;
-  logic [2:0] cmd_slot;
-
-  assign cmd_head = cmd_queue[0];
-  assign cmd_fire = cmd_count != 3'd0 && !cmd_gap;
-
-  always_comb begin
-    cmd_pick = 3'b000;
-    if (cmd_head[0]) begin
-      cmd_pick = 3'b001;
-    end else if (cmd_head[1]) begin
-      cmd_pick = 3'b010;
-    end else if (cmd_head[2]) begin
-      cmd_pick = 3'b100;
-    end
-  end
-
-  assign cmd_rest = cmd_head & ~cmd_pick;
-  assign cmd_pop  = cmd_fire && cmd_rest == 3'b000;
-  assign cmd_push = h_cmd != 3'b000 && (cmd_count != 3'd4 || cmd_pop);
-  assign cmd_slot = cmd_pop ? cmd_count - 3'd1 : cmd_count;
-
+  // Command toggles. desp_regs sends one command per pulse, at least two
+  // cycles apart, so toggles of different commands reach the core in order.
   always_ff @(posedge hclk) begin
     if (!hrst_n) begin
       cmd_toggle <= 3'b000;
-      cmd_count  <= 3'd0;
-      cmd_gap    <= 1'b0;
-      for (int i = 0; i < 4; i++) begin
-        cmd_queue[i] <= 3'b000;
-      end
-    end else if (h_core_down) begin
-      cmd_count <= 3'd0;
-      cmd_gap   <= 1'b0;
     end else begin
-      cmd_gap <= cmd_fire;
-      if (cmd_fire) begin
-        cmd_toggle <= cmd_toggle ^ cmd_pick;
-      end
-
-      if (cmd_pop) begin
-        for (int i = 0; i < 3; i++) begin
-          cmd_queue[i] <= cmd_queue[i + 1];
-        end
-        cmd_queue[3] <= 3'b000;
-      end else if (cmd_fire) begin
-        cmd_queue[0] <= cmd_rest;
-      end
-
-      if (cmd_push) begin
-        cmd_queue[cmd_slot[1:0]] <= h_cmd;
-      end
-
-      cmd_count <= cmd_count + {2'b00, cmd_push} - {2'b00, cmd_pop};
+      cmd_toggle <= cmd_toggle ^ h_cmd;
     end
   end
 

@@ -1,4 +1,7 @@
-// hclk registers and interrupt behind the AHB slave, with the fabric end of the crossings
+// hclk registers and interrupt behind the AHB slave, with the fabric end of
+// the crossings. CMD writes go into a queue of four that sends one command to
+// the crossing every other cycle, in the order start, stop, clear within a
+// write, and a CMD write waits while the queue may not take it.
 module desp_regs (
   input  logic        hclk,
   input  logic        hrst_n,
@@ -34,6 +37,7 @@ module desp_regs (
   logic        reg_write;
   logic [31:0] reg_wdata;
   logic [31:0] reg_rdata;
+  logic        cmd_busy;
 
   desp_ahb u_ahb (
     .hclk        (hclk),
@@ -52,6 +56,7 @@ module desp_regs (
     .reg_write   (reg_write),
     .reg_wdata   (reg_wdata),
     .reg_rdata   (reg_rdata),
+    .cmd_busy    (cmd_busy),
     .h_req       (h_req),
     .h_addr      (h_addr),
     .h_write     (h_write),
@@ -100,7 +105,6 @@ module desp_regs (
 
   always_ff @(posedge hclk) begin
     if (!hrst_n) begin
-      h_cmd      <= 3'b000;
       irq_status <= 4'd0;
       irq_enable <= 4'd0;
       hyp_count  <= 5'd5;
@@ -113,8 +117,6 @@ module desp_regs (
       lock_thr   <= 16'd256;
       irq        <= 1'b0;
     end else begin
-      h_cmd <= wr_cmd ? reg_wdata[2:0] : 3'b000;
-
       // A set in the same cycle as its clear wins
       if (wr_irq_status) begin
         irq_status <= (irq_status & ~reg_wdata[3:0]) | h_irq_set;
@@ -144,6 +146,76 @@ module desp_regs (
       end
 
       irq <= |(irq_status & irq_enable);
+    end
+  end
+
+  // Command queue
+  logic [2:0] cmd_queue [4];
+  logic [2:0] cmd_count;
+  logic       cmd_gap;
+  logic [2:0] cmd_head;
+  logic [2:0] cmd_pick;
+  logic [2:0] cmd_rest;
+  logic       cmd_fire;
+  logic       cmd_pop;
+  logic       cmd_push;
+  logic [2:0] cmd_slot;
+
+  assign cmd_head = cmd_queue[0];
+  assign cmd_fire = cmd_count != 3'd0 && !cmd_gap;
+
+  always_comb begin
+    cmd_pick = 3'b000;
+    if (cmd_head[0]) begin
+      cmd_pick = 3'b001;
+    end else if (cmd_head[1]) begin
+      cmd_pick = 3'b010;
+    end else if (cmd_head[2]) begin
+      cmd_pick = 3'b100;
+    end
+  end
+
+  assign cmd_rest = cmd_head & ~cmd_pick;
+  assign cmd_pop  = cmd_fire && cmd_rest == 3'b000;
+  assign cmd_push = wr_cmd && reg_wdata[2:0] != 3'b000;
+  assign cmd_slot = cmd_pop ? cmd_count - 3'd1 : cmd_count;
+
+  // A write in its data phase is not counted yet, so the next one waits
+  // while fewer than two entries are free
+  assign cmd_busy = cmd_count > 3'd2;
+
+  // Commands that meet the core in reset are dropped, so none is taken late
+  // once the core is back
+  always_ff @(posedge hclk) begin
+    if (!hrst_n) begin
+      h_cmd     <= 3'b000;
+      cmd_count <= 3'd0;
+      cmd_gap   <= 1'b0;
+      for (int i = 0; i < 4; i++) begin
+        cmd_queue[i] <= 3'b000;
+      end
+    end else if (h_core_down) begin
+      h_cmd     <= 3'b000;
+      cmd_count <= 3'd0;
+      cmd_gap   <= 1'b0;
+    end else begin
+      h_cmd   <= cmd_fire ? cmd_pick : 3'b000;
+      cmd_gap <= cmd_fire;
+
+      if (cmd_pop) begin
+        for (int i = 0; i < 3; i++) begin
+          cmd_queue[i] <= cmd_queue[i + 1];
+        end
+        cmd_queue[3] <= 3'b000;
+      end else if (cmd_fire) begin
+        cmd_queue[0] <= cmd_rest;
+      end
+
+      if (cmd_push) begin
+        cmd_queue[cmd_slot[1:0]] <= reg_wdata[2:0];
+      end
+
+      cmd_count <= cmd_count + {2'b00, cmd_push} - {2'b00, cmd_pop};
     end
   end
 
