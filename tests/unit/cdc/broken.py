@@ -28,10 +28,16 @@ BREAKS = {
         "core receivers that ignore the fabric reset",
     ),
     "cmd_order": (
-        "desp_cdc.sv",
+        "desp_regs.sv",
         "    if (cmd_head[0]) begin\n      cmd_pick = 3'b001;\n    end else if (cmd_head[1]) begin\n      cmd_pick = 3'b010;\n",
         "    if (cmd_head[1]) begin\n      cmd_pick = 3'b010;\n    end else if (cmd_head[0]) begin\n      cmd_pick = 3'b001;\n",
         "stop sent ahead of start from one CMD write",
+    ),
+    "cmd_no_wait": (
+        "desp_regs.sv",
+        "  assign cmd_busy = cmd_count > 3'd2;\n",
+        "  assign cmd_busy = 1'b0;\n",
+        "CMD write taken while the command queue is full",
     ),
     "table_no_abandon": (
         "desp_cdc.sv",

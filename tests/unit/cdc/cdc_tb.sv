@@ -561,7 +561,6 @@ module cdc_tb;
     logic [2:0]  size;
     logic [31:0] wdata;
     int          gap;
-    bit          unspaced;
   } request_t;
 
   typedef struct {
@@ -580,6 +579,7 @@ module cdc_tb;
   int       aborted = 0;
   int       error_responses = 0;
   int       taken_in_reset = 0;
+  int       cmd_waited = 0;
 
   // Register model
   logic [3:0]  m_irq_status;
@@ -651,7 +651,7 @@ module cdc_tb;
     if (!is_core(t.req.addr)) begin
       if (resp) begin
         fail($sformatf("register access at %h got ERROR", t.req.addr));
-      end else if (t.waits != 0 && !t.in_reset) begin
+      end else if (t.waits != 0 && !t.in_reset && !(t.req.write && word == 10'd1)) begin
         fail($sformatf("register access at %h had %0d wait states", t.req.addr, t.waits));
       end else if (!t.req.write && rdata != model_read(t.req.addr)) begin
         fail($sformatf("read of %h gave %h, expected %h", t.req.addr, rdata, model_read(t.req.addr)));
@@ -661,6 +661,7 @@ module cdc_tb;
       if (t.req.write) begin
         case (word)
           10'd1: begin
+            if (t.waits != 0 && !t.in_reset) cmd_waited++;
             for (int b = 0; b < 3; b++) begin
               if (t.req.wdata[b]) sent.push_back('{b, $time});
             end
@@ -737,7 +738,6 @@ module cdc_tb;
     bit          ap_valid;
     bit          dp_valid;
     int          gap_count;
-    int          since_cmd;
     logic        s_hreadyout;
     logic        s_hresp;
     logic [31:0] s_hrdata;
@@ -754,7 +754,6 @@ module cdc_tb;
     ap_valid  = 0;
     dp_valid  = 0;
     gap_count = 0;
-    since_cmd = 100;
     settle    = 3;
     model_reset();
     forever begin
@@ -765,7 +764,6 @@ module cdc_tb;
       s_set       = h_irq_set;
       s_irq       = irq;
       s_live      = h_cfg_live;
-      since_cmd++;
 
       // Core down: in reset as the fabric sees it, and 4 cycles after
       down_now = !hcore_rst_n || down_count != 0;
@@ -859,13 +857,10 @@ module cdc_tb;
       if (!ap_valid && hresetn_raw && requests.size() > 0) begin
         if (gap_count < requests[0].gap) begin
           gap_count++;
-        end else if (!requests[0].unspaced && requests[0].write && requests[0].addr == A_CMD && since_cmd < 8) begin
-          gap_count = gap_count;
         end else begin
           ap.req   = requests.pop_front();
           ap_valid = 1;
           gap_count = 0;
-          if (ap.req.write && ap.req.addr == A_CMD) since_cmd = 0;
         end
       end
 
@@ -891,8 +886,8 @@ module cdc_tb;
 
   int unsigned write_serial = 1;
 
-  task automatic queue(logic write, logic [11:0] addr, logic [31:0] wdata, int gap = 0, logic [2:0] size = 3'd2, bit unspaced = 0);
-    requests.push_back('{write, addr, size, wdata, gap, unspaced});
+  task automatic queue(logic write, logic [11:0] addr, logic [31:0] wdata, int gap = 0, logic [2:0] size = 3'd2);
+    requests.push_back('{write, addr, size, wdata, gap});
   endtask
 
   function automatic logic [31:0] table_data();
@@ -1011,7 +1006,7 @@ module cdc_tb;
   // ------------------------------------------------------------------
 
   // Commands taken must be the commands written, in order, each at most once.
-  // One written clear of every reset must arrive within 600 ns, and one
+  // One written clear of every reset must arrive within 700 ns, and one
   // written well inside a core reset must not arrive at all. The pairing of
   // taken to written commands is the one with the fewest faults, so that a
   // command lost to a reset cannot shift the blame onto its neighbours.
@@ -1088,7 +1083,7 @@ module cdc_tb;
           j--;
         end
         default: begin
-          if (must[i - 1] && received[j - 1].at > sent[i - 1].at + 600 * NS) begin
+          if (must[i - 1] && received[j - 1].at > sent[i - 1].at + 700 * NS) begin
             fail($sformatf("command %0d written at %0t ns arrived late", sent[i - 1].code, sent[i - 1].at / NS));
           end
           i--;
@@ -1212,9 +1207,9 @@ module cdc_tb;
     event_pair_gap = 1;
     event_rate = 400;
 
-    // Four commands of several bits back to back
-    for (int i = 0; i < 4; i++) begin
-      queue(1'b1, A_CMD, {29'd0, 3'($urandom_range(7, 3))}, 0, 3'd2, 1);
+    // Eight commands of several bits back to back fill the queue
+    for (int i = 0; i < 8; i++) begin
+      queue(1'b1, A_CMD, {29'd0, 3'($urandom_range(7, 3))});
     end
     drain();
     #(2000 * NS);
@@ -1251,6 +1246,8 @@ module cdc_tb;
     check_effects();
     $display("transfers: %0d completed, %0d ERROR responses, %0d cut by a fabric reset, %0d started in the first cycles after one", completed, error_responses, aborted, taken_in_reset);
     if (taken_in_reset == 0) fail("no transfer started in the first cycle after hresetn rises");
+    $display("CMD writes that waited for room in the command queue: %0d", cmd_waited);
+    if (cmd_waited == 0) fail("no CMD write found the command queue full");
     $display("configuration copies: %0d, %0d taken, %0d abandoned", cfg_copies, cfg_taken, cfg_abandoned);
     $display("resets: %0d", resets.size());
     $display("%0d passed, %0d failed", checks, errors);
