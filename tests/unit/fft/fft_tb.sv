@@ -370,10 +370,13 @@ module fft_tb;
     end
 
     // Port writes while busy must not reach the accumulator, and a second
-    // start must not restart the search
+    // start must not restart the search or the code generator, here in the
+    // code load of segment 1 when there is one
     acc_write(5, 32'h12345678);
     acc_write(1024, 32'h12345678);
-    repeat (20000) @(negedge clk);
+    while (cycle - search_start < ((segment_count > 1) ? SEGMENT_CYCLES + 100 : 20000)) begin
+      @(negedge clk);
+    end
     start = 1'b1;
     @(negedge clk);
     start = 1'b0;
