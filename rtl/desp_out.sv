@@ -41,6 +41,7 @@ module desp_out #(
   logic [6:0]       user [LANES];
   logic [LANES-1:0] owe_last;
   logic [3:0]       owed;
+  logic [3:0]       desp_count;
   logic [4:0]       symbol_count;
   logic [4:0]       symbol_free;
   logic [47:0]      merged;
@@ -63,6 +64,8 @@ module desp_out #(
   end
 
   // Last symbols still owed
+  // The count is kept beside the flags, so that the reserve test compares
+  // two registers.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       owe_last <= '0;
@@ -74,9 +77,19 @@ module desp_out #(
   end
 
   always_comb begin
-    owed = 4'd0;
+    desp_count = 4'd0;
     for (int k = 0; k < LANES; k++) begin
-      owed = owed + {3'd0, owe_last[k]};
+      desp_count = desp_count + {3'd0, lane_desp[k]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      owed <= 4'd0;
+    end else if (pass_start) begin
+      owed <= desp_count;
+    end else if (|(owe_last & sym_valid & sym_last)) begin
+      owed <= owed - 4'd1;
     end
   end
 

@@ -34,6 +34,7 @@ module desp_out_fifo #(
   logic                    write_store;
   logic                    write_slot;
   logic                    pop;
+  logic [WIDTH-1:0]        head_data;
   logic [POINTER_BITS-1:0] tail_next;
   logic [POINTER_BITS-1:0] head_next;
   logic [COUNT_BITS-1:0]   stored_up;
@@ -58,10 +59,21 @@ module desp_out_fifo #(
     end
   end
 
+  // The head pointer never passes the last entry, and the loop reads 0 there
+  // rather than the unknown value of an index past the end.
+  always_comb begin
+    head_data = '0;
+    for (int entry = 0; entry < STORE; entry++) begin
+      if (head == POINTER_BITS'(entry)) begin
+        head_data = store[entry];
+      end
+    end
+  end
+
   // Only the load enable waits for out_ready
   always_ff @(posedge clk) begin
     if (load) begin
-      out_data <= store_empty ? push_data : store[head];
+      out_data <= store_empty ? push_data : head_data;
     end
   end
 
