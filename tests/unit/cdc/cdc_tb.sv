@@ -979,6 +979,24 @@ module cdc_tb;
       join_none
       #(2000 * NS);
     end
+
+    // A second copy asked for just after the first, while the first's
+    // acknowledge is still high, with the reset across the second
+    for (int step = 0; step < 40; step++) begin
+      quiet();
+      random_config();
+      drain();
+      #(200 * NS);
+      cfg_kick = 1;
+      wait (collecting);
+      random_config();
+      wait (!collecting);
+      cfg_kick = 1;
+      fork
+        pulse_reset(side, step * 4 * NS, RESET_LENGTH);
+      join_none
+      #(2000 * NS);
+    end
     cfg_auto = 1;
   endtask
 
