@@ -115,7 +115,7 @@ def level_stats(netlist, top, lef, exclude):
     modules = read_netlist(netlist)
     if top not in modules:
         sys.exit(f"floorplan: module {top} not in {netlist}")
-    stats = {"cells": 0, "area_um2": 0.0, "units": {}, "macros": {}}
+    stats = {"cells": 0, "area_um2": 0.0, "scan_area_um2": 0.0, "flops": 0, "units": {}, "macros": {}}
 
     def walk(module, prefix):
         for master, name in modules[module]:
@@ -132,6 +132,12 @@ def level_stats(netlist, top, lef, exclude):
                 stats["macros"].setdefault(master, []).append(path)
                 continue
             area = cell["width"] * cell["height"]
+            twin = re.sub(r"^(sky130_fd_sc_hd__)(e?df[a-z]+_\d+)$", r"\1s\2", master)
+            if twin != master and twin in lef:
+                stats["flops"] += 1
+                stats["scan_area_um2"] += lef[twin]["width"] * lef[twin]["height"]
+            else:
+                stats["scan_area_um2"] += area
             unit = unit_of(path) if prefix or "." in name else "(top level)"
             entry = stats["units"].setdefault(unit, {"cells": 0, "area_um2": 0.0})
             entry["cells"] += 1
@@ -384,7 +390,8 @@ def stats(args):
     lef = read_lef(args.lef)
     result = level_stats(args.netlist, args.top, lef, set(args.exclude))
     Path(args.out).write_text(json.dumps(result, indent=1) + "\n")
-    print(f"{args.top}: {result['cells']} cells, {result['area_um2']:.0f} um2")
+    print(f"{args.top}: {result['cells']} cells ({result['flops']} flops), {result['area_um2']:.0f} um2, "
+          f"{result['scan_area_um2']:.0f} um2 with scan flops")
     for unit, entry in sorted(result["units"].items(), key=lambda item: -item[1]["cells"]):
         print(f"  {unit:24s} {entry['cells']:7d} {entry['area_um2']:11.0f}")
 
