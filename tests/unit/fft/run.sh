@@ -36,6 +36,14 @@ python3 -c "import sys; sys.path.insert(0, '.'); from model import code; print('
 grep -q "^model chips compared" "$out/code_tb.log" && grep -q "^BENCH PASS" "$out/code_tb.log"
 report code_tb $?
 
+# Butterfly on random full-scale operations
+python3 tests/unit/fft/make_butterfly_vectors.py "$out/butterfly.txt" 30000
+build butterfly_tb butterfly_tb rtl/desp_fft_multiplier.sv rtl/desp_fft_butterfly.sv tests/unit/fft/butterfly_tb.sv
+report butterfly_tb.build $?
+"$out/butterfly_tb/Vbutterfly_tb" +vectors="$out/butterfly.txt" > "$out/butterfly_tb.log" 2>&1
+grep -q "^BENCH PASS" "$out/butterfly_tb.log"
+report butterfly_tb $?
+
 # The memory model must flag a same-word read and write
 build collision_tb collision_tb rtl/sram_512x32.sv tests/unit/fft/sky130_sram_2kbyte_1rw1r_32x512_8.sv tests/unit/fft/collision_tb.sv
 report collision_tb.build $?
