@@ -190,7 +190,8 @@ $(TOP_BUILD)/floorplan.sha: $(TOP_BUILD)/synth/markab_desp.v $(TOP_BUILD)/floorp
 	$(call stamp,$(TOP_BUILD)/synth/markab_desp.v $(TOP_SDC) flow/derate.sdc $(TOP_BUILD)/floorplan/floorplan.mk \
 	  $(TOP_BUILD)/floorplan/macro_slots.tcl $(LANE_VIEWS)/desp_lane.lef \
 	  $(LANE_VIEWS)/desp_lane_slow.lib $(LANE_VIEWS)/desp_lane_fast.lib $(FLOW_SRAM_SLOW_LIBS) $(FLOW_SRAM_FAST_LIBS) \
-	  flow/top/config.mk flow/macro_place.tcl flow/pdn_top.tcl flow/pins_top.tcl flow/tapcell.tcl \
+	  flow/top/config.mk flow/macro_place.tcl flow/pdn_top.tcl flow/hooks/supply_pins.tcl \
+	  flow/pins_top.tcl flow/tapcell.tcl \
 	  flow/hooks/scan_swap.tcl tools/tools.mk,$(FLOW_THREADS))
 
 $(TOP_RESULTS)/2_floorplan.odb: $(TOP_BUILD)/floorplan.sha

@@ -14,10 +14,10 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid
-# The met5 straps run out to the die's west and east edges and are the
-# grid's pins, so that each is fed at both ends. The met4 straps stop at
-# every macro and lane, whose own grids are joined below.
-define_pdn_grid -name core -voltage_domains CORE -pins met5
+# The met5 straps run out to the die's west and east edges, where the
+# flow's supply-pin hook puts the grid's pins at both ends of each. The met4
+# straps stop at every macro and lane, whose own grids are joined below.
+define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer met1 -width 0.48 -followpins
 add_pdn_stripe -grid core -layer met4 -width 1.6 -pitch 27.14 -offset 13.57
 add_pdn_stripe -grid core -layer met5 -width 1.6 -pitch 27.2 -offset 13.6 -extend_to_boundary

@@ -36,6 +36,9 @@ export MACRO_PLACE_HALO = 10 10
 export IO_CONSTRAINTS = $(FLOW_REPO)/flow/pins_top.tcl
 export TAPCELL_TCL = $(FLOW_REPO)/flow/tapcell.tcl
 export PDN_TCL = $(FLOW_REPO)/flow/pdn_top.tcl
+export POST_PDN_TCL = $(FLOW_REPO)/flow/hooks/supply_pins.tcl
+export SUPPLY_PIN_LAYER = met5
+export SUPPLY_PIN_LENGTH = 3.2
 export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met4
 
