@@ -118,7 +118,10 @@ def read_def(path):
         place = re.search(r"\+\s+(PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)
         use = re.search(r"\+\s+USE\s+(\w+)", entry)
         layers = re.findall(r"\+\s+LAYER\s+(\S+)", entry)
+        places = [(int(x) / units, int(y) / units)
+                  for x, y in re.findall(r"\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)]
         pins[name] = {
+            "places": places,
             "x": int(place.group(2)) / units if place else None,
             "y": int(place.group(3)) / units if place else None,
             "use": use.group(1) if use else "SIGNAL",
@@ -360,6 +363,17 @@ def check_pins(check, design, cells, level, lane_lef):
     for pin in supplies:
         check.expect(set(pin["layers"]) == {supply_layer},
                      f"{level}: supply pin on {sorted(set(pin['layers']))}, not {supply_layer}")
+    if level == "top":
+        # Fed at both ends of the straps: every supply pin shape at the west
+        # or east edge, as many at one as at the other
+        for name, pin in design["pins"].items():
+            if pin["use"] not in ("POWER", "GROUND"):
+                continue
+            west = sum(1 for x, _ in pin["places"] if abs(x - die[0]) <= 5)
+            east = sum(1 for x, _ in pin["places"] if abs(die[2] - x) <= 5)
+            check.expect(west + east == len(pin["places"]) and west == east and west > 0,
+                         f"top: supply pin {name} has {west} shapes on the west edge, {east} on the east "
+                         f"and {len(pin['places']) - west - east} elsewhere")
     if level == "top" and lane_lef:
         for pin_name, pin in cells["desp_lane"]["pins"].items():
             if pin["use"] in ("POWER", "GROUND"):
