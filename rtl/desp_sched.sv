@@ -94,7 +94,6 @@ module desp_sched #(
   logic [6:0]       next_user  [LANES];
   logic [9:0]       next_phase [LANES];
   logic [23:0]      next_freq  [LANES];
-  logic [7:0]       next_hyp   [LANES];
   logic [7:0]       next_start [LANES];
   logic [12:0]      next_offset[LANES];
   logic [LANES-1:0] placed;
@@ -104,7 +103,6 @@ module desp_sched #(
   logic [6:0]       desp_user   [LANES];
   logic [9:0]       desp_phase  [LANES];
   logic [23:0]      desp_freq   [LANES];
-  logic [7:0]       desp_hyp    [LANES];
   logic             desp_lock   [LANES];
   logic             cancel_valid[LANES];
   logic [6:0]       cancel_user [LANES];
@@ -265,7 +263,6 @@ module desp_sched #(
         desp_user[k]    <= 7'd0;
         desp_phase[k]   <= 10'd0;
         desp_freq[k]    <= 24'd0;
-        desp_hyp[k]     <= 8'd0;
         desp_lock[k]    <= 1'b0;
         cancel_valid[k] <= 1'b0;
         cancel_user[k]  <= 7'd0;
@@ -290,7 +287,6 @@ module desp_sched #(
         desp_user[k]    <= next_user[k];
         desp_phase[k]   <= next_phase[k];
         desp_freq[k]    <= next_freq[k];
-        desp_hyp[k]     <= next_hyp[k];
         desp_lock[k]    <= 1'b0;
         start_cycle[k]  <= next_start[k];
         read_phase[k]   <= next_valid[k] ? next_phase[k] : desp_phase[k];
@@ -414,7 +410,6 @@ module desp_sched #(
         next_user[k]   <= 7'd0;
         next_phase[k]  <= 10'd0;
         next_freq[k]   <= 24'd0;
-        next_hyp[k]    <= 8'd0;
         next_start[k]  <= 8'd0;
         next_offset[k] <= 13'd0;
         distance[k]    <= 13'd0;
@@ -473,7 +468,6 @@ module desp_sched #(
           next_user[slot]  <= plan_user;
           next_phase[slot] <= plan_phase;
           next_freq[slot]  <= tbl_rd_data[23:0];
-          next_hyp[slot]   <= tbl_rd_data[31:24];
           slot             <= slot + 1'b1;
           cursor           <= cursor + 8'd1;
           plan_state       <= PL_SCAN;
@@ -585,7 +579,9 @@ module desp_sched #(
       W_WORD1: begin
         tbl_wr_en = 1'b1;
         tbl_addr  = {desp_user[write_pick], 1'b1};
-        tbl_wdata = {desp_hyp[write_pick], result_freq[write_pick]};
+        // The hypothesis byte stays as detect wrote it
+        tbl_mask  = 4'b0111;
+        tbl_wdata = {8'd0, result_freq[write_pick]};
       end
       default: begin
       end

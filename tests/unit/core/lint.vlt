@@ -20,6 +20,7 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/sram_*.sv" -match "*'macro_dout0'*"
 
 // Fields that a unit does not read from a wider word
 lint_off -rule UNUSEDSIGNAL -file "*rtl/desp_peak.sv" -match "*'tbl_rd_data'*"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/desp_sched.sv" -match "*'tbl_rd_data'*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/desp_regs.sv" -match "*'reg_wdata'*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/desp_regs.sv" -match "*'cmd_slot'*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/desp_cdc.sv" -match "*'h_cfg_live'*"
