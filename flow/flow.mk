@@ -7,7 +7,7 @@ PICTURE_EXE  ?= openroad
 PICTURE_WIDTH ?= 4000
 
 .PHONY: sources-head synth-lane synth-top floorplan-lane floorplan-top place-lane place-top \
-        views-lane pictures supply-feeds check-floorplan flow
+        views-lane grid-reports pictures supply-feeds check-floorplan flow
 .PHONY: FORCE
 FORCE:
 
@@ -237,6 +237,22 @@ $(TOP_BUILD)/reports/place_timing.rpt: $(TOP_RESULTS)/3_place.odb flow/report_pl
 	REPORT_PATHS='$(TOP_REPORT_PATHS)' REPORT_FUNC_ZERO='scan_en test_mode' FLOW_PLATFORM_DIR=$(FLOW_PLATFORM_DIR) \
 	$(call layout-script,flow/report_place.tcl,$@,$(FLOW_THREADS))
 
+# Supply grid: connectivity and a static drop estimate
+$(LANE_BUILD)/reports/grid.rpt: $(LANE_RESULTS)/3_place.odb flow/report_grid.tcl
+	mkdir -p $(dir $@)
+	REPORT_DB=$< REPORT_SDC=$(LANE_RESULTS)/3_place.sdc SLOW_LIB_FILES='$(FLOW_SLOW_LIB)' \
+	REPORT_SUPPLY_VOLTS=1.6 FLOW_PLATFORM_DIR=$(FLOW_PLATFORM_DIR) \
+	$(call layout-script,flow/report_grid.tcl,$@,$(FLOW_THREADS))
+
+$(TOP_BUILD)/reports/grid.rpt: $(TOP_RESULTS)/3_place.odb flow/report_grid.tcl
+	mkdir -p $(dir $@)
+	REPORT_DB=$< REPORT_SDC=$(TOP_RESULTS)/3_place.sdc \
+	SLOW_LIB_FILES='$(FLOW_SLOW_LIB) $(FLOW_SRAM_SLOW_LIBS) $(LANE_VIEWS)/desp_lane_slow.lib' \
+	REPORT_SUPPLY_VOLTS=1.6 FLOW_PLATFORM_DIR=$(FLOW_PLATFORM_DIR) \
+	$(call layout-script,flow/report_grid.tcl,$@,$(FLOW_THREADS))
+
+grid-reports: $(LANE_BUILD)/reports/grid.rpt $(TOP_BUILD)/reports/grid.rpt
+
 # DEF and pictures
 # The layout tool's database is read by the layout tool alone, so the
 # picture and the check take DEF.
@@ -285,4 +301,4 @@ check-floorplan: $(LANE_BUILD)/def/3_place.def $(TOP_BUILD)/def/3_place.def $(LA
 	  --lane-scan $(LANE_BUILD)/scan/chains.json --cells $(TOP_BUILD)/cells_placed.json \
 	  --config flow/top/config.mk --lef $(FLOW_TECH_LEF) $(FLOW_SC_LEF) $(FLOW_SRAM_LEFS) $(LANE_VIEWS)/desp_lane.lef
 
-flow: place-lane place-top pictures supply-feeds check-floorplan
+flow: place-lane place-top grid-reports pictures supply-feeds check-floorplan
