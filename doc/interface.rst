@@ -125,9 +125,14 @@ AHB-Lite slave
 The slave decodes haddr[11:0]. A transfer starts when hsel, hready and
 htrans[1] are high. Only word transfers (hsize = 2, haddr[1:0] = 0) are
 legal. Any other size or alignment gets a two-cycle ERROR response. Reads
-and writes of the hclk registers have no wait state. Accesses to core
-resources (marked core below) wait until the core answers. While hresetn is
-low, hreadyout is high and hresp is OKAY.
+and writes of the hclk registers have no wait state, with two exceptions: a
+transfer in the first three hclk cycles after hresetn rises waits until the
+slave's synchronized reset has ended, and a CMD write waits while the
+four-entry command queue has fewer than two free entries. Accesses to core
+resources (marked core below) wait until the core answers. Writes to STATUS,
+DROPS and FRAMES also go to the core and are ignored there. While hresetn is
+low, hreadyout is high and hresp is OKAY, from the second hclk cycle of the
+reset on.
 
 While the core is in reset, and for 4 hclk cycles after the fabric domain sees
 its reset end, an access to a core resource gets an ERROR response with no
@@ -162,8 +167,8 @@ offset   name          access  content
 =======  ============  ======  =============================================
 
 Other offsets read 0 and ignore writes, with OKAY. Out-of-range SEARCH fields
-are clamped at frame start (hyp_count 0 as 1, segments 0 as 1, above 32 as
-32, max_iter 0 as 1).
+are clamped when the configuration is copied (hyp_count 0 as 1 and above 16
+as 16, segments 0 as 1 and above 32 as 32, max_iter 0 as 1).
 
 Counters saturate at 65,535 and are cleared by core reset. Phase codes: 0
 idle, 1 ingest, 2 search, 3 detect, 4 report, 5 pass.
@@ -176,7 +181,8 @@ core run: it opens ingest, processes the frame and opens ingest again until
 stop. stop lets the frame in progress finish and then idles the core (an
 ingest that has not received its first sample is closed at once). clear table
 sets every entry FREE; it is taken only in the idle phase and ignored
-otherwise. A command written while the core is in reset is lost.
+otherwise. A command written while the fabric domain sees the core in
+reset, or within 4 hclk cycles after it sees the reset end, is lost.
 
 Configuration
 -------------

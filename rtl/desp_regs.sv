@@ -114,7 +114,7 @@ module desp_regs (
       threshold  <= 8'h60;
       kp         <= 4'd3;
       ki         <= 4'd6;
-      lock_thr   <= 16'd256;
+      lock_thr   <= 16'd384;
       irq        <= 1'b0;
     end else begin
       // A set in the same cycle as its clear wins
