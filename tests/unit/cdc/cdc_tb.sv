@@ -605,7 +605,7 @@ module cdc_tb;
     m_irq_enable = 4'd0;
     m_search     = 32'h0220_FE05;
     m_detect     = 32'h0000_0060;
-    m_loop       = 32'h0001_0063;
+    m_loop       = 32'h0001_8063;
   endfunction
 
   function automatic bit is_core(logic [11:0] addr);
