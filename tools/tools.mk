@@ -7,7 +7,7 @@ EQUIV_EXE  ?= eqcheck
 
 SYNTH_SCRIPT  := tools/synth.tcl
 SYNTH_SDC_DIR ?= /opt/signoff
-SYNTH_EFFORT  ?= medium
+SYNTH_EFFORT  ?= high
 
 # Cells are grouped into their RTL modules, for counts by unit and names
 # that show the unit in layout reports
