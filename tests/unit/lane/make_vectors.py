@@ -6,6 +6,8 @@ residual, which also goes back to the frame. The last pass only cancels.
 """
 
 import argparse
+import cmath
+import math
 import os
 import random
 import sys
@@ -50,6 +52,18 @@ SCENARIOS = {
             (4095, 24.0, -0.05, 0.25, 0.45),
         ],
     },
+    # A symbol that almost vanishes and then comes back turned by 60 degrees,
+    # so that the normalised error reaches its clamp, upwards and downwards
+    "jump_up": {
+        "gains": (3, 6, 384),
+        "users": [(300, 125.0, 0.05, 0.20, 0.50)],
+        "data": [[1, -1, 1, 0.01, cmath.exp(1j * math.pi / 3)] + [1, -1] * 13 + [1]],
+    },
+    "jump_down": {
+        "gains": (3, 6, 384),
+        "users": [(650, 125.0, -0.05, 0.70, 0.50)],
+        "data": [[1, 1, -1, 0.02, cmath.exp(-1j * math.pi / 3)] + [-1, 1] * 13 + [1]],
+    },
     # Fast loop gains, a threshold that every error passes, and a wrap at the
     # last read index
     "fast": {
@@ -89,7 +103,8 @@ def main():
     kp, ki, lock_threshold = scenario["gains"]
     table = scenario["users"]
 
-    users = [stimulus.User(phase, amplitude, bins / 1024.0, carrier, delay, seed=args.seed + n)
+    data = scenario.get("data", [None] * len(table))
+    users = [stimulus.User(phase, amplitude, bins / 1024.0, carrier, delay, data=data[n], seed=args.seed + n)
              for n, (phase, amplitude, bins, carrier, delay) in enumerate(table)]
     _, samples, _ = stimulus.make_frame(users, args.noise, args.seed)
     frame = list(samples)

@@ -36,7 +36,7 @@ grep -q "BENCH FAIL" "$out/trig_bad.log" && grep -q "^MISMATCH index 99" "$out/t
 report trig_bad_flagged $?
 
 # Scenario, then the number of passes
-for case in "chain 6" "edges 6" "fast 4" "far 5"; do
+for case in "chain 6" "edges 6" "fast 4" "far 5" "jump_up 2" "jump_down 2"; do
   set -- $case
   vectors="$out/vectors_$1"
   python3 tests/unit/lane/make_vectors.py "$vectors" --scenario "$1" > "$out/vectors_$1.log" 2>&1
