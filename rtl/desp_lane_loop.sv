@@ -156,7 +156,10 @@ module desp_lane_loop (
   end
 
   // Wrap step: the CORDIC starts from the phase turned so far, so it ends on
-  // theta_i = theta_(i-1) + alpha_i
+  // theta_i = theta_(i-1) + alpha_i. It starts as soon as Im P is out, and
+  // theta_i then reaches the NCO at edge 26 after the read of the symbol's
+  // last chip, the last edge that a wrap at chip 23 of the next symbol allows.
+  // A longer loop pipeline would break that case.
   logic signed [26:0] wrap_x;
   logic signed [26:0] wrap_y;
   logic signed [15:0] turned;
