@@ -1,0 +1,3 @@
+# A site on each side of every tie cell before legalisation, since conb_1
+# abutting some cells (o21ai_0, and3_1) breaks the kit's npc.2 rule
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
