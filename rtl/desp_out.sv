@@ -39,7 +39,6 @@ module desp_out #(
   localparam int REPORT_DEPTH = 8;
 
   logic [6:0]       user [LANES];
-  logic [LANES-1:0] owe_last;
   logic [3:0]       owed;
   logic [3:0]       desp_count;
   logic [4:0]       symbol_count;
@@ -64,18 +63,8 @@ module desp_out #(
   end
 
   // Last symbols still owed
-  // The count is kept beside the flags, so that the reserve test compares
-  // two registers.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      owe_last <= '0;
-    end else if (pass_start) begin
-      owe_last <= lane_desp;
-    end else begin
-      owe_last <= owe_last & ~(sym_valid & sym_last);
-    end
-  end
-
+  // Only lanes with a despread user send symbols, and each sends exactly one
+  // last symbol in a pass, so a count set at pass start is enough.
   always_comb begin
     desp_count = 4'd0;
     for (int k = 0; k < LANES; k++) begin
@@ -88,7 +77,7 @@ module desp_out #(
       owed <= 4'd0;
     end else if (pass_start) begin
       owed <= desp_count;
-    end else if (|(owe_last & sym_valid & sym_last)) begin
+    end else if (|(sym_valid & sym_last)) begin
       owed <= owed - 4'd1;
     end
   end

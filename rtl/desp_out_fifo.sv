@@ -41,6 +41,10 @@ module desp_out_fifo #(
   logic [COUNT_BITS-1:0]   stored_down;
   logic [COUNT_BITS-1:0]   count_up;
   logic [COUNT_BITS-1:0]   count_down;
+  logic [COUNT_BITS-1:0]   stored_held;
+  logic [COUNT_BITS-1:0]   stored_loaded;
+  logic [COUNT_BITS-1:0]   count_held;
+  logic [COUNT_BITS-1:0]   count_popped;
 
   assign store_full  = (stored == COUNT_BITS'(STORE));
   assign load        = ~out_valid | out_ready;
@@ -110,35 +114,39 @@ module desp_out_fifo #(
     end
   end
 
+  // Each next state is chosen last by load or pop, which carry out_ready,
+  // from values that only push feeds. On a load the head takes one entry, or
+  // the push itself when the store is empty.
+  assign stored_held   = push ? stored_up : stored;
+  assign stored_loaded = store_empty ? '0 : (push ? stored : stored_down);
+  assign count_held    = push ? count_up : count;
+  assign count_popped  = push ? count : count_down;
+
   // The empty flag is a register of its own, because it selects the head
   // register's input on the longest path of the FIFO.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       store_empty <= 1'b1;
-    end else if (write_store & ~take_store) begin
-      store_empty <= 1'b0;
-    end else if (take_store & ~write_store) begin
-      store_empty <= (stored == COUNT_BITS'(1));
+    end else if (load) begin
+      store_empty <= store_empty | (~push & (stored == COUNT_BITS'(1)));
+    end else begin
+      store_empty <= store_empty & ~push;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stored <= '0;
-    end else if (write_store & ~take_store) begin
-      stored <= stored_up;
-    end else if (take_store & ~write_store) begin
-      stored <= stored_down;
+    end else begin
+      stored <= load ? stored_loaded : stored_held;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       count <= '0;
-    end else if (push & ~pop) begin
-      count <= count_up;
-    end else if (pop & ~push) begin
-      count <= count_down;
+    end else begin
+      count <= pop ? count_popped : count_held;
     end
   end
 
