@@ -74,6 +74,7 @@ module desp_sched #(
     PL_CAPTURE,
     PL_PLACE,
     PL_START,
+    PL_FIRST,
     PL_CHECK,
     PL_JUDGE,
     PL_DONE
@@ -375,9 +376,8 @@ module desp_sched #(
   assign lane_pick  = (lane < LANE_BITS'(LANES)) ? lane : '0;
   assign write_pick = (write_lane < LANE_BITS'(LANES)) ? write_lane : '0;
 
-  // Offsets are formed outside the state machine, so that synthesis does not
-  // share one adder between the start and the step
-  assign start_offset          = 13'd0 - {3'd0, place_phase[9:1], 1'b0};
+  // The start offset goes through a register of its own, so that synthesis
+  // does not share one adder between the start and the step
   assign next_candidate_offset = offset + 13'd2;
 
   assign lane_has_read   = next_valid[lane_pick] | desp_valid[lane_pick];
@@ -400,6 +400,7 @@ module desp_sched #(
       plan_user   <= 7'd0;
       plan_phase  <= 10'd0;
       place_phase <= 10'd0;
+      start_offset <= 13'd0;
       candidate   <= 9'd0;
       offset      <= 13'd0;
       placed      <= '0;
@@ -489,7 +490,12 @@ module desp_sched #(
 
         PL_START: begin
           // Only starts of the read phase's parity give an even offset
-          candidate  <= {8'd0, place_phase[0]};
+          candidate    <= {8'd0, place_phase[0]};
+          start_offset <= 13'd0 - {3'd0, place_phase[9:1], 1'b0};
+          plan_state   <= PL_FIRST;
+        end
+
+        PL_FIRST: begin
           offset     <= start_offset;
           plan_state <= PL_CHECK;
         end
