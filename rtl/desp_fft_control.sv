@@ -135,17 +135,12 @@ module desp_fft_control (
   assign span_bit      = (kind == KIND_DIF) ? 4'd9 - stage : stage;
   assign twiddle_shift = (kind == KIND_DIF) ? stage : 4'd9 - stage;
 
-  always_comb begin
-    for (int n = 0; n < 10; n++) begin
-      if (n < int'(span_bit)) begin
-        element_a[n] = j[n];
-      end else if (n == int'(span_bit)) begin
-        element_a[n] = 1'b0;
-      end else begin
-        element_a[n] = j[n-1];
-      end
-    end
-  end
+  logic [9:0] j_wide;
+  logic [9:0] low_mask;
+
+  assign j_wide    = {1'b0, j};
+  assign low_mask  = (10'd1 << span_bit) - 10'd1;
+  assign element_a = ((j_wide & ~low_mask) << 1) | (j_wide & low_mask);
 
   assign element_b = element_a | (10'd1 << span_bit);
 
