@@ -1,7 +1,8 @@
 // Radix-2 butterfly and spectrum product.
-// One operation enters per cycle and leaves five cycles later. The single
-// complex multiplier forms x * (wr + j wi) or x * conj(wr + j wi) from four
-// real products of two cycles each, then adds them with the rounding
+// One operation enters per cycle and leaves four cycles later. The single
+// complex multiplier computes x * (wr + j wi) or x * conj(wr + j wi) from
+// four real products, each split at bit 8 of the coefficient so that one
+// cycle forms the partial products and the next adds them with the rounding
 // constant. Decimation in frequency multiplies a - b, decimation in time
 // multiplies b, and the product mode multiplies the sample spectrum.
 module desp_fft_butterfly (
@@ -83,61 +84,66 @@ module desp_fft_butterfly (
     endcase
   end
 
-  // Four real products, two cycles
-  logic signed [32:0] product_re_x;
-  logic signed [32:0] product_re_y;
-  logic signed [32:0] product_im_x;
-  logic signed [32:0] product_im_y;
+  // Partial products, coefficient split into a signed high and an unsigned low byte
+  logic signed [7:0]  w_re_high;
+  logic signed [8:0]  w_re_low;
+  logic signed [7:0]  w_im_high;
+  logic signed [8:0]  w_im_low;
 
-  desp_fft_multiplier u_re_x (
-    .clk     (clk),
-    .x       (op_x_re),
-    .w       (op_w_re),
-    .product (product_re_x)
-  );
-
-  desp_fft_multiplier u_re_y (
-    .clk     (clk),
-    .x       (op_y_re),
-    .w       (op_w_im),
-    .product (product_re_y)
-  );
-
-  desp_fft_multiplier u_im_x (
-    .clk     (clk),
-    .x       (op_x_im),
-    .w       (op_w_re),
-    .product (product_im_x)
-  );
-
-  desp_fft_multiplier u_im_y (
-    .clk     (clk),
-    .x       (op_y_im),
-    .w       (op_w_im),
-    .product (product_im_y)
-  );
+  assign w_re_high = op_w_re[15:8];
+  assign w_re_low  = {1'b0, op_w_re[7:0]};
+  assign w_im_high = op_w_im[15:8];
+  assign w_im_low  = {1'b0, op_w_im[7:0]};
 
   logic [1:0]         part_mode;
-  logic [1:0]         product_mode;
+  logic signed [24:0] part_re_x_high;
+  logic signed [24:0] part_re_x_low;
+  logic signed [24:0] part_re_y_high;
+  logic signed [24:0] part_re_y_low;
+  logic signed [24:0] part_im_x_high;
+  logic signed [24:0] part_im_x_low;
+  logic signed [24:0] part_im_y_high;
+  logic signed [24:0] part_im_y_low;
   logic signed [16:0] part_hold_re;
   logic signed [16:0] part_hold_im;
-  logic signed [16:0] product_hold_re;
-  logic signed [16:0] product_hold_im;
+
+  logic signed [24:0] re_x_high;
+  logic signed [24:0] re_x_low;
+  logic signed [24:0] re_y_high;
+  logic signed [24:0] re_y_low;
+  logic signed [24:0] im_x_high;
+  logic signed [24:0] im_x_low;
+  logic signed [24:0] im_y_high;
+  logic signed [24:0] im_y_low;
+
+  assign re_x_high = op_x_re * w_re_high;
+  assign re_x_low  = op_x_re * w_re_low;
+  assign re_y_high = op_y_re * w_im_high;
+  assign re_y_low  = op_y_re * w_im_low;
+  assign im_x_high = op_x_im * w_re_high;
+  assign im_x_low  = op_x_im * w_re_low;
+  assign im_y_high = op_y_im * w_im_high;
+  assign im_y_low  = op_y_im * w_im_low;
 
   always_ff @(posedge clk) begin
-    part_mode       <= op_mode;
-    part_hold_re    <= op_hold_re;
-    part_hold_im    <= op_hold_im;
-    product_mode    <= part_mode;
-    product_hold_re <= part_hold_re;
-    product_hold_im <= part_hold_im;
+    part_mode      <= op_mode;
+    part_re_x_high <= re_x_high;
+    part_re_x_low  <= re_x_low;
+    part_re_y_high <= re_y_high;
+    part_re_y_low  <= re_y_low;
+    part_im_x_high <= im_x_high;
+    part_im_x_low  <= im_x_low;
+    part_im_y_high <= im_y_high;
+    part_im_y_low  <= im_y_low;
+    part_hold_re   <= op_hold_re;
+    part_hold_im   <= op_hold_im;
   end
 
   // Sums with the rounding constant of the shift that follows
   logic signed [33:0] round_constant;
 
   always_comb begin
-    case (product_mode)
+    case (part_mode)
       MODE_DIF: round_constant = 34'sd32768;
       MODE_DIT: round_constant = 34'sd16384;
       default:  round_constant = 34'sd32;
@@ -151,11 +157,11 @@ module desp_fft_butterfly (
   logic signed [16:0] sum_hold_im;
 
   always_ff @(posedge clk) begin
-    sum_mode    <= product_mode;
-    sum_re      <= 34'(product_re_x) + 34'(product_re_y) + round_constant;
-    sum_im      <= 34'(product_im_x) + 34'(product_im_y) + round_constant;
-    sum_hold_re <= product_hold_re;
-    sum_hold_im <= product_hold_im;
+    sum_mode    <= part_mode;
+    sum_re      <= (34'(part_re_x_high) <<< 8) + 34'(part_re_x_low) + (34'(part_re_y_high) <<< 8) + 34'(part_re_y_low) + round_constant;
+    sum_im      <= (34'(part_im_x_high) <<< 8) + 34'(part_im_x_low) + (34'(part_im_y_high) <<< 8) + 34'(part_im_y_low) + round_constant;
+    sum_hold_re <= part_hold_re;
+    sum_hold_im <= part_hold_im;
   end
 
   // Shift, add and saturate. With |b| below 46,341 and |W| below 32,768 the

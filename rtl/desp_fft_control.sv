@@ -2,7 +2,7 @@
 // For each code segment it runs the code load and its transform into the
 // code spectrum, then for each lag block the sample load, forward transform,
 // product, inverse transform and magnitudes. Each pass issues one operation
-// per cycle and then waits seven cycles, so that its last write lands before
+// per cycle and then waits six cycles, so that its last write lands before
 // the next pass reads, and each operation carries its addresses down a
 // pipeline record to the stage where the data path writes it back.
 module desp_fft_control (
@@ -69,7 +69,7 @@ module desp_fft_control (
   localparam logic [1:0] SOURCE_SAMPLE    = 2'd1;
   localparam logic [1:0] SOURCE_BUTTERFLY = 2'd2;
 
-  localparam int DEPTH = 7;
+  localparam int DEPTH = 6;
 
   typedef enum logic [2:0] {
     S_IDLE,
@@ -313,7 +313,7 @@ module desp_fft_control (
   assign data_acc_first   = pipe[4].first_segment;
 
   // Writes: code load at the issue stage, sample load at stage 3, butterflies
-  // and products at stage 7
+  // and products at stage 6
   logic write_code;
   logic write_sample;
   logic write_butterfly;
@@ -374,7 +374,7 @@ module desp_fft_control (
   // Code generator jump at each segment start
   logic new_segment;
 
-  assign new_segment = (state == S_DRAIN) && (drain == 3'd6) && (kind == KIND_MAGNITUDE) && block && !last_segment;
+  assign new_segment = (state == S_DRAIN) && (drain == 3'd5) && (kind == KIND_MAGNITUDE) && block && !last_segment;
   assign code_load   = ((state == S_IDLE) && start) || new_segment;
   assign code_index  = new_segment ? {segment[4:0] + 5'd1, 8'd0} : 13'd0;
 
@@ -431,7 +431,7 @@ module desp_fft_control (
 
         S_DRAIN: begin
           drain <= drain + 3'd1;
-          if (drain == 3'd6) begin
+          if (drain == 3'd5) begin
             count <= 11'd0;
             state <= S_ISSUE;
             case (kind)

@@ -12,9 +12,9 @@ module fft_tb;
   localparam int FFT_LIMIT      = 5400;
 
   // A pass is 512 operations (1,024 for the product, 513 for the magnitudes
-  // of lag block 1) and 7 cycles of drain, and the code jump takes 13 cycles:
-  // 13 + 11 x 519 + 2 x (22 x 519 + 1,031) + 1
-  localparam int SEGMENT_CYCLES = 30621;
+  // of lag block 1) and 6 cycles of drain, and the code jump takes 13 cycles:
+  // 13 + 11 x 518 + 2 x (22 x 518 + 1,030) + 1
+  localparam int SEGMENT_CYCLES = 30564;
 
   logic        clk = 1'b0;
   logic        rst_n = 1'b0;

@@ -38,7 +38,7 @@ report code_tb $?
 
 # Butterfly on random full-scale operations
 python3 tests/unit/fft/make_butterfly_vectors.py "$out/butterfly.txt" 30000
-build butterfly_tb butterfly_tb rtl/desp_fft_multiplier.sv rtl/desp_fft_butterfly.sv tests/unit/fft/butterfly_tb.sv
+build butterfly_tb butterfly_tb rtl/desp_fft_butterfly.sv tests/unit/fft/butterfly_tb.sv
 report butterfly_tb.build $?
 "$out/butterfly_tb/Vbutterfly_tb" +vectors="$out/butterfly.txt" > "$out/butterfly_tb.log" 2>&1
 grep -q "^BENCH PASS" "$out/butterfly_tb.log"
@@ -53,7 +53,7 @@ grep -q "read and write of word 17" "$out/collision_tb.log" && [ $collision -ne 
 report collision_flagged $?
 
 # FFT engine: frame kind, seed, hypothesis, segments
-build fft_tb fft_tb rtl/desp_code.sv rtl/desp_fft_twiddle.sv rtl/desp_fft_multiplier.sv rtl/desp_fft_butterfly.sv \
+build fft_tb fft_tb rtl/desp_code.sv rtl/desp_fft_twiddle.sv rtl/desp_fft_butterfly.sv \
   rtl/desp_fft_control.sv rtl/desp_fft.sv rtl/sram_512x32.sv \
   tests/unit/fft/sky130_sram_2kbyte_1rw1r_32x512_8.sv tests/unit/fft/fft_tb.sv
 report fft_tb.build $?
