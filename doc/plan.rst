@@ -579,8 +579,9 @@ stat_amp           out   16
 stat_lock          out   1
 =================  ====  ====  ==============================================
 
-``smp_data`` is captured at edge 3 and ``res_data`` leaves its register at
-edge 4, so ``res_valid`` follows ``smp_valid`` by one cycle at the ports. The
+``smp_data`` is driven by the read crossbar register from edge 2 and captured
+at edge 3, and ``res_data`` leaves its register at edge 4, so ``res_valid``
+follows ``smp_valid`` by two cycles at the ports. The
 lane's read index counts ``smp_valid`` beats from the first after
 ``cfg_load``. A soft symbol leaves the lane's symbol register at edge 6 after
 the read of its last sample.
