@@ -22,7 +22,6 @@ rtl/desp_frame.sv
 // FFT engine and code generator
 rtl/desp_code.sv
 rtl/desp_fft_twiddle.sv
-rtl/desp_fft_multiplier.sv
 rtl/desp_fft_butterfly.sv
 rtl/desp_fft_control.sv
 rtl/desp_fft.sv
