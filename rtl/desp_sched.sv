@@ -542,12 +542,6 @@ module desp_sched #(
     end
   end
 
-  // A start always exists for up to eight lanes
-  start_in_range : assert property (
-    @(posedge clk) disable iff (!rst_n)
-    (plan_state == PL_CHECK) |-> !candidate[8]
-  );
-
   // Table port
   always_comb begin
     tbl_rd_en = 1'b0;

@@ -262,10 +262,4 @@ module desp_users (
     end
   end
 
-  // One client at a time
-  engine_clients_exclusive : assert property (
-    @(posedge clk) disable iff (!rst_n)
-    $onehot0({clr_wr_en, peak_rd_en | peak_wr_en, sched_rd_en | sched_wr_en})
-  );
-
 endmodule

@@ -183,6 +183,13 @@ module sched_tb;
     return faults;
   endfunction
 
+  // A start always exists for up to eight lanes, so no candidate passes 255
+  always @(posedge clk) begin
+    if (rst_n && dut.plan_state == dut.PL_CHECK && dut.candidate[8]) begin
+      fail("start search ran past 255");
+    end
+  end
+
   // Lane model: results some cycles after the pass starts
   int pass_count;
   int setup_cycles;
