@@ -24,13 +24,15 @@ SRAM_TOP_OFFSET = 0.8
 LANE_MODULE = "desp_lane"
 
 # Regions west to east, as edge-to-edge gaps that share the width left over
-# by the macros (weights follow the region widths of the plan)
+# by the macros. The weights follow the region widths of the plan, but for
+# the crossbar channel between the frame columns, which takes a share of the
+# output strip because a first global route overflowed there.
 GAP_WEIGHTS = {
     "fft_channel": 150.0,
     "fft_to_frame": 120.0,
-    "frame_channel": 150.0,
+    "frame_channel": 250.0,
     "frame_to_lanes": 220.0,
-    "output_strip": 400.0,
+    "output_strip": 300.0,
 }
 INGEST_STRIP = 120.0
 
@@ -300,10 +302,12 @@ def plan(args):
         lane_slots.append({"role": "lane", "index": index, "x": dbu(x_lanes),
                            "y": dbu(snap_down(y, 0.005)), "orient": "R0"})
 
-    # Unit regions: the ingest strip at the s_axis pins, the output strip
-    # east of the lanes, the user table's logic around the table, and the
-    # AHB slave, registers and crossings at the middle of the north edge
-    core_x1 = core_x0 + core_width
+    # Unit regions: the ingest strip at the s_axis pins, the user table's
+    # logic around the table, and the AHB slave, registers and crossings at
+    # the middle of the north edge. The output strip has none: the placer
+    # keeps cells of no group out of a region, and with one there the output
+    # unit's repair buffers landed west of the lane column, whose channels
+    # then overflowed in a first global route.
     core_y1 = core_y0 + core_height
     middle_x = core_x0 + core_width / 2
     middle_y = core_y0 + core_height / 2
@@ -312,11 +316,17 @@ def plan(args):
     below_table = max(slot["y"] for slot in slots if slot["role"] == "fft_acc") + big["height"]
     regions = {
         "ingest_strip": [core_x0, middle_y - 250, x_fft_a - HALO, middle_y + 250],
-        "output_strip": [x_lanes + lane_width + HALO, core_y0, core_x1, core_y1],
         "user_table": [x_fft_b, below_table + HALO, x_fft_b + big["width"], core_y1],
         "fabric": [middle_x - 500, top_frame + HALO, middle_x + 500, core_y1],
     }
     regions = {name: [dbu(v) for v in box] for name, box in regions.items()}
+
+    # Keep-outs: the channels between lanes stay free of cells for the wires
+    # that cross the lane column, after repair buffers filled their rows
+    keepouts = []
+    for upper, lower in zip(lane_slots, lane_slots[1:]):
+        keepouts.append([dbu(x_lanes - HALO), dbu(lower["y"] + lane_height),
+                         dbu(x_lanes + lane_width + HALO), upper["y"]])
 
     record = {
         "lanes": lanes,
@@ -336,6 +346,7 @@ def plan(args):
             "macros": slots,
             "lanes": lane_slots,
             "unit_regions": regions,
+            "keepouts": keepouts,
         },
         "lane": {
             "die": lane_box["die"],
@@ -354,8 +365,8 @@ def plan(args):
         entry["utilization_pct"] = round(100 * used / core_area, 2)
     record["all_levels_cells"] = top["cells"] + lanes * lane["cells"]
 
-    write_level_files(Path(args.out_top), record["top"], slots + lane_slots, regions)
-    write_level_files(Path(args.out_lane), record["lane"], [], {})
+    write_level_files(Path(args.out_top), record["top"], slots + lane_slots, regions, keepouts)
+    write_level_files(Path(args.out_lane), record["lane"], [], {}, [])
     (Path(args.out_top) / "floorplan.json").write_text(json.dumps(record, indent=1) + "\n")
     (Path(args.out_lane) / "floorplan.json").write_text(json.dumps(record, indent=1) + "\n")
     print(f"top die {die_width:.2f} x {die_height:.2f} um, core {core_width:.2f} x {core_height:.2f} um, "
@@ -364,7 +375,7 @@ def plan(args):
     print(f"all levels {record['all_levels_cells']} cells")
 
 
-def write_level_files(folder, entry, slots, regions):
+def write_level_files(folder, entry, slots, regions, keepouts):
     folder.mkdir(parents=True, exist_ok=True)
     die = " ".join(f"{v:.3f}" for v in entry["die"])
     core = " ".join(f"{v:.3f}" for v in entry["core"])
@@ -382,6 +393,11 @@ def write_level_files(folder, entry, slots, regions):
     lines.append("set unit_regions {")
     for name, box in regions.items():
         lines.append("  {" + name + " " + " ".join(f"{v:.3f}" for v in box) + "}")
+    lines.append("}")
+    lines.append("# Placement keep-outs as x0, y0, x1, y1")
+    lines.append("set keepouts {")
+    for box in keepouts:
+        lines.append("  {" + " ".join(f"{v:.3f}" for v in box) + "}")
     lines.append("}")
     (folder / "macro_slots.tcl").write_text("\n".join(lines) + "\n")
 

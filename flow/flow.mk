@@ -154,7 +154,7 @@ $(LANE_RESULTS)/2_floorplan.odb: $(LANE_BUILD)/floorplan.sha
 floorplan-lane: $(LANE_RESULTS)/2_floorplan.odb
 
 $(LANE_BUILD)/place.sha: $(LANE_RESULTS)/2_floorplan.odb FORCE
-	$(call stamp,$(LANE_RESULTS)/2_floorplan.odb flow/hooks/scan_stitch.tcl flow/hooks/tie_padding.tcl flow/lane/config.mk,)
+	$(call stamp,$(LANE_RESULTS)/2_floorplan.odb flow/hooks/scan_stitch.tcl flow/hooks/detail_place_setup.tcl flow/lane/config.mk,)
 
 $(LANE_RESULTS)/3_place.odb: $(LANE_BUILD)/place.sha
 	$(call orfs,$(LANE_BUILD),flow/lane/config.mk,do-place,place)
@@ -203,7 +203,7 @@ $(TOP_RESULTS)/2_floorplan.odb: $(TOP_BUILD)/floorplan.sha
 floorplan-top: $(TOP_RESULTS)/2_floorplan.odb
 
 $(TOP_BUILD)/place.sha: $(TOP_RESULTS)/2_floorplan.odb $(LANE_BUILD)/scan/chains.json FORCE
-	$(call stamp,$(TOP_RESULTS)/2_floorplan.odb $(LANE_BUILD)/scan/chains.json flow/hooks/scan_stitch.tcl flow/hooks/tie_padding.tcl flow/top/config.mk,)
+	$(call stamp,$(TOP_RESULTS)/2_floorplan.odb $(LANE_BUILD)/scan/chains.json flow/hooks/scan_stitch.tcl flow/hooks/detail_place_setup.tcl flow/top/config.mk,)
 
 $(TOP_RESULTS)/3_place.odb: $(TOP_BUILD)/place.sha
 	$(call orfs,$(TOP_BUILD),flow/top/config.mk,do-place,place)

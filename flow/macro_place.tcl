@@ -83,3 +83,37 @@ foreach entry $::env(UNIT_REGIONS) {
   }
   puts "Region $name: $count instances"
 }
+
+# Keep-outs
+# The channels between lanes carry the wires across the lane column, so they
+# get no rows (a hard blockage over rows would strand their taps) and a hard
+# placement blockage.
+foreach box $keepouts {
+  lassign [lmap value $box {expr {round($value * $dbu)}}] x0 y0 x1 y1
+  odb::dbBlockage_create $block $x0 $y0 $x1 $y1
+  foreach row [$block getRows] {
+    set bounds [$row getBBox]
+    if {[$bounds yMax] <= $y0 || [$bounds yMin] >= $y1
+        || [$bounds xMax] <= $x0 || [$bounds xMin] >= $x1} {
+      continue
+    }
+    set site [$row getSite]
+    set step [$row getSpacing]
+    lassign [$row getOrigin] origin_x origin_y
+    set name [$row getName]
+    set orient [$row getOrient]
+    set direction [$row getDirection]
+    set count [$row getSiteCount]
+    odb::dbRow_destroy $row
+    set west [expr {max(0, ($x0 - $origin_x) / $step)}]
+    set east_start [expr {int(ceil(double($x1 - $origin_x) / $step))}]
+    if {$west > 0} {
+      odb::dbRow_create $block ${name}_west $site $origin_x $origin_y $orient $direction $west $step
+    }
+    if {$east_start < $count} {
+      odb::dbRow_create $block ${name}_east $site [expr {$origin_x + $east_start * $step}] $origin_y \
+        $orient $direction [expr {$count - $east_start}] $step
+    }
+  }
+}
+puts "Placement keep-outs: [llength $keepouts]"

@@ -28,7 +28,6 @@ export MACRO_ROLES = \
   lane:desp_lane:*
 export UNIT_REGIONS = \
   ingest_strip:u_ingest/* \
-  output_strip:u_out/* \
   user_table:u_users/* \
   fabric:u_regs/*,u_cdc/*
 export MACRO_HALO = 10
@@ -46,7 +45,7 @@ export MAX_ROUTING_LAYER = met4
 # Chain 15 is the hclk domain. Each lane's two chains join core chains.
 export POST_FLOORPLAN_TCL = $(FLOW_REPO)/flow/hooks/scan_swap.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_REPO)/flow/hooks/scan_stitch.tcl
-export PRE_DETAIL_PLACE_TCL = $(FLOW_REPO)/flow/hooks/tie_padding.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_REPO)/flow/hooks/detail_place_setup.tcl
 export SCAN_CHAINS = 16
 export SCAN_CLOCKS = core_clk:15 hclk:1
 export SCAN_BLOCK_CHAINS = $(FLOW_LANE_SCAN_CHAINS)
