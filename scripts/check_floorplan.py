@@ -305,6 +305,19 @@ def check_macros(check, design, cells, record, macros):
                 intruders.append((cell_name, name))
     check.expect(not intruders, f"top: {len(intruders)} cells in macro halos, such as {intruders[:3]}")
 
+    # Keep-outs: no cell but taps in the channels between lanes
+    keepouts = entry.get("keepouts", [])
+    check.expect(len(keepouts) == max(record["lanes"] - 1, 0),
+                 f"top: {len(keepouts)} keep-outs for {record['lanes']} lanes")
+    inside = []
+    for box in keepouts:
+        for cell_name, cell in standard:
+            if "tap" in cell["master"]:
+                continue
+            if overlaps(outline(cell, cells[cell["master"]]), (box[0] + 1e-3, box[1] + 1e-3, box[2] - 1e-3, box[3] - 1e-3)):
+                inside.append(cell_name)
+    check.expect(not inside, f"top: {len(inside)} cells in the lane channels, such as {inside[:3]}")
+
 
 REPAIR_PREFIXES = ("max_cap", "rebuffer", "wire", "split", "clone", "max_length", "hold", "load_slew", "fanout")
 
