@@ -66,10 +66,10 @@ $(TOP_BUILD)/views/%_fast.lib: $(FLOW_KIT)/sky130_sram_macros/lib/%_TT_1p8V_25C.
 # Content stamps
 # $(call stamp,FILES,TEXT) rewrites the target only when the checksums of
 # FILES or the TEXT change, so that a stage that depends on it is not redone
-# for a touched but unchanged input.
+# for a touched but unchanged input. A missing input stops the stage.
 define stamp
 	@mkdir -p $(dir $@)
-	@{ sha256sum $(1) | sed 's|$(CURDIR)/||'; echo '$(2)'; } > $@.new
+	@set -o pipefail; sha256sum $(1) | sed 's|$(CURDIR)/||' > $@.new && echo '$(2)' >> $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "Inputs changed: $@"; fi
 endef
 
