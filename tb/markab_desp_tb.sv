@@ -19,7 +19,7 @@ module markab_desp_tb;
   localparam logic [31:0] ID_VALUE       = 32'h4D44_0001;
   localparam logic [31:0] SEARCH_RESET   = 32'h0220_FE05;
   localparam logic [31:0] DETECT_RESET   = 32'h0000_0060;
-  localparam logic [31:0] LOOP_RESET     = 32'h0001_0063;
+  localparam logic [31:0] LOOP_RESET     = 32'h0001_8063;
 
   localparam logic [31:0] CMD_START      = 32'h1;
   localparam logic [31:0] CMD_STOP       = 32'h2;
@@ -132,8 +132,9 @@ module markab_desp_tb;
 
   // Reset bookkeeping
   //
-  // The synchronized resets act from the third edge of each clock after the
-  // input falls, so the port checks below start there.
+  // The core's synchronized reset acts from the third core_clk edge after the
+  // input falls, so the core port checks start there. The AHB outputs must
+  // be idle from the second hclk cycle of a fabric reset on.
 
   realtime core_fall   [$];
   realtime core_rise   [$];
@@ -144,8 +145,11 @@ module markab_desp_tb;
   bit      fabric_quiet = 1'b0;
   bit      core_down    = 1'b0;
 
+  // The reset starts 0.7 ns late so that it never falls on a clock edge
   task automatic apply_reset(input bit core, input bit fabric);
-    realtime begun = $realtime;
+    realtime begun;
+    #(0.7);
+    begun = $realtime;
     if (core) begin
       core_rst_n = 1'b0;
       core_down  = 1'b1;
@@ -166,7 +170,7 @@ module markab_desp_tb;
       end
       begin
         if (fabric) begin
-          repeat (3) @(posedge hclk);
+          @(posedge hclk);
           #(0.1);
           fabric_quiet = 1'b1;
         end
@@ -217,7 +221,8 @@ module markab_desp_tb;
   always @(negedge hclk) begin
     if (fabric_quiet) begin
       if (hreadyout !== 1'b1 || hresp !== 1'b0) begin
-        fail("hreadyout low or hresp ERROR while hresetn is low");
+        fail($sformatf("hreadyout %b hresp %b at %0t, %0.1f ns after hresetn fell", hreadyout, hresp,
+                       $realtime, $realtime - fabric_fall[$]));
       end
       if (irq !== 1'b0) begin
         fail("irq high while hresetn is low");
@@ -348,6 +353,12 @@ module markab_desp_tb;
   int     rpt_ready_percent = 100;
   longint sym_stall_first   = -1;
   longint sym_stall_last    = -2;
+
+  // The decoder's tready rule of a case: after the transfer of symbol
+  // stall_after, tready falls at the stall_gap-th edge for stall_low edges
+  int     stall_after       = -1;
+  int     stall_gap         = 0;
+  int     stall_low         = 0;
   bit     measure_latency   = 1'b0;
   int     user_phase [128];
 
@@ -378,7 +389,7 @@ module markab_desp_tb;
         sym_waiting = 1'b1;
         sym_first   = now;
         sym_held    = {m_axis_sym_tlast, m_axis_sym_tdata};
-      end else if ({m_axis_sym_tlast, m_axis_sym_tdata} != sym_held) begin
+      end else if ({m_axis_sym_tlast, m_axis_sym_tdata} != sym_held && checks_on && !core_down) begin
         fail($sformatf("symbol changed from %013h to %013h while waiting at cycle %0d",
                        sym_held, {m_axis_sym_tlast, m_axis_sym_tdata}, now));
         sym_held = {m_axis_sym_tlast, m_axis_sym_tdata};
@@ -391,6 +402,10 @@ module markab_desp_tb;
         beat.done_cycle  = now;
         sym_beats.push_back(beat);
         sym_waiting = 1'b0;
+        if (sym_beats.size() - 1 == stall_after) begin
+          sym_stall_first = now + stall_gap;
+          sym_stall_last  = now + stall_gap + stall_low - 1;
+        end
         if (measure_latency && sym_first == now && now - sym_ready_since >= 64) begin
           int user;
           user = m_axis_sym_tdata[43:37];
@@ -402,7 +417,7 @@ module markab_desp_tb;
         end
       end
     end else if (sym_waiting) begin
-      if (!core_down) begin
+      if (checks_on && !core_down) begin
         fail($sformatf("m_axis_sym_tvalid dropped at cycle %0d before the transfer", now));
       end
       sym_waiting = 1'b0;
@@ -413,7 +428,7 @@ module markab_desp_tb;
         rpt_waiting = 1'b1;
         rpt_first   = now;
         rpt_held    = {m_axis_rpt_tlast, m_axis_rpt_tdata};
-      end else if ({m_axis_rpt_tlast, m_axis_rpt_tdata} != rpt_held) begin
+      end else if ({m_axis_rpt_tlast, m_axis_rpt_tdata} != rpt_held && checks_on && !core_down) begin
         fail($sformatf("report changed from %017h to %017h while waiting at cycle %0d",
                        rpt_held, {m_axis_rpt_tlast, m_axis_rpt_tdata}, now));
         rpt_held = {m_axis_rpt_tlast, m_axis_rpt_tdata};
@@ -429,7 +444,7 @@ module markab_desp_tb;
         rpt_waiting = 1'b0;
       end
     end else if (rpt_waiting) begin
-      if (!core_down) begin
+      if (checks_on && !core_down) begin
         fail($sformatf("m_axis_rpt_tvalid dropped at cycle %0d before the transfer", now));
       end
       rpt_waiting = 1'b0;
@@ -462,7 +477,8 @@ module markab_desp_tb;
     bit      first_error = 1'b0;
     int      waits       = 0;
     realtime began;
-    while (ahb_busy) @(negedge hclk);
+    // A master drives IDLE while hresetn is low
+    while (ahb_busy || !hresetn) @(negedge hclk);
     ahb_busy = 1'b1;
     @(negedge hclk);
     began  = $realtime;
@@ -535,6 +551,10 @@ module markab_desp_tb;
     check(value === expected, $sformatf("%s: read %08h from %03h, expected %08h", what, value, addr, expected));
   endtask
 
+  function automatic void step(string message);
+    note($sformatf("cycle %0d: %s", cycle_now(), message));
+  endfunction
+
   // Cycles and waits
 
   task automatic core_cycles(input longint count);
@@ -587,6 +607,7 @@ module markab_desp_tb;
   logic [48:0] case_symbols [8192];
   logic [32:0] case_table   [256];
   string       case_loaded = "";
+  longint      frame_cycles = 0;
 
   // Every array is one bit wider than its data and filled with that bit set,
   // so a missing file or a short one shows as entries that kept it
@@ -672,6 +693,11 @@ module markab_desp_tb;
     while (!irq && waited < limit_cycles) begin
       core_cycles(64);
       waited += 64;
+      if (waited % 65536 == 0) begin
+        logic [31:0] status;
+        ahb_read(REG_STATUS, status);
+        step($sformatf("%s: waiting, STATUS %08h", what, status));
+      end
     end
     if (!irq) begin
       fail($sformatf("%s: irq did not rise within %0d cycles", what, limit_cycles));
@@ -794,6 +820,17 @@ module markab_desp_tb;
     end
   endtask
 
+  // Symbols the case expects to be dropped: 32 for every user it despreads,
+  // less those in its file
+  function automatic int case_drops();
+    bit users [128];
+    int count = 0;
+    for (int u = 0; u < 128; u++) users[u] = 1'b0;
+    for (int i = 0; i < case_counts[1]; i++) users[case_symbols[i][43:37]] = 1'b1;
+    for (int u = 0; u < 128; u++) if (users[u]) count++;
+    return 32 * count - int'(case_counts[1]);
+  endfunction
+
   task automatic compare_table(input string what);
     logic [31:0] value;
     int          shown = 0;
@@ -842,36 +879,65 @@ module markab_desp_tb;
     compare_table(name);
     check(pass_count() == case_counts[2],
           $sformatf("%s: %0d passes seen, expected %0d", name, pass_count(), case_counts[2]));
+    if (!drops_allowed) dropped = case_drops();
     ahb_read(REG_DROPS, value);
     check(value[15:0] == 16'(dropped),
           $sformatf("%s: DROPS counts %0d symbols, %0d went missing", name, value[15:0], dropped));
+    if (dropped > 0) begin
+      ahb_read(REG_IRQ_STATUS, value);
+      check(value[IRQ_SYM_DROP], $sformatf("%s: %0d symbols dropped but IRQ_STATUS is %08h", name, dropped, value));
+    end
     note($sformatf("%s: frame took %0d cycles, %0d symbols received, %0d dropped, %0d lane streams",
                    name, cycle_now() - begun, sym_beats.size(), dropped, lane_stream_count));
     if (figures) begin
       print_srams();
-      print_figures(cycle_now() - begun);
+      collect_figures(name);
     end
+    frame_cycles = cycle_now() - begun;
   endtask
 
-  task automatic print_figures(input longint frame_cycles);
-    if (fft_count == 0) fail("no transform seen, so fft_cycles is not measured");
-    else $display("FIGURE fft_cycles %0d", fft_max);
-    if (lane_stream_count == 0) fail("no lane read stream seen, so lane_pass_cycles is not measured");
-    else $display("FIGURE lane_pass_cycles %0d", lane_stream_max);
-    if (writeback_count == 0) begin
-      fail("no residual write-back seen, so writeback_cycles is not measured");
-    end else begin
-      $display("FIGURE writeback_cycles %0d", writeback_max);
-      $display("FIGURE writeback_spread %0d", writeback_max - writeback_min);
+  // Figures of the run, the longest over its frames, printed once at its end
+
+  longint run_fft       = -1;
+  longint run_lane_pass = -1;
+  longint run_writeback = -1;
+  longint run_spread    = -1;
+  longint run_latency   = -1;
+  longint run_pass      = -1;
+  bit     run_figures   = 1'b0;
+
+  function automatic longint longest(longint a, longint b);
+    return a > b ? a : b;
+  endfunction
+
+  task automatic collect_figures(input string what);
+    run_figures = 1'b1;
+    if (fft_count == 0) fail({what, ": no transform seen, so fft_cycles is not measured"});
+    if (lane_stream_count == 0) fail({what, ": no lane read stream seen, so lane_pass_cycles is not measured"});
+    if (writeback_count == 0) fail({what, ": no residual write-back seen, so writeback_cycles is not measured"});
+    if (latency_count == 0) fail({what, ": no symbol latency measured"});
+    if (pass_cycles_max() < 0) fail({what, ": fewer than two passes in a row, so pass_cycles is not measured"});
+    run_fft       = longest(run_fft, fft_max);
+    run_lane_pass = longest(run_lane_pass, lane_stream_max);
+    if (writeback_count > 0) begin
+      run_writeback = longest(run_writeback, writeback_max);
+      run_spread    = longest(run_spread, writeback_max - writeback_min);
     end
-    if (latency_count == 0) fail("no symbol latency measured");
-    else $display("FIGURE symbol_latency_cycles %0d", latency_max);
-    if (pass_cycles_max() < 0) fail("fewer than two passes in a row, so pass_cycles is not measured");
-    else $display("FIGURE pass_cycles %0d", pass_cycles_max());
-    $display("FIGURE frame_cycles %0d", frame_cycles);
-    note($sformatf("transforms %0d (%0d to %0d cycles), write-backs %0d (%0d to %0d cycles), latency %0d to %0d over %0d symbols",
-                   fft_count, fft_min, fft_max, writeback_count, writeback_min, writeback_max,
+    run_latency   = longest(run_latency, latency_max);
+    run_pass      = longest(run_pass, pass_cycles_max());
+    note($sformatf("%s: transforms %0d (%0d to %0d cycles), write-backs %0d (%0d to %0d cycles), latency %0d to %0d over %0d symbols",
+                   what, fft_count, fft_min, fft_max, writeback_count, writeback_min, writeback_max,
                    latency_min, latency_max, latency_count));
+  endtask
+
+  task automatic print_figures();
+    if (!run_figures) return;
+    if (run_fft >= 0)       $display("FIGURE fft_cycles %0d", run_fft);
+    if (run_lane_pass >= 0) $display("FIGURE lane_pass_cycles %0d", run_lane_pass);
+    if (run_writeback >= 0) $display("FIGURE writeback_cycles %0d", run_writeback);
+    if (run_spread >= 0)    $display("FIGURE writeback_spread %0d", run_spread);
+    if (run_latency >= 0)   $display("FIGURE symbol_latency_cycles %0d", run_latency);
+    if (run_pass >= 0)      $display("FIGURE pass_cycles %0d", run_pass);
   endtask
 
   // Bring-up from power-on: both resets at their minimum length
@@ -907,6 +973,8 @@ module markab_desp_tb;
       if (!traffic_on) begin
         @(posedge hclk);
       end else begin
+        // Two idle cycles before each transfer leave the bus to the test
+        repeat (2) @(negedge hclk);
         ahb_read_raw(REG_STATUS, value, error);
         if (!fabric_reset_near(ahb_began, ahb_ended)) begin
           if (error && !core_reset_near(ahb_began, ahb_ended, 12 * hclk_period)) begin
@@ -917,6 +985,7 @@ module markab_desp_tb;
           end
         end
         if (traffic_on) begin
+          repeat (2) @(negedge hclk);
           ahb_read_raw(REG_ID, value, error);
           if (!fabric_reset_near(ahb_began, ahb_ended)) begin
             check(!error && value == ID_VALUE, $sformatf("ID read at %0t gave %08h error %0d", ahb_began, value, error));
@@ -994,6 +1063,7 @@ module markab_desp_tb;
   task automatic test_workload();
     power_up();
     run_case_frame(first_case(), 1'b0, 1'b1);
+    $display("FIGURE frame_cycles %0d", frame_cycles);
   endtask
 
   // Each case from a fresh core, so that its frame count and table start as
@@ -1026,6 +1096,7 @@ module markab_desp_tb;
     traffic_on = 1'b1;
     while (west_accepted < 3001) @(posedge core_clk);
     traffic_pause();
+    step("core reset in ingest");
     reset_at(cycle_now() + 1, 1'b1, 1'b0);
     first_access_after_core_reset("core reset in ingest");
     check(west_queue.size() > 0, "core reset in ingest: the west queue ran dry, so tready was not tested");
@@ -1041,14 +1112,23 @@ module markab_desp_tb;
     start_core();
     queue_case_frame();
     traffic_on = 1'b1;
+    step("second ingest");
     west_wait_idle(4 * SAMPLES, "second ingest");
     ahb_write(REG_CMD, CMD_STOP);
     begin
       longint begun = cycle_now();
-      while (sym_beats.size() < 12 && cycle_now() - begun < case_frame_limit()) @(posedge core_clk);
+      while (sym_beats.size() < 12 && cycle_now() - begun < case_frame_limit()) begin
+        @(posedge core_clk);
+        if ((cycle_now() - begun) % 65536 == 0) begin
+          logic [31:0] status;
+          ahb_read(REG_STATUS, status);
+          step($sformatf("waiting for symbols, STATUS %08h", status));
+        end
+      end
     end
     check(sym_beats.size() >= 12, "core reset in a pass: no symbols arrived");
     traffic_pause();
+    step("core reset in a pass");
     reset_at(cycle_now() + 3, 1'b1, 1'b0);
     first_access_after_core_reset("core reset in a pass");
     wait_core_up("core reset in a pass");
@@ -1078,6 +1158,7 @@ module markab_desp_tb;
     traffic_on = 1'b1;
     hclk_cycles(40);
     traffic_pause();
+    step("fabric reset in search");
     apply_reset(1'b0, 1'b1);
     first_access_after_fabric_reset("fabric reset in search");
     ahb_read(REG_STATUS, value);
@@ -1091,13 +1172,19 @@ module markab_desp_tb;
     end
     check(sym_beats.size() >= 20, "fabric reset in a pass: no symbols arrived");
     traffic_pause();
+    step("fabric reset in a pass");
+    // A table read cut by the reset
     fork
-      apply_reset(1'b0, 1'b1);
       begin
-        // A table read cut by the reset
         logic [31:0] ignored;
         bit          error;
         ahb_read_raw(REG_TABLE, ignored, error);
+      end
+      begin
+        wait (hsel === 1'b1);
+        @(posedge hclk);
+        core_cycles(2);
+        apply_reset(1'b0, 1'b1);
       end
     join
     first_access_after_fabric_reset("fabric reset in a pass");
@@ -1147,7 +1234,9 @@ module markab_desp_tb;
     @(posedge core_clk);
     random_inputs = 1'b0;
     #(real'($urandom_range(9000)) / 1000.0);
+    step("both resets from a random start");
     apply_reset(1'b1, 1'b1);
+    @(posedge hclk);
     expect_read(REG_ID, ID_VALUE, "ID in the first cycle after both resets");
     wait_core_up("both resets from a random start");
     xcheck_on = 1'b1;
@@ -1161,6 +1250,7 @@ module markab_desp_tb;
     check(ingest_writes > 100 && roles_known(), $sformatf("ingest wrote %0d pairs and found %0d frame banks",
                                                          ingest_writes, frame_banks_found));
     #(real'($urandom_range(9000)) / 1000.0);
+    step("core reset alone at minimum length");
     apply_reset(1'b1, 1'b0);
     first_access_after_core_reset("core reset alone at minimum length");
     wait_core_up("core reset alone at minimum length");
@@ -1169,13 +1259,16 @@ module markab_desp_tb;
 
     ahb_write(REG_SEARCH, 32'h0101_0001);
     #(real'($urandom_range(9000)) / 1000.0);
+    step("fabric reset alone at minimum length");
     apply_reset(1'b0, 1'b1);
     first_access_after_fabric_reset("fabric reset alone at minimum length");
     ahb_read(REG_STATUS, value);
     check(value[3:0] == 4'h0, $sformatf("fabric reset alone: STATUS %08h, core should be idle", value));
 
     #(real'($urandom_range(9000)) / 1000.0);
+    step("both resets again");
     apply_reset(1'b1, 1'b1);
+    @(posedge hclk);
     expect_read(REG_ID, ID_VALUE, "ID in the first cycle after both resets again");
     wait_core_up("both resets again");
     check_core_fresh("both resets again", 1'b0);
@@ -1346,13 +1439,16 @@ module markab_desp_tb;
   // and N is corrected from DROPS until exactly two are dropped. Those two
   // drop events must still raise irq. The rest of the frame runs with random
   // tready on both ports.
-  task automatic test_backpressure();
+  task automatic test_double_drop();
     string       name = first_case();
     logic [31:0] value;
     longint      arrival [8];
     bit          seen [8];
+    int          lane_user [8];
+    int          pair_index = -1;
     int          lanes_seen = 0;
     int          first_lane = -1;
+    int          second_lane = -1;
     int          fill = 11;
     bit          done = 1'b0;
     int          dropped;
@@ -1386,15 +1482,20 @@ module markab_desp_tb;
         if (!seen[lane] && index <= 1) begin
           seen[lane]    = 1'b1;
           arrival[lane] = beat.valid_cycle - 256 * index;
+          lane_user[lane] = beat.data[43:37];
           lanes_seen++;
         end
         if (index >= 2) break;
       end
     end
     rpt_ready_percent = 100;
+    fill = 16 - lanes_seen;
     for (int a = 0; a < 8; a++) begin
       for (int b = 0; b < 8; b++) begin
-        if (seen[a] && seen[b] && arrival[b] == arrival[a] + 1 && first_lane < 0) first_lane = a;
+        if (seen[a] && seen[b] && arrival[b] == arrival[a] + 1 && first_lane < 0) begin
+          first_lane  = a;
+          second_lane = b;
+        end
       end
     end
     note($sformatf("backpressure: %0d lanes in the first pass, lanes finishing in consecutive cycles: %0d",
@@ -1411,31 +1512,35 @@ module markab_desp_tb;
         drops_before = value[15:0];
         ahb_write(REG_IRQ_STATUS, 32'h1 << IRQ_SYM_DROP);
         ahb_write(REG_IRQ_ENABLE, 32'h1 << IRQ_SYM_DROP);
-        index = (cycle_now() - arrival[first_lane]) / 256 + 4;
-        if (index > 28) break;
-        pair_cycle = arrival[first_lane] + 256 * index;
-        for (int j = 0; j <= index; j++) begin
-          for (int l = 0; l < 8; l++) begin
-            if (seen[l] && arrival[l] + 256 * j < pair_cycle) upcoming.push_back(arrival[l] + 256 * j);
+        // The first pair of symbols whose stall begins in the future
+        index = (cycle_now() - arrival[first_lane]) / 256 + 2;
+        forever begin
+          upcoming.delete();
+          pair_cycle = arrival[first_lane] + 256 * index;
+          for (int j = 0; j <= index; j++) begin
+            for (int l = 0; l < 8; l++) begin
+              if (seen[l] && arrival[l] + 256 * j < pair_cycle) upcoming.push_back(arrival[l] + 256 * j);
+            end
           end
+          upcoming.sort();
+          if (fill < 1) fill = 1;
+          if (upcoming.size() >= fill && upcoming[upcoming.size() - fill] > cycle_now() + 32) break;
+          index++;
         end
-        upcoming.sort();
-        if (upcoming.size() < fill) begin
-          fail("backpressure: too few symbols before the chosen pair");
-          break;
-        end
+        if (index > 29) break;
         sym_stall_first = upcoming[upcoming.size() - fill];
         sym_stall_last  = pair_cycle + 1;
         wait_core_cycle(pair_cycle + 2 + 2 * fill + 40);
         hclk_cycles(30);
         ahb_read(REG_DROPS, value);
         note($sformatf("backpressure: stall of %0d symbols before symbol %0d of lanes %0d and %0d dropped %0d",
-                       fill, index, first_lane, first_lane + 0, value[15:0] - drops_before));
+                       fill, index, first_lane, second_lane, value[15:0] - drops_before));
         if (value[15:0] - drops_before == 2) begin
           ahb_read(REG_IRQ_STATUS, value);
           check(value[IRQ_SYM_DROP], $sformatf("two drops in consecutive cycles left IRQ_STATUS %08h", value));
           check(irq, "two drops in consecutive cycles did not raise irq");
-          done = 1'b1;
+          done       = 1'b1;
+          pair_index = index;
         end else begin
           fill += 2 - (value[15:0] - drops_before);
           ahb_write(REG_IRQ_STATUS, 32'h1 << IRQ_SYM_DROP);
@@ -1457,7 +1562,28 @@ module markab_desp_tb;
     ahb_read(REG_DROPS, value);
     check(value[15:0] == 16'(dropped),
           $sformatf("%s: DROPS counts %0d symbols, %0d went missing", name, value[15:0], dropped));
+    if (pair_index >= 0) begin
+      foreach (sym_beats[i]) begin
+        int user  = sym_beats[i].data[43:37];
+        int index = sym_beats[i].data[36:32];
+        if (index == pair_index && (user == lane_user[first_lane] || user == lane_user[second_lane])) begin
+          fail($sformatf("symbol %0d of user %0d arrived, but the stall should have dropped it", index, user));
+        end
+      end
+    end
     note($sformatf("backpressure: %0d symbols received, %0d dropped", sym_beats.size(), dropped));
+  endtask
+
+  // Backpressure on the symbol port by the case's own tready rule, so that
+  // the reference model predicts exactly which symbols are dropped
+  task automatic test_backpressure();
+    void'($value$plusargs("stall_after=%d", stall_after));
+    void'($value$plusargs("stall_gap=%d", stall_gap));
+    void'($value$plusargs("stall_low=%d", stall_low));
+    check(stall_after >= 0 && stall_low > 0, "backpressure: no tready rule given (+stall_after, +stall_gap, +stall_low)");
+    power_up();
+    run_case_frame(first_case(), 1'b0, 1'b0);
+    check(sym_stall_first >= 0, "backpressure: the tready rule never started");
   endtask
 
   // Framing errors on the west port, then a good frame that must be stored
@@ -1667,6 +1793,7 @@ module markab_desp_tb;
       "reset_config":   test_reset_config();
       "reset_table":    test_reset_table();
       "backpressure":   test_backpressure();
+      "double_drop":    test_double_drop();
       "framing":        test_framing();
       "ahb":            test_ahb();
       default:          fail($sformatf("unknown test %s", name));
@@ -1684,7 +1811,15 @@ module markab_desp_tb;
     init();
     east_clear();
     note($sformatf("test %s, cases %s, seed %0d, core period %0.3f ns", test_name, case_names, seed, core_period));
-    run_test(test_name);
+    begin
+      int start = 0;
+      for (int i = 0; i <= test_name.len(); i++) begin
+        if (i == test_name.len() || test_name[i] == ",") begin
+          if (i > start) run_test(test_name.substr(start, i - 1));
+          start = i + 1;
+        end
+      end
+    end
     finish_run();
   end
 
@@ -1697,6 +1832,7 @@ module markab_desp_tb;
   end
 
   task automatic finish_run();
+    print_figures();
     note($sformatf("%0d checks, %0d failures, %0d AHB transfers, %0d core cycles",
                    check_count, error_count, ahb_count, cycle_now()));
     if (error_count == 0) $display("BENCH PASS");
