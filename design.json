@@ -17,11 +17,25 @@
   "more_resets": [{"port": "hresetn", "active": "low", "sync": false}],
   "bench": {
     "top": "markab_desp_tb",
-    "files": ["tb/markab_desp_tb.sv"],
+    "files": ["tb/markab_desp_tb_pkg.sv", "tb/markab_desp_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
-    "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "seconds": 30,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload +case=workload",
+      "+test=cases +case=hypothesis_replace,alternating_data,late_tap",
+      "+test=cases +case=wrap_frequency,wrap_loop_error,half_chip,slow_carrier",
+      "+test=core_reset +case=wrap_loop_error",
+      "+test=fabric_reset +case=wrap_loop_error",
+      "+test=reset_min +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=reset_command,reset_table",
+      "+test=reset_config +case=workload",
+      "+test=backpressure +case=tready_backpressure +stall_after=134 +stall_gap=121 +stall_low=1200",
+      "+test=double_drop +case=phase_edges",
+      "+test=framing",
+      "+test=ahb +case=wrap_loop_error"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/top.py",
