@@ -304,10 +304,12 @@ def plan(args):
 
     # Unit regions: the ingest strip at the s_axis pins, the user table's
     # logic around the table, and the AHB slave, registers and crossings at
-    # the middle of the north edge. The output strip has none: the placer
-    # keeps cells of no group out of a region, and with one there the output
-    # unit's repair buffers landed west of the lane column, whose channels
-    # then overflowed in a first global route.
+    # the middle of the north edge. The placer keeps cells of no group out of
+    # a region, so a region starts halfway across the channel that it shares
+    # with a bank's port edge, to leave that bank's registers room next to
+    # its pins. The output strip has none: with one there, the output unit's
+    # repair buffers landed west of the lane column, whose channels then
+    # overflowed in a first global route.
     core_y1 = core_y0 + core_height
     middle_x = core_x0 + core_width / 2
     middle_y = core_y0 + core_height / 2
@@ -316,8 +318,8 @@ def plan(args):
     below_table = max(slot["y"] for slot in slots if slot["role"] == "fft_acc") + big["height"]
     regions = {
         "ingest_strip": [core_x0, middle_y - 250, x_fft_a - HALO, middle_y + 250],
-        "user_table": [x_fft_b, below_table + HALO, x_fft_b + big["width"], core_y1],
-        "fabric": [middle_x - 500, top_frame + HALO, middle_x + 500, core_y1],
+        "user_table": [x_fft_b, (below_table + table["y"]) / 2, x_fft_b + big["width"], core_y1],
+        "fabric": [middle_x - 500, (top_frame + core_y1) / 2, middle_x + 500, core_y1],
     }
     regions = {name: [dbu(v) for v in box] for name, box in regions.items()}
 

@@ -213,25 +213,33 @@ place-top: $(TOP_BUILD)/reports/place_timing.rpt views-lane
 $(LANE_BUILD)/scan/chains.json: $(LANE_RESULTS)/3_place.odb
 
 # Placed timing
-# Paths of the top: bank read registers to the read crossbar, the crossbar
-# into the lanes, the lanes back to the write crossbar, and the butterfly.
+# Paths of the top: SRAM read data into their capture registers, bank read
+# registers to the read crossbar, the crossbar into the lanes, the lanes
+# back to the write crossbar, and the butterfly.
 LANE_REPORT_PATHS := inputs -from {smp_*} outputs -to {res_*}
 TOP_REPORT_PATHS  := \
+  sram_read -through {*u_macro/dout1*} \
   crossbar_to_lane -to {u_lane*/smp_*} \
   lane_to_crossbar -through {u_lane*/res_*} \
   bank_to_crossbar -through {u_frame*rd_data*/Q} \
   butterfly -to {u_fft/u_butterfly/*/D}
 
-$(LANE_BUILD)/reports/place_timing.rpt: $(LANE_RESULTS)/3_place.odb flow/report_place.tcl
+$(LANE_BUILD)/reports/timing.sha: $(LANE_RESULTS)/3_place.odb FORCE
+	$(call stamp,$(LANE_RESULTS)/3_place.odb flow/report_place.tcl,$(LANE_REPORT_PATHS))
+
+$(TOP_BUILD)/reports/timing.sha: $(TOP_RESULTS)/3_place.odb $(LANE_VIEWS)/desp_lane_fast.lib FORCE
+	$(call stamp,$(TOP_RESULTS)/3_place.odb $(LANE_VIEWS)/desp_lane_slow.lib $(LANE_VIEWS)/desp_lane_fast.lib flow/report_place.tcl,$(TOP_REPORT_PATHS))
+
+$(LANE_BUILD)/reports/place_timing.rpt: $(LANE_BUILD)/reports/timing.sha
 	mkdir -p $(dir $@)
-	REPORT_DB=$< REPORT_SDC=$(LANE_RESULTS)/3_place.sdc CORNERS='slow fast' \
+	REPORT_DB=$(LANE_RESULTS)/3_place.odb REPORT_SDC=$(LANE_RESULTS)/3_place.sdc CORNERS='slow fast' \
 	SLOW_LIB_FILES='$(FLOW_SLOW_LIB)' FAST_LIB_FILES='$(FLOW_FAST_LIB)' \
 	REPORT_PATHS='$(LANE_REPORT_PATHS)' REPORT_FUNC_ZERO='scan_en test_mode' FLOW_PLATFORM_DIR=$(FLOW_PLATFORM_DIR) \
 	$(call layout-script,flow/report_place.tcl,$@,$(FLOW_THREADS))
 
-$(TOP_BUILD)/reports/place_timing.rpt: $(TOP_RESULTS)/3_place.odb flow/report_place.tcl
+$(TOP_BUILD)/reports/place_timing.rpt: $(TOP_BUILD)/reports/timing.sha
 	mkdir -p $(dir $@)
-	REPORT_DB=$< REPORT_SDC=$(TOP_RESULTS)/3_place.sdc CORNERS='slow fast' \
+	REPORT_DB=$(TOP_RESULTS)/3_place.odb REPORT_SDC=$(TOP_RESULTS)/3_place.sdc CORNERS='slow fast' \
 	SLOW_LIB_FILES='$(FLOW_SLOW_LIB) $(FLOW_SRAM_SLOW_LIBS) $(LANE_VIEWS)/desp_lane_slow.lib' \
 	FAST_LIB_FILES='$(FLOW_FAST_LIB) $(FLOW_SRAM_FAST_LIBS) $(LANE_VIEWS)/desp_lane_fast.lib' \
 	REPORT_PATHS='$(TOP_REPORT_PATHS)' REPORT_FUNC_ZERO='scan_en test_mode' FLOW_PLATFORM_DIR=$(FLOW_PLATFORM_DIR) \
