@@ -117,12 +117,14 @@ def level_stats(netlist, top, lef, exclude):
     modules = read_netlist(netlist)
     if top not in modules:
         sys.exit(f"floorplan: module {top} not in {netlist}")
-    stats = {"cells": 0, "area_um2": 0.0, "scan_area_um2": 0.0, "flops": 0, "units": {}, "macros": {}}
+    stats = {"cells": 0, "area_um2": 0.0, "scan_area_um2": 0.0, "flops": 0, "units": {}, "macros": {},
+             "excluded": {}}
 
     def walk(module, prefix):
         for master, name in modules[module]:
             path = prefix + name
             if master in exclude:
+                stats["excluded"][master] = stats["excluded"].get(master, 0) + 1
                 continue
             if master in modules:
                 walk(master, path + ".")
@@ -238,6 +240,9 @@ def plan(args):
     top = json.loads(Path(args.top_stats).read_text())
     lane = json.loads(Path(args.lane_stats).read_text())
     lanes = args.lanes
+    placed_lanes = top.get("excluded", {}).get(LANE_MODULE)
+    if placed_lanes != lanes:
+        sys.exit(f"floorplan: LANES is {lanes}, but the top's netlist has {placed_lanes} {LANE_MODULE} instances")
     big = lef[args.bank_macro]
     small = lef[args.table_macro]
     sram_area = 14 * big["width"] * big["height"] + small["width"] * small["height"]
