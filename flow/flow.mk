@@ -4,7 +4,8 @@
 FLOW_THREADS ?= 6
 FLOW_PYTHON  ?= python3
 PICTURE_EXE  ?= openroad
-PICTURE_WIDTH ?= 4000
+LANE_PICTURE_WIDTH ?= 2000
+TOP_PICTURE_WIDTH  ?= 4000
 
 .PHONY: sources-head synth-lane synth-top floorplan-lane floorplan-top place-lane place-top \
         views-lane grid-reports pictures supply-feeds check-floorplan flow
@@ -275,13 +276,13 @@ $(TOP_BUILD)/def/%.def: $(TOP_RESULTS)/%.odb
 $(LANE_BUILD)/pictures/desp_lane_%.png: $(LANE_BUILD)/def/%.def flow/picture.tcl
 	mkdir -p $(dir $@)
 	QT_QPA_PLATFORM=offscreen FLOW_TECH_LEF=$(FLOW_TECH_LEF) FLOW_SC_LEF=$(FLOW_SC_LEF) \
-	PICTURE_WIDTH=$(PICTURE_WIDTH) PICTURE_LEFS= PICTURE_DEF=$< PICTURE_PNG=$@ \
+	PICTURE_WIDTH=$(LANE_PICTURE_WIDTH) PICTURE_LEFS= PICTURE_DEF=$< PICTURE_PNG=$@ \
 	$(PICTURE_EXE) -no_init -exit flow/picture.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
 
 $(TOP_BUILD)/pictures/markab_desp_%.png: $(TOP_BUILD)/def/%.def flow/picture.tcl
 	mkdir -p $(dir $@)
 	QT_QPA_PLATFORM=offscreen FLOW_TECH_LEF=$(FLOW_TECH_LEF) FLOW_SC_LEF=$(FLOW_SC_LEF) \
-	PICTURE_WIDTH=$(PICTURE_WIDTH) PICTURE_LEFS='$(FLOW_SRAM_LEFS) $(LANE_VIEWS)/desp_lane.lef' PICTURE_DEF=$< PICTURE_PNG=$@ \
+	PICTURE_WIDTH=$(TOP_PICTURE_WIDTH) PICTURE_LEFS='$(FLOW_SRAM_LEFS) $(LANE_VIEWS)/desp_lane.lef' PICTURE_DEF=$< PICTURE_PNG=$@ \
 	$(PICTURE_EXE) -no_init -exit flow/picture.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
 
 pictures: $(LANE_BUILD)/pictures/desp_lane_2_floorplan.png $(LANE_BUILD)/pictures/desp_lane_3_place.png \
