@@ -47,8 +47,11 @@ at their seeds. Chip bit 0 stands for +1 and bit 1 for -1.
 
 A generator that must start at chip ``k`` takes the states ``M^(k mod 8191)``
 applied to the seeds, where ``M`` is the one-step matrix over GF(2). The RTL
-computes this by square-and-multiply with the constant matrices
-``M^(2^i)``, one bit of ``k`` per cycle (13 cycles).
+computes this by left-to-right square-and-multiply, one bit of ``k`` per cycle
+(13 cycles): each cycle squares the state's matrix power with a constant
+squaring map and, when the bit is 1, steps once by ``M``. This needs one
+constant map instead of thirteen constant matrices, about a third of the
+cells.
 
 Frame processing
 ================
@@ -182,8 +185,9 @@ order out. In stage ``t`` the span is ``h = 1 << t``; butterfly ``j`` takes ``i
     u = roundn(b * W, 15)                             (17 bits)
     A = sat16(round1(a + u))   B = sat16(round1(a - u))
 
-Each transform therefore divides by 1,024. It takes 10 x (512 + 8) = 5,200
-cycles, against the limit of 5,400 from the first read of stage 0 to the last
+Each transform therefore divides by 1,024. The pipeline drains for 6 cycles
+after each stage, so a transform takes 10 x (512 + 6) = 5,180 cycles, against
+the limit of 5,400 from the first read of stage 0 to the last
 write of stage 9 (testbench figure ``fft_cycles``).
 
 Search
@@ -208,8 +212,8 @@ For each code segment ``i`` (0 to ``segments - 1``) and each lag block ``b``
 
 Applying the hypothesis to the code spectrum's index moves the correlation
 output only by a phase per lag, which the magnitude removes. A segment takes
-about 512 + 5,200 + 2 x (512 + 5,200 + 1,024 + 5,200 + 512) = 30,608 cycles,
-so a hypothesis with 32 segments takes about 9.3 ms at 105 MHz.
+30,564 cycles in the RTL (the plan's first estimate was 30,608), so a
+hypothesis with 32 segments takes about 9.3 ms at 105 MHz.
 
 Hypotheses are ``hyp_first + n`` bins for ``n`` from 0 to ``hyp_count - 1``.
 One bin is 1/1,024 cycle per chip, or 90 degrees per symbol.
