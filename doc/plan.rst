@@ -212,7 +212,7 @@ For each code segment ``i`` (0 to ``segments - 1``) and each lag block ``b``
 
 Applying the hypothesis to the code spectrum's index moves the correlation
 output only by a phase per lag, which the magnitude removes. A segment takes
-30,564 cycles in the RTL (the plan's first estimate was 30,608), so a
+30,564 cycles, so a
 hypothesis with 32 segments takes about 9.3 ms at 105 MHz.
 
 Hypotheses are ``hyp_first + n`` bins for ``n`` from 0 to ``hyp_count - 1``.
