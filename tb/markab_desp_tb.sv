@@ -856,6 +856,7 @@ module markab_desp_tb;
     longint      begun;
     longint      limit;
     int          dropped;
+    frame_cycles = 0;
     load_case(name);
     if (case_loaded == "") return;
     limit = case_frame_limit();
@@ -1063,7 +1064,7 @@ module markab_desp_tb;
   task automatic test_workload();
     power_up();
     run_case_frame(first_case(), 1'b0, 1'b1);
-    $display("FIGURE frame_cycles %0d", frame_cycles);
+    if (frame_cycles > 0) $display("FIGURE frame_cycles %0d", frame_cycles);
   endtask
 
   // Each case from a fresh core, so that its frame count and table start as
@@ -1084,7 +1085,8 @@ module markab_desp_tb;
   // Core reset alone in mid-ingest and in mid-pass, with AHB traffic, then a
   // whole frame that must match the reference again
   task automatic test_core_reset();
-    string name = first_case();
+    string  name = first_case();
+    longint accepted_before;
     load_case(name);
     if (case_loaded == "") return;
     power_up();
@@ -1094,7 +1096,8 @@ module markab_desp_tb;
     start_core();
     queue_case_frame();
     traffic_on = 1'b1;
-    while (west_accepted < 3001) @(posedge core_clk);
+    accepted_before = west_accepted;
+    while (west_accepted - accepted_before < 3001) @(posedge core_clk);
     traffic_pause();
     step("core reset in ingest");
     reset_at(cycle_now() + 1, 1'b1, 1'b0);
@@ -1215,6 +1218,12 @@ module markab_desp_tb;
     logic [31:0] value;
     bit          error;
     int          random_cycles = 150 + $urandom_range(350);
+    longint      accepted_before;
+    // Nothing is judged until the resets below have acted
+    checks_on  = 1'b0;
+    xcheck_on  = 1'b0;
+    west_quiet = 1'b0;
+    east_quiet = 1'b0;
     core_rst_n = 1'b1;
     hresetn    = 1'b1;
     random_inputs = 1'b1;
@@ -1245,8 +1254,9 @@ module markab_desp_tb;
 
     init();
     start_core();
+    accepted_before = west_accepted;
     for (int n = 0; n < 600; n++) west_push(16'($urandom), 1'b0, n);
-    while (west_accepted < 400) @(posedge core_clk);
+    while (west_accepted - accepted_before < 400) @(posedge core_clk);
     check(ingest_writes > 100 && roles_known(), $sformatf("ingest wrote %0d pairs and found %0d frame banks",
                                                          ingest_writes, frame_banks_found));
     #(real'($urandom_range(9000)) / 1000.0);
