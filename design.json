@@ -20,7 +20,7 @@
     "files": ["tb/markab_desp_tb_pkg.sv", "tb/markab_desp_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
-    "seconds": 30,
+    "seconds": 20,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload +case=workload",
@@ -33,7 +33,7 @@
       "+test=reset_config +case=workload",
       "+test=backpressure +case=tready_backpressure +stall_after=134 +stall_gap=121 +stall_low=1200",
       "+test=double_drop +case=phase_edges",
-      "+test=framing",
+      "+test=framing,reset_min +seed=5",
       "+test=ahb +case=wrap_loop_error"
     ]
   },
