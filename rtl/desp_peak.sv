@@ -78,6 +78,7 @@ module desp_peak (
     R_READ0,
     R_READ1,
     R_WAIT0,
+    R_WAIT1,
     R_WAIT,
     R_CAPTURE,
     R_SEND,
@@ -134,10 +135,11 @@ module desp_peak (
 
   // Table lookup
   logic [7:0]  lookup_issue;
-  logic [2:0]  lookup_valid;
+  logic [3:0]  lookup_valid;
   logic [6:0]  lookup_index_1;
   logic [6:0]  lookup_index_2;
   logic [6:0]  lookup_index_3;
+  logic [6:0]  lookup_index_4;
   logic [10:0] phase_low;
   logic [10:0] phase_high;
   logic [1:0]  entry_state;
@@ -161,6 +163,9 @@ module desp_peak (
 
   logic        detect_rd_en;
   logic [7:0]  detect_addr;
+  logic        detect_wr_en;
+  logic [31:0] detect_wdata;
+  logic        detect_fresh;
   logic        report_rd_en;
   logic [7:0]  report_addr;
 
@@ -227,10 +232,11 @@ module desp_peak (
       phase_low      <= 11'd0;
       phase_high     <= 11'd0;
       lookup_issue   <= 8'd0;
-      lookup_valid   <= 3'b000;
+      lookup_valid   <= 4'b0000;
       lookup_index_1 <= 7'd0;
       lookup_index_2 <= 7'd0;
       lookup_index_3 <= 7'd0;
+      lookup_index_4 <= 7'd0;
       match_found    <= 1'b0;
       match_index    <= 7'd0;
       match_replace  <= 1'b0;
@@ -275,10 +281,11 @@ module desp_peak (
       end
 
       // Lookup read pipeline
-      lookup_valid   <= {lookup_valid[1:0], detect_rd_en & (detect_state == D_LOOKUP)};
+      lookup_valid   <= {lookup_valid[2:0], detect_rd_en & (detect_state == D_LOOKUP)};
       lookup_index_1 <= detect_addr[7:1];
       lookup_index_2 <= lookup_index_1;
       lookup_index_3 <= lookup_index_2;
+      lookup_index_4 <= lookup_index_3;
 
       case (detect_state)
         D_IDLE: begin
@@ -410,22 +417,22 @@ module desp_peak (
         end
 
         D_LOOKUP: begin
-          // Reads go out one per cycle and are judged three cycles later
+          // Reads go out one per cycle and are judged four cycles later
           if (lookup_issue != 8'd128) begin
             lookup_issue <= lookup_issue + 8'd1;
           end
-          if (lookup_valid[2] && !match_found) begin
+          if (lookup_valid[3] && !match_found) begin
             if (entry_state != STATE_FREE && entry_near) begin
               match_found   <= 1'b1;
-              match_index   <= lookup_index_3;
-              match_replace <= fresh[lookup_index_3] & (entry_state == STATE_DETECTED) & (entry_amp < peak_amp);
+              match_index   <= lookup_index_4;
+              match_replace <= fresh[lookup_index_4] & (entry_state == STATE_DETECTED) & (entry_amp < peak_amp);
               detect_state  <= D_LOOKUP_DRAIN;
             end else begin
               if (entry_state == STATE_FREE && !free_found) begin
                 free_found <= 1'b1;
-                free_index <= lookup_index_3;
+                free_index <= lookup_index_4;
               end
-              if (lookup_index_3 == 7'd127) begin
+              if (lookup_index_4 == 7'd127) begin
                 detect_state <= D_LOOKUP_DRAIN;
               end
             end
@@ -434,7 +441,7 @@ module desp_peak (
 
         D_LOOKUP_DRAIN: begin
           // Reads still in flight are ignored
-          if (lookup_valid == 3'b000) begin
+          if (lookup_valid == 4'b0000) begin
             detect_state <= D_UPDATE;
           end
         end
@@ -487,24 +494,24 @@ module desp_peak (
   always_comb begin
     detect_rd_en = 1'b0;
     detect_addr  = 8'd0;
-    tbl_wr_en    = 1'b0;
-    tbl_wdata    = 32'd0;
-    tbl_fresh    = 1'b0;
+    detect_wr_en = 1'b0;
+    detect_wdata = 32'd0;
+    detect_fresh = 1'b0;
     case (detect_state)
       D_LOOKUP: begin
         detect_rd_en = (lookup_issue != 8'd128) & ~match_found;
         detect_addr  = {lookup_issue[6:0], 1'b0};
       end
       D_WRITE0: begin
-        tbl_wr_en   = 1'b1;
-        detect_addr = {target_index, 1'b0};
-        tbl_wdata   = {peak_amp, 2'b00, STATE_DETECTED, 2'b00, peak_phase};
-        tbl_fresh   = 1'b1;
+        detect_wr_en = 1'b1;
+        detect_addr  = {target_index, 1'b0};
+        detect_wdata = {peak_amp, 2'b00, STATE_DETECTED, 2'b00, peak_phase};
+        detect_fresh = 1'b1;
       end
       D_WRITE1: begin
-        tbl_wr_en   = 1'b1;
-        detect_addr = {target_index, 1'b1};
-        tbl_wdata   = {hyp, hyp_freq};
+        detect_wr_en = 1'b1;
+        detect_addr  = {target_index, 1'b1};
+        detect_wdata = {hyp, hyp_freq};
       end
       default: begin
       end
@@ -569,6 +576,10 @@ module desp_peak (
         end
 
         R_WAIT0: begin
+          report_state <= R_WAIT1;
+        end
+
+        R_WAIT1: begin
           report_state <= R_WAIT;
         end
 
@@ -609,7 +620,25 @@ module desp_peak (
   assign report_rd_en = (report_state == R_READ0) | (report_state == R_READ1);
   assign report_addr  = {report_user, report_state == R_READ1};
 
-  assign tbl_rd_en = detect_rd_en | report_rd_en;
-  assign tbl_addr  = report_rd_en ? report_addr : detect_addr;
+  // Table port
+  // The requests leave from registers, because the table sits at the far
+  // end of the die from most of the engine. Read data come four cycles after
+  // a request is formed here.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tbl_rd_en <= 1'b0;
+      tbl_wr_en <= 1'b0;
+      tbl_fresh <= 1'b0;
+    end else begin
+      tbl_rd_en <= detect_rd_en | report_rd_en;
+      tbl_wr_en <= detect_wr_en;
+      tbl_fresh <= detect_fresh;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    tbl_addr  <= report_rd_en ? report_addr : detect_addr;
+    tbl_wdata <= detect_wdata;
+  end
 
 endmodule

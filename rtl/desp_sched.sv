@@ -70,6 +70,7 @@ module desp_sched #(
     PL_READ0,
     PL_READ1,
     PL_WAIT0,
+    PL_WAIT1,
     PL_WAIT,
     PL_CAPTURE,
     PL_PLACE,
@@ -151,6 +152,12 @@ module desp_sched #(
   logic [LANE_BITS-1:0] lane_pick;
   logic [LANE_BITS-1:0] stat_lane;
   logic [LANE_BITS-1:0] cancel_lane;
+
+  logic             port_rd_en;
+  logic             port_wr_en;
+  logic [7:0]       port_addr;
+  logic [3:0]       port_mask;
+  logic [31:0]      port_wdata;
 
   // Lowest pending lanes
   always_comb begin
@@ -456,6 +463,10 @@ module desp_sched #(
         end
 
         PL_WAIT0: begin
+          plan_state <= PL_WAIT1;
+        end
+
+        PL_WAIT1: begin
           plan_state <= PL_WAIT;
         end
 
@@ -543,49 +554,67 @@ module desp_sched #(
   end
 
   // Table port
+  // The requests leave from registers, because the table sits at the far
+  // end of the die. Read data come four cycles after a request is formed here.
   always_comb begin
-    tbl_rd_en = 1'b0;
-    tbl_wr_en = 1'b0;
-    tbl_addr  = 8'd0;
-    tbl_mask  = 4'b1111;
-    tbl_wdata = 32'd0;
+    port_rd_en = 1'b0;
+    port_wr_en = 1'b0;
+    port_addr  = 8'd0;
+    port_mask  = 4'b1111;
+    port_wdata = 32'd0;
     case (plan_state)
       PL_READ0: begin
-        tbl_rd_en = 1'b1;
-        tbl_addr  = {plan_user, 1'b0};
+        port_rd_en = 1'b1;
+        port_addr  = {plan_user, 1'b0};
       end
       PL_READ1: begin
-        tbl_rd_en = 1'b1;
-        tbl_addr  = {plan_user, 1'b1};
+        port_rd_en = 1'b1;
+        port_addr  = {plan_user, 1'b1};
       end
       default: begin
       end
     endcase
     case (write_state)
       W_WORD0: begin
-        tbl_wr_en = 1'b1;
+        port_wr_en = 1'b1;
         if (stat_write) begin
-          tbl_addr  = {desp_user[write_pick], 1'b0};
-          tbl_wdata = {result_amp[write_pick], 2'b00, STATE_DESPREAD, 1'b0,
+          port_addr  = {desp_user[write_pick], 1'b0};
+          port_wdata = {result_amp[write_pick], 2'b00, STATE_DESPREAD, 1'b0,
                        desp_lock[write_pick], desp_phase[write_pick]};
         end else begin
           // Only the byte that holds the state is written
-          tbl_addr  = {cancel_user[write_pick], 1'b0};
-          tbl_mask  = 4'b0010;
-          tbl_wdata = {16'd0, 2'b00, STATE_CANCELLED, 1'b0,
+          port_addr  = {cancel_user[write_pick], 1'b0};
+          port_mask  = 4'b0010;
+          port_wdata = {16'd0, 2'b00, STATE_CANCELLED, 1'b0,
                        cancel_lock[write_pick], cancel_phase[write_pick]};
         end
       end
       W_WORD1: begin
-        tbl_wr_en = 1'b1;
-        tbl_addr  = {desp_user[write_pick], 1'b1};
+        port_wr_en = 1'b1;
+        port_addr  = {desp_user[write_pick], 1'b1};
         // The hypothesis byte stays as detect wrote it
-        tbl_mask  = 4'b0111;
-        tbl_wdata = {8'd0, result_freq[write_pick]};
+        port_mask  = 4'b0111;
+        port_wdata = {8'd0, result_freq[write_pick]};
       end
       default: begin
       end
     endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tbl_rd_en <= 1'b0;
+      tbl_wr_en <= 1'b0;
+    end else begin
+      tbl_rd_en <= port_rd_en;
+      tbl_wr_en <= port_wr_en;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    tbl_addr  <= port_addr;
+    tbl_mask  <= port_mask;
+    tbl_wdata <= port_wdata;
   end
 
   // Outputs to lanes, frame and output units
