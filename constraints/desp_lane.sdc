@@ -1,4 +1,4 @@
-# Despread lane, functional timing (scan_en and test_mode left free for the flow)
+# Despread lane, functional mode
 
 source /opt/signoff/sdc.tcl
 
@@ -6,6 +6,19 @@ source /opt/signoff/sdc.tcl
 create_clock -name core_clk -period 9.52 [get_ports core_clk]
 set_clock_uncertainty -setup 0.285 [get_clocks core_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks core_clk]
+
+# Mode
+# Functional mode holds the scan enable and test mode low. The scan input's
+# own setup and hold checks stay on, so chain hold paths are repaired too.
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+
+# On-chip variation, 5% early and late on cells and nets
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# Slew limit
+set_max_transition 1.5 [current_design]
 
 # Drivers and loads
 set_driving_cell -lib_cell sky130_fd_sc_hd__clkbuf_4 [get_ports core_clk]

@@ -8,8 +8,16 @@ set_clock_uncertainty -setup 0.6 [get_clocks core_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks core_clk]
 
 # Mode
+# Scan shift holds the scan enable and test mode high.
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
+
+# On-chip variation, 5% early and late on cells and nets
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# Slew limit
+set_max_transition 1.5 [current_design]
 
 # Drivers and loads
 set_driving_cell -lib_cell sky130_fd_sc_hd__clkbuf_4 [get_ports core_clk]

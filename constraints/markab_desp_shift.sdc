@@ -9,6 +9,7 @@ set_clock_uncertainty -setup 0.6 [get_clocks {core_clk hclk}]
 set_clock_uncertainty -hold 0.05 [get_clocks {core_clk hclk}]
 
 # Mode
+# Scan shift holds the scan enable and test mode high.
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 
@@ -19,6 +20,20 @@ set_max_delay 9.52 -ignore_clock_latency -from [get_clocks core_clk] -to [get_cl
 set_max_delay 9.52 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks core_clk]
+
+# On-chip variation, 5% early and late on cells and nets
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# The SRAMs have a typical view only, which stands for every corner, so
+# their own delays get 10% each way.
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */sky130_sram_*]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */sky130_sram_*]
+
+# Slew limit
+# The SRAM views ask 0.04 ns at their address and mask pins, which no cell
+# can drive. We hold every pin, those included, to the cells' own 1.5 ns.
+set_max_transition 1.5 [current_design]
 
 # Drivers and loads
 set_driving_cell -lib_cell sky130_fd_sc_hd__clkbuf_4 [get_ports {core_clk hclk}]

@@ -450,7 +450,9 @@ Modes are ``func`` (scan_en = 0, test_mode = 0) and ``shift`` (scan_en = 1,
 test_mode = 1). Every flip-flop has a synchronous reset or none.
 
 Each reset input is brought into its own domain by a two-stage
-``sync_reset``, and into the other domain by another one. A crossing's
+``sync_reset``. The other domain takes its copy from that synchronized reset
+through a second two-stage ``sync_reset``, so a raw reset pin meets one
+synchronizer only. A crossing's
 receiver ignores events while either reset it sees is active and for two
 cycles after (the synchronizer depth), while its last-seen registers follow
 the synchronizer outputs.
@@ -460,8 +462,8 @@ Minimum reset length
 
 A reset must reach both domains and every gated register:
 
-* the other domain's two-stage synchronizer needs up to 3 of its cycles to
-  see the reset (60 ns at hclk);
+* the reset reaches the other domain through both synchronizers, 2 cycles of
+  its own clock and up to 3 of the other (about 80 ns for either reset);
 * a clock gate opens one cycle after the reset reaches it, and its registers
   reset on the next edge (2 core cycles);
 * a handshake in flight is abandoned only once both sides have seen the reset.

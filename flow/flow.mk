@@ -142,14 +142,14 @@ $(TOP_BUILD)/floorplan/floorplan.json: $(TOP_BUILD)/floorplan/inputs.sha
 
 # Lane floorplan and placement
 $(LANE_BUILD)/floorplan.sha: $(LANE_BUILD)/synth/desp_lane.v $(TOP_BUILD)/floorplan/floorplan.json FORCE
-	$(call stamp,$(LANE_BUILD)/synth/desp_lane.v $(LANE_SDC) flow/derate.sdc $(LANE_BUILD)/floorplan/floorplan.mk \
+	$(call stamp,$(LANE_BUILD)/synth/desp_lane.v $(LANE_SDC) $(LANE_BUILD)/floorplan/floorplan.mk \
 	  flow/lane/config.mk flow/pdn_lane.tcl flow/pins_lane.tcl flow/tapcell.tcl \
 	  flow/hooks/scan_swap.tcl tools/tools.mk,$(FLOW_THREADS))
 
 $(LANE_RESULTS)/2_floorplan.odb: $(LANE_BUILD)/floorplan.sha
 	mkdir -p $(LANE_RESULTS)
 	cp $(LANE_BUILD)/synth/desp_lane.v $(LANE_RESULTS)/1_2_yosys.v
-	cat $(LANE_SDC) flow/derate.sdc > $(LANE_RESULTS)/1_2_yosys.sdc
+	cat $(LANE_SDC) > $(LANE_RESULTS)/1_2_yosys.sdc
 	$(call orfs,$(LANE_BUILD),flow/lane/config.mk,do-1_synth do-floorplan,floorplan)
 
 floorplan-lane: $(LANE_RESULTS)/2_floorplan.odb
@@ -188,7 +188,7 @@ views-lane: $(LANE_VIEWS)/desp_lane_slow.lib $(LANE_VIEWS)/desp_lane_typical.lib
 # Top floorplan and placement
 $(TOP_BUILD)/floorplan.sha: $(TOP_BUILD)/synth/markab_desp.v $(TOP_BUILD)/floorplan/floorplan.json \
                             $(LANE_VIEWS)/desp_lane.lef $(LANE_VIEWS)/desp_lane_fast.lib $(FLOW_SRAM_FAST_LIBS) FORCE
-	$(call stamp,$(TOP_BUILD)/synth/markab_desp.v $(TOP_SDC) flow/derate.sdc $(TOP_BUILD)/floorplan/floorplan.mk \
+	$(call stamp,$(TOP_BUILD)/synth/markab_desp.v $(TOP_SDC) $(TOP_BUILD)/floorplan/floorplan.mk \
 	  $(TOP_BUILD)/floorplan/macro_slots.tcl $(LANE_VIEWS)/desp_lane.lef \
 	  $(LANE_VIEWS)/desp_lane_slow.lib $(LANE_VIEWS)/desp_lane_fast.lib $(FLOW_SRAM_SLOW_LIBS) $(FLOW_SRAM_FAST_LIBS) \
 	  flow/top/config.mk flow/macro_place.tcl flow/pdn_top.tcl flow/hooks/supply_pins.tcl \
@@ -198,7 +198,7 @@ $(TOP_BUILD)/floorplan.sha: $(TOP_BUILD)/synth/markab_desp.v $(TOP_BUILD)/floorp
 $(TOP_RESULTS)/2_floorplan.odb: $(TOP_BUILD)/floorplan.sha
 	mkdir -p $(TOP_RESULTS)
 	cp $(TOP_BUILD)/synth/markab_desp.v $(TOP_RESULTS)/1_2_yosys.v
-	cat $(TOP_SDC) flow/derate.sdc > $(TOP_RESULTS)/1_2_yosys.sdc
+	cat $(TOP_SDC) > $(TOP_RESULTS)/1_2_yosys.sdc
 	$(call orfs,$(TOP_BUILD),flow/top/config.mk,do-1_synth do-floorplan,floorplan)
 
 floorplan-top: $(TOP_RESULTS)/2_floorplan.odb

@@ -204,6 +204,9 @@ module markab_desp #(
   logic [2*LANES-1:0]  lane_scan_out;
 
   // Reset synchronizers, two for each reset input
+  // The other domain's copy of a reset is taken from the synchronized reset,
+  // not from the pin. Each raw reset then meets one synchronizer only, and
+  // the copy starts at a register, inside the crossing bound.
   sync_reset u_core_rst_core (
     .clk       (core_clk),
     .rst_n_in  (core_rst_n),
@@ -212,7 +215,7 @@ module markab_desp #(
 
   sync_reset u_core_rst_fabric (
     .clk       (hclk),
-    .rst_n_in  (core_rst_n),
+    .rst_n_in  (core_rst_sync_n),
     .rst_n_out (hcore_rst_n)
   );
 
@@ -224,7 +227,7 @@ module markab_desp #(
 
   sync_reset u_fabric_rst_core (
     .clk       (core_clk),
-    .rst_n_in  (hresetn),
+    .rst_n_in  (hrst_n),
     .rst_n_out (core_hrst_n)
   );
 

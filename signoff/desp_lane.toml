@@ -9,7 +9,7 @@ gds = "build/flow_lane/final/desp_lane.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/desp_lane_func.sdc"]
+sdc = ["constraints/desp_lane.sdc"]
 
 [[mode]]
 name = "shift"

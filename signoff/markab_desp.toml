@@ -10,7 +10,7 @@ gds = "build/flow_top/final/markab_desp.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/markab_desp_func.sdc"]
+sdc = ["constraints/markab_desp.sdc"]
 
 [[mode]]
 name = "shift"
