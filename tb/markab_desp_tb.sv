@@ -855,6 +855,7 @@ module markab_desp_tb;
     logic [31:0] value;
     longint      begun;
     longint      limit;
+    longint      last_sample;
     int          dropped;
     frame_cycles = 0;
     load_case(name);
@@ -869,8 +870,12 @@ module markab_desp_tb;
     start_core();
     queue_case_frame();
     west_wait_idle(4 * SAMPLES, name);
+    last_sample = west_last_cycle;
     ahb_write(REG_CMD, CMD_STOP);
     wait_irq_bit(IRQ_FRAME_DONE, limit, {name, ": frame done"});
+    if (first_fft_access > last_sample) begin
+      note($sformatf("%s: search began %0d cycles after the last sample", name, first_fft_access - last_sample));
+    end
     east_wait_quiet(600, 200000);
     measure_latency = 1'b0;
     ahb_read(REG_STATUS, value);
@@ -1316,9 +1321,22 @@ module markab_desp_tb;
   endtask
 
   task automatic test_reset_command();
-    int offsets = 24;
+    int     offsets = 24;
+    longint written;
     void'($value$plusargs("offsets=%d", offsets));
     power_up();
+    west_quiet = 1'b0;
+    for (int k = 0; k < 2; k++) begin
+      hclk_cycles(200);
+      ahb_write(REG_CMD, CMD_START);
+      written = cycle_now();
+      expect_tready(1'b1, 100, "first start");
+      note($sformatf("ingest opened %0d core cycles after the start write ended", cycle_now() - written));
+      ahb_write(REG_CMD, CMD_STOP);
+      written = cycle_now();
+      expect_tready(1'b0, 100, "first stop");
+      note($sformatf("ingest closed %0d core cycles after the stop write ended", cycle_now() - written));
+    end
     for (int kind = 0; kind < 2; kind++) begin
       for (int d = 0; d < offsets; d++) begin
         string what = $sformatf("%s reset %0d core cycles into a start command", kind == 0 ? "core" : "fabric", d);
@@ -1365,7 +1383,7 @@ module markab_desp_tb;
   task automatic test_reset_config();
     string       name = first_case();
     logic [31:0] value;
-    int          offsets = 24;
+    int          offsets = 40;
     int          step    = 1;
     void'($value$plusargs("offsets=%d", offsets));
     void'($value$plusargs("step=%d", step));
@@ -1408,6 +1426,14 @@ module markab_desp_tb;
     int offsets = 32;
     void'($value$plusargs("offsets=%d", offsets));
     power_up();
+    begin
+      logic [31:0] value;
+      for (int k = 0; k < 2; k++) begin
+        hclk_cycles(200);
+        ahb_read(REG_TABLE + 12'h04C, value);
+        note($sformatf("an idle table read takes %0d wait states", ahb_waits));
+      end
+    end
     for (int kind = 0; kind < 2; kind++) begin
       for (int d = 0; d < offsets; d++) begin
         string       what = $sformatf("%s reset %0d core cycles into a table read", kind == 0 ? "core" : "fabric", d);

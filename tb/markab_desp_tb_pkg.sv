@@ -1,7 +1,7 @@
 // Shared state of the Markab-DESP testbench: results, SRAM access log and its monitors
 package markab_desp_tb_pkg;
 
-  localparam int LANES   = 5;
+  localparam int LANES   = 3;
   localparam int SAMPLES = 8192;
   localparam int PAIRS   = 4096;
 
@@ -178,6 +178,9 @@ package markab_desp_tb_pkg;
   longint latency_min   = 1 << 30;
   int     latency_count = 0;
 
+  // First FFT macro access of a frame, which ends the configuration copy
+  longint first_fft_access = -1;
+
   // Table writes by the engine, for the AHB collision check
 
   longint table_write_cycle [$];
@@ -205,6 +208,7 @@ package markab_desp_tb_pkg;
     latency_min   = 1 << 30;
     latency_count = 0;
     table_write_cycle.delete();
+    first_fft_access = -1;
   endfunction
 
   function automatic void init();
@@ -462,6 +466,7 @@ package markab_desp_tb_pkg;
           end
         end
         ROLE_FFT: begin
+          if (first_fft_access < 0) first_fft_access = entry.cycle;
           if (entry.write) begin
             fft_writes++;
           end else begin
