@@ -5,7 +5,7 @@
 SHELL     := /bin/bash
 BUILD     ?= build
 PYTHON    ?= python3
-LANES     ?= 5
+LANES     ?= 3
 THREADS   ?= 8
 
 .PHONY: all model cases unit test early flow signoff clean

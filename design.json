@@ -81,7 +81,7 @@
       "+test=reset_min +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
       "+test=reset_command,reset_table",
       "+test=reset_config +case=workload",
-      "+test=backpressure +case=tready_backpressure +stall_after=134 +stall_gap=121 +stall_low=1200",
+      "+test=backpressure +case=tready_backpressure +stall_after=70 +stall_gap=121 +stall_low=2000",
       "+test=double_drop +case=phase_edges",
       "+test=framing,reset_min +seed=5",
       "+test=ahb +case=wrap_loop_error"

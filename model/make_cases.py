@@ -12,7 +12,7 @@ from . import stimulus
 from . import top
 from .table import table_words
 
-LANES = 5
+LANES = 3
 BIN = 1.0 / 1024
 
 
@@ -115,7 +115,7 @@ CASES = [
     },
     {
         "name": "tready_backpressure",
-        "purpose": "Five users in one group while the decoder holds tready low over the ends of their packets.",
+        "purpose": "Five users in two groups while the decoder holds tready low over the ends of the first group's packets.",
         "users": [user(90, 24, 0.1, 0.15, 0.2, 1001),
                   user(260, 24, -0.2, 0.35, 0.2, 1002),
                   user(480, 24, 0.25, 0.55, 0.2, 1003),
@@ -124,7 +124,7 @@ CASES = [
         "noise": 8.0, "seed": 10001,
         "config": {"hyp_count": 1, "hyp_first": 0, "segments": 2, "max_iter": 1},
         "expect": [(90, 0), (260, 0), (480, 0), (700, 0), (930, 0)],
-        "tready": {"after_transfer": 134, "delay_cycles": 120, "low_cycles": 1200},
+        "tready": {"after_transfer": 70, "delay_cycles": 120, "low_cycles": 2000},
     },
 ]
 

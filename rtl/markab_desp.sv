@@ -1,6 +1,6 @@
 // Markab-DESP despreader
 module markab_desp #(
-  parameter int LANES = 5
+  parameter int LANES = 3
 ) (
   input  logic        core_clk,
   input  logic        core_rst_n,
@@ -599,9 +599,9 @@ module markab_desp #(
 
   // Lanes
   // The lanes are written out one by one, because the layout and the lane's
-  // own sign-off address them as u_lane0 to u_lane4, names that a generate
+  // own sign-off address them as u_lane0 to u_lane2, names that a generate
   // loop cannot give. A change of LANES needs this list changed to match.
-  lanes_written : assert property (@(posedge core_clk) LANES == 5);
+  lanes_written : assert property (@(posedge core_clk) LANES == 3);
 
   desp_lane u_lane0 (
     .core_clk         (core_clk),
@@ -700,72 +700,6 @@ module markab_desp #(
     .stat_freq        (stat_freq[71:48]),
     .stat_amp         (stat_amp[47:32]),
     .stat_lock        (stat_lock[2])
-  );
-
-  desp_lane u_lane3 (
-    .core_clk         (core_clk),
-    .rst_n            (core_rst_sync_n),
-    .lane_en          (lane_en[3]),
-    .scan_en          (scan_en),
-    .test_mode        (test_mode),
-    .scan_in          (scan_in[7:6]),
-    .scan_out         (lane_scan_out[7:6]),
-    .cfg_load         (cfg_load),
-    .cfg_desp_valid   (cfg_desp_valid[3]),
-    .cfg_desp_phase   (cfg_desp_phase[51:39]),
-    .cfg_desp_freq    (cfg_desp_freq[95:72]),
-    .cfg_cancel_valid (cfg_cancel_valid[3]),
-    .cfg_cancel_phase (cfg_cancel_phase[51:39]),
-    .cfg_kp           (cfg_kp),
-    .cfg_ki           (cfg_ki),
-    .cfg_lock_thr     (cfg_lock_thr),
-    .smp_valid        (smp_valid[3]),
-    .smp_data         (smp_data[63:48]),
-    .res_valid        (res_valid[3]),
-    .res_data         (res_data[63:48]),
-    .sym_valid        (sym_valid[3]),
-    .sym_i            (sym_i[63:48]),
-    .sym_q            (sym_q[63:48]),
-    .sym_index        (sym_index[19:15]),
-    .sym_lock         (sym_lock[3]),
-    .sym_last         (sym_last[3]),
-    .stat_valid       (stat_valid[3]),
-    .stat_freq        (stat_freq[95:72]),
-    .stat_amp         (stat_amp[63:48]),
-    .stat_lock        (stat_lock[3])
-  );
-
-  desp_lane u_lane4 (
-    .core_clk         (core_clk),
-    .rst_n            (core_rst_sync_n),
-    .lane_en          (lane_en[4]),
-    .scan_en          (scan_en),
-    .test_mode        (test_mode),
-    .scan_in          (scan_in[9:8]),
-    .scan_out         (lane_scan_out[9:8]),
-    .cfg_load         (cfg_load),
-    .cfg_desp_valid   (cfg_desp_valid[4]),
-    .cfg_desp_phase   (cfg_desp_phase[64:52]),
-    .cfg_desp_freq    (cfg_desp_freq[119:96]),
-    .cfg_cancel_valid (cfg_cancel_valid[4]),
-    .cfg_cancel_phase (cfg_cancel_phase[64:52]),
-    .cfg_kp           (cfg_kp),
-    .cfg_ki           (cfg_ki),
-    .cfg_lock_thr     (cfg_lock_thr),
-    .smp_valid        (smp_valid[4]),
-    .smp_data         (smp_data[79:64]),
-    .res_valid        (res_valid[4]),
-    .res_data         (res_data[79:64]),
-    .sym_valid        (sym_valid[4]),
-    .sym_i            (sym_i[79:64]),
-    .sym_q            (sym_q[79:64]),
-    .sym_index        (sym_index[24:20]),
-    .sym_lock         (sym_lock[4]),
-    .sym_last         (sym_last[4]),
-    .stat_valid       (stat_valid[4]),
-    .stat_freq        (stat_freq[119:96]),
-    .stat_amp         (stat_amp[79:64]),
-    .stat_lock        (stat_lock[4])
   );
 
   // Scan chains are stitched in the layout
