@@ -15,6 +15,7 @@ all: flow
 # Tool commands and the flow's own targets
 include tools/tools.mk
 include flow/flow.mk
+-include flow/checks.mk
 
 # Sign-off command and the checks that CI runs
 SIGNOFF   ?= signoff
