@@ -151,6 +151,11 @@ module desp_frame #(
       .smp_data     (smp_data[16*k +: 16])
     );
 
+    // Residual timing
+    residual_when_written : assert property (@(posedge clk) disable iff (!rst_n)
+      lane_write_valid[k] |-> res_valid[k]);
+    residual_only_in_flight : assert property (@(posedge clk) disable iff (!rst_n)
+      res_valid[k] |-> lane_expect_residual[k]);
   end
 
   // Banks and their crossbars

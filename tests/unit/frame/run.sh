@@ -58,7 +58,6 @@ expect_fail() {
 
 frame_rtl=(rtl/sram_512x32.sv rtl/desp_ingest.sv rtl/desp_frame.sv rtl/desp_frame_lane.sv
            rtl/desp_frame_bank.sv rtl/desp_frame_rxbar.sv
-           tests/unit/frame/frame_checks.sv
            tests/unit/frame/sky130_sram_2kbyte_1rw1r_32x512_8.sv tests/unit/frame/tb_frame.sv)
 
 cd "$root"
