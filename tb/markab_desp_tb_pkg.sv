@@ -1,7 +1,6 @@
-// Shared state of the Markab-DESP testbench: results, SRAM access log and its monitors
+// Common state of the Markab-DESP testbench: results, SRAM access log and its monitors
 package markab_desp_tb_pkg;
 
-  localparam int LANES   = 3;
   localparam int SAMPLES = 8192;
   localparam int PAIRS   = 4096;
 
