@@ -1224,7 +1224,9 @@ module markab_desp_tb;
     bit          error;
     int          random_cycles = 150 + $urandom_range(350);
     longint      accepted_before;
-    // Nothing is judged until the resets below have acted
+    // Nothing is judged until the resets below have acted. The design's own
+    // assertions are held off too, since they see random state until then.
+    $assertoff;
     checks_on  = 1'b0;
     xcheck_on  = 1'b0;
     west_quiet = 1'b0;
@@ -1250,6 +1252,7 @@ module markab_desp_tb;
     #(real'($urandom_range(9000)) / 1000.0);
     step("both resets from a random start");
     apply_reset(1'b1, 1'b1);
+    $asserton;
     @(posedge hclk);
     expect_read(REG_ID, ID_VALUE, "ID in the first cycle after both resets");
     wait_core_up("both resets from a random start");
