@@ -71,7 +71,9 @@ module desp_ahb (
   assign to_core = word == 10'd2 || word == 10'd8 || word == 10'd9 || word[9:8] == 2'b01;
   assign to_cmd  = word == 10'd1 && hwrite;
 
-  // A transfer taken in the last cycle of the reset keeps its address
+  // A transfer taken in the last two cycles of the reset keeps its address
+  // until the reset ends. The synchronized reset is still low for one more
+  // edge after a transfer taken in the first cycle after hresetn rises.
   always_ff @(posedge hclk) begin
     if (start) begin
       addr_q  <= word;
@@ -79,7 +81,7 @@ module desp_ahb (
       legal_q <= legal;
       core_q  <= to_core;
       cmd_q   <= to_cmd;
-    end else if (!hrst_n) begin
+    end else if (!hrst_n && state != ST_RESET_WAIT) begin
       addr_q  <= 10'd0;
       write_q <= 1'b0;
       legal_q <= 1'b0;

@@ -12,7 +12,7 @@ run: build
 	  echo "cdc_tb seed $$seed"; \
 	  $(BUILD)/obj/Vcdc_tb +rounds=$(ROUNDS) +verilator+seed+$$seed > $(BUILD)/seed$$seed.log 2>&1 \
 	    || { grep -E 'ERROR at|failed' $(BUILD)/seed$$seed.log | head -20; exit 1; }; \
-	  grep -E '^(commands|events|transfers|configuration|CMD writes|[0-9]+ passed)' $(BUILD)/seed$$seed.log; \
+	  grep -E '^(commands|events|transfers|early|fabric resets|configuration|CMD writes|[0-9]+ passed)' $(BUILD)/seed$$seed.log; \
 	done
 
 build: $(BUILD)/obj/Vcdc_tb

@@ -99,6 +99,18 @@ BREAKS = {
         "      if (1'b0) begin\n",
         "transfer in the last cycles of the synchronized reset answered as if done",
     ),
+    "held_address_cleared": (
+        "desp_ahb.sv",
+        "    end else if (!hrst_n && state != ST_RESET_WAIT) begin\n",
+        "    end else if (!hrst_n) begin\n",
+        "transfer held over the end of the reset that loses its address at the last reset edge",
+    ),
+    "ready_late_in_reset": (
+        "desp_ahb.sv",
+        "      end else begin\n        hreadyout <= 1'b1;\n        state     <= ST_IDLE;\n",
+        "      end else begin\n        hreadyout <= !h_req;\n        state     <= ST_IDLE;\n",
+        "hreadyout that rises one edge late in a fabric reset that cuts a core access",
+    ),
     "rw1c_clear_wins": (
         "desp_regs.sv",
         "        irq_status <= (irq_status & ~reg_wdata[3:0]) | h_irq_set;\n",

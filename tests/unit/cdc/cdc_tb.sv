@@ -60,7 +60,7 @@ module cdc_tb;
 
   sync_reset u_sync_core_h (
     .clk       (core_clk),
-    .rst_n_in  (hresetn_raw),
+    .rst_n_in  (hrst_n),
     .rst_n_out (core_hrst_n)
   );
 
@@ -72,7 +72,7 @@ module cdc_tb;
 
   sync_reset u_sync_fabric_c (
     .clk       (hclk),
-    .rst_n_in  (core_rst_raw),
+    .rst_n_in  (core_rst_n),
     .rst_n_out (hcore_rst_n)
   );
 
@@ -228,6 +228,7 @@ module cdc_tb;
   } reset_t;
 
   reset_t resets[$];
+  time    hresetn_fell = 0;
 
   function automatic bit reset_near(int sides, time t0, time t1);
     foreach (resets[i]) begin
@@ -255,9 +256,10 @@ module cdc_tb;
     if (side == SIDE_CORE) begin
       core_rst_raw = 1'b0;
     end else begin
-      hresetn_raw = 1'b0;
-      hsel        = 1'b0;
-      htrans      = 2'b00;
+      hresetn_raw  = 1'b0;
+      hresetn_fell = $time;
+      hsel         = 1'b0;
+      htrans       = 2'b00;
     end
     #(length);
     if (side == SIDE_CORE) begin
@@ -572,10 +574,19 @@ module cdc_tb;
     logic [31:0] count_low;
     bit          error_first;
     int          waits;
+    bit          early;
+    bit          live_seen;
   } transfer_t;
 
-  request_t requests[$];
-  int       completed = 0;
+  request_t  requests[$];
+  transfer_t ap;
+  bit        ap_valid = 0;
+  bit        early_pending = 0;
+  int        gap_count = 0;
+  int        early_starts = 0;
+  int        early_core_ok = 0;
+  int        reset_met_wait = 0;
+  int        completed = 0;
   int       aborted = 0;
   int       error_responses = 0;
   int       taken_in_reset = 0;
@@ -692,6 +703,7 @@ module cdc_tb;
       fail($sformatf("core access at %h got ERROR without a core reset", t.req.addr));
       return;
     end
+    if (t.early) early_core_ok++;
     if (word[9:8] == 2'b01) begin
       if (t.req.write) begin
         m_table[word[7:0]] = t.req.wdata;
@@ -733,11 +745,8 @@ module cdc_tb;
   endfunction
 
   initial begin : fabric_side
-    transfer_t   ap;
     transfer_t   dp;
-    bit          ap_valid;
     bit          dp_valid;
-    int          gap_count;
     logic        s_hreadyout;
     logic        s_hresp;
     logic [31:0] s_hrdata;
@@ -751,9 +760,7 @@ module cdc_tb;
     bit          down_now;
     reset_cycles = 0;
     down_count   = 4;
-    ap_valid  = 0;
     dp_valid  = 0;
-    gap_count = 0;
     settle    = 3;
     model_reset();
     forever begin
@@ -771,20 +778,21 @@ module cdc_tb;
       down_count = !hcore_rst_n ? 4 : (down_count != 0 ? down_count - 1 : 0);
 
       // The master drops its address phase as hresetn falls. A data phase
-      // in flight ends when the slave's own reset takes it.
+      // in flight ends when the slave's own reset takes it, but for one taken
+      // in the last cycles of that reset, which a later reset ends.
       if (!hresetn_raw && ap_valid) begin
         abort_transfer(ap.req);
         ap_valid = 0;
       end
-      if (!hrst_n && dp_valid && !dp.in_reset) begin
+      if (hrst_n && dp_valid) begin
+        dp.live_seen = 1;
+      end
+      if (!hrst_n && dp_valid && (!dp.in_reset || dp.live_seen)) begin
         abort_transfer(dp.req);
         dp_valid = 0;
       end
 
       if (!hrst_n) begin
-        // The slave's outputs settle one cycle after its synchronized reset
-        if (!hresetn_raw && reset_cycles > 0 && (!s_hreadyout || s_hresp)) fail("hreadyout low or ERROR during the fabric reset");
-        if (reset_cycles > 0 && s_irq) fail("irq high during the fabric reset");
         reset_cycles++;
       end else begin
         reset_cycles = 0;
@@ -827,8 +835,11 @@ module cdc_tb;
         dp.count_low = core_count;
         dp.error_first = 0;
         dp.waits = 0;
+        dp.early = early_pending;
+        dp.live_seen = 0;
         dp_valid = 1;
         ap_valid = 0;
+        early_pending = 0;
         if (dp.in_reset) taken_in_reset++;
       end
 
@@ -879,6 +890,64 @@ module cdc_tb;
 
   // The model applies a write when its transfer finishes, one edge before
   // the register changes, so the irq pipe above is two edges deep.
+
+  // Early address phase
+  // Half of the fabric resets end with an address phase driven in the part
+  // of the hclk cycle in which hresetn rises, so that the first edge after
+  // the release takes it while the slave's synchronized reset has two more
+  // edges to run. A release on an hclk edge is skipped, to avoid a race with
+  // the master above.
+  time last_hclk_rise = 0;
+
+  always @(posedge hclk) begin
+    last_hclk_rise = $time;
+  end
+
+  always @(posedge hresetn_raw) begin
+    if ($time > 0 && ($time - last_hclk_rise) % HCLK_PERIOD != 0 && !ap_valid && requests.size() > 0
+        && $urandom_range(1, 0) == 1) begin
+      ap.req        = requests.pop_front();
+      ap_valid      = 1;
+      early_pending = 1;
+      gap_count     = 0;
+      early_starts++;
+      hsel   = 1'b1;
+      htrans = 2'b10;
+      haddr  = ap.req.addr;
+      hwrite = ap.req.write;
+      hsize  = ap.req.size;
+    end
+  end
+
+  // Slave outputs in a fabric reset
+  // From the third rising edge of hclk after hresetn falls, and for as long
+  // as it stays low, hreadyout is high, hresp OKAY and irq low. An edge at
+  // the very time of the fall is not counted. Sampled at the falling edge,
+  // away from the slave's own edges.
+  int edges_in_reset = 0;
+
+  always @(posedge hclk) begin
+    if (hresetn_raw) begin
+      edges_in_reset = 0;
+    end else if ($time > hresetn_fell) begin
+      edges_in_reset++;
+    end
+  end
+
+  always @(negedge hclk) begin
+    if (!hresetn_raw && edges_in_reset == 2 && !hreadyout) begin
+      reset_met_wait++;
+    end
+    if (!hresetn_raw && edges_in_reset >= 3) begin
+      if (!hreadyout || hresp) begin
+        fail($sformatf("hreadyout %b hresp %b after rising edge %0d of a fabric reset", hreadyout, hresp, edges_in_reset));
+      end else if (irq) begin
+        fail($sformatf("irq high after rising edge %0d of a fabric reset", edges_in_reset));
+      end else begin
+        pass();
+      end
+    end
+  end
 
   // ------------------------------------------------------------------
   // Stimulus
@@ -1264,6 +1333,10 @@ module cdc_tb;
     check_effects();
     $display("transfers: %0d completed, %0d ERROR responses, %0d cut by a fabric reset, %0d started in the first cycles after one", completed, error_responses, aborted, taken_in_reset);
     if (taken_in_reset == 0) fail("no transfer started in the first cycle after hresetn rises");
+    $display("early address phases at the release of hresetn: %0d, %0d core accesses among them answered OKAY", early_starts, early_core_ok);
+    if (early_core_ok == 0) fail("no core access taken at the first edge after hresetn rises");
+    $display("fabric resets that met a waiting transfer: %0d", reset_met_wait);
+    if (reset_met_wait == 0) fail("no fabric reset met a transfer waiting on hreadyout");
     $display("CMD writes that waited for room in the command queue: %0d", cmd_waited);
     if (cmd_waited == 0) fail("no CMD write found the command queue full");
     $display("configuration copies: %0d, %0d taken, %0d abandoned", cfg_copies, cfg_taken, cfg_abandoned);
