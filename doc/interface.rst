@@ -126,13 +126,19 @@ The slave decodes haddr[11:0]. A transfer starts when hsel, hready and
 htrans[1] are high. Only word transfers (hsize = 2, haddr[1:0] = 0) are
 legal. Any other size or alignment gets a two-cycle ERROR response. Reads
 and writes of the hclk registers have no wait state, with two exceptions: a
-transfer in the first three hclk cycles after hresetn rises waits until the
-slave's synchronized reset has ended, and a CMD write waits while the
-four-entry command queue has fewer than two free entries. Accesses to core
-resources (marked core below) wait until the core answers. Writes to STATUS,
-DROPS and FRAMES also go to the core and are ignored there. While hresetn is
-low, hreadyout is high and hresp is OKAY, from the second hclk cycle of the
-reset on.
+transfer taken at the first or second rising edge of hclk after hresetn rises
+waits until the slave's synchronized reset has ended, and a CMD write waits
+while the four-entry command queue has fewer than two free entries. Accesses
+to core resources (marked core below) wait until the core answers. Writes to
+STATUS, DROPS and FRAMES also go to the core and are ignored there.
+
+While hresetn is low, hreadyout is high and hresp is OKAY from the third
+rising edge of hclk after hresetn falls. Up to that edge the slave carries on
+as before the reset, so a transfer that was waiting still shows hreadyout low.
+The reset reaches the slave through a two-stage synchronizer and every output
+comes from a register, because the AHB input and output budgets leave no time
+for a path from hresetn to an output. Where hresetn changes within the setup
+time before an edge, that edge may or may not count.
 
 While the core is in reset, and for 4 hclk cycles after the fabric domain sees
 its reset end, an access to a core resource gets an ERROR response with no
@@ -249,9 +255,11 @@ core_rst_n low              s_axis_tready, m_axis_sym_tvalid and
                             m_axis_rpt_tvalid low. Core accesses get ERROR.
                             hclk registers work. irq may stay high on
                             hclk pending bits.
-hresetn low                 hreadyout high, hresp OKAY, irq low; hclk
-                            registers at reset values. The core finishes its
-                            frame with the configuration it took.
+hresetn low                 From the third rising edge of hclk after the
+                            fall, hreadyout is high, hresp OKAY and irq low,
+                            and the hclk registers hold their reset values.
+                            The core finishes its frame with the
+                            configuration it took.
 ==========================  =================================================
 
 After core_rst_n rises the core sets every table entry FREE (256 cycles) and
