@@ -472,6 +472,59 @@ The minimum length of core_rst_n and of hresetn is therefore 6 hclk periods,
 120 ns (12.6 core cycles). The testbench applies resets of exactly that
 length.
 
+Floorplan
+=========
+
+The top is a rectangle twice as wide as it is tall, sized at the trial
+synthesis so that its own cells, its fifteen SRAMs and the three lane outlines
+fill 55% of the core. With LANES = 3 that is:
+
+==========================  ===============
+content of the top's core   area (mm2)
+==========================  ===============
+standard cells (21,953)     0.258
+SRAMs (14 of 0.285, 1 of    4.174
+0.191)
+lane outlines (3)           1.522
+sum                         5.954
+core at 55%                 10.826
+==========================  ===============
+
+A core of 10.826 mm2 at 2 to 1 is 4,649.7 x 2,328.3 um, and the die with
+its 20 um margin is 4,689.7 x 2,369.1 um. The lane's height is the top's core
+height, less the halos and the 40 um channels between lanes, divided by
+LANES, and its width gives 55% for its 0.270 mm2 of cells: the lane die is
+683.1 x 742.6 um.
+
+West to east the top holds these regions, with 10 um halos round every macro
+and each macro flush with a channel edge, so that no row shorter than 14 um
+is left beside it.
+
+==================  ======================================================
+region              content
+==================  ======================================================
+ingest strip        s_axis pins at mid-height, ingest registers (120 um)
+FFT cluster         code, work and accumulator banks in two columns of
+                    three, user table at the north end, engine logic in the
+                    channel between the columns
+frame banks         eight banks in two columns of four, alternate rows
+                    mirrored so that facing port edges share a channel,
+                    bank registers in the channels
+lane column         three lanes stacked north to south with 40 um
+                    channels, read crossbar registers on their west side
+output strip        symbol merge, FIFOs and m_axis pins
+==================  ======================================================
+
+The AHB slave, registers and crossings sit at the middle of the north edge,
+and scan pins, irq, core_clk and core_rst_n on the south edge. Signals route
+on met1 to met4. The top's grid has met4 vertical and met5 horizontal straps,
+fed at both ends of every met5 strap on the west and east edges. The lane has
+its own met1 and met4 grid with supply pins on met4, joined from the top's
+met5. The static drop limit of 3% per rail is split into 2% for the top and
+1% inside each lane, and each SRAM is taken as 4 mW when active, since the
+macros have no characterized power. Figures that rest on the SRAMs'
+typical-only Liberty are estimates.
+
 Scan and clock gating
 =====================
 
