@@ -41,7 +41,6 @@
       "rtl/desp_frame_lane.sv",
       "rtl/desp_frame.sv",
       "rtl/desp_fft_twiddle.sv",
-      "rtl/desp_fft_multiplier.sv",
       "rtl/desp_fft_butterfly.sv",
       "rtl/desp_fft_control.sv",
       "rtl/desp_fft.sv",
