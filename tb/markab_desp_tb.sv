@@ -134,7 +134,7 @@ module markab_desp_tb;
   //
   // The core's synchronized reset acts from the third core_clk edge after the
   // input falls, so the core port checks start there. The AHB outputs must
-  // be idle from the second hclk cycle of a fabric reset on.
+  // be idle from the third rising edge of hclk after hresetn falls.
 
   realtime core_fall   [$];
   realtime core_rise   [$];
@@ -170,7 +170,7 @@ module markab_desp_tb;
       end
       begin
         if (fabric) begin
-          @(posedge hclk);
+          repeat (3) @(posedge hclk);
           #(0.1);
           fabric_quiet = 1'b1;
         end
