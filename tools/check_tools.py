@@ -1,0 +1,149 @@
+#!/usr/bin/env python3
+"""Simulator and equivalence-checker calls of the project's own checks."""
+
+import argparse
+import os
+import shlex
+import subprocess
+import sys
+
+SIM_EXE = os.environ.get("SIM_EXE", "poppy")
+SYNTH_EXE = os.environ.get("SYNTH_EXE", "gatesyn")
+EQUIV_EXE = os.environ.get("EQUIV_EXE", "eqcheck")
+CELL_MODELS = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"),
+                           "sky130A/libs.ref/sky130_fd_sc_hd/verilog")
+
+
+def run(command, log, cwd=None):
+    print("+ " + " ".join(shlex.quote(word) for word in command), flush=True)
+    with open(log, "w") as handle:
+        return subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, cwd=cwd).returncode
+
+
+def simulate(args):
+    # Four-state run with the kit's functional cell models. Gate-level runs
+    # leave out the specify blocks, whose notifiers would turn unit-delay
+    # races into X.
+    command = [SIM_EXE, "sim", "-DFUNCTIONAL", "-DUNIT_DELAY=",
+               "-v", os.path.join(CELL_MODELS, "primitives.v"),
+               "-v", os.path.join(CELL_MODELS, "sky130_fd_sc_hd.v"),
+               "--top", args.top, "--seed", str(args.seed), "-f", args.files]
+    if args.gates:
+        command.append("-nospecify")
+    command += ["-D" + name for name in args.define]
+    command += ["+" + word for word in args.plusarg]
+    return run(command, args.log, cwd=args.cwd)
+
+
+def reference(args):
+    # The golden is the RTL read as Yosys's word cells, with the black
+    # boxes' ports in a file beside it
+    command = [SYNTH_EXE, "ref", "--top", args.top, "-o", args.out,
+               "--findings", args.out + ".findings"]
+    for liberty in args.lib:
+        command += ["--lib", liberty]
+    for module in args.blackbox:
+        command += ["--blackbox", module]
+    for port in args.remove_port:
+        command += ["--remove-port", port]
+    command += args.sources
+    return run(command, args.log)
+
+
+def quoted(items):
+    return "[" + ", ".join("'%s'" % item for item in items) + "]"
+
+
+def prove(args):
+    # The checker refuses inputs in its working folder and paths through a
+    # link, so it runs in the real folder with its inputs one level below
+    work = os.path.realpath(args.work)
+    golden = os.path.relpath(os.path.realpath(args.golden), work)
+    netlist = os.path.relpath(os.path.realpath(args.netlist), work)
+    for path in (golden, netlist):
+        if path.startswith("..") or os.path.dirname(path) == "":
+            sys.exit(f"check_tools: {path} must lie in a folder below {work}")
+    boxes = golden + ".boxes"
+
+    constants = {}
+    for item in args.constant:
+        name, value = item.split("=")
+        constants[name] = value
+    lines = [
+        "input_paths:",
+        f"  - ['{golden}', '{boxes}']",
+        f"  - ['{netlist}', '{boxes}']",
+        f"verilog_design1_top: {args.top}",
+        f"verilog_design2_top: {args.top}",
+        "liberty_files: " + quoted(os.path.realpath(path) for path in args.lib),
+        "mode: replace",
+        # Out-of-range reads of the RTL are X, and may take any value
+        "golden_x: dont_care",
+        "coarse_cells: true",
+        "clock: " + quoted(args.clock),
+    ]
+    # With two clocks the pulse guard cannot run, so crossings stay with
+    # the timing and CDC checks
+    if len(args.clock) > 1:
+        lines.append("control_rule: off")
+    if constants:
+        lines.append("constants: {" + ", ".join('"%s": %s' % item for item in constants.items()) + "}")
+    lines += [
+        f"budget_wall_s: {args.budget}",
+        f"threads: {args.threads}",
+        "report_json: report.json",
+        "log_file: checker.log",
+    ]
+    job = os.path.join(work, "job.yaml")
+    with open(job, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+    # Exit 0 alone is a proof; 1 is a difference, 2 no answer, 3 to 5 a
+    # refused input or a tool that did not run
+    return run([EQUIV_EXE, "--config", "job.yaml"], args.log, cwd=work)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    commands = parser.add_subparsers(dest="command", required=True)
+
+    sim = commands.add_parser("simulate")
+    sim.add_argument("--top", required=True)
+    sim.add_argument("--files", required=True)
+    sim.add_argument("--log", required=True)
+    sim.add_argument("--cwd")
+    sim.add_argument("--seed", type=int, default=1)
+    sim.add_argument("--gates", action="store_true")
+    sim.add_argument("--define", action="append", default=[])
+    sim.add_argument("--plusarg", action="append", default=[])
+    sim.set_defaults(handler=simulate)
+
+    ref = commands.add_parser("reference")
+    ref.add_argument("--top", required=True)
+    ref.add_argument("--out", required=True)
+    ref.add_argument("--log", required=True)
+    ref.add_argument("--lib", action="append", default=[])
+    ref.add_argument("--blackbox", action="append", default=[])
+    ref.add_argument("--remove-port", action="append", default=[])
+    ref.add_argument("sources", nargs="+")
+    ref.set_defaults(handler=reference)
+
+    proof = commands.add_parser("prove")
+    proof.add_argument("--work", required=True)
+    proof.add_argument("--top", required=True)
+    proof.add_argument("--golden", required=True)
+    proof.add_argument("--netlist", required=True)
+    proof.add_argument("--log", required=True)
+    proof.add_argument("--lib", action="append", default=[])
+    proof.add_argument("--clock", action="append", required=True)
+    proof.add_argument("--constant", action="append", default=[])
+    proof.add_argument("--budget", type=int, default=1200)
+    proof.add_argument("--threads", type=int, default=3)
+    proof.set_defaults(handler=prove)
+
+    args = parser.parse_args()
+    sys.exit(args.handler(args))
+
+
+if __name__ == "__main__":
+    main()
