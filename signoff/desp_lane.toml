@@ -41,3 +41,13 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after the first global placement"
+
+# The lane is tested where it stands, in the top's bench, which needs the
+# top's SRAM models
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+model = ["tb/sram_models.sv"]
+
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+model = ["tb/sram_models.sv"]
