@@ -41,3 +41,36 @@ scheme = "reset"
 from = ["core_rst_n", "hresetn"]
 reason = "asynchronous reset inputs, each synchronized in both domains"
 modes = ["func"]
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc.acc_cack", "u_cdc.acc_hreq", "u_cdc.cfg_creq", "u_cdc.cfg_hack", "u_cdc.cmd_toggle", "u_cdc.irq_creq", "u_cdc.irq_hack"]
+reason = "request, acknowledge and toggle bits, each into a two-stage sync_bit"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_rst_core.rst_n_out", "u_fabric_rst_fabric.rst_n_out"]
+reason = "each domain's synchronized reset, brought into the other domain by a second sync_reset"
+modes = ["func"]
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.acc_hwrite", "u_cdc.acc_hwdata", "u_cdc.acc_haddr"]
+to = ["u_cdc.tbl_write", "u_cdc.tbl_wdata", "u_cdc.acc_caddr"]
+reason = "table access held by the fabric side until the core drops its request; loaded when the synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.acc_crdata"]
+to = ["u_cdc.h_rdata"]
+reason = "read data held by the core until the fabric drops its request; loaded when the synchronized acknowledge rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.cfg_hold"]
+reason = "configuration holding register, loaded on the request and held until the core drops it; the shadow loads when the synchronized acknowledge rises"
+
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "AHB-Lite NONSEQ and SEQ transfers are served alike, so only htrans[1] is decoded"

@@ -187,6 +187,7 @@ module markab_desp_tb;
       fabric_rise.push_back($realtime);
     end
     checks_on = 1'b1;
+    $asserton;
   endtask
 
   // True when [first, last] overlaps a core reset, widened by the given time
@@ -1847,6 +1848,9 @@ module markab_desp_tb;
     void'($value$plusargs("case_root=%s", case_root));
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
+    // The design's assertions see the start state until the first reset has
+    // acted, and gate-level runs start from random values or all ones.
+    $assertoff;
     init();
     east_clear();
     note($sformatf("test %s, cases %s, seed %0d, core period %0.3f ns", test_name, case_names, seed, core_period));
