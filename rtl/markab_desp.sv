@@ -603,13 +603,15 @@ module markab_desp #(
   // loop cannot give. A change of LANES needs this list changed to match.
   lanes_written : assert property (@(posedge core_clk) LANES == 3);
 
+  // Lane chains start at the south scan pins nearest each lane: u_lane2, at
+  // the south end of the column, takes chains 0 and 1.
   desp_lane u_lane0 (
     .core_clk         (core_clk),
     .rst_n            (core_rst_sync_n),
     .lane_en          (lane_en[0]),
     .scan_en          (scan_en),
     .test_mode        (test_mode),
-    .scan_in          (scan_in[1:0]),
+    .scan_in          (scan_in[5:4]),
     .scan_out         (lane_scan_out[1:0]),
     .cfg_load         (cfg_load),
     .cfg_desp_valid   (cfg_desp_valid[0]),
@@ -675,7 +677,7 @@ module markab_desp #(
     .lane_en          (lane_en[2]),
     .scan_en          (scan_en),
     .test_mode        (test_mode),
-    .scan_in          (scan_in[5:4]),
+    .scan_in          (scan_in[1:0]),
     .scan_out         (lane_scan_out[5:4]),
     .cfg_load         (cfg_load),
     .cfg_desp_valid   (cfg_desp_valid[2]),
