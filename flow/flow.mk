@@ -1,13 +1,16 @@
 # Implementation flow of the lane and the top: synthesis, floorplan and
 # placement, each stage redone only when the content of its inputs changes
 
-FLOW_THREADS ?= 6
+FLOW_THREADS ?= 8
 FLOW_PYTHON  ?= python3
 PICTURE_EXE  ?= openroad
+GDS_PYTHON   ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 LANE_PICTURE_WIDTH ?= 2000
 TOP_PICTURE_WIDTH  ?= 4000
 
 .PHONY: sources-head synth-lane synth-top floorplan-lane floorplan-top place-lane place-top \
+        cts-lane route-lane gds-lane cts-top route-top gds-top flow-ci early-ci \
+        check-route-lane check-route-top check-flow-test \
         views-lane grid-reports pictures supply-feeds check-floorplan flow
 .PHONY: FORCE
 FORCE:
@@ -64,6 +67,15 @@ $(TOP_BUILD)/views/%_fast.lib: $(FLOW_KIT)/sky130_sram_macros/lib/%_TT_1p8V_25C.
 	mkdir -p $(dir $@)
 	sed -e '/max_transition *: *0\.04 *;/d' -e 's/^library *(\([^)]*\))/library (\1_fast)/' $< > $@
 
+# The SRAMs' LEFs have no antenna values, so nets into them could break the
+# antenna rule in the GDS while the router's check passes. The layout reads a
+# run-time copy in which each input pin has the gate area of a small cell.
+FLOW_SRAM_LAYOUT_LEFS := $(foreach sram,$(FLOW_SRAMS),$(TOP_BUILD)/views/$(sram).lef)
+
+$(TOP_BUILD)/views/%.lef: $(FLOW_KIT)/sky130_sram_macros/lef/%.lef flow/antenna_lef.py
+	mkdir -p $(dir $@)
+	$(FLOW_PYTHON) flow/antenna_lef.py --lef $< --out $@
+
 # Content stamps
 # $(call stamp,FILES,TEXT) rewrites the target only when the checksums of
 # FILES or the TEXT change, so that a stage that depends on it is not redone
@@ -79,9 +91,9 @@ endef
 FLOW_ORFS_VARS = \
   FLOW_REPO=$(CURDIR) FLOW_PLATFORM_DIR=$(FLOW_PLATFORM_DIR) \
   FLOW_SLOW_LIB=$(FLOW_SLOW_LIB) FLOW_FAST_LIB=$(FLOW_FAST_LIB) \
-  FLOW_SRAM_LEFS='$(FLOW_SRAM_LEFS)' FLOW_SRAM_GDS='$(FLOW_SRAM_GDS)' \
+  FLOW_SRAM_LEFS='$(FLOW_SRAM_LAYOUT_LEFS)' FLOW_SRAM_GDS='$(FLOW_SRAM_GDS)' \
   FLOW_SRAM_SLOW_LIBS='$(FLOW_SRAM_SLOW_LIBS)' FLOW_SRAM_FAST_LIBS='$(FLOW_SRAM_FAST_LIBS)' \
-  FLOW_LANE_LEF=$(LANE_VIEWS)/desp_lane.lef \
+  FLOW_LANE_LEF=$(LANE_VIEWS)/desp_lane.lef FLOW_LANE_GDS=$(LANE_BUILD)/final/desp_lane.gds \
   FLOW_LANE_SLOW_LIB=$(LANE_VIEWS)/desp_lane_slow.lib \
   FLOW_LANE_FAST_LIB=$(LANE_VIEWS)/desp_lane_fast.lib \
   FLOW_LANE_SCAN_CHAINS='$(FLOW_LANE_SCAN_CHAINS)'
@@ -162,34 +174,76 @@ $(LANE_RESULTS)/3_place.odb: $(LANE_BUILD)/place.sha
 
 place-lane: $(LANE_BUILD)/reports/place_timing.rpt
 
+# Lane clock tree, routing and GDS
+$(LANE_BUILD)/cts.sha: $(LANE_RESULTS)/3_place.odb FORCE
+	$(call stamp,$(LANE_RESULTS)/3_place.odb flow/hooks/post_cts.tcl flow/hooks/detail_place_setup.tcl flow/lane/config.mk,)
+
+$(LANE_RESULTS)/4_cts.odb: $(LANE_BUILD)/cts.sha
+	$(call orfs,$(LANE_BUILD),flow/lane/config.mk,do-cts,cts)
+
+$(LANE_BUILD)/grt.sha: $(LANE_RESULTS)/4_cts.odb FORCE
+	$(call stamp,$(LANE_RESULTS)/4_cts.odb flow/hooks/global_route_setup.tcl flow/hooks/antenna_repair.tcl flow/lane/config.mk tools/tools.mk tools/route_repair.tcl,)
+
+$(LANE_RESULTS)/5_1_grt.odb: $(LANE_BUILD)/grt.sha
+	$(call orfs,$(LANE_BUILD),flow/lane/config.mk,do-5_1_grt,grt)
+
+$(LANE_RESULTS)/5_route.odb: $(LANE_RESULTS)/5_1_grt.odb
+	$(call orfs,$(LANE_BUILD),flow/lane/config.mk,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,route)
+
+$(LANE_RESULTS)/6_final.odb: $(LANE_RESULTS)/5_route.odb
+	$(call orfs,$(LANE_BUILD),flow/lane/config.mk,do-finish,finish)
+
+$(LANE_RESULTS)/6_final.gds: $(LANE_RESULTS)/6_final.odb
+	$(call orfs,$(LANE_BUILD),flow/lane/config.mk,do-gds,gds)
+
+# Final layout
+# The router's pins sit on the pin datatype alone, where the top's wires can
+# stop short of them, so the GDS gets a copy of each on the drawing datatype.
+$(LANE_BUILD)/final/desp_lane.gds: $(LANE_RESULTS)/6_final.gds flow/gds_pins.py
+	mkdir -p $(dir $@)
+	$(GDS_PYTHON) flow/gds_pins.py --gds $< --top desp_lane --out $@
+
+$(LANE_BUILD)/final/desp_lane.def: $(LANE_RESULTS)/6_final.odb
+	mkdir -p $(dir $@)
+	cp $(LANE_RESULTS)/6_final.def $@
+
+cts-lane: $(LANE_RESULTS)/4_cts.odb
+route-lane: $(LANE_RESULTS)/6_final.odb
+gds-lane: $(LANE_BUILD)/final/desp_lane.gds $(LANE_BUILD)/final/desp_lane.def
+
 # Lane views
-# Slow, typical and fast views of the lane, for the flow's two corners and
-# sign-off's three. Each corner's Liberty is written in a session of its
+# Slow, typical and fast views of the routed lane, for the flow's two corners
+# and sign-off's three. Each corner's Liberty is written in a session of its
 # own, since with several corners loaded the fast view takes the slow
 # clock-to-output. The views' SDC has no driving cell, which would count
 # into every arc, and no derates, which the top applies to the lane itself.
 corner_lib = $(if $(filter slow,$(1)),$(FLOW_SLOW_LIB),$(if $(filter fast,$(1)),$(FLOW_FAST_LIB),$(FLOW_TYPICAL_LIB)))
+corner_rules = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$(if $(filter slow,$(1)),max,$(if $(filter fast,$(1)),min,nom)).calibre
 
-$(LANE_VIEWS)/views.sdc: $(LANE_RESULTS)/3_place.odb
+$(LANE_VIEWS)/views.sdc: $(LANE_RESULTS)/6_final.odb
 	mkdir -p $(LANE_VIEWS)
-	grep -v -e set_driving_cell -e set_timing_derate $(LANE_RESULTS)/3_place.sdc > $@
+	grep -v -e set_driving_cell -e set_timing_derate $(LANE_RESULTS)/6_final.sdc > $@
 
-$(LANE_VIEWS)/desp_lane_%.lib: $(LANE_VIEWS)/views.sdc
-	VIEW_DB=$(LANE_RESULTS)/3_place.odb VIEW_SDC=$< VIEW_LIBRARY=desp_lane_$* VIEW_LIB=$@ \
-	VIEW_LIB_FILES='$(call corner_lib,$*)' \
-	VIEW_LEF=$(if $(filter slow,$*),$(LANE_VIEWS)/desp_lane.lef,) FLOW_PLATFORM_DIR=$(FLOW_PLATFORM_DIR) \
+$(LANE_VIEWS)/desp_lane_%.lib: $(LANE_VIEWS)/views.sdc flow/write_views.tcl
+	VIEW_DB=$(LANE_RESULTS)/6_final.odb VIEW_SDC=$< VIEW_LIBRARY=desp_lane_$* VIEW_LIB=$@ \
+	VIEW_LIB_FILES='$(call corner_lib,$*)' VIEW_RULES=$(call corner_rules,$*) \
+	VIEW_LEF=$(if $(filter slow,$*),$(LANE_VIEWS)/desp_lane_abstract.lef,) FLOW_PLATFORM_DIR=$(FLOW_PLATFORM_DIR) \
 	$(call layout-script,flow/write_views.tcl,$(LANE_VIEWS)/views_$*.log,$(FLOW_THREADS))
 
-$(LANE_VIEWS)/desp_lane.lef: $(LANE_VIEWS)/desp_lane_slow.lib
+# An input pin of the abstract without antenna values would leave the top's
+# net into it unchecked, so such a pin gets the gate area of a small cell.
+$(LANE_VIEWS)/desp_lane.lef: $(LANE_VIEWS)/desp_lane_slow.lib flow/antenna_lef.py
+	$(FLOW_PYTHON) flow/antenna_lef.py --lef $(LANE_VIEWS)/desp_lane_abstract.lef --out $@
 
 views-lane: $(LANE_VIEWS)/desp_lane_slow.lib $(LANE_VIEWS)/desp_lane_typical.lib \
             $(LANE_VIEWS)/desp_lane_fast.lib $(LANE_VIEWS)/desp_lane.lef
 
 # Top floorplan and placement
 $(TOP_BUILD)/floorplan.sha: $(TOP_BUILD)/synth/markab_desp.v $(TOP_BUILD)/floorplan/floorplan.json \
-                            $(LANE_VIEWS)/desp_lane.lef $(LANE_VIEWS)/desp_lane_fast.lib $(FLOW_SRAM_FAST_LIBS) FORCE
+                            $(LANE_VIEWS)/desp_lane.lef $(LANE_VIEWS)/desp_lane_fast.lib $(FLOW_SRAM_FAST_LIBS) \
+                            $(FLOW_SRAM_LAYOUT_LEFS) FORCE
 	$(call stamp,$(TOP_BUILD)/synth/markab_desp.v $(TOP_SDC) $(TOP_BUILD)/floorplan/floorplan.mk \
-	  $(TOP_BUILD)/floorplan/macro_slots.tcl $(LANE_VIEWS)/desp_lane.lef \
+	  $(TOP_BUILD)/floorplan/macro_slots.tcl $(LANE_VIEWS)/desp_lane.lef $(FLOW_SRAM_LAYOUT_LEFS) \
 	  $(LANE_VIEWS)/desp_lane_slow.lib $(LANE_VIEWS)/desp_lane_fast.lib $(FLOW_SRAM_SLOW_LIBS) $(FLOW_SRAM_FAST_LIBS) \
 	  flow/top/config.mk flow/macro_place.tcl flow/pdn_top.tcl flow/hooks/supply_pins.tcl \
 	  flow/pins_top.tcl flow/tapcell.tcl \
@@ -210,6 +264,40 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_BUILD)/place.sha
 	$(call orfs,$(TOP_BUILD),flow/top/config.mk,do-place,place)
 
 place-top: $(TOP_BUILD)/reports/place_timing.rpt views-lane
+
+# Top clock tree, routing and GDS
+$(TOP_BUILD)/cts.sha: $(TOP_RESULTS)/3_place.odb FORCE
+	$(call stamp,$(TOP_RESULTS)/3_place.odb flow/hooks/post_cts.tcl flow/hooks/detail_place_setup.tcl flow/top/config.mk,)
+
+$(TOP_RESULTS)/4_cts.odb: $(TOP_BUILD)/cts.sha
+	$(call orfs,$(TOP_BUILD),flow/top/config.mk,do-cts,cts)
+
+$(TOP_BUILD)/grt.sha: $(TOP_RESULTS)/4_cts.odb FORCE
+	$(call stamp,$(TOP_RESULTS)/4_cts.odb flow/hooks/global_route_setup.tcl flow/hooks/antenna_repair.tcl flow/top/config.mk tools/tools.mk tools/route_repair.tcl,)
+
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_BUILD)/grt.sha
+	$(call orfs,$(TOP_BUILD),flow/top/config.mk,do-5_1_grt,grt)
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
+	$(call orfs,$(TOP_BUILD),flow/top/config.mk,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,route)
+
+$(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb
+	$(call orfs,$(TOP_BUILD),flow/top/config.mk,do-finish,finish)
+
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb $(LANE_BUILD)/final/desp_lane.gds
+	$(call orfs,$(TOP_BUILD),flow/top/config.mk,do-gds,gds)
+
+$(TOP_BUILD)/final/markab_desp.gds: $(TOP_RESULTS)/6_final.gds flow/gds_pins.py
+	mkdir -p $(dir $@)
+	$(GDS_PYTHON) flow/gds_pins.py --gds $< --top markab_desp --out $@
+
+$(TOP_BUILD)/final/markab_desp.def: $(TOP_RESULTS)/6_final.odb
+	mkdir -p $(dir $@)
+	cp $(TOP_RESULTS)/6_final.def $@
+
+cts-top: $(TOP_RESULTS)/4_cts.odb
+route-top: $(TOP_RESULTS)/6_final.odb
+gds-top: $(TOP_BUILD)/final/markab_desp.gds $(TOP_BUILD)/final/markab_desp.def
 
 $(LANE_BUILD)/scan/chains.json: $(LANE_RESULTS)/3_place.odb
 
@@ -245,6 +333,56 @@ $(TOP_BUILD)/reports/place_timing.rpt: $(TOP_BUILD)/reports/timing.sha
 	FAST_LIB_FILES='$(FLOW_FAST_LIB) $(FLOW_SRAM_FAST_LIBS) $(LANE_VIEWS)/desp_lane_fast.lib' \
 	REPORT_PATHS='$(TOP_REPORT_PATHS)' REPORT_FUNC_ZERO='scan_en test_mode' FLOW_PLATFORM_DIR=$(FLOW_PLATFORM_DIR) \
 	$(call layout-script,flow/report_place.tcl,$@,$(FLOW_THREADS))
+
+# Routed checks
+# Timing of each mode at each corner in a session of its own, on extracted
+# wires (slow with maximum RC, fast with minimum RC), then the layout checks,
+# and the check of both against the pending list.
+FLOW_MODES   := func shift
+FLOW_CORNERS := slow fast
+LANE_MODE_SDC = $(if $(filter func,$(1)),$(FLOW_SOURCES)/constraints/desp_lane.sdc,$(FLOW_SOURCES)/constraints/desp_lane_$(1).sdc)
+TOP_MODE_SDC  = $(if $(filter func,$(1)),$(FLOW_SOURCES)/constraints/markab_desp.sdc,$(FLOW_SOURCES)/constraints/markab_desp_$(1).sdc)
+LANE_CORNER_LIBS = $(call corner_lib,$(1))
+TOP_CORNER_LIBS  = $(call corner_lib,$(1)) $(if $(filter slow,$(1)),$(FLOW_SRAM_SLOW_LIBS) $(LANE_VIEWS)/desp_lane_slow.lib,$(FLOW_SRAM_FAST_LIBS) $(LANE_VIEWS)/desp_lane_fast.lib)
+
+# $(call route_report,LEVEL_BUILD,RESULTS,MODE,CORNER,SDC,LIBS,PATHS)
+define route_report
+$(1)/reports/route_$(3)_$(4).rpt: $(2)/6_final.odb $(5) $(6) flow/report_route.tcl
+	mkdir -p $$(dir $$@)
+	REPORT_DB=$(2)/6_final.odb REPORT_SDC=$(5) REPORT_LIB_FILES='$(6)' \
+	REPORT_RULES=$$(call corner_rules,$(4)) REPORT_PATHS='$(7)' FLOW_PLATFORM_DIR=$(FLOW_PLATFORM_DIR) \
+	$$(call layout-script,flow/report_route.tcl,$$@,$(FLOW_THREADS))
+endef
+
+$(foreach mode,$(FLOW_MODES),$(foreach corner,$(FLOW_CORNERS),$(eval $(call route_report,$(LANE_BUILD),$(LANE_RESULTS),$(mode),$(corner),$(call LANE_MODE_SDC,$(mode)),$(call LANE_CORNER_LIBS,$(corner)),$(LANE_REPORT_PATHS)))))
+$(foreach mode,$(FLOW_MODES),$(foreach corner,$(FLOW_CORNERS),$(eval $(call route_report,$(TOP_BUILD),$(TOP_RESULTS),$(mode),$(corner),$(call TOP_MODE_SDC,$(mode)),$(call TOP_CORNER_LIBS,$(corner)),$(TOP_REPORT_PATHS)))))
+
+$(LANE_BUILD)/reports/route_layout.rpt: $(LANE_RESULTS)/6_final.odb flow/report_layout.tcl
+	mkdir -p $(dir $@)
+	REPORT_DB=$< \
+	$(call layout-script,flow/report_layout.tcl,$@,$(FLOW_THREADS))
+
+$(TOP_BUILD)/reports/route_layout.rpt: $(TOP_RESULTS)/6_final.odb flow/report_layout.tcl
+	mkdir -p $(dir $@)
+	REPORT_DB=$< \
+	$(call layout-script,flow/report_layout.tcl,$@,$(FLOW_THREADS))
+
+route_reports = $(foreach mode,$(FLOW_MODES),$(foreach corner,$(FLOW_CORNERS),$(1)/reports/route_$(mode)_$(corner).rpt)) $(1)/reports/route_layout.rpt
+FLOW_PENDING ?= signoff/pending
+
+# $(call check_flow,NAME,LEVEL_BUILD,RESULTS)
+define check_flow
+	$(FLOW_PYTHON) scripts/check_flow.py --name $(1) --reports $(2)/reports \
+	  --grt-log $(2)/logs/sky130hd/$(1)/base/5_1_grt.log --route-log $(2)/logs/sky130hd/$(1)/base/5_2_route.log \
+	  --drc-report $(2)/reports/sky130hd/$(1)/base/5_route_drc.rpt --pending $(FLOW_PENDING) \
+	  --modes $(FLOW_MODES) --corners $(FLOW_CORNERS)
+endef
+
+check-route-lane: $(call route_reports,$(LANE_BUILD))
+	$(call check_flow,desp_lane,$(LANE_BUILD),$(LANE_RESULTS))
+
+check-route-top: $(call route_reports,$(TOP_BUILD))
+	$(call check_flow,markab_desp,$(TOP_BUILD),$(TOP_RESULTS))
 
 # Supply grid: connectivity and a static drop estimate
 $(LANE_BUILD)/reports/grid.rpt: $(LANE_RESULTS)/3_place.odb flow/report_grid.tcl
@@ -310,4 +448,24 @@ check-floorplan: $(LANE_BUILD)/def/3_place.def $(TOP_BUILD)/def/3_place.def $(LA
 	  --lane-scan $(LANE_BUILD)/scan/chains.json --cells $(TOP_BUILD)/cells_placed.json \
 	  --config flow/top/config.mk --lef $(FLOW_TECH_LEF) $(FLOW_SC_LEF) $(FLOW_SRAM_LEFS) $(LANE_VIEWS)/desp_lane.lef
 
-flow: place-lane place-top grid-reports pictures supply-feeds check-floorplan
+# Whole flow
+# The check's own cases must pass on the good reports and fail on the bad.
+check-flow-test:
+	$(FLOW_PYTHON) scripts/check_flow.py --name desp_lane --reports tests/cases/check_flow/good \
+	  --grt-log tests/cases/check_flow/good/5_1_grt.log --route-log tests/cases/check_flow/good/5_2_route.log \
+	  --drc-report tests/cases/check_flow/good/5_route_drc.rpt --pending tests/cases/check_flow/pending \
+	  --modes func --corners slow fast
+	! $(FLOW_PYTHON) scripts/check_flow.py --name desp_lane --reports tests/cases/check_flow/bad \
+	  --grt-log tests/cases/check_flow/bad/5_1_grt.log --route-log tests/cases/check_flow/bad/5_2_route.log \
+	  --drc-report tests/cases/check_flow/bad/5_route_drc.rpt --pending tests/cases/check_flow/pending \
+	  --modes func --corners slow fast
+
+flow: gds-lane views-lane gds-top grid-reports pictures supply-feeds check-floorplan
+
+flow-ci: check-flow-test gds-lane views-lane gds-top check-floorplan
+	$(MAKE) --no-print-directory check-route-lane check-route-top
+
+EARLY_SIGNOFF ?= signoff
+early-ci: $(LANE_BUILD)/def/3_place.def $(TOP_BUILD)/def/3_place.def
+	$(EARLY_SIGNOFF) run signoff/desp_lane.toml --early $(LANE_BUILD)/def/3_place.def --out $(FLOW_BUILD)/signoff/early_desp_lane
+	$(EARLY_SIGNOFF) run signoff/markab_desp.toml --early $(TOP_BUILD)/def/3_place.def --out $(FLOW_BUILD)/signoff/early_markab_desp

@@ -1,4 +1,4 @@
-# Timing view of a placed partition at one corner, and its abstract LEF
+# Timing view of a routed partition at one corner, and its abstract LEF
 
 foreach liberty $::env(VIEW_LIB_FILES) {
   read_liberty $liberty
@@ -8,8 +8,9 @@ read_db $::env(VIEW_DB)
 # The SDC has no set_driving_cell, which would count the clock port's driver
 # into every arc of the view.
 read_sdc $::env(VIEW_SDC)
+set_propagated_clock [all_clocks]
 source $::env(FLOW_PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+extract_parasitics -for_timing -ext_model_file $::env(VIEW_RULES)
 
 # The model holds the latency to the registers, not the clock's source latency
 set_clock_latency -source 0 [all_clocks]

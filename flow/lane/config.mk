@@ -32,3 +32,17 @@ export SCAN_SYNC_FIRST_STAGE = *stage1*
 export PLACE_DENSITY = 0.65
 export HOLD_SLACK_MARGIN = 0.15
 export SETUP_SLACK_MARGIN = 0.0
+
+# Clock tree
+# The tree builder spends skew on timing unless it is bounded. Repair waits
+# for the post-tree hook, which first reads the constraints again.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 0.15
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_REPO)/flow/hooks/post_cts.tcl
+export FLOW_REPAIR_SDC = $(SDC_FILE)
+
+# Routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_REPO)/flow/hooks/global_route_setup.tcl
+export SKIP_ANTENNA_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_REPO)/flow/hooks/antenna_repair.tcl
+export POST_FILLCELL_TCL = $(FLOW_REPO)/flow/hooks/fill_connect.tcl

@@ -1,0 +1,2 @@
+# Filler cells join the supply nets like every other cell
+global_connect

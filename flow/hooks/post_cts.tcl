@@ -1,0 +1,18 @@
+# Timing repair once the clock tree stands
+
+# Port budgets count from the registers' mean clock arrival once the tree is
+# built, so the constraints are read again before any repair.
+set ::clock_tree_built 1
+source $::env(FLOW_REPAIR_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+source $::env(FLOW_REPO)/flow/hooks/detail_place_setup.tcl
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+global_connect
+
+report_clock_skew -digits 3
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
