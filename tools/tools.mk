@@ -32,7 +32,14 @@ endef
 # The ORFS makefile runs every OpenROAD step on the layout tool, and the
 # flow's own OpenROAD scripts run on it the same way.
 LAYOUT_PATH := $(shell command -v $(LAYOUT_EXE))
-LAYOUT_MAKE_VARS = OPENROAD_EXE=$(LAYOUT_PATH)
+LAYOUT_MAKE_VARS = OPENROAD_EXE=$(LAYOUT_PATH) \
+  GLOBAL_ROUTE_ARGS='$(LAYOUT_GLOBAL_ROUTE_ARGS)' \
+  POST_DETAIL_ROUTE_TCL=$(CURDIR)/tools/route_repair.tcl \
+  FLOW_ROUTE_REPAIR_RULES=$(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+
+# Without -keep_to_tracks the global router lays wires off the track grid on
+# the upper layers wherever a channel is full, which hides real overflow.
+LAYOUT_GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -keep_to_tracks
 
 # $(call layout-script,SCRIPT,LOG,THREADS)
 define layout-script
