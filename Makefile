@@ -21,7 +21,14 @@ include flow/flow.mk
 SIGNOFF   ?= signoff
 SO_JOBS   ?= 4
 
-.PHONY: ci bench-top bench-lane
+.PHONY: ci bench-top bench-lane early-top early-lane
+
+# Constraints and taps of each placed level, before routing
+early-lane:
+	$(SIGNOFF) run signoff/desp_lane.toml -j $(SO_JOBS) --early $(BUILD)/flow_lane/def/3_place.def --out $(BUILD)/signoff/early_lane
+
+early-top:
+	$(SIGNOFF) run signoff/markab_desp.toml -j $(SO_JOBS) --early $(BUILD)/flow_top/def/3_place.def --out $(BUILD)/signoff/early_top
 
 # Reference model self-test, and the committed cases rebuilt from it
 model:
