@@ -21,7 +21,7 @@ include flow/flow.mk
 SIGNOFF   ?= signoff
 SO_JOBS   ?= 4
 
-.PHONY: ci bench-top bench-lane early-top early-lane
+.PHONY: ci bench-top bench-top-mutants bench-lane early-top early-lane equiv-ci
 
 # Constraints and taps of each placed level, before routing
 early-lane:
@@ -40,7 +40,25 @@ cases:
 bench-top:
 	$(SIGNOFF) run signoff/markab_desp.toml -j $(SO_JOBS) --only lock,design,bench --out $(BUILD)/signoff/bench_top
 
+# The same with the mutants, for CI
+bench-top-mutants:
+	$(SIGNOFF) run signoff/markab_desp.toml -j $(SO_JOBS) --only lock,design,bench,mutants --out $(BUILD)/signoff/bench_top_mutants
+
+# Equivalence of each level's last netlist with its RTL. The lane must pass;
+# a top miss passes only while signoff/pending lists it as markab_desp_equiv.
+equiv-ci:
+	$(CHECK_TOOL_ENV) $(PYTHON) scripts/equiv.py $(EQUIV_LANE_ARGS) --netlist $(EQUIV_LANE_NETLIST) --out $(CHECK_BUILD)/equiv/lane
+	$(CHECK_TOOL_ENV) $(PYTHON) scripts/equiv.py $(EQUIV_TOP_ARGS) --netlist $(EQUIV_TOP_NETLIST) --out $(CHECK_BUILD)/equiv/top \
+	  || { grep -q '^markab_desp_equiv ' signoff/pending && echo "equivalence of the top FAILED, listed in signoff/pending as markab_desp_equiv"; }
+
 bench-lane:
 	$(SIGNOFF) run signoff/desp_lane.toml -j $(SO_JOBS) --only lock,design,bench --out $(BUILD)/signoff/bench_lane
 
-ci: model bench-top bench-lane
+# CI: model, benches with mutants, the flow through routing at both levels
+# with its routed check, the early check of each placed level, and the
+# project's own checks
+ci: SO_JOBS = 8
+ci: model bench-top-mutants bench-lane
+	$(MAKE) --no-print-directory flow-ci
+	$(MAKE) --no-print-directory early-lane early-top
+	$(MAKE) --no-print-directory xcheck scanflush equiv-ci EQUIV_BUDGET_S=600
