@@ -5,3 +5,5 @@ run,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 002,2026-12-23,markab_desp,route,-0.228,,0.128,0,0,438295,first route with routed lane views; GRT kept to tracks
 003,2026-12-23,desp_lane,route,0.041,0.000,0.158,0,0,,repair on extracted wires after detailed routing; func and shift pass at both corners
 003,2026-12-23,markab_desp,route,0.161,0.000,0.146,0,0,,repair on extracted wires after detailed routing; func and shift pass at both corners
+004,2026-12-23,markab_desp,signoff,0.256,,0.147,,0,,whole sign-off run; FAIL on mutants, structure, antenna, electrical, equiv, crossings, gatesim, lvs (lane evidence), levels
+004,2026-12-23,desp_lane,signoff,0.206,,0.164,,0,,whole sign-off run; FAIL on structure and on the bench-based checks (SRAM models not named)
