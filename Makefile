@@ -21,7 +21,7 @@ include flow/flow.mk
 SIGNOFF   ?= signoff
 SO_JOBS   ?= 4
 
-.PHONY: ci bench-top bench-top-mutants bench-lane early-top early-lane equiv-ci
+.PHONY: signoff ci bench-top bench-top-mutants bench-lane early-top early-lane equiv-ci
 
 # Constraints and taps of each placed level, before routing
 early-lane:
@@ -62,3 +62,12 @@ ci: model bench-top-mutants bench-lane
 	$(MAKE) --no-print-directory flow-ci
 	$(MAKE) --no-print-directory early-lane early-top
 	$(MAKE) --no-print-directory xcheck scanflush equiv-ci EQUIV_BUDGET_S=600
+
+# Whole sign-off of both levels from the sources, lane first, then the
+# project's own checks. It runs outside CI and takes about an hour.
+signoff: SO_JOBS = 6
+signoff:
+	$(MAKE) --no-print-directory flow
+	$(SIGNOFF) run signoff/desp_lane.toml -j $(SO_JOBS) --out $(BUILD)/signoff/desp_lane
+	$(SIGNOFF) run signoff/markab_desp.toml -j $(SO_JOBS) --out $(BUILD)/signoff/markab_desp
+	$(MAKE) --no-print-directory xcheck scanflush equiv
