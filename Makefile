@@ -68,6 +68,8 @@ ci: model bench-top-mutants bench-lane
 signoff: SO_JOBS = 6
 signoff:
 	$(MAKE) --no-print-directory flow
-	$(SIGNOFF) run signoff/desp_lane.toml -j $(SO_JOBS) --out $(BUILD)/signoff/desp_lane
-	$(SIGNOFF) run signoff/markab_desp.toml -j $(SO_JOBS) --out $(BUILD)/signoff/markab_desp
-	$(MAKE) --no-print-directory xcheck scanflush equiv
+	failed=0; \
+	$(SIGNOFF) run signoff/desp_lane.toml -j $(SO_JOBS) --out $(BUILD)/signoff/desp_lane || failed=1; \
+	$(SIGNOFF) run signoff/markab_desp.toml -j $(SO_JOBS) --out $(BUILD)/signoff/markab_desp || failed=1; \
+	$(MAKE) --no-print-directory xcheck scanflush equiv || failed=1; \
+	exit $$failed
