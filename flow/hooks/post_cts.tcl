@@ -8,6 +8,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 source $::env(FLOW_REPO)/flow/hooks/detail_place_setup.tcl
+source $::env(FLOW_REPO)/flow/hooks/block_diodes.tcl
 repair_timing_helper
 detailed_placement
 check_placement -verbose

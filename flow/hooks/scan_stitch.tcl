@@ -7,6 +7,7 @@ namespace eval scan_stitch {
   variable tree_fanout 20
   variable column_width 40.0
   variable created 0
+  variable ties_removed 0
 
   proc um {value} {
     variable block
@@ -250,13 +251,19 @@ namespace eval scan_stitch {
     }
     if {$loads == 0 && [llength [$net getBTerms]] == 0 && $driver ne ""
         && [string match *conb* [[[$driver getInst] getMaster] getName]]} {
+      # Supply pins don't count, and a tie that drives another net stays
       set tie [$driver getInst]
       foreach pin [$tie getITerms] {
+        if {[$pin getSigType] in {POWER GROUND}} {
+          continue
+        }
         if {[$pin getNet] ne "NULL" && [$pin getNet] ne $net} {
           return
         }
       }
       odb::dbInst_destroy $tie
+      odb::dbNet_destroy $net
+      incr ::scan_stitch::ties_removed
     }
   }
 
@@ -329,6 +336,7 @@ namespace eval scan_stitch {
     # Stitch each domain's chains, numbered in the order of SCAN_CLOCKS
     set chain_index 0
     set report {}
+    set old_nets {}
     dict for {clock count} $plan {
       set members {}
       foreach item $items {
@@ -361,11 +369,10 @@ namespace eval scan_stitch {
         }
 
         # The port gets a net and buffer of its own, in place of the RTL's tie
-        set old_net [$port_out getNet]
+        lappend old_nets [$port_out getNet]
         $port_out disconnect
         set out_net [odb::dbNet_create $block "scan_out_net_$chain_index"]
         $port_out connect $out_net
-        remove_idle_tie $old_net
         lassign [dict get [lindex $chain end] at] x y
         set port_buffer [new_inst sky130_fd_sc_hd__buf_2 "scan_out_buffer_$chain_index" $x $y]
         [$port_buffer findITerm A] connect $from
@@ -377,6 +384,16 @@ namespace eval scan_stitch {
         puts "Scan: chain $chain_index on $clock, $length flops in [llength $chain] members"
         incr chain_index
       }
+    }
+
+    # The RTL's ties on the scan outputs go once every chain has its port,
+    # since one tie can serve several ports
+    foreach net [lsort -unique $old_nets] {
+      remove_idle_tie $net
+    }
+    puts "Scan: $::scan_stitch::ties_removed tie cells removed from the scan outputs"
+    if {$::scan_stitch::ties_removed == 0} {
+      utl::error FLW 938 "No tie cell was removed from the scan outputs"
     }
 
     # Shift enable

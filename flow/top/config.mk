@@ -55,7 +55,12 @@ export SCAN_SYNC_FIRST_STAGE = *stage1*
 # Placement
 export PLACE_DENSITY = 0.60
 export HOLD_SLACK_MARGIN = 0.15
-export SETUP_SLACK_MARGIN = 0.0
+# Routed wires load the SRAMs' read-data pins by a fifth more than the
+# placement estimate, so repair keeps that much of their capacitance limit free.
+export CAP_MARGIN = 20
+# Routed clock wires in the FFT's gated branch came out up to 0.7 ns later
+# than their estimate after the tree, so repair before routing aims higher.
+export SETUP_SLACK_MARGIN = 0.3
 
 # Clock tree
 # The tree builder spends skew on timing unless it is bounded. The lanes'
