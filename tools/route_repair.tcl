@@ -4,4 +4,4 @@
 # slow corner up to 0.2 ns better than extraction with the maximum-RC rules.
 repair_routed_timing \
   -extract_args [list -ext_model_file $::env(FLOW_ROUTE_REPAIR_RULES)] \
-  -setup_margin 0.03 -hold_margin 0.1
+  -setup_margin 0.03 -hold_margin 0.1 -all_gains
