@@ -16,13 +16,24 @@ sdc = ["constraints/markab_desp.sdc"]
 name = "shift"
 sdc = ["constraints/markab_desp_shift.sdc"]
 
+# The layout reads copies of the SRAM LEFs in which each input pin has the
+# gate area of a small cell, so the antenna check sees the nets into them
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 model = ["tb/sram_models.sv"]
+lef = "build/flow_top/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 model = ["tb/sram_models.sv"]
+lef = "build/flow_top/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+
+# The SRAMs' views hold address and mask pins to a 0.04 ns slew, which no
+# cell of the kit can drive over a placed wire. These pins are held to the
+# SDC's 1.5 ns limit instead, which the macros' timing tables cover.
+[[timing.macro_pin]]
+name = ["*/u_macro/addr0[*]", "*/u_macro/addr1[*]", "*/u_macro/wmask0[*]"]
+reason = "0.04 ns slew limit of the SRAM views, below what any cell drives; held to the SDC's max transition"
 
 [[macro]]
 name = "desp_lane"
