@@ -16,6 +16,7 @@ all: flow
 include tools/tools.mk
 include flow/flow.mk
 -include flow/checks.mk
+-include flow/flat.mk
 
 # Sign-off command and the checks that CI runs
 SIGNOFF   ?= signoff
@@ -40,9 +41,9 @@ cases:
 bench-top:
 	$(SIGNOFF) run signoff/markab_desp.toml -j $(SO_JOBS) --only lock,design,bench --out $(BUILD)/signoff/bench_top
 
-# The same with the mutants, for CI
+# The same with coverage and the mutants, for CI
 bench-top-mutants:
-	$(SIGNOFF) run signoff/markab_desp.toml -j $(SO_JOBS) --only lock,design,bench,mutants --out $(BUILD)/signoff/bench_top_mutants
+	$(SIGNOFF) run signoff/markab_desp.toml -j $(SO_JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/bench_top_mutants
 
 # Equivalence of each level's last netlist with its RTL. The lane must pass;
 # a top miss passes only while signoff/pending lists it as markab_desp_equiv.
@@ -52,9 +53,9 @@ equiv-ci:
 	  || { grep -q '^markab_desp_equiv ' signoff/pending && echo "equivalence of the top FAILED, listed in signoff/pending as markab_desp_equiv"; }
 
 bench-lane:
-	$(SIGNOFF) run signoff/desp_lane.toml -j $(SO_JOBS) --only lock,design,bench --out $(BUILD)/signoff/bench_lane
+	$(SIGNOFF) run signoff/desp_lane.toml -j $(SO_JOBS) --only lock,design,bench,coverage --out $(BUILD)/signoff/bench_lane
 
-# CI: model, benches with mutants, the flow through routing at both levels
+# CI: model, benches with coverage and mutants, the flow through routing at both levels
 # with its routed check, the early check of each placed level, and the
 # project's own checks
 ci: SO_JOBS = 8
@@ -71,5 +72,5 @@ signoff:
 	failed=0; \
 	$(SIGNOFF) run signoff/desp_lane.toml -j $(SO_JOBS) --out $(BUILD)/signoff/desp_lane || failed=1; \
 	$(SIGNOFF) run signoff/markab_desp.toml -j $(SO_JOBS) --out $(BUILD)/signoff/markab_desp || failed=1; \
-	$(MAKE) --no-print-directory xcheck scanflush equiv || failed=1; \
+	$(MAKE) --no-print-directory xcheck scanflush equiv flat-timing || failed=1; \
 	exit $$failed
