@@ -9,14 +9,12 @@ import shutil
 import subprocess
 import sys
 import time
+import traceback
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import netlist_edit  # noqa: E402
 
 CHECK_TOOL = shlex.split(os.environ.get("CHECK_TOOL", ""))
-
-# A fault that changes logic without changing pins
-FAULT_CELL = ("sky130_fd_sc_hd__nand2_1", "sky130_fd_sc_hd__nor2_1")
 
 
 def sources(path, root):
@@ -35,7 +33,8 @@ def sources(path, root):
 
 def tool(words):
     if not CHECK_TOOL:
-        sys.exit("equiv: CHECK_TOOL is not set")
+        print("equiv: CHECK_TOOL is not set")
+        sys.exit(2)
     print("+ " + " ".join(shlex.quote(word) for word in CHECK_TOOL + words), flush=True)
     return subprocess.run(CHECK_TOOL + words).returncode
 
@@ -54,8 +53,9 @@ def main():
     parser.add_argument("--budget", type=int, default=1200)
     parser.add_argument("--threads", type=int, default=3)
     parser.add_argument("--out", required=True)
-    parser.add_argument("--plant-fault", action="store_true",
-                        help="swap one gate in the netlist copy; passes only if a difference is found")
+    parser.add_argument("--plant-fault", metavar="PORT",
+                        help="invert the driver of an output port in the netlist copy; "
+                             "the proof must then fail with a difference")
     args = parser.parse_args()
 
     started = time.time()
@@ -64,15 +64,17 @@ def main():
     shutil.rmtree(out, ignore_errors=True)
     os.makedirs(inputs)
 
-    def finish(passed, text):
-        line = "%s %s: %s (%.0f s)" % ("PASS" if passed else "FAIL", args.top, text, time.time() - started)
+    # Exit 0 for a proof, 1 for a difference, 2 for anything else
+    def finish(code, text):
+        word = {0: "PASS", 1: "FAIL"}.get(code, "FAIL, NO ANSWER")
+        line = "%s %s: %s (%.0f s)" % (word, args.top, text, time.time() - started)
         with open(os.path.join(out, "result.txt"), "w") as handle:
             handle.write(line + "\n")
         print(line)
-        sys.exit(0 if passed else 1)
+        sys.exit(code)
 
     if not os.path.isfile(args.netlist):
-        finish(False, f"no netlist {args.netlist}")
+        finish(2, f"no netlist {args.netlist}")
 
     # Reference from the RTL, without the ports that the layout drives
     golden = os.path.join(inputs, "reference.v")
@@ -85,18 +87,20 @@ def main():
         words += ["--remove-port", port]
     status = tool(words + sources(args.sources, args.root))
     if status != 0:
-        finish(False, f"the reference was not written (exit {status}), see reference.log")
+        finish(2, f"the reference was not written (exit {status}), see reference.log")
 
-    # Netlist copy without the scan outputs
+    # Netlist copy without the scan outputs and the cells that have no logic
     with open(args.netlist) as handle:
         text = handle.read()
     try:
+        text, dropped = netlist_edit.strip_physical(text)
         text = netlist_edit.remove_ports(text, args.top, args.remove_port)
         if args.plant_fault:
-            text, instance = netlist_edit.swap_first_cell(text, *FAULT_CELL)
-            print(f"planted: {instance} is now {FAULT_CELL[1]}")
+            text, change = netlist_edit.invert_port_driver(text, args.top, args.plant_fault)
+            print(f"planted: {change}, so {args.plant_fault} reads its complement")
     except ValueError as error:
-        finish(False, f"netlist copy: {error}")
+        finish(2, f"netlist copy: {error}")
+    print("dropped: " + ", ".join(f"{count} {cell}" for cell, count in sorted(dropped.items())))
     netlist = os.path.join(inputs, "netlist.v")
     with open(netlist, "w") as handle:
         handle.write(text)
@@ -113,10 +117,31 @@ def main():
     status = tool(words)
     meaning = {0: "equivalent", 1: "not equivalent", 2: "no answer"}.get(status, "refused or did not run")
 
+    # The report's verdict has to agree with the exit status
+    try:
+        with open(os.path.join(out, "report.json")) as handle:
+            report = json.load(handle)
+    except (OSError, ValueError):
+        report = {}
+    verdict = report.get("verdict", "none")
+    points = [item.get("candidate", "?") for item in report.get("comparison", {}).get("differences", [])]
+    agreed = (status == 0 and verdict == "EQUIVALENT") or (status == 1 and verdict.startswith("NOT") and points)
+    code = status if agreed else 2
+    text = f"{args.netlist} less {sum(dropped.values())} fill, tap and diode cells: exit {status}, {meaning}, report {verdict}"
+    if points:
+        text += ", differs at " + " ".join(points)
     if args.plant_fault:
-        finish(status == 1, f"planted fault: exit {status}, {meaning}; only a difference passes")
-    finish(status == 0, f"{args.netlist}: exit {status}, {meaning}")
+        caught = code == 1 and args.plant_fault in points
+        if code == 1 and not caught:
+            code = 2
+        text += f"; planted fault at {args.plant_fault} {'caught' if caught else 'NOT caught'}"
+    finish(code, text)
 
 
 if __name__ == "__main__":
-    main()
+    # A crash must not read as exit 1, a difference
+    try:
+        main()
+    except Exception:
+        traceback.print_exc()
+        sys.exit(2)

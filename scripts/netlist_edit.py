@@ -39,13 +39,51 @@ def port_width(text, top, port):
     return abs(int(match.group(1)) - int(match.group(2))) + 1
 
 
-def swap_first_cell(text, old, new):
-    """Gives the first instance of cell old the cell new, which has the same pins."""
-    match = re.search(r"^(\s*)%s(\s+\S+\s*\()" % re.escape(old), text, re.M)
-    if not match:
-        raise ValueError(f"no instance of {old}")
-    instance = match.group(2).strip(" (")
-    return text[:match.start()] + match.group(1) + new + match.group(2) + text[match.end():], instance
+# Cells with no logic: fill, decap, tap and antenna diode
+PHYSICAL_CELL = re.compile(r"^[ \t]*(sky130_fd_sc_hd__(?:fill|decap|tapvpwrvgnd|diode)_\d+)\s+(\\\S+\s|\S+)\s*\(([^;]*)\);[ \t]*\n?", re.M)
+
+
+def strip_physical(text):
+    """Drops the layout's cells that have no output, and counts them by cell.
+
+    A diode may keep its one input pin; any other connection is refused, so
+    that nothing with a function goes with them."""
+    counts = {}
+
+    def drop(match):
+        cell, instance, pins = match.group(1), match.group(2).strip(), match.group(3).strip()
+        if pins and not re.fullmatch(r"\.DIODE\s*\([^()]*\)", pins):
+            raise ValueError(f"{cell} {instance} has pins {pins}")
+        counts[cell] = counts.get(cell, 0) + 1
+        return ""
+
+    return PHYSICAL_CELL.sub(drop, text), counts
+
+
+# Buffers and inverters of equal drive, and their output pins
+INVERTED_CELL = {"buf": ("inv", "X", "Y"), "inv": ("buf", "Y", "X"),
+                 "clkbuf": ("clkinv", "X", "Y"), "clkinv": ("clkbuf", "Y", "X")}
+
+
+def invert_port_driver(text, top, port):
+    """Turns the buffer that drives an output port into an inverter, or the
+    inverter into a buffer, so that the port reads the complement."""
+    header, end = module_span(text, top)
+    body = text[header.end():end]
+    pattern = re.compile(r"^(\s*)sky130_fd_sc_hd__(\w+?)_(\d+)(\s+\S+\s*\([^;]*?\.)([XY])(\s*\(\s*%s\s*\))" % re.escape(port), re.M)
+    found = list(pattern.finditer(body))
+    if len(found) != 1:
+        raise ValueError(f"{len(found)} cells drive {port} in {top}")
+    match = found[0]
+    kind, drive = match.group(2), match.group(3)
+    if kind not in INVERTED_CELL or INVERTED_CELL[kind][1] != match.group(5):
+        raise ValueError(f"{port} is driven by sky130_fd_sc_hd__{kind}_{drive}, not a buffer or inverter")
+    new_kind, _, new_pin = INVERTED_CELL[kind]
+    instance = match.group(4).split("(")[0].strip()
+    replaced = "%ssky130_fd_sc_hd__%s_%s%s%s%s" % (match.group(1), new_kind, drive, match.group(4), new_pin, match.group(6))
+    body = body[:match.start()] + replaced + body[match.end():]
+    change = f"{instance} sky130_fd_sc_hd__{kind}_{drive} -> sky130_fd_sc_hd__{new_kind}_{drive}"
+    return text[:header.end()] + body + text[end:], change
 
 
 def tie_pin(text, instance, pin, value="1'b0"):

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Scan shift of a level's placed or routed netlist against the flow's chain record."""
+"""Scan shift of a level's layout netlist against the flow's chain record."""
 
 import argparse
 import json
@@ -63,9 +63,22 @@ def main():
         chain = record["chains"][args.plant_fault]
         text, net = netlist_edit.tie_pin(text, chain["last"], "SCD")
         print(f"planted: chain {args.plant_fault} cut at {chain['last']}, SCD was {net}")
-        netlists[0] = os.path.join(out, os.path.basename(args.netlist))
-        with open(netlists[0], "w") as handle:
-            handle.write(text)
+
+    # Copies without fill, tap and diode cells, which have no logic
+    texts = [text]
+    for path in netlists[1:]:
+        with open(path) as handle:
+            texts.append(handle.read())
+    dropped = 0
+    for index, path in enumerate(netlists):
+        try:
+            texts[index], counts = netlist_edit.strip_physical(texts[index])
+        except ValueError as error:
+            finish(False, f"{path}: {error}")
+        dropped += sum(counts.values())
+        netlists[index] = os.path.join(out, os.path.basename(path))
+        with open(netlists[index], "w") as handle:
+            handle.write(texts[index])
 
     files = os.path.join(out, "files.f")
     with open(files, "w") as handle:
@@ -90,7 +103,8 @@ def main():
     ran = len(verdict) == 1
     passed = ran and verdict[0].startswith("SCANFLUSH PASS") and status == 0
     failed = ran and verdict[0].startswith("SCANFLUSH FAIL") and status != 0
-    summary = f"{len(lengths)} chains of {min(lengths)} to {max(lengths)} flops"
+    summary = (f"{len(lengths)} chains of {min(lengths)} to {max(lengths)} flops in {args.netlist}"
+               f"{' with the lane' if args.level == 'top' else ''}, {dropped} fill, tap and diode cells left out")
     if args.plant_fault is not None:
         finish(failed, f"planted cut in chain {args.plant_fault}: {'caught' if failed else 'not caught'}, "
                        f"simulator exit {status}")
