@@ -424,7 +424,9 @@ $(TOP_BUILD)/pictures/markab_desp_%.png: $(TOP_BUILD)/def/%.def flow/picture.tcl
 	$(PICTURE_EXE) -no_init -exit flow/picture.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
 
 pictures: $(LANE_BUILD)/pictures/desp_lane_2_floorplan.png $(LANE_BUILD)/pictures/desp_lane_3_place.png \
-          $(TOP_BUILD)/pictures/markab_desp_2_floorplan.png $(TOP_BUILD)/pictures/markab_desp_3_place.png
+          $(LANE_BUILD)/pictures/desp_lane_6_final.png \
+          $(TOP_BUILD)/pictures/markab_desp_2_floorplan.png $(TOP_BUILD)/pictures/markab_desp_3_place.png \
+          $(TOP_BUILD)/pictures/markab_desp_6_final.png
 
 # Cells of the top's layout netlist, against which the check judges the
 # floorplan's utilization
