@@ -60,30 +60,35 @@ def strip_physical(text):
     return PHYSICAL_CELL.sub(drop, text), counts
 
 
-# Buffers and inverters of equal drive, and their output pins
-INVERTED_CELL = {"buf": ("inv", "X", "Y"), "inv": ("buf", "Y", "X"),
-                 "clkbuf": ("clkinv", "X", "Y"), "clkinv": ("clkbuf", "Y", "X")}
+# Cells that pass A to X or invert it to Y, and the sizes of the plain ones
+BUFFER = re.compile(r"buf|clkbuf|bufbuf|dlygate4sd\d|dlymetal6s\ds|clkdlybuf4s\d+")
+INVERTER = re.compile(r"inv|clkinv|clkinvlp")
+SIZES = ("1", "2", "4", "6", "8", "12", "16")
 
 
 def invert_port_driver(text, top, port):
-    """Turns the buffer that drives an output port into an inverter, or the
-    inverter into a buffer, so that the port reads the complement."""
+    """Turns the buffer or delay cell that drives an output port into an
+    inverter, or the inverter into a buffer, so that the port reads the
+    complement."""
     header, end = module_span(text, top)
     body = text[header.end():end]
-    pattern = re.compile(r"^(\s*)sky130_fd_sc_hd__(\w+?)_(\d+)(\s+\S+\s*\([^;]*?\.)([XY])(\s*\(\s*%s\s*\))" % re.escape(port), re.M)
+    pattern = re.compile(r"^[ \t]*sky130_fd_sc_hd__(\w+?)_(\d+)\s+(\\\S+\s|\S+)\s*\(([^;]*\.[XY]\s*\(\s*%s\s*\)[^;]*)\);" % re.escape(port), re.M)
     found = list(pattern.finditer(body))
     if len(found) != 1:
         raise ValueError(f"{len(found)} cells drive {port} in {top}")
     match = found[0]
-    kind, drive = match.group(2), match.group(3)
-    if kind not in INVERTED_CELL or INVERTED_CELL[kind][1] != match.group(5):
-        raise ValueError(f"{port} is driven by sky130_fd_sc_hd__{kind}_{drive}, not a buffer or inverter")
-    new_kind, _, new_pin = INVERTED_CELL[kind]
-    instance = match.group(4).split("(")[0].strip()
-    replaced = "%ssky130_fd_sc_hd__%s_%s%s%s%s" % (match.group(1), new_kind, drive, match.group(4), new_pin, match.group(6))
+    kind, drive, instance, pins = match.groups()
+    connections = dict(re.findall(r"\.(\w+)\s*\(([^()]*)\)", pins))
+    cell = f"sky130_fd_sc_hd__{kind}_{drive}"
+    if BUFFER.fullmatch(kind) and sorted(connections) == ["A", "X"]:
+        new_cell, output = "sky130_fd_sc_hd__inv_" + (drive if drive in SIZES else "1"), "Y"
+    elif INVERTER.fullmatch(kind) and sorted(connections) == ["A", "Y"]:
+        new_cell, output = "sky130_fd_sc_hd__buf_" + (drive if drive in SIZES else "1"), "X"
+    else:
+        raise ValueError(f"{port} is driven by {cell}, not a buffer or inverter")
+    replaced = " %s %s (.A(%s),\n    .%s(%s));" % (new_cell, instance.strip(), connections["A"].strip(), output, port)
     body = body[:match.start()] + replaced + body[match.end():]
-    change = f"{instance} sky130_fd_sc_hd__{kind}_{drive} -> sky130_fd_sc_hd__{new_kind}_{drive}"
-    return text[:header.end()] + body + text[end:], change
+    return text[:header.end()] + body + text[end:], f"{instance.strip()} {cell} -> {new_cell}"
 
 
 def tie_pin(text, instance, pin, value="1'b0"):
