@@ -4,6 +4,7 @@
 import argparse
 import json
 import os
+import re
 import shlex
 import subprocess
 import sys
@@ -80,6 +81,17 @@ def main():
         with open(netlists[index], "w") as handle:
             handle.write(texts[index])
 
+    # The chains together hold every flip-flop, the lanes' at the top included
+    def flops(text):
+        return len(re.findall(r"^\s*sky130_fd_sc_hd__\w*df\w*_\d+\s", text, re.M))
+
+    counted = flops(texts[0])
+    if args.level == "top":
+        lanes = len(re.findall(r"^\s*desp_lane\s", texts[0], re.M))
+        counted += lanes * flops(texts[1])
+    if counted != sum(lengths):
+        finish(False, f"{counted} flip-flops in the netlist, {sum(lengths)} on the recorded chains")
+
     files = os.path.join(out, "files.f")
     with open(files, "w") as handle:
         for path in args.models + netlists[::-1] + [os.path.join(args.root, "tests/scanflush/scanflush_tb.sv")]:
@@ -103,7 +115,7 @@ def main():
     ran = len(verdict) == 1
     passed = ran and verdict[0].startswith("SCANFLUSH PASS") and status == 0
     failed = ran and verdict[0].startswith("SCANFLUSH FAIL") and status != 0
-    summary = (f"{len(lengths)} chains of {min(lengths)} to {max(lengths)} flops in {args.netlist}"
+    summary = (f"{len(lengths)} chains of {min(lengths)} to {max(lengths)} flops, all {counted} of {args.netlist}"
                f"{' with the lane' if args.level == 'top' else ''}, {dropped} fill, tap and diode cells left out")
     if args.plant_fault is not None:
         finish(failed, f"planted cut in chain {args.plant_fault}: {'caught' if failed else 'not caught'}, "
