@@ -126,6 +126,17 @@ CASES = [
         "expect": [(90, 0), (260, 0), (480, 0), (700, 0), (930, 0)],
         "tready": {"after_transfer": 70, "delay_cycles": 120, "low_cycles": 2000},
     },
+    {
+        "name": "nine_users",
+        "purpose": ("Nine users 100 chips apart in one iteration, one report more than the report FIFO holds, "
+                    "searched over three segments so that every bin's sum ends on an odd count. Three groups make "
+                    "four passes."),
+        "users": [user(20 + 100 * k, 30, 0.05 * (k % 3 - 1), 0.07 * k, 0.1 + 0.03 * k, 1101 + k)
+                  for k in range(9)],
+        "noise": 8.0, "seed": 11001,
+        "config": {"hyp_count": 1, "hyp_first": 0, "segments": 3, "max_iter": 1, "threshold": 0x3A},
+        "expect": [(20 + 100 * k, 0) for k in range(9)],
+    },
 ]
 
 
