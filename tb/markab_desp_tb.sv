@@ -32,6 +32,8 @@ module markab_desp_tb;
 
   localparam real RESET_NS = 120.0;
 
+  localparam int REPORT_FIFO_DEPTH = 8;
+
   // Clocks
 
   real core_period = 9.52;
@@ -848,6 +850,34 @@ module markab_desp_tb;
     end
   endtask
 
+  // Report port held low from the frame's start until its first report has
+  // waited this many cycles, then ready at random (0: always ready)
+  int rpt_hold = 0;
+
+  task automatic hold_reports(input string name);
+    logic [31:0] value;
+    longint      waited = 0;
+    // A frame that ends with no report ends the wait too
+    ahb_write(REG_IRQ_ENABLE, 32'(1) << IRQ_FRAME_DONE);
+    while (!m_axis_rpt_tvalid && !irq && waited < case_frame_limit()) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    check(m_axis_rpt_tvalid, {name, ": no report arrived to hold"});
+    core_cycles(rpt_hold);
+    ahb_read(REG_STATUS, value);
+    check(rpt_beats.size() == 0 && sym_beats.size() == 0,
+          $sformatf("%s: %0d reports and %0d symbols passed a held report port", name, rpt_beats.size(),
+                    sym_beats.size()));
+    // The report step waits on a full FIFO, so no pass may start
+    if (case_counts[0] > REPORT_FIFO_DEPTH) begin
+      check(value[2:0] == 3'd4, $sformatf("%s: STATUS %08h with %0d reports held, expected report", name, value,
+                                          REPORT_FIFO_DEPTH));
+    end
+    step($sformatf("%s: report port released, STATUS %08h", name, value));
+    rpt_ready_percent = 50;
+  endtask
+
   // One frame of a case, from an idle core to its results
   //
   // With stop written once ingest ends, the core finishes the frame and
@@ -868,12 +898,15 @@ module markab_desp_tb;
     east_clear();
     measure_latency = figures;
     begun = cycle_now();
+    if (rpt_hold > 0) rpt_ready_percent = 0;
     start_core();
     queue_case_frame();
     west_wait_idle(4 * SAMPLES, name);
     last_sample = west_last_cycle;
     ahb_write(REG_CMD, CMD_STOP);
+    if (rpt_hold > 0) hold_reports(name);
     wait_irq_bit(IRQ_FRAME_DONE, limit, {name, ": frame done"});
+    rpt_ready_percent = 100;
     if (first_fft_access > last_sample) begin
       note($sformatf("%s: search began %0d cycles after the last sample", name, first_fft_access - last_sample));
     end
@@ -1626,6 +1659,46 @@ module markab_desp_tb;
     check(sym_stall_first >= 0, "backpressure: the tready rule never started");
   endtask
 
+  // Reports held at the east port until more are waiting than the report
+  // FIFO holds, then taken at random. None may be lost, repeated or reordered.
+  task automatic test_report_fifo();
+    rpt_hold = 300;
+    void'($value$plusargs("rpt_hold=%d", rpt_hold));
+    power_up();
+    run_case_frame(first_case(), 1'b0, 1'b0);
+    rpt_hold = 0;
+  endtask
+
+  // Silent frames back to back with the core running. FRAMES must count every
+  // one of them, past 15, and each must raise the frame-done event.
+  task automatic test_frame_count();
+    logic [31:0] value;
+    int          frames = 16;
+    void'($value$plusargs("frames=%d", frames));
+    power_up();
+    ahb_write(REG_SEARCH, 32'h0101_0001);
+    ahb_write(REG_IRQ_STATUS, 32'hF);
+    init();
+    east_clear();
+    start_core();
+    for (int f = 0; f < frames; f++) begin
+      for (int n = 0; n < SAMPLES; n++) west_push(16'h0000, n == SAMPLES - 1, n);
+    end
+    for (int f = 1; f <= frames; f++) begin
+      wait_irq_bit(IRQ_FRAME_DONE, 100000, $sformatf("silent frame %0d", f));
+      ahb_read(REG_FRAMES, value);
+      check(value == 32'(f), $sformatf("FRAMES %08h after silent frame %0d", value, f));
+    end
+    ahb_write(REG_CMD, CMD_STOP);
+    hclk_cycles(20);
+    check(!s_axis_tready, "stop did not close an ingest with no sample");
+    ahb_read(REG_STATUS, value);
+    check(value[3:0] == 4'h0, $sformatf("STATUS %08h after the silent frames, expected idle", value));
+    check(rpt_beats.size() == 0 && sym_beats.size() == 0,
+          $sformatf("silent frames gave %0d reports and %0d symbols", rpt_beats.size(), sym_beats.size()));
+    expect_read(REG_DROPS, 32'h0, "DROPS after the silent frames");
+  endtask
+
   // Framing errors on the west port, then a good frame that must be stored
   // whole from its first sample
   task automatic test_framing();
@@ -1833,6 +1906,8 @@ module markab_desp_tb;
       "reset_config":   test_reset_config();
       "reset_table":    test_reset_table();
       "backpressure":   test_backpressure();
+      "report_fifo":    test_report_fifo();
+      "frame_count":    test_frame_count();
       "double_drop":    test_double_drop();
       "framing":        test_framing();
       "ahb":            test_ahb();
