@@ -2,6 +2,7 @@
 """Simulator and equivalence-checker calls of the project's own checks."""
 
 import argparse
+import json
 import os
 import shlex
 import subprocess
@@ -100,7 +101,25 @@ def prove(args):
 
     # Exit 0 alone is a proof; 1 is a difference, 2 no answer, 3 to 5 a
     # refused input or a tool that did not run
-    return run([EQUIV_EXE, "--config", "job.yaml"], args.log, cwd=work)
+    status = run([EQUIV_EXE, "--config", "job.yaml"], args.log, cwd=work)
+
+    # The report's verdict must agree with the exit status. The differing
+    # outputs go to differences.txt, one a line, for the callers.
+    try:
+        with open(os.path.join(work, "report.json")) as handle:
+            report = json.load(handle)
+    except (OSError, ValueError):
+        report = {}
+    verdict = report.get("verdict", "none")
+    points = [item.get("candidate", "?") for item in report.get("comparison", {}).get("differences", [])]
+    with open(os.path.join(work, "differences.txt"), "w") as handle:
+        handle.writelines(point + "\n" for point in points)
+    agreed = (status == 0 and verdict == "EQUIVALENT" and not points) or \
+             (status == 1 and verdict == "NOT-EQUIVALENT" and points) or status > 1
+    if not agreed:
+        print(f"check_tools: exit {status} with a report of {verdict}, taken as no answer")
+        return 2
+    return status
 
 
 def main():
