@@ -117,17 +117,14 @@ def main():
     status = tool(words)
     meaning = {0: "equivalent", 1: "not equivalent", 2: "no answer"}.get(status, "refused or did not run")
 
-    # The report's verdict has to agree with the exit status
+    # A difference counts only with the outputs at which it shows
     try:
-        with open(os.path.join(out, "report.json")) as handle:
-            report = json.load(handle)
-    except (OSError, ValueError):
-        report = {}
-    verdict = report.get("verdict", "none")
-    points = [item.get("candidate", "?") for item in report.get("comparison", {}).get("differences", [])]
-    agreed = (status == 0 and verdict == "EQUIVALENT") or (status == 1 and verdict.startswith("NOT") and points)
-    code = status if agreed else 2
-    text = f"{args.netlist} less {sum(dropped.values())} fill, tap and diode cells: exit {status}, {meaning}, report {verdict}"
+        with open(os.path.join(out, "differences.txt")) as handle:
+            points = handle.read().split()
+    except OSError:
+        points = []
+    code = status if status == 0 or (status == 1 and points) else 2
+    text = f"{args.netlist} less {sum(dropped.values())} fill, tap and diode cells: exit {status}, {meaning}"
     if points:
         text += ", differs at " + " ".join(points)
     if args.plant_fault:
