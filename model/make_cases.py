@@ -127,6 +127,18 @@ CASES = [
         "tready": {"after_transfer": 70, "delay_cycles": 120, "low_cycles": 2000},
     },
     {
+        "name": "wrap_offsets",
+        "purpose": ("Three users whose reads reach sample 0 at chip 20, chip 0 and chip 23 of a symbol: the main "
+                    "path's first chip after the early chips, a symbol's first chip, and the read index at which "
+                    "theta of the symbol before it has just become ready."),
+        "users": [user(236, 26, 0.2, 0.31, 0.2, 1201),
+                  user(512, 26, -0.15, 0.64, 0.25, 1202),
+                  user(745, 26, 0.1, 0.12, 0.15, 1203)],
+        "noise": 8.0, "seed": 12001,
+        "config": {"hyp_count": 1, "hyp_first": 0, "segments": 2, "max_iter": 1},
+        "expect": [(236, 0), (512, 0), (745, 0)],
+    },
+    {
         "name": "nine_users",
         "purpose": ("Nine users 100 chips apart in one iteration, one report more than the report FIFO holds, "
                     "searched over three segments so that every bin's sum ends on an odd count. Three groups make "
