@@ -75,7 +75,7 @@
     "plusargs": [
       "+test=workload +case=workload",
       "+test=cases +case=hypothesis_replace,alternating_data,late_tap",
-      "+test=cases +case=wrap_frequency,wrap_loop_error,half_chip,slow_carrier",
+      "+test=cases +case=wrap_frequency,wrap_loop_error,half_chip,slow_carrier,wrap_offsets",
       "+test=core_reset +case=wrap_loop_error",
       "+test=fabric_reset +case=wrap_loop_error",
       "+test=reset_min +seed=7 +verilator+rand+reset+2 +verilator+seed+7",

@@ -59,8 +59,20 @@
       "tests/cases"
     ],
     "instance": "dut.u_lane0",
+    "seconds": 20,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=cases +case=hypothesis_replace,alternating_data,late_tap",
+      "+test=cases +case=wrap_frequency,wrap_loop_error,half_chip,slow_carrier,wrap_offsets",
+      "+test=core_reset +case=wrap_loop_error",
+      "+test=fabric_reset +case=wrap_loop_error",
+      "+test=reset_min +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=reset_command,reset_table,frame_count",
+      "+test=reset_config +case=workload",
+      "+test=backpressure +case=tready_backpressure +stall_after=70 +stall_gap=121 +stall_low=2000",
+      "+test=double_drop +case=phase_edges",
+      "+test=framing,reset_min,report_fifo +seed=5 +case=nine_users",
+      "+test=ahb +case=wrap_loop_error"
     ],
     "timescale": "1ns/1ps"
   },
