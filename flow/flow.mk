@@ -176,7 +176,7 @@ place-lane: $(LANE_BUILD)/reports/place_timing.rpt
 
 # Lane clock tree, routing and GDS
 $(LANE_BUILD)/cts.sha: $(LANE_RESULTS)/3_place.odb FORCE
-	$(call stamp,$(LANE_RESULTS)/3_place.odb flow/hooks/post_cts.tcl flow/hooks/block_diodes.tcl flow/hooks/detail_place_setup.tcl flow/lane/config.mk,)
+	$(call stamp,$(LANE_RESULTS)/3_place.odb flow/hooks/post_cts.tcl flow/hooks/block_diodes.tcl flow/hooks/macro_outputs.tcl flow/hooks/detail_place_setup.tcl flow/lane/config.mk,)
 
 $(LANE_RESULTS)/4_cts.odb: $(LANE_BUILD)/cts.sha
 	$(call orfs,$(LANE_BUILD),flow/lane/config.mk,do-cts,cts)
@@ -267,7 +267,7 @@ place-top: $(TOP_BUILD)/reports/place_timing.rpt views-lane
 
 # Top clock tree, routing and GDS
 $(TOP_BUILD)/cts.sha: $(TOP_RESULTS)/3_place.odb FORCE
-	$(call stamp,$(TOP_RESULTS)/3_place.odb flow/hooks/post_cts.tcl flow/hooks/block_diodes.tcl flow/hooks/detail_place_setup.tcl flow/top/config.mk,)
+	$(call stamp,$(TOP_RESULTS)/3_place.odb flow/hooks/post_cts.tcl flow/hooks/block_diodes.tcl flow/hooks/macro_outputs.tcl flow/hooks/detail_place_setup.tcl flow/top/config.mk,)
 
 $(TOP_RESULTS)/4_cts.odb: $(TOP_BUILD)/cts.sha
 	$(call orfs,$(TOP_BUILD),flow/top/config.mk,do-cts,cts)

@@ -9,6 +9,7 @@ estimate_parasitics -placement
 
 source $::env(FLOW_REPO)/flow/hooks/detail_place_setup.tcl
 source $::env(FLOW_REPO)/flow/hooks/block_diodes.tcl
+source $::env(FLOW_REPO)/flow/hooks/macro_outputs.tcl
 repair_timing_helper
 detailed_placement
 check_placement -verbose
