@@ -531,7 +531,13 @@ Scan and clock gating
 Every flip-flop is a scan flip-flop after the floorplan. Chains never mix
 clock domains and never end on a synchronizer's first stage. The top has 16
 chains; chain 15 is the hclk domain. Each lane has two chains, threaded into
-the top's core chains. Clock gates are ``clock_gate`` wrappers around
+the top's core chains.
+
+A lane's chain is 3,004 or 3,005 flip-flops long and is never split, so the
+six lane chains take six of the top's 15 core chains and the top's own 6,161
+core flip-flops share the other nine (684 or 685 each). The hclk chain has 336.
+The chains are therefore not of equal length. Shift time is set by the lane
+chains, and no other split of the same ports makes the longest chain shorter. Clock gates are ``clock_gate`` wrappers around
 ``sky130_fd_sc_hd__sdlclkp``, one for each of ingest, FFT engine, peak
 detector and output, and one inside each lane. The gate's enable is the unit
 enable OR its domain's synchronous reset, and the test enable is test_mode.
