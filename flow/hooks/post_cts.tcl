@@ -5,12 +5,21 @@
 set ::clock_tree_built 1
 source $::env(FLOW_REPAIR_SDC)
 set_propagated_clock [all_clocks]
+
+# The flow may hold slew tighter than the SDC. The stage SDCs keep this
+# limit through routing and its repair; sign-off reads the SDC itself.
+if {[info exists ::env(FLOW_MAX_TRANSITION)]} {
+  set_max_transition $::env(FLOW_MAX_TRANSITION) [current_design]
+}
 estimate_parasitics -placement
 
-source $::env(FLOW_REPO)/flow/hooks/detail_place_setup.tcl
 source $::env(FLOW_REPO)/flow/hooks/block_diodes.tcl
 source $::env(FLOW_REPO)/flow/hooks/macro_outputs.tcl
 repair_timing_helper
+
+# New cells join the region they were placed in before legalizing, or the
+# legalizer moves them out of every region
+source $::env(FLOW_REPO)/flow/hooks/detail_place_setup.tcl
 detailed_placement
 check_placement -verbose
 global_connect

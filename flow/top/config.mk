@@ -58,6 +58,13 @@ export HOLD_SLACK_MARGIN = 0.15
 # Routed wires load the SRAMs' read-data pins by a fifth more than the
 # placement estimate, so repair keeps that much of their capacitance limit free.
 export CAP_MARGIN = 20
+# Repair trees that span the die came out of routing with 1.9 ns of slew
+# against the SDC's 1.5 ns, read by sign-off's extraction, while the router's
+# repair read them within it.
+export SLEW_MARGIN = 50
+# Nets that the router's repair held to 1.2 ns still read up to 1.52 ns at
+# sign-off, so from the tree on the flow repairs to 1.0 ns of slew.
+export FLOW_MAX_TRANSITION = 1.0
 # Routed clock wires in the FFT's gated branch came out up to 0.7 ns later
 # than their estimate after the tree, so repair before routing aims higher.
 export SETUP_SLACK_MARGIN = 0.3
