@@ -525,6 +525,17 @@ met5. The static drop limit of 3% per rail is split into 2% for the top and
 macros have no characterized power. Figures that rest on the SRAMs'
 typical-only Liberty are estimates.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 4368cb8, the last change to ``rtl/``. The outline
+above was derived from that RTL's synthesis and both levels are built at it:
+the top's die is 4,689.7 x 2,369.1 um (11.110 mm2) with a core of
+4,649.7 x 2,328.3 um, and the lane's die is 683.1 x 742.6 um (0.507 mm2)
+with a core of 672.1 x 731.7 um. From now on an RTL change needs a
+reason from a report, a review finding or a failing test, and its commit
+says which.
+
 Scan and clock gating
 =====================
 
