@@ -45,7 +45,7 @@ namespace eval macro_outputs {
         set cell [odb::dbInst_create $block $master $name]
         $cell setLocation $px $py
         $cell setPlacementStatus PLACED
-        set out [odb::dbNet_create $block $name]
+        set out [odb::dbNet_create $block "${name}_net"]
         foreach load $loads {
           $load disconnect
           $load connect $out
