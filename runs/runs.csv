@@ -7,3 +7,10 @@ run,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 003,2026-12-23,markab_desp,route,0.161,0.000,0.146,0,0,,repair on extracted wires after detailed routing; func and shift pass at both corners
 004,2026-12-23,markab_desp,signoff,0.256,,0.147,,0,,whole sign-off run; FAIL on mutants, structure, antenna, electrical, equiv, crossings, gatesim, lvs (lane evidence), levels
 004,2026-12-23,desp_lane,signoff,0.206,,0.164,,0,,whole sign-off run; FAIL on structure and on the bench-based checks (SRAM models not named)
+005,2026-12-23,desp_lane,signoff,0.274,,0.146,,0,,whole sign-off run after the stitch and antenna fixes; FAIL on mutants (23 of 30) and unrecorded figures
+005,2026-12-23,markab_desp,route,-0.150,-0.388,0.331,0,0,,first rebuild with the fixes; gated FFT clock branch 1.19 ns late at the launching register
+005,2026-12-23,markab_desp,signoff,0.425,,0.108,,0,,whole sign-off run; FAIL on mutants (24 of 30) and one SRAM output load at the typical corner; levels open
+006,2026-12-23,markab_desp,route,0.108,0.000,0.133,0,0,,SRAM output buffers, slew margin 50% and 1.0 ns from the tree on; flow's own routed check
+006,2026-12-23,desp_lane,signoff,0.274,,0.146,,0,328830,whole sign-off run with recorded figures; SIGNOFF PASS
+006,2026-12-23,markab_desp,signoff,0.344,,0.128,,0,404270,whole sign-off run; all checks passed but lvs inside/desp_lane and levels, which found no lane run for the GDS while the lane ran beside it
+007,2026-12-23,markab_desp,signoff,0.344,,0.128,,0,404270,whole sign-off run after the lane's run 006 had written its report; SIGNOFF PASS; own flat timing -0.050 ns on one port path (listed)
