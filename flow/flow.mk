@@ -11,7 +11,7 @@ TOP_PICTURE_WIDTH  ?= 4000
 .PHONY: sources-head synth-lane synth-top floorplan-lane floorplan-top place-lane place-top \
         cts-lane route-lane gds-lane cts-top route-top gds-top flow-ci early-ci \
         check-route-lane check-route-top check-flow-test \
-        views-lane grid-reports pictures supply-feeds check-floorplan flow
+        views-lane grid-reports pictures supply-feeds check-floorplan skew-report flow
 .PHONY: FORCE
 FORCE:
 
@@ -384,6 +384,20 @@ check-route-lane: $(call route_reports,$(LANE_BUILD))
 check-route-top: $(call route_reports,$(TOP_BUILD))
 	$(call check_flow,markab_desp,$(TOP_BUILD),$(TOP_RESULTS))
 
+# Clock skew at the top's port registers, and of each SRAM against the
+# registers that capture its read data, at the slow corner
+TOP_SKEW_INPUTS  := s_axis_* m_axis_*_tready
+TOP_SKEW_OUTPUTS := s_axis_tready m_axis_*_tvalid m_axis_*_tdata m_axis_*_tlast
+
+$(TOP_BUILD)/reports/skew.rpt: $(TOP_RESULTS)/6_final.odb flow/report_skew.tcl
+	mkdir -p $(dir $@)
+	REPORT_DB=$(TOP_RESULTS)/6_final.odb REPORT_SDC=$(TOP_SDC) REPORT_LIB_FILES='$(call TOP_CORNER_LIBS,slow)' \
+	REPORT_RULES=$(call corner_rules,slow) REPORT_CORE_INPUTS='$(TOP_SKEW_INPUTS)' REPORT_CORE_OUTPUTS='$(TOP_SKEW_OUTPUTS)' \
+	FLOW_PLATFORM_DIR=$(FLOW_PLATFORM_DIR) \
+	$(call layout-script,flow/report_skew.tcl,$@,$(FLOW_THREADS))
+
+skew-report: $(TOP_BUILD)/reports/skew.rpt
+
 # Supply grid: connectivity and a static drop estimate
 $(LANE_BUILD)/reports/grid.rpt: $(LANE_RESULTS)/3_place.odb flow/report_grid.tcl
 	mkdir -p $(dir $@)
@@ -462,7 +476,7 @@ check-flow-test:
 	  --drc-report tests/cases/check_flow/bad/5_route_drc.rpt --pending tests/cases/check_flow/pending \
 	  --modes func --corners slow fast
 
-flow: gds-lane views-lane gds-top grid-reports pictures supply-feeds check-floorplan
+flow: gds-lane views-lane gds-top grid-reports pictures supply-feeds check-floorplan skew-report
 
 flow-ci: check-flow-test gds-lane views-lane gds-top check-floorplan
 	$(MAKE) --no-print-directory check-route-lane check-route-top

@@ -27,5 +27,14 @@ both levels. ``flat-timing`` passes with its one listed miss, setup -0.050 ns
 at the slow corner on ``u_users/host_state[1]`` to ``scan_out[7]``, as in run
 006.
 
+The skew report of the routed top (``make skew-report``, slow corner on
+extracted wires) gives the core clock's 304 port registers within 0.310 ns
+of each other (4.134 to 4.445 ns), and every SRAM's read clock between
+0.208 ns ahead of and 0.042 ns behind the mean of its capture registers::
+
+  core_clk all port registers                    304 pins  arrival 4.134 to 4.445 ns, mean 4.343, skew 0.310 ns
+  u_frame/g_bank[2].u_bank/u_sram              SRAM clk1 4.045 ns, -0.208 ns against the capture mean
+  u_frame/g_bank[4].u_bank/u_sram              SRAM clk1 4.248 ns, +0.042 ns against the capture mean
+
 Not run: ``make signoff`` in one call, and a metal density check (DRC noted
 that density was not checked).
