@@ -2,9 +2,9 @@
 kind = "block"
 kit = "sky130hd"
 
-# Planned size of one lane is about 11,000 cells; this is a ceiling of twice
-# that, since synthesis settings alone move the count by half
-cells = 22000
+# One lane is about 21,000 cells, as the first synthesis gave it; this is a
+# ceiling of twice that, since synthesis settings alone move the count by half
+cells = 42000
 
 [limits]
 # The lane's share of the 3% per rail; the top's grid takes the other 2%
@@ -26,3 +26,9 @@ name = ["core_clk"]
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.6]
+
+# Outline fixed at RTL freeze: 683.1 x 742.6 um, from the synthesized area
+# at 55% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 507300

@@ -2,9 +2,10 @@
 kind = "block"
 kit = "sky130hd"
 
-# Planned size of the top level's own logic is about 28,000 cells; this is
-# a ceiling of twice that, since synthesis settings alone move the count by half
-cells = 56000
+# The top level's own logic is about 22,000 cells with three lanes, as the
+# first synthesis gave it; this is a ceiling of twice that, since synthesis
+# settings alone move the count by half
+cells = 44000
 
 [limits]
 # 3% per rail over both levels: 2% in the top's grid, 1% inside each lane
@@ -113,3 +114,9 @@ max = 0
 [[goal]]
 figure = "bench_max_symbol_latency_cycles"
 max = 8
+
+# Outline fixed at RTL freeze: 4,689.7 x 2,369.1 um, from the synthesized
+# area at 55% utilization with the SRAMs and the lanes' outlines counted
+[[goal]]
+figure = "die_area_um2"
+max = 11111000
