@@ -10,8 +10,8 @@ module desp_lane (
   input  logic        lane_en,
   input  logic        scan_en,
   input  logic        test_mode,
-  input  logic [1:0]  scan_in,
-  output logic [1:0]  scan_out,
+  input  logic [4:0]  scan_in,
+  output logic [4:0]  scan_out,
   input  logic        cfg_load,
   input  logic        cfg_desp_valid,
   input  logic [12:0] cfg_desp_phase,
@@ -38,7 +38,7 @@ module desp_lane (
 );
 
   // Chains are stitched in the layout
-  assign scan_out = 2'b00;
+  assign scan_out = 5'b00000;
 
   // Reset and clock gate, on the free-running clock
   logic rst_n_pin;

@@ -201,7 +201,7 @@ module markab_desp #(
   logic [24*LANES-1:0] stat_freq;
   logic [16*LANES-1:0] stat_amp;
   logic [LANES-1:0]    stat_lock;
-  logic [2*LANES-1:0]  lane_scan_out;
+  logic [5*LANES-1:0]  lane_scan_out;
 
   // Reset synchronizers, two for each reset input
   // The other domain's copy of a reset is taken from the synchronized reset,
@@ -603,16 +603,16 @@ module markab_desp #(
   // loop cannot give. A change of LANES needs this list changed to match.
   lanes_written : assert property (@(posedge core_clk) LANES == 3);
 
-  // Lane chains start at the south scan pins nearest each lane: u_lane2, at
-  // the south end of the column, takes chains 0 and 1.
+  // Each lane's five chains join the core chains: u_lane2, at the south end
+  // of the column, takes chains 0 to 4.
   desp_lane u_lane0 (
     .core_clk         (core_clk),
     .rst_n            (core_rst_sync_n),
     .lane_en          (lane_en[0]),
     .scan_en          (scan_en),
     .test_mode        (test_mode),
-    .scan_in          (scan_in[5:4]),
-    .scan_out         (lane_scan_out[1:0]),
+    .scan_in          (scan_in[14:10]),
+    .scan_out         (lane_scan_out[4:0]),
     .cfg_load         (cfg_load),
     .cfg_desp_valid   (cfg_desp_valid[0]),
     .cfg_desp_phase   (cfg_desp_phase[12:0]),
@@ -644,8 +644,8 @@ module markab_desp #(
     .lane_en          (lane_en[1]),
     .scan_en          (scan_en),
     .test_mode        (test_mode),
-    .scan_in          (scan_in[3:2]),
-    .scan_out         (lane_scan_out[3:2]),
+    .scan_in          (scan_in[9:5]),
+    .scan_out         (lane_scan_out[9:5]),
     .cfg_load         (cfg_load),
     .cfg_desp_valid   (cfg_desp_valid[1]),
     .cfg_desp_phase   (cfg_desp_phase[25:13]),
@@ -677,8 +677,8 @@ module markab_desp #(
     .lane_en          (lane_en[2]),
     .scan_en          (scan_en),
     .test_mode        (test_mode),
-    .scan_in          (scan_in[1:0]),
-    .scan_out         (lane_scan_out[5:4]),
+    .scan_in          (scan_in[4:0]),
+    .scan_out         (lane_scan_out[14:10]),
     .cfg_load         (cfg_load),
     .cfg_desp_valid   (cfg_desp_valid[2]),
     .cfg_desp_phase   (cfg_desp_phase[38:26]),

@@ -23,7 +23,7 @@ module lane_tb;
   logic [15:0] cfg_lock_thr = '0;
   logic        smp_valid = 1'b0;
   logic [15:0] smp_data = '0;
-  logic [1:0]  scan_out;
+  logic [4:0]  scan_out;
   logic        res_valid;
   logic [15:0] res_data;
   logic        sym_valid;
@@ -45,7 +45,7 @@ module lane_tb;
     .lane_en          (lane_en),
     .scan_en          (1'b0),
     .test_mode        (1'b0),
-    .scan_in          (2'b00),
+    .scan_in          (5'b00000),
     .scan_out         (scan_out),
     .cfg_load         (cfg_load),
     .cfg_desp_valid   (cfg_desp_valid),
