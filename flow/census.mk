@@ -55,11 +55,12 @@ ECO_LEVELS        := $(strip $(if $(ECO_LANE_DEF),lane) $(if $(ECO_TOP_DEF),top)
 eco_frozen = $(if $(filter lane,$(1)),$(FROZEN_LANE_DEF),$(FROZEN_TOP_DEF))
 eco_def    = $(if $(filter lane,$(1)),$(ECO_LANE_DEF),$(ECO_TOP_DEF))
 
-# One recipe line for each level
-define census-newline
-
-
-endef
+# $(call each-level,COMMAND): COMMAND for every level with an ECO given,
+# each run before the target fails
+each-level = failed=0; $(foreach level,$(ECO_LEVELS),$(strip $(call $(1),$(level))) || failed=1;) exit $$failed
+no-banned-level       = $(call cell-census,$(1),$(call eco_def,$(1)),$(CENSUS_BUILD)/no_banned,--no-banned)
+eco-budget-level      = $(call eco-budget-check,$(1),$(call eco_frozen,$(1)),$(call eco_def,$(1)),$(CENSUS_BUILD)/eco_budget)
+macro-placement-level = $(call macro-placement-check,$(1),$(call eco_frozen,$(1)),$(call eco_def,$(1)),$(CENSUS_BUILD)/macro_placement)
 
 # Fails at once where a level's target is asked for without its ECO
 # $(call eco-given,LEVELS)
@@ -84,11 +85,11 @@ endef
 # ECO targets
 eco-no-banned: $(ECO_DEFS_FROM_ODB)
 	$(call eco-given,$(or $(ECO_LEVELS),lane top))
-	$(foreach level,$(ECO_LEVELS),$(call cell-census,$(level),$(call eco_def,$(level)),$(CENSUS_BUILD)/no_banned,--no-banned)$(census-newline))
+	$(call each-level,no-banned-level)
 
 eco-budget: $(ECO_DEFS_FROM_ODB)
 	$(call eco-given,$(or $(ECO_LEVELS),lane top))
-	$(foreach level,$(ECO_LEVELS),$(call eco-budget-check,$(level),$(call eco_frozen,$(level)),$(call eco_def,$(level)),$(CENSUS_BUILD)/eco_budget)$(census-newline))
+	$(call each-level,eco-budget-level)
 
 eco-budget-lane: $(ECO_DEFS_FROM_ODB)
 	$(call eco-given,lane)
@@ -100,7 +101,7 @@ eco-budget-top: $(ECO_DEFS_FROM_ODB)
 
 macro-placement: $(ECO_DEFS_FROM_ODB)
 	$(call eco-given,$(or $(ECO_LEVELS),lane top))
-	$(foreach level,$(ECO_LEVELS),$(call macro-placement-check,$(level),$(call eco_frozen,$(level)),$(call eco_def,$(level)),$(CENSUS_BUILD)/macro_placement)$(census-newline))
+	$(call each-level,macro-placement-level)
 
 macro-placement-lane: $(ECO_DEFS_FROM_ODB)
 	$(call eco-given,lane)
