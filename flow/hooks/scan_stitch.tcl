@@ -1,5 +1,5 @@
-# Scan chains stitched by location after the first global placement, and a
-# buffer tree on scan_en
+# Scan chains stitched by location after global placement, once the pins and
+# cells have their places, and a buffer tree on scan_en
 
 namespace eval scan_stitch {
   variable block
@@ -162,6 +162,82 @@ namespace eval scan_stitch {
       lappend pieces $piece
     }
     return $pieces
+  }
+
+  # Core chains that each carry one block chain. The flops are cut into
+  # strips, one for each chain, and every chain begins and ends on the flop
+  # nearest its own scan pins, so that no functional path runs across the die
+  # to a scan output.
+  proc cut_with_blocks {items count first_index pattern} {
+    variable block
+    set blocks {}
+    set flops {}
+    foreach item $items {
+      if {[dict get $item kind] eq "block"} {
+        lappend blocks $item
+      } else {
+        lappend flops $item
+      }
+    }
+
+    # Ends first, chain by chain, from the flops not yet taken
+    set heads {}
+    set tails {}
+    for {set index 0} {$index < $count} {incr index} {
+      set chain [expr {$first_index + $index}]
+      set head [nearest $flops [pin_at "scan_in\[$chain\]"] ""]
+      lappend heads [lindex $flops $head]
+      set flops [lreplace $flops $head $head]
+      set tail [nearest $flops [pin_at "scan_out\[$chain\]"] $pattern]
+      lappend tails [lindex $flops $tail]
+      set flops [lreplace $flops $tail $tail]
+    }
+
+    set strips [cut [serpentine $flops] $count]
+    set pieces {}
+    for {set index 0} {$index < $count} {incr index} {
+      lappend pieces [concat [list [lindex $heads $index]] [lindex $strips $index] \
+                        [list [lindex $blocks $index]] [list [lindex $tails $index]]]
+    }
+    return $pieces
+  }
+
+  proc pin_at {name} {
+    variable block
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      utl::error FLW 939 "No port $name"
+    }
+    set box [$bterm getBBox]
+    if {[$box xMax] <= [$box xMin] && [$box yMax] <= [$box yMin]} {
+      utl::error FLW 940 "Port $name is not placed"
+    }
+    return [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] \
+                 [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+  }
+
+  # Index of the flop nearest a point, by Manhattan distance, leaving out
+  # names that match the pattern
+  proc nearest {flops at pattern} {
+    lassign $at px py
+    set best -1
+    set best_distance 0
+    set index 0
+    foreach item $flops {
+      if {$pattern eq "" || ![string match $pattern [dict get $item name]]} {
+        lassign [dict get $item at] x y
+        set distance [expr {abs($x - $px) + abs($y - $py)}]
+        if {$best < 0 || $distance < $best_distance} {
+          set best $index
+          set best_distance $distance
+        }
+      }
+      incr index
+    }
+    if {$best < 0} {
+      utl::error FLW 941 "No flop left for a chain end at $at"
+    }
+    return $best
   }
 
   # A chain must not end on a synchronizer's first stage: move such a flop
@@ -344,7 +420,18 @@ namespace eval scan_stitch {
           lappend members $item
         }
       }
-      foreach chain [cut [serpentine $members] $count] {
+      set block_count 0
+      foreach item $members {
+        if {[dict get $item kind] eq "block"} {
+          incr block_count
+        }
+      }
+      if {$block_count == $count} {
+        set pieces [cut_with_blocks $members $count $chain_index $pattern]
+      } else {
+        set pieces [cut [serpentine $members] $count]
+      }
+      foreach chain $pieces {
         if {$chain eq ""} {
           utl::error FLW 934 "Chain $chain_index in $clock is empty"
         }

@@ -21,9 +21,9 @@ export MAX_ROUTING_LAYER = met4
 
 # Scan
 export POST_FLOORPLAN_TCL = $(FLOW_REPO)/flow/hooks/scan_swap.tcl
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_REPO)/flow/hooks/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_REPO)/flow/hooks/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_REPO)/flow/hooks/detail_place_setup.tcl
-export SCAN_CHAINS = 2
+export SCAN_CHAINS = 5
 export SCAN_CLOCKS = core_clk
 export SCAN_REPORT = $(FLOW_LEVEL_BUILD)/scan/chains.json
 export SCAN_SYNC_FIRST_STAGE = *stage1*
