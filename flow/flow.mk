@@ -464,6 +464,19 @@ check-floorplan: $(LANE_BUILD)/def/3_place.def $(TOP_BUILD)/def/3_place.def $(LA
 	  --lane-scan $(LANE_BUILD)/scan/chains.json --cells $(TOP_BUILD)/cells_placed.json \
 	  --config flow/top/config.mk --lef $(FLOW_TECH_LEF) $(FLOW_SC_LEF) $(FLOW_SRAM_LEFS) $(LANE_VIEWS)/desp_lane.lef
 
+# The scan check must catch a bad stitch: chain 0 run on into chain 1, and
+# chain 0 ended far from its pin
+check-floorplan-fault: $(TOP_BUILD)/def/3_place.def $(TOP_BUILD)/cells_placed.json
+	for fault in join far-end; do \
+	  $(FLOW_PYTHON) scripts/check_floorplan.py --level top --def $(TOP_BUILD)/def/3_place.def \
+	    --floorplan $(TOP_BUILD)/floorplan/floorplan.json --scan $(TOP_BUILD)/scan/chains.json \
+	    --lane-scan $(LANE_BUILD)/scan/chains.json --cells $(TOP_BUILD)/cells_placed.json \
+	    --config flow/top/config.mk --lef $(FLOW_TECH_LEF) $(FLOW_SC_LEF) $(FLOW_SRAM_LEFS) $(LANE_VIEWS)/desp_lane.lef \
+	    --plant-fault $$fault > $(TOP_BUILD)/reports/check_floorplan_$$fault.log; \
+	  status=$$?; tail -1 $(TOP_BUILD)/reports/check_floorplan_$$fault.log; \
+	  [ $$status -eq 0 ] || exit 1; \
+	done
+
 # Whole flow
 # The check's own cases must pass on the good reports and fail on the bad.
 check-flow-test:
@@ -478,7 +491,7 @@ check-flow-test:
 
 flow: gds-lane views-lane gds-top grid-reports pictures supply-feeds check-floorplan skew-report
 
-flow-ci: check-flow-test gds-lane views-lane gds-top check-floorplan
+flow-ci: check-flow-test gds-lane views-lane gds-top check-floorplan check-floorplan-fault
 	$(MAKE) --no-print-directory check-route-lane check-route-top
 
 EARLY_SIGNOFF ?= signoff

@@ -11,6 +11,9 @@ from pathlib import Path
 UTILIZATION_TOLERANCE_PCT = 1.0
 PLACED_UTILIZATION_MAX_PCT = 70.0
 CHAIN_SPREAD = 1.10
+# A core chain's first and last flop sit within this Manhattan distance of
+# their scan pins (doc/plan.rst, "Scan and clock gating", derives it)
+SCAN_END_DISTANCE_UM = 1000.0
 SCAN_ENABLE_FANOUT = 100
 
 TOP_PIN_EDGES = [
@@ -410,7 +413,21 @@ def check_layers(check, design, settings, level):
     check.expect(supply_metals <= supply_allowed, f"{level}: supply wires on {sorted(supply_metals - supply_allowed)}")
 
 
-def check_scan(check, design, cells, settings, scan_record, level, lane_record):
+def plant_fault(design, fault):
+    """A bad stitch, in memory: chain 0 runs on into chain 1, or ends far
+    from its pins."""
+    nets = design["nets"]
+    holder = {member: name for name, net in nets.items() for member in net["members"]}
+    if fault == "join":
+        end = holder[("PIN", "scan_out[0]")]
+        start = holder[("PIN", "scan_in[1]")]
+        nets[end]["members"] = [m for m in nets[end]["members"] if m != ("PIN", "scan_out[0]")] + \
+                               [m for m in nets[start]["members"] if m[0] != "PIN"]
+        nets[start]["members"] = [("PIN", "scan_in[1]")]
+    return fault
+
+
+def check_scan(check, design, cells, settings, scan_record, level, lane_record, fault=None):
     components = design["components"]
     nets = design["nets"]
 
@@ -498,6 +515,7 @@ def check_scan(check, design, cells, settings, scan_record, level, lane_record):
 
     seen = set()
     lengths = []
+    ends = []
     for index in range(chain_count):
         net_name = net_of.get(("PIN", f"scan_in[{index}]"))
         port = f"scan_out[{index}]"
@@ -540,6 +558,7 @@ def check_scan(check, design, cells, settings, scan_record, level, lane_record):
             check.expect(not fnmatch.fnmatchcase(members[-1], pattern),
                          f"{level}: chain {index} ends on a synchronizer's first stage {members[-1]}")
         print(f"{level}: chain {index} on {plan[index] if index < len(plan) else '?'}: {length} flops, {len(members)} members")
+        ends.append(members)
 
     unchained = flops - seen
     check.expect(not unchained, f"{level}: {len(unchained)} scan flops in no chain, such as {sorted(unchained)[:3]}")
@@ -552,16 +571,42 @@ def check_scan(check, design, cells, settings, scan_record, level, lane_record):
         check.expect(len(threaded) == len(lane_pins) and lane_pins,
                      f"top: {len(threaded)} of {len(lane_pins)} lane chains threaded into core chains")
 
-    # Lengths: within each domain the longest chain is no longer than the mean
-    # or, where a block's chain is longer than that, than the block's chain
-    longest_block = max(block_lengths) if level == "top" and block_lengths else 0
+    # Lengths: within each domain the longest chain is within 10% of the mean
     for clock in set(plan):
         domain = [length for length, c in zip(lengths, plan) if c == clock]
         check.expect(domain and min(domain) > 0, f"{level}: an empty chain on {clock}")
         if domain:
-            bound = max(sum(domain) / len(domain), longest_block if clock == plan[0] else 0)
-            check.expect(max(domain) <= CHAIN_SPREAD * bound + 1,
-                         f"{level}: {clock} chains run up to {max(domain)} flops, over {CHAIN_SPREAD} x {bound:.0f}")
+            mean = sum(domain) / len(domain)
+            check.expect(max(domain) <= CHAIN_SPREAD * mean,
+                         f"{level}: {clock} chains run up to {max(domain)} flops, over {CHAIN_SPREAD} x {mean:.0f}")
+            print(f"{level}: {clock} chains of {min(domain)} to {max(domain)} flops, mean {mean:.0f}")
+
+    # Ends of the top's core chains beside their own pins. The hclk chain is
+    # exempt, since its flops sit with the AHB slave on the north edge.
+    if level == "top":
+        pins = design["pins"]
+        if fault == "far-end" and ends and ends[0]:
+            last = ends[0][-1]
+            components[last] = dict(components[last], x=design["die"][2], y=design["die"][3])
+        farthest = 0.0
+        for index, members in enumerate(ends):
+            if index >= len(plan) or plan[index] != plan[0]:
+                continue
+            if not members or members[0] not in components or members[-1] not in components:
+                check.expect(False, f"top: chain {index} does not begin and end on a top flop")
+                continue
+            for member, port in ((members[0], f"scan_in[{index}]"), (members[-1], f"scan_out[{index}]")):
+                place = components[member]
+                pin = pins.get(port, {})
+                if not check.expect(place["x"] is not None and pin.get("x") is not None,
+                                    f"top: {member} or {port} is not placed"):
+                    continue
+                distance = abs(place["x"] - pin["x"]) + abs(place["y"] - pin["y"])
+                farthest = max(farthest, distance)
+                check.expect(distance <= SCAN_END_DISTANCE_UM,
+                             f"top: chain {index} {'begins' if port.startswith('scan_in') else 'ends'} on {member}, "
+                             f"{distance:.0f} um from {port}, over {SCAN_END_DISTANCE_UM:.0f} um")
+        print(f"top: core chain ends at most {farthest:.0f} um from their pins")
 
     # The flow's own record agrees with the layout
     check.expect(scan_record["lengths"] == lengths,
@@ -606,6 +651,9 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--lane-scan", help="the lane's chain record, for the top")
     parser.add_argument("--cells", help="cell count of the netlist that was placed")
+    parser.add_argument("--plant-fault", choices=["join", "far-end"],
+                        help="a bad stitch in memory (chain 0 runs into chain 1, or its last flop is moved to "
+                             "the far corner); exits 0 only if the scan check catches it")
     args = parser.parse_args()
 
     check = Check()
@@ -628,12 +676,19 @@ def main():
         check.expect(not macros, f"lane: {len(macros)} macros, none expected")
     check_pins(check, design, cells, args.level, "desp_lane" in cells)
     check_layers(check, design, settings, args.level)
-    check_scan(check, design, cells, settings, scan_record, args.level, lane_record)
+    if args.plant_fault:
+        plant_fault(design, args.plant_fault)
+    check_scan(check, design, cells, settings, scan_record, args.level, lane_record, args.plant_fault)
 
     for miss in check.misses[:200]:
         print(f"MISS {miss}")
     if len(check.misses) > 200:
         print(f"MISS ... and {len(check.misses) - 200} more")
+    if args.plant_fault:
+        expected = {"join": "chains run up to", "far-end": "um from scan_out[0]"}[args.plant_fault]
+        caught = any(expected in miss for miss in check.misses)
+        print(f"{args.level}: planted fault {args.plant_fault}: {'caught' if caught else 'NOT caught'}")
+        return 0 if caught else 1
     verdict = "FAIL" if check.misses else "PASS"
     print(f"{args.level}: {verdict}, {check.passes} checks passed, {len(check.misses)} missed")
     return 1 if check.misses else 0
