@@ -50,10 +50,13 @@ scanflush: check-netlists
 	$(CHECK_TOOL_ENV) $(PYTHON) scripts/scanflush.py $(SCAN_LANE_ARGS) --out $(CHECK_BUILD)/scanflush/lane
 	$(CHECK_TOOL_ENV) $(PYTHON) scripts/scanflush.py $(SCAN_TOP_ARGS) --out $(CHECK_BUILD)/scanflush/top
 
-# The faults cut the lane's chain 0 and the top's first chain of its own flops
+# The faults cut the lane's chain 0 and the top's chain 6 at their last
+# flops, and raise scan_en one edge late at each level
 scanflush-fault: check-netlists
 	$(CHECK_TOOL_ENV) $(PYTHON) scripts/scanflush.py $(SCAN_LANE_ARGS) --out $(CHECK_BUILD)/scanflush_fault/lane --plant-fault 0
 	$(CHECK_TOOL_ENV) $(PYTHON) scripts/scanflush.py $(SCAN_TOP_ARGS) --out $(CHECK_BUILD)/scanflush_fault/top --plant-fault 6
+	$(CHECK_TOOL_ENV) $(PYTHON) scripts/scanflush.py $(SCAN_LANE_ARGS) --out $(CHECK_BUILD)/scanflush_fault/lane_enable --late-enable
+	$(CHECK_TOOL_ENV) $(PYTHON) scripts/scanflush.py $(SCAN_TOP_ARGS) --out $(CHECK_BUILD)/scanflush_fault/top_enable --late-enable
 
 # Equivalence
 # Scan is held off and its outputs are taken off both sides. At the top the
@@ -68,6 +71,7 @@ EQUIV_LANE_ARGS = --top desp_lane --sources designs/desp_lane.json --lib $(CHECK
 EQUIV_TOP_ARGS = --top markab_desp --sources rtl/files.f --blackbox desp_lane \
   $(foreach lib,$(CHECK_KIT_LIB) $(CHECK_SRAM_LIBS),--lib $(lib)) \
   --clock core_clk --clock hclk --constant scan_en=0 --remove-port scan_out \
+  $(foreach lane,u_lane0 u_lane1 u_lane2,--tie-input "$(lane)/scan_in=5'b00000") \
   --budget $(EQUIV_BUDGET_S) --threads $(CHECK_THREADS)
 
 # equiv-ci, in the top makefile, reads the same netlists

@@ -28,6 +28,8 @@ def main():
     parser.add_argument("--plant-fault", type=int, metavar="CHAIN",
                         help="tie the scan input of the chain's last flop in a netlist copy; "
                              "passes only if the check fails")
+    parser.add_argument("--late-enable", action="store_true",
+                        help="raise scan_en one edge after the first shift edge; passes only if the check fails")
     args = parser.parse_args()
 
     started = time.time()
@@ -101,6 +103,8 @@ def main():
     command = CHECK_TOOL + ["simulate", "--gates", "--top", "scanflush_tb", "--files", files, "--log", log]
     if args.level == "top":
         command += ["--define", "LEVEL_TOP"]
+    if args.late_enable:
+        command += ["--plusarg", "late_enable=1"]
     for index, length in enumerate(lengths):
         command += ["--plusarg", f"length{index}={length}"]
     print("+ " + " ".join(shlex.quote(word) for word in command), flush=True)
@@ -117,6 +121,8 @@ def main():
     failed = ran and verdict[0].startswith("SCANFLUSH FAIL") and status != 0
     summary = (f"{len(lengths)} chains of {min(lengths)} to {max(lengths)} flops, all {counted} of {args.netlist}"
                f"{' with the lane' if args.level == 'top' else ''}, {dropped} fill, tap and diode cells left out")
+    if args.late_enable:
+        finish(failed, f"scan_en one edge late: {'caught' if failed else 'not caught'}, simulator exit {status}")
     if args.plant_fault is not None:
         finish(failed, f"planted cut in chain {args.plant_fault}: {'caught' if failed else 'not caught'}, "
                        f"simulator exit {status}")

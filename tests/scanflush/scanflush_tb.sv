@@ -1,4 +1,5 @@
-// Scan shift of a placed netlist: a pattern of its own through every chain
+// Scan shift of a placed netlist: a pattern of its own through every chain,
+// entered from functional mode
 `timescale 1ns/1ps
 
 module scanflush_tb;
@@ -6,14 +7,15 @@ module scanflush_tb;
 `ifdef LEVEL_TOP
   localparam int CHAINS = 16;
 `else
-  localparam int CHAINS = 2;
+  localparam int CHAINS = 5;
 `endif
   localparam real PERIOD = 20.0;
   localparam int  PATTERN_BITS = 64;
+  localparam int  FUNC_CYCLES = 8;
 
   logic              clock = 1'b0;
-  logic              scan_en = 1'b1;
-  logic              test_mode = 1'b1;
+  logic              scan_en = 1'b0;
+  logic              test_mode = 1'b0;
   logic [CHAINS-1:0] scan_in = '0;
   wire  [CHAINS-1:0] scan_out;
 
@@ -60,6 +62,7 @@ module scanflush_tb;
 
   int errors [CHAINS];
   int failed = 0;
+  int late_enable = 0;
 
   initial begin
     for (int chain = 0; chain < CHAINS; chain++) begin
@@ -70,15 +73,30 @@ module scanflush_tb;
       errors[chain] = 0;
     end
 
+    // A fault for the check itself: scan_en one edge late, so that every
+    // chain loses the bit of its first shift edge
+    void'($value$plusargs("late_enable=%d", late_enable));
+
+    // Functional mode first, so that the first shift edge follows a mode
+    // change as on a tester. A lane that registered scan_en would lose the
+    // bit of that edge.
+    repeat (FUNC_CYCLES) @(negedge clock);
+
     // Bits go in after the falling edge, and come out after the rising one
     for (int cycle = 0; cycle < longest + PATTERN_BITS + 4; cycle++) begin
       @(negedge clock);
+      test_mode = 1'b1;
+      scan_en = (cycle >= late_enable);
       for (int chain = 0; chain < CHAINS; chain++) begin
         scan_in[chain] = pattern(chain, cycle);
         // Before edge cycle + 1, the last flop holds the bit that went in
         // at cycle - length
         if (cycle >= lengths[chain] && cycle < lengths[chain] + PATTERN_BITS) begin
           if (scan_out[chain] !== pattern(chain, cycle - lengths[chain])) begin
+            if (cycle == lengths[chain]) begin
+              $display("MISS chain %0d: the bit of the first shift edge reads %b, expected %b",
+                       chain, scan_out[chain], pattern(chain, 0));
+            end
             if (errors[chain] == 0) begin
               $display("MISS chain %0d: bit %0d of the pattern reads %b, expected %b",
                        chain, cycle - lengths[chain], scan_out[chain],
@@ -96,7 +114,8 @@ module scanflush_tb;
         $display("MISS chain %0d: %0d of %0d bits wrong after %0d shifts", chain, errors[chain],
                  PATTERN_BITS, lengths[chain]);
       end else begin
-        $display("chain %0d: %0d bits after exactly %0d shifts", chain, PATTERN_BITS, lengths[chain]);
+        $display("chain %0d: %0d bits after exactly %0d shifts, the first from the first shift edge",
+                 chain, PATTERN_BITS, lengths[chain]);
       end
     end
     if (failed == 0) begin
