@@ -50,6 +50,8 @@ def main():
     parser.add_argument("--clock", action="append", required=True)
     parser.add_argument("--constant", action="append", default=[])
     parser.add_argument("--remove-port", action="append", default=[])
+    parser.add_argument("--tie-input", action="append", default=[], metavar="INSTANCE/PIN=VALUE",
+                        help="tie a box's input to a constant in both designs")
     parser.add_argument("--budget", type=int, default=1200)
     parser.add_argument("--threads", type=int, default=3)
     parser.add_argument("--out", required=True)
@@ -89,12 +91,33 @@ def main():
     if status != 0:
         finish(2, f"the reference was not written (exit {status}), see reference.log")
 
+    # The stitch feeds each lane chain from a top flop where the RTL feeds it
+    # from a scan_in port. No lane flop reads it with scan_en at 0, so the
+    # box's scan inputs are tied alike on both sides.
+    def tie(text, source):
+        for item in args.tie_input:
+            target, _, value = item.partition("=")
+            instance, _, pin = target.rpartition("/")
+            try:
+                text, was = netlist_edit.tie_pin(text, instance, pin, value)
+            except ValueError as error:
+                finish(2, f"{source}: {error}")
+            print(f"tied in {source}: {instance}/{pin} = {value}, was {' '.join(was.split())[:60]}")
+        return text
+
+    if args.tie_input:
+        with open(golden) as handle:
+            reference = handle.read()
+        with open(golden, "w") as handle:
+            handle.write(tie(reference, "reference"))
+
     # Netlist copy without the scan outputs and the cells that have no logic
     with open(args.netlist) as handle:
         text = handle.read()
     try:
         text, dropped = netlist_edit.strip_physical(text)
         text = netlist_edit.remove_ports(text, args.top, args.remove_port)
+        text = tie(text, "netlist")
         if args.plant_fault:
             text, change = netlist_edit.invert_port_driver(text, args.top, args.plant_fault)
             print(f"planted: {change}, so {args.plant_fault} reads its complement")

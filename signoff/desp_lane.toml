@@ -40,7 +40,7 @@ load_ff = 10.0
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched after the first global placement"
+reason = "scan chains are stitched after global placement"
 
 # The lane is tested where it stands, in the top's bench, which needs the
 # top's SRAM models

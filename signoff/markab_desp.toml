@@ -42,10 +42,10 @@ gds = "build/flow_lane/final/desp_lane.gds"
 lib = { slow = "build/flow_lane/views/desp_lane_slow.lib", typical = "build/flow_lane/views/desp_lane_typical.lib", fast = "build/flow_lane/views/desp_lane_fast.lib" }
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "desp_lane/scan_in[0]" = 0, "desp_lane/scan_in[1]" = 0, "desp_lane/scan_in[2]" = 0, "desp_lane/scan_in[3]" = 0, "desp_lane/scan_in[4]" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched after the first global placement"
+reason = "scan chains are stitched after global placement; the stitch feeds each lane chain from a top flop where the RTL feeds it from a scan_in port, which in func mode no lane flop reads"
 
 [[crossing]]
 scheme = "reset"
