@@ -17,7 +17,20 @@ flat_spef = $(if $(filter slow,$(1)),ss_100C_1v60,ff_n40C_1v95).spef
 .PHONY: flat-timing flat-timing-fault
 
 # $(call flat_session,OUT,MODE,CORNER,LANE_INSTANCES)
+# A first session on the top alone, with the lanes' timing views, finds the
+# register that its port budgets count from. The flat session then counts
+# from that register too. The first session runs in OpenSTA, as sign-off's
+# timing does, because the layout tool lacks the timer's inner commands and
+# the budget helper then takes its mean over a different set of clock pins.
+FLAT_REFERENCE_STA ?= sta
 define flat_session
+	FLAT_STEP=reference FLAT_MODE=$(2) FLAT_CORNER=$(3) FLAT_LIB_FILES='$(call corner_lib,$(3)) $(FLAT_SRAM_LIBS)' \
+	FLAT_LANE_LIB=$(LANE_VIEWS)/desp_lane_$(3).lib FLAT_REFERENCE=$(1)/$(2)_$(3).reference \
+	FLAT_TOP_NETLIST=$(abspath $(FLAT_TOP_DIR))/layout/final.v \
+	FLAT_TOP_SPEF=$(abspath $(FLAT_TOP_DIR))/parasitics/$(call flat_spef,$(3)) FLAT_SDC=$(call TOP_MODE_SDC,$(2)) \
+	$(FLAT_REFERENCE_STA) -no_init -no_splash -threads $(FLAT_THREADS) -exit scripts/flat_timing.tcl \
+	  > $(1)/$(2)_$(3).reference.log 2>&1 || { tail -20 $(1)/$(2)_$(3).reference.log; exit 1; }
+	FLAT_STEP=flat FLAT_REFERENCE=$(1)/$(2)_$(3).reference \
 	FLAT_MODE=$(2) FLAT_CORNER=$(3) FLAT_LIB_FILES='$(call corner_lib,$(3)) $(FLAT_SRAM_LIBS)' \
 	FLAT_LANE_NETLIST=$(abspath $(FLAT_LANE_DIR))/layout/final.v FLAT_TOP_NETLIST=$(abspath $(FLAT_TOP_DIR))/layout/final.v \
 	FLAT_LANE_SPEF=$(abspath $(FLAT_LANE_DIR))/parasitics/$(call flat_spef,$(3)) \

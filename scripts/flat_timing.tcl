@@ -1,5 +1,40 @@
 # Flat timing of the top with its lanes' own netlist and parasitics, one mode at one corner
 
+# Port budget reference
+# The top's port budgets count from the register that the top's own timing
+# takes as nearest the mean clock arrival, with each lane and SRAM seen as
+# one clock pin. This session finds it as sign-off does, from the top's
+# netlist with the lanes' timing views, and the flat session then counts
+# from that same register instead of a mean over the lanes' flops too.
+if {$::env(FLAT_STEP) eq "reference"} {
+  foreach liberty [concat $::env(FLAT_LIB_FILES) $::env(FLAT_LANE_LIB)] {
+    read_liberty $liberty
+  }
+  read_verilog $::env(FLAT_TOP_NETLIST)
+  link_design markab_desp
+  read_spef $::env(FLAT_TOP_SPEF)
+  set ::clock_tree_built 1
+  read_sdc $::env(FLAT_SDC)
+  set handle [open $::env(FLAT_REFERENCE) w]
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    set pin [lindex [at_mean_arrival $name] end]
+    puts $handle [list $name [get_full_name $pin] [format %.4f [mean_clock_arrival $name]]]
+    puts "reference $name [get_full_name $pin] mean arrival [format %.3f [mean_clock_arrival $name]]"
+
+    # Which clock pins the mean is taken over
+    set counts {}
+    foreach sink [dict keys [lindex [::clock_arrival::measure $name] 1]] {
+      set cell [get_property [get_cells -of_objects $sink] ref_name]
+      set kind [expr {[string match sky130_sram_* $cell] ? "sram" : [string match desp_lane $cell] ? "lane" : "register"}]
+      dict incr counts $kind
+    }
+    puts "reference $name clock pins $counts"
+  }
+  close $handle
+  exit
+}
+
 # Inputs
 puts "FLAT inputs begin"
 puts "mode $::env(FLAT_MODE)"
@@ -73,20 +108,49 @@ foreach name $partial {
 puts "FLAT parasitics end"
 
 # Constraints
-# The SDC's port budgets count from the mean clock arrival of the built tree.
-# Flat, that mean takes in the lanes' registers as well as the top's.
+# A copy of the SDC counts its port budgets from the reference registers
+# found above. Flat, a mean over every register would take in the lanes'
+# flops as well as the top's.
+set references {}
+set handle [open $::env(FLAT_REFERENCE)]
+foreach line [split [string trim [read $handle]] "\n"] {
+  lassign $line name pin mean
+  dict set references $name $pin
+}
+close $handle
+if {[dict size $references] == 0} {
+  error "no port budget reference in $::env(FLAT_REFERENCE)"
+}
+set handle [open $::env(FLAT_SDC)]
+set text [read $handle]
+close $handle
+set helper "source /opt/signoff/sdc.tcl"
+if {[llength [regexp -all -inline -line "^[string map {. \\.} $helper]\$" $text]] != 1} {
+  error "$::env(FLAT_SDC) does not source the port budget helper exactly once"
+}
+set override [format {proc at_mean_arrival {clock} {
+  set pins {%s}
+  return [list -clock $clock -reference_pin [get_pins [dict get $pins $clock]]]
+}} $references]
+set copy [file rootname $::env(FLAT_REFERENCE)].sdc
+set handle [open $copy w]
+puts -nonewline $handle [string map [list $helper "$helper\n$override"] $text]
+close $handle
+
 set ::clock_tree_built 1
 puts "FLAT sdc begin"
-read_sdc $::env(FLAT_SDC)
+read_sdc $copy
 puts "FLAT sdc end"
 set_propagated_clock [all_clocks]
 
-# Port budget reference of each clock, to set beside the top's own sign-off
+# Port budget reference of each clock, beside the flat mean
 puts "FLAT clocks begin"
 foreach clock [all_clocks] {
   set name [get_name $clock]
-  set reference [lindex [at_mean_arrival $name] end]
-  puts "clock $name mean arrival [format %.3f [mean_clock_arrival $name]] reference [get_full_name $reference]"
+  if {![dict exists $references $name]} {
+    error "no port budget reference for clock $name"
+  }
+  puts "clock $name reference [dict get $references $name] flat mean arrival [format %.3f [mean_clock_arrival $name]]"
 }
 puts "FLAT clocks end"
 
