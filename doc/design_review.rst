@@ -70,3 +70,59 @@ C5    medium    A dropped symbol can take tlast with it and   One FIFO entry per
                 join two packets                              last symbol, and a pass starts only with LANES
                                                               entries free
 ====  ========  ============================================  ==============================================  ============================================
+
+Revisions after RTL freeze
+==========================
+
+The post-freeze revisions (five lane chains, and the kit-update ECO) were
+reviewed in the same way.
+
+====  ========  ============================================  ==============================================  ============================================
+#     severity  failing case                                  fix                                             covered by
+====  ========  ============================================  ==============================================  ============================================
+S1    high      The plan registered every lane input at its   scan_en and test_mode are only buffered at      make scanflush: both routed levels, started
+                pin, scan_en and test_mode included. At the   the lane's pins. scan_in and scan_out are       in func mode, every chain checked from the
+                change from func to shift the registered      registered by each chain's first and last       bit of its first shift edge; the fault
+                enable is still 0 at the first edge, so 15    flip-flop                                       scan_en one edge late is caught at both
+                of 16 chains lose their pattern                                                               levels
+S2    medium    Rebuilding the clock tree below a lost        Each banned clock buffer is replaced in         leaf-arrival comparison of the ECO and
+                clkbuf_16 re-parents its sinks, and a scan    place, every sink stays on its frozen leaf      frozen databases at both corners; hold at
+                hop at +0.128 ns hold fails once its two      net, and each leaf's arrival stays within a     the fast corner in the ECO sign-off
+                flops move more than that apart               stated tolerance of its frozen value
+S3    low       The hclk chain cannot end near scan_out[15]   Chain 15 is exempt from the end-near-pin        floorplan and scan check in CI, which holds
+                on the south edge, since its flops sit at     rule. Its ports have the fabric clock's 9.4     the 15 core chains to it
+                the north edge                                ns budget
+S4    low       An ECO legalization that moved one SRAM by a  Macro placement (SRAMs and lanes) is kept by    macro placement check of the ECO against the
+                site passed sign-off and the budget count     a check of the ECO database against the         frozen database, seen to fail on a moved
+                                                              frozen one                                      SRAM
+====  ========  ============================================  ==============================================  ============================================
+
+Reading of the first full pass
+==============================
+
+A reading of the first full pass (sign-off runs 006 and 007) found these
+faults in what had been built.
+
+====  ========  ============================================  ==============================================  ============================================
+#     severity  failing case                                  fix                                             covered by
+====  ========  ============================================  ==============================================  ============================================
+F1    medium    Six of the 15 core chains held a 3,005-flop   Five chains a lane of about 1,202, and each     floorplan and scan check in CI (longest core
+                lane chain and nine held 685 flops, so each   of the 15 core chains carries one lane chain    chain within 10% of the mean, fails on a
+                pattern took 3,005 shifts where 1,613 would   and about 411 top flops                         joined chain); scan flush of both routed
+                do                                                                                            netlists
+F2    medium    scan_out[7] was driven in func mode by a      Each core chain begins and ends on the flop     floorplan and scan check in CI (chain ends
+                register in the user table across the die,    nearest its own scan pins, which sit in pairs   within 1,000 um of their pins, fails on a
+                and flat timing missed by 0.050 ns            in the channel beside the frame banks           moved end); flat timing
+F3    high      The plan and the lane's interface said every  Same as S1                                      Same as S1
+                lane input is registered, scan_en and
+                test_mode included
+F4    medium    Flat timing counted the top's port budgets    The budget counts from the register that the    make flat-timing, ss and ff, func and shift
+                from a mean over the lanes' flops too, while  top's own timing takes as its reference, and
+                the top's sign-off counts from its own        the flat run uses that same register
+                registers
+F5    low       make signoff had not run in one call since    One make signoff from a clean checkout at the   record of the frozen database in runs/
+                its flat-timing step was added                frozen database's commit
+F6    low       The delivery did not say that metal fill is   The block is delivered without metal fill,      plan, "Floorplan"; README
+                missing                                       which the chip's fill step adds, so density
+                                                              was not checked at block level
+====  ========  ============================================  ==============================================  ============================================

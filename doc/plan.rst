@@ -457,6 +457,32 @@ receiver ignores events while either reset it sees is active and for two
 cycles after (the synchronizer depth), while its last-seen registers follow
 the synchronizer outputs.
 
+Port budgets
+------------
+
+Port delays are set on the clock of each interface and leave this much of
+the period to the block:
+
+=====================  ==================  ==========================
+ports                  delay outside (ns)  left inside at 9.52 or 20 ns
+=====================  ==================  ==========================
+s_axis (west)          3.8                 5.72 less uncertainty
+m_axis (east)          4.3                 5.22 less uncertainty
+AHB-Lite, irq          10.0                10.0 less uncertainty
+core_rst_n, scan pins  4.76                4.76 less uncertainty
+scan_in[15],           10.0                10.0 less uncertainty
+scan_out[15]
+=====================  ==================  ==========================
+
+A top-level port budget counts from the clock arrival at one register, the
+reference. It is the top-level register whose arrival is nearest the mean
+over the top's own clock pins at every corner, where each lane and each SRAM
+counts as one clock pin and the lanes' inner flip-flops do not count. The
+top's sign-off picks it from the top's netlist with the lanes' timing views,
+and the flat timing of the top with its lanes counts from that same
+register. A chip integrator therefore sees one reference for each clock.
+Inside a lane the same rule applies to the lane's own flip-flops.
+
 Minimum reset length
 --------------------
 
@@ -536,22 +562,52 @@ with a core of 672.1 x 731.7 um. From now on an RTL change needs a
 reason from a report, a review finding or a failing test, and its commit
 says which.
 
+One such change followed. Commit f4f516b widens the lane's scan ports from two
+chains to five, so that the top's core chains can be of equal length (see
+Scan and clock gating). It changes no function.
+
+The block is delivered without metal fill. The chip's own fill step adds it,
+so metal density was not checked at block level.
+
 Scan and clock gating
 =====================
 
 Every flip-flop is a scan flip-flop after the floorplan. Chains never mix
-clock domains and never end on a synchronizer's first stage. The top has 16
-chains; chain 15 is the hclk domain. Each lane has two chains, threaded into
-the top's core chains.
+clock domains and never end on a synchronizer's first stage.
 
-A lane's chain is 3,004 or 3,005 flip-flops long and is never split, so the
-six lane chains take six of the top's 15 core chains and the top's own 6,161
-core flip-flops share the other nine (684 or 685 each). The hclk chain has 336.
-The chains are therefore not of equal length. Shift time is set by the lane
-chains, and no other split of the same ports makes the longest chain shorter. Clock gates are ``clock_gate`` wrappers around
-``sky130_fd_sc_hd__sdlclkp``, one for each of ingest, FFT engine, peak
-detector and output, and one inside each lane. The gate's enable is the unit
-enable OR its domain's synchronous reset, and the test enable is test_mode.
+Each lane has five chains on its own ports (scan_in[4:0], scan_out[4:0]),
+1,201 or 1,202 of its 6,009 flip-flops each. The top has 16 chains. Chains 0
+to 14 run on core_clk, and each carries one lane chain and about 411 of the
+top's 6,161 core flip-flops, about 1,613 in all. Chain 15 holds the top's 336
+hclk flip-flops. The longest core chain must be within 10% of the mean core
+chain, so a pattern takes about 1,613 shift cycles.
+
+The stitch begins and ends every core chain on the flip-flop nearest its own
+scan_in and scan_out pins, once global placement has given every cell its
+place. The scan pins sit in pairs (scan_in[k] beside scan_out[k]) in the
+channel between the FFT cluster and the frame banks. This matters in func
+mode, where scan_out[k] is a port path from the chain's last flip-flop with
+4.76 ns of output delay, so 9.52 - 4.76 - 0.285 = 4.48 ns are left after the
+clock. A chain that ended across the die, about 3 mm from its pin, used all
+of that. The row of SRAMs along the south edge starts 122 um above it and is
+417 um tall, so outside the channels no register lies within about 550 um of
+a south pin. We hold each end to 1,000 um of Manhattan distance from its pin.
+In the frozen layout the ends lie 700 to 860 um from their pins, and their
+scan_out paths keep 1.9 to 3.1 ns of slack at the slow corner, so the limit
+leaves at least a third of the budget for flat timing and the kit update.
+Chain 15 is exempt, because its flip-flops sit with the AHB slave on the
+north edge and its ports have the fabric clock's 9.4 ns budget.
+
+scan_en and test_mode are constant in each mode, so the lane only buffers
+them at its pins. A registered scan enable would still be 0 at the first
+shift edge after the change from func and every lane chain would lose the
+bit of that edge. The scan flush of the routed netlists therefore starts in
+func mode and checks each chain from the bit of its first shift edge.
+
+Clock gates are ``clock_gate`` wrappers around ``sky130_fd_sc_hd__sdlclkp``,
+one for each of ingest, FFT engine, peak detector and output, and one inside
+each lane. The gate's enable is the unit enable OR its domain's synchronous
+reset, and the test enable is test_mode.
 
 Units and their interfaces
 ==========================
@@ -617,8 +673,10 @@ index          out   current chip index, 13 bits
 desp_lane
 ---------
 
-Every input and output of the lane is registered next to its pin. The top
-adds the lane index and user index to its symbols.
+Every input and output of the lane is registered next to its pin, except
+scan_en and test_mode, which are constant in each mode and only buffered, and
+scan_in and scan_out, whose registers are the first and last flip-flop of
+each chain. The top adds the lane index and user index to its symbols.
 
 =================  ====  ====  ==============================================
 port               dir   bits  function
@@ -628,8 +686,8 @@ rst_n              in    1     synchronous reset, from the top's synchronizer
 lane_en            in    1     enable of the lane's own clock gate
 scan_en            in    1
 test_mode          in    1
-scan_in            in    2
-scan_out           out   2
+scan_in            in    5
+scan_out           out   5
 cfg_load           in    1     pulse: set up the next pass (done in 64 cycles)
 cfg_desp_valid     in    1     the pass has a despread user
 cfg_desp_phase     in    13    its code phase
