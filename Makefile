@@ -17,6 +17,10 @@ include tools/tools.mk
 include flow/flow.mk
 -include flow/checks.mk
 -include flow/flat.mk
+-include flow/kit.mk
+-include flow/census.mk
+-include flow/reports.mk
+-include flow/views.mk
 
 # Sign-off command and the checks that CI runs
 SIGNOFF   ?= signoff
