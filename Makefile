@@ -18,6 +18,7 @@ include flow/flow.mk
 -include flow/checks.mk
 -include flow/flat.mk
 -include flow/kit.mk
+-include eco/eco.mk
 -include flow/census.mk
 -include flow/reports.mk
 -include flow/views.mk

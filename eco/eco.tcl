@@ -1,0 +1,289 @@
+# Kit update ECO of one level, on a copy of its frozen routed database
+
+# Views and database
+define_corners slow fast
+foreach liberty $::env(ECO_SLOW_LIB_FILES) {
+  read_liberty -corner slow $liberty
+}
+foreach liberty $::env(ECO_FAST_LIB_FILES) {
+  read_liberty -corner fast $liberty
+}
+read_db $::env(ECO_DB_IN)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Layer capacitance of the updated technology LEF
+# The database keeps the technology it was routed with, so its layers take
+# the updated figures, which the wire estimates of repair read.
+set handle [open $::env(KIT_TECH_LEF)]
+set text [read $handle]
+close $handle
+set tech [[ord::get_db] getTech]
+set layers_updated 0
+set layer_name ""
+set area ""
+set edge 0
+foreach line [split $text "\n"] {
+  if {[regexp {^LAYER (\S+)} $line -> layer_name]} {
+    set area ""
+    set edge 0
+  } elseif {[regexp {^\s+EDGECAPACITANCE\s+(\S+)\s*;} $line -> value]} {
+    set edge $value
+  } elseif {[regexp {^\s+CAPACITANCE\s+CPERSQDIST\s+(\S+)\s*;} $line -> value]} {
+    set area $value
+  } elseif {$layer_name ne "" && [regexp "^END $layer_name\\s*\$" $line]} {
+    if {$area ne ""} {
+      set layer [$tech findLayer $layer_name]
+      if {$layer eq "NULL"} {
+        utl::error FLW 951 "Layer $layer_name of the updated LEF is not in the database"
+      }
+      $layer setCapacitance $area
+      $layer setEdgeCapacitance $edge
+      incr layers_updated
+    }
+    set layer_name ""
+  }
+}
+puts "ECO: capacitance of $layers_updated layers from $::env(KIT_TECH_LEF)"
+if {$layers_updated < 6} {
+  utl::error FLW 952 "Only $layers_updated layers with capacitance in $::env(KIT_TECH_LEF)"
+}
+
+# Constraints and wire values of the updated kit
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
+if {[info exists ::env(ECO_MAX_TRANSITION)] && $::env(ECO_MAX_TRANSITION) ne ""} {
+  set_max_transition $::env(ECO_MAX_TRANSITION) [current_design]
+}
+source $::env(KIT_SETRC)
+
+# Banned cells
+set handle [open $::env(KIT_DONT_USE)]
+set banned [split [string trim [read $handle]] "\n"]
+close $handle
+if {[llength $banned] == 0} {
+  utl::error FLW 953 "No banned cell in $::env(KIT_DONT_USE)"
+}
+set_dont_use [concat $banned $::env(ECO_DONT_USE)]
+
+# Step procedures of the layout tool: opening the edit, routing it, repair
+source $::env(ECO_STEPS_TCL)
+
+# Frozen places and statuses, to lock every unchanged cell later
+set frozen_status {}
+foreach inst [$block getInsts] {
+  dict set frozen_status [$inst getName] \
+    [list [$inst getPlacementStatus] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+eco_open
+
+# Replacements
+# A banned buffer or inverter gives way in place to the strongest allowed
+# cell of its kind, which is narrower, so nothing moves. The banned logic
+# cells become two allowed cells of the same function, named after them.
+proc master {name} {
+  set found [[ord::get_db] findMaster $name]
+  if {$found eq "NULL"} {
+    utl::error FLW 954 "No cell $name"
+  }
+  return $found
+}
+
+proc pin_net {inst pin} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} {
+    utl::error FLW 955 "[$inst getName] has no pin $pin"
+  }
+  return [$iterm getNet]
+}
+
+proc new_cell {cell name inst offset} {
+  set block [ord::get_db_block]
+  set created [odb::dbInst_create $block [master $cell] $name]
+  lassign [$inst getLocation] x y
+  $created setOrient [$inst getOrient]
+  $created setLocation [expr {$x + $offset}] $y
+  $created setPlacementStatus PLACED
+  return $created
+}
+
+proc connect {inst pin net} {
+  if {$net ne "NULL"} {
+    [$inst findITerm $pin] connect $net
+  }
+}
+
+# Two-stage form of a banned logic cell: first cell, its inputs, the
+# second cell, its other input, and the pin names of the two outputs
+proc split_cell {inst first first_pins second second_pin first_out second_out} {
+  set block [ord::get_db_block]
+  set name [$inst getName]
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] ni {POWER GROUND}} {
+      dict set nets [[$iterm getMTerm] getName] [$iterm getNet]
+    }
+  }
+  set output [expr {[dict exists $nets X] ? [dict get $nets X] : [dict get $nets Y]}]
+  set width [[$inst getMaster] getWidth]
+  set middle [odb::dbNet_create $block "${name}_eco_net"]
+
+  set stage1 [new_cell $first "${name}_eco_0" $inst 0]
+  foreach {to from} $first_pins {
+    connect $stage1 $to [dict get $nets $from]
+  }
+  connect $stage1 $first_out $middle
+  set stage2 [new_cell $second "${name}_eco_1" $inst [expr {$width / 2}]]
+  connect $stage2 A $middle
+  connect $stage2 B [dict get $nets $second_pin]
+  connect $stage2 $second_out $output
+  odb::dbInst_destroy $inst
+  return [list "${name}_eco_0" "${name}_eco_1"]
+}
+
+set in_place {
+  buf_16 buf_12
+  bufbuf_16 buf_12
+  bufinv_16 inv_12
+  inv_16 inv_12
+  clkinv_16 clkinv_8
+  clkbuf_16 clkbuf_8
+}
+set prefix sky130_fd_sc_hd__
+set replaced {}
+set new_cells {}
+foreach inst [$block getInsts] {
+  set cell [[$inst getMaster] getName]
+  if {$cell ni $banned} {
+    continue
+  }
+  set kind [string range $cell [string length $prefix] end]
+  set drive [lindex [split $kind _] end]
+  set family [join [lrange [split $kind _] 0 end-1] _]
+  set strength [expr {$drive in {2 4} ? $drive : 1}]
+  set name [$inst getName]
+  if {[dict exists $in_place $kind]} {
+    $inst swapMaster [master $prefix[dict get $in_place $kind]]
+    lappend replaced [list $name $cell $prefix[dict get $in_place $kind]]
+    continue
+  }
+  switch $family {
+    xor3 {
+      set made [split_cell $inst ${prefix}xor2_1 {A A B B} ${prefix}xor2_$strength C X X]
+    }
+    xnor3 {
+      set made [split_cell $inst ${prefix}xor2_1 {A A B B} ${prefix}xnor2_$strength C X Y]
+    }
+    a2111o {
+      set made [split_cell $inst ${prefix}a211o_1 {A1 A1 A2 A2 B1 B1 C1 C1} ${prefix}or2_$strength D1 X X]
+    }
+    a2111oi {
+      set made [split_cell $inst ${prefix}a211o_1 {A1 A1 A2 A2 B1 B1 C1 C1} ${prefix}nor2_$strength D1 X Y]
+    }
+    mux4 {
+      utl::error FLW 956 "$name: mux4 has no replacement here yet"
+    }
+    default {
+      utl::error FLW 957 "$name: no replacement for $cell"
+    }
+  }
+  lappend replaced [list $name $cell [join [lmap part $made { [[$block findInst $part] getMaster] getName }] +]]
+  lappend new_cells {*}$made
+}
+puts "ECO: [llength $replaced] banned instances replaced, [llength $new_cells] new cells"
+
+# Legal places for the new cells alone
+# Every cell of the frozen database is locked while the new ones are
+# legalized, so that untouched cells keep their places.
+proc lock_frozen {frozen_status} {
+  set block [ord::get_db_block]
+  set locked 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $frozen_status $name] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      incr locked
+    }
+  }
+  return $locked
+}
+
+proc unlock_frozen {frozen_status} {
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $frozen_status $name] && [$inst getPlacementStatus] eq "LOCKED"
+        && [lindex [dict get $frozen_status $name] 0] eq "PLACED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+}
+
+remove_fillers
+puts "ECO: [lock_frozen $frozen_status] frozen cells locked"
+detailed_placement
+unlock_frozen $frozen_status
+check_placement
+
+# Routing of the changed nets, then repair under the updated RC with the
+# frozen cells locked, so that repair buffers and resizes only where there
+# is room beside them
+eco_route
+eco_repair
+
+# Untouched cells back to their frozen places
+# Repair legalizes the cells it resizes or adds and may push a neighbour
+# aside. Each cell that keeps its frozen name and size goes back to its
+# frozen place and is locked, the changed cells are legalized around them,
+# and their nets are routed again.
+proc restore_untouched {frozen_status} {
+  set block [ord::get_db_block]
+  set moved 0
+  set locked 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $frozen_status $name]} {
+      continue
+    }
+    lassign [dict get $frozen_status $name] status cell location orient
+    if {$status ne "PLACED" || [[$inst getMaster] getName] ne $cell} {
+      continue
+    }
+    if {[$inst getLocation] ne $location || [$inst getOrient] ne $orient} {
+      $inst setOrient $orient
+      $inst setLocation {*}$location
+      incr moved
+    }
+    $inst setPlacementStatus LOCKED
+    incr locked
+  }
+  return [list $moved $locked]
+}
+
+eco_open
+lassign [restore_untouched $frozen_status] moved locked
+puts "ECO: $moved untouched cells put back, $locked locked"
+remove_fillers
+detailed_placement
+eco_route
+
+# A last repair with every untouched cell locked, for what the move back
+# cost
+eco_repair
+unlock_frozen $frozen_status
+
+# Fill and supplies
+filler_placement $::env(ECO_FILL_CELLS)
+global_connect
+check_placement
+
+# Record of the replacements
+set handle [open $::env(ECO_REPORT) w]
+foreach entry $replaced {
+  puts $handle [join $entry " "]
+}
+close $handle
+
+write_db $::env(ECO_DB_OUT)
+write_sdc $::env(ECO_SDC_OUT)
