@@ -1,0 +1,21 @@
+# Steps of the kit update ECO on the layout tool's own commands (laypnr)
+
+# Opens the edit session on the routed design, ahead of any change
+proc eco_open {} {
+  follow_edits
+}
+
+# Places and routes what changed, then routes it in detail and extracts it
+# with the updated kit's rules
+proc eco_route {} {
+  set result [follow_edits -detailed -extract_args [list -ext_model_file $::env(KIT_RCX_MAX)]]
+  puts "ECO route: $result"
+}
+
+# Repair on extracted wires of the updated kit, routed and extracted again
+# after each round
+proc eco_repair {} {
+  repair_routed_timing \
+    -extract_args [list -ext_model_file $::env(KIT_RCX_MAX)] \
+    -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) -all_gains
+}
