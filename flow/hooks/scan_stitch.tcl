@@ -442,8 +442,15 @@ namespace eval scan_stitch {
           utl::error FLW 935 "No scan_in\[$chain_index\] or scan_out\[$chain_index\] port"
         }
 
+        # The port drives a buffer of its own, so that no flop meets the pin
+        # directly
+        lassign [dict get [lindex $chain 0] at] x y
+        set in_buffer [new_inst sky130_fd_sc_hd__buf_2 "scan_in_buffer_$chain_index" $x $y]
+        [$in_buffer findITerm A] connect [$port_in getNet]
+        set from [odb::dbNet_create $block "scan_in_net_$chain_index"]
+        [$in_buffer findITerm X] connect $from
+
         # Each member shifts from the one before it
-        set from [$port_in getNet]
         set length 0
         foreach item $chain {
           set in [dict get $item in]
