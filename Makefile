@@ -22,6 +22,7 @@ include flow/flow.mk
 -include flow/census.mk
 -include flow/reports.mk
 -include flow/views.mk
+-include flow/classes.mk
 
 # Sign-off command and the checks that CI runs
 SIGNOFF   ?= signoff
