@@ -142,14 +142,89 @@ proc split_cell {inst first first_pins second second_pin first_out second_out} {
   return [list "${name}_eco_0" "${name}_eco_1"]
 }
 
+# An inverter of the clock tree takes inv_12 too, which the tree builder
+# already uses beside clkinv_16, since clkinv_8 has half the drive and would
+# delay every sink below it.
 set in_place {
   buf_16 buf_12
   bufbuf_16 buf_12
   bufinv_16 inv_12
   inv_16 inv_12
-  clkinv_16 clkinv_8
+  clkinv_16 inv_12
   clkbuf_16 clkbuf_8
 }
+
+# A banned cell of the clock tree that drives two or more other clock cells
+# becomes two cells of half its drive side by side, each driving the loads
+# on its own side, so that the branches below keep their arrival. One that
+# drives sinks keeps them on its net and takes the strongest allowed cell.
+set tree_halves {
+  clkbuf_16 clkbuf_8
+  clkinv_16 clkinv_8
+  inv_16 inv_8
+  buf_16 buf_8
+}
+
+proc split_tree_cell {inst cell out_pin} {
+  set block [ord::get_db_block]
+  set name [$inst getName]
+  set output [pin_net $inst $out_pin]
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  $inst swapMaster [master $cell]
+
+  # Loads ordered along the wider side of their spread, halves apart
+  set xs {}
+  set ys {}
+  foreach iterm $loads {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set keyed {}
+  foreach iterm $loads {
+    lappend keyed [list [lindex [[$iterm getInst] getLocation] $axis] $iterm]
+  }
+  set keyed [lsort -integer -index 0 $keyed]
+  set half [expr {[llength $keyed] / 2}]
+
+  set second [new_cell $cell "${name}_eco_0" $inst [[$inst getMaster] getWidth]]
+  connect $second A [pin_net $inst A]
+  set net [odb::dbNet_create $block "${name}_eco_net"]
+  $net setSigType CLOCK
+  connect $second $out_pin $net
+  foreach entry [lrange $keyed $half end] {
+    set iterm [lindex $entry 1]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  return [list "${name}_eco_0"]
+}
+
+# Whether a cell drives two or more clock cells of the tree and no sink
+proc drives_tree {inst out_pin} {
+  set output [[$inst findITerm $out_pin] getNet]
+  if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} {
+    return 0
+  }
+  set loads 0
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      if {[[$iterm getMTerm] getName] ne "A"} {
+        return 0
+      }
+      incr loads
+    }
+  }
+  return [expr {$loads >= 2}]
+}
+
 set prefix sky130_fd_sc_hd__
 set replaced {}
 set new_cells {}
@@ -163,6 +238,16 @@ foreach inst [$block getInsts] {
   set family [join [lrange [split $kind _] 0 end-1] _]
   set strength [expr {$drive in {2 4} ? $drive : 1}]
   set name [$inst getName]
+  if {[dict exists $tree_halves $kind]} {
+    set out_pin [expr {[string match *inv* $kind] ? "Y" : "X"}]
+    if {[drives_tree $inst $out_pin]} {
+      set half_cell $prefix[dict get $tree_halves $kind]
+      set made [split_tree_cell $inst $half_cell $out_pin]
+      lappend replaced [list $name $cell "$half_cell+$half_cell"]
+      lappend new_cells {*}$made
+      continue
+    }
+  }
   if {[dict exists $in_place $kind]} {
     $inst swapMaster [master $prefix[dict get $in_place $kind]]
     lappend replaced [list $name $cell $prefix[dict get $in_place $kind]]
