@@ -13,9 +13,10 @@ proc eco_route {} {
 }
 
 # Repair on extracted wires of the updated kit, routed and extracted again
-# after each round
+# after each round. -all_gains is left off, since at a narrow miss it moves
+# the clocks of late registers, and the ECO holds every leaf's arrival.
 proc eco_repair {} {
   repair_routed_timing \
     -extract_args [list -ext_model_file $::env(KIT_RCX_MAX)] \
-    -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) -all_gains
+    -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN)
 }
