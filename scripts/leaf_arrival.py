@@ -76,9 +76,24 @@ def read_arrivals(path, side, corner):
     return {"header": header, "fault": fault, "fault_sinks": fault_sinks, "sinks": sinks}
 
 
-def compare(frozen, eco, tolerance):
-    """Failures, per-class figures and moved sinks of one corner."""
+def means(sinks):
+    """Mean of each arrival kind over the sinks of each clock."""
+    sums = {}
+    for sink in sinks.values():
+        for index, value in enumerate(sink["values"]):
+            if value is not None:
+                total, number = sums.get((sink["clocks"], index), (0.0, 0))
+                sums[(sink["clocks"], index)] = (total + value, number + 1)
+    return {key: total / number for key, (total, number) in sums.items()}
+
+
+def compare(frozen, eco, tolerance, relative=False):
+    """Failures, per-class figures and moved sinks of one corner. Relative
+    arrivals count from the mean of the clock's sinks on each side, so that
+    a shift of the whole tree is left out and only the spread is judged."""
     failures = []
+    shift_old = means(frozen["sinks"]) if relative else {}
+    shift_new = means(eco["sinks"]) if relative else {}
     if frozen["header"]["level"] != eco["header"]["level"]:
         failures.append(f"levels differ: {frozen['header']['level']} and {eco['header']['level']}")
     old = frozen["sinks"]
@@ -104,12 +119,17 @@ def compare(frozen, eco, tolerance):
             failures.append(f"{pin}: clocks {before['clocks']} in the frozen database, {after['clocks']} in the ECO one")
             continue
         shift = 0.0
-        for name, first, second in zip(VALUES, before["values"], after["values"]):
+        for index, (name, first, second) in enumerate(zip(VALUES, before["values"], after["values"])):
             if (first is None) != (second is None):
                 failures.append(f"{pin}: {name} arrival only in the {'frozen' if second is None else 'ECO'} database")
                 break
-            if first is not None and abs(second - first) > abs(shift):
-                shift = second - first
+            # Every sink takes the rising edge, so only rising arrivals count
+            if first is None or not name.endswith("rise"):
+                continue
+            change = (second - shift_new.get((after["clocks"], index), 0.0)) - \
+                     (first - shift_old.get((before["clocks"], index), 0.0))
+            if abs(change) > abs(shift):
+                shift = change
         move = {"pin": pin, "class": before["class"], "move_ns": shift,
                 "late_rise_ns": [before["values"][0], after["values"][0]]}
         if entry["worst"] is None or abs(shift) > abs(entry["worst"]["move_ns"]):
@@ -132,6 +152,9 @@ def main():
     parser.add_argument("--dir", required=True, type=Path, help="folder of frozen_CORNER.tsv and eco_CORNER.tsv")
     parser.add_argument("--corners", nargs="+", required=True)
     parser.add_argument("--tolerance", required=True, type=float, help="largest move in ns")
+    parser.add_argument("--relative", action="store_true",
+                        help="judge each rising arrival, the registers' active edge, against its clock's mean on "
+                             "each side, leaving out a shift of the whole tree, which the timing sign-off judges")
     parser.add_argument("--expect-fault", action="store_true",
                         help="pass only when every corner fails on the sinks of the planted fault")
     args = parser.parse_args()
@@ -149,7 +172,14 @@ def main():
             summary["failures"].append(f"{corner}: {error}")
             lines.append(f"{corner}: not read")
             continue
-        failures, classes, moves, reclassed, lost, gained = compare(frozen, eco, args.tolerance)
+        failures, classes, moves, reclassed, lost, gained = compare(frozen, eco, args.tolerance, args.relative)
+        if args.relative:
+            old_means = means(frozen["sinks"])
+            new_means = means(eco["sinks"])
+            for key in sorted(old_means):
+                if key in new_means and key[1] == 0:
+                    lines.append(f"{corner}: clock {key[0]} mean late rise {old_means[key]:.3f} -> "
+                                 f"{new_means[key]:.3f} ns, left out of the comparison")
         summary["failures"] += [f"{corner}: {text}" for text in failures]
         summary["corners"][corner] = {
             "frozen": frozen["header"], "eco": eco["header"], "classes": classes,
