@@ -71,12 +71,33 @@ ci: model bench-top-mutants bench-lane
 	$(MAKE) --no-print-directory xcheck scanflush equiv-ci EQUIV_BUDGET_S=600
 
 # Whole sign-off of both levels from the sources, lane first, then the
-# project's own checks. It runs outside CI and takes about an hour.
+# project's own checks, and then the same for the kit-update ECO of both
+# levels. It runs outside CI and takes about three hours. SIGNOFF_ARGS can
+# add --record.
+SIGNOFF_ARGS ?=
+
 signoff: SO_JOBS = 6
 signoff:
 	$(MAKE) --no-print-directory flow
 	failed=0; \
-	$(SIGNOFF) run signoff/desp_lane.toml -j $(SO_JOBS) --out $(BUILD)/signoff/desp_lane || failed=1; \
-	$(SIGNOFF) run signoff/markab_desp.toml -j $(SO_JOBS) --out $(BUILD)/signoff/markab_desp || failed=1; \
-	$(MAKE) --no-print-directory xcheck scanflush equiv flat-timing || failed=1; \
+	$(SIGNOFF) run signoff/desp_lane.toml -j $(SO_JOBS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/desp_lane || failed=1; \
+	$(SIGNOFF) run signoff/markab_desp.toml -j $(SO_JOBS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/markab_desp || failed=1; \
+	$(MAKE) --no-print-directory xcheck scanflush equiv flat-timing census crossbar-report || failed=1; \
+	$(MAKE) --no-print-directory signoff-eco SO_JOBS=$(SO_JOBS) || failed=1; \
+	exit $$failed
+
+# The ECO of both levels, its sign-off and our checks on its databases
+ECO_CHECKS = CHECK_BUILD=$(abspath $(BUILD))/checks_eco \
+  CHECK_LANE_DB=$(ECO_LANE_RESULTS)/6_final.odb CHECK_TOP_DB=$(ECO_TOP_RESULTS)/6_final.odb
+
+signoff-eco:
+	$(MAKE) --no-print-directory eco kit-check
+	failed=0; \
+	$(SIGNOFF) run signoff/desp_lane_eco.toml -j $(SO_JOBS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/desp_lane_eco || failed=1; \
+	$(SIGNOFF) run signoff/markab_desp_eco.toml -j $(SO_JOBS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/markab_desp_eco || failed=1; \
+	$(MAKE) --no-print-directory scanflush equiv $(ECO_CHECKS) || failed=1; \
+	$(MAKE) --no-print-directory eco-checks eco-leaf || failed=1; \
+	$(MAKE) --no-print-directory flat-timing FLAT_BUILD=$(abspath $(BUILD))/checks_eco/flat \
+	  FLAT_LANE_DIR=$(BUILD)/signoff/desp_lane_eco FLAT_TOP_DIR=$(BUILD)/signoff/markab_desp_eco \
+	  FLAT_LANE_VIEWS=$(ECO_LANE_VIEWS) || failed=1; \
 	exit $$failed

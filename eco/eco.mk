@@ -110,3 +110,22 @@ $(ECO_TOP_FINAL)/markab_desp.def: $(ECO_TOP_RESULTS)/6_final.odb
 eco-top: eco-lane $(ECO_TOP_FINAL)/markab_desp.gds $(ECO_TOP_FINAL)/markab_desp.def
 
 eco: eco-lane eco-top
+
+# Our checks' view of the ECO databases
+ECO_LANE_DEF ?= $(ECO_LANE_FINAL)/desp_lane.def
+ECO_TOP_DEF  ?= $(ECO_TOP_FINAL)/markab_desp.def
+
+# Clock arrival at every leaf, ECO against frozen, both timed on the updated
+# kit. A scan hop between two flops fails hold once their arrivals part by
+# more than its hold slack. Each leaf may move by t, so two part by up to 2t,
+# and the smallest frozen hold slack at the fast corner (0.128 ns at the
+# top) less 0.05 ns kept for the new wire delays gives t = 0.035 ns.
+ECO_LEAF_TOLERANCE_NS ?= 0.035
+ECO_LEAF_RULES = LEAF_RULES_slow=$(KIT_RCX_MAX) LEAF_RULES_fast=$(KIT_RCX_MIN) LEAF_TOLERANCE_NS=$(ECO_LEAF_TOLERANCE_NS)
+
+.PHONY: eco-leaf
+eco-leaf:
+	failed=0; \
+	$(MAKE) --no-print-directory leaf-arrival LEAF_LEVEL=lane LEAF_ECO_DB=$(ECO_LANE_RESULTS)/6_final.odb $(ECO_LEAF_RULES) || failed=1; \
+	$(MAKE) --no-print-directory leaf-arrival LEAF_LEVEL=top LEAF_ECO_DB=$(ECO_TOP_RESULTS)/6_final.odb $(ECO_LEAF_RULES) || failed=1; \
+	exit $$failed

@@ -5,7 +5,7 @@
 
 include tools/checks.mk
 
-CHECK_BUILD   := $(abspath $(BUILD))/checks
+CHECK_BUILD   ?= $(abspath $(BUILD))/checks
 CHECK_THREADS ?= 3
 CHECK_KIT_LIB := $(FLOW_SLOW_LIB)
 CHECK_SRAM_LIBS := $(foreach sram,$(FLOW_SRAMS),$(FLOW_KIT)/sky130_sram_macros/lib/$(sram)_TT_1p8V_25C.lib)

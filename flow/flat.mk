@@ -6,7 +6,8 @@ FLAT_LANE_DIR       ?= $(BUILD)/signoff/desp_lane
 FLAT_TOP_DIR        ?= $(BUILD)/signoff/markab_desp
 FLAT_LANE_INSTANCES ?= u_lane0 u_lane1 u_lane2
 FLAT_PENDING        ?= signoff/pending
-FLAT_BUILD          := $(abspath $(BUILD))/checks/flat
+FLAT_LANE_VIEWS     ?= $(LANE_VIEWS)
+FLAT_BUILD          ?= $(abspath $(BUILD))/checks/flat
 FLAT_FAULT_BUILD    := $(abspath $(BUILD))/checks/flat_fault
 
 FLAT_MODES   := func shift
@@ -25,7 +26,7 @@ flat_spef = $(if $(filter slow,$(1)),ss_100C_1v60,ff_n40C_1v95).spef
 FLAT_REFERENCE_STA ?= sta
 define flat_session
 	FLAT_STEP=reference FLAT_MODE=$(2) FLAT_CORNER=$(3) FLAT_LIB_FILES='$(call corner_lib,$(3)) $(FLAT_SRAM_LIBS)' \
-	FLAT_LANE_LIB=$(LANE_VIEWS)/desp_lane_$(3).lib FLAT_REFERENCE=$(1)/$(2)_$(3).reference \
+	FLAT_LANE_LIB=$(FLAT_LANE_VIEWS)/desp_lane_$(3).lib FLAT_REFERENCE=$(1)/$(2)_$(3).reference \
 	FLAT_TOP_NETLIST=$(abspath $(FLAT_TOP_DIR))/layout/final.v \
 	FLAT_TOP_SPEF=$(abspath $(FLAT_TOP_DIR))/parasitics/$(call flat_spef,$(3)) FLAT_SDC=$(call TOP_MODE_SDC,$(2)) \
 	$(FLAT_REFERENCE_STA) -no_init -no_splash -threads $(FLAT_THREADS) -exit scripts/flat_timing.tcl \
