@@ -1,6 +1,6 @@
 # Hand-off views of both levels for chip integration, and their pin tables
 
-.PHONY: views views-eco pin-tables pin-tables-eco pin-compare pin-compare-fault
+.PHONY: views views-eco pin-tables pin-tables-eco pin-docs pin-compare pin-compare-fault
 
 VIEWS_BUILD   := $(abspath $(BUILD))/views
 VIEWS_WORK    := $(abspath $(BUILD))/views_work
@@ -169,6 +169,18 @@ views-eco: $(call views_files,$(VIEWS_DATABASES) $(VIEWS_ECO_DATABASES))
 pin-tables: $(foreach database,$(VIEWS_DATABASES),$(VIEWS_BUILD)/$(call views_name,$(database))/pins.rst)
 
 pin-tables-eco: $(foreach database,$(VIEWS_ECO_DATABASES),$(VIEWS_BUILD)/$(call views_name,$(database))/pins.rst)
+
+# Pin tables that the integration notes include, from the frozen final DEFs.
+# They are committed, so they go to doc/, and the DEFs are read as they stand
+# and never rebuilt for them. A missing DEF stops the target.
+PIN_DOCS_LANE_DEF ?= $(LANE_BUILD)/final/desp_lane.def
+PIN_DOCS_TOP_DEF  ?= $(TOP_BUILD)/final/markab_desp.def
+
+pin-docs:
+	$(FLOW_PYTHON) scripts/pin_table.py --def $(patsubst $(CURDIR)/%,%,$(PIN_DOCS_LANE_DEF)) --database desp_lane \
+	  --included --out doc/pins_desp_lane.rst
+	$(FLOW_PYTHON) scripts/pin_table.py --def $(patsubst $(CURDIR)/%,%,$(PIN_DOCS_TOP_DEF)) --database markab_desp \
+	  --included --out doc/pins_markab_desp.rst
 
 # Each ECO database must place every pin as its frozen one does
 pin-compare: $(call views_defs,$(VIEWS_DATABASES) $(VIEWS_ECO_DATABASES))
