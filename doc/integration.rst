@@ -1,0 +1,461 @@
+===============================
+Markab-DESP integration notes
+===============================
+
+Markab-DESP (top cell ``markab_desp``) is the despreader of the access point's
+receive channel. It holds three instances of the hardened lane ``desp_lane``
+(``u_lane0`` to ``u_lane2``) and fifteen sky130 SRAM macros, and it is built
+on sky130 high-density cells. Ports, registers and behaviour are given in the
+Markab-DESP interface, and the design behind them in the Markab-DESP plan.
+
+What is delivered
+=================
+
+Each level is handed over as two databases. The frozen database is the layout
+signed off on the installed kit. The ECO database is a copy of the frozen one
+brought to the updated kit (see "Frozen and ECO databases" below), and it is
+the one for a chip built on the updated kit. The ECO top holds the ECO lane.
+
+===================  =====  =========  =======================================  ==================================
+database             level  kit        routed database, then GDS and DEF        sign-off configuration
+===================  =====  =========  =======================================  ==================================
+``desp_lane``        lane   installed  ``build/flow_lane/results/sky130hd/``    ``signoff/desp_lane.toml``
+                                       ``desp_lane/base/6_final.odb``,
+                                       ``build/flow_lane/final/``
+``markab_desp``      top    installed  ``build/flow_top/results/sky130hd/``     ``signoff/markab_desp.toml``
+                                       ``markab_desp/base/6_final.odb``,
+                                       ``build/flow_top/final/``
+``desp_lane_eco``    lane   updated    ``build/flow_lane/results/sky130hd/``    ``signoff/desp_lane_eco.toml``
+                                       ``desp_lane/eco/6_final.odb``,
+                                       ``build/flow_lane/final_eco/``
+``markab_desp_eco``  top    updated    ``build/flow_top/results/sky130hd/``     ``signoff/markab_desp_eco.toml``
+                                       ``markab_desp/eco/6_final.odb``,
+                                       ``build/flow_top/final_eco/``
+===================  =====  =========  =======================================  ==================================
+
+All four configurations include the same limits
+(``signoff/desp_lane.limits.toml`` and ``signoff/markab_desp.limits.toml``),
+so the frozen and the ECO databases are held to the same clocks, port
+budgets, IR drop, cell count and outline. The frozen top is signed off with the frozen lane's timing views and GDS, and
+the ECO top with the ECO lane's views, GDS and sign-off report. The ECO
+configurations read the updated kit's technology LEF and extraction rules at
+all three corners, and they keep the frozen database's ports, pins, pin order
+and outline (their ``[frozen]`` table). The ECO changes no function, so the
+frozen synthesis netlist stays the reference for equivalence.
+
+The verdict of each database is that of its sign-off record in ``runs/``.
+Where a figure in these notes is marked *pending*, the delivered database has
+no sign-off record yet, and the figure is entered from that record.
+
+===================  ==========  ==========
+database             verdict     run
+===================  ==========  ==========
+``desp_lane``        *pending*   *pending*
+``markab_desp``      *pending*   *pending*
+``desp_lane_eco``    *pending*   *pending*
+``markab_desp_eco``  *pending*   *pending*
+===================  ==========  ==========
+
+Hand-off views
+--------------
+
+``make views`` writes the views of both frozen databases, and ``make
+views-eco`` those of all four. Each database gets a folder of its own under
+``build/views/`` (``desp_lane``, ``markab_desp``, ``desp_lane_eco`` and
+``markab_desp_eco``), whose files are named after the cell. A manifest of
+every file with its size and SHA-256 hash is written to
+``build/views/manifest.txt``.
+
+========================  ====================================================
+file                      content
+========================  ====================================================
+``CELL.gds``              the layout, as signed off
+``CELL.lef``              abstract. An input pin without antenna data is
+                          given a gate area of 0.06 um2, so that the level
+                          above checks the net into it
+``CELL.v``                netlist without fill, decap and tap cells (antenna
+                          diodes stay)
+``CELL_physical.v``       netlist of every cell, with supply pins
+``CELL_slow.lib``,        timing model at ss_100C_1v60, tt_025C_1v80 and
+``CELL_typical.lib``,     ff_n40C_1v95, with the clock latency to the
+``CELL_fast.lib``         registers and no source latency
+``CELL_slow.spef`` and    parasitics of the same corners, extracted with the
+the others                maximum, nominal and minimum rules of the
+                          database's kit
+``CELL_func.sdc``,        the routed constraints of each mode. The port
+``CELL_shift.sdc``        delays name their reference register (see "Clocks
+                          and port budgets")
+``pins.rst``              the pin table of the database
+========================  ====================================================
+
+The timing models are written from the functional constraints without
+driving cells and derates, which the level above applies itself. The ECO
+views are extracted with the updated kit's layer RC and rules, and the ECO
+top's views are timed with the ECO lane's models. ``make views-eco`` has no
+default for the ECO databases and stops until they are given::
+
+    make views-eco \
+      ECO_LANE_DB=build/flow_lane/results/sky130hd/desp_lane/eco/6_final.odb \
+      ECO_LANE_GDS=build/flow_lane/final_eco/desp_lane.gds \
+      ECO_TOP_DB=build/flow_top/results/sky130hd/markab_desp/eco/6_final.odb \
+      ECO_TOP_GDS=build/flow_top/final_eco/markab_desp.gds
+
+Rebuilding
+----------
+
+====================  ========================================================
+target                what it does
+====================  ========================================================
+``make flow``         both frozen levels from the RTL to GDS, lane first
+``make eco``          the ECO of the lane and then of the top, each on a copy
+                      of its frozen routed database, with the updated kit
+                      derived first under ``build/kit/``
+``make views``        the hand-off views of the frozen databases
+``make views-eco``    the same for all four databases (variables as above)
+``make pin-compare``  every pin of each ECO database against its frozen one
+                      (ECO variables as for ``views-eco``)
+``make signoff``      ``make flow``, the sign-off of the lane and then of the
+                      top, our own checks with flat timing across the
+                      levels, and then the ECO of both levels with their
+                      sign-off and the same checks on the ECO databases. It
+                      runs outside CI and takes about three hours
+====================  ========================================================
+
+Pins
+====
+
+The top has 262 signal pins. The AHB-Lite slave and ``hclk`` are on met2 at
+the middle of the north edge (88 pins), and the scan pins, ``test_mode``,
+``core_clk``, ``core_rst_n`` and ``irq`` on met2 at the south edge (37). The
+samples come in on met3 at the west edge (19) and the symbols and reports
+leave on met3 at the east edge (118). VDD and VSS are met5 pins at both ends
+of every met5 strap on the west and east edges (see "Power").
+
+The lane has 208 signal pins on met3. Its west edge (126) faces the read
+crossbar and carries the clock, reset, configuration, samples, residuals and
+scan pins, and its east edge (82) carries the symbols and the end-of-pass
+status. VDD and VSS are the lane's met4 straps, which are listed by their
+shapes at the north and south edges.
+
+The tables below are written by ``make pin-docs`` from the frozen final DEFs.
+Positions are of each shape's centre in um from the die's origin. The ECO
+keeps every pin of both levels where the frozen database has it, on the same
+edge, layer and position and in the same order, and ``make pin-compare``
+checks this pin by pin against the ECO's DEF. So these tables hold for the
+ECO databases too.
+
+.. include:: pins_markab_desp.rst
+
+.. include:: pins_desp_lane.rst
+
+Clocks and port budgets
+=======================
+
+=========  ==========  =====================  ==============  ===========================
+clock      port        functional             scan shift      uncertainty, setup and hold
+=========  ==========  =====================  ==============  ===========================
+core_clk   core_clk    105 MHz (9.52 ns)      25 MHz (40 ns)  0.285 ns and 0.05 ns
+hclk       hclk        50 MHz (20 ns)         25 MHz (40 ns)  0.6 ns and 0.05 ns
+=========  ==========  =====================  ==============  ===========================
+
+The two clocks are asynchronous. Every path between them passes a
+synchronizer or a held handshake register, and is bounded by 9.52 ns
+(``set_max_delay``) with no hold check. Setup is signed off at the slow
+corner (ss, 1.60 V, 100 C) and hold at the fast corner, with 5% on-chip
+derates on cells and wires and 10% on the SRAMs' own delays.
+
+The port delays below are what lies outside the block. Inputs are driven by
+``sky130_fd_sc_hd__buf_2`` and the clock ports by ``clkbuf_4``.
+
+=====================================  ============  ============  ==========
+ports (top)                            clock         delay         output
+                                                     outside (ns)  load (fF)
+=====================================  ============  ============  ==========
+``s_axis_*`` (west)                    core_clk      3.8           10
+``m_axis_*`` (east)                    core_clk      4.3           30
+AHB-Lite, ``hresetn``, ``irq``         hclk          10.0          15
+``core_rst_n``, ``scan_en``,           core_clk      4.76          10
+``test_mode``, ``scan_in[14:0]``,
+``scan_out[14:0]``
+``scan_in[15]``, ``scan_out[15]``      hclk          10.0          10
+every port, shift mode                 either        20.0          10
+=====================================  ============  ============  ==========
+
+Each lane port has 6.0 ns outside the lane in functional mode and 20 ns in
+shift mode, with a 10 fF load. These leave the top its crossbar wires to the
+frame banks and its merge to the east strip.
+
+Every budget counts from the clock arrival at one register, the reference of
+its clock. At the top it is the top-level register whose arrival lies nearest
+the mean arrival over the top's own clock pins, at every corner. Each lane and
+each SRAM counts as one clock pin in that mean, and the flip-flops inside the
+lanes do not count. The top's sign-off picks the register from the top's
+netlist with the lanes' timing views, and our flat timing of the top with its
+lanes counts from the same register, so the chip sees one reference for each
+clock. Inside a lane the same rule applies to the lane's own flip-flops. The
+views' SDC names the reference of every port delay explicitly
+(``-reference_pin``), so the chip's timing does not need to find it again.
+
+Resets
+======
+
+``core_rst_n`` and ``hresetn`` are active low. Each one is brought into its
+own domain by a two-stage synchronizer, and the other domain takes its copy
+from that synchronized reset through a second one. Every flip-flop has a
+synchronous reset or none, and the synchronizers also take the assertion
+synchronously, so both clocks must run while either reset is low.
+
+Each reset must be held low for at least 6 hclk periods (120 ns, 12.6 core
+cycles). This covers the trip into the other domain through both
+synchronizers (2 cycles of its own clock and up to 3 of the other, about
+80 ns), a clock gate opening one cycle after the reset reaches it and its
+registers resetting on the next edge (2 core cycles), and a handshake in
+flight, which is abandoned only once both sides have seen the reset.
+
+Neither the plan nor the interface specification asks for an order between
+the two resets, and either may be applied alone (the interface
+specification, "Resets"). After release:
+
+=============================  ================================================
+after                          what the block does
+=============================  ================================================
+``hresetn`` rises              An AHB access may start in the first hclk cycle.
+                               One taken at the first or second rising edge
+                               waits until the slave's synchronized reset has
+                               ended.
+``core_rst_n`` rises           The core sets every user table entry FREE (256
+                               core cycles) and is then idle. Core resources
+                               answer with ERROR, and commands are lost, until
+                               4 hclk cycles after the fabric domain sees the
+                               core reset end.
+the start command, once the    Ingest opens, and the west port may take its
+core is out of reset           first sample. A start written during the table
+                               clear is kept and taken when the clear ends.
+=============================  ================================================
+
+Test mode and scan
+==================
+
+The block has two timed modes. In ``func`` mode ``scan_en`` and ``test_mode``
+are 0, and in ``shift`` mode both are 1, with both clocks at 25 MHz. A
+capture cycle with ``test_mode`` high and ``scan_en`` low is not a mode of
+its own in the constraints and is not timed. ``test_mode`` opens every clock
+gate and holds both chip selects of every SRAM inactive, so the SRAMs are
+neither read nor written and their read registers hold. The SRAMs are in no
+chain, and the block has no memory test of its own.
+
+Every flip-flop is a scan flip-flop. Chains never mix clock domains and never
+end on a synchronizer's first stage. The top has 16 chains on
+``scan_in[15:0]`` and ``scan_out[15:0]``.
+
+=======  ========  =====================================================  =============
+chain    clock     content                                                flops
+=======  ========  =====================================================  =============
+0 to 14  core_clk  one lane chain and about 411 of the top's 6,161 core   1,611 to 1,613
+                   flip-flops each
+15       hclk      the top's 336 hclk flip-flops                          336
+=======  ========  =====================================================  =============
+
+Each lane has five chains of its own (``scan_in[4:0]``, ``scan_out[4:0]``),
+one of 1,201 and four of 1,202 of its 6,009 flip-flops, and the 15 lane
+chains of the three lanes are carried one each by top chains 0 to 14. A
+pattern therefore takes about 1,613 shift cycles. The top and its lanes hold
+24,524 flip-flops in all. The chains are stitched after global placement, so
+their order is that of the hand-off netlist and not of the RTL. No separate
+chain description is delivered, and a chain is traced in the netlist from
+its ``scan_in`` buffer through each flip-flop's scan input to its
+``scan_out`` buffer. In the lane, ``scan_en`` and ``test_mode`` are only
+buffered at the pins and are not registered.
+
+The scan pins sit in pairs on the south edge, ``scan_in[k]`` beside
+``scan_out[k]``, from 1,684.8 to 1,783.2 um, in the channel between the FFT
+cluster and the frame banks. ``scan_en`` and ``test_mode`` sit just west of
+them. Each core chain begins and ends on the flip-flop nearest its own pins,
+within 1,000 um of Manhattan distance, because in functional mode
+``scan_out[k]`` is a port path from the chain's last flip-flop with 4.76 ns
+of output delay. Chain 15 is exempt, since its flip-flops sit with the AHB
+slave on the north edge and its ports have the fabric clock's budget.
+
+Power
+=====
+
+The top's grid has met1 rails, met4 straps running north to south (1.6 um at
+a 27.14 um pitch) and met5 straps running west to east (1.6 um at a 27.2 um
+pitch), joined met1 to met4 and met4 to met5. The met5 straps run out to the
+west and east edges of the die. There VDD (85 straps) and VSS (86 straps) each
+have a pin shape of 3.2 um at both ends of every strap, 342 shapes in all, and
+the chip must connect its supply to these shapes on both edges. The grid is
+fed there and not along the straps. The top's sign-off configuration names no
+``[power]`` sources, so its IR check feeds each net at these pins. The same
+feed points are listed by ``make supply-feeds`` in
+``build/flow_top/reports/supply_feeds.json``.
+
+The met4 straps of the top stop at every SRAM and lane. The lane has its own
+grid of met1 rails and met4 straps (1.6 um at a 27.14 um pitch) over its
+whole outline, and those straps are its supply pins (VDD 24, VSS 25). The
+top's met5 straps cross them and are joined to them by met4 to met5 vias, and
+the SRAMs are joined from met5 in the same way. The lane's sign-off
+configuration names no ``[power]`` sources either, so the lane's own IR check
+feeds its grid at its met4 pins.
+
+The static drop limit is 3% per rail over both levels. The top's grid may
+take 2% and each lane 1%, and these are the ``ir_drop_pct`` limits of the two
+sign-off configurations.
+
+==========================  =====  =============  =============
+level                       limit  frozen, run    ECO, run
+==========================  =====  =============  =============
+top (``markab_desp``)       2%     *pending*      *pending*
+lane (``desp_lane``)        1%     *pending*      *pending*
+==========================  =====  =============  =============
+
+SRAM power
+----------
+
+The SRAM macros have no characterized power, so each active SRAM is taken as
+4 mW. The sign-off configuration of the top gives 4 mW to each of the two
+SRAM types (``macro_mw``), which the sign-off command adds to each instance.
+Its power figure therefore counts all 15 SRAMs as active for the whole
+workload (60 mW), which is more than any single phase uses. A chip power
+budget can take the table below instead.
+
+Every SRAM is selected only in a cycle in which its wrapper reads or writes
+(``wr_en`` for port 0, ``rd_en`` for port 1), and never in test mode. From
+the plan's frame processing phases and the RTL of the frame, FFT, peak,
+scheduler and user table units, the SRAMs are used as follows.
+
+==============  ========================  ==============================  ===========================
+phase           frame banks (8)           FFT work, code-spectrum and     user table (1)
+                                          accumulator banks (2 each)
+==============  ========================  ==============================  ===========================
+table clear     none                      none                            written, 256 words in 256
+                                                                          cycles (after core reset
+                                                                          and the clear command)
+ingest          written, one word per     none                            none
+                two samples, so each
+                bank once in 16 samples
+search          read in each sample       work banks read and written     none
+                load (512 words per lag   at every butterfly, code-
+                block)                    spectrum banks written by the
+                                          code load and read in the
+                                          product, accumulator banks
+                                          read and written in the
+                                          magnitude step
+detect          none                      accumulator banks read in the   read and written at each
+                                          first scan, read and cleared    peak (duplicate check and
+                                          in the second                   new entries)
+report          none                      none                            read, one entry per user
+                                                                          found
+pass            each lane with a user     none                            read for the next group,
+                reads one word a cycle,                                   written with each lane's
+                and each lane with a                                      results and cancellations
+                cancel user writes one
+                back, in different banks
+idle            none                      none                            none
+==============  ========================  ==============================  ===========================
+
+The user table is also read by the AHB slave at any time and written in the
+idle phase. Within a pass, up to three banks are read and three written in
+any cycle, so each bank is selected on about three eighths of the cycles on
+each port.
+
+Some of this we could not establish. The plan does not say whether "active"
+means selected in a cycle or used in a phase, and the table gives phases, not
+duty cycles over a frame, which depend on the number of users and hypotheses.
+Run 007, on an earlier build made before the lane's scan ports were widened,
+gave 150.5 mW for the SRAMs, more than 15 x 4 mW. The rest probably comes
+from the SRAM Liberty, which holds one fixed internal power value per clock
+edge, the same with the chip select active or inactive. That run's power
+report is not kept, so the split was not checked.
+
+Timing estimates
+================
+
+The SRAMs have a typical Liberty view only (TT, 1.8 V, 25 C). The flow and
+sign-off use copies of it for the slow and fast corners, with the SRAMs' own
+delays derated by 10% each way, and hold the SRAMs' address and mask pins to
+the 1.5 ns slew limit of the cells instead of the view's 0.04 ns. Every slack
+of a path that passes an SRAM is therefore an estimate. The paths through an
+SRAM fall in the classes below. The figures are entered from the sign-off
+records of the frozen and the ECO databases in ``runs/``.
+
+====================================  ====================  ==============  ==============
+SRAM path class                       check                 frozen: slack   ECO: slack
+                                                            (ns), run       (ns), run
+====================================  ====================  ==============  ==============
+read data from an SRAM to the         setup, slow corner    *pending*       *pending*
+register that captures it (480
+registers, 32 per SRAM)
+the same                              hold, fast corner     *pending*       *pending*
+registers into the write port         setup, slow corner    *pending*       *pending*
+(``addr0``, ``din0``, ``wmask0``
+and ``csb0``)
+the same                              hold, fast corner     *pending*       *pending*
+registers into the read port          setup, slow corner    *pending*       *pending*
+(``addr1`` and ``csb1``)
+the same                              hold, fast corner     *pending*       *pending*
+====================================  ====================  ==============  ==============
+
+The read data leave an SRAM after the falling edge of its clock, so only the
+wrapper's read register may load them. The SRAMs sit inside the top, so the
+chip's timing of the top on its timing model needs no SRAM view and sees none
+of these paths. They are covered by the block's own sign-off alone.
+
+Frozen and ECO databases
+========================
+
+The kit update changes two things. The wire capacitance of the routing layers
+grows (met1 to met3 by a factor of 1.12, met4 and met5 by 1.08, li1
+unchanged) in the technology LEF, the layer RC and the extraction rules of all
+three corners, and 22 cells are banned: xor3, xnor3, mux4, a2111o and
+a2111oi at every drive, and buf_16, bufbuf_16, bufinv_16, clkbuf_16,
+clkinv_16 and inv_16. The updated kit is derived from the installed one by
+``make kit`` under ``build/kit/`` (Own checks, "Kit update").
+
+The ECO works on a copy of each level's frozen routed database, lane first,
+since the top is timed with the ECO lane's views.
+
+* A banned buffer or inverter is swapped in place for the strongest allowed
+  cell of its kind (buf_12, inv_12 or clkbuf_8), which is narrower, so no
+  cell moves.
+* A banned cell of the clock tree that drives two or more other clock cells
+  becomes two cells of half its drive side by side, each driving the loads on
+  its own side. Every clock sink stays on its frozen leaf net.
+* A banned logic cell becomes two allowed cells of the same function, named
+  ``<banned name>_eco_0`` and ``_eco_1`` (xor3 and xnor3 as two two-input
+  cells, a2111o and a2111oi as a211o with or2 or nor2). There is no
+  replacement for mux4, and the ECO stops if it meets one.
+* The new cells are legalized with every frozen cell locked, the changed nets
+  are routed, and timing is repaired on the updated kit's wires with 0.05 ns
+  of setup and hold margin. Every untouched cell is then put back at its
+  frozen place and locked, a last repair runs, and fill is placed.
+
+The ECO keeps the pins (``make pin-compare``), the outline and the ports, and
+the places of the SRAMs and the lanes (the macro placement check against the
+frozen database). Apart from the replacements, at most 8% of the frozen
+instances may be resized or added, and no clock sink may move by more than
+0.035 ns of arrival against the frozen database on the updated kit. The ECO
+top is built and signed off on the frozen lane's abstract, since the lane's
+pins and outline stay.
+
+==========================================  ===========  ===========
+figure                                      lane         top
+==========================================  ===========  ===========
+banned instances replaced                   *pending*    *pending*
+instances resized or added (limit 8%)       *pending*    *pending*
+largest clock sink move (limit 0.035 ns)    *pending*    *pending*
+setup slack, slow corner                    *pending*    *pending*
+hold slack, fast corner                     *pending*    *pending*
+==========================================  ===========  ===========
+
+The ECO top's GDS is the router's GDS as written. The frozen top's GDS and
+both lanes' GDS carry a copy of each pin on the drawing datatype, which the
+ECO top's GDS lacks, so a chip connecting to the ECO top must find its pins
+on the pin datatype.
+
+Metal fill
+==========
+
+The block is delivered without metal fill. The chip's own fill step adds it,
+so metal density was not checked at block level at either level or in either
+database. Only filler cells are placed in the rows.
