@@ -99,9 +99,9 @@ $(ECO_TOP_RESULTS)/6_final.odb: $(ECO_TOP_RESULTS)/6_1_fill.odb $(ECO_LANE_FINAL
 	  FLOW_LANE_FAST_LIB=$(ECO_LANE_VIEWS)/desp_lane_fast.lib)
 	cp $(ECO_TOP_RESULTS)/6_1_fill.sdc $(ECO_TOP_RESULTS)/6_final.sdc
 
-$(ECO_TOP_FINAL)/markab_desp.gds: $(ECO_TOP_RESULTS)/6_final.odb
+$(ECO_TOP_FINAL)/markab_desp.gds: $(ECO_TOP_RESULTS)/6_final.odb flow/gds_pins.py
 	mkdir -p $(dir $@)
-	cp $(ECO_TOP_RESULTS)/6_final.gds $@
+	$(GDS_PYTHON) flow/gds_pins.py --gds $(ECO_TOP_RESULTS)/6_final.gds --top markab_desp --out $@
 
 $(ECO_TOP_FINAL)/markab_desp.def: $(ECO_TOP_RESULTS)/6_final.odb
 	mkdir -p $(dir $@)
