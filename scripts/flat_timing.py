@@ -108,12 +108,28 @@ def read_report(path, mode, corner):
     if re.search(r"^\[?ERROR", sdc, re.M):
         faults.append("the SDC gave an error")
 
+    # Each clock's port budgets count from the register that the session of
+    # the top alone chose, which its file beside the report names
+    chosen = {}
+    reference_file = path.with_suffix(".reference")
+    if not reference_file.exists():
+        raise Missing(f"{reference_file}: no reference file")
+    for line in reference_file.read_text().splitlines():
+        match = re.fullmatch(r"(\S+) \{?([^{}\s]+)\}? (-?\d+\.\d+)", line.strip())
+        if not match:
+            raise Missing(f"{reference_file}: line could not be read: {line}")
+        chosen[match.group(1)] = {"pin": match.group(2), "top_mean_ns": float(match.group(3))}
     clocks = {}
     for line in section(text, "clocks", path).splitlines():
-        match = re.fullmatch(r"clock (\S+) mean arrival (-?\d+\.\d+) reference (\S+)", line.strip())
+        match = re.fullmatch(r"clock (\S+) reference (\S+) flat mean arrival (-?\d+\.\d+)", line.strip())
         if not match:
             raise Missing(f"{path}: clock line could not be read: {line}")
-        clocks[match.group(1)] = {"mean_arrival_ns": float(match.group(2)), "reference": match.group(3)}
+        name, pin = match.group(1), match.group(2)
+        if name not in chosen or chosen[name]["pin"] != pin:
+            faults.append(f"clock {name} counts from {pin}, not from the top's reference "
+                          f"{chosen.get(name, {}).get('pin')}")
+        clocks[name] = {"reference": pin, "flat_mean_arrival_ns": float(match.group(3)),
+                        "top_mean_arrival_ns": chosen.get(name, {}).get("top_mean_ns")}
     if not clocks:
         raise Missing(f"{path}: no clock listed")
 
@@ -219,7 +235,8 @@ def main():
                          f" hold WNS {figures['hold_wns_ns']:.3f} ns, TNS {figures['hold_tns_ns']:.3f} ns;"
                          f" {figures['unconstrained_endpoints']} unconstrained endpoints")
             lines.append(f"{name}: port budgets from " + ", ".join(
-                f"{clock} {entry['mean_arrival_ns']:.3f} ns at {entry['reference']}"
+                f"{clock} at {entry['reference']} (mean arrival {entry['top_mean_arrival_ns']:.3f} ns at the"
+                f" top alone, {entry['flat_mean_arrival_ns']:.3f} ns flat)"
                 for clock, entry in figures["clocks"].items()))
             lines.append(f"{name}: worst setup {point(figures['worst_setup'])}")
             lines.append(f"{name}: worst hold {point(figures['worst_hold'])}")
