@@ -15,6 +15,16 @@ estimate_parasitics -placement
 
 source $::env(FLOW_REPO)/flow/hooks/block_diodes.tcl
 source $::env(FLOW_REPO)/flow/hooks/macro_outputs.tcl
+
+# The func constraints hold scan_en and test_mode constant, so no repair
+# sees the slew on their trees, while sign-off holds every net to the limit
+# in every mode. Their trees are repaired here with the constants lifted.
+if {[info exists ::env(FLOW_FREE_CONSTANTS)] && $::env(FLOW_FREE_CONSTANTS) ne ""} {
+  set constant_ports [get_ports $::env(FLOW_FREE_CONSTANTS)]
+  unset_case_analysis $constant_ports
+  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+  set_case_analysis 0 $constant_ports
+}
 repair_timing_helper
 
 # New cells join the region they were placed in before legalizing, or the

@@ -66,6 +66,11 @@ export SLEW_MARGIN = 50
 # Nets that the router's repair held to 1.2 ns still read up to 1.52 ns at
 # sign-off, so from the tree on the flow repairs to 1.0 ns of slew.
 export FLOW_MAX_TRANSITION = 1.0
+
+# The scan enable tree is repaired for slew after the tree is built with
+# these ports' constants lifted, since sign-off judged one of its pins 6 ps
+# over the 1.5 ns limit while the flow never saw it
+export FLOW_FREE_CONSTANTS = scan_en test_mode
 # Routed clock wires in the FFT's gated branch came out up to 0.7 ns later
 # than their estimate after the tree, so repair before routing aims higher.
 export SETUP_SLACK_MARGIN = 0.3
