@@ -879,3 +879,80 @@ m_axis_rpt_*        -     -           east port
 evt_sym_drop        out   1           pulse
 drop_count          out   16          saturating
 ==================  ====  ==========  ==========================================
+
+Kit update ECO
+==============
+
+After the frozen design signed off, the kit was updated: xor3, xnor3, mux4,
+a2111o and a2111oi at every drive, and every 16x buffer, inverter and clock
+buffer, may no longer be used, and wire capacitance rises by 12% on met1 to
+met3 and by 8% on met4 and met5. ``make kit`` applies the update to a copy of
+the installed kit under ``build/kit``: the list of banned cells, found by
+query of the Liberty files, the technology LEF's layer capacitance, the
+flow's layer RC and the three extraction rules. ``make kit-check`` compares
+every scaled figure with the installed one. Nothing derived from the kit is
+committed.
+
+The ECO is a scripted stage (``eco/eco.tcl``, ``make eco``) on a copy of each
+level's frozen routed database, lane first, since the top is timed with the
+ECO lane's timing views. The frozen design's RTL and scripts stay as they
+are, so that make still rebuilds the frozen databases.
+
+Replacements
+------------
+
+=====================  ====================================================
+banned cell            replacement
+=====================  ====================================================
+buf_16, bufbuf_16      buf_12 in place
+inv_16, bufinv_16      inv_12 in place
+clkinv_16              inv_12 in place, the inverter the tree builder uses
+                       beside it
+clkbuf_16              buf_12 in place where it has one load (a trunk stage)
+xor3                   xor2 then xor2
+xnor3                  xor2 then xnor2
+a2111o                 a211o then or2 with D1
+a2111oi                a211o then nor2 with D1
+mux4                   none in either level
+=====================  ====================================================
+
+A banned cell of the clock tree that drives two or more other clock cells
+becomes two cells of half its drive side by side (clkbuf_8, clkinv_8, inv_8
+or buf_8), each driving the loads on its side, so that the branches below
+keep their arrival. One that drives sinks keeps every sink on its net and
+takes the replacement in place. New cells are named after the banned cell
+with ``_eco_<n>``.
+
+Steps
+-----
+
+The database takes the updated layer capacitance and wire values. The
+replacements are made, and the new cells are legalized with every cell of
+the frozen database locked. The changed nets are routed, and the design is
+repaired under the updated extraction rules by resizing and buffering. Any
+untouched cell that repair pushed aside goes back to its frozen place and is
+locked, the changed cells are legalized around it, and a last repair runs
+with every untouched cell locked. Macros, pins and the outline never move.
+
+Instances and the budget
+------------------------
+
+For the ECO budget an instance is any cell of the database with a logic
+function: every standard cell other than the physical-only ones, and every
+macro (SRAM or lane). Tap, fill, decap and antenna diode cells are
+physical-only and do not count. Apart from the replacements themselves, at
+most 8% of the frozen database's instances may be resized or added.
+``scripts/eco_budget.py`` matches cells by name against the frozen
+database and counts replacements, resized, added, removed and moved cells.
+
+Clock leaves
+------------
+
+A scan hop between two flip-flops fails hold once their clock arrivals
+part by more than its hold slack. If every leaf moves by at most t, two
+leaves part by up to 2t. With the smallest frozen hold slack at the fast
+corner (0.128 ns at the top) and 0.05 ns kept for the new wire delays,
+t = (0.128 - 0.05) / 2, rounded down to 0.035 ns. ``make eco-leaf`` compares
+the rising clock arrival at every sink, lane clock pins and port registers
+included, of the ECO and the frozen database, both timed on the updated kit
+at the slow and the fast corner.

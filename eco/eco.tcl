@@ -144,20 +144,24 @@ proc split_cell {inst first first_pins second second_pin first_out second_out} {
 
 # An inverter of the clock tree takes inv_12 too, which the tree builder
 # already uses beside clkinv_16, since clkinv_8 has half the drive and would
-# delay every sink below it.
+# delay every sink below it. A clkbuf_16 with one load, a stage of the
+# top's trunk, takes buf_12 for the same reason: with clkbuf_8 in each stage
+# the far leaves of the top came 0.54 ns late at the slow corner.
 set in_place {
   buf_16 buf_12
   bufbuf_16 buf_12
   bufinv_16 inv_12
   inv_16 inv_12
   clkinv_16 inv_12
-  clkbuf_16 clkbuf_8
+  clkbuf_16 buf_12
 }
 
-# A banned cell of the clock tree that drives two or more other clock cells
-# becomes two cells of half its drive side by side, each driving the loads
-# on its own side, so that the branches below keep their arrival. One that
-# drives sinks keeps them on its net and takes the strongest allowed cell.
+# A banned cell of the clock tree that drives two or more loads becomes two
+# cells of half its drive side by side, each driving the loads on its own
+# side, so that everything below keeps its arrival. A sink then stays under
+# the same place in the tree, on the frozen leaf net or on the half of it
+# that the second cell drives. A cell with one load takes the replacement in
+# place.
 set tree_halves {
   clkbuf_16 clkbuf_8
   clkinv_16 clkinv_8
@@ -207,7 +211,7 @@ proc split_tree_cell {inst cell out_pin} {
   return [list "${name}_eco_0"]
 }
 
-# Whether a cell drives two or more clock cells of the tree and no sink
+# Whether a cell of the clock tree drives two or more loads
 proc drives_tree {inst out_pin} {
   set output [[$inst findITerm $out_pin] getNet]
   if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} {
@@ -216,9 +220,6 @@ proc drives_tree {inst out_pin} {
   set loads 0
   foreach iterm [$output getITerms] {
     if {[$iterm isInputSignal]} {
-      if {[[$iterm getMTerm] getName] ne "A"} {
-        return 0
-      }
       incr loads
     }
   }
