@@ -28,7 +28,7 @@ include flow/flow.mk
 SIGNOFF   ?= signoff
 SO_JOBS   ?= 4
 
-.PHONY: signoff ci bench-top bench-top-mutants bench-lane early-top early-lane equiv-ci
+.PHONY: signoff ci ci-eco bench-top bench-top-mutants bench-lane early-top early-lane equiv-ci
 
 # Constraints and taps of each placed level, before routing
 early-lane:
@@ -69,6 +69,13 @@ ci: model bench-top-mutants bench-lane
 	$(MAKE) --no-print-directory flow-ci
 	$(MAKE) --no-print-directory early-lane early-top
 	$(MAKE) --no-print-directory xcheck scanflush equiv-ci EQUIV_BUDGET_S=600
+	$(MAKE) --no-print-directory ci-eco
+
+# The kit update and the lane's ECO, with its banned-cell check; the top's
+# ECO and both ECO sign-offs are left to make signoff
+ci-eco: kit-check kit-check-fault census-fault
+	$(MAKE) --no-print-directory eco-lane
+	$(MAKE) --no-print-directory eco-no-banned ECO_TOP_DEF=
 
 # Whole sign-off of both levels from the sources, lane first, then the
 # project's own checks, and then the same for the kit-update ECO of both
