@@ -45,10 +45,13 @@ def timing_items(path, mode, corner):
         items.append((f"slack:hold/{mode}/{name}", f"worst hold slack {hold_slack:.3f} ns, TNS {hold_tns:.3f} ns"))
 
     # A warning while the constraints are read is most often a name that
-    # matches nothing, so every one counts but the timer's note on the lane
-    # model's tied pins (STA-3793), which comes with the first timing query.
+    # matches nothing, so every one counts but the timer's notes on the lane
+    # model's pins, which come with the first timing query: tied pins
+    # (STA-3793), and two pins on one net (STA-3792), as where a top flop
+    # drives both a lane's input and the lane chain's scan_in.
+    model_notes = ("STA-3793", "STA-3792")
     for line in section(text, "sdc", path).splitlines():
-        if ("WARNING" in line.upper() or "ERROR" in line.upper()) and "STA-3793" not in line:
+        if ("WARNING" in line.upper() or "ERROR" in line.upper()) and not any(note in line for note in model_notes):
             items.append((f"sdc:unmatched/{mode}", line.strip()))
     for line in section(text, "endpoints", path).splitlines():
         if line.strip():
