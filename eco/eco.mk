@@ -118,9 +118,9 @@ ECO_TOP_DEF  ?= $(ECO_TOP_FINAL)/markab_desp.def
 # Clock arrival at every leaf, ECO against frozen, both timed on the updated
 # kit. A scan hop between two flops fails hold once their arrivals part by
 # more than its hold slack. Each leaf may move by t, so two part by up to 2t,
-# and the smallest frozen hold slack at the fast corner (0.128 ns at the
-# top) less 0.05 ns kept for the new wire delays gives t = 0.035 ns.
-ECO_LEAF_TOLERANCE_NS ?= 0.035
+# and the smallest frozen hold slack at the fast corner (0.114 ns at the
+# top) less 0.05 ns kept for the new wire delays gives t = 0.030 ns.
+ECO_LEAF_TOLERANCE_NS ?= 0.030
 ECO_LEAF_RULES = LEAF_RULES_slow=$(KIT_RCX_MAX) LEAF_RULES_fast=$(KIT_RCX_MIN) LEAF_TOLERANCE_NS=$(ECO_LEAF_TOLERANCE_NS)
 
 .PHONY: eco-leaf
@@ -129,3 +129,12 @@ eco-leaf:
 	$(MAKE) --no-print-directory leaf-arrival LEAF_LEVEL=lane LEAF_ECO_DB=$(ECO_LANE_RESULTS)/6_final.odb $(ECO_LEAF_RULES) || failed=1; \
 	$(MAKE) --no-print-directory leaf-arrival LEAF_LEVEL=top LEAF_ECO_DB=$(ECO_TOP_RESULTS)/6_final.odb $(ECO_LEAF_RULES) || failed=1; \
 	exit $$failed
+
+# Picture of the ECO top, for the README
+$(TOP_BUILD)/pictures/markab_desp_eco.png: $(ECO_TOP_FINAL)/markab_desp.def flow/picture.tcl
+	mkdir -p $(dir $@)
+	QT_QPA_PLATFORM=offscreen FLOW_TECH_LEF=$(FLOW_TECH_LEF) FLOW_SC_LEF=$(FLOW_SC_LEF) \
+	PICTURE_WIDTH=$(TOP_PICTURE_WIDTH) PICTURE_LEFS='$(FLOW_SRAM_LEFS) $(LANE_VIEWS)/desp_lane.lef' PICTURE_DEF=$< PICTURE_PNG=$@ \
+	$(PICTURE_EXE) -no_init -exit flow/picture.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+
+eco-picture: $(TOP_BUILD)/pictures/markab_desp_eco.png
