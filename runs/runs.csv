@@ -14,3 +14,7 @@ run,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 006,2026-12-23,desp_lane,signoff,0.274,,0.146,,0,328830,whole sign-off run with recorded figures; SIGNOFF PASS
 006,2026-12-23,markab_desp,signoff,0.344,,0.128,,0,404270,whole sign-off run; all checks passed but lvs inside/desp_lane and levels, which found no lane run for the GDS while the lane ran beside it
 007,2026-12-23,markab_desp,signoff,0.344,,0.128,,0,404270,whole sign-off run after the lane's run 006 had written its report; SIGNOFF PASS; own flat timing -0.050 ns on one port path (listed)
+008,2026-12-24,desp_lane,signoff,0.322,,0.153,,0,327920,frozen database: clean make signoff at 515f535; SIGNOFF PASS
+008,2026-12-24,markab_desp,signoff,0.514,,0.114,,0,408090,frozen database: clean make signoff at 515f535; SIGNOFF FAIL on port skew (4 of 218 port registers up to 0.864 ns against 0.5; listed); own checks and flat timing pass
+009,2026-12-24,desp_lane_eco,signoff,0.203,,0.123,,0,328220,kit-update ECO on the updated kit at 515f535; SIGNOFF PASS; 111 banned replaced; budget 0.57%
+009,2026-12-24,markab_desp_eco,signoff,0.132,,0.119,,0,408770,kit-update ECO on the updated kit at 515f535; SIGNOFF PASS; 269 banned replaced; budget 1.24%; leaf arrival check fails (listed)
