@@ -38,7 +38,9 @@ lane by 0.162 ns, and repair by resizing and buffering closed it.
 Own checks on the ECO databases: no banned instance at either level, the
 budget above, macro placement of the 15 SRAMs and 3 lanes and all 264 top
 pins unchanged (``make eco-checks``), scan flush of all chains at both
-levels, and equivalence of both levels with the frozen RTL.
+levels, and equivalence of both levels with the frozen RTL. Flat timing of
+the ECO top with the ECO lanes passes at ss and ff in func and shift, setup
+WNS +0.107 ns and hold WNS +0.119 ns.
 
 The leaf arrival check fails. Against the frozen database on the updated
 kit, rising clock arrivals moved by up to 0.145 ns in the lane and 0.505 ns
