@@ -272,10 +272,14 @@ def main():
         if not os.path.isfile(source):
             sys.exit(f"kit update: missing {source}")
 
-    # The copy must stay out of the checkout and away from the installed kit
-    for folder in [REPO] + [os.path.dirname(source) for source in sources]:
+    # The copy must stay away from the installed kit, and within the checkout
+    # only under build/, which is never committed (a clean checkout's build/
+    # is a folder of its own, a work machine's a link)
+    for folder in [os.path.dirname(source) for source in sources]:
         if inside(out, folder):
             sys.exit(f"kit update: {out} lies inside {folder}")
+    if inside(Path(args.out).absolute(), REPO) and not inside(Path(args.out).absolute(), REPO / "build"):
+        sys.exit(f"kit update: {args.out} lies in the checkout outside build/")
 
     out.mkdir(parents=True, exist_ok=True)
     manifest_path = out / "manifest.json"
