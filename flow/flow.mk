@@ -258,7 +258,7 @@ $(TOP_RESULTS)/2_floorplan.odb: $(TOP_BUILD)/floorplan.sha
 floorplan-top: $(TOP_RESULTS)/2_floorplan.odb
 
 $(TOP_BUILD)/place.sha: $(TOP_RESULTS)/2_floorplan.odb $(LANE_BUILD)/scan/chains.json FORCE
-	$(call stamp,$(TOP_RESULTS)/2_floorplan.odb $(LANE_BUILD)/scan/chains.json flow/hooks/scan_stitch.tcl flow/hooks/detail_place_setup.tcl flow/top/config.mk,)
+	$(call stamp,$(TOP_RESULTS)/2_floorplan.odb $(LANE_BUILD)/scan/chains.json flow/hooks/scan_stitch.tcl flow/hooks/scan_stitch_top.tcl flow/hooks/detail_place_setup.tcl flow/top/config.mk,)
 
 $(TOP_RESULTS)/3_place.odb: $(TOP_BUILD)/place.sha
 	$(call orfs,$(TOP_BUILD),flow/top/config.mk,do-place,place)

@@ -45,7 +45,7 @@ export MAX_ROUTING_LAYER = met4
 # Chain 15 is the hclk domain. Each of the 15 core chains carries one of the
 # lanes' chains, five to a lane, and begins and ends beside its scan pins.
 export POST_FLOORPLAN_TCL = $(FLOW_REPO)/flow/hooks/scan_swap.tcl
-export POST_GLOBAL_PLACE_TCL = $(FLOW_REPO)/flow/hooks/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_REPO)/flow/hooks/scan_stitch_top.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_REPO)/flow/hooks/detail_place_setup.tcl
 export SCAN_CHAINS = 16
 export SCAN_CLOCKS = core_clk:15 hclk:1
