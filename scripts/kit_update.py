@@ -278,7 +278,9 @@ def main():
     for folder in [os.path.dirname(source) for source in sources]:
         if inside(out, folder):
             sys.exit(f"kit update: {out} lies inside {folder}")
-    if inside(Path(args.out).absolute(), REPO) and not inside(Path(args.out).absolute(), REPO / "build"):
+    # The path is read as written, since build/ may be a link out of the checkout
+    written = Path(os.path.abspath(args.out))
+    if REPO in written.parents and REPO / "build" not in [written, *written.parents]:
         sys.exit(f"kit update: {args.out} lies in the checkout outside build/")
 
     out.mkdir(parents=True, exist_ok=True)
