@@ -5,6 +5,12 @@ proc eco_open {} {
   follow_edits
 }
 
+# Extraction of the routed design with the updated kit's rules, handed to
+# the timer
+proc eco_extract {} {
+  extract_parasitics -for_timing -ext_model_file $::env(KIT_RCX_MAX)
+}
+
 # Places and routes what changed, then routes it in detail and extracts it
 # with the updated kit's rules
 proc eco_route {} {
