@@ -76,6 +76,83 @@ foreach inst [$block getInsts] {
   dict set frozen_status [$inst getName] \
     [list [$inst getPlacementStatus] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
+# Clock stages of the banned tree cells on the frozen wires
+# Each stage is timed under the updated kit before any edit, so that the
+# replacements can be sized to the frozen stage delay below.
+proc tree_output {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+        return $net
+      }
+    }
+  }
+  return NULL
+}
+
+proc pin_time {pin edge} {
+  return [get_property $pin arrival_max_$edge]
+}
+
+# The edge at a tree net that becomes the registers' rising edge: the first
+# load is followed down the tree, and each inverter on the way flips it
+proc sink_edge {net} {
+  set edge rise
+  for {set depth 0} {$depth < 40} {incr depth} {
+    set next NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        set next $iterm
+        break
+      }
+    }
+    if {$next eq "NULL"} {
+      return $edge
+    }
+    set inst [$next getInst]
+    set output [tree_output $inst]
+    if {$output eq "NULL"} {
+      return $edge
+    }
+    if {[string match *inv* [[$inst getMaster] getName]]} {
+      set edge [expr {$edge eq "rise" ? "fall" : "rise"}]
+    }
+    set net $output
+  }
+  return $edge
+}
+
+proc other_edge {edge} {
+  return [expr {$edge eq "rise" ? "fall" : "rise"}]
+}
+
+proc stage_pins {inst} {
+  set cell [get_cells [$inst getName]]
+  set input [get_pins -of_objects $cell -filter "direction == input"]
+  set loads [get_pins -of_objects [get_nets [[tree_output $inst] getName]] -filter "direction == input"]
+  return [list $input $loads]
+}
+
+eco_extract
+set frozen_input {}
+set frozen_load {}
+set frozen_edge {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $banned || [tree_output $inst] eq "NULL"} {
+    continue
+  }
+  lassign [stage_pins $inst] input loads
+  set edge [sink_edge [tree_output $inst]]
+  dict set frozen_edge [$inst getName] $edge
+  set input_edge [expr {[string match *inv* [[$inst getMaster] getName]] ? [other_edge $edge] : $edge}]
+  dict set frozen_input [$inst getName] [pin_time $input $input_edge]
+  foreach load $loads {
+    dict set frozen_load [get_full_name $load] [pin_time $load $edge]
+  }
+}
+puts "ECO: [dict size $frozen_input] banned tree cells timed on the frozen wires"
+
 eco_open
 
 # Replacements
@@ -229,6 +306,7 @@ proc drives_tree {inst out_pin} {
 set prefix sky130_fd_sc_hd__
 set replaced {}
 set new_cells {}
+set tree_cells {}
 foreach inst [$block getInsts] {
   set cell [[$inst getMaster] getName]
   if {$cell ni $banned} {
@@ -244,12 +322,16 @@ foreach inst [$block getInsts] {
     if {[drives_tree $inst $out_pin]} {
       set half_cell $prefix[dict get $tree_halves $kind]
       set made [split_tree_cell $inst $half_cell $out_pin]
+      lappend tree_cells [list $name $name] [list [lindex $made 0] $name]
       lappend replaced [list $name $cell "$half_cell+$half_cell"]
       lappend new_cells {*}$made
       continue
     }
   }
   if {[dict exists $in_place $kind]} {
+    if {[dict exists $frozen_input $name]} {
+      lappend tree_cells [list $name $name]
+    }
     $inst swapMaster [master $prefix[dict get $in_place $kind]]
     lappend replaced [list $name $cell $prefix[dict get $in_place $kind]]
     continue
@@ -316,6 +398,100 @@ check_placement
 # frozen cells locked, so that repair buffers and resizes only where there
 # is room beside them
 eco_route
+
+# Stage delays of the tree held to the frozen ones
+# A half-drive pair or a weaker cell changes the delay of its stage, and the
+# change adds up along the tree. Each replacement, earliest stage first, takes
+# the allowed size whose stage delay (its input to its loads, on the edge
+# that reaches the registers as their rising edge) comes nearest the frozen
+# one at the slow corner. This runs on the routed edit, and again once the
+# untouched cells are back in place.
+set tree_sizes {
+  inv {inv_2 inv_4 inv_6 inv_8 inv_12 clkinv_2 clkinv_4 clkinv_8}
+  buf {clkbuf_2 clkbuf_4 clkbuf_8 buf_4 buf_6 buf_8 buf_12}
+}
+
+proc stage_change {inst frozen_name} {
+  global frozen_input frozen_load frozen_edge
+  lassign [stage_pins $inst] input loads
+  set edge [dict get $frozen_edge $frozen_name]
+  set input_edge [expr {[string match *inv* [[$inst getMaster] getName]] ? [other_edge $edge] : $edge}]
+  set now 0.0
+  set before 0.0
+  set count 0
+  foreach load $loads {
+    set load_name [get_full_name $load]
+    if {![dict exists $frozen_load $load_name]} {
+      continue
+    }
+    set now [expr {$now + [pin_time $load $edge]}]
+    set before [expr {$before + [dict get $frozen_load $load_name]}]
+    incr count
+  }
+  if {$count == 0} {
+    return 0.0
+  }
+  return [expr {($now - $before) / $count - ([pin_time $input $input_edge] - [dict get $frozen_input $frozen_name])}]
+}
+
+proc match_tree {} {
+  global tree_cells frozen_input tree_sizes prefix
+  set block [ord::get_db_block]
+  set ordered [lsort -real -index 0 [lmap entry $tree_cells {
+    list [dict get $frozen_input [lindex $entry 1]] {*}$entry
+  }]]
+  set resized 0
+  set worst_before 0.0
+  set worst_after 0.0
+  foreach entry $ordered {
+    lassign $entry start name frozen_name
+    set inst [$block findInst $name]
+    set kind [string range [[$inst getMaster] getName] [string length $prefix] end]
+    set family [expr {[string match *inv* $kind] ? "inv" : "buf"}]
+    set first [stage_change $inst $frozen_name]
+    set best [list [expr {abs($first)}] $kind]
+    foreach size [dict get $tree_sizes $family] {
+      $inst swapMaster [master $prefix$size]
+      set change [expr {abs([stage_change $inst $frozen_name])}]
+      if {$change < [lindex $best 0]} {
+        set best [list $change $size]
+      }
+    }
+    $inst swapMaster [master $prefix[lindex $best 1]]
+    if {[lindex $best 1] ne $kind} {
+      incr resized
+    }
+    set worst_before [expr {max($worst_before, abs($first))}]
+    set worst_after [expr {max($worst_after, [lindex $best 0])}]
+  }
+  puts [format "ECO: %d of %d tree replacements resized, worst stage delay change %.3f ns before, %.3f ns after" \
+    $resized [llength $ordered] $worst_before $worst_after]
+}
+
+# Final cells of each replacement, for the record
+proc replacement_record {replaced} {
+  set block [ord::get_db_block]
+  set record {}
+  foreach entry $replaced {
+    lassign $entry name cell
+    set made [lmap part [list $name "${name}_eco_0" "${name}_eco_1"] {
+      if {[$block findInst $part] eq "NULL"} continue
+      set part
+    }]
+    lappend record [list $name $cell [join [lmap part $made { [[$block findInst $part] getMaster] getName }] +]]
+  }
+  return $record
+}
+
+eco_open
+match_tree
+
+remove_fillers
+lock_frozen $frozen_status
+detailed_placement
+unlock_frozen $frozen_status
+check_placement
+eco_route
 eco_repair
 
 # Untouched cells back to their frozen places
@@ -353,6 +529,10 @@ puts "ECO: $moved untouched cells put back, $locked locked"
 remove_fillers
 detailed_placement
 eco_route
+eco_open
+match_tree
+detailed_placement
+eco_route
 
 # A last repair with every untouched cell locked, for what the move back
 # cost
@@ -366,7 +546,7 @@ check_placement
 
 # Record of the replacements
 set handle [open $::env(ECO_REPORT) w]
-foreach entry $replaced {
+foreach entry [replacement_record $replaced] {
   puts $handle [join $entry " "]
 }
 close $handle
