@@ -125,4 +125,9 @@ F5    low       make signoff had not run in one call since    One make signoff f
 F6    low       The delivery did not say that metal fill is   The block is delivered without metal fill,      plan, "Floorplan"; README
                 missing                                       which the chip's fill step adds, so density
                                                               was not checked at block level
+F7    medium    The first frozen top failed func mode's port  Each top scan_out is the AND of its chain's     sign-off clocks check (port skew at every
+                skew at ss: four chain ends, port registers   last flop and test_mode, so no chain end is a   corner, both modes); scan flush of the
+                through scan_out, sat 0.864 ns after the      port register in func mode                      routed top
+                mean on a clock branch that the router took
+                round the frame banks
 ====  ========  ============================================  ==============================================  ============================================

@@ -274,10 +274,15 @@ The scan pins sit in pairs on the south edge, ``scan_in[k]`` beside
 ``scan_out[k]``, from 1,684.8 to 1,783.2 um, in the channel between the FFT
 cluster and the frame banks. ``scan_en`` and ``test_mode`` sit just west of
 them. Each core chain begins and ends on the flip-flop nearest its own pins,
-within 1,000 um of Manhattan distance, because in functional mode
-``scan_out[k]`` is a port path from the chain's last flip-flop with 4.76 ns
-of output delay. Chain 15 is exempt, since its flip-flops sit with the AHB
-slave on the north edge and its ports have the fabric clock's budget.
+within 1,000 um of Manhattan distance, since in shift mode ``scan_out[k]``
+is a port path from the chain's last flip-flop with 4.76 ns of output delay.
+Chain 15 is exempt, since its flip-flops sit with the AHB slave on the north
+edge and its ports have the fabric clock's budget.
+
+Each ``scan_out[k]`` of the top is the AND of its chain's last flip-flop and
+``test_mode``, so all 16 scan outputs are low in functional mode and need no
+functional timing at the chip. In test mode they follow the chains. The
+lanes' scan outputs are not gated, since they only feed the top's chains.
 
 Power
 =====

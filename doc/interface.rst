@@ -45,7 +45,7 @@ scan_in                  in     16    -          scan chain inputs
 scan_out                 out    16    -          scan chain outputs
 =======================  =====  ====  =========  ======================================
 
-In functional mode scan_en and test_mode are 0, and scan_out is don't-care.
+In functional mode scan_en and test_mode are 0, and scan_out is held low.
 
 Samples in
 ==========

@@ -598,6 +598,15 @@ leaves at least a third of the budget for flat timing and the kit update.
 Chain 15 is exempt, because its flip-flops sit with the AHB slave on the
 north edge and its ports have the fabric clock's 9.4 ns budget.
 
+At the top each chain's last flip-flop reaches its scan_out buffer through
+an AND with test_mode, so the scan outputs stay low in func mode. No chain
+end is then a port register in func mode, and its clock arrival only counts
+against shift mode's wider port skew. The first frozen top missed func
+mode's port skew by 0.364 ns at the slow corner, on four chain ends in the
+channel whose clock branch the router had taken round the frame banks
+(3.45 mm of wire for a span of 1.06 mm). The lane's scan outputs are not
+gated, since they only feed top flip-flops.
+
 scan_en and test_mode are constant in each mode, so the lane only buffers
 them at its pins. A registered scan enable would still be 0 at the first
 shift edge after the change from func and every lane chain would lose the
