@@ -66,7 +66,7 @@ $(ECO_LANE_VIEWS)/views.sdc: $(ECO_LANE_RESULTS)/6_final.odb
 	mkdir -p $(ECO_LANE_VIEWS)
 	grep -v -e set_driving_cell -e set_timing_derate $(ECO_LANE_RESULTS)/6_final.sdc > $@
 
-$(ECO_LANE_VIEWS)/desp_lane_%.lib: $(ECO_LANE_VIEWS)/views.sdc flow/write_views.tcl
+$(ECO_LANE_VIEWS)/desp_lane_%.lib: $(ECO_LANE_VIEWS)/views.sdc flow/write_views.tcl tools/extract.tcl
 	VIEW_DB=$(ECO_LANE_RESULTS)/6_final.odb VIEW_SDC=$< VIEW_LIBRARY=desp_lane_$* VIEW_LIB=$@ \
 	VIEW_LIB_FILES='$(call corner_lib,$*)' VIEW_RULES=$(call eco_corner_rules,$*) VIEW_LEF= \
 	FLOW_PLATFORM_DIR=$(FLOW_PLATFORM_DIR) \

@@ -224,7 +224,7 @@ $(LANE_VIEWS)/views.sdc: $(LANE_RESULTS)/6_final.odb
 	mkdir -p $(LANE_VIEWS)
 	grep -v -e set_driving_cell -e set_timing_derate $(LANE_RESULTS)/6_final.sdc > $@
 
-$(LANE_VIEWS)/desp_lane_%.lib: $(LANE_VIEWS)/views.sdc flow/write_views.tcl
+$(LANE_VIEWS)/desp_lane_%.lib: $(LANE_VIEWS)/views.sdc flow/write_views.tcl tools/extract.tcl
 	VIEW_DB=$(LANE_RESULTS)/6_final.odb VIEW_SDC=$< VIEW_LIBRARY=desp_lane_$* VIEW_LIB=$@ \
 	VIEW_LIB_FILES='$(call corner_lib,$*)' VIEW_RULES=$(call corner_rules,$*) \
 	VIEW_LEF=$(if $(filter slow,$*),$(LANE_VIEWS)/desp_lane_abstract.lef,) FLOW_PLATFORM_DIR=$(FLOW_PLATFORM_DIR) \

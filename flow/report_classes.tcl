@@ -1,5 +1,7 @@
 # Worst slack of a routed level by path class, and its clock tree, for one mode, corner and kit
 
+source [file join [file dirname [file normalize [info script]]] .. tools extract.tcl]
+
 set started [clock milliseconds]
 set level $::env(REPORT_LEVEL)
 set corner $::env(REPORT_CORNER)
@@ -46,7 +48,7 @@ foreach liberty $::env(REPORT_LIB_FILES) {
 }
 read_db $::env(REPORT_DB)
 source $::env(REPORT_SETRC)
-extract_parasitics -for_timing -ext_model_file $::env(REPORT_RULES)
+extract_for_timing $::env(REPORT_RULES)
 
 # Read after extraction, as the routed checks do, so that the port budgets
 # count from the register nearest the extracted mean clock arrival

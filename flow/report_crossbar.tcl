@@ -1,5 +1,7 @@
 # Crossbar hops of the routed top: worst setup path of each lane, with its routed wire length
 
+source [file join [file dirname [file normalize [info script]]] .. tools extract.tcl]
+
 foreach liberty $::env(REPORT_LIB_FILES) {
   read_liberty $liberty
 }
@@ -11,7 +13,7 @@ if {[info exists ::env(REPORT_SPEF)] && $::env(REPORT_SPEF) ne ""} {
   set parasitics "read from $::env(REPORT_SPEF)"
 } else {
   source $::env(FLOW_PLATFORM_DIR)/setRC.tcl
-  extract_parasitics -for_timing -ext_model_file $::env(REPORT_RULES)
+  extract_for_timing $::env(REPORT_RULES)
   set parasitics "extracted with $::env(REPORT_RULES)"
 }
 

@@ -1,11 +1,13 @@
 # Routed timing of one level in one mode at one corner, on extracted wires
 
+source [file join [file dirname [file normalize [info script]]] .. tools extract.tcl]
+
 foreach liberty $::env(REPORT_LIB_FILES) {
   read_liberty $liberty
 }
 read_db $::env(REPORT_DB)
 source $::env(FLOW_PLATFORM_DIR)/setRC.tcl
-extract_parasitics -for_timing -ext_model_file $::env(REPORT_RULES)
+extract_for_timing $::env(REPORT_RULES)
 
 # Constraints
 # They are read after extraction and with the tree built, so that port

@@ -1,12 +1,14 @@
 # Clock skew of the routed top: port registers, and each SRAM against the
 # registers that capture its read data
 
+source [file join [file dirname [file normalize [info script]]] .. tools extract.tcl]
+
 foreach liberty $::env(REPORT_LIB_FILES) {
   read_liberty $liberty
 }
 read_db $::env(REPORT_DB)
 source $::env(FLOW_PLATFORM_DIR)/setRC.tcl
-extract_parasitics -for_timing -ext_model_file $::env(REPORT_RULES)
+extract_for_timing $::env(REPORT_RULES)
 set ::clock_tree_built 1
 read_sdc $::env(REPORT_SDC)
 set_propagated_clock [all_clocks]

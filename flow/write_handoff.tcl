@@ -1,5 +1,7 @@
 # Hand-off views of a routed database, one step a session
 
+source [file join [file dirname [file normalize [info script]]] .. tools extract.tcl]
+
 set step $::env(HANDOFF_STEP)
 if {$step ni {sdc corner layout}} {
   error "write_handoff: unknown step $step"
@@ -18,7 +20,7 @@ read_db $::env(HANDOFF_DB)
 # slow corner alone, and the reference pin is chosen there.
 if {$step eq "sdc"} {
   source $::env(HANDOFF_SETRC)
-  extract_parasitics -for_timing -ext_model_file $::env(HANDOFF_RULES)
+  extract_for_timing $::env(HANDOFF_RULES)
   set ::clock_tree_built 1
   read_sdc $::env(HANDOFF_SDC)
   set_propagated_clock [all_clocks]

@@ -1,5 +1,7 @@
 # Timing view of a routed partition at one corner, and its abstract LEF
 
+source [file join [file dirname [file normalize [info script]]] .. tools extract.tcl]
+
 foreach liberty $::env(VIEW_LIB_FILES) {
   read_liberty $liberty
 }
@@ -10,7 +12,7 @@ read_db $::env(VIEW_DB)
 read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
 source $::env(FLOW_PLATFORM_DIR)/setRC.tcl
-extract_parasitics -for_timing -ext_model_file $::env(VIEW_RULES)
+extract_for_timing $::env(VIEW_RULES)
 
 # The model holds the latency to the registers, not the clock's source latency
 set_clock_latency -source 0 [all_clocks]

@@ -1,5 +1,7 @@
 # Clock arrival at every clock sink of one routed level at one corner, written for the comparison
 
+source [file join [file dirname [file normalize [info script]]] .. tools extract.tcl]
+
 foreach liberty $::env(LEAF_LIB_FILES) {
   read_liberty $liberty
 }
@@ -40,7 +42,7 @@ if {[info exists ::env(LEAF_SPEF)] && $::env(LEAF_SPEF) ne ""} {
   set parasitics "spef $::env(LEAF_SPEF)"
 } else {
   source $::env(FLOW_PLATFORM_DIR)/setRC.tcl
-  extract_parasitics -for_timing -ext_model_file $::env(LEAF_RULES)
+  extract_for_timing $::env(LEAF_RULES)
   set parasitics "rules $::env(LEAF_RULES)"
 }
 
