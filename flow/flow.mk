@@ -464,10 +464,10 @@ check-floorplan: $(LANE_BUILD)/def/3_place.def $(TOP_BUILD)/def/3_place.def $(LA
 	  --lane-scan $(LANE_BUILD)/scan/chains.json --cells $(TOP_BUILD)/cells_placed.json \
 	  --config flow/top/config.mk --lef $(FLOW_TECH_LEF) $(FLOW_SC_LEF) $(FLOW_SRAM_LEFS) $(LANE_VIEWS)/desp_lane.lef
 
-# The scan check must catch a bad stitch: chain 0 run on into chain 1, and
-# chain 0 ended far from its pin
+# The scan check must catch a bad stitch: chain 0 run on into chain 1,
+# chain 0 ended far from its pin, and scan_out[0] gated by scan_en
 check-floorplan-fault: $(TOP_BUILD)/def/3_place.def $(TOP_BUILD)/cells_placed.json
-	for fault in join far-end; do \
+	for fault in join far-end ungated; do \
 	  $(FLOW_PYTHON) scripts/check_floorplan.py --level top --def $(TOP_BUILD)/def/3_place.def \
 	    --floorplan $(TOP_BUILD)/floorplan/floorplan.json --scan $(TOP_BUILD)/scan/chains.json \
 	    --lane-scan $(LANE_BUILD)/scan/chains.json --cells $(TOP_BUILD)/cells_placed.json \

@@ -414,8 +414,9 @@ def check_layers(check, design, settings, level):
 
 
 def plant_fault(design, fault):
-    """A bad stitch, in memory: chain 0 runs on into chain 1, or ends far
-    from its pins."""
+    """A bad stitch, in memory: chain 0 runs on into chain 1, ends far from
+    its pins, or reaches scan_out[0] through a gate on scan_en instead of
+    test_mode."""
     nets = design["nets"]
     holder = {member: name for name, net in nets.items() for member in net["members"]}
     if fault == "join":
@@ -424,6 +425,10 @@ def plant_fault(design, fault):
         nets[end]["members"] = [m for m in nets[end]["members"] if m != ("PIN", "scan_out[0]")] + \
                                [m for m in nets[start]["members"] if m[0] != "PIN"]
         nets[start]["members"] = [("PIN", "scan_in[1]")]
+    elif fault == "ungated":
+        gate_input = ("scan_out_gate_0", "B")
+        nets[holder[gate_input]]["members"].remove(gate_input)
+        nets[holder[("PIN", "scan_en")]]["members"].append(gate_input)
     return fault
 
 
@@ -491,8 +496,30 @@ def check_scan(check, design, cells, settings, scan_record, level, lane_record, 
             return ("Y", 1)
         return None
 
+    # Nets that carry test_mode itself, from its port through buffers
+    test_mode_nets = set()
+    frontier = [net_of.get(("PIN", "test_mode"))]
+    while frontier:
+        name = frontier.pop()
+        if name is None or name in test_mode_nets:
+            continue
+        test_mode_nets.add(name)
+        for component, pin in nets[name]["members"]:
+            if component != "PIN" and pin == "A" and repeater(component) == ("X", 0):
+                frontier.append(net_of.get((component, "X")))
+
+    def test_mode_gate(component):
+        """The output pin of an AND of the chain (A) with test_mode (B), else None."""
+        pins = set(cells[components[component]["master"]]["pins"]) - {"VPWR", "VGND", "VPB", "VNB"}
+        if pins == {"A", "B", "X"} and re.match(r"sky130_fd_sc_hd__and2_", components[component]["master"]) \
+                and net_of.get((component, "B")) in test_mode_nets:
+            return "X"
+        return None
+
+    gated = set()
+
     def next_members(net_name, port):
-        """Chain members that a net reaches, through buffers."""
+        """Chain members that a net reaches, through buffers and the scan output's test_mode gate."""
         found = []
         frontier = [net_name]
         for _ in range(16):
@@ -508,6 +535,9 @@ def check_scan(check, design, cells, settings, scan_record, level, lane_record, 
                         found.append((component, pin))
                     elif pin == "A" and repeater(component) and net_of.get((component, repeater(component)[0])):
                         following.append(net_of[(component, repeater(component)[0])])
+                    elif pin == "A" and test_mode_gate(component) and net_of.get((component, "X")):
+                        gated.add(port)
+                        following.append(net_of[(component, "X")])
             if found or not following:
                 break
             frontier = following
@@ -550,6 +580,8 @@ def check_scan(check, design, cells, settings, scan_record, level, lane_record, 
                 clocks.add(clock_of(component, "core_clk"))
                 net_name = net_of.get((component, f"scan_out[{bit}]"))
         check.expect(ended, f"{level}: chain {index} does not reach {port}")
+        if level == "top":
+            check.expect(port in gated, f"{level}: {port} is not held low by test_mode")
         lengths.append(length)
         check.expect(len(clocks) == 1, f"{level}: chain {index} mixes clocks {sorted(map(str, clocks))}")
         check.expect(clocks == {plan[index]} if index < len(plan) else False,
@@ -651,9 +683,9 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--lane-scan", help="the lane's chain record, for the top")
     parser.add_argument("--cells", help="cell count of the netlist that was placed")
-    parser.add_argument("--plant-fault", choices=["join", "far-end"],
-                        help="a bad stitch in memory (chain 0 runs into chain 1, or its last flop is moved to "
-                             "the far corner); exits 0 only if the scan check catches it")
+    parser.add_argument("--plant-fault", choices=["join", "far-end", "ungated"],
+                        help="a bad stitch in memory (chain 0 runs into chain 1, its last flop is moved to "
+                             "the far corner, or its scan output is gated by scan_en); exits 0 only if the scan check catches it")
     args = parser.parse_args()
 
     check = Check()
@@ -685,7 +717,8 @@ def main():
     if len(check.misses) > 200:
         print(f"MISS ... and {len(check.misses) - 200} more")
     if args.plant_fault:
-        expected = {"join": "chains run up to", "far-end": "um from scan_out[0]"}[args.plant_fault]
+        expected = {"join": "chains run up to", "far-end": "um from scan_out[0]",
+                    "ungated": "scan_out[0] is not held low by test_mode"}[args.plant_fault]
         caught = any(expected in miss for miss in check.misses)
         print(f"{args.level}: planted fault {args.plant_fault}: {'caught' if caught else 'NOT caught'}")
         return 0 if caught else 1
