@@ -44,11 +44,9 @@ FROZEN_TOP_RULES  = $(call corner_rules,$(1))
 FROZEN_TOP_LIBS   = $(call corner_lib,$(1)) $(call views_sram_libs,$(1)) $(VIEWS_BUILD)/desp_lane/desp_lane_$(1).lib
 
 # ECO lane, on the derived kit's layer RC and rules
-# The ECO databases and their GDS have no default, and views-eco stops
-# until they are given.
 ECO_LANE_CELL  := desp_lane
-ECO_LANE_DB    ?=
-ECO_LANE_GDS   ?=
+ECO_LANE_DB    ?= $(ECO_LANE_RESULTS)/6_final.odb
+ECO_LANE_GDS   ?= $(ECO_LANE_FINAL)/desp_lane.gds
 ECO_LANE_SETRC ?= $(KIT_SETRC)
 ECO_LANE_SDC    = $(call LANE_MODE_SDC,$(1))
 ECO_LANE_RULES  = $(call views_kit_rules,$(1))
@@ -56,8 +54,8 @@ ECO_LANE_LIBS   = $(call corner_lib,$(1))
 
 # ECO top, on the ECO lane's hand-off views
 ECO_TOP_CELL  := markab_desp
-ECO_TOP_DB    ?=
-ECO_TOP_GDS   ?=
+ECO_TOP_DB    ?= $(ECO_TOP_RESULTS)/6_final.odb
+ECO_TOP_GDS   ?= $(ECO_TOP_FINAL)/markab_desp.gds
 ECO_TOP_SETRC ?= $(KIT_SETRC)
 ECO_TOP_SDC    = $(call TOP_MODE_SDC,$(1))
 ECO_TOP_RULES  = $(call views_kit_rules,$(1))
