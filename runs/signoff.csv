@@ -18,107 +18,25 @@ desp_lane,setup_slack_ns,0.321912
 desp_lane,synth_cells,20826
 desp_lane,timed_endpoints,33490
 desp_lane,wire_length_um,984162
-desp_lane_eco,all_levels_cells,20821
 desp_lane_eco,bench_fft_cycles,5238
 desp_lane_eco,bench_frame_cycles,458347
 desp_lane_eco,bench_lane_pass_cycles,8192
-desp_lane_eco,bench_max_fft_cycles,5238
-desp_lane_eco,bench_max_frame_cycles,458347
-desp_lane_eco,bench_max_lane_pass_cycles,8192
-desp_lane_eco,bench_max_pass_cycles,8478
-desp_lane_eco,bench_max_symbol_latency_cycles,7
-desp_lane_eco,bench_max_writeback_cycles,6
-desp_lane_eco,bench_max_writeback_spread,0
-desp_lane_eco,bench_min_fft_cycles,5238
-desp_lane_eco,bench_min_frame_cycles,458347
-desp_lane_eco,bench_min_lane_pass_cycles,8192
-desp_lane_eco,bench_min_pass_cycles,8471
-desp_lane_eco,bench_min_symbol_latency_cycles,7
-desp_lane_eco,bench_min_writeback_cycles,6
-desp_lane_eco,bench_min_writeback_spread,0
 desp_lane_eco,bench_pass_cycles,8478
 desp_lane_eco,bench_symbol_latency_cycles,7
 desp_lane_eco,bench_writeback_cycles,6
 desp_lane_eco,bench_writeback_spread,0
-desp_lane_eco,branches_percent,98.8345
-desp_lane_eco,cell_area_um2,328221
-desp_lane_eco,cells_added,111
-desp_lane_eco,cells_moved,13
-desp_lane_eco,cells_removed,6
-desp_lane_eco,cells_resized,136
-desp_lane_eco,clock_arrival_core_clk_func_ff_n40C_1v95_ns,0.664388
-desp_lane_eco,clock_arrival_core_clk_func_ss_100C_1v60_ns,1.80034
-desp_lane_eco,clock_arrival_core_clk_func_tt_025C_1v80_ns,0.98727
-desp_lane_eco,clock_arrival_core_clk_shift_ff_n40C_1v95_ns,0.664388
-desp_lane_eco,clock_arrival_core_clk_shift_ss_100C_1v60_ns,1.80034
-desp_lane_eco,clock_arrival_core_clk_shift_tt_025C_1v80_ns,0.98727
-desp_lane_eco,clock_latency_ns,1.80034
-desp_lane_eco,clock_power_mw,0.824513
-desp_lane_eco,clock_skew_ns,0.288912
-desp_lane_eco,clock_slew_ps,98.927
-desp_lane_eco,combinational_power_mw,0.167932
-desp_lane_eco,control_mutants_percent,90
+desp_lane_eco,cell_area_um2,328025
 desp_lane_eco,core_area_um2,491733
-desp_lane_eco,core_height_um,731.68
-desp_lane_eco,core_width_um,672.06
-desp_lane_eco,crossings,0
 desp_lane_eco,die_area_um2,507243
-desp_lane_eco,die_height_um,742.56
-desp_lane_eco,die_width_um,683.1
-desp_lane_eco,drc_violations,0
 desp_lane_eco,excepted_endpoints,0
 desp_lane_eco,exceptions,4
-desp_lane_eco,hold_slack_func_ff_n40C_1v95_ns,0.122567
-desp_lane_eco,hold_slack_func_ss_100C_1v60_ns,0.547402
-desp_lane_eco,hold_slack_func_tt_025C_1v80_ns,0.24077
-desp_lane_eco,hold_slack_ns,0.122567
-desp_lane_eco,hold_slack_shift_ff_n40C_1v95_ns,0.122567
-desp_lane_eco,hold_slack_shift_ss_100C_1v60_ns,0.547402
-desp_lane_eco,hold_slack_shift_tt_025C_1v80_ns,0.24077
-desp_lane_eco,internal_power_mw,1.9262
-desp_lane_eco,ir_drop_mv,0.293
-desp_lane_eco,ir_drop_pct,0.0162778
-desp_lane_eco,leakage_power_mw,0.000111602
-desp_lane_eco,lines_percent,99.6
-desp_lane_eco,logic_cells,20821
-desp_lane_eco,macro_area_um2,0
-desp_lane_eco,macro_power_mw,0
-desp_lane_eco,mutants_percent,93.3333
-desp_lane_eco,nets_rerouted,909
-desp_lane_eco,pad_power_mw,0
-desp_lane_eco,period_core_clk_ns,9.52
+desp_lane_eco,hold_slack_ns,0.161986
 desp_lane_eco,period_ns,9.52
-desp_lane_eco,placed_cells,22992
-desp_lane_eco,port_skew_ns,0.115491
-desp_lane_eco,power_mw,2.70619
-desp_lane_eco,registers,6009
-desp_lane_eco,router_violations,0
-desp_lane_eco,rtl_simulation_s,36.72
-desp_lane_eco,sequential_power_mw,1.71374
-desp_lane_eco,setup_slack_func_ff_n40C_1v95_ns,2.53657
-desp_lane_eco,setup_slack_func_ss_100C_1v60_ns,0.203387
-desp_lane_eco,setup_slack_func_tt_025C_1v80_ns,2.14264
-desp_lane_eco,setup_slack_ns,0.203387
-desp_lane_eco,setup_slack_shift_ff_n40C_1v95_ns,18.7016
-desp_lane_eco,setup_slack_shift_ss_100C_1v60_ns,17.1627
-desp_lane_eco,setup_slack_shift_tt_025C_1v80_ns,18.3076
-desp_lane_eco,switching_power_mw,0.779872
+desp_lane_eco,power_mw,2.69403
+desp_lane_eco,setup_slack_ns,0.195064
 desp_lane_eco,synth_cells,20826
 desp_lane_eco,timed_endpoints,33490
-desp_lane_eco,utilisation_pct,68.4028
-desp_lane_eco,vias,229719
-desp_lane_eco,wire_capacitance_ff_n40C_1v95_pf,167.457
-desp_lane_eco,wire_capacitance_ss_100C_1v60_pf,206.371
-desp_lane_eco,wire_capacitance_tt_025C_1v80_pf,187.312
-desp_lane_eco,wire_length_li1_um,0
-desp_lane_eco,wire_length_met1_um,308431
-desp_lane_eco,wire_length_met2_um,351620
-desp_lane_eco,wire_length_met3_um,231838
-desp_lane_eco,wire_length_met4_um,96513.4
-desp_lane_eco,wire_length_met5_um,0
-desp_lane_eco,wire_length_um,988402
-desp_lane_eco,workload_energy_nj,11809.9
-desp_lane_eco,workload_ns,4.36405e+06
+desp_lane_eco,wire_length_um,988619
 markab_desp,bench_fft_cycles,5238
 markab_desp,bench_frame_cycles,458347
 markab_desp,bench_lane_pass_cycles,8192
@@ -126,19 +44,19 @@ markab_desp,bench_pass_cycles,8478
 markab_desp,bench_symbol_latency_cycles,7
 markab_desp,bench_writeback_cycles,6
 markab_desp,bench_writeback_spread,0
-markab_desp,cell_area_um2,408093
+markab_desp,cell_area_um2,405439
 markab_desp,core_area_um2,1.08259e+07
 markab_desp,die_area_um2,1.11105e+07
 markab_desp,excepted_endpoints,584
 markab_desp,exceptions,12
-markab_desp,hold_slack_ns,0.113656
+markab_desp,hold_slack_ns,0.128424
 markab_desp,max_delays_ns,9.52
 markab_desp,period_ns,9.52
-markab_desp,power_mw,196.417
-markab_desp,setup_slack_ns,0.513962
+markab_desp,power_mw,188.244
+markab_desp,setup_slack_ns,0.30701
 markab_desp,synth_cells,22331
-markab_desp,timed_endpoints,32967
-markab_desp,wire_length_um,4.20538e+06
+markab_desp,timed_endpoints,32951
+markab_desp,wire_length_um,4.17828e+06
 markab_desp_eco,all_levels_cells,84776
 markab_desp_eco,bench_fft_cycles,5238
 markab_desp_eco,bench_frame_cycles,458347
