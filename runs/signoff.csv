@@ -52,7 +52,7 @@ markab_desp,exceptions,12
 markab_desp,hold_slack_ns,0.128424
 markab_desp,max_delays_ns,9.52
 markab_desp,period_ns,9.52
-markab_desp,power_mw,188.244
+markab_desp,power_mw,196.233
 markab_desp,setup_slack_ns,0.30701
 markab_desp,synth_cells,22331
 markab_desp,timed_endpoints,32951
