@@ -932,15 +932,26 @@ keep their arrival. One that drives sinks keeps every sink on its net and
 takes the replacement in place. New cells are named after the banned cell
 with ``_eco_<n>``.
 
+A weaker cell or a half-drive pair still changes the delay of its stage, and
+the changes add up along the tree. Before any edit, each banned tree cell's
+stage (its input pin to its loads) is timed on the frozen wires under the
+updated kit, on the edge that reaches the registers as their rising edge.
+Once the edit is routed, each replacement, earliest stage first, takes the
+buffer or inverter size (2x to 12x, clock or plain) whose stage delay comes
+nearest its frozen one at the slow corner. This is done again once the
+untouched cells are back in place.
+
 Steps
 -----
 
-The database takes the updated layer capacitance and wire values. The
-replacements are made, and the new cells are legalized with every cell of
-the frozen database locked. The changed nets are routed, and the design is
-repaired under the updated extraction rules by resizing and buffering. Any
-untouched cell that repair pushed aside goes back to its frozen place and is
-locked, the changed cells are legalized around it, and a last repair runs
+The database takes the updated layer capacitance and wire values, and the
+banned tree cells' stages are timed. The replacements are made, and the new
+cells are legalized with every cell of the frozen database locked. The
+changed nets are routed and the tree replacements are sized to their frozen
+stage delays. The design is then repaired under the updated extraction rules
+by resizing and buffering. Any untouched cell that repair pushed aside goes
+back to its frozen place and is locked, the changed cells are legalized
+around it, the tree replacements are sized again, and a last repair runs
 with every untouched cell locked. Macros, pins and the outline never move.
 
 Instances and the budget
