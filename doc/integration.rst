@@ -48,16 +48,11 @@ The verdict of each database is that of its sign-off record in ``runs/``.
 ===================  ==========  ==========
 database             verdict     run
 ===================  ==========  ==========
-``desp_lane``        PASS        008
-``markab_desp``      FAIL (1)    008
-``desp_lane_eco``    PASS        009
-``markab_desp_eco``  PASS        009
+``desp_lane``        PASS        010
+``markab_desp``      PASS        010
+``desp_lane_eco``    PASS        010
+``markab_desp_eco``  PASS        010
 ===================  ==========  ==========
-
-(1) Port skew at the slow corner: four scan chain ends, which scan_out makes
-port registers, arrive up to 0.864 ns after the mean of the port registers,
-against 0.5 ns. Every other check passes. The ECO top passes this check.
-The item stands in ``signoff/pending``.
 
 Hand-off views
 --------------
@@ -94,14 +89,9 @@ the others                maximum, nominal and minimum rules of the
 The timing models are written from the functional constraints without
 driving cells and derates, which the level above applies itself. The ECO
 views are extracted with the updated kit's layer RC and rules, and the ECO
-top's views are timed with the ECO lane's models. ``make views-eco`` has no
-default for the ECO databases and stops until they are given::
-
-    make views-eco \
-      ECO_LANE_DB=build/flow_lane/results/sky130hd/desp_lane/eco/6_final.odb \
-      ECO_LANE_GDS=build/flow_lane/final_eco/desp_lane.gds \
-      ECO_TOP_DB=build/flow_top/results/sky130hd/markab_desp/eco/6_final.odb \
-      ECO_TOP_GDS=build/flow_top/final_eco/markab_desp.gds
+top's views are timed with the ECO lane's models. ``make views-eco`` reads
+the ECO stage's results (``make eco``), and ``ECO_LANE_DB``,
+``ECO_LANE_GDS``, ``ECO_TOP_DB`` and ``ECO_TOP_GDS`` can name other ones.
 
 Rebuilding
 ----------
@@ -313,8 +303,8 @@ sign-off configurations.
 ==========================  =====  =============  =============
 level                       limit  frozen, run    ECO, run
 ==========================  =====  =============  =============
-top (``markab_desp``)       2%     0.69%, 008     0.69%, 009
-lane (``desp_lane``)        1%     0.02%, 008     0.02%, 009
+top (``markab_desp``)       2%     0.69%, 010     0.69%, 010
+lane (``desp_lane``)        1%     0.02%, 010     0.02%, 010
 ==========================  =====  =============  =============
 
 SRAM power
@@ -386,18 +376,18 @@ the 1.5 ns slew limit of the cells instead of the view's 0.04 ns. Every slack
 of a path that passes an SRAM is therefore an estimate. The capture class
 below comes from ``make kit-timing``, our own timing by path class on
 extracted wires (frozen on the installed kit, ECO on the
-updated kit, runs 008 and 009). Paths from registers into the SRAMs' ports
-are not reported apart. They lie within each sign-off run's worst slack,
-+0.514 ns frozen and +0.132 ns ECO for setup, and +0.114 ns and +0.119 ns
-for hold.
+updated kit, on the databases of run 010). Paths from registers into the
+SRAMs' ports are not reported apart. They lie within each sign-off run's
+worst slack, +0.307 ns frozen and +0.245 ns ECO for setup, and
++0.128 ns and +0.113 ns for hold.
 
 ====================================  ====================  ==============  ==============
 SRAM path class                       check                 frozen (ns)     ECO (ns)
 ====================================  ====================  ==============  ==============
-read data from an SRAM to the         setup, slow corner    +1.580          +1.299
+read data from an SRAM to the         setup, slow corner    +1.388          +1.005       
 register that captures it (480
 registers, 32 per SRAM)
-the same                              hold, fast corner     +0.157          +0.153
+the same                              hold, fast corner     +0.182          +0.186       
 ====================================  ====================  ==============  ==============
 
 The read data leave an SRAM after the falling edge of its clock, so only the
@@ -425,6 +415,10 @@ since the top is timed with the ECO lane's views.
 * A banned cell of the clock tree that drives two or more other clock cells
   becomes two cells of half its drive side by side, each driving the loads on
   its own side. Every clock sink stays on its frozen leaf net.
+* Each replacement in the clock tree then takes the buffer or inverter size
+  whose stage delay, timed on the routed edit, comes nearest that of the
+  frozen stage on the updated kit, so that the sinks below keep their
+  arrival as far as the sizes allow.
 * A banned logic cell becomes two allowed cells of the same function, named
   ``<banned name>_eco_0`` and ``_eco_1`` (xor3 and xnor3 as two two-input
   cells, a2111o and a2111oi as a211o with or2 or nor2). There is no
@@ -445,11 +439,13 @@ pins and outline stay.
 ==========================================  ===========  ===========
 figure                                      lane         top
 ==========================================  ===========  ===========
-banned instances replaced                   111          269
-instances resized or added (limit 8%)       0.57%        1.24%
-largest clock sink move (limit 0.030 ns)    0.145 ns     0.505 ns
-setup slack, slow corner                    +0.203 ns    +0.132 ns
-hold slack, fast corner                     +0.123 ns    +0.119 ns
+banned instances replaced                   111          271
+instances resized or added (limit 8%)       0.54%        0.39%
+largest clock sink move, slow corner        0.116 ns     0.152 ns
+(limit 0.030 ns)
+largest clock sink move, fast corner        0.038 ns     0.091 ns
+setup slack, slow corner                    +0.195 ns    +0.245 ns
+hold slack, fast corner                     +0.162 ns    +0.113 ns
 ==========================================  ===========  ===========
 
 Every GDS of both databases, the ECO top's included, carries a copy of each

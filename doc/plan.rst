@@ -972,7 +972,9 @@ A scan hop between two flip-flops fails hold once their clock arrivals
 part by more than its hold slack. If every leaf moves by at most t, two
 leaves part by up to 2t. With the smallest frozen hold slack at the fast
 corner (0.114 ns at the top in run 008) and 0.05 ns kept for the new wire
-delays, t = (0.114 - 0.05) / 2 = 0.032 ns, rounded down to 0.030 ns. ``make eco-leaf`` compares
+delays, t = (0.114 - 0.05) / 2 = 0.032 ns, rounded down to 0.030 ns. The
+rebuilt frozen top of run 010 holds 0.128 ns, so the tolerance stays on the
+safe side. ``make eco-leaf`` compares
 the rising clock arrival at every sink, lane clock pins and port registers
 included, of the ECO and the frozen database, both timed on the updated kit
 at the slow and the fast corner.

@@ -18,3 +18,7 @@ run,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 008,2026-12-24,markab_desp,signoff,0.514,,0.114,,0,408090,frozen database: clean make signoff at 515f535; SIGNOFF FAIL on port skew (4 of 218 port registers up to 0.864 ns against 0.5; listed); own checks and flat timing pass
 009,2026-12-24,desp_lane_eco,signoff,0.203,,0.123,,0,328220,kit-update ECO on the updated kit at 515f535; SIGNOFF PASS; 111 banned replaced; budget 0.57%
 009,2026-12-24,markab_desp_eco,signoff,0.132,,0.119,,0,408770,kit-update ECO on the updated kit at 515f535; SIGNOFF PASS; 269 banned replaced; budget 1.24%; leaf arrival check fails (listed)
+010,2026-12-24,desp_lane,signoff,0.322,,0.153,,0,327916,frozen database at 22b0864 (same as run 008): clean make signoff; SIGNOFF PASS; release run PASS
+010,2026-12-24,markab_desp,signoff,0.307,,0.128,,0,405439,frozen database at 22b0864: clean make signoff; scan outputs gated by test_mode; SIGNOFF PASS (port skew 0.354 ns); release run PASS; own checks and flat timing pass
+010,2026-12-24,desp_lane_eco,signoff,0.195,,0.162,,0,328025,kit-update ECO with tree sizing, clean make signoff at 22b0864; SIGNOFF PASS; 111 banned replaced; budget 0.54%; release run PASS; leaf arrival 0.116/0.038 ns (listed)
+010,2026-12-24,markab_desp_eco,signoff,0.245,,0.113,,0,404513,kit-update ECO with tree sizing, clean make signoff at 22b0864; SIGNOFF PASS; 271 banned replaced; budget 0.39%; leaf arrival 0.152/0.091 ns (listed); flat timing passes
