@@ -226,7 +226,9 @@ The first release run of the ECO top ran beside this run's own sign-off of
 the same level. We gave it the highest out-of-memory score so that it, and
 not the clean run, would go if memory ran out, and the kernel stopped it
 after 985 s with every check so far passed. It was started again once the
-clean run had ended, and had not ended when this record was written.
+clean run had ended (08:49). When this record was written it had passed
+27 checks (slack, clocks, electrical, IR, mutants and the rest), and DRC,
+LVS, levels, goals and the record check were still running.
 
 Not checked here
 ================
