@@ -149,6 +149,46 @@ CASES = [
         "config": {"hyp_count": 1, "hyp_first": 0, "segments": 3, "max_iter": 1, "threshold": 0x3A},
         "expect": [(20 + 100 * k, 0) for k in range(9)],
     },
+    {
+        "name": "wrap_theta_chip23",
+        "purpose": ("Four users a quarter bin off whose reads reach sample 0 at chip 23 of symbols 31, 30, 29 and "
+                    "28, the read at which theta of the symbol before has just become ready. A theta that comes "
+                    "one cycle later leaves the older theta in the wrap phase and turns every later chip."),
+        "users": [user(233, 26, 0.25, 0.13, 0.2, 1301),
+                  user(489, 26, -0.25, 0.34, 0.2, 1302),
+                  user(745, 26, 0.25, 0.55, 0.2, 1303),
+                  user(1001, 26, -0.25, 0.76, 0.2, 1304)],
+        "noise": 8.0, "seed": 13001,
+        "config": {"hyp_count": 1, "hyp_first": 0, "segments": 2, "max_iter": 1},
+        "expect": [(233, 0), (489, 0), (745, 0), (1001, 0)],
+    },
+    {
+        "name": "wrap_theta_chip24",
+        "purpose": ("Four users a quarter bin off whose reads reach sample 0 at chip 24 of symbols 31, 30, 29 and "
+                    "28, one read after theta of the symbol before has become ready."),
+        "users": [user(232, 26, 0.25, 0.13, 0.2, 1401),
+                  user(488, 26, -0.25, 0.34, 0.2, 1402),
+                  user(744, 26, 0.25, 0.55, 0.2, 1403),
+                  user(1000, 26, -0.25, 0.76, 0.2, 1404)],
+        "noise": 8.0, "seed": 14001,
+        "config": {"hyp_count": 1, "hyp_first": 0, "segments": 2, "max_iter": 1},
+        "expect": [(232, 0), (488, 0), (744, 0), (1000, 0)],
+    },
+    {
+        "name": "handover_every_symbol",
+        "purpose": ("Six users near hypotheses -1 and 1 with residuals of 0.2 to 0.25 bin, in two groups, so that "
+                    "both despreading passes use all three lanes and every symbol of them starts with a frequency "
+                    "word of at least half a bin. Their reads reach sample 0 at chips 194, 5, 112, 20, 0 and 14."),
+        "users": [user(62, 30, -1.2, 0.09, 0.2, 1501),
+                  user(251, 30, 1.25, 0.26, 0.2, 1502),
+                  user(400, 30, -0.8, 0.43, 0.2, 1503),
+                  user(492, 30, 0.8, 0.6, 0.2, 1504),
+                  user(768, 30, -1.25, 0.77, 0.2, 1505),
+                  user(1010, 30, 1.2, 0.94, 0.2, 1506)],
+        "noise": 8.0, "seed": 15001,
+        "config": {"hyp_count": 3, "hyp_first": -1, "segments": 2, "max_iter": 1, "threshold": 0x40},
+        "expect": [(62, -1), (251, 1), (400, -1), (492, 1), (768, -1), (1010, 1)],
+    },
 ]
 
 
