@@ -11,12 +11,13 @@ TOP_PICTURE_WIDTH  ?= 4000
 .PHONY: sources-head synth-lane synth-top floorplan-lane floorplan-top place-lane place-top \
         cts-lane route-lane gds-lane cts-top route-top gds-top flow-ci early-ci \
         check-route-lane check-route-top check-flow-test \
-        views-lane grid-reports pictures supply-feeds check-floorplan skew-report flow
+        views-lane grid-reports pictures supply-feeds check-floorplan skew-report trunk-report flow
 .PHONY: FORCE
 FORCE:
 
 # Kit
-FLOW_PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
+INSTALLED_PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
+FLOW_PLATFORM_DIR := $(INSTALLED_PLATFORM_DIR)
 FLOW_KIT          := $(PDK_ROOT)/sky130A/libs.ref
 FLOW_TECH_LEF     := $(FLOW_PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
 FLOW_SC_LEF       := $(FLOW_PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
@@ -27,10 +28,17 @@ FLOW_SRAMS        := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_
 FLOW_SRAM_LEFS    := $(foreach sram,$(FLOW_SRAMS),$(FLOW_KIT)/sky130_sram_macros/lef/$(sram).lef)
 FLOW_SRAM_GDS     := $(foreach sram,$(FLOW_SRAMS),$(FLOW_KIT)/sky130_sram_macros/gds/$(sram).gds)
 
+# Speed grade
+# GRADE=115 builds the 115 MHz grade in folders of its own, from its own file
+# list, constraints and flow settings, on the updated kit as a platform.
+# Without GRADE the 105 MHz databases are built as before.
+GRADE        ?=
+GRADE_SUFFIX := $(if $(GRADE),_$(GRADE))
+
 # Folders
 FLOW_BUILD   := $(abspath $(BUILD))
-LANE_BUILD   := $(FLOW_BUILD)/flow_lane
-TOP_BUILD    := $(FLOW_BUILD)/flow_top
+LANE_BUILD   := $(FLOW_BUILD)/flow_lane$(GRADE_SUFFIX)
+TOP_BUILD    := $(FLOW_BUILD)/flow_top$(GRADE_SUFFIX)
 LANE_RESULTS := $(LANE_BUILD)/results/sky130hd/desp_lane/base
 TOP_RESULTS  := $(TOP_BUILD)/results/sky130hd/markab_desp/base
 LANE_VIEWS   := $(LANE_BUILD)/views
@@ -41,9 +49,30 @@ LANE_VIEWS   := $(LANE_BUILD)/views
 # constraints, which FLOW_SOURCES=build/flow_head then points the flow at.
 FLOW_SOURCES  ?= $(CURDIR)
 FLOW_HEAD     := $(FLOW_BUILD)/flow_head
-FLOW_FILELIST  = $(FLOW_SOURCES)/rtl/files.f
-LANE_SDC       = $(FLOW_SOURCES)/constraints/desp_lane.sdc
-TOP_SDC        = $(FLOW_SOURCES)/constraints/markab_desp.sdc
+FLOW_FILELIST  = $(FLOW_SOURCES)/rtl/files$(GRADE_SUFFIX).f
+LANE_SDC       = $(FLOW_SOURCES)/constraints/desp_lane$(GRADE_SUFFIX).sdc
+TOP_SDC        = $(FLOW_SOURCES)/constraints/markab_desp$(GRADE_SUFFIX).sdc
+# A level's synthesis reads an SDC of its own where one is given
+LANE_SYNTH_SDC = $(or $(wildcard $(FLOW_SOURCES)/constraints/desp_lane$(GRADE_SUFFIX)_synth.sdc),$(LANE_SDC))
+TOP_SYNTH_SDC  = $(or $(wildcard $(FLOW_SOURCES)/constraints/markab_desp$(GRADE_SUFFIX)_synth.sdc),$(TOP_SDC))
+LANE_CONFIG    = flow/lane/config$(GRADE_SUFFIX).mk
+TOP_CONFIG     = flow/top/config$(GRADE_SUFFIX).mk
+LANE_CONFIG_FILES = flow/lane/config.mk $(if $(GRADE),$(LANE_CONFIG))
+TOP_CONFIG_FILES  = flow/top/config.mk $(if $(GRADE),$(TOP_CONFIG))
+
+# The grade's kit: the updated kit's platform copy, its extraction rules and
+# its banned cells, which synthesis leaves out as the platform's flow does
+GRADE_KIT      := $(FLOW_BUILD)/kit
+GRADE_PLATFORM := $(GRADE_KIT)/platform
+ifneq ($(GRADE),)
+FLOW_PLATFORM_DIR := $(GRADE_PLATFORM)
+FLOW_TECH_LEF     := $(GRADE_PLATFORM)/lef/sky130_fd_sc_hd.tlef
+FLOW_GRADE_DEPS   := $(GRADE_PLATFORM)/config.mk
+FLOW_GRADE_STAMPS := $(GRADE_KIT)/manifest.json $(GRADE_PLATFORM)/config.mk
+FLOW_GRADE_VARS    = PLATFORM_DIR=$(GRADE_PLATFORM) RCX_RULES=$(GRADE_KIT)/rules.openrcx.sky130A.max.calibre \
+                     FLOW_ROUTE_REPAIR_RULES=$(GRADE_KIT)/rules.openrcx.sky130A.max.calibre
+export SYNTH_DONT_USE = $(shell cat $(GRADE_KIT)/dont_use.txt)
+endif
 FLOW_RTL       = $(addprefix $(FLOW_SOURCES)/,$(shell sed -e 's|#.*||' -e 's|//.*||' $(FLOW_FILELIST) 2>/dev/null | grep -v '^ *+'))
 
 sources-head:
@@ -103,7 +132,7 @@ define orfs
 	cd $(1) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	  DESIGN_CONFIG=$(CURDIR)/$(2) WORK_HOME=$(1) FLOW_VARIANT=base \
 	  NUM_CORES=$(FLOW_THREADS) FLOW_LEVEL_BUILD=$(1) \
-	  $(FLOW_ORFS_VARS) $(LAYOUT_MAKE_VARS) $(3) > $(1)/logs/$(4).log 2>&1 \
+	  $(FLOW_ORFS_VARS) $(LAYOUT_MAKE_VARS) $(FLOW_GRADE_VARS) $(3) > $(1)/logs/$(4).log 2>&1 \
 	  || { tail -30 $(1)/logs/$(4).log; exit 1; }
 endef
 
@@ -111,28 +140,28 @@ endef
 FLOW_LANE_SCAN_CHAINS = desp_lane:$(shell $(FLOW_PYTHON) -c 'import json,sys; print(",".join(str(n) for n in json.load(open(sys.argv[1]))["lengths"]))' $(LANE_BUILD)/scan/chains.json 2>/dev/null)
 
 # Synthesis
-$(LANE_BUILD)/synth/inputs.sha: FORCE
-	$(call stamp,$(FLOW_FILELIST) $(FLOW_RTL) $(LANE_SDC) $(SYNTH_SCRIPT) $(FLOW_SLOW_LIB),$(SYNTH_EFFORT))
+$(LANE_BUILD)/synth/inputs.sha: $(FLOW_GRADE_DEPS) FORCE
+	$(call stamp,$(FLOW_FILELIST) $(FLOW_RTL) $(LANE_SDC) $(filter-out $(LANE_SDC),$(LANE_SYNTH_SDC)) $(SYNTH_SCRIPT) $(FLOW_SLOW_LIB) $(FLOW_GRADE_STAMPS),$(SYNTH_EFFORT))
 
 $(LANE_BUILD)/synth/desp_lane.v: $(LANE_BUILD)/synth/inputs.sha
-	$(call synthesize,desp_lane,$(FLOW_FILELIST),$(LANE_SDC),$@,$(FLOW_SLOW_LIB),,,$(FLOW_THREADS))
+	$(call synthesize,desp_lane,$(FLOW_FILELIST),$(LANE_SYNTH_SDC),$@,$(FLOW_SLOW_LIB),,,$(FLOW_THREADS))
 
 synth-lane: $(LANE_BUILD)/synth/desp_lane.v
 
 # The top is first synthesized with the lane as RTL, for its cell count and
 # the floorplan's sizes, and again with the lane as a black box of its
 # placed view, for layout.
-$(TOP_BUILD)/estimate/inputs.sha: $(FLOW_SRAM_SLOW_LIBS) FORCE
-	$(call stamp,$(FLOW_FILELIST) $(FLOW_RTL) $(TOP_SDC) $(SYNTH_SCRIPT) $(FLOW_SLOW_LIB) $(FLOW_SRAM_SLOW_LIBS),$(SYNTH_EFFORT))
+$(TOP_BUILD)/estimate/inputs.sha: $(FLOW_SRAM_SLOW_LIBS) $(FLOW_GRADE_DEPS) FORCE
+	$(call stamp,$(FLOW_FILELIST) $(FLOW_RTL) $(TOP_SDC) $(filter-out $(TOP_SDC),$(TOP_SYNTH_SDC)) $(SYNTH_SCRIPT) $(FLOW_SLOW_LIB) $(FLOW_SRAM_SLOW_LIBS) $(FLOW_GRADE_STAMPS),$(SYNTH_EFFORT))
 
 $(TOP_BUILD)/estimate/markab_desp.v: $(TOP_BUILD)/estimate/inputs.sha
-	$(call synthesize,markab_desp,$(FLOW_FILELIST),$(TOP_SDC),$@,$(FLOW_SLOW_LIB) $(FLOW_SRAM_SLOW_LIBS),,desp_lane,$(FLOW_THREADS))
+	$(call synthesize,markab_desp,$(FLOW_FILELIST),$(TOP_SYNTH_SDC),$@,$(FLOW_SLOW_LIB) $(FLOW_SRAM_SLOW_LIBS),,desp_lane,$(FLOW_THREADS))
 
-$(TOP_BUILD)/synth/inputs.sha: $(FLOW_SRAM_SLOW_LIBS) $(LANE_VIEWS)/desp_lane_slow.lib FORCE
-	$(call stamp,$(FLOW_FILELIST) $(FLOW_RTL) $(TOP_SDC) $(SYNTH_SCRIPT) $(FLOW_SLOW_LIB) $(FLOW_SRAM_SLOW_LIBS) $(LANE_VIEWS)/desp_lane_slow.lib,$(SYNTH_EFFORT))
+$(TOP_BUILD)/synth/inputs.sha: $(FLOW_SRAM_SLOW_LIBS) $(LANE_VIEWS)/desp_lane_slow.lib $(FLOW_GRADE_DEPS) FORCE
+	$(call stamp,$(FLOW_FILELIST) $(FLOW_RTL) $(TOP_SDC) $(filter-out $(TOP_SDC),$(TOP_SYNTH_SDC)) $(SYNTH_SCRIPT) $(FLOW_SLOW_LIB) $(FLOW_SRAM_SLOW_LIBS) $(LANE_VIEWS)/desp_lane_slow.lib $(FLOW_GRADE_STAMPS),$(SYNTH_EFFORT))
 
 $(TOP_BUILD)/synth/markab_desp.v: $(TOP_BUILD)/synth/inputs.sha
-	$(call synthesize,markab_desp,$(FLOW_FILELIST),$(TOP_SDC),$@,$(FLOW_SLOW_LIB) $(FLOW_SRAM_SLOW_LIBS) $(LANE_VIEWS)/desp_lane_slow.lib,desp_lane,,$(FLOW_THREADS))
+	$(call synthesize,markab_desp,$(FLOW_FILELIST),$(TOP_SYNTH_SDC),$@,$(FLOW_SLOW_LIB) $(FLOW_SRAM_SLOW_LIBS) $(LANE_VIEWS)/desp_lane_slow.lib,desp_lane,,$(FLOW_THREADS))
 
 synth-top: $(TOP_BUILD)/synth/markab_desp.v
 
@@ -147,54 +176,70 @@ $(TOP_BUILD)/cells.json: $(TOP_BUILD)/estimate/markab_desp.v flow/floorplan.py
 $(TOP_BUILD)/floorplan/inputs.sha: $(LANE_BUILD)/cells.json $(TOP_BUILD)/cells.json FORCE
 	$(call stamp,$(LANE_BUILD)/cells.json $(TOP_BUILD)/cells.json flow/floorplan.py $(FLOW_SRAM_LEFS),LANES=$(LANES))
 
+ifeq ($(GRADE),)
 $(TOP_BUILD)/floorplan/floorplan.json: $(TOP_BUILD)/floorplan/inputs.sha
 	$(FLOW_PYTHON) flow/floorplan.py plan --top-stats $(TOP_BUILD)/cells.json \
 	  --lane-stats $(LANE_BUILD)/cells.json --lanes $(LANES) --lef $(FLOW_SRAM_LEFS) \
 	  --out-top $(TOP_BUILD)/floorplan --out-lane $(LANE_BUILD)/floorplan
+else
+# A grade drops into the chip where the 105 MHz block sits, so it takes that
+# block's outlines, macro places and unit regions as they are
+FLOW_BASE_FLOORPLAN := $(FLOW_BUILD)/flow_top/floorplan/floorplan.json
+
+$(FLOW_BASE_FLOORPLAN): FORCE
+	$(MAKE) --no-print-directory GRADE= $@
+
+$(TOP_BUILD)/floorplan/floorplan.json: $(FLOW_BASE_FLOORPLAN) $(LANE_BUILD)/cells.json $(TOP_BUILD)/cells.json
+	mkdir -p $(TOP_BUILD)/floorplan $(LANE_BUILD)/floorplan
+	cp $(FLOW_BUILD)/flow_top/floorplan/floorplan.mk $(FLOW_BUILD)/flow_top/floorplan/macro_slots.tcl $(TOP_BUILD)/floorplan/
+	cp $(FLOW_BUILD)/flow_lane/floorplan/floorplan.mk $(FLOW_BUILD)/flow_lane/floorplan/macro_slots.tcl $(LANE_BUILD)/floorplan/
+	cp $(FLOW_BUILD)/flow_lane/floorplan/floorplan.json $(LANE_BUILD)/floorplan/floorplan.json
+	cmp -s $< $@ || cp $< $@
+endif
 
 # Lane floorplan and placement
 $(LANE_BUILD)/floorplan.sha: $(LANE_BUILD)/synth/desp_lane.v $(TOP_BUILD)/floorplan/floorplan.json FORCE
 	$(call stamp,$(LANE_BUILD)/synth/desp_lane.v $(LANE_SDC) $(LANE_BUILD)/floorplan/floorplan.mk \
-	  flow/lane/config.mk flow/pdn_lane.tcl flow/pins_lane.tcl flow/tapcell.tcl \
+	  $(LANE_CONFIG_FILES) flow/pdn_lane.tcl flow/pins_lane.tcl flow/tapcell.tcl \
 	  flow/hooks/scan_swap.tcl tools/tools.mk,$(FLOW_THREADS))
 
 $(LANE_RESULTS)/2_floorplan.odb: $(LANE_BUILD)/floorplan.sha
 	mkdir -p $(LANE_RESULTS)
 	cp $(LANE_BUILD)/synth/desp_lane.v $(LANE_RESULTS)/1_2_yosys.v
 	cat $(LANE_SDC) > $(LANE_RESULTS)/1_2_yosys.sdc
-	$(call orfs,$(LANE_BUILD),flow/lane/config.mk,do-1_synth do-floorplan,floorplan)
+	$(call orfs,$(LANE_BUILD),$(LANE_CONFIG),do-1_synth do-floorplan,floorplan)
 
 floorplan-lane: $(LANE_RESULTS)/2_floorplan.odb
 
 $(LANE_BUILD)/place.sha: $(LANE_RESULTS)/2_floorplan.odb FORCE
-	$(call stamp,$(LANE_RESULTS)/2_floorplan.odb flow/hooks/scan_stitch.tcl flow/hooks/detail_place_setup.tcl flow/lane/config.mk,)
+	$(call stamp,$(LANE_RESULTS)/2_floorplan.odb flow/hooks/scan_stitch.tcl flow/hooks/detail_place_setup.tcl $(LANE_CONFIG_FILES),)
 
 $(LANE_RESULTS)/3_place.odb: $(LANE_BUILD)/place.sha
-	$(call orfs,$(LANE_BUILD),flow/lane/config.mk,do-place,place)
+	$(call orfs,$(LANE_BUILD),$(LANE_CONFIG),do-place,place)
 
 place-lane: $(LANE_BUILD)/reports/place_timing.rpt
 
 # Lane clock tree, routing and GDS
 $(LANE_BUILD)/cts.sha: $(LANE_RESULTS)/3_place.odb FORCE
-	$(call stamp,$(LANE_RESULTS)/3_place.odb flow/hooks/post_cts.tcl flow/hooks/block_diodes.tcl flow/hooks/macro_outputs.tcl flow/hooks/detail_place_setup.tcl flow/lane/config.mk,)
+	$(call stamp,$(LANE_RESULTS)/3_place.odb flow/hooks/post_cts.tcl flow/hooks/block_diodes.tcl flow/hooks/macro_outputs.tcl flow/hooks/detail_place_setup.tcl $(LANE_CONFIG_FILES),)
 
 $(LANE_RESULTS)/4_cts.odb: $(LANE_BUILD)/cts.sha
-	$(call orfs,$(LANE_BUILD),flow/lane/config.mk,do-cts,cts)
+	$(call orfs,$(LANE_BUILD),$(LANE_CONFIG),do-cts,cts)
 
 $(LANE_BUILD)/grt.sha: $(LANE_RESULTS)/4_cts.odb FORCE
-	$(call stamp,$(LANE_RESULTS)/4_cts.odb flow/hooks/global_route_setup.tcl flow/hooks/antenna_repair.tcl flow/lane/config.mk tools/tools.mk tools/route_repair.tcl,)
+	$(call stamp,$(LANE_RESULTS)/4_cts.odb flow/hooks/global_route_setup.tcl flow/hooks/antenna_repair.tcl $(LANE_CONFIG_FILES) tools/tools.mk tools/route_repair.tcl,)
 
 $(LANE_RESULTS)/5_1_grt.odb: $(LANE_BUILD)/grt.sha
-	$(call orfs,$(LANE_BUILD),flow/lane/config.mk,do-5_1_grt,grt)
+	$(call orfs,$(LANE_BUILD),$(LANE_CONFIG),do-5_1_grt,grt)
 
 $(LANE_RESULTS)/5_route.odb: $(LANE_RESULTS)/5_1_grt.odb
-	$(call orfs,$(LANE_BUILD),flow/lane/config.mk,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,route)
+	$(call orfs,$(LANE_BUILD),$(LANE_CONFIG),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,route)
 
 $(LANE_RESULTS)/6_final.odb: $(LANE_RESULTS)/5_route.odb
-	$(call orfs,$(LANE_BUILD),flow/lane/config.mk,do-finish,finish)
+	$(call orfs,$(LANE_BUILD),$(LANE_CONFIG),do-finish,finish)
 
 $(LANE_RESULTS)/6_final.gds: $(LANE_RESULTS)/6_final.odb
-	$(call orfs,$(LANE_BUILD),flow/lane/config.mk,do-gds,gds)
+	$(call orfs,$(LANE_BUILD),$(LANE_CONFIG),do-gds,gds)
 
 # Final layout
 # The router's pins sit on the pin datatype alone, where the top's wires can
@@ -218,7 +263,8 @@ gds-lane: $(LANE_BUILD)/final/desp_lane.gds $(LANE_BUILD)/final/desp_lane.def
 # clock-to-output. The views' SDC has no driving cell, which would count
 # into every arc, and no derates, which the top applies to the lane itself.
 corner_lib = $(if $(filter slow,$(1)),$(FLOW_SLOW_LIB),$(if $(filter fast,$(1)),$(FLOW_FAST_LIB),$(FLOW_TYPICAL_LIB)))
-corner_rules = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$(if $(filter slow,$(1)),max,$(if $(filter fast,$(1)),min,nom)).calibre
+installed_rules = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$(if $(filter slow,$(1)),max,$(if $(filter fast,$(1)),min,nom)).calibre
+corner_rules = $(if $(GRADE),$(GRADE_KIT)/rules.openrcx.sky130A.$(if $(filter slow,$(1)),max,$(if $(filter fast,$(1)),min,nom)).calibre,$(call installed_rules,$(1)))
 
 $(LANE_VIEWS)/views.sdc: $(LANE_RESULTS)/6_final.odb
 	mkdir -p $(LANE_VIEWS)
@@ -245,7 +291,7 @@ $(TOP_BUILD)/floorplan.sha: $(TOP_BUILD)/synth/markab_desp.v $(TOP_BUILD)/floorp
 	$(call stamp,$(TOP_BUILD)/synth/markab_desp.v $(TOP_SDC) $(TOP_BUILD)/floorplan/floorplan.mk \
 	  $(TOP_BUILD)/floorplan/macro_slots.tcl $(LANE_VIEWS)/desp_lane.lef $(FLOW_SRAM_LAYOUT_LEFS) \
 	  $(LANE_VIEWS)/desp_lane_slow.lib $(LANE_VIEWS)/desp_lane_fast.lib $(FLOW_SRAM_SLOW_LIBS) $(FLOW_SRAM_FAST_LIBS) \
-	  flow/top/config.mk flow/macro_place.tcl flow/pdn_top.tcl flow/hooks/supply_pins.tcl \
+	  $(TOP_CONFIG_FILES) flow/macro_place.tcl flow/pdn_top.tcl flow/hooks/supply_pins.tcl \
 	  flow/pins_top.tcl flow/tapcell.tcl \
 	  flow/hooks/scan_swap.tcl tools/tools.mk,$(FLOW_THREADS))
 
@@ -253,39 +299,39 @@ $(TOP_RESULTS)/2_floorplan.odb: $(TOP_BUILD)/floorplan.sha
 	mkdir -p $(TOP_RESULTS)
 	cp $(TOP_BUILD)/synth/markab_desp.v $(TOP_RESULTS)/1_2_yosys.v
 	cat $(TOP_SDC) > $(TOP_RESULTS)/1_2_yosys.sdc
-	$(call orfs,$(TOP_BUILD),flow/top/config.mk,do-1_synth do-floorplan,floorplan)
+	$(call orfs,$(TOP_BUILD),$(TOP_CONFIG),do-1_synth do-floorplan,floorplan)
 
 floorplan-top: $(TOP_RESULTS)/2_floorplan.odb
 
 $(TOP_BUILD)/place.sha: $(TOP_RESULTS)/2_floorplan.odb $(LANE_BUILD)/scan/chains.json FORCE
-	$(call stamp,$(TOP_RESULTS)/2_floorplan.odb $(LANE_BUILD)/scan/chains.json flow/hooks/scan_stitch.tcl flow/hooks/scan_stitch_top.tcl flow/hooks/detail_place_setup.tcl flow/top/config.mk,)
+	$(call stamp,$(TOP_RESULTS)/2_floorplan.odb $(LANE_BUILD)/scan/chains.json flow/hooks/scan_stitch.tcl flow/hooks/scan_stitch_top.tcl flow/hooks/detail_place_setup.tcl $(TOP_CONFIG_FILES),)
 
 $(TOP_RESULTS)/3_place.odb: $(TOP_BUILD)/place.sha
-	$(call orfs,$(TOP_BUILD),flow/top/config.mk,do-place,place)
+	$(call orfs,$(TOP_BUILD),$(TOP_CONFIG),do-place,place)
 
 place-top: $(TOP_BUILD)/reports/place_timing.rpt views-lane
 
 # Top clock tree, routing and GDS
 $(TOP_BUILD)/cts.sha: $(TOP_RESULTS)/3_place.odb FORCE
-	$(call stamp,$(TOP_RESULTS)/3_place.odb flow/hooks/post_cts.tcl flow/hooks/block_diodes.tcl flow/hooks/macro_outputs.tcl flow/hooks/detail_place_setup.tcl flow/top/config.mk,)
+	$(call stamp,$(TOP_RESULTS)/3_place.odb flow/hooks/post_cts.tcl flow/hooks/block_diodes.tcl flow/hooks/macro_outputs.tcl flow/hooks/detail_place_setup.tcl $(TOP_CONFIG_FILES),)
 
 $(TOP_RESULTS)/4_cts.odb: $(TOP_BUILD)/cts.sha
-	$(call orfs,$(TOP_BUILD),flow/top/config.mk,do-cts,cts)
+	$(call orfs,$(TOP_BUILD),$(TOP_CONFIG),do-cts,cts)
 
 $(TOP_BUILD)/grt.sha: $(TOP_RESULTS)/4_cts.odb FORCE
-	$(call stamp,$(TOP_RESULTS)/4_cts.odb flow/hooks/global_route_setup.tcl flow/hooks/antenna_repair.tcl flow/top/config.mk tools/tools.mk tools/route_repair.tcl,)
+	$(call stamp,$(TOP_RESULTS)/4_cts.odb flow/hooks/global_route_setup.tcl flow/hooks/antenna_repair.tcl $(TOP_CONFIG_FILES) tools/tools.mk tools/route_repair.tcl,)
 
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_BUILD)/grt.sha
-	$(call orfs,$(TOP_BUILD),flow/top/config.mk,do-5_1_grt,grt)
+	$(call orfs,$(TOP_BUILD),$(TOP_CONFIG),do-5_1_grt,grt)
 
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
-	$(call orfs,$(TOP_BUILD),flow/top/config.mk,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,route)
+	$(call orfs,$(TOP_BUILD),$(TOP_CONFIG),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,route)
 
 $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb
-	$(call orfs,$(TOP_BUILD),flow/top/config.mk,do-finish,finish)
+	$(call orfs,$(TOP_BUILD),$(TOP_CONFIG),do-finish,finish)
 
 $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb $(LANE_BUILD)/final/desp_lane.gds
-	$(call orfs,$(TOP_BUILD),flow/top/config.mk,do-gds,gds)
+	$(call orfs,$(TOP_BUILD),$(TOP_CONFIG),do-gds,gds)
 
 $(TOP_BUILD)/final/markab_desp.gds: $(TOP_RESULTS)/6_final.gds flow/gds_pins.py
 	mkdir -p $(dir $@)
@@ -340,8 +386,8 @@ $(TOP_BUILD)/reports/place_timing.rpt: $(TOP_BUILD)/reports/timing.sha
 # and the check of both against the pending list.
 FLOW_MODES   := func shift
 FLOW_CORNERS := slow fast
-LANE_MODE_SDC = $(if $(filter func,$(1)),$(FLOW_SOURCES)/constraints/desp_lane.sdc,$(FLOW_SOURCES)/constraints/desp_lane_$(1).sdc)
-TOP_MODE_SDC  = $(if $(filter func,$(1)),$(FLOW_SOURCES)/constraints/markab_desp.sdc,$(FLOW_SOURCES)/constraints/markab_desp_$(1).sdc)
+LANE_MODE_SDC = $(if $(filter func,$(1)),$(FLOW_SOURCES)/constraints/desp_lane$(GRADE_SUFFIX).sdc,$(FLOW_SOURCES)/constraints/desp_lane_$(1).sdc)
+TOP_MODE_SDC  = $(if $(filter func,$(1)),$(FLOW_SOURCES)/constraints/markab_desp$(GRADE_SUFFIX).sdc,$(FLOW_SOURCES)/constraints/markab_desp$(GRADE_SUFFIX)_$(1).sdc)
 LANE_CORNER_LIBS = $(call corner_lib,$(1))
 TOP_CORNER_LIBS  = $(call corner_lib,$(1)) $(if $(filter slow,$(1)),$(FLOW_SRAM_SLOW_LIBS) $(LANE_VIEWS)/desp_lane_slow.lib,$(FLOW_SRAM_FAST_LIBS) $(LANE_VIEWS)/desp_lane_fast.lib)
 
@@ -397,6 +443,13 @@ $(TOP_BUILD)/reports/skew.rpt: $(TOP_RESULTS)/6_final.odb flow/report_skew.tcl
 	$(call layout-script,flow/report_skew.tcl,$@,$(FLOW_THREADS))
 
 skew-report: $(TOP_BUILD)/reports/skew.rpt
+
+# Routed clock nets of the top against the span of their pins
+$(TOP_BUILD)/reports/trunks.rpt: $(TOP_RESULTS)/6_final.odb flow/report_trunks.tcl
+	mkdir -p $(dir $@)
+	REPORT_DB=$< $(call layout-script,flow/report_trunks.tcl,$@,$(FLOW_THREADS))
+
+trunk-report: $(TOP_BUILD)/reports/trunks.rpt
 
 # Supply grid: connectivity and a static drop estimate
 $(LANE_BUILD)/reports/grid.rpt: $(LANE_RESULTS)/3_place.odb flow/report_grid.tcl
@@ -458,11 +511,11 @@ supply-feeds: $(TOP_BUILD)/reports/supply_feeds.json
 check-floorplan: $(LANE_BUILD)/def/3_place.def $(TOP_BUILD)/def/3_place.def $(LANE_BUILD)/cells.json $(TOP_BUILD)/cells_placed.json
 	$(FLOW_PYTHON) scripts/check_floorplan.py --level lane --def $(LANE_BUILD)/def/3_place.def \
 	  --floorplan $(LANE_BUILD)/floorplan/floorplan.json --scan $(LANE_BUILD)/scan/chains.json \
-	  --config flow/lane/config.mk --cells $(LANE_BUILD)/cells.json --lef $(FLOW_TECH_LEF) $(FLOW_SC_LEF)
+	  --config $(LANE_CONFIG) --cells $(LANE_BUILD)/cells.json --lef $(FLOW_TECH_LEF) $(FLOW_SC_LEF)
 	$(FLOW_PYTHON) scripts/check_floorplan.py --level top --def $(TOP_BUILD)/def/3_place.def \
 	  --floorplan $(TOP_BUILD)/floorplan/floorplan.json --scan $(TOP_BUILD)/scan/chains.json \
 	  --lane-scan $(LANE_BUILD)/scan/chains.json --cells $(TOP_BUILD)/cells_placed.json \
-	  --config flow/top/config.mk --lef $(FLOW_TECH_LEF) $(FLOW_SC_LEF) $(FLOW_SRAM_LEFS) $(LANE_VIEWS)/desp_lane.lef
+	  --config $(TOP_CONFIG) --lef $(FLOW_TECH_LEF) $(FLOW_SC_LEF) $(FLOW_SRAM_LEFS) $(LANE_VIEWS)/desp_lane.lef
 
 # The scan check must catch a bad stitch: chain 0 run on into chain 1,
 # chain 0 ended far from its pin, and scan_out[0] gated by scan_en
@@ -471,7 +524,7 @@ check-floorplan-fault: $(TOP_BUILD)/def/3_place.def $(TOP_BUILD)/cells_placed.js
 	  $(FLOW_PYTHON) scripts/check_floorplan.py --level top --def $(TOP_BUILD)/def/3_place.def \
 	    --floorplan $(TOP_BUILD)/floorplan/floorplan.json --scan $(TOP_BUILD)/scan/chains.json \
 	    --lane-scan $(LANE_BUILD)/scan/chains.json --cells $(TOP_BUILD)/cells_placed.json \
-	    --config flow/top/config.mk --lef $(FLOW_TECH_LEF) $(FLOW_SC_LEF) $(FLOW_SRAM_LEFS) $(LANE_VIEWS)/desp_lane.lef \
+	    --config $(TOP_CONFIG) --lef $(FLOW_TECH_LEF) $(FLOW_SC_LEF) $(FLOW_SRAM_LEFS) $(LANE_VIEWS)/desp_lane.lef \
 	    --plant-fault $$fault > $(TOP_BUILD)/reports/check_floorplan_$$fault.log; \
 	  status=$$?; tail -1 $(TOP_BUILD)/reports/check_floorplan_$$fault.log; \
 	  [ $$status -eq 0 ] || exit 1; \
@@ -489,7 +542,7 @@ check-flow-test:
 	  --drc-report tests/cases/check_flow/bad/5_route_drc.rpt --pending tests/cases/check_flow/pending \
 	  --modes func --corners slow fast
 
-flow: gds-lane views-lane gds-top grid-reports pictures supply-feeds check-floorplan skew-report
+flow: gds-lane views-lane gds-top grid-reports pictures supply-feeds check-floorplan skew-report trunk-report
 
 flow-ci: check-flow-test gds-lane views-lane gds-top check-floorplan check-floorplan-fault
 	$(MAKE) --no-print-directory check-route-lane check-route-top

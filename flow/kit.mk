@@ -1,11 +1,11 @@
 # Kit update: a derived copy of the installed kit under build/, and its check
 
-.PHONY: kit kit-check kit-check-fault
+.PHONY: kit kit-check kit-check-fault kit-platform
 
 # Installed sources, as the flow reads them
-KIT_SOURCE_TECH_LEF := $(FLOW_TECH_LEF)
-KIT_SOURCE_SETRC    := $(FLOW_PLATFORM_DIR)/setRC.tcl
-KIT_SOURCE_RULES    := $(foreach corner,fast typical slow,$(call corner_rules,$(corner)))
+KIT_SOURCE_TECH_LEF := $(INSTALLED_PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
+KIT_SOURCE_SETRC    := $(INSTALLED_PLATFORM_DIR)/setRC.tcl
+KIT_SOURCE_RULES    := $(foreach corner,fast typical slow,$(call installed_rules,$(corner)))
 KIT_SOURCE_LIBS     := $(FLOW_SLOW_LIB) $(FLOW_TYPICAL_LIB) $(FLOW_FAST_LIB)
 KIT_SOURCES          = --tech-lef $(KIT_SOURCE_TECH_LEF) --setrc $(KIT_SOURCE_SETRC) \
                        --rules $(KIT_SOURCE_RULES) --lib $(KIT_SOURCE_LIBS)
@@ -39,3 +39,17 @@ kit-check: kit
 # catches every one of them and nothing else
 kit-check-fault: kit
 	$(FLOW_PYTHON) scripts/check_kit.py --kit $(KIT_BUILD) --out $(KIT_CHECK_BUILD)_fault --plant-fault $(KIT_SOURCES)
+
+# The updated kit as a platform of the flow, for the speed grade: the
+# installed platform with the kit's technology LEF and layer RC, and the
+# banned cells added to its do-not-use list
+KIT_PLATFORM := $(KIT_BUILD)/platform
+
+$(KIT_PLATFORM)/config.mk: $(KIT_MANIFEST)
+	rm -rf $(KIT_PLATFORM)
+	cp -r $(INSTALLED_PLATFORM_DIR) $(KIT_PLATFORM)
+	cp $(KIT_TECH_LEF) $(KIT_PLATFORM)/lef/sky130_fd_sc_hd.tlef
+	cp $(KIT_SETRC) $(KIT_PLATFORM)/setRC.tcl
+	printf '\n# Kit update\nexport DONT_USE_CELLS += %s\n' "$$(tr '\n' ' ' < $(KIT_DONT_USE))" >> $@
+
+kit-platform: $(KIT_PLATFORM)/config.mk

@@ -149,8 +149,11 @@ def read_config(path):
     """The flow's settings, as make variables of the level's configuration."""
     settings = {}
     text = Path(path).read_text().replace("\\\n", " ")
-    for match in re.finditer(r"^export\s+(\w+)\s*[?:]?=\s*(.*)$", text, re.M):
-        settings[match.group(1)] = match.group(2).strip()
+    for match in re.finditer(r"^(?:include\s+\$\(FLOW_REPO\)/(\S+)|export\s+(\w+)\s*[?:]?=\s*(.*))$", text, re.M):
+        if match.group(1):
+            settings.update(read_config(Path(__file__).resolve().parents[1] / match.group(1)))
+        else:
+            settings[match.group(2)] = match.group(3).strip()
     return settings
 
 
