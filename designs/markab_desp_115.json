@@ -76,6 +76,7 @@
       "+test=workload +case=workload +period_ns=8.70",
       "+test=cases +case=hypothesis_replace,alternating_data,late_tap +period_ns=8.70",
       "+test=cases +case=wrap_frequency,wrap_loop_error,half_chip,slow_carrier,wrap_offsets +period_ns=8.70",
+      "+test=cases +case=wrap_theta_chip23,wrap_theta_chip24,handover_every_symbol +period_ns=8.70",
       "+test=core_reset +case=wrap_loop_error +period_ns=8.70",
       "+test=fabric_reset +case=wrap_loop_error +period_ns=8.70",
       "+test=reset_min +seed=7 +verilator+rand+reset+2 +verilator+seed+7 +period_ns=8.70",
