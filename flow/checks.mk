@@ -17,11 +17,13 @@ checks: xcheck scanflush equiv
 checks-faults: xcheck-fault scanflush-fault equiv-fault
 
 # Unknown outputs after reset
+XCHECK_FILES := tests/xcheck/files$(GRADE_SUFFIX).f
+
 xcheck:
-	$(CHECK_TOOL_ENV) $(PYTHON) scripts/xcheck.py --out $(CHECK_BUILD)/xcheck
+	$(CHECK_TOOL_ENV) $(PYTHON) scripts/xcheck.py --files $(XCHECK_FILES) --out $(CHECK_BUILD)/xcheck
 
 xcheck-fault:
-	$(CHECK_TOOL_ENV) $(PYTHON) scripts/xcheck.py --out $(CHECK_BUILD)/xcheck_fault --plant-fault
+	$(CHECK_TOOL_ENV) $(PYTHON) scripts/xcheck.py --files $(XCHECK_FILES) --out $(CHECK_BUILD)/xcheck_fault --plant-fault
 
 # Routed netlists
 # Both checks read the final database of each level. They are written again
@@ -65,10 +67,10 @@ EQUIV_LANE_NETLIST ?= $(CHECK_LANE_NETLIST)
 EQUIV_TOP_NETLIST  ?= $(CHECK_TOP_NETLIST)
 EQUIV_BUDGET_S     ?= 1200
 
-EQUIV_LANE_ARGS = --top desp_lane --sources designs/desp_lane.json --lib $(CHECK_KIT_LIB) \
+EQUIV_LANE_ARGS = --top desp_lane --sources designs/desp_lane$(GRADE_SUFFIX).json --lib $(CHECK_KIT_LIB) \
   --clock core_clk --constant scan_en=0 --remove-port scan_out \
   --budget $(EQUIV_BUDGET_S) --threads $(CHECK_THREADS)
-EQUIV_TOP_ARGS = --top markab_desp --sources rtl/files.f --blackbox desp_lane \
+EQUIV_TOP_ARGS = --top markab_desp --sources rtl/files$(GRADE_SUFFIX).f --blackbox desp_lane \
   $(foreach lib,$(CHECK_KIT_LIB) $(CHECK_SRAM_LIBS),--lib $(lib)) \
   --clock core_clk --clock hclk --constant scan_en=0 --remove-port scan_out \
   $(foreach lane,u_lane0 u_lane1 u_lane2,--tie-input "$(lane)/scan_in=5'b00000") \

@@ -26,6 +26,8 @@ def break_gates(root, copy):
     removed = 0
     for name in sorted(os.listdir(os.path.join(copy, "rtl"))):
         path = os.path.join(copy, "rtl", name)
+        if not os.path.isfile(path):
+            continue
         with open(path) as handle:
             text = handle.read()
         text, count = GATE_RESET_TERM.subn(r"\1)", text)
@@ -43,6 +45,8 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--cycles", type=int, default=400)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--files", default="tests/xcheck/files.f",
+                        help="the bench's file list, from the root")
     parser.add_argument("--plant-fault", action="store_true",
                         help="run a copy whose clock gates lack the reset term; passes only if the check fails")
     args = parser.parse_args()
@@ -67,7 +71,7 @@ def main():
             finish(False, "no clock gate enable with a reset term found to break")
 
     log = os.path.join(out, "sim.log")
-    command = CHECK_TOOL + ["simulate", "--top", "xcheck_tb", "--files", "tests/xcheck/files.f",
+    command = CHECK_TOOL + ["simulate", "--top", "xcheck_tb", "--files", args.files,
                             "--cwd", root, "--log", log, "--seed", str(args.seed),
                             "--plusarg", f"cycles={args.cycles}"]
     print("+ " + " ".join(shlex.quote(word) for word in command), flush=True)
