@@ -69,6 +69,7 @@ FLOW_PLATFORM_DIR := $(GRADE_PLATFORM)
 FLOW_TECH_LEF     := $(GRADE_PLATFORM)/lef/sky130_fd_sc_hd.tlef
 FLOW_GRADE_DEPS   := $(GRADE_PLATFORM)/config.mk
 FLOW_GRADE_STAMPS := $(GRADE_KIT)/manifest.json $(GRADE_PLATFORM)/config.mk
+TOP_GRADE_HOOKS   := flow/hooks/clock_trunks.tcl flow/hooks/global_route_trunks.tcl flow/hooks/detail_route_trunks.tcl
 FLOW_GRADE_VARS    = PLATFORM_DIR=$(GRADE_PLATFORM) RCX_RULES=$(GRADE_KIT)/rules.openrcx.sky130A.max.calibre \
                      FLOW_ROUTE_REPAIR_RULES=$(GRADE_KIT)/rules.openrcx.sky130A.max.calibre
 export SYNTH_DONT_USE = $(shell cat $(GRADE_KIT)/dont_use.txt)
@@ -319,7 +320,7 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_BUILD)/cts.sha
 	$(call orfs,$(TOP_BUILD),$(TOP_CONFIG),do-cts,cts)
 
 $(TOP_BUILD)/grt.sha: $(TOP_RESULTS)/4_cts.odb FORCE
-	$(call stamp,$(TOP_RESULTS)/4_cts.odb flow/hooks/global_route_setup.tcl flow/hooks/antenna_repair.tcl $(TOP_CONFIG_FILES) tools/tools.mk tools/route_repair.tcl,)
+	$(call stamp,$(TOP_RESULTS)/4_cts.odb flow/hooks/global_route_setup.tcl flow/hooks/antenna_repair.tcl $(TOP_CONFIG_FILES) tools/tools.mk tools/route_repair.tcl $(TOP_GRADE_HOOKS),)
 
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_BUILD)/grt.sha
 	$(call orfs,$(TOP_BUILD),$(TOP_CONFIG),do-5_1_grt,grt)

@@ -2,3 +2,8 @@
 include $(FLOW_REPO)/flow/top/config.mk
 
 export SDC_FILE = $(FLOW_REPO)/constraints/markab_desp_115.sdc
+
+# Routing
+# Clock trunks get a wide rule before global routing and are routed first.
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_REPO)/flow/hooks/global_route_trunks.tcl
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_REPO)/flow/hooks/detail_route_trunks.tcl
