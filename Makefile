@@ -23,6 +23,7 @@ include flow/flow.mk
 -include flow/reports.mk
 -include flow/views.mk
 -include flow/classes.mk
+-include flow/power.mk
 
 # Sign-off command and the checks that CI runs
 SIGNOFF   ?= signoff
@@ -61,15 +62,28 @@ equiv-ci:
 bench-lane:
 	$(SIGNOFF) run signoff/desp_lane.toml -j $(SO_JOBS) --only lock,design,bench,coverage --out $(BUILD)/signoff/bench_lane
 
-# CI: model, benches with coverage and mutants, the flow through routing at both levels
-# with its routed check, the early check of each placed level, and the
-# project's own checks
+# CI: model, benches with coverage and mutants, the flow through routing at
+# both levels of both grades with its routed check, the early check of each
+# placed level, and the project's own checks
 ci: SO_JOBS = 8
-ci: model bench-top-mutants bench-lane
-	$(MAKE) --no-print-directory flow-ci
-	$(MAKE) --no-print-directory early-lane early-top
+ci: model bench-top-mutants bench-lane bench-115
+	$(MAKE) --no-print-directory flow-ci-grades
+	$(MAKE) --no-print-directory early-lane early-top early-115
 	$(MAKE) --no-print-directory xcheck scanflush equiv-ci EQUIV_BUDGET_S=600
+	$(MAKE) --no-print-directory checks-115-ci
 	$(MAKE) --no-print-directory ci-eco
+
+# Both grades' flows side by side, once the 105 MHz floorplan that the
+# 115 MHz grade takes over stands
+flow-ci-grades:
+	$(MAKE) --no-print-directory $(FLOW_BUILD)/flow_top/floorplan/floorplan.json
+	$(MAKE) --no-print-directory -j 2 flow-ci-105 flow-ci-115
+
+flow-ci-105:
+	$(MAKE) --no-print-directory flow-ci
+
+flow-ci-115:
+	$(GRADE_MAKE) flow-ci
 
 # The kit update and the lane's ECO, with its banned-cell check; the top's
 # ECO and both ECO sign-offs are left to make signoff
@@ -91,6 +105,7 @@ signoff:
 	$(SIGNOFF) run signoff/markab_desp.toml -j $(SO_JOBS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/markab_desp || failed=1; \
 	$(MAKE) --no-print-directory xcheck scanflush equiv flat-timing census crossbar-report || failed=1; \
 	$(MAKE) --no-print-directory signoff-eco SO_JOBS=$(SO_JOBS) || failed=1; \
+	$(MAKE) --no-print-directory signoff-115 SO_JOBS=$(SO_JOBS) || failed=1; \
 	exit $$failed
 
 # The ECO of both levels, its sign-off and our checks on its databases
@@ -107,4 +122,51 @@ signoff-eco:
 	$(MAKE) --no-print-directory flat-timing FLAT_BUILD=$(abspath $(BUILD))/checks_eco/flat \
 	  FLAT_LANE_DIR=$(BUILD)/signoff/desp_lane_eco FLAT_TOP_DIR=$(BUILD)/signoff/markab_desp_eco \
 	  FLAT_LANE_VIEWS=$(ECO_LANE_VIEWS) || failed=1; \
+	exit $$failed
+
+# The 115 MHz grade: its flow on the updated kit in folders of its own, its
+# sign-off, and our checks on its databases
+GRADE_MAKE         = $(MAKE) --no-print-directory GRADE=115
+GRADE_CHECK_BUILD  = $(abspath $(BUILD))/checks_115
+GRADE_LANE_DEF     = $(BUILD)/flow_lane_115/final/desp_lane.def
+GRADE_TOP_DEF      = $(BUILD)/flow_top_115/final/markab_desp.def
+GRADE_PLACED_LANE  = $(BUILD)/flow_lane_115/def/3_place.def
+GRADE_PLACED_TOP   = $(BUILD)/flow_top_115/def/3_place.def
+
+.PHONY: flow-115 bench-115 early-115 checks-115 checks-115-ci signoff-115 flow-ci-grades flow-ci-105 flow-ci-115
+
+flow-115:
+	$(GRADE_MAKE) flow
+
+bench-115:
+	$(SIGNOFF) run signoff/desp_lane_115.toml -j $(SO_JOBS) --only lock,design,bench,coverage --out $(BUILD)/signoff/bench_lane_115
+	$(SIGNOFF) run signoff/markab_desp_115.toml -j $(SO_JOBS) --only lock,design,bench,coverage --out $(BUILD)/signoff/bench_top_115
+
+early-115:
+	$(SIGNOFF) run signoff/desp_lane_115.toml -j $(SO_JOBS) --early $(GRADE_PLACED_LANE) --out $(BUILD)/signoff/early_lane_115
+	$(SIGNOFF) run signoff/markab_desp_115.toml -j $(SO_JOBS) --early $(GRADE_PLACED_TOP) --out $(BUILD)/signoff/early_top_115
+
+# No banned cell, and the macros, die and pins where the 105 MHz databases
+# have them
+GRADE_LAYOUT_CHECKS = ECO_LANE_DEF=$(GRADE_LANE_DEF) ECO_TOP_DEF=$(GRADE_TOP_DEF) CENSUS_BUILD=$(GRADE_CHECK_BUILD)
+
+checks-115-ci:
+	$(GRADE_MAKE) xcheck scanflush CHECK_BUILD=$(GRADE_CHECK_BUILD)
+	$(GRADE_MAKE) equiv CHECK_BUILD=$(GRADE_CHECK_BUILD) EQUIV_BUDGET_S=600
+	$(MAKE) --no-print-directory eco-no-banned macro-placement $(GRADE_LAYOUT_CHECKS)
+
+checks-115:
+	failed=0; \
+	$(GRADE_MAKE) xcheck scanflush equiv CHECK_BUILD=$(GRADE_CHECK_BUILD) || failed=1; \
+	$(MAKE) --no-print-directory eco-no-banned macro-placement $(GRADE_LAYOUT_CHECKS) || failed=1; \
+	$(GRADE_MAKE) flat-timing FLAT_BUILD=$(GRADE_CHECK_BUILD)/flat \
+	  FLAT_LANE_DIR=$(BUILD)/signoff/desp_lane_115 FLAT_TOP_DIR=$(BUILD)/signoff/markab_desp_115 || failed=1; \
+	exit $$failed
+
+signoff-115:
+	$(MAKE) --no-print-directory flow-115
+	failed=0; \
+	$(SIGNOFF) run signoff/desp_lane_115.toml -j $(SO_JOBS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/desp_lane_115 || failed=1; \
+	$(SIGNOFF) run signoff/markab_desp_115.toml -j $(SO_JOBS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/markab_desp_115 || failed=1; \
+	$(MAKE) --no-print-directory checks-115 || failed=1; \
 	exit $$failed

@@ -187,7 +187,7 @@ else
 # block's outlines, macro places and unit regions as they are
 FLOW_BASE_FLOORPLAN := $(FLOW_BUILD)/flow_top/floorplan/floorplan.json
 
-$(FLOW_BASE_FLOORPLAN): FORCE
+$(FLOW_BASE_FLOORPLAN):
 	$(MAKE) --no-print-directory GRADE= $@
 
 $(TOP_BUILD)/floorplan/floorplan.json: $(FLOW_BASE_FLOORPLAN) $(LANE_BUILD)/cells.json $(TOP_BUILD)/cells.json

@@ -1,6 +1,6 @@
 # Hand-off views of both levels for chip integration, and their pin tables
 
-.PHONY: views views-eco pin-tables pin-tables-eco pin-docs pin-compare pin-compare-fault
+.PHONY: views views-grade views-eco pin-tables pin-tables-eco pin-docs pin-compare pin-compare-fault
 
 VIEWS_BUILD   := $(abspath $(BUILD))/views
 VIEWS_WORK    := $(abspath $(BUILD))/views_work
@@ -61,9 +61,28 @@ ECO_TOP_SDC    = $(call TOP_MODE_SDC,$(1))
 ECO_TOP_RULES  = $(call views_kit_rules,$(1))
 ECO_TOP_LIBS   = $(call corner_lib,$(1)) $(call views_sram_libs,$(1)) $(VIEWS_BUILD)/desp_lane_eco/desp_lane_$(1).lib
 
+# 115 MHz grade lane, built on the derived kit
+GRADE_LANE_CELL  := desp_lane
+GRADE_LANE_DB    ?= $(FLOW_BUILD)/flow_lane_115/results/sky130hd/desp_lane/base/6_final.odb
+GRADE_LANE_GDS   ?= $(FLOW_BUILD)/flow_lane_115/final/desp_lane.gds
+GRADE_LANE_SETRC ?= $(KIT_SETRC)
+GRADE_LANE_SDC    = $(FLOW_SOURCES)/constraints/$(if $(filter func,$(1)),desp_lane_115,desp_lane_$(1)).sdc
+GRADE_LANE_RULES  = $(call views_kit_rules,$(1))
+GRADE_LANE_LIBS   = $(call corner_lib,$(1))
+
+# 115 MHz grade top, on the grade lane's hand-off views
+GRADE_TOP_CELL  := markab_desp
+GRADE_TOP_DB    ?= $(FLOW_BUILD)/flow_top_115/results/sky130hd/markab_desp/base/6_final.odb
+GRADE_TOP_GDS   ?= $(FLOW_BUILD)/flow_top_115/final/markab_desp.gds
+GRADE_TOP_SETRC ?= $(KIT_SETRC)
+GRADE_TOP_SDC    = $(FLOW_SOURCES)/constraints/markab_desp_115$(if $(filter func,$(1)),,_$(1)).sdc
+GRADE_TOP_RULES  = $(call views_kit_rules,$(1))
+GRADE_TOP_LIBS   = $(call corner_lib,$(1)) $(call views_sram_libs,$(1)) $(VIEWS_BUILD)/desp_lane_115/desp_lane_$(1).lib
+
 # Each hand-off folder is named after its database, and its files after the cell
-VIEWS_DATABASES     := desp_lane:FROZEN_LANE markab_desp:FROZEN_TOP
-VIEWS_ECO_DATABASES := desp_lane_eco:ECO_LANE markab_desp_eco:ECO_TOP
+VIEWS_DATABASES       := desp_lane:FROZEN_LANE markab_desp:FROZEN_TOP
+VIEWS_GRADE_DATABASES := desp_lane_115:GRADE_LANE markab_desp_115:GRADE_TOP
+VIEWS_ECO_DATABASES   := desp_lane_eco:ECO_LANE markab_desp_eco:ECO_TOP
 
 views_name   = $(word 1,$(subst :, ,$(1)))
 views_prefix = $(word 2,$(subst :, ,$(1)))
@@ -140,7 +159,7 @@ $(VIEWS_BUILD)/$(1)/$($(2)_CELL)_$(3).lib $(VIEWS_BUILD)/$(1)/$($(2)_CELL)_$(3).
 	$$(call layout-script,flow/write_handoff.tcl,$(VIEWS_WORK)/$(1)/corner_$(3).log,$(VIEWS_THREADS))
 endef
 
-$(foreach database,$(VIEWS_DATABASES) $(VIEWS_ECO_DATABASES), \
+$(foreach database,$(VIEWS_DATABASES) $(VIEWS_GRADE_DATABASES) $(VIEWS_ECO_DATABASES), \
   $(eval $(call handoff,$(call views_name,$(database)),$(call views_prefix,$(database)))) \
   $(foreach mode,$(VIEWS_MODES),$(eval $(call handoff_sdc,$(call views_name,$(database)),$(call views_prefix,$(database)),$(mode)))) \
   $(foreach corner,$(VIEWS_CORNERS),$(eval $(call handoff_corner,$(call views_name,$(database)),$(call views_prefix,$(database)),$(corner)))))
@@ -157,11 +176,13 @@ define views_manifest
 	@echo "views: $(words $(1)) files listed in $(VIEWS_BUILD)/manifest.txt"
 endef
 
-views: $(call views_files,$(VIEWS_DATABASES))
+views: $(call views_files,$(VIEWS_DATABASES) $(VIEWS_GRADE_DATABASES))
 	$(call views_manifest,$^)
 
-views-eco: $(call views_files,$(VIEWS_DATABASES) $(VIEWS_ECO_DATABASES))
+views-eco: $(call views_files,$(VIEWS_DATABASES) $(VIEWS_GRADE_DATABASES) $(VIEWS_ECO_DATABASES))
 	$(call views_manifest,$^)
+
+views-grade: $(call views_files,$(VIEWS_GRADE_DATABASES))
 
 # Pin tables
 pin-tables: $(foreach database,$(VIEWS_DATABASES),$(VIEWS_BUILD)/$(call views_name,$(database))/pins.rst)
@@ -180,11 +201,13 @@ pin-docs:
 	$(FLOW_PYTHON) scripts/pin_table.py --def $(patsubst $(CURDIR)/%,%,$(PIN_DOCS_TOP_DEF)) --database markab_desp \
 	  --included --out doc/pins_markab_desp.rst
 
-# Each ECO database must place every pin as its frozen one does
-pin-compare: $(call views_defs,$(VIEWS_DATABASES) $(VIEWS_ECO_DATABASES))
+# Each ECO and grade database must place every pin as its frozen one does
+pin-compare: $(call views_defs,$(VIEWS_DATABASES) $(VIEWS_ECO_DATABASES) $(VIEWS_GRADE_DATABASES))
 	failed=0; \
 	$(FLOW_PYTHON) scripts/pin_table.py --def $(word 3,$^) --compare $(word 1,$^) || failed=1; \
 	$(FLOW_PYTHON) scripts/pin_table.py --def $(word 4,$^) --compare $(word 2,$^) || failed=1; \
+	$(FLOW_PYTHON) scripts/pin_table.py --def $(word 5,$^) --compare $(word 1,$^) || failed=1; \
+	$(FLOW_PYTHON) scripts/pin_table.py --def $(word 6,$^) --compare $(word 2,$^) || failed=1; \
 	exit $$failed
 
 # Each frozen database against itself must pass, and against itself with
