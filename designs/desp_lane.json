@@ -62,9 +62,8 @@
     "seconds": 20,
     "plusargs": [
       "+test=workload",
-      "+test=cases +case=hypothesis_replace,alternating_data,late_tap",
+      "+test=cases +case=hypothesis_replace,alternating_data,late_tap,wrap_theta_chip23,wrap_theta_chip24,handover_every_symbol +period_ns=8.70",
       "+test=cases +case=wrap_frequency,wrap_loop_error,half_chip,slow_carrier,wrap_offsets",
-      "+test=cases +case=wrap_theta_chip23,wrap_theta_chip24,handover_every_symbol +period_ns=8.70",
       "+test=core_reset +case=wrap_loop_error",
       "+test=fabric_reset +case=wrap_loop_error",
       "+test=reset_min +seed=7 +verilator+rand+reset+2 +verilator+seed+7",

@@ -187,7 +187,11 @@ else
 # block's outlines, macro places and unit regions as they are
 FLOW_BASE_FLOORPLAN := $(FLOW_BUILD)/flow_top/floorplan/floorplan.json
 
-$(FLOW_BASE_FLOORPLAN):
+# and every signal pin where its routed database has it
+FLOW_BASE_LANE_DB := $(FLOW_BUILD)/flow_lane/results/sky130hd/desp_lane/base/6_final.odb
+FLOW_BASE_TOP_DB  := $(FLOW_BUILD)/flow_top/results/sky130hd/markab_desp/base/6_final.odb
+
+$(FLOW_BASE_FLOORPLAN) $(FLOW_BASE_LANE_DB) $(FLOW_BASE_TOP_DB):
 	$(MAKE) --no-print-directory GRADE= $@
 
 $(TOP_BUILD)/floorplan/floorplan.json: $(FLOW_BASE_FLOORPLAN) $(LANE_BUILD)/cells.json $(TOP_BUILD)/cells.json
@@ -196,11 +200,22 @@ $(TOP_BUILD)/floorplan/floorplan.json: $(FLOW_BASE_FLOORPLAN) $(LANE_BUILD)/cell
 	cp $(FLOW_BUILD)/flow_lane/floorplan/floorplan.mk $(FLOW_BUILD)/flow_lane/floorplan/macro_slots.tcl $(LANE_BUILD)/floorplan/
 	cp $(FLOW_BUILD)/flow_lane/floorplan/floorplan.json $(LANE_BUILD)/floorplan/floorplan.json
 	cmp -s $< $@ || cp $< $@
+
+$(LANE_BUILD)/floorplan/pins.tcl: $(FLOW_BASE_LANE_DB) flow/pins_frozen.tcl
+	mkdir -p $(dir $@)
+	PINS_DB=$< PINS_OUT=$@ $(call layout-script,flow/pins_frozen.tcl,$@.log,$(FLOW_THREADS))
+
+$(TOP_BUILD)/floorplan/pins.tcl: $(FLOW_BASE_TOP_DB) flow/pins_frozen.tcl
+	mkdir -p $(dir $@)
+	PINS_DB=$< PINS_OUT=$@ $(call layout-script,flow/pins_frozen.tcl,$@.log,$(FLOW_THREADS))
 endif
 
 # Lane floorplan and placement
-$(LANE_BUILD)/floorplan.sha: $(LANE_BUILD)/synth/desp_lane.v $(TOP_BUILD)/floorplan/floorplan.json FORCE
-	$(call stamp,$(LANE_BUILD)/synth/desp_lane.v $(LANE_SDC) $(LANE_BUILD)/floorplan/floorplan.mk \
+LANE_GRADE_PINS := $(if $(GRADE),$(LANE_BUILD)/floorplan/pins.tcl)
+TOP_GRADE_PINS  := $(if $(GRADE),$(TOP_BUILD)/floorplan/pins.tcl)
+
+$(LANE_BUILD)/floorplan.sha: $(LANE_BUILD)/synth/desp_lane.v $(TOP_BUILD)/floorplan/floorplan.json $(LANE_GRADE_PINS) FORCE
+	$(call stamp,$(LANE_BUILD)/synth/desp_lane.v $(LANE_SDC) $(LANE_BUILD)/floorplan/floorplan.mk $(LANE_GRADE_PINS) \
 	  $(LANE_CONFIG_FILES) flow/pdn_lane.tcl flow/pins_lane.tcl flow/tapcell.tcl \
 	  flow/hooks/scan_swap.tcl tools/tools.mk,$(FLOW_THREADS))
 
@@ -288,8 +303,8 @@ views-lane: $(LANE_VIEWS)/desp_lane_slow.lib $(LANE_VIEWS)/desp_lane_typical.lib
 # Top floorplan and placement
 $(TOP_BUILD)/floorplan.sha: $(TOP_BUILD)/synth/markab_desp.v $(TOP_BUILD)/floorplan/floorplan.json \
                             $(LANE_VIEWS)/desp_lane.lef $(LANE_VIEWS)/desp_lane_fast.lib $(FLOW_SRAM_FAST_LIBS) \
-                            $(FLOW_SRAM_LAYOUT_LEFS) FORCE
-	$(call stamp,$(TOP_BUILD)/synth/markab_desp.v $(TOP_SDC) $(TOP_BUILD)/floorplan/floorplan.mk \
+                            $(FLOW_SRAM_LAYOUT_LEFS) $(TOP_GRADE_PINS) FORCE
+	$(call stamp,$(TOP_BUILD)/synth/markab_desp.v $(TOP_SDC) $(TOP_BUILD)/floorplan/floorplan.mk $(TOP_GRADE_PINS) \
 	  $(TOP_BUILD)/floorplan/macro_slots.tcl $(LANE_VIEWS)/desp_lane.lef $(FLOW_SRAM_LAYOUT_LEFS) \
 	  $(LANE_VIEWS)/desp_lane_slow.lib $(LANE_VIEWS)/desp_lane_fast.lib $(FLOW_SRAM_SLOW_LIBS) $(FLOW_SRAM_FAST_LIBS) \
 	  $(TOP_CONFIG_FILES) flow/macro_place.tcl flow/pdn_top.tcl flow/hooks/supply_pins.tcl \

@@ -3,6 +3,11 @@ include $(FLOW_REPO)/flow/top/config.mk
 
 export SDC_FILE = $(FLOW_REPO)/constraints/markab_desp_115.sdc
 
+# Floorplan
+# Every signal pin stands where the 105 MHz top has it, so that the grade
+# drops into the chip's wiring.
+export IO_CONSTRAINTS = $(FLOW_LEVEL_BUILD)/floorplan/pins.tcl
+
 # Routing
 # Clock trunks get a wide rule before global routing and are routed first.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_REPO)/flow/hooks/global_route_trunks.tcl
