@@ -16,8 +16,8 @@
     "rtl/desp_frame.sv",
     "rtl/desp_code.sv",
     "rtl/desp_fft_twiddle.sv",
-    "rtl/desp_fft_butterfly.sv",
-    "rtl/desp_fft_control.sv",
+    "rtl/g115/desp_fft_butterfly.sv",
+    "rtl/g115/desp_fft_control.sv",
     "rtl/desp_fft.sv",
     "rtl/desp_peak.sv",
     "rtl/desp_users.sv",
@@ -74,9 +74,8 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload +case=workload +period_ns=8.70",
-      "+test=cases +case=hypothesis_replace,alternating_data,late_tap +period_ns=8.70",
+      "+test=cases +case=hypothesis_replace,alternating_data,late_tap,wrap_theta_chip23,wrap_theta_chip24,handover_every_symbol +period_ns=8.70",
       "+test=cases +case=wrap_frequency,wrap_loop_error,half_chip,slow_carrier,wrap_offsets +period_ns=8.70",
-      "+test=cases +case=wrap_theta_chip23,wrap_theta_chip24,handover_every_symbol +period_ns=8.70",
       "+test=core_reset +case=wrap_loop_error +period_ns=8.70",
       "+test=fabric_reset +case=wrap_loop_error +period_ns=8.70",
       "+test=reset_min +seed=7 +verilator+rand+reset+2 +verilator+seed+7 +period_ns=8.70",

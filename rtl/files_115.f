@@ -23,8 +23,8 @@ rtl/desp_frame.sv
 // FFT engine and code generator
 rtl/desp_code.sv
 rtl/desp_fft_twiddle.sv
-rtl/desp_fft_butterfly.sv
-rtl/desp_fft_control.sv
+rtl/g115/desp_fft_butterfly.sv
+rtl/g115/desp_fft_control.sv
 rtl/desp_fft.sv
 
 // Detect, table and passes
