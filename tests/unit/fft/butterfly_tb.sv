@@ -2,7 +2,7 @@
 `timescale 1ns/1ps
 module butterfly_tb;
 
-  localparam int LATENCY = 4;
+  parameter int LATENCY = 4;
 
   logic               clk = 1'b0;
   logic [1:0]         mode = '0;

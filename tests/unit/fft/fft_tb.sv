@@ -12,9 +12,12 @@ module fft_tb;
   localparam int FFT_LIMIT      = 5400;
 
   // A pass is 512 operations (1,024 for the product, 513 for the magnitudes
-  // of lag block 1) and 6 cycles of drain, and the code jump takes 13 cycles:
-  // 13 + 11 x 518 + 2 x (22 x 518 + 1,030) + 1
-  localparam int SEGMENT_CYCLES = 30564;
+  // of lag block 1) and DRAIN cycles of drain, and the code jump takes 13
+  // cycles. The 105 MHz engine drains for 6 cycles, so its segment takes
+  // 13 + 11 x 518 + 2 x (22 x 518 + 1,030) + 1 = 30,564 cycles.
+  parameter int DRAIN = 6;
+
+  localparam int SEGMENT_CYCLES = 13 + 11 * (512 + DRAIN) + 2 * (22 * (512 + DRAIN) + 1024 + DRAIN) + 1;
 
   logic        clk = 1'b0;
   logic        rst_n = 1'b0;

@@ -2,7 +2,7 @@
 # Unit tests of the code generator and the FFT engine, against model/
 set -u
 cd "$(dirname "$0")/../../.."
-out=build/fft
+out=${BUILD:-build}/fft
 mkdir -p "$out"
 failures=0
 
@@ -92,6 +92,61 @@ fi
 collision=$?
 grep -q "acc0_same_word" "$out/fft_collide.log" && [ $collision -ne 0 ]
 report fft_same_word_flagged $?
+
+# 115 MHz grade
+grade_butterfly=rtl/g115/desp_fft_butterfly.sv
+grade_control=rtl/g115/desp_fft_control.sv
+
+# Its butterfly on the same vectors, one cycle later
+build g115_butterfly_tb butterfly_tb -GLATENCY=5 $grade_butterfly tests/unit/fft/butterfly_tb.sv
+report g115_butterfly_tb.build $?
+"$out/g115_butterfly_tb/Vbutterfly_tb" +vectors="$out/butterfly.txt" > "$out/g115_butterfly_tb.log" 2>&1
+grep -q "^BENCH PASS" "$out/g115_butterfly_tb.log"
+report g115_butterfly_tb $?
+
+# Against the 105 MHz butterfly cycle by cycle, which is renamed so that both
+# compile together
+sed 's/^module desp_fft_butterfly (/module desp_fft_butterfly_105 (/' rtl/desp_fft_butterfly.sv > "$out/desp_fft_butterfly_105.sv"
+grep -q "^module desp_fft_butterfly_105 (" "$out/desp_fft_butterfly_105.sv"
+report g115_compare.rename $?
+build g115_compare butterfly_compare_tb "$out/desp_fft_butterfly_105.sv" $grade_butterfly tests/unit/fft/butterfly_compare_tb.sv
+report g115_compare.build $?
+"$out/g115_compare/Vbutterfly_compare_tb" +seed=1 > "$out/g115_compare.log" 2>&1
+grep -q "^BENCH PASS" "$out/g115_compare.log"
+report g115_compare $?
+grep "^results at a limit" "$out/g115_compare.log"
+
+# The comparison must fail on results taken a cycle early, and on a grade
+# butterfly that rounds the inverse's u on the wrong bit
+"$out/g115_compare/Vbutterfly_compare_tb" +seed=1 +offset=0 > "$out/g115_compare_early.log" 2>&1
+compare=$?
+grep -q "105 MHz butterfly at offset 0 " "$out/g115_compare_early.log" && [ $compare -ne 0 ]
+report g115_compare_early_flagged $?
+sed 's/(sum_mode == MODE_DIT) ? sum_re\[14\]/(sum_mode == MODE_DIT) ? sum_re[13]/' $grade_butterfly > "$out/desp_fft_butterfly_fault.sv"
+! cmp -s $grade_butterfly "$out/desp_fft_butterfly_fault.sv"
+report g115_fault.planted $?
+build g115_compare_fault butterfly_compare_tb "$out/desp_fft_butterfly_105.sv" "$out/desp_fft_butterfly_fault.sv" \
+  tests/unit/fft/butterfly_compare_tb.sv
+report g115_compare_fault.build $?
+"$out/g115_compare_fault/Vbutterfly_compare_tb" +seed=1 > "$out/g115_compare_fault.log" 2>&1
+compare=$?
+grep -q "105 MHz butterfly at offset 1 " "$out/g115_compare_fault.log" && [ $compare -ne 0 ]
+report g115_fault_flagged $?
+
+# The engine on the grade's sources, one cycle more of drain, with the vectors
+# of the cases above
+build g115_fft_tb fft_tb -GDRAIN=7 rtl/desp_code.sv rtl/desp_fft_twiddle.sv $grade_butterfly \
+  $grade_control rtl/desp_fft.sv rtl/sram_512x32.sv \
+  tests/unit/fft/sky130_sram_2kbyte_1rw1r_32x512_8.sv tests/unit/fft/fft_tb.sv
+report g115_fft_tb.build $?
+for case in "users 1 0 2" "users 5 -2 3" "users 3 127 1" "full 7 -5 1" "full 9 -128 1" "dc 1 0 1" "dc 1 -3 1"; do
+  set -- $case
+  name="fft_$1_seed$2_hyp$3_seg$4"
+  "$out/g115_fft_tb/Vfft_tb" +vectors="$out/vectors/$name" +hyp="$3" +segments="$4" > "$out/g115_$name.log" 2>&1
+  grep -q "^BENCH PASS" "$out/g115_$name.log"
+  report "g115_$name" $?
+  grep "^FIGURE" "$out/g115_$name.log"
+done
 
 echo "$failures failed"
 [ $failures -eq 0 ]
