@@ -49,6 +49,35 @@ def parity(index):
     return bin(index).count("1") & 1
 
 
+# Transform length
+# A pass issues one butterfly a cycle and then drains for as long as an
+# operation takes from its read to its write-back: two cycles to the
+# butterfly's operands, then the butterfly. The 105 MHz butterfly takes
+# 4 cycles and the 115 MHz one 5.
+
+BUTTERFLY_LATENCY = 4
+BUTTERFLY_LATENCY_115 = 5
+
+
+def drain_cycles(butterfly_latency=BUTTERFLY_LATENCY):
+    return 2 + butterfly_latency
+
+
+def transform_cycles(butterfly_latency=BUTTERFLY_LATENCY):
+    # First read of stage 0 to the last write of stage 9
+    return STAGES * (POINTS // 2 + drain_cycles(butterfly_latency))
+
+
+def bench_fft_cycles(butterfly_latency=BUTTERFLY_LATENCY):
+    # The testbench's fft_cycles. It ends a transform at the last cycle, up
+    # to 64 cycles after the last read, in which two FFT macros are written.
+    # The sample load after the code transform writes both work banks in
+    # every one of those cycles, so that transform is the longest it sees.
+    stage = POINTS // 2 + drain_cycles(butterfly_latency)
+    code_transform = (STAGES - 1) * stage + POINTS // 2 + 64
+    return max(transform_cycles(butterfly_latency), code_transform)
+
+
 # Memory mapping
 
 def work_bank(element):

@@ -142,6 +142,24 @@ def test_bad_input_detected():
     check("transform check rejects a wrong twiddle sign", worst >= 5.0, "max error %.1f LSB" % worst)
 
 
+def transform_length_matches(latency, transform, bench):
+    return fft.transform_cycles(latency) == transform and fft.bench_fft_cycles(latency) == bench
+
+
+def test_transform_length():
+    # The testbench's transforms run from 5,180 to 5,238 cycles on the 105 MHz
+    # RTL (release run 010) and from 5,190 to 5,247 cycles on the 115 MHz RTL
+    # (the bench of the grade's sign-off configuration, at 8.70 ns)
+    limit = 5400
+    for latency, transform, bench in ((fft.BUTTERFLY_LATENCY, 5180, 5238), (fft.BUTTERFLY_LATENCY_115, 5190, 5247)):
+        check("transform length with a butterfly of %d cycles" % latency,
+              transform_length_matches(latency, transform, bench) and fft.bench_fft_cycles(latency) <= limit,
+              "%d cycles from the first read to the last write, testbench figure %d, limit %d"
+              % (fft.transform_cycles(latency), fft.bench_fft_cycles(latency), limit))
+    check("transform length check rejects the 105 MHz butterfly for the 115 MHz figures",
+          not transform_length_matches(fft.BUTTERFLY_LATENCY, 5190, 5247))
+
+
 def test_nco_table():
     differences = 0
     for m in range(256):
@@ -558,7 +576,7 @@ def test_cases_up_to_date():
 TESTS = [test_code, test_twiddles, test_transforms, test_bad_input_detected, test_nco_table, test_cordic,
          test_loop_error, test_loop_pull_in, test_replay, test_schedule, test_peaks, test_phase_1023, test_table_rules,
          test_fifo, test_search, test_search_against_float, test_hypothesis_amplitudes, test_wrap, test_wrap_timing,
-         test_reset_values,
+         test_reset_values, test_transform_length,
          test_cases_up_to_date]
 
 
