@@ -44,16 +44,21 @@ name = "shift"
 sdc = ["constraints/markab_desp_115_shift.sdc"]
 
 # The layout reads copies of the SRAM LEFs in which each input pin has the
-# gate area of a small cell, so the antenna check sees the nets into them
+# gate area of a small cell, so the antenna check sees the nets into them.
+# Timing and power read a copy of the kit's typical Liberty view without its
+# internal and leakage power (make sram-power-views), so that each SRAM
+# counts with its macro_mw alone. Its timing groups are the kit's.
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 model = ["tb/sram_models.sv"]
 lef = "build/flow_top_115/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+lib = "build/power/views/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib"
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 model = ["tb/sram_models.sv"]
 lef = "build/flow_top_115/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+lib = "build/power/views/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib"
 
 # The SRAMs' views hold address and mask pins to a 0.04 ns slew, which no
 # cell of the kit can drive over a placed wire. These pins are held to the
