@@ -22,3 +22,6 @@ run,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 010,2026-12-24,markab_desp,signoff,0.307,,0.128,,0,405439,frozen database at 22b0864: clean make signoff; scan outputs gated by test_mode; SIGNOFF PASS (port skew 0.354 ns); release run PASS; own checks and flat timing pass
 010,2026-12-24,desp_lane_eco,signoff,0.195,,0.162,,0,328025,kit-update ECO with tree sizing, clean make signoff at 22b0864; SIGNOFF PASS; 111 banned replaced; budget 0.54%; release run PASS; leaf arrival 0.116/0.038 ns (listed)
 010,2026-12-24,markab_desp_eco,signoff,0.245,,0.113,,0,404513,kit-update ECO with tree sizing, clean make signoff at 22b0864; SIGNOFF PASS; 271 banned replaced; budget 0.39%; leaf arrival 0.152/0.091 ns (listed); flat timing passes
+011,2026-12-24,desp_lane_115,place,0.095,0.000,0.045,,,,trial at 8.70 ns on the updated kit with the 105 MHz RTL and flow settings; despread derotation worst; routed +0.107 by the flow's extraction
+011,2026-12-24,markab_desp_115,place,-0.626,-13.372,0.091,,,,trial at 8.70 ns on the updated kit with the 105 MHz RTL and flow settings; scheduler -0.626, butterfly -0.591, peak -0.439, spectrum write -0.149; 58 failing ends
+011,2026-12-24,markab_desp_115,place,-0.615,,,,,,synthesis 0.6 ns short of the period, 105 MHz RTL; 2 failing ends (lane sym_valid into the symbol FIFO); routed +0.175 by the flow's extraction
