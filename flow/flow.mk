@@ -194,25 +194,26 @@ FLOW_BASE_TOP_DB  := $(FLOW_BUILD)/flow_top/results/sky130hd/markab_desp/base/6_
 $(FLOW_BASE_FLOORPLAN) $(FLOW_BASE_LANE_DB) $(FLOW_BASE_TOP_DB):
 	$(MAKE) --no-print-directory GRADE= $@
 
-$(TOP_BUILD)/floorplan/floorplan.json: $(FLOW_BASE_FLOORPLAN) $(LANE_BUILD)/cells.json $(TOP_BUILD)/cells.json
+$(TOP_BUILD)/floorplan/floorplan.json: $(FLOW_BASE_FLOORPLAN) $(LANE_BUILD)/cells.json $(TOP_BUILD)/cells.json flow/top/output_strip.tcl
 	mkdir -p $(TOP_BUILD)/floorplan $(LANE_BUILD)/floorplan
 	cp $(FLOW_BUILD)/flow_top/floorplan/floorplan.mk $(FLOW_BUILD)/flow_top/floorplan/macro_slots.tcl $(TOP_BUILD)/floorplan/
+	cat flow/top/output_strip.tcl >> $(TOP_BUILD)/floorplan/macro_slots.tcl
 	cp $(FLOW_BUILD)/flow_lane/floorplan/floorplan.mk $(FLOW_BUILD)/flow_lane/floorplan/macro_slots.tcl $(LANE_BUILD)/floorplan/
 	cp $(FLOW_BUILD)/flow_lane/floorplan/floorplan.json $(LANE_BUILD)/floorplan/floorplan.json
 	cmp -s $< $@ || cp $< $@
 
-$(LANE_BUILD)/floorplan/pins.tcl: $(FLOW_BASE_LANE_DB) flow/pins_frozen.tcl
+$(LANE_BUILD)/floorplan/pins.txt: $(FLOW_BASE_LANE_DB) flow/pins_record.tcl
 	mkdir -p $(dir $@)
-	PINS_DB=$< PINS_OUT=$@ $(call layout-script,flow/pins_frozen.tcl,$@.log,$(FLOW_THREADS))
+	PINS_DB=$< PINS_OUT=$@ $(call layout-script,flow/pins_record.tcl,$@.log,$(FLOW_THREADS))
 
-$(TOP_BUILD)/floorplan/pins.tcl: $(FLOW_BASE_TOP_DB) flow/pins_frozen.tcl
+$(TOP_BUILD)/floorplan/pins.txt: $(FLOW_BASE_TOP_DB) flow/pins_record.tcl
 	mkdir -p $(dir $@)
-	PINS_DB=$< PINS_OUT=$@ $(call layout-script,flow/pins_frozen.tcl,$@.log,$(FLOW_THREADS))
+	PINS_DB=$< PINS_OUT=$@ $(call layout-script,flow/pins_record.tcl,$@.log,$(FLOW_THREADS))
 endif
 
 # Lane floorplan and placement
-LANE_GRADE_PINS := $(if $(GRADE),$(LANE_BUILD)/floorplan/pins.tcl)
-TOP_GRADE_PINS  := $(if $(GRADE),$(TOP_BUILD)/floorplan/pins.tcl)
+LANE_GRADE_PINS := $(if $(GRADE),$(LANE_BUILD)/floorplan/pins.txt flow/pins_frozen.tcl)
+TOP_GRADE_PINS  := $(if $(GRADE),$(TOP_BUILD)/floorplan/pins.txt flow/pins_frozen.tcl flow/top/output_strip.tcl)
 
 $(LANE_BUILD)/floorplan.sha: $(LANE_BUILD)/synth/desp_lane.v $(TOP_BUILD)/floorplan/floorplan.json $(LANE_GRADE_PINS) FORCE
 	$(call stamp,$(LANE_BUILD)/synth/desp_lane.v $(LANE_SDC) $(LANE_BUILD)/floorplan/floorplan.mk $(LANE_GRADE_PINS) \

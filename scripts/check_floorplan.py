@@ -137,23 +137,30 @@ def read_def(path):
         members = [(unescape(a), unescape(b)) for a, b in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)]
         layers = set(re.findall(r"(?:ROUTED|NEW)\s+(\S+)", entry))
         nets[name] = {"members": members, "layers": layers}
+    regions = {}
+    for entry in section(text, "REGIONS"):
+        corners = [int(v) / units for v in re.findall(r"-?\d+", entry.split("+")[0])]
+        if len(corners) >= 4:
+            regions[unescape(entry.split()[0])] = corners[:4]
     special_layers = set()
     special = re.search(r"^SPECIALNETS\s+\d+\s*;(.*?)^END\s+SPECIALNETS", text, re.S | re.M)
     if special:
         special_layers = set(re.findall(r"(?:ROUTED|NEW)\s+(\S+)", special.group(1)))
     return {"die": die, "rows": rows, "components": components, "pins": pins,
-            "nets": nets, "special_layers": special_layers}
+            "nets": nets, "special_layers": special_layers, "regions": regions}
 
 
 def read_config(path):
     """The flow's settings, as make variables of the level's configuration."""
     settings = {}
     text = Path(path).read_text().replace("\\\n", " ")
-    for match in re.finditer(r"^(?:include\s+\$\(FLOW_REPO\)/(\S+)|export\s+(\w+)\s*[?:]?=\s*(.*))$", text, re.M):
+    for match in re.finditer(r"^(?:include\s+\$\(FLOW_REPO\)/(\S+)|export\s+(\w+)\s*([?:+]?)=\s*(.*))$", text, re.M):
         if match.group(1):
             settings.update(read_config(Path(__file__).resolve().parents[1] / match.group(1)))
+        elif match.group(3) == "+":
+            settings[match.group(2)] = (settings.get(match.group(2), "") + " " + match.group(4).strip()).strip()
         else:
-            settings[match.group(2)] = match.group(3).strip()
+            settings[match.group(2)] = match.group(4).strip()
     return settings
 
 
@@ -331,7 +338,9 @@ REPAIR_PREFIXES = ("max_cap", "rebuffer", "wire", "split", "clone", "max_length"
 def check_regions(check, design, cells, record, settings):
     """Each unit's cells inside the region that the floorplan gave it. The
     placer's repair buffers join no region and are left out."""
-    regions = record["top"].get("unit_regions", {})
+    # A region that the level's settings add to the floorplan's stands in
+    # the placed DEF alone
+    regions = {**design["regions"], **record["top"].get("unit_regions", {})}
     for entry in settings.get("UNIT_REGIONS", "").split():
         name, _, patterns = entry.partition(":")
         if not check.expect(name in regions, f"top: no floorplan region {name}"):

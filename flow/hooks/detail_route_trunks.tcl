@@ -6,6 +6,10 @@
 # arguments, which are repeated here.
 source $::env(FLOW_REPO)/flow/hooks/clock_trunks.tcl
 
+# The flow's routing step sets no do-not-use list, so the repair after it
+# would use the kit update's banned cells
+set_dont_use $::env(DONT_USE_CELLS)
+
 set trunk_names {}
 foreach net [clock_trunks::nets] {
   lappend trunk_names [$net getName]
