@@ -52,7 +52,7 @@ markab_desp,exceptions,12
 markab_desp,hold_slack_ns,0.128424
 markab_desp,max_delays_ns,9.52
 markab_desp,period_ns,9.52
-markab_desp,power_mw,196.233
+markab_desp,power_mw,113.84
 markab_desp,setup_slack_ns,0.30701
 markab_desp,synth_cells,22331
 markab_desp,timed_endpoints,32951
@@ -72,7 +72,7 @@ markab_desp_eco,exceptions,12
 markab_desp_eco,hold_slack_ns,0.112814
 markab_desp_eco,max_delays_ns,9.52
 markab_desp_eco,period_ns,9.52
-markab_desp_eco,power_mw,197.974
+markab_desp_eco,power_mw,115.582
 markab_desp_eco,setup_slack_ns,0.244892
 markab_desp_eco,synth_cells,22331
 markab_desp_eco,timed_endpoints,32951
