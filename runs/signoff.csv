@@ -18,6 +18,25 @@ desp_lane,setup_slack_ns,0.321912
 desp_lane,synth_cells,20826
 desp_lane,timed_endpoints,33490
 desp_lane,wire_length_um,984162
+desp_lane_115,bench_fft_cycles,5247
+desp_lane_115,bench_frame_cycles,459370
+desp_lane_115,bench_lane_pass_cycles,8192
+desp_lane_115,bench_pass_cycles,8478
+desp_lane_115,bench_symbol_latency_cycles,7
+desp_lane_115,bench_writeback_cycles,6
+desp_lane_115,bench_writeback_spread,0
+desp_lane_115,cell_area_um2,336408
+desp_lane_115,core_area_um2,491733
+desp_lane_115,die_area_um2,507243
+desp_lane_115,excepted_endpoints,0
+desp_lane_115,exceptions,4
+desp_lane_115,hold_slack_ns,0.141815
+desp_lane_115,period_ns,8.7
+desp_lane_115,power_mw,2.87363
+desp_lane_115,setup_slack_ns,0.206079
+desp_lane_115,synth_cells,22062
+desp_lane_115,timed_endpoints,33490
+desp_lane_115,wire_length_um,986051
 desp_lane_eco,bench_fft_cycles,5238
 desp_lane_eco,bench_frame_cycles,458347
 desp_lane_eco,bench_lane_pass_cycles,8192

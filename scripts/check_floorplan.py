@@ -138,7 +138,7 @@ def read_def(path):
         layers = set(re.findall(r"(?:ROUTED|NEW)\s+(\S+)", entry))
         nets[name] = {"members": members, "layers": layers}
     regions = {}
-    for entry in section(text, "REGIONS"):
+    for entry in (section(text, "REGIONS") if re.search(r"^REGIONS\s", text, re.M) else []):
         corners = [int(v) / units for v in re.findall(r"-?\d+", entry.split("+")[0])]
         if len(corners) >= 4:
             regions[unescape(entry.split()[0])] = corners[:4]
