@@ -148,7 +148,10 @@ early-115:
 
 # No banned cell, and the macros, die and pins where the 105 MHz databases
 # have them
-GRADE_LAYOUT_CHECKS = ECO_LANE_DEF=$(GRADE_LANE_DEF) ECO_TOP_DEF=$(GRADE_TOP_DEF) CENSUS_BUILD=$(GRADE_CHECK_BUILD)
+# The grade's pins are fixed where the 105 MHz databases placed them, so
+# their placement status is left out of the comparison.
+GRADE_LAYOUT_CHECKS = ECO_LANE_DEF=$(GRADE_LANE_DEF) ECO_TOP_DEF=$(GRADE_TOP_DEF) CENSUS_BUILD=$(GRADE_CHECK_BUILD) \
+  MACRO_PLACEMENT_ARGS=--no-pin-status
 
 checks-115-ci:
 	$(GRADE_MAKE) xcheck scanflush CHECK_BUILD=$(GRADE_CHECK_BUILD)

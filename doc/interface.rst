@@ -267,3 +267,27 @@ is then idle. Counters read 0. The minimum length of each reset
 is 120 ns (6 hclk periods). An AHB access may start in the first hclk cycle
 after hresetn rises. The west port may first accept a sample once the core
 has seen start after its reset ends.
+
+115 MHz grade
+=============
+
+The 115 MHz grade (Markab-DESP plan, Speed grade 115 MHz) has the same
+ports, pins, registers, formats and orderings. Its core_clk runs at 114.9
+MHz (8.70 ns), and every other clock, reset length and port budget is as
+above. For the same frame, configuration and stall pattern it gives the same
+symbols, reports, table contents and residual frame as the 105 MHz block,
+in the same order. Only the FFT engine's pipeline is one cycle deeper, so
+search takes longer in cycles:
+
+=====================================  ============  ============
+figure                                 105 MHz       115 MHz
+=====================================  ============  ============
+transform, first read to last write    5,180 cycles  5,190 cycles
+testbench ``fft_cycles``               5,238         5,247
+one code segment of search             30,564        30,621
+symbol latency (tready high, FIFO      7 cycles      7 cycles
+empty)
+write-back after a read                6 cycles      6 cycles
+=====================================  ============  ============
+
+At 8.70 ns a segment takes 266 us, against 291 us at 9.52 ns.

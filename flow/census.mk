@@ -78,8 +78,9 @@ define eco-budget-check
 endef
 
 # $(call macro-placement-check,NAME,FROZEN_DEF,ECO_DEF,OUT,ARGS)
+MACRO_PLACEMENT_ARGS ?=
 define macro-placement-check
-	$(PYTHON) scripts/macro_placement.py --frozen $(2) --eco $(3) --json $(4)/$(1).json --table $(4)/$(1).txt $(5)
+	$(PYTHON) scripts/macro_placement.py --frozen $(2) --eco $(3) --json $(4)/$(1).json --table $(4)/$(1).txt $(MACRO_PLACEMENT_ARGS) $(5)
 endef
 
 # ECO targets

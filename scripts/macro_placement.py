@@ -23,12 +23,13 @@ def macros(layout):
     return {name: cell for name, cell in layout.components.items() if is_macro(cell.master)}
 
 
-def port_text(port):
-    place = " ".join(str(word) for word in port["place"]) if port["place"] else "no placement"
+def port_text(port, status=True):
+    words = port["place"] if status or not port["place"] else port["place"][1:]
+    place = " ".join(str(word) for word in words) if port["place"] else "no placement"
     return f"{place}; {', '.join(port['shapes']) or 'no shapes'}"
 
 
-def compare(frozen, eco):
+def compare(frozen, eco, pin_status=True):
     differences = []
     if frozen.units != eco.units:
         differences.append(f"units: {frozen.units} against {eco.units} per micron")
@@ -55,8 +56,8 @@ def compare(frozen, eco):
     for name in sorted(eco.pins.keys() - frozen.pins.keys()):
         differences.append(f"pin {name} added")
     for name in sorted(frozen.pins.keys() & eco.pins.keys()):
-        before = sorted(port_text(port) for port in frozen.pins[name]["ports"])
-        after = sorted(port_text(port) for port in eco.pins[name]["ports"])
+        before = sorted(port_text(port, pin_status) for port in frozen.pins[name]["ports"])
+        after = sorted(port_text(port, pin_status) for port in eco.pins[name]["ports"])
         if before != after:
             gone = [text for text in before if text not in after]
             came = [text for text in after if text not in before]
@@ -119,6 +120,9 @@ def main():
     parser.add_argument("--eco", required=True, help="DEF of the database after the ECO")
     parser.add_argument("--json", help="result as JSON")
     parser.add_argument("--table", help="result as a text table")
+    parser.add_argument("--no-pin-status", action="store_true",
+                        help="compare pins by place, orientation and shapes alone, for a database "
+                             "built afresh whose pins were fixed where the frozen one placed them")
     parser.add_argument("--plant-fault", action="store_true",
                         help="move one SRAM (at the lane, one pin) by one site in a copy of the ECO DEF "
                              "in memory; passes only if caught")
@@ -136,7 +140,8 @@ def main():
     if planted:
         print(f"planted: {planted[0]} moved by one site ({planted[1]} DBU) in x in the copy of {args.eco}")
 
-    result = compare(frozen, eco)
+    result = compare(frozen, eco, pin_status=not args.no_pin_status)
+    result["pin_status"] = "compared" if not args.no_pin_status else "not compared"
     text = table(result)
     for path, content in ((args.json, json.dumps(result, indent=1) + "\n"), (args.table, text)):
         if path:
