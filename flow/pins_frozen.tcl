@@ -1,4 +1,4 @@
-# Signal pins exactly as recorded from the 105 MHz database, each fixed, so
+# Signal pins exactly as recorded from the 105 MHz database, each fixed (FIRM), so
 # that the pin placer leaves them where they are
 
 set block [ord::get_db_block]
@@ -19,7 +19,7 @@ foreach line [split [read $handle] "\n"] {
   }
   set bpin [odb::dbBPin_create $bterm]
   odb::dbBox_create $bpin [$tech findLayer $layer_name] $x0 $y0 $x1 $y1
-  $bpin setPlacementStatus FIXED
+  $bpin setPlacementStatus FIRM
   incr count
 }
 close $handle
