@@ -69,7 +69,7 @@ FLOW_PLATFORM_DIR := $(GRADE_PLATFORM)
 FLOW_TECH_LEF     := $(GRADE_PLATFORM)/lef/sky130_fd_sc_hd.tlef
 FLOW_GRADE_DEPS   := $(GRADE_PLATFORM)/config.mk
 FLOW_GRADE_STAMPS := $(GRADE_KIT)/manifest.json $(GRADE_PLATFORM)/config.mk
-TOP_GRADE_HOOKS   := flow/hooks/clock_trunks.tcl flow/hooks/global_route_trunks.tcl flow/hooks/detail_route_trunks.tcl
+TOP_GRADE_HOOKS   := flow/hooks/clock_trunks.tcl tools/detail_route_trunks.tcl
 FLOW_GRADE_VARS    = PLATFORM_DIR=$(GRADE_PLATFORM) RCX_RULES=$(GRADE_KIT)/rules.openrcx.sky130A.max.calibre \
                      FLOW_ROUTE_REPAIR_RULES=$(GRADE_KIT)/rules.openrcx.sky130A.max.calibre
 export SYNTH_DONT_USE = $(shell cat $(GRADE_KIT)/dont_use.txt)
@@ -194,10 +194,9 @@ FLOW_BASE_TOP_DB  := $(FLOW_BUILD)/flow_top/results/sky130hd/markab_desp/base/6_
 $(FLOW_BASE_FLOORPLAN) $(FLOW_BASE_LANE_DB) $(FLOW_BASE_TOP_DB):
 	$(MAKE) --no-print-directory GRADE= $@
 
-$(TOP_BUILD)/floorplan/floorplan.json: $(FLOW_BASE_FLOORPLAN) $(LANE_BUILD)/cells.json $(TOP_BUILD)/cells.json flow/top/output_strip.tcl
+$(TOP_BUILD)/floorplan/floorplan.json: $(FLOW_BASE_FLOORPLAN) $(LANE_BUILD)/cells.json $(TOP_BUILD)/cells.json
 	mkdir -p $(TOP_BUILD)/floorplan $(LANE_BUILD)/floorplan
 	cp $(FLOW_BUILD)/flow_top/floorplan/floorplan.mk $(FLOW_BUILD)/flow_top/floorplan/macro_slots.tcl $(TOP_BUILD)/floorplan/
-	cat flow/top/output_strip.tcl >> $(TOP_BUILD)/floorplan/macro_slots.tcl
 	cp $(FLOW_BUILD)/flow_lane/floorplan/floorplan.mk $(FLOW_BUILD)/flow_lane/floorplan/macro_slots.tcl $(LANE_BUILD)/floorplan/
 	cp $(FLOW_BUILD)/flow_lane/floorplan/floorplan.json $(LANE_BUILD)/floorplan/floorplan.json
 	cmp -s $< $@ || cp $< $@
@@ -213,7 +212,7 @@ endif
 
 # Lane floorplan and placement
 LANE_GRADE_PINS := $(if $(GRADE),$(LANE_BUILD)/floorplan/pins.txt flow/pins_frozen.tcl)
-TOP_GRADE_PINS  := $(if $(GRADE),$(TOP_BUILD)/floorplan/pins.txt flow/pins_frozen.tcl flow/top/output_strip.tcl)
+TOP_GRADE_PINS  := $(if $(GRADE),$(TOP_BUILD)/floorplan/pins.txt flow/pins_frozen.tcl)
 
 $(LANE_BUILD)/floorplan.sha: $(LANE_BUILD)/synth/desp_lane.v $(TOP_BUILD)/floorplan/floorplan.json $(LANE_GRADE_PINS) FORCE
 	$(call stamp,$(LANE_BUILD)/synth/desp_lane.v $(LANE_SDC) $(LANE_BUILD)/floorplan/floorplan.mk $(LANE_GRADE_PINS) \

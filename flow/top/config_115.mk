@@ -11,4 +11,4 @@ export FLOW_PIN_PLACES = $(FLOW_LEVEL_BUILD)/floorplan/pins.txt
 
 # Routing
 # Clock trunks are routed first in detailed routing.
-export PRE_DETAIL_ROUTE_TCL = $(FLOW_REPO)/flow/hooks/detail_route_trunks.tcl
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_REPO)/tools/detail_route_trunks.tcl
