@@ -303,19 +303,66 @@ sign-off configurations.
 ==========================  =====  =============  =============
 level                       limit  frozen, run    ECO, run
 ==========================  =====  =============  =============
-top (``markab_desp``)       2%     0.69%, 010     0.69%, 010
+top (``markab_desp``)       2%     0.42%, 012     0.43%, 012
 lane (``desp_lane``)        1%     0.02%, 010     0.02%, 010
 ==========================  =====  =============  =============
+
+The top's drop is taken at the power given below. Run 010 gave 0.69% at
+both databases, while the SRAM views' own power was still counted.
+
+Power at the workload
+---------------------
+
+The sign-off command measures power on the final netlist with extracted
+wires, at the typical corner in functional mode, with the activity of the
+top's workload run of the testbench (4.36 ms at the 9.52 ns core clock).
+Glitches are not counted. Each lane counts with the power of its own
+sign-off run, and each SRAM with 4 mW (see "SRAM power" below).
+
+==========================  ==========  ==========
+part                        frozen      ECO
+==========================  ==========  ==========
+clock tree                  15.00 mW    15.96 mW
+registers                   19.98 mW    20.04 mW
+logic                       10.85 mW    11.47 mW
+lanes (3)                   7.99 mW     8.08 mW
+SRAMs (15)                  60.03 mW    60.03 mW
+total                       113.84 mW   115.58 mW
+==========================  ==========  ==========
+
+All figures are from run 012, on the databases of run 010. The lane row is
+three times the lane's own figure (2.663 mW frozen, 2.694 mW ECO). The SRAM
+row is 15 x 4 mW and the switching power of the nets that the SRAMs drive
+(25 uW for all 15). The 115 MHz grade (``markab_desp_115``) has not been run
+for power yet, so it has no figure here.
 
 SRAM power
 ----------
 
 The SRAM macros have no characterized power, so each active SRAM is taken as
-4 mW. The sign-off configuration of the top gives 4 mW to each of the two
-SRAM types (``macro_mw``), which the sign-off command adds to each instance.
-Its power figure therefore counts all 15 SRAMs as active for the whole
-workload (60 mW), which is more than any single phase uses. A chip power
-budget can take the table below instead.
+4 mW. The top's sign-off configurations give 4 mW to each of the two SRAM
+types (``macro_mw``), which the sign-off command adds to each instance.
+
+The kit's Liberty views of the SRAMs hold power of their own as well: a
+fixed internal energy on both clock pins (13.8 pJ an edge for the 2 kbyte
+macro and 9.59 pJ for the 1 kbyte one, the same with the chip select active
+or inactive) and a small leakage. Release 1.0 was signed off on those views,
+so its recorded 196.2 mW (frozen) and 198.0 mW (ECO) count 82.4 mW of SRAM
+Liberty power on top of the 60 mW. The top's configurations (frozen, ECO
+and 115 MHz) now name a copy of each view as the SRAMs' ``lib``, written by
+``make sram-power-views`` under ``build/power/views/`` with the
+``internal_power`` and ``leakage_power`` groups and ``cell_leakage_power``
+left out. Every other group is the kit's, and ``make
+sram-power-views-check`` compares the two views group by group (20 timing
+groups in each macro). The copy stands for every corner with the SDC's 10%
+derate, as the kit's view did. On the frozen top, all 36 slack items of the
+timing check read the same with either view, and the power on the same
+database fell from 196.23 to 113.84 mW (run 012). The ECO top's worst setup
+and hold slack with the copy equal those recorded in run 010.
+
+The figure counts all 15 SRAMs as active for the whole workload (60 mW),
+which is more than any single phase uses. A chip power budget can take the
+table below instead.
 
 Every SRAM is selected only in a cycle in which its wrapper reads or writes
 (``wr_en`` for port 0, ``rd_en`` for port 1), and never in test mode. From
@@ -360,18 +407,14 @@ each port.
 Some of this we could not establish. The plan does not say whether "active"
 means selected in a cycle or used in a phase, and the table gives phases, not
 duty cycles over a frame, which depend on the number of users and hypotheses.
-Run 007, on an earlier build made before the lane's scan ports were widened,
-gave 150.5 mW for the SRAMs, more than 15 x 4 mW. The rest probably comes
-from the SRAM Liberty, which holds one fixed internal power value per clock
-edge, the same with the chip select active or inactive. That run's power
-report is not kept, so the split was not checked.
 
 Timing estimates
 ================
 
-The SRAMs have a typical Liberty view only (TT, 1.8 V, 25 C). The flow and
-sign-off use copies of it for the slow and fast corners, with the SRAMs' own
-delays derated by 10% each way, and hold the SRAMs' address and mask pins to
+The SRAMs have a typical Liberty view only (TT, 1.8 V, 25 C). The flow uses
+copies of it for the slow and fast corners, and sign-off the copy without
+power (see "SRAM power") at all three. Both derate the SRAMs' own delays by
+10% each way, and hold the SRAMs' address and mask pins to
 the 1.5 ns slew limit of the cells instead of the view's 0.04 ns. Every slack
 of a path that passes an SRAM is therefore an estimate. The capture class
 below comes from ``make kit-timing``, our own timing by path class on

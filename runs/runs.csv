@@ -25,3 +25,5 @@ run,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 011,2026-12-24,desp_lane_115,place,0.095,0.000,0.045,,,,trial at 8.70 ns on the updated kit with the 105 MHz RTL and flow settings; despread derotation worst; routed +0.107 by the flow's extraction
 011,2026-12-24,markab_desp_115,place,-0.626,-13.372,0.091,,,,trial at 8.70 ns on the updated kit with the 105 MHz RTL and flow settings; scheduler -0.626, butterfly -0.591, peak -0.439, spectrum write -0.149; 58 failing ends
 011,2026-12-24,markab_desp_115,place,-0.615,,,,,,synthesis 0.6 ns short of the period, 105 MHz RTL; 2 failing ends (lane sym_valid into the symbol FIFO); routed +0.175 by the flow's extraction
+012,2026-12-24,markab_desp,power,0.307,,0.128,,,405439,database of run 010 with SRAM views without their own power; --only slack (unchanged) and power; 113.84 mW (196.23 with the kit's views); IR 0.42%
+012,2026-12-24,markab_desp_eco,power,0.245,,0.113,,,404513,ECO database of run 010 with the same views; --only slack (unchanged) and power; 115.58 mW (197.97 in run 010); IR 0.43%
