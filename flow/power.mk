@@ -30,3 +30,5 @@ sram-power-views-fault: $(POWER_SRAM_LIBS)
 # needs them first
 signoff signoff-eco signoff-115 early-top early-ci early-115 bench-top bench-top-mutants bench-115: \
   $(POWER_SRAM_LIBS)
+
+ci: sram-power-views-check sram-power-views-fault
