@@ -138,11 +138,11 @@ GRADE_PLACED_TOP   = $(BUILD)/flow_top_115/def/3_place.def
 flow-115:
 	$(GRADE_MAKE) flow
 
-bench-115:
+bench-115: kit
 	$(SIGNOFF) run signoff/desp_lane_115.toml -j $(SO_JOBS) --only lock,design,bench,coverage --out $(BUILD)/signoff/bench_lane_115
 	$(SIGNOFF) run signoff/markab_desp_115.toml -j $(SO_JOBS) --only lock,design,bench,coverage --out $(BUILD)/signoff/bench_top_115
 
-early-115:
+early-115: kit
 	$(SIGNOFF) run signoff/desp_lane_115.toml -j $(SO_JOBS) --early $(GRADE_PLACED_LANE) --out $(BUILD)/signoff/early_lane_115
 	$(SIGNOFF) run signoff/markab_desp_115.toml -j $(SO_JOBS) --early $(GRADE_PLACED_TOP) --out $(BUILD)/signoff/early_top_115
 
