@@ -67,20 +67,17 @@ bench-lane:
 # placed level, and the project's own checks
 ci: SO_JOBS = 8
 ci: model bench-top-mutants bench-lane bench-115
-	$(MAKE) --no-print-directory flow-ci-grades
-	$(MAKE) --no-print-directory early-lane early-top early-115
-	$(MAKE) --no-print-directory xcheck scanflush equiv-ci EQUIV_BUDGET_S=600
-	$(MAKE) --no-print-directory checks-115-ci
-	$(MAKE) --no-print-directory ci-eco
-
-# Both grades' flows side by side, once the 105 MHz floorplan that the
-# 115 MHz grade takes over stands
-flow-ci-grades:
-	$(MAKE) --no-print-directory $(FLOW_BUILD)/flow_top/floorplan/floorplan.json
-	$(MAKE) --no-print-directory -j 2 flow-ci-105 flow-ci-115
-
-flow-ci-105:
 	$(MAKE) --no-print-directory flow-ci
+	$(MAKE) --no-print-directory -j 2 checks-105-ci flow-ci-115
+	$(MAKE) --no-print-directory ci-eco
+	$(MAKE) --no-print-directory early-115 checks-115-ci
+
+# The 115 MHz grade takes the 105 MHz databases' floorplan and pins, so its
+# flow starts once theirs has routed, beside the 105 MHz checks, which share
+# no stage with it
+checks-105-ci:
+	$(MAKE) --no-print-directory early-lane early-top
+	$(MAKE) --no-print-directory xcheck scanflush equiv-ci EQUIV_BUDGET_S=600
 
 flow-ci-115:
 	$(GRADE_MAKE) flow-ci
@@ -133,7 +130,7 @@ GRADE_TOP_DEF      = $(BUILD)/flow_top_115/final/markab_desp.def
 GRADE_PLACED_LANE  = $(BUILD)/flow_lane_115/def/3_place.def
 GRADE_PLACED_TOP   = $(BUILD)/flow_top_115/def/3_place.def
 
-.PHONY: flow-115 bench-115 early-115 checks-115 checks-115-ci signoff-115 flow-ci-grades flow-ci-105 flow-ci-115
+.PHONY: flow-115 bench-115 early-115 checks-115 checks-115-ci signoff-115 checks-105-ci flow-ci-115
 
 flow-115:
 	$(GRADE_MAKE) flow
