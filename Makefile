@@ -19,6 +19,7 @@ include flow/flow.mk
 -include flow/flat.mk
 -include flow/kit.mk
 -include eco/eco.mk
+-include eco/grade_eco.mk
 -include flow/census.mk
 -include flow/reports.mk
 -include flow/views.mk
@@ -80,7 +81,7 @@ checks-105-ci:
 	$(MAKE) --no-print-directory xcheck scanflush equiv-ci EQUIV_BUDGET_S=600
 
 flow-ci-115:
-	$(GRADE_MAKE) flow-ci
+	$(GRADE_MAKE) flow-ci grade-eco
 
 # The kit update and the lane's ECO, with its banned-cell check; the top's
 # ECO and both ECO sign-offs are left to make signoff
@@ -126,14 +127,15 @@ signoff-eco:
 GRADE_MAKE         = $(MAKE) --no-print-directory GRADE=115
 GRADE_CHECK_BUILD  = $(abspath $(BUILD))/checks_115
 GRADE_LANE_DEF     = $(BUILD)/flow_lane_115/final/desp_lane.def
-GRADE_TOP_DEF      = $(BUILD)/flow_top_115/final/markab_desp.def
+GRADE_TOP_DEF      = $(BUILD)/flow_top_115/final_timing/markab_desp.def
+GRADE_TOP_DB       = $(abspath $(BUILD))/flow_top_115/results/sky130hd/markab_desp/timing/6_final.odb
 GRADE_PLACED_LANE  = $(BUILD)/flow_lane_115/def/3_place.def
 GRADE_PLACED_TOP   = $(BUILD)/flow_top_115/def/3_place.def
 
 .PHONY: flow-115 bench-115 early-115 checks-115 checks-115-ci signoff-115 checks-105-ci flow-ci-115
 
 flow-115:
-	$(GRADE_MAKE) flow
+	$(GRADE_MAKE) flow grade-eco
 
 bench-115: kit
 	$(SIGNOFF) run signoff/desp_lane_115.toml -j $(SO_JOBS) --only lock,design,bench,coverage --out $(BUILD)/signoff/bench_lane_115
@@ -151,13 +153,13 @@ GRADE_LAYOUT_CHECKS = ECO_LANE_DEF=$(GRADE_LANE_DEF) ECO_TOP_DEF=$(GRADE_TOP_DEF
   MACRO_PLACEMENT_ARGS=--no-pin-status
 
 checks-115-ci:
-	$(GRADE_MAKE) xcheck scanflush CHECK_BUILD=$(GRADE_CHECK_BUILD)
-	$(GRADE_MAKE) equiv CHECK_BUILD=$(GRADE_CHECK_BUILD) EQUIV_BUDGET_S=600
+	$(GRADE_MAKE) xcheck scanflush CHECK_BUILD=$(GRADE_CHECK_BUILD) CHECK_TOP_DB=$(GRADE_TOP_DB)
+	$(GRADE_MAKE) equiv CHECK_BUILD=$(GRADE_CHECK_BUILD) CHECK_TOP_DB=$(GRADE_TOP_DB) EQUIV_BUDGET_S=600
 	$(MAKE) --no-print-directory eco-no-banned macro-placement $(GRADE_LAYOUT_CHECKS)
 
 checks-115:
 	failed=0; \
-	$(GRADE_MAKE) xcheck scanflush equiv CHECK_BUILD=$(GRADE_CHECK_BUILD) || failed=1; \
+	$(GRADE_MAKE) xcheck scanflush equiv CHECK_BUILD=$(GRADE_CHECK_BUILD) CHECK_TOP_DB=$(GRADE_TOP_DB) || failed=1; \
 	$(MAKE) --no-print-directory eco-no-banned macro-placement $(GRADE_LAYOUT_CHECKS) || failed=1; \
 	$(GRADE_MAKE) flat-timing FLAT_BUILD=$(GRADE_CHECK_BUILD)/flat \
 	  FLAT_LANE_DIR=$(BUILD)/signoff/desp_lane_115 FLAT_TOP_DIR=$(BUILD)/signoff/markab_desp_115 || failed=1; \

@@ -72,8 +72,8 @@ GRADE_LANE_LIBS   = $(call corner_lib,$(1))
 
 # 115 MHz grade top, on the grade lane's hand-off views
 GRADE_TOP_CELL  := markab_desp
-GRADE_TOP_DB    ?= $(FLOW_BUILD)/flow_top_115/results/sky130hd/markab_desp/base/6_final.odb
-GRADE_TOP_GDS   ?= $(FLOW_BUILD)/flow_top_115/final/markab_desp.gds
+GRADE_TOP_DB    ?= $(FLOW_BUILD)/flow_top_115/results/sky130hd/markab_desp/timing/6_final.odb
+GRADE_TOP_GDS   ?= $(FLOW_BUILD)/flow_top_115/final_timing/markab_desp.gds
 GRADE_TOP_SETRC ?= $(KIT_SETRC)
 GRADE_TOP_SDC    = $(FLOW_SOURCES)/constraints/markab_desp_115$(if $(filter func,$(1)),,_$(1)).sdc
 GRADE_TOP_RULES  = $(call views_kit_rules,$(1))

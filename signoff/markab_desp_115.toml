@@ -5,8 +5,8 @@ patience = 3
 
 [files]
 synth = "build/flow_top_115/synth/markab_desp.v"
-def = "build/flow_top_115/final/markab_desp.def"
-gds = "build/flow_top_115/final/markab_desp.gds"
+def = "build/flow_top_115/final_timing/markab_desp.def"
+gds = "build/flow_top_115/final_timing/markab_desp.gds"
 
 # Updated kit: the technology LEF with the new layer capacitance, and the
 # new extraction rules at every corner, all derived under build/kit
