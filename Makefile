@@ -69,13 +69,18 @@ bench-lane:
 ci: SO_JOBS = 8
 ci: model bench-top-mutants bench-lane bench-115
 	$(MAKE) --no-print-directory flow-ci
-	$(MAKE) --no-print-directory -j 2 checks-105-ci flow-ci-115
+	$(MAKE) --no-print-directory checks-105-ci & checks=$$!; \
+	$(MAKE) --no-print-directory flow-ci-115; flow=$$?; \
+	wait $$checks; checks=$$?; \
+	echo "CI: 105 MHz checks exit $$checks, 115 MHz flow exit $$flow"; \
+	[ $$checks -eq 0 ] && [ $$flow -eq 0 ]
 	$(MAKE) --no-print-directory ci-eco
 	$(MAKE) --no-print-directory early-115 checks-115-ci
 
 # The 115 MHz grade takes the 105 MHz databases' floorplan and pins, so its
 # flow starts once theirs has routed, beside the 105 MHz checks, which share
-# no stage with it
+# no stage with it. They run as two calls of make side by side, not under
+# make -j, which would also run the flow's own stages of one call at once.
 checks-105-ci:
 	$(MAKE) --no-print-directory early-lane early-top
 	$(MAKE) --no-print-directory xcheck scanflush equiv-ci EQUIV_BUDGET_S=600

@@ -8,11 +8,12 @@ ifneq ($(GRADE),)
 GRADE_ECO_RESULTS      := $(TOP_BUILD)/results/sky130hd/markab_desp/timing
 GRADE_ECO_FINAL        := $(TOP_BUILD)/final_timing
 GRADE_ECO_SETUP_MARGIN ?= 0.15
+GRADE_ECO_HOLD_MARGIN  ?= 0.05
 GRADE_ECO_CHAIN_SLACK  ?= 0.2
 
 $(TOP_BUILD)/grade_eco.sha: $(TOP_RESULTS)/6_final.odb FORCE
 	$(call stamp,$(TOP_RESULTS)/6_final.odb eco/grade_eco.tcl tools/eco_steps.tcl $(TOP_SDC) \
-	  $(LANE_VIEWS)/desp_lane_slow.lib $(LANE_VIEWS)/desp_lane_fast.lib $(GRADE_KIT)/manifest.json,$(GRADE_ECO_SETUP_MARGIN) $(GRADE_ECO_CHAIN_SLACK) $(FLOW_THREADS))
+	  $(LANE_VIEWS)/desp_lane_slow.lib $(LANE_VIEWS)/desp_lane_fast.lib $(GRADE_KIT)/manifest.json,$(GRADE_ECO_SETUP_MARGIN) $(GRADE_ECO_HOLD_MARGIN) $(GRADE_ECO_CHAIN_SLACK) $(FLOW_THREADS))
 
 $(GRADE_ECO_RESULTS)/6_1_fill.odb: $(TOP_BUILD)/grade_eco.sha
 	mkdir -p $(GRADE_ECO_RESULTS)
@@ -22,7 +23,7 @@ $(GRADE_ECO_RESULTS)/6_1_fill.odb: $(TOP_BUILD)/grade_eco.sha
 	KIT_SETRC=$(GRADE_KIT)/setRC.tcl KIT_DONT_USE=$(GRADE_KIT)/dont_use.txt \
 	KIT_RCX_MAX=$(GRADE_KIT)/rules.openrcx.sky130A.max.calibre ECO_STEPS_TCL=$(CURDIR)/tools/eco_steps.tcl \
 	ECO_DONT_USE='$(ECO_DONT_USE)' ECO_FILL_CELLS='$(ECO_FILL_CELLS)' \
-	ECO_SETUP_MARGIN=$(GRADE_ECO_SETUP_MARGIN) ECO_CHAIN_SLACK=$(GRADE_ECO_CHAIN_SLACK) \
+	ECO_SETUP_MARGIN=$(GRADE_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(GRADE_ECO_HOLD_MARGIN) ECO_CHAIN_SLACK=$(GRADE_ECO_CHAIN_SLACK) \
 	$(call layout-script,eco/grade_eco.tcl,$(GRADE_ECO_RESULTS)/eco.log,$(FLOW_THREADS))
 
 # Final report and GDS of the ECO variant, with the updated kit's rules

@@ -3,7 +3,8 @@
 # east data nets, from the FIFOs' output registers through the lane column
 # to the pins, and the report port missed flat timing by 0.059 ns. Those
 # buffers are taken out, the nets are buffered anew and only they are
-# routed again.
+# routed again. Taking the buffers out alone left the inverters between
+# them driving 1 mm of wire, at 1.85 ns of slew against 1.5.
 
 # Views and database
 define_corners slow fast
@@ -79,9 +80,14 @@ if {[llength $chain] == 0} {
   utl::error FLW 961 "No buffer chain found on the east data nets"
 }
 
+# The inverters left on a net now drive it whole, so slew and capacitance
+# are repaired first, with a fifth of each limit in hand, and then setup.
+# Once routed, the nets are repaired again on extracted wires.
 remove_buffers $chain
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 eco_route
+eco_repair
 
 # Fill and supplies
 filler_placement $::env(ECO_FILL_CELLS)
