@@ -41,6 +41,9 @@ LANE_BUILD   := $(FLOW_BUILD)/flow_lane$(GRADE_SUFFIX)
 TOP_BUILD    := $(FLOW_BUILD)/flow_top$(GRADE_SUFFIX)
 LANE_RESULTS := $(LANE_BUILD)/results/sky130hd/desp_lane/base
 TOP_RESULTS  := $(TOP_BUILD)/results/sky130hd/markab_desp/base
+# The grade's top ends with a timing ECO on its routed database, which the
+# routed reports and checks then read
+TOP_FINAL_RESULTS := $(TOP_BUILD)/results/sky130hd/markab_desp/$(if $(GRADE),timing,base)
 LANE_VIEWS   := $(LANE_BUILD)/views
 
 # Sources
@@ -417,14 +420,14 @@ $(1)/reports/route_$(3)_$(4).rpt: $(2)/6_final.odb $(5) $(6) flow/report_route.t
 endef
 
 $(foreach mode,$(FLOW_MODES),$(foreach corner,$(FLOW_CORNERS),$(eval $(call route_report,$(LANE_BUILD),$(LANE_RESULTS),$(mode),$(corner),$(call LANE_MODE_SDC,$(mode)),$(call LANE_CORNER_LIBS,$(corner)),$(LANE_REPORT_PATHS)))))
-$(foreach mode,$(FLOW_MODES),$(foreach corner,$(FLOW_CORNERS),$(eval $(call route_report,$(TOP_BUILD),$(TOP_RESULTS),$(mode),$(corner),$(call TOP_MODE_SDC,$(mode)),$(call TOP_CORNER_LIBS,$(corner)),$(TOP_REPORT_PATHS)))))
+$(foreach mode,$(FLOW_MODES),$(foreach corner,$(FLOW_CORNERS),$(eval $(call route_report,$(TOP_BUILD),$(TOP_FINAL_RESULTS),$(mode),$(corner),$(call TOP_MODE_SDC,$(mode)),$(call TOP_CORNER_LIBS,$(corner)),$(TOP_REPORT_PATHS)))))
 
 $(LANE_BUILD)/reports/route_layout.rpt: $(LANE_RESULTS)/6_final.odb flow/report_layout.tcl
 	mkdir -p $(dir $@)
 	REPORT_DB=$< \
 	$(call layout-script,flow/report_layout.tcl,$@,$(FLOW_THREADS))
 
-$(TOP_BUILD)/reports/route_layout.rpt: $(TOP_RESULTS)/6_final.odb flow/report_layout.tcl
+$(TOP_BUILD)/reports/route_layout.rpt: $(TOP_FINAL_RESULTS)/6_final.odb flow/report_layout.tcl
 	mkdir -p $(dir $@)
 	REPORT_DB=$< \
 	$(call layout-script,flow/report_layout.tcl,$@,$(FLOW_THREADS))
@@ -451,9 +454,9 @@ check-route-top: $(call route_reports,$(TOP_BUILD))
 TOP_SKEW_INPUTS  := s_axis_* m_axis_*_tready
 TOP_SKEW_OUTPUTS := s_axis_tready m_axis_*_tvalid m_axis_*_tdata m_axis_*_tlast
 
-$(TOP_BUILD)/reports/skew.rpt: $(TOP_RESULTS)/6_final.odb flow/report_skew.tcl
+$(TOP_BUILD)/reports/skew.rpt: $(TOP_FINAL_RESULTS)/6_final.odb flow/report_skew.tcl
 	mkdir -p $(dir $@)
-	REPORT_DB=$(TOP_RESULTS)/6_final.odb REPORT_SDC=$(TOP_SDC) REPORT_LIB_FILES='$(call TOP_CORNER_LIBS,slow)' \
+	REPORT_DB=$(TOP_FINAL_RESULTS)/6_final.odb REPORT_SDC=$(TOP_SDC) REPORT_LIB_FILES='$(call TOP_CORNER_LIBS,slow)' \
 	REPORT_RULES=$(call corner_rules,slow) REPORT_CORE_INPUTS='$(TOP_SKEW_INPUTS)' REPORT_CORE_OUTPUTS='$(TOP_SKEW_OUTPUTS)' \
 	FLOW_PLATFORM_DIR=$(FLOW_PLATFORM_DIR) \
 	$(call layout-script,flow/report_skew.tcl,$@,$(FLOW_THREADS))
@@ -461,7 +464,7 @@ $(TOP_BUILD)/reports/skew.rpt: $(TOP_RESULTS)/6_final.odb flow/report_skew.tcl
 skew-report: $(TOP_BUILD)/reports/skew.rpt
 
 # Routed clock nets of the top against the span of their pins
-$(TOP_BUILD)/reports/trunks.rpt: $(TOP_RESULTS)/6_final.odb flow/report_trunks.tcl
+$(TOP_BUILD)/reports/trunks.rpt: $(TOP_FINAL_RESULTS)/6_final.odb flow/report_trunks.tcl
 	mkdir -p $(dir $@)
 	REPORT_DB=$< $(call layout-script,flow/report_trunks.tcl,$@,$(FLOW_THREADS))
 
