@@ -2,7 +2,7 @@
 # routed database: the last violations of the east data nets, mended on the
 # routed layout
 
-.PHONY: grade-eco
+.PHONY: grade-eco grade-picture
 
 ifneq ($(GRADE),)
 GRADE_ECO_RESULTS      := $(TOP_BUILD)/results/sky130hd/markab_desp/timing
@@ -48,4 +48,15 @@ grade-eco: $(GRADE_ECO_FINAL)/markab_desp.gds $(GRADE_ECO_FINAL)/markab_desp.def
 else
 grade-eco:
 	$(MAKE) --no-print-directory GRADE=115 grade-eco
+endif
+
+# Picture of the grade's top, for the README
+ifneq ($(GRADE),)
+$(TOP_BUILD)/pictures/markab_desp_115.png: $(GRADE_ECO_FINAL)/markab_desp.def flow/picture.tcl
+	mkdir -p $(dir $@)
+	QT_QPA_PLATFORM=offscreen FLOW_TECH_LEF=$(FLOW_TECH_LEF) FLOW_SC_LEF=$(FLOW_SC_LEF) \
+	PICTURE_WIDTH=1600 PICTURE_LEFS='$(FLOW_SRAM_LEFS) $(LANE_VIEWS)/desp_lane.lef' PICTURE_DEF=$< PICTURE_PNG=$@ \
+	$(PICTURE_EXE) -no_init -exit flow/picture.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+
+grade-picture: $(TOP_BUILD)/pictures/markab_desp_115.png
 endif
