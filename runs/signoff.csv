@@ -83,7 +83,7 @@ markab_desp_115,bench_pass_cycles,8478
 markab_desp_115,bench_symbol_latency_cycles,7
 markab_desp_115,bench_writeback_cycles,6
 markab_desp_115,bench_writeback_spread,0
-markab_desp_115,cell_area_um2,422704
+markab_desp_115,cell_area_um2,422526
 markab_desp_115,core_area_um2,1.08259e+07
 markab_desp_115,die_area_um2,1.11105e+07
 markab_desp_115,excepted_endpoints,584
@@ -91,11 +91,11 @@ markab_desp_115,exceptions,12
 markab_desp_115,hold_slack_ns,0.135538
 markab_desp_115,max_delays_ns,8.7
 markab_desp_115,period_ns,8.7
-markab_desp_115,power_mw,123.73
-markab_desp_115,setup_slack_ns,0.052214
+markab_desp_115,power_mw,123.729
+markab_desp_115,setup_slack_ns,0.198772
 markab_desp_115,synth_cells,23632
 markab_desp_115,timed_endpoints,34039
-markab_desp_115,wire_length_um,4.13533e+06
+markab_desp_115,wire_length_um,4.13357e+06
 markab_desp_eco,bench_fft_cycles,5238
 markab_desp_eco,bench_frame_cycles,458347
 markab_desp_eco,bench_lane_pass_cycles,8192
