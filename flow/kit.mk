@@ -42,12 +42,13 @@ kit-check-fault: kit
 
 # The updated kit as a platform of the flow, for the speed grade: the
 # installed platform with the kit's technology LEF and layer RC, and the
-# banned cells added to its do-not-use list
+# banned cells added to its do-not-use list. Links are copied as files, since
+# the installed platform links one of its rule files from a neighbour.
 KIT_PLATFORM := $(KIT_BUILD)/platform
 
 $(KIT_PLATFORM)/config.mk: $(KIT_MANIFEST)
 	rm -rf $(KIT_PLATFORM)
-	cp -r $(INSTALLED_PLATFORM_DIR) $(KIT_PLATFORM)
+	cp -rL $(INSTALLED_PLATFORM_DIR) $(KIT_PLATFORM)
 	cp $(KIT_TECH_LEF) $(KIT_PLATFORM)/lef/sky130_fd_sc_hd.tlef
 	cp $(KIT_SETRC) $(KIT_PLATFORM)/setRC.tcl
 	printf '\n# Kit update\nexport DONT_USE_CELLS += %s\n' "$$(tr '\n' ' ' < $(KIT_DONT_USE))" >> $@
