@@ -44,6 +44,8 @@ and outline (their ``[frozen]`` table). The ECO changes no function, so the
 frozen synthesis netlist stays the reference for equivalence.
 
 The verdict of each database is that of its sign-off record in ``runs/``.
+The 115 MHz grade's two databases are described in "The 115 MHz grade"
+below.
 
 ===================  ==========  ==========
 database             verdict     run
@@ -51,7 +53,9 @@ database             verdict     run
 ``desp_lane``        PASS        010
 ``markab_desp``      PASS        010
 ``desp_lane_eco``    PASS        010
-``markab_desp_eco``  PASS        010
+``markab_desp_eco``  PASS        010, 014
+``desp_lane_115``    PASS        013, 014
+``markab_desp_115``  PASS        013
 ===================  ==========  ==========
 
 Hand-off views
@@ -300,12 +304,12 @@ The static drop limit is 3% per rail over both levels. The top's grid may
 take 2% and each lane 1%, and these are the ``ir_drop_pct`` limits of the two
 sign-off configurations.
 
-==========================  =====  =============  =============
-level                       limit  frozen, run    ECO, run
-==========================  =====  =============  =============
-top (``markab_desp``)       2%     0.42%, 012     0.43%, 012
-lane (``desp_lane``)        1%     0.02%, 010     0.02%, 010
-==========================  =====  =============  =============
+==========================  =====  =============  =============  =============
+level                       limit  frozen, run    ECO, run       115 MHz, run
+==========================  =====  =============  =============  =============
+top (``markab_desp``)       2%     0.42%, 012     0.43%, 012     0.49%, 013
+lane (``desp_lane``)        1%     0.02%, 010     0.02%, 010     0.004%, 013
+==========================  =====  =============  =============  =============
 
 The top's drop is taken at the power given below. Run 010 gave 0.69% at
 both databases, while the SRAM views' own power was still counted.
@@ -319,22 +323,22 @@ top's workload run of the testbench (4.36 ms at the 9.52 ns core clock).
 Glitches are not counted. Each lane counts with the power of its own
 sign-off run, and each SRAM with 4 mW (see "SRAM power" below).
 
-==========================  ==========  ==========
-part                        frozen      ECO
-==========================  ==========  ==========
-clock tree                  15.00 mW    15.96 mW
-registers                   19.98 mW    20.04 mW
-logic                       10.85 mW    11.47 mW
-lanes (3)                   7.99 mW     8.08 mW
-SRAMs (15)                  60.03 mW    60.03 mW
-total                       113.84 mW   115.58 mW
-==========================  ==========  ==========
+==========================  ==========  ==========  ==========
+part                        frozen      ECO         115 MHz
+==========================  ==========  ==========  ==========
+clock tree                  15.00 mW    15.96 mW    18.25 mW
+registers                   19.98 mW    20.04 mW    23.38 mW
+logic                       10.85 mW    11.47 mW    13.44 mW
+lanes (3)                   7.99 mW     8.08 mW     8.62 mW
+SRAMs (15)                  60.03 mW    60.03 mW    60.03 mW
+total                       113.84 mW   115.58 mW   123.73 mW
+==========================  ==========  ==========  ==========
 
-All figures are from run 012, on the databases of run 010. The lane row is
-three times the lane's own figure (2.663 mW frozen, 2.694 mW ECO). The SRAM
-row is 15 x 4 mW and the switching power of the nets that the SRAMs drive
-(25 uW for all 15). The 115 MHz grade (``markab_desp_115``) has not been run
-for power yet, so it has no figure here.
+The frozen and ECO figures are from run 012, on the databases of run 010,
+and the 115 MHz figures from run 013, with the workload at 8.70 ns. The lane
+row is three times the lane's own figure (2.663 mW frozen, 2.694 mW ECO,
+2.874 mW for the grade's lane). The SRAM row is 15 x 4 mW and the switching
+power of the nets that the SRAMs drive (25 uW for all 15).
 
 SRAM power
 ----------
@@ -493,6 +497,64 @@ hold slack, fast corner                     +0.162 ns    +0.113 ns
 
 Every GDS of both databases, the ECO top's included, carries a copy of each
 pin on the drawing datatype beside the router's pin datatype.
+
+The 115 MHz grade
+=================
+
+The 115 MHz grade is a third pair of databases, built afresh on the updated
+kit with the core clock at 8.70 ns (Markab-DESP plan, Speed grade 115 MHz).
+It drops into the chip where the 105 MHz block sits: the outline, the places
+of the SRAMs and lanes, and every pin's layer, shape and place are those of
+the frozen databases, and so is the pin order. The grade's sign-off
+configurations check this in their ``[frozen]`` table against the frozen
+databases (ports, pins, pin order, outline), which passed at both levels,
+and ``make checks-115`` compares the macros, die and pins of both levels
+with our own script (0 differences at both levels, run 013).
+
+===================  =====  =======================================  ==================================
+database             level  routed database, then GDS and DEF        sign-off configuration
+===================  =====  =======================================  ==================================
+``desp_lane_115``    lane   ``build/flow_lane_115/results/``         ``signoff/desp_lane_115.toml``
+                            ``sky130hd/desp_lane/base/6_final.odb``,
+                            ``build/flow_lane_115/final/``
+``markab_desp_115``  top    ``build/flow_top_115/results/``          ``signoff/markab_desp_115.toml``
+                            ``sky130hd/markab_desp/timing/``
+                            ``6_final.odb``,
+                            ``build/flow_top_115/final_timing/``
+===================  =====  =======================================  ==================================
+
+Both include their own locked limits (``signoff/*_115.limits.toml``), which
+are the 105 MHz limits with core_clk at 8.70 ns and the crossings bounded by
+8.70 ns. ``make flow-115`` rebuilds both levels, the top's last step being a
+timing ECO on its routed database (Markab-DESP plan, Speed grade 115 MHz,
+Timing ECO), ``make signoff-115`` signs them off with our own checks, and
+``make views`` writes their hand-off views to ``build/views/desp_lane_115``
+and ``build/views/markab_desp_115`` beside the frozen ones.
+
+What differs for the chip
+-------------------------
+
+==============================  ==========================  ==========================
+item                            105 MHz (frozen, ECO)       115 MHz
+==============================  ==========================  ==========================
+core_clk                        9.52 ns                     8.70 ns
+kit                             installed, updated          updated
+timing views                    at 9.52 ns                  at 8.70 ns, on the updated
+                                                            kit's extraction rules
+top scan chains 0 to 14         1,611 to 1,613 flops        1,629 to 1,631 flops
+top scan chain 15 (hclk)        336 flops                   336 flops
+lane scan chains                1,201 or 1,202 flops        1,201 or 1,202 flops
+flip-flops, top with lanes      24,524                      24,796
+top clock latency, slow corner  4.137 ns, 4.340 ns          4.986 ns
+power at the workload           113.84 mW, 115.58 mW        123.73 mW
+==============================  ==========================  ==========================
+
+The grade's FFT engine has one more pipeline stage, which adds 272 flip-flops
+to the top, so every core chain is 18 flops longer and the chip's scan
+patterns must be generated again for the grade. A pattern takes about 1,631
+shift cycles. The lane is the 105 MHz lane's RTL on the updated kit, so its
+chains keep their lengths. The grade's power is measured on the same workload
+and basis as above, at its own clock.
 
 Metal fill
 ==========

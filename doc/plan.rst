@@ -978,3 +978,144 @@ safe side. ``make eco-leaf`` compares
 the rising clock arrival at every sink, lane clock pins and port registers
 included, of the ECO and the frozen database, both timed on the updated kit
 at the slow and the fast corner.
+
+Speed grade 115 MHz
+===================
+
+The 115 MHz grade is the same block with its core clock at 8.70 ns (114.9
+MHz) in func mode, built afresh on the updated kit (see Kit update ECO): its
+banned cells are left out of synthesis, placement, the clock tree and every
+repair, and its layer RC and extraction rules hold at every step and
+corner. Every other target stays: 285 and 50 ps of core clock uncertainty,
+the west, east and AHB budgets in absolute ns (3.8, 4.3 and 10), hclk at 20
+ns, shift at 40 ns, the 2% and 1% split of IR drop, 4 mW for each active
+SRAM, a transform of at most 5,400 cycles, a pass of 8,192 cycles,
+write-back in exactly 6 cycles in every lane and a symbol latency of at most
+8 cycles. The levels are ``desp_lane_115`` and ``markab_desp_115``.
+
+The grade drops into the chip where the 105 MHz block sits. It keeps the
+clocks, modes, ports, port prefixes, outlines, macro places, unit regions
+and every signal pin's shape, layer and place of the 105 MHz databases, and
+the same 16 top chains and 5 lane chains on the same ports under the same
+10% balance rule. ``make flow GRADE=115`` builds it in ``build/flow_lane_115``
+and ``build/flow_top_115``, from ``rtl/files_115.f``, the grade's constraints
+(``constraints/*_115*.sdc``) and the grade's flow settings
+(``flow/lane/config_115.mk``, ``flow/top/config_115.mk``), which include the
+105 MHz ones and change only what is listed below. The 105 MHz sources,
+settings and stage stamps are unchanged, so ``make flow`` and ``make eco``
+still rebuild the 105 MHz databases.
+
+RTL differences
+---------------
+
+The grade's RTL is the 105 MHz RTL with two files replaced in its file list,
+both under ``rtl/g115``:
+
+==========================  ==========================  ==========================
+                            105 MHz                     115 MHz
+==========================  ==========================  ==========================
+butterfly stages            4: operand, partial         5: operand, partial
+                            products (coefficient in    products (coefficient in
+                            two bytes), sums with the   a signed 6-bit and two
+                            rounding constant, shift,   unsigned 5-bit pieces),
+                            add and saturate            real products, sums,
+                                                        rounding, add and saturate
+engine pipeline depth       6                           7 (``DEPTH = 2 +
+                                                        LATENCY`` of the
+                                                        butterfly's package)
+drain after each stage      6 cycles                    7 cycles
+transform, first read to    5,180 cycles                5,190 cycles
+last write
+testbench ``fft_cycles``    5,238                       5,247
+lane                        as built                    the 105 MHz lane
+symbol latency              7 cycles                    7 cycles
+write-back                  6 cycles, spread 0          6 cycles, spread 0
+==========================  ==========================  ==========================
+
+The grade's butterfly gives the 105 MHz butterfly's outputs one cycle later
+in every mode. Its rounding is a carry at the highest dropped bit in a stage
+of its own, together with the inverse's sum and difference and the
+saturation. The drain length is derived from the butterfly's latency in one
+place, so no stage reads a word before the previous stage has written it.
+The testbench's ``fft_cycles`` runs from the code transform's first read to
+64 cycles after its last, while the sample load writes, so it holds nine of
+the ten drains. The model predicts both figures for either latency
+(``model/fft.py``).
+
+The lane keeps the 105 MHz RTL. The trial of the grade (run 011) found its
+despread, regeneration and loop paths met at 8.70 ns, so neither the
+regeneration stage ahead of edge 3 nor a despread stage was added. The
+loop's deadlines therefore hold as in the 105 MHz lane: counting from the
+read of a symbol's last chip (edge 0), the new phase theta_i reaches the NCO
+at edge 26, as the wrap rule needs with no cycle to spare, and the handover
+phase for chip 20 of the next symbol is written at edge 19 and taken by the
+NCO at edge 24. The cases ``wrap_theta_chip23``, ``wrap_theta_chip24`` and
+``handover_every_symbol`` hold both deadlines at 8.70 ns on either grade's
+RTL (tests/cases/README.rst).
+
+Flow settings
+-------------
+
+==================================  =================================================
+setting                             why
+==================================  =================================================
+synthesis aims 0.6 ns short of the  the trial's top missed by up to 0.63 ns at
+period (top only,                   placement on paths that synthesis had judged met
+``markab_desp_115_synth.sdc``)      and built for area (scheduler, peak detector,
+                                    spectrum write data)
+pins recreated from the 105 MHz     the pin placer otherwise moves pins within their
+databases (``flow/pins_frozen.tcl``) edge regions (195 of the lane's moved)
+do-not-use list in the repair       the flow's routing step sets none, and the repair
+after detailed routing              had added 14 banned 16x cells
+clock trunks first in detailed      see Clock trunks
+routing
+a timing ECO on the routed top      see Timing ECO
+==================================  =================================================
+
+Placement density, timing-driven placement and the repair margins are the
+105 MHz settings. None of the grade's paths at placement pointed at them.
+
+Clock trunks
+------------
+
+The 105 MHz top once had a trunk net of its clock tree routed round the
+frame banks, 3.45 mm of wire for a 1.06 mm span. On the grade's trial the
+router did the same to the trunk that runs up the channel between the FFT
+cluster and the frame banks (3.60 mm for 0.92 mm). Its global route was
+straight, and the detour came from detailed routing, which found no room in
+that channel beside frame bank 0 and went round the bank by the die's south
+edge. The grade's detailed routing therefore takes every trunk net first
+(``tools/detail_route_trunks.tcl``), before the signals fill the
+channels, and the trunks then give way last. In the grade's database the
+longest trunk is 1,068.7 um for a span of 1,067.4 um (run 012, ``make
+trunk-report``, which lists every clock net's routed length against its
+span).
+
+A non-default rule on every trunk (double width on met3 and met4, double
+spacing), as the tree's root nets already have, was tried first and made
+things worse. The global router dropped the rule on the congested trunk,
+which came out at 3.88 mm, a second trunk ran 2.56 mm, and the wider
+trunks crowded the lane column's channels so that the east port paths
+missed by 2.3 ns. Only the root nets keep the tree builder's own rule.
+
+Holding the FIFOs' output registers in a strip east of the lanes, next to
+the east pins, was tried too. With those registers there 675 nets had to
+cross the lane column, whose channels hold 319 tracks, and global routing
+failed.
+
+Timing ECO
+----------
+
+Repair before routing keeps long nets within the flow's slew target with
+many small buffers, and on the east data nets, which run about 1 mm from the
+FIFOs' output registers west of the lane column to the east pins, a dozen of
+them in series cost more than the port budget of 8.70 - 4.3 - 0.285 = 4.115
+ns allowed. The routed top passed sign-off alone but missed flat timing by
+0.059 ns on ``m_axis_rpt_tdata[11]``. The last step of the grade's top is
+therefore a scripted ECO on a copy of the routed database
+(``eco/grade_eco.tcl``, ``make grade-eco``). From every east data pin whose
+path keeps less than 0.2 ns, it follows the net back to its register and
+takes out the buffers on the way (the inverters stay, in pairs). The nets are
+then buffered anew for 0.15 ns of setup margin, only they are routed again,
+and the gaps are filled. On the grade's top this took 24 buffers off three
+report pins.

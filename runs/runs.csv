@@ -27,3 +27,7 @@ run,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 011,2026-12-24,markab_desp_115,place,-0.615,,,,,,synthesis 0.6 ns short of the period, 105 MHz RTL; 2 failing ends (lane sym_valid into the symbol FIFO); routed +0.175 by the flow's extraction
 012,2026-12-24,markab_desp,power,0.307,,0.128,,,405439,database of run 010 with SRAM views without their own power; --only slack (unchanged) and power; 113.84 mW (196.23 with the kit's views); IR 0.42%
 012,2026-12-24,markab_desp_eco,power,0.245,,0.113,,,404513,ECO database of run 010 with the same views; --only slack (unchanged) and power; 115.58 mW (197.97 in run 010); IR 0.43%
+013,2026-12-24,desp_lane_115,signoff,0.206,,0.142,,0,336408,grade lane with the 105 MHz RTL at 8.70 ns on the updated kit, pins of the 105 MHz lane; SIGNOFF PASS; release run PASS
+013,2026-12-24,markab_desp_115,signoff,0.052,,0.136,,0,422704,grade top before its timing ECO; SIGNOFF PASS; flat timing -0.059 ns on the report port (failed)
+013,2026-12-24,markab_desp_115,signoff,0.199,,0.136,,0,422526,grade top after its timing ECO (24 buffers off 3 report pins); SIGNOFF PASS; port skew 0.442 ns; 123.7 mW; own checks and flat timing pass
+014,2026-12-24,markab_desp_eco,release,0.245,,0.113,,0,404513,release run of the ECO top of run 010 with the SRAM power views; SIGNOFF PASS (32 checks)
