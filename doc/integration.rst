@@ -11,7 +11,8 @@ Markab-DESP interface, and the design behind them in the Markab-DESP plan.
 What is delivered
 =================
 
-Each level is handed over as two databases. The frozen database is the layout
+Each level is handed over as two databases, and as a third in the 115 MHz
+grade (see "The 115 MHz grade" below). The frozen database is the layout
 signed off on the installed kit. The ECO database is a copy of the frozen one
 brought to the updated kit (see "Frozen and ECO databases" below), and it is
 the one for a chip built on the updated kit. The ECO top holds the ECO lane.
@@ -61,8 +62,8 @@ database             verdict     run
 Hand-off views
 --------------
 
-``make views`` writes the views of both frozen databases, and ``make
-views-eco`` those of all four. Each database gets a folder of its own under
+``make views`` writes the views of both frozen databases and of both grade
+databases, and ``make views-eco`` those of all six. Each database gets a folder of its own under
 ``build/views/`` (``desp_lane``, ``markab_desp``, ``desp_lane_eco`` and
 ``markab_desp_eco``), whose files are named after the cell. A manifest of
 every file with its size and SHA-256 hash is written to
@@ -107,8 +108,11 @@ target                what it does
 ``make eco``          the ECO of the lane and then of the top, each on a copy
                       of its frozen routed database, with the updated kit
                       derived first under ``build/kit/``
-``make views``        the hand-off views of the frozen databases
-``make views-eco``    the same for all four databases (variables as above)
+``make views``        the hand-off views of the frozen and grade databases
+``make views-eco``    the same for all six databases (variables as above)
+``make flow-115``     both levels of the 115 MHz grade, with the top's
+                      timing ECO
+``make signoff-115``  the grade's flow, sign-off and our own checks
 ``make pin-compare``  every pin of each ECO database against its frozen one
                       (ECO variables as for ``views-eco``)
 ``make signoff``      ``make flow``, the sign-off of the lane and then of the

@@ -1032,6 +1032,10 @@ symbol latency              7 cycles                    7 cycles
 write-back                  6 cycles, spread 0          6 cycles, spread 0
 ==========================  ==========================  ==========================
 
+The fifth stage adds 272 flip-flops to the FFT engine, so the top's 15 core
+scan chains hold 1,629 to 1,631 flops each (1,611 to 1,613 at 105 MHz), the
+hclk chain keeps its 336 and the lane's five chains their 1,201 or 1,202.
+
 The grade's butterfly gives the 105 MHz butterfly's outputs one cycle later
 in every mode. Its rounding is a carry at the highest dropped bit in a stage
 of its own, together with the inverse's sum and difference and the
