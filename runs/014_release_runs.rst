@@ -23,11 +23,14 @@ configuration       verdict                             checks passed    databas
 ==================  ==================================  ===============  ==========================
 markab_desp_eco     SIGNOFF PASS, release               32               run 010's ECO top
 desp_lane_115       SIGNOFF PASS, release               30               run 013's lane
-markab_desp_115     GRADE_TOP_RELEASE
+markab_desp_115     SIGNOFF PASS, release               32               run 013's top after its ECO
 ==================  ==================================  ===============  ==========================
 
 The grade lane's release run ran from 16:11:52 to 16:30:39 UTC on the
-database of run 013, after its whole run with ``--record``.
+database of run 013, after its whole run with ``--record``. The grade top's
+ran from 18:33:47 to 19:06:24 UTC on the database of its timing ECO
+(sha256 ``75dd1deabd41458a...``), after its whole run with ``--record``,
+and its record check passed 22 of 22 items.
 
 Not run here
 ============

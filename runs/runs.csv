@@ -31,3 +31,5 @@ run,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 013,2026-12-24,markab_desp_115,signoff,0.052,,0.136,,0,422704,grade top before its timing ECO; SIGNOFF PASS; flat timing -0.059 ns on the report port (failed)
 013,2026-12-24,markab_desp_115,signoff,0.199,,0.136,,0,422526,grade top after its timing ECO (24 buffers off 3 report pins); SIGNOFF PASS; port skew 0.442 ns; 123.7 mW; own checks and flat timing pass
 014,2026-12-24,markab_desp_eco,release,0.245,,0.113,,0,404513,release run of the ECO top of run 010 with the SRAM power views; SIGNOFF PASS (32 checks)
+014,2026-12-24,desp_lane_115,release,0.206,,0.142,,0,336408,release run of the grade lane of run 013; SIGNOFF PASS (30 checks)
+014,2026-12-24,markab_desp_115,release,0.199,,0.136,,0,422526,release run of the grade top after its timing ECO; SIGNOFF PASS (32 checks)
