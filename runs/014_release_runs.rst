@@ -32,6 +32,25 @@ ran from 18:33:47 to 19:06:24 UTC on the database of its timing ECO
 (sha256 ``75dd1deabd41458a...``), after its whole run with ``--record``,
 and its record check passed 22 of 22 items.
 
+Rebuilds
+========
+
+A clean clone at ``864407a`` in an empty build folder ran CI (``.ci/run``,
+empty HOME, 25 minutes, every step passed) and then ``make eco``. Its
+databases equal the signed-off ones byte for byte:
+
+====================  ====================  =========================
+database              sha256 of             equal to
+                      ``6_final.odb``
+====================  ====================  =========================
+desp_lane             ``327e363d878d8e64``  run 010
+markab_desp           ``1aabf2aa11ddba3f``  run 010
+desp_lane_eco         ``b26934e373877932``  run 010
+markab_desp_eco       ``daea3db687523dd1``  run 010
+desp_lane_115         ``f03f6ae7a445e2aa``  run 013
+markab_desp_115       ``75dd1deabd41458a``  run 013 (after its ECO)
+====================  ====================  =========================
+
 Not run here
 ============
 
