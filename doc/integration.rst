@@ -515,17 +515,16 @@ databases (ports, pins, pin order, outline), which passed at both levels,
 and ``make checks-115`` compares the macros, die and pins of both levels
 with our own script (0 differences at both levels, run 013).
 
-===================  =====  =======================================  ==================================
-database             level  routed database, then GDS and DEF        sign-off configuration
-===================  =====  =======================================  ==================================
-``desp_lane_115``    lane   ``build/flow_lane_115/results/``         ``signoff/desp_lane_115.toml``
-                            ``sky130hd/desp_lane/base/6_final.odb``,
+===================  =====  ===========================================  ==================================
+database             level  routed database, then GDS and DEF            sign-off configuration
+===================  =====  ===========================================  ==================================
+``desp_lane_115``    lane   ``build/flow_lane_115/results/sky130hd/``    ``signoff/desp_lane_115.toml``
+                            ``desp_lane/base/6_final.odb``,
                             ``build/flow_lane_115/final/``
-``markab_desp_115``  top    ``build/flow_top_115/results/``          ``signoff/markab_desp_115.toml``
-                            ``sky130hd/markab_desp/timing/``
-                            ``6_final.odb``,
+``markab_desp_115``  top    ``build/flow_top_115/results/sky130hd/``     ``signoff/markab_desp_115.toml``
+                            ``markab_desp/timing/6_final.odb``,
                             ``build/flow_top_115/final_timing/``
-===================  =====  =======================================  ==================================
+===================  =====  ===========================================  ==================================
 
 Both include their own locked limits (``signoff/*_115.limits.toml``), which
 are the 105 MHz limits with core_clk at 8.70 ns and the crossings bounded by

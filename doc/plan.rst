@@ -1060,21 +1060,21 @@ RTL (tests/cases/README.rst).
 Flow settings
 -------------
 
-==================================  =================================================
-setting                             why
-==================================  =================================================
-synthesis aims 0.6 ns short of the  the trial's top missed by up to 0.63 ns at
-period (top only,                   placement on paths that synthesis had judged met
-``markab_desp_115_synth.sdc``)      and built for area (scheduler, peak detector,
-                                    spectrum write data)
-pins recreated from the 105 MHz     the pin placer otherwise moves pins within their
-databases (``flow/pins_frozen.tcl``) edge regions (195 of the lane's moved)
-do-not-use list in the repair       the flow's routing step sets none, and the repair
-after detailed routing              had added 14 banned 16x cells
-clock trunks first in detailed      see Clock trunks
+======================================  =================================================
+setting                                 why
+======================================  =================================================
+synthesis aims 0.6 ns short of the      the trial's top missed by up to 0.63 ns at
+period (top only,                       placement on paths that synthesis had judged met
+``markab_desp_115_synth.sdc``)          and built for area (scheduler, peak detector,
+                                        spectrum write data)
+pins recreated from the 105 MHz         the pin placer otherwise moves pins within their
+databases (``flow/pins_frozen.tcl``)    edge regions (195 of the lane's moved)
+do-not-use list in the repair after     the flow's routing step sets none, and the repair
+detailed routing                        had added 14 banned 16x cells
+clock trunks first in detailed          see Clock trunks
 routing
-a timing ECO on the routed top      see Timing ECO
-==================================  =================================================
+a timing ECO on the routed top          see Timing ECO
+======================================  =================================================
 
 Placement density, timing-driven placement and the repair margins are the
 105 MHz settings. None of the grade's paths at placement pointed at them.
