@@ -33,3 +33,9 @@ run,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 014,2026-12-24,markab_desp_eco,release,0.245,,0.113,,0,404513,release run of the ECO top of run 010 with the SRAM power views; SIGNOFF PASS (32 checks)
 014,2026-12-24,desp_lane_115,release,0.206,,0.142,,0,336408,release run of the grade lane of run 013; SIGNOFF PASS (30 checks)
 014,2026-12-24,markab_desp_115,release,0.199,,0.136,,0,422526,release run of the grade top after its timing ECO; SIGNOFF PASS (32 checks)
+015,2026-12-24,desp_lane,signoff,0.322,,0.153,,0,327916,clean make signoff of all six at 26af4c8; same database as run 010; SIGNOFF PASS (28 checks); record unchanged
+015,2026-12-24,markab_desp,signoff,0.307,,0.128,,0,405439,clean make signoff of all six at 26af4c8; first whole run on the SRAM power views; SIGNOFF PASS (30 checks); 113.84 mW; own checks and flat timing pass
+015,2026-12-24,desp_lane_eco,signoff,0.195,,0.162,,0,328025,clean make signoff of all six at 26af4c8; SIGNOFF PASS (29 checks); leaf arrival fails as listed
+015,2026-12-24,markab_desp_eco,signoff,0.245,,0.113,,0,404513,clean make signoff of all six at 26af4c8; SIGNOFF PASS (31 checks); 115.58 mW; leaf arrival fails as listed; flat timing passes
+015,2026-12-24,desp_lane_115,signoff,0.206,,0.142,,0,336408,clean make signoff of all six at 26af4c8; same database as run 013; SIGNOFF PASS (29 checks)
+015,2026-12-24,markab_desp_115,signoff,0.199,,0.136,,0,422526,clean make signoff of all six at 26af4c8; timing ECO database of run 013; SIGNOFF PASS (31 checks); 123.73 mW; own checks and flat timing pass
