@@ -339,7 +339,8 @@ total                       113.84 mW   115.58 mW   123.73 mW
 ==========================  ==========  ==========  ==========
 
 The frozen and ECO figures are from run 012, on the databases of run 010,
-and the 115 MHz figures from run 013, with the workload at 8.70 ns. The lane
+and the 115 MHz figures from run 013, with the workload at 8.70 ns. Run 015,
+one clean sign-off of all six databases, gave the same figures. The lane
 row is three times the lane's own figure (2.663 mW frozen, 2.694 mW ECO,
 2.874 mW for the grade's lane). The SRAM row is 15 x 4 mW and the switching
 power of the nets that the SRAMs drive (25 uW for all 15).
