@@ -83,7 +83,7 @@ ci: model bench-top-mutants bench-lane bench-115
 # make -j, which would also run the flow's own stages of one call at once.
 checks-105-ci:
 	$(MAKE) --no-print-directory early-lane early-top
-	$(MAKE) --no-print-directory xcheck scanflush equiv-ci EQUIV_BUDGET_S=600
+	$(MAKE) --no-print-directory xcheck xcheck-gates scanflush equiv-ci EQUIV_BUDGET_S=600
 
 flow-ci-115:
 	$(GRADE_MAKE) flow-ci grade-eco
@@ -106,7 +106,7 @@ signoff:
 	failed=0; \
 	$(SIGNOFF) run signoff/desp_lane.toml -j $(SO_JOBS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/desp_lane || failed=1; \
 	$(SIGNOFF) run signoff/markab_desp.toml -j $(SO_JOBS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/markab_desp || failed=1; \
-	$(MAKE) --no-print-directory xcheck scanflush equiv flat-timing census crossbar-report || failed=1; \
+	$(MAKE) --no-print-directory xcheck xcheck-gates scanflush equiv flat-timing census crossbar-report || failed=1; \
 	$(MAKE) --no-print-directory signoff-eco SO_JOBS=$(SO_JOBS) || failed=1; \
 	$(MAKE) --no-print-directory signoff-115 SO_JOBS=$(SO_JOBS) || failed=1; \
 	exit $$failed
@@ -120,7 +120,7 @@ signoff-eco:
 	failed=0; \
 	$(SIGNOFF) run signoff/desp_lane_eco.toml -j $(SO_JOBS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/desp_lane_eco || failed=1; \
 	$(SIGNOFF) run signoff/markab_desp_eco.toml -j $(SO_JOBS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/markab_desp_eco || failed=1; \
-	$(MAKE) --no-print-directory scanflush equiv $(ECO_CHECKS) || failed=1; \
+	$(MAKE) --no-print-directory xcheck-gates scanflush equiv $(ECO_CHECKS) || failed=1; \
 	$(MAKE) --no-print-directory eco-checks eco-leaf || failed=1; \
 	$(MAKE) --no-print-directory flat-timing FLAT_BUILD=$(abspath $(BUILD))/checks_eco/flat \
 	  FLAT_LANE_DIR=$(BUILD)/signoff/desp_lane_eco FLAT_TOP_DIR=$(BUILD)/signoff/markab_desp_eco \
@@ -158,13 +158,13 @@ GRADE_LAYOUT_CHECKS = ECO_LANE_DEF=$(GRADE_LANE_DEF) ECO_TOP_DEF=$(GRADE_TOP_DEF
   MACRO_PLACEMENT_ARGS=--no-pin-status
 
 checks-115-ci:
-	$(GRADE_MAKE) xcheck scanflush CHECK_BUILD=$(GRADE_CHECK_BUILD) CHECK_TOP_DB=$(GRADE_TOP_DB)
+	$(GRADE_MAKE) xcheck xcheck-gates scanflush CHECK_BUILD=$(GRADE_CHECK_BUILD) CHECK_TOP_DB=$(GRADE_TOP_DB)
 	$(GRADE_MAKE) equiv CHECK_BUILD=$(GRADE_CHECK_BUILD) CHECK_TOP_DB=$(GRADE_TOP_DB) EQUIV_BUDGET_S=600
 	$(MAKE) --no-print-directory eco-no-banned macro-placement $(GRADE_LAYOUT_CHECKS)
 
 checks-115:
 	failed=0; \
-	$(GRADE_MAKE) xcheck scanflush equiv CHECK_BUILD=$(GRADE_CHECK_BUILD) CHECK_TOP_DB=$(GRADE_TOP_DB) || failed=1; \
+	$(GRADE_MAKE) xcheck xcheck-gates scanflush equiv CHECK_BUILD=$(GRADE_CHECK_BUILD) CHECK_TOP_DB=$(GRADE_TOP_DB) || failed=1; \
 	$(MAKE) --no-print-directory eco-no-banned macro-placement $(GRADE_LAYOUT_CHECKS) || failed=1; \
 	$(GRADE_MAKE) flat-timing FLAT_BUILD=$(GRADE_CHECK_BUILD)/flat \
 	  FLAT_LANE_DIR=$(BUILD)/signoff/desp_lane_115 FLAT_TOP_DIR=$(BUILD)/signoff/markab_desp_115 || failed=1; \

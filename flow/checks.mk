@@ -10,11 +10,11 @@ CHECK_THREADS ?= 3
 CHECK_KIT_LIB := $(FLOW_SLOW_LIB)
 CHECK_SRAM_LIBS := $(foreach sram,$(FLOW_SRAMS),$(FLOW_KIT)/sky130_sram_macros/lib/$(sram)_TT_1p8V_25C.lib)
 
-.PHONY: checks checks-faults xcheck xcheck-fault scanflush scanflush-fault \
+.PHONY: checks checks-faults xcheck xcheck-fault xcheck-probe xcheck-gates scanflush scanflush-fault \
         check-netlists equiv equiv-fault
 
-checks: xcheck scanflush equiv
-checks-faults: xcheck-fault scanflush-fault equiv-fault
+checks: xcheck xcheck-gates scanflush equiv
+checks-faults: xcheck-fault xcheck-probe scanflush-fault equiv-fault
 
 # Unknown outputs after reset
 XCHECK_FILES := tests/xcheck/files$(GRADE_SUFFIX).f
@@ -24,6 +24,10 @@ xcheck:
 
 xcheck-fault:
 	$(CHECK_TOOL_ENV) $(PYTHON) scripts/xcheck.py --files $(XCHECK_FILES) --out $(CHECK_BUILD)/xcheck_fault --plant-fault
+
+# The AHB slave held in its reset-wait state from power-up, in the RTL run
+xcheck-probe:
+	$(CHECK_TOOL_ENV) $(PYTHON) scripts/xcheck.py --files $(XCHECK_FILES) --out $(CHECK_BUILD)/xcheck_probe --probe
 
 # Routed netlists
 # Both checks read the final database of each level. They are written again
@@ -36,6 +40,13 @@ CHECK_TOP_NETLIST  := $(CHECK_BUILD)/netlists/markab_desp.v
 check-netlists:
 	$(call check-netlist,$(CHECK_LANE_DB),$(CHECK_LANE_NETLIST),$(CHECK_THREADS))
 	$(call check-netlist,$(CHECK_TOP_DB),$(CHECK_TOP_NETLIST),$(CHECK_THREADS))
+
+# The same bench on the routed netlists of the top and the lane. It fails
+# while the AHB slave's state can hold its value through reset, and is open
+# while signoff/pending lists it.
+xcheck-gates: check-netlists
+	$(CHECK_TOOL_ENV) $(PYTHON) scripts/xcheck.py --netlist $(CHECK_TOP_NETLIST) --lane-netlist $(CHECK_LANE_NETLIST) \
+	  --models $(SCAN_MODELS) --out $(CHECK_BUILD)/xcheck_gates --key xcheck_gates --pending signoff/pending
 
 # Scan shift
 SCAN_LANE_NETLIST ?= $(CHECK_LANE_NETLIST)

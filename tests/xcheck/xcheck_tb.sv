@@ -94,8 +94,35 @@ module xcheck_tb;
   always @(posedge core_clk) if (after_reset) begin #(0.1); check_controls(); end
   always @(posedge hclk) if (after_reset) begin #(0.1); check_controls(); end
 
+  // The bench never selects the slave, so from the end of reset on the bus
+  // must read ready with an OKAY response at every hclk edge
+  always @(posedge hclk) if (after_reset) begin
+    #(0.1);
+    if (hreadyout !== 1'b1) miss("hreadyout idle", $sformatf("hreadyout is %b with no transfer", hreadyout));
+    if (hresp !== 1'b0) miss("hresp idle", $sformatf("hresp is %b with no transfer", hresp));
+  end
+
+  // Probe of a power-up state: +power_up_reset_wait puts the AHB slave in
+  // its reset-wait state, holding an illegal transfer, when the synchronized
+  // reset takes hold, as a register may power up. RTL only.
+  bit power_up_reset_wait = 1'b0;
+
+`ifndef GATES
+  initial begin
+    #(1.0);
+    if (power_up_reset_wait) begin
+      wait (dut.hrst_n === 1'b0);
+      #(1.0);
+      dut.u_regs.u_ahb.state   = dut.u_regs.u_ahb.ST_RESET_WAIT;
+      dut.u_regs.u_ahb.legal_q = 1'b0;
+      $display("PROBE: AHB slave put in its reset-wait state with an illegal transfer at %0t ps", $time);
+    end
+  end
+`endif
+
   initial begin
     void'($value$plusargs("cycles=%d", run_cycles));
+    power_up_reset_wait = $test$plusargs("power_up_reset_wait");
     core_rst_n = 1'b1;
     hresetn    = 1'b1;
 
@@ -106,7 +133,11 @@ module xcheck_tb;
 
     // Registers start unknown, or the run proves nothing
     #(1.0);
+`ifdef GATES
+    if (!$isunknown(dut.\u_core_rst_core/stage1 )) begin
+`else
     if (!$isunknown(dut.core_rst_sync_n)) begin
+`endif
       miss("start", "the core's reset synchronizer is known at the start, so the run is not from X");
     end
 
@@ -137,7 +168,7 @@ module xcheck_tb;
     end else begin
       foreach (misses[kind]) $display("MISS %s: %0d samples", kind, misses[kind]);
       $display("XCHECK FAIL: %0d kinds of miss", misses.size());
-      $fatal(1, "control outputs unknown after reset or handshakes high in reset");
+      $fatal(1, "control outputs unknown after reset, handshakes high in reset or the bus not idle");
     end
     $finish;
   end
