@@ -110,20 +110,20 @@ ns on the updated kit.
 ====  ========  ============================================  ==============================================  ============================================
 G1    high      A despread stage moves theta_i to the NCO     A despread stage only if the loop pays it       cases wrap_theta_chip23 and
                 from edge 26 to 27. A user at p = 233 wraps   back before the CORDIC starts. The grade's      wrap_theta_chip24 at 8.70 ns in both grades'
-                at w = 7,959 = 256 x 31 + 23, where the wrap  lane keeps the 105 MHz RTL (its despread met   benches, which fail on a theta one cycle
-                rule takes theta_30, and would get theta_29:  at 8.70 ns in the trial), so theta_i still     late and on a chip-23 or chip-24 boundary
+                at w = 7,959 = 256 x 31 + 23, where the wrap  lane keeps the 105 MHz RTL (its despread met    benches, which fail on a theta one cycle
+                rule takes theta_30, and would get theta_29:  at 8.70 ns in the trial), so theta_i still      late and on a chip-23 or chip-24 boundary
                 233 chips of symbol 31 derotated 22.5         reaches the NCO at edge 26                      moved (tests/cases/README.rst)
                 degrees wrong a quarter bin off (also p =
                 489, 745, 1,001)
-G2    high      Three loop stages and a despread stage make   No cycle added from the symbol register to     case handover_every_symbol and the older
-                the handover phase for chip 20 ready at       the CORDIC start and to the handover phase.    cases with a residual frequency at 8.70 ns;
-                edge 25, after the NCO takes it at edge 24,   The grade's lane is the 105 MHz lane, whose    the lane's assertion handover_in_time, which
+G2    high      Three loop stages and a despread stage make   No cycle added from the symbol register to      case handover_every_symbol and the older
+                the handover phase for chip 20 ready at       the CORDIC start and to the handover phase.     cases with a residual frequency at 8.70 ns;
+                edge 25, after the NCO takes it at edge 24,   The grade's lane is the 105 MHz lane, whose     the lane's assertion handover_in_time, which
                 so from symbol 2 on every user with a         phase is written at edge 19                     fired at every handover after symbol 0 with
                 frequency word is derotated with a stale                                                      the phase one cycle late
                 phase
-G3    low       The grade's added registers lengthen every    Same 16 top and 5 lane chains on the same      floorplan and scan check on the grade (10%
+G3    low       The grade's added registers lengthen every    Same 16 top and 5 lane chains on the same       floorplan and scan check on the grade (10%
                 chain, so a 1.0 test program of 1,613 shifts  ports under the same 10% rule; the grade's      rule), scan flush of the grade's routed
-                loses bits                                    lengths are in the integration notes           netlists with their lengths
+                loses bits                                    lengths are in the integration notes            netlists with their lengths
 ====  ========  ============================================  ==============================================  ============================================
 
 Reading of the first full pass
@@ -159,4 +159,21 @@ F7    medium    The first frozen top failed func mode's port  Each top scan_out 
                 through scan_out, sat 0.864 ns after the      port register in func mode                      routed top
                 mean on a clock branch that the router took
                 round the frame banks
+====  ========  ============================================  ==============================================  ============================================
+
+Found by the gate-level four-state check
+========================================
+
+The four-state bench run on the routed netlists (``make xcheck-gates``,
+written after the clean sign-off of release 1.1) found one fault that the
+RTL run had hidden. It is open.
+
+====  ========  ============================================  ==============================================  ============================================
+#     severity  failing case                                  fix                                             covered by
+====  ========  ============================================  ==============================================  ============================================
+X1    high      The AHB slave keeps its reset-wait state and  Open: the reset branch must set the state and   xcheck-gates (fails on all three tops,
+                the transfer it holds through reset, so a     clear the held transfer from values that the    listed in signoff/pending); xcheck-probe
+                power-up or scan state in it is answered      reset itself defines. It changes the RTL of     (ERROR response on the idle bus after
+                after reset: an ERROR response on an idle     every database and is left to a later           reset, RTL); firmware workaround in the
+                bus, or a register, command or core access    release                                         integration notes
 ====  ========  ============================================  ==============================================  ============================================

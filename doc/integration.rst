@@ -234,6 +234,36 @@ core is out of reset           first sample. A start written during the table
                                clear is kept and taken when the clear ends.
 =============================  ================================================
 
+Known issue: the AHB slave's state through reset
+------------------------------------------------
+
+This applies to every database of releases 1.0 and 1.1, frozen, ECO and
+115 MHz alike. In its reset branch the AHB slave keeps its reset-wait state,
+the state that holds a transfer taken in the last cycles of a reset, and
+does not clear that transfer's address and type. If the slave's state
+register powers up, or is left by a scan test, in that state, a reset does
+not leave it. When the synchronized reset ends, the slave then answers the
+held transfer as if the bus had just issued it, whatever the bus does:
+
+* an illegal held transfer gives the two-cycle ERROR response on an idle
+  bus (seen in an RTL simulation that starts the slave in that state, our
+  check ``xcheck-probe``);
+* a legal one, by reading the RTL, is carried out: a register write or read
+  at the held address, a command write, or a core access with the held
+  address and direction.
+
+A warm reset is not affected, since the slave is in the reset-wait state
+only between a reset and its end. The gate-level four-state check, which
+starts every register unknown, shows hreadyout and hresp unknown after
+reset on the routed netlists of all three tops (``signoff/pending``,
+``xcheck_gates``). Until the RTL is fixed in a later release, firmware
+should treat every register as unknown after a power-up or a scan test:
+wait for the slave to be idle, write the stop and clear table commands,
+clear IRQ_STATUS (write ones) and write every register before the start
+command. The number of
+hclk cycles for which the slave may be busy with the held transfer has not
+been worked out.
+
 Test mode and scan
 ==================
 

@@ -71,14 +71,14 @@ Before the kit update
 
 The census of banned cells (``make census``), which the ECO replaces:
 
-==========  =====================================================================
-level       banned instances by type
-==========  =====================================================================
-desp_lane   111: inv_16 92, clkinv_16 12, a2111oi_0 4, a2111oi_1 1, buf_16 1,
-            xnor3_1 1
-markab_desp 269: clkbuf_16 95, inv_16 78, buf_16 56, bufinv_16 13, a2111oi_2
-            11, clkinv_16 7, bufbuf_16 4, xnor3_1 3, a2111o_1 1, a2111oi_1 1
-==========  =====================================================================
+===========  =====================================================================
+level        banned instances by type
+===========  =====================================================================
+desp_lane    111: inv_16 92, clkinv_16 12, a2111oi_0 4, a2111oi_1 1, buf_16 1,
+             xnor3_1 1
+markab_desp  269: clkbuf_16 95, inv_16 78, buf_16 56, bufinv_16 13, a2111oi_2
+             11, clkinv_16 7, bufbuf_16 4, xnor3_1 3, a2111o_1 1, a2111oi_1 1
+===========  =====================================================================
 
 The logic instances that the ECO budget counts from are 22,884 in the lane
 and 37,034 at the top.
