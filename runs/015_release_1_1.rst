@@ -120,6 +120,21 @@ table), 78 in all, each with its size and sha256 in
 ``build/views/manifest.txt``. Each corner's Liberty view
 is written in a session with that corner alone.
 
+After the run
+=============
+
+The four-state bench was then run on the routed netlists as well
+(``make xcheck-gates``, in a build whose six databases have this run's
+checksums). It fails on all three tops: hreadyout and hresp stay unknown
+after reset, because the AHB slave keeps its reset-wait state through reset
+(``tests/checks.rst``, "The AHB slave's reset"). The check is listed in
+``signoff/pending`` as ``xcheck_gates`` and runs in CI and in ``make
+signoff`` as an open item. It changes no database.
+
+A trial of CI (``.ci/run``) from a clean clone at ``74b6d47``, with an empty
+HOME and an empty build folder, ran from 23:05:01 to 23:32:27 UTC and passed
+every step, with ``xcheck_gates`` open at both grades.
+
 Not run here
 ============
 
