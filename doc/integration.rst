@@ -234,8 +234,8 @@ core is out of reset           first sample. A start written during the table
                                clear is kept and taken when the clear ends.
 =============================  ================================================
 
-Known issue: the AHB slave's state through reset
-------------------------------------------------
+Erratum: the AHB slave's state through reset
+--------------------------------------------
 
 This applies to every database of releases 1.0 and 1.1, frozen, ECO and
 115 MHz alike. In its reset branch the AHB slave keeps its reset-wait state,

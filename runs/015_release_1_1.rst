@@ -127,7 +127,7 @@ The four-state bench was then run on the routed netlists as well
 (``make xcheck-gates``, in a build whose six databases have this run's
 checksums). It fails on all three tops: hreadyout and hresp stay unknown
 after reset, because the AHB slave keeps its reset-wait state through reset
-(``tests/checks.rst``, "The AHB slave's reset"). The check is listed in
+(Own checks, "The AHB slave's reset"). The check is listed in
 ``signoff/pending`` as ``xcheck_gates`` and runs in CI and in ``make
 signoff`` as an open item. It changes no database.
 
