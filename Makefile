@@ -20,6 +20,7 @@ include flow/flow.mk
 -include flow/kit.mk
 -include eco/eco.mk
 -include eco/grade_eco.mk
+-include eco/revb.mk
 -include flow/census.mk
 -include flow/reports.mk
 -include flow/views.mk

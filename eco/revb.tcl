@@ -1,0 +1,404 @@
+# Revision B: the fixed slave's patch copied into a copy of the base's
+# routed database. The changed registers keep their names and places and
+# take new data and enable nets, the new registers join chain 15, the old
+# logic that no longer drives anything goes, and only the new cells are
+# legalized. Every net whose pins changed loses its wires here, and
+# eco/revb_route.tcl routes those nets with all other wiring held.
+
+define_corners slow fast
+foreach liberty $::env(ECO_SLOW_LIB_FILES) {
+  read_liberty -corner slow $liberty
+}
+foreach liberty $::env(ECO_FAST_LIB_FILES) {
+  read_liberty -corner fast $liberty
+}
+read_db $::env(ECO_DB_IN)
+set db [ord::get_db]
+set block [ord::get_db_block]
+
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
+source $::env(KIT_SETRC)
+
+# Base state, for the report of what moved
+set base_places [dict create]
+foreach inst [$block getInsts] {
+  dict set base_places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+# Patch
+set handle [open $::env(REVB_PATCH)]
+set entries [split [string trim [read $handle]] "\n"]
+close $handle
+
+# Names of the patch's cells and nets in the database
+proc patch_name {name} {
+  set slash [string last / $name]
+  return "[string range $name 0 $slash]revb[string range $name [expr {$slash + 1}] end]"
+}
+
+set changed [dict create]
+proc mark {net} {
+  global changed
+  if {$net ne "NULL"} {
+    dict set changed [$net getName] 1
+  }
+}
+
+set added {}
+set removed {}
+set removed_nets {}
+
+# New registers
+# Each becomes the scan twin of its cell, clocked from the leaf net of the
+# register it follows in chain 15, and stitched in behind it.
+set after [$block findInst $::env(REVB_CHAIN_AFTER)]
+if {$after eq "NULL"} {
+  utl::error FLW 972 "No register $::env(REVB_CHAIN_AFTER) to stitch behind"
+}
+set clock_net [[$after findITerm CLK] getNet]
+set enable_net [[$after findITerm SCE] getNet]
+set chain_net [[$after findITerm Q] getNet]
+set successor ""
+foreach iterm [$chain_net getITerms] {
+  if {[[$iterm getMTerm] getName] eq "SCD"} {
+    if {$successor ne ""} {
+      utl::error FLW 973 "Net [$chain_net getName] feeds two scan inputs"
+    }
+    set successor $iterm
+  }
+}
+if {$successor eq ""} {
+  utl::error FLW 974 "[$after getName] has no successor in its chain"
+}
+
+set new_registers {}
+foreach entry $entries {
+  lassign $entry kind name master
+  if {$kind ne "register" || [$block findInst $name] ne "NULL"} {
+    continue
+  }
+  if {![regsub {^sky130_fd_sc_hd__(e?)dfxtp_\d+$} $master {sky130_fd_sc_hd__s\1dfxtp_1} scan_master]} {
+    utl::error FLW 975 "No scan twin for $master of $name"
+  }
+  set inst [odb::dbInst_create $block [$db findMaster $scan_master] $name]
+  $inst setLocation {*}[$after getLocation]
+  [$inst findITerm CLK] connect $clock_net
+  [$inst findITerm SCE] connect $enable_net
+  mark $clock_net
+  mark $enable_net
+  lappend new_registers $inst
+  lappend added $name
+}
+
+# Chain 15: after, new registers in patch order, successor
+set previous $chain_net
+foreach inst $new_registers {
+  [$inst findITerm SCD] connect $previous
+  mark $previous
+  set output [odb::dbNet_create $block "[$inst getName]_q"]
+  [$inst findITerm Q] connect $output
+  set previous $output
+}
+if {[llength $new_registers] > 0} {
+  $successor disconnect
+  $successor connect $previous
+  mark $chain_net
+  mark $previous
+}
+
+# Leaves: register outputs and ports
+set nets [dict create]
+foreach entry $entries {
+  lassign $entry kind name
+  if {$kind eq "leaf"} {
+    lassign $entry kind name inst_name pin
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      utl::error FLW 976 "Leaf $inst_name of the patch is not in the database"
+    }
+    set net [[$inst findITerm $pin] getNet]
+    if {$net eq "NULL"} {
+      utl::error FLW 977 "$inst_name/$pin has no net"
+    }
+    dict set nets $name $net
+  } elseif {$kind eq "port"} {
+    # A port is read behind its input buffer, as the rest of the design reads it
+    lassign $entry kind name port
+    set bterm [$block findBTerm $port]
+    if {$bterm eq "NULL"} {
+      utl::error FLW 978 "No port $port"
+    }
+    set net [$bterm getNet]
+    set sinks [$net getITerms]
+    if {[llength $sinks] == 1} {
+      set buffer [[lindex $sinks 0] getInst]
+      if {[regexp {__(buf|clkbuf)_} [[$buffer getMaster] getName]]} {
+        set net [[$buffer findITerm X] getNet]
+      }
+    }
+    dict set nets $name $net
+  }
+}
+
+proc patch_net {name} {
+  global nets block
+  if {![dict exists $nets $name]} {
+    dict set nets $name [odb::dbNet_create $block [patch_name $name]]
+  }
+  return [dict get $nets $name]
+}
+
+# Patch cells
+set patch_cells {}
+foreach entry $entries {
+  lassign $entry kind name master connections
+  if {$kind ne "cell"} {
+    continue
+  }
+  set inst [odb::dbInst_create $block [$db findMaster $master] [patch_name $name]]
+  foreach {pin net_name} $connections {
+    set net [patch_net $net_name]
+    [$inst findITerm $pin] connect $net
+    mark $net
+  }
+  lappend patch_cells $inst
+  lappend added [$inst getName]
+}
+
+# Changed registers take the patch's nets
+set old_nets {}
+foreach entry $entries {
+  lassign $entry kind name master pin net_name
+  if {$kind ne "register"} {
+    continue
+  }
+  set inst [$block findInst $name]
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} {
+    utl::error FLW 979 "[$inst getName] ([[$inst getMaster] getName]) has no pin $pin, as $master has"
+  }
+  set old [$iterm getNet]
+  set new [patch_net $net_name]
+  if {$old eq $new} {
+    continue
+  }
+  if {$old ne "NULL"} {
+    $iterm disconnect
+    lappend old_nets [$old getName]
+    mark $old
+  }
+  $iterm connect $new
+  mark $new
+}
+
+# Dead logic
+# A net that drives no pin and no port loses its driver, back through the
+# cone, as long as the driver is a gate.
+while {[llength $old_nets] > 0} {
+  set net [$block findNet [lindex $old_nets 0]]
+  set old_nets [lrange $old_nets 1 end]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set driver ""
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } else {
+      incr loads
+    }
+  }
+  if {$loads > 0 || [llength [$net getBTerms]] > 0} {
+    continue
+  }
+  if {$driver eq ""} {
+    dict unset changed [$net getName]
+    lappend removed_nets [$net getName]
+    odb::dbNet_destroy $net
+    continue
+  }
+  set inst [$driver getInst]
+  if {[$inst isBlock] || [regexp {__(s?e?dfx|dlx|sdlclkp|dlclkp)} [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set input [$iterm getNet]
+    if {[$iterm isInputSignal] && $input ne "NULL"} {
+      lappend old_nets [$input getName]
+      mark $input
+    }
+  }
+  lappend removed [$inst getName]
+  odb::dbInst_destroy $inst
+  dict unset changed [$net getName]
+  lappend removed_nets [$net getName]
+  odb::dbNet_destroy $net
+}
+
+# Wires of every net whose pins changed go, and are routed again
+foreach name [dict keys $changed] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    dict unset changed $name
+    continue
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "Revision B: [llength $added] cells added, [llength $removed] removed, [dict size $changed] nets to route"
+
+# Placement
+# The new cells start at the centre of what they connect to, and only they
+# are legalized. Fillers give way in a window around them, and the gaps are
+# filled again afterwards.
+set new_insts [concat $new_registers $patch_cells]
+set placed_new [dict create]
+for {set round 0} {$round < 4} {incr round} {
+  foreach inst $new_insts {
+    set count 0
+    set sum_x 0
+    set sum_y 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set other_inst [$other getInst]
+        if {$other_inst eq $inst} {
+          continue
+        }
+        if {[lsearch -exact $new_insts $other_inst] >= 0 && ![dict exists $placed_new [$other_inst getName]]} {
+          continue
+        }
+        lassign [$other_inst getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+        incr count
+      }
+    }
+    if {$count > 0} {
+      $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+      dict set placed_new [$inst getName] 1
+    }
+  }
+}
+set count 0
+set sum_x 0
+set sum_y 0
+foreach inst $new_insts {
+  if {[dict exists $placed_new [$inst getName]]} {
+    lassign [$inst getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+    incr count
+  }
+}
+foreach inst $new_insts {
+  if {![dict exists $placed_new [$inst getName]]} {
+    $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+  }
+}
+set x_min 1e12
+set y_min 1e12
+set x_max -1e12
+set y_max -1e12
+foreach inst $new_insts {
+  lassign [$inst getLocation] x y
+  set x_min [expr {min($x_min, $x)}]
+  set y_min [expr {min($y_min, $y)}]
+  set x_max [expr {max($x_max, $x)}]
+  set y_max [expr {max($y_max, $y)}]
+  $inst setPlacementStatus PLACED
+}
+set margin [expr {int($::env(REVB_WINDOW_UM) * [$block getDbUnitsPerMicron])}]
+set window [list [expr {$x_min - $margin}] [expr {$y_min - $margin}] [expr {$x_max + $margin}] [expr {$y_max + $margin}]]
+puts "Revision B window: $window"
+
+set fillers {}
+foreach inst [$block getInsts] {
+  if {![string match sky130_fd_sc_hd__fill_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$box xMax] > [lindex $window 0] && [$box xMin] < [lindex $window 2] &&
+      [$box yMax] > [lindex $window 1] && [$box yMin] < [lindex $window 3]} {
+    lappend fillers $inst
+  }
+}
+foreach inst $fillers {
+  odb::dbInst_destroy $inst
+}
+puts "Revision B: [llength $fillers] fillers give way"
+
+set locked {}
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $new_insts $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+source $::env(FLOW_REPO)/flow/hooks/detail_place_setup.tcl
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+filler_placement $::env(ECO_FILL_CELLS)
+global_connect
+
+# The base has tie cells that abut others, legal without the padding that
+# the legalizer is given, so the check runs without it
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
+check_placement -verbose
+
+# Report
+# Cells added, removed, resized and moved against the base, fillers apart,
+# and the nets to route
+set report [open $::env(REVB_CHANGES) w]
+foreach name $added {
+  puts $report [list added $name [[[$block findInst $name] getMaster] getName]]
+}
+foreach name $removed {
+  puts $report [list removed $name [lindex [dict get $base_places $name] 0]]
+}
+set fill_added 0
+set fill_removed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {![dict exists $base_places $name]} {
+    if {[string match sky130_fd_sc_hd__fill_* $master]} {
+      puts $report [list filler_added $name $master]
+      incr fill_added
+    }
+    continue
+  }
+  lassign [dict get $base_places $name] base_master x y
+  if {$base_master ne $master} {
+    puts $report [list resized $name $base_master $master]
+  }
+  if {[list $x $y] ne [$inst getLocation]} {
+    puts $report [list moved $name $x $y {*}[$inst getLocation]]
+  }
+}
+foreach name [dict keys $base_places] {
+  if {[$block findInst $name] eq "NULL" && [lsearch -exact $removed $name] < 0} {
+    puts $report [list filler_removed $name [lindex [dict get $base_places $name] 0]]
+    incr fill_removed
+  }
+}
+foreach name [lsort [dict keys $changed]] {
+  puts $report [list net $name]
+}
+foreach name $removed_nets {
+  puts $report [list net_removed $name]
+}
+close $report
+puts "Revision B: $fill_removed fillers removed, $fill_added added"
+
+write_db $::env(REVB_DB_OUT)
+write_def $::env(REVB_DEF_OUT)

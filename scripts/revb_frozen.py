@@ -1,0 +1,126 @@
+"""Writes the [frozen] table of a revision B configuration from its ECO's
+change list: the cells removed, the registers added (which join the clock
+tree) and every net whose wiring the ECO changed go under except, by name,
+so that anything else that moved fails. Other added cells change nothing
+that the table keeps, and the check refuses a name that matches no change.
+
+With --check the table is compared with the committed file instead, and a
+difference fails.
+"""
+
+import argparse
+import re
+import sys
+
+KEEP = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+LAYERS = ["li1", "mcon", "met1", "via", "met2", "via2", "met3", "via3", "met4", "via4", "met5"]
+
+
+def printed(name):
+    """A database name as the sign-off command prints it."""
+    return name.replace("\\", "").replace("/", ".")
+
+
+def tcl_words(line):
+    """Splits a line of Tcl list words, with braces around words that need them."""
+    words = []
+    index = 0
+    while index < len(line):
+        if line[index].isspace():
+            index += 1
+        elif line[index] == "{":
+            end = line.index("}", index)
+            words.append(line[index + 1:end])
+            index = end + 1
+        else:
+            end = index
+            while end < len(line) and not line[end].isspace():
+                end += 1
+            words.append(line[index:end])
+            index = end
+    return words
+
+
+def read_changes(changes, routed):
+    cells = set()
+    nets = set()
+    with open(changes) as handle:
+        for line in handle:
+            words = tcl_words(line.strip())
+            if not words:
+                continue
+            if words[0] == "removed" or (words[0] == "added" and re.search(r"__s?e?dfx", words[2])):
+                cells.add(printed(words[1]))
+            elif words[0] == "added":
+                continue
+            elif words[0] in ("net", "net_removed"):
+                nets.add(printed(words[1]))
+            elif words[0] in ("filler_added", "filler_removed", "resized", "moved"):
+                if words[0] in ("resized", "moved") and not words[1].startswith("FILLER_"):
+                    sys.exit(f"revb_frozen: {words[0]} {words[1]} is not a filler; the ECO moves only its own cells")
+            else:
+                sys.exit(f"revb_frozen: unknown line in {changes}: {line.strip()}")
+    with open(routed) as handle:
+        for line in handle:
+            words = line.split(maxsplit=1)
+            if len(words) != 2 or words[0] != "net":
+                sys.exit(f"revb_frozen: unknown line in {routed}: {line.strip()}")
+            nets.add(printed(words[1].strip()))
+    if not cells or not nets:
+        sys.exit("revb_frozen: the change list names no cell or no net")
+    return sorted(cells), sorted(nets)
+
+
+def quoted(name):
+    return '"' + name.replace("\\", "\\\\").replace('"', '\\"') + '"'
+
+
+def table(start, base, cells, nets):
+    lines = [
+        "# Frozen table of a revision B configuration against its base database.",
+        "# Written by scripts/revb_frozen.py from the ECO's change list (make",
+        "# revb-frozen); make revb-frozen-check compares it with a new one.",
+        "[frozen]",
+        f"start = {quoted(start)}",
+        "keep = [" + ", ".join(quoted(item) for item in KEEP) + "]",
+        "layers = [" + ", ".join(quoted(item) for item in LAYERS) + "]",
+        "except = [",
+    ]
+    lines += [f"  {quoted(name)}," for name in cells + nets]
+    lines += [
+        "]",
+        f'reason = "the fixed AHB slave on {base}: the cells that its patch removed, the registers '
+        f'that it added to the hclk tree and the nets that it rerouted"',
+    ]
+    return "\n".join(lines) + "\n"
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--changes", required=True)
+    parser.add_argument("--routed", required=True)
+    parser.add_argument("--start", required=True, help="the base's DEF, as the configuration names it")
+    parser.add_argument("--base", required=True, help="the base's name, for the reason")
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--check", action="store_true", help="compare with --out instead of writing it")
+    args = parser.parse_args()
+
+    cells, nets = read_changes(args.changes, args.routed)
+    text = table(args.start, args.base, cells, nets)
+    if args.check:
+        try:
+            with open(args.out) as handle:
+                committed = handle.read()
+        except OSError as error:
+            sys.exit(f"revb_frozen: {error}")
+        if committed != text:
+            sys.exit(f"revb_frozen: {args.out} differs from the ECO's change list; run make revb-frozen")
+        print(f"revb_frozen: {args.out} matches the ECO's change list ({len(cells)} cells, {len(nets)} nets)")
+        return
+    with open(args.out, "w") as handle:
+        handle.write(text)
+    print(f"revb_frozen: wrote {args.out} ({len(cells)} cells, {len(nets)} nets)")
+
+
+if __name__ == "__main__":
+    main()
