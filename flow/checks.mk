@@ -106,3 +106,24 @@ equiv-fault:
 	codes="$$codes $$?"; \
 	echo "equivalence of the faulty copies, lane and top, exit$$codes"; \
 	case "$$codes" in " 1 1") exit 1;; *0*) exit 0;; *) exit 2;; esac
+
+# The AHB slave alone: every start state through a reset of minimum length,
+# by simulation and by proof. Revision B must pass; the released slave fails
+# (its reset-wait state survives the reset), which the second target shows.
+.PHONY: ahb-unit ahb-unit-released
+ahb-unit:
+	$(CHECK_TOOL_ENV) bash tests/unit/ahb/run.sh --rtl rtl/revb/desp_ahb.sv --out $(abspath $(BUILD))/ahb_unit/revb
+
+ahb-unit-released:
+	$(CHECK_TOOL_ENV) bash tests/unit/ahb/run.sh --rtl rtl/desp_ahb.sv --out $(abspath $(BUILD))/ahb_unit/released
+
+# For CI: the released slave must fail, with a counterexample of the proof
+# and a miss of the testbench, not with a build or tool error
+.PHONY: ahb-unit-released-fails
+ahb-unit-released-fails:
+	$(CHECK_TOOL_ENV) bash tests/unit/ahb/run.sh --rtl rtl/desp_ahb.sv --out $(abspath $(BUILD))/ahb_unit/released \
+	  > $(abspath $(BUILD))/ahb_unit_released.log 2>&1; code=$$?; cat $(abspath $(BUILD))/ahb_unit_released.log; \
+	[ $$code -ne 0 ] && grep -q '^pass  verilator-build' $(abspath $(BUILD))/ahb_unit_released.log \
+	  && grep -q '^FAIL  proof-minimum: counterexample' $(abspath $(BUILD))/ahb_unit_released.log \
+	  && grep -q '^FAIL  verilator-run: exit 1' $(abspath $(BUILD))/ahb_unit_released.log \
+	  && echo "released slave fails as recorded"
