@@ -46,6 +46,9 @@ REVB_CHAIN_AFTER = u_regs/u_ahb/legal_q$$_DFFE_PP_
 # Fillers give way this far around the new cells
 REVB_WINDOW_UM ?= 10
 
+# Slew and capacitance margin of the patch's repair, in percent
+REVB_REPAIR_MARGIN ?= 30
+
 REVB_SLOW_LIBS = $(FLOW_SLOW_LIB) $(FLOW_SRAM_SLOW_LIBS) $(REVB_LANE_VIEWS)/desp_lane_slow.lib
 REVB_FAST_LIBS = $(FLOW_FAST_LIB) $(FLOW_SRAM_FAST_LIBS) $(REVB_LANE_VIEWS)/desp_lane_fast.lib
 REVB_SOURCES   = eco/revb_extract.tcl eco/revb.tcl eco/revb_route.tcl eco/revb_final.tcl scripts/def_splice.py \
@@ -60,7 +63,7 @@ REVB_ENV = REVB_TECH_LEF=$(KIT_TECH_LEF) REVB_CELL_LEF=$(FLOW_SC_LEF) \
 
 $(REVB_BUILD)/eco.sha: $(REVB_SYNTH) $(REVB_BASE_RESULTS)/6_final.odb $(REVB_LANE_VIEWS)/desp_lane_fast.lib FORCE
 	$(call stamp,$(REVB_SYNTH) $(REVB_BASE_RESULTS)/6_final.odb $(REVB_SOURCES) $(TOP_SDC) $(REVB_SLOW_LIBS) $(REVB_FAST_LIBS) \
-	  $(LANE_VIEWS)/desp_lane.lef $(FLOW_SRAM_LAYOUT_LEFS) $(KIT_MANIFEST),$(REVB_REGISTERS) $(REVB_CHAIN_AFTER) $(REVB_WINDOW_UM) $(FLOW_THREADS))
+	  $(LANE_VIEWS)/desp_lane.lef $(FLOW_SRAM_LAYOUT_LEFS) $(KIT_MANIFEST),$(REVB_REGISTERS) $(REVB_CHAIN_AFTER) $(REVB_WINDOW_UM) $(REVB_REPAIR_MARGIN) $(FLOW_THREADS))
 
 # Patch, placement, routing with the rest held, splice and the routed
 # database, each step's files kept in the revision's folder
@@ -70,7 +73,7 @@ $(REVB_RESULTS)/6_1_fill.odb: $(REVB_BUILD)/eco.sha
 	REVB_PATCH=$(REVB_BUILD)/patch.txt \
 	$(call layout-script,eco/revb_extract.tcl,$(REVB_BUILD)/extract.log,$(FLOW_THREADS))
 	$(REVB_ENV) ECO_DB_IN=$(REVB_BASE_RESULTS)/6_final.odb REVB_PATCH=$(REVB_BUILD)/patch.txt \
-	REVB_CHAIN_AFTER='$(REVB_CHAIN_AFTER)' REVB_WINDOW_UM=$(REVB_WINDOW_UM) REVB_CHANGES=$(REVB_BUILD)/changes.txt \
+	REVB_CHAIN_AFTER='$(REVB_CHAIN_AFTER)' REVB_WINDOW_UM=$(REVB_WINDOW_UM) REVB_REPAIR_MARGIN=$(REVB_REPAIR_MARGIN) REVB_CHANGES=$(REVB_BUILD)/changes.txt \
 	REVB_DB_OUT=$(REVB_BUILD)/patched.odb REVB_DEF_OUT=$(REVB_BUILD)/patched.def \
 	$(call layout-script,eco/revb.tcl,$(REVB_BUILD)/patch.log,$(FLOW_THREADS))
 	$(REVB_ENV) REVB_DEF_IN=$(REVB_BUILD)/patched.def REVB_CHANGES=$(REVB_BUILD)/changes.txt \
@@ -129,3 +132,59 @@ revb-frozen: $(REVB_RESULTS)/6_1_fill.odb
 revb-frozen-check: $(REVB_RESULTS)/6_1_fill.odb
 	$(PYTHON) scripts/revb_frozen.py --changes $(REVB_BUILD)/changes.txt --routed $(REVB_BUILD)/routed.txt \
 	  $(REVB_FROZEN_ARGS) --out $(REVB_FROZEN_TOML) --check
+
+# Own checks
+# As on the grade: no banned cell, scan flush through every chain from func
+# mode, the four-state run on the routed netlists (with a key of its own, so
+# that it must pass), equivalence with the fixed RTL, the AHB probe, macro
+# and pin places and clock arrival at every leaf against the base, the
+# floorplan and scan check, flat timing and the [frozen] table's source.
+.PHONY: revb-chains checks-revb checks-revb-ci checks-revb-layout
+REVB_NAME        := markab_desp$(GRADE_SUFFIX)_revb
+REVB_CHECK_BUILD := $(abspath $(BUILD))/checks_$(REVB_NAME)
+REVB_CHAINS      := $(REVB_BUILD)/chains.json
+REVB_XCHECK_FILES = tests/xcheck/files$(GRADE_SUFFIX)_revb.f
+ifeq ($(GRADE),)
+REVB_LANE_DB      = $(ECO_LANE_RESULTS)/6_final.odb
+REVB_BASE_DEF     = $(ECO_TOP_FINAL)/markab_desp.def
+REVB_LANE_SIGNOFF = $(BUILD)/signoff/desp_lane_eco
+else
+REVB_LANE_DB      = $(LANE_RESULTS)/6_final.odb
+REVB_BASE_DEF     = $(GRADE_ECO_FINAL)/markab_desp.def
+REVB_LANE_SIGNOFF = $(BUILD)/signoff/desp_lane_115
+endif
+REVB_CHECK_VARS = CHECK_BUILD=$(REVB_CHECK_BUILD) CHECK_LANE_DB=$(REVB_LANE_DB) CHECK_TOP_DB=$(REVB_RESULTS)/6_final.odb \
+  SCAN_TOP_CHAINS=$(REVB_CHAINS) XCHECK_FILES=$(REVB_XCHECK_FILES) XCHECK_GATES_KEY=xcheck_gates_revb \
+  EQUIV_TOP_FILELIST=rtl/files$(GRADE_SUFFIX)_revb.f
+REVB_LAYOUT_VARS = ECO_LEVELS=top ECO_TOP_DEF=$(REVB_FINAL)/markab_desp.def FROZEN_TOP_DEF=$(REVB_BASE_DEF) \
+  CENSUS_BUILD=$(REVB_CHECK_BUILD)
+
+$(REVB_CHAINS): $(REVB_RESULTS)/6_1_fill.odb $(TOP_BUILD)/scan/chains.json scripts/revb_chains.py
+	$(PYTHON) scripts/revb_chains.py --base $(TOP_BUILD)/scan/chains.json --changes $(REVB_BUILD)/changes.txt \
+	  --chain 15 --out $@
+
+revb-chains: $(REVB_CHAINS)
+
+checks-revb-ci: $(REVB_CHAINS) $(REVB_FINAL)/markab_desp.def
+	$(MAKE) --no-print-directory xcheck xcheck-gates scanflush equiv-top $(REVB_CHECK_VARS)
+	$(CHECK_TOOL_ENV) $(PYTHON) scripts/xcheck.py --files $(REVB_XCHECK_FILES) --out $(REVB_CHECK_BUILD)/xcheck_probe \
+	  --probe --expect-idle
+	$(MAKE) --no-print-directory eco-no-banned $(REVB_LAYOUT_VARS)
+	$(MAKE) --no-print-directory revb-frozen-check
+
+checks-revb-layout: $(REVB_CHAINS) $(REVB_FINAL)/markab_desp.def
+	failed=0; \
+	$(MAKE) --no-print-directory macro-placement $(REVB_LAYOUT_VARS) || failed=1; \
+	$(MAKE) --no-print-directory leaf-arrival LEAF_LEVEL=top LEAF_FROZEN_DB=$(REVB_BASE_RESULTS)/6_final.odb \
+	  LEAF_ECO_DB=$(REVB_RESULTS)/6_final.odb LEAF_BUILD=$(REVB_CHECK_BUILD)/leaf_arrival \
+	  LEAF_LIB_FILES_slow='$(REVB_SLOW_LIBS)' LEAF_LIB_FILES_fast='$(REVB_FAST_LIBS)' $(ECO_LEAF_RULES) || failed=1; \
+	$(FLOW_PYTHON) scripts/check_floorplan.py --level top --def $(REVB_FINAL)/markab_desp.def \
+	  --floorplan $(TOP_BUILD)/floorplan/floorplan.json --scan $(REVB_CHAINS) \
+	  --lane-scan $(LANE_BUILD)/scan/chains.json --cells $(TOP_BUILD)/cells_placed.json \
+	  --config $(TOP_CONFIG) --lef $(FLOW_TECH_LEF) $(FLOW_SC_LEF) $(FLOW_SRAM_LEFS) $(LANE_VIEWS)/desp_lane.lef || failed=1; \
+	exit $$failed
+
+# Flat timing reads the revision's whole sign-off run
+checks-revb: checks-revb-ci checks-revb-layout
+	$(MAKE) --no-print-directory flat-timing FLAT_BUILD=$(REVB_CHECK_BUILD)/flat \
+	  FLAT_LANE_DIR=$(REVB_LANE_SIGNOFF) FLAT_TOP_DIR=$(BUILD)/signoff/$(REVB_NAME) FLAT_LANE_VIEWS=$(REVB_LANE_VIEWS)

@@ -344,6 +344,53 @@ foreach inst [$block getInsts] {
 }
 source $::env(FLOW_REPO)/flow/hooks/detail_place_setup.tcl
 detailed_placement
+
+# Slew and capacitance of the patch's nets
+# Synthesis left small drivers that the routed nets outgrow (1.62 ns of slew
+# against 1.5 in a first trial), so repair works on the patch alone, with a
+# margin for the wires to come. Every other cell and net is held.
+set held_insts {}
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $new_insts $inst] < 0 && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend held_insts $inst
+  }
+}
+set held_nets {}
+foreach net [$block getNets] {
+  if {![dict exists $changed [$net getName]] && ![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend held_nets $net
+  }
+}
+estimate_parasitics -placement
+repair_design -slew_margin $::env(REVB_REPAIR_MARGIN) -cap_margin $::env(REVB_REPAIR_MARGIN)
+detailed_placement
+foreach inst $held_insts {
+  $inst setDoNotTouch 0
+}
+foreach net $held_nets {
+  $net setDoNotTouch 0
+}
+
+# Cells that repair added, and their nets, belong to the patch
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $base_places $name] || [lsearch -exact $added $name] >= 0} {
+    continue
+  }
+  lappend added $name
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      mark $net
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+}
+
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }

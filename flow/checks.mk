@@ -17,7 +17,7 @@ checks: xcheck xcheck-gates scanflush equiv
 checks-faults: xcheck-fault xcheck-probe scanflush-fault equiv-fault
 
 # Unknown outputs after reset
-XCHECK_FILES := tests/xcheck/files$(GRADE_SUFFIX).f
+XCHECK_FILES ?= tests/xcheck/files$(GRADE_SUFFIX).f
 
 xcheck:
 	$(CHECK_TOOL_ENV) $(PYTHON) scripts/xcheck.py --files $(XCHECK_FILES) --out $(CHECK_BUILD)/xcheck
@@ -28,6 +28,9 @@ xcheck-fault:
 # The AHB slave held in its reset-wait state from power-up, in the RTL run
 xcheck-probe:
 	$(CHECK_TOOL_ENV) $(PYTHON) scripts/xcheck.py --files $(XCHECK_FILES) --out $(CHECK_BUILD)/xcheck_probe --probe
+
+# A revision's run is judged under a key of its own
+XCHECK_GATES_KEY ?= xcheck_gates
 
 # Routed netlists
 # Both checks read the final database of each level. They are written again
@@ -46,7 +49,7 @@ check-netlists:
 # while signoff/pending lists it.
 xcheck-gates: check-netlists
 	$(CHECK_TOOL_ENV) $(PYTHON) scripts/xcheck.py --netlist $(CHECK_TOP_NETLIST) --lane-netlist $(CHECK_LANE_NETLIST) \
-	  --models $(SCAN_MODELS) --out $(CHECK_BUILD)/xcheck_gates --key xcheck_gates --pending signoff/pending
+	  --models $(SCAN_MODELS) --out $(CHECK_BUILD)/xcheck_gates --key $(XCHECK_GATES_KEY) --pending signoff/pending
 
 # Scan shift
 SCAN_LANE_NETLIST ?= $(CHECK_LANE_NETLIST)
@@ -81,7 +84,8 @@ EQUIV_BUDGET_S     ?= 1200
 EQUIV_LANE_ARGS = --top desp_lane --sources designs/desp_lane$(GRADE_SUFFIX).json --lib $(CHECK_KIT_LIB) \
   --clock core_clk --constant scan_en=0 --remove-port scan_out \
   --budget $(EQUIV_BUDGET_S) --threads $(CHECK_THREADS)
-EQUIV_TOP_ARGS = --top markab_desp --sources rtl/files$(GRADE_SUFFIX).f --blackbox desp_lane \
+EQUIV_TOP_FILELIST ?= rtl/files$(GRADE_SUFFIX).f
+EQUIV_TOP_ARGS = --top markab_desp --sources $(EQUIV_TOP_FILELIST) --blackbox desp_lane \
   $(foreach lib,$(CHECK_KIT_LIB) $(CHECK_SRAM_LIBS),--lib $(lib)) \
   --clock core_clk --clock hclk --constant scan_en=0 --remove-port scan_out \
   $(foreach lane,u_lane0 u_lane1 u_lane2,--tie-input "$(lane)/scan_in=5'b00000") \
@@ -92,6 +96,11 @@ equiv equiv-fault equiv-ci: check-netlists
 
 equiv:
 	$(CHECK_TOOL_ENV) $(PYTHON) scripts/equiv.py $(EQUIV_LANE_ARGS) --netlist $(EQUIV_LANE_NETLIST) --out $(CHECK_BUILD)/equiv/lane
+	$(CHECK_TOOL_ENV) $(PYTHON) scripts/equiv.py $(EQUIV_TOP_ARGS) --netlist $(EQUIV_TOP_NETLIST) --out $(CHECK_BUILD)/equiv/top
+
+# The top alone, for a revision whose lanes are those of its base
+.PHONY: equiv-top
+equiv-top: check-netlists
 	$(CHECK_TOOL_ENV) $(PYTHON) scripts/equiv.py $(EQUIV_TOP_ARGS) --netlist $(EQUIV_TOP_NETLIST) --out $(CHECK_BUILD)/equiv/top
 
 # Each fault inverts the driver of a valid or ready output in a copy. Both

@@ -59,6 +59,8 @@ def main():
     parser.add_argument("--probe", action="store_true",
                         help="put the AHB slave in its reset-wait state when the reset takes hold (RTL only); "
                              "passes only if the check fails")
+    parser.add_argument("--expect-idle", action="store_true",
+                        help="with --probe, for a slave that a reset defines: passes only if the bench passes")
     parser.add_argument("--netlist", help="the top's routed netlist, for a gate-level run")
     parser.add_argument("--lane-netlist", help="the lane's routed netlist, with --netlist")
     parser.add_argument("--models", action="append", default=[], help="macro models, with --netlist")
@@ -143,6 +145,11 @@ def main():
     failed = ran and verdict[0].startswith("XCHECK FAIL") and status != 0 and misses
     if args.plant_fault:
         finish(bool(failed), f"planted fault: {'caught' if failed else 'not caught'}, simulator exit {status}")
+    if args.probe and args.expect_idle:
+        probed = any(line.startswith("PROBE: ") for line in lines)
+        finish(passed and probed,
+               f"probe {'applied' if probed else 'NOT applied'}: "
+               f"{verdict[0] if ran else 'no verdict'}, simulator exit {status}")
     if args.probe:
         probed = any(line.startswith("PROBE: ") for line in lines)
         idle = [line for line in misses if " idle: " in line]
