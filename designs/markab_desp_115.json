@@ -79,7 +79,7 @@
       "+test=core_reset +case=wrap_loop_error +period_ns=8.70",
       "+test=fabric_reset +case=wrap_loop_error +period_ns=8.70",
       "+test=reset_min +seed=7 +verilator+rand+reset+2 +verilator+seed+7 +period_ns=8.70",
-      "+test=reset_command,reset_table,frame_count +period_ns=8.70",
+      "+test=reset_command,reset_table,frame_count,reset_edges +period_ns=8.70",
       "+test=reset_config +case=workload +period_ns=8.70",
       "+test=backpressure +case=tready_backpressure +stall_after=70 +stall_gap=121 +stall_low=2000 +period_ns=8.70",
       "+test=double_drop +case=phase_edges +period_ns=8.70",

@@ -1895,6 +1895,343 @@ module markab_desp_tb;
     compare_table(name);
   endtask
 
+  // Transfers at the edges that the slave's synchronized reset still covers
+  //
+  // hresetn reaches the slave through a two-stage synchronizer, so in an RTL
+  // run that reset still covers E1 and E2, the first and second rising edges
+  // of hclk after hresetn rises. A transfer whose address phase is sampled
+  // at E1 or E2 must be held (hreadyout low) and carried out once that reset
+  // has ended, at E3, with its normal response: OKAY at E4 for an hclk
+  // register, the two-cycle ERROR ending at E5 for an illegal one, and a core
+  // access served, or ERROR while the fabric domain sees the core in reset.
+
+  // Rising edges of hclk, counted from any start value, since only
+  // differences are used; read only at falling edges or between edges
+  longint hclk_edges;
+
+  always @(posedge hclk) hclk_edges++;
+
+  typedef struct {
+    bit          write;
+    logic [11:0] addr;
+    logic [31:0] wdata;
+    logic [2:0]  size;
+  } edge_req_t;
+
+  typedef struct {
+    bit          done;          // hreadyout seen high in the data phase
+    bit          error;         // the response was ERROR
+    bit          shape_ok;      // waits, then OKAY, or waits, then ERROR for two cycles
+    int          first_answer;  // n of the first falling edge of the data phase that was no wait
+    int          done_edge;     // the rising edge, En, at which the transfer ended
+    logic [31:0] rdata;
+    string       trace;         // En:hreadyout hresp at each falling edge of the data phase
+  } edge_resp_t;
+
+  function automatic edge_req_t edge_req(bit write, logic [11:0] addr, logic [31:0] wdata, logic [2:0] size);
+    edge_req_t req;
+    req.write = write;
+    req.addr  = addr;
+    req.wdata = wdata;
+    req.size  = size;
+    return req;
+  endfunction
+
+  // Distance from t to the nearest rising edge of core_clk
+  function automatic real core_edge_distance(realtime t);
+    real d = t - core_period / 2.0;
+    d = d - core_period * $floor(d / core_period);
+    return (d < core_period - d) ? d : core_period - d;
+  endfunction
+
+  // Data phase of one transfer, from the falling edge after its address edge,
+  // whose signals the caller has just driven, to the one at which hreadyout
+  // is high. n counts the rising edges since hresetn rose, so what the master
+  // sees at a falling edge was registered at En.
+  task automatic edge_data_phase(input longint base, input int limit, output edge_resp_t r);
+    bit err_first = 1'b0;
+    int cycles    = 0;
+    r.done         = 1'b0;
+    r.error        = 1'b0;
+    r.shape_ok     = 1'b1;
+    r.first_answer = -1;
+    r.done_edge    = -1;
+    r.rdata        = 32'h0;
+    r.trace        = "";
+    forever begin
+      int n = int'(hclk_edges - base);
+      r.trace = {r.trace, $sformatf(" E%0d:%b%b", n, hreadyout, hresp)};
+      if (r.first_answer < 0 && (hreadyout !== 1'b0 || hresp !== 1'b0)) r.first_answer = n;
+      if (hreadyout === 1'b1) begin
+        r.done      = 1'b1;
+        r.error     = (hresp === 1'b1);
+        r.done_edge = n + 1;
+        r.rdata     = hrdata;
+        // ERROR with no first cycle, OKAY after one, or hresp unknown
+        if (r.error != err_first || hresp === 1'bx || hresp === 1'bz) r.shape_ok = 1'b0;
+        break;
+      end
+      if (hreadyout !== 1'b0) r.shape_ok = 1'b0;
+      if (hresp === 1'b1) begin
+        if (err_first) r.shape_ok = 1'b0;  // ERROR held more than one cycle with hreadyout low
+        err_first = 1'b1;
+      end else if (err_first) begin
+        r.shape_ok = 1'b0;                 // hresp dropped before hreadyout rose
+      end
+      cycles++;
+      if (cycles > limit) break;
+      @(negedge hclk);
+    end
+  endtask
+
+  // A transfer whose address phase the slave samples at E<edge_no> (1 or 2)
+  // after the next rise of hresetn, and optionally a second one back to back:
+  // its address phase is driven in the first one's data phase and held until
+  // hready is high, also through an ERROR response. Called before hresetn
+  // falls. Ends with 8 idle cycles in which the slave must give no response.
+  task automatic ahb_edge_pair(input string what, input int edge_no, input edge_req_t first,
+                               input bit follow, input edge_req_t second, input int limit,
+                               output edge_resp_t r1, output edge_resp_t r2, output realtime rise);
+    longint base;
+    while (ahb_busy) @(negedge hclk);
+    ahb_busy = 1'b1;
+    @(posedge hresetn);
+    rise = $realtime;
+    base = hclk_edges;
+    // The master drives at falling edges, so for E1 the rise must come before
+    // the one ahead of it
+    if (edge_no == 1 && hclk !== 1'b1) begin
+      fail($sformatf("%s: hresetn rose after the falling edge before E1, no address phase fits at E1", what));
+    end
+    do @(negedge hclk); while (hclk_edges - base < longint'(edge_no) - 1);
+    check(hclk_edges - base == longint'(edge_no) - 1 && hresetn === 1'b1,
+          $sformatf("%s: the master is not in the cycle before E%0d", what, edge_no));
+    check(hreadyout === 1'b1 && hresp === 1'b0,
+          $sformatf("%s: hreadyout %b hresp %b in the cycle before E%0d, so no transfer can start there",
+                    what, hreadyout, hresp, edge_no));
+    hsel   = 1'b1;
+    htrans = 2'b10;
+    haddr  = first.addr;
+    hwrite = first.write;
+    hsize  = first.size;
+    @(negedge hclk);
+    hwdata = first.write ? first.wdata : 32'h0;
+    if (follow) begin
+      haddr  = second.addr;
+      hwrite = second.write;
+      hsize  = second.size;
+    end else begin
+      hsel   = 1'b0;
+      htrans = 2'b00;
+    end
+    edge_data_phase(base, limit, r1);
+    ahb_count++;
+    r2.done = 1'b0;
+    if (follow && r1.done) begin
+      @(negedge hclk);
+      hsel   = 1'b0;
+      htrans = 2'b00;
+      hwdata = second.write ? second.wdata : 32'h0;
+      edge_data_phase(base, limit, r2);
+      ahb_count++;
+    end
+    hsel   = 1'b0;
+    htrans = 2'b00;
+    if (r1.done && (r2.done || !follow)) begin
+      for (int k = 0; k < 8; k++) begin
+        @(negedge hclk);
+        hwdata = 32'h0;
+        if (hreadyout !== 1'b1 || hresp !== 1'b0) begin
+          fail($sformatf("%s: hreadyout %b hresp %b after E%0d with the bus idle since the transfer ended: a response that no transfer asked for",
+                         what, hreadyout, hresp, hclk_edges - base));
+          break;
+        end
+      end
+    end
+    hwdata = 32'h0;
+    hwrite = 1'b0;
+    hsize  = 3'd2;
+    ahb_busy = 1'b0;
+  endtask
+
+  // A fabric reset of exactly the minimum length (with core_rst_n too if
+  // core), whose rise comes phase ns after a rising edge of hclk, moved on by
+  // 0.3 ns steps while core_rst_n would meet a core_clk edge; then the
+  // transfers of ahb_edge_pair
+  task automatic edge_trial(input string what, input bit core, input int edge_no, input real phase,
+                            input edge_req_t first, input bit follow, input edge_req_t second,
+                            output edge_resp_t r1, output edge_resp_t r2);
+    realtime rise;
+    real     delay = phase - 0.7;
+    while (ahb_busy) @(posedge hclk);
+    hclk_cycles(2);
+    fork
+      begin
+        @(posedge hclk);
+        while (core && (core_edge_distance($realtime + delay + 0.7) < 0.5 ||
+                        core_edge_distance($realtime + delay + 0.7 + RESET_NS) < 0.5)) begin
+          delay += 0.3;
+        end
+        repeat (int'(delay * 10.0)) #(0.1);
+        apply_reset(core, 1'b1);
+      end
+      ahb_edge_pair(what, edge_no, first, follow, second, 60, r1, r2, rise);
+    join
+    check(fabric_rise[$] - fabric_fall[$] < RESET_NS + 0.001,
+          $sformatf("%s: hresetn low for %0.3f ns, not the minimum", what, fabric_rise[$] - fabric_fall[$]));
+    if (core) begin
+      check(core_rise[$] - core_fall[$] < RESET_NS + 0.001 && core_rise[$] == fabric_rise[$],
+            $sformatf("%s: core_rst_n not low for the minimum together with hresetn", what));
+    end
+    note($sformatf("%s: hresetn rose at %0.1f ns, %0.1f ns after an hclk edge;%s%s%s", what, rise, delay + 0.7,
+                   r1.trace, follow ? "; then" : "", follow ? r2.trace : ""));
+  endtask
+
+  // The checks of one transfer. For the first one of a trial, every falling
+  // edge of its data phase before E3 must show a wait, since the slave's
+  // reset still held at E1 and E2.
+  task automatic expect_edge(input string what, input bit held, input edge_resp_t r, input bit want_error,
+                             input bit check_data, input logic [31:0] want_data, input int latest_edge);
+    check(r.done, $sformatf("%s: no response (%s)", what, r.trace));
+    if (!r.done) return;
+    if (held) begin
+      check(r.first_answer >= 3,
+            $sformatf("%s: no wait state after E%0d, an edge that the slave's synchronized reset still covers (%s)",
+                      what, r.first_answer, r.trace));
+    end
+    check(r.shape_ok, $sformatf("%s: neither waits then OKAY nor a two-cycle ERROR (%s)", what, r.trace));
+    check(r.error == want_error, $sformatf("%s: %s response, expected %s (%s)", what,
+                                           r.error ? string'("ERROR") : string'("OKAY"),
+                                           want_error ? string'("ERROR") : string'("OKAY"), r.trace));
+    check(r.done_edge <= latest_edge,
+          $sformatf("%s: ended at E%0d, expected by E%0d (%s)", what, r.done_edge, latest_edge, r.trace));
+    if (check_data && !r.error) begin
+      check(r.rdata === want_data, $sformatf("%s: read %08h, expected %08h", what, r.rdata, want_data));
+    end
+  endtask
+
+  task automatic expect_idle_core(input string what);
+    logic [31:0] value;
+    ahb_read(REG_STATUS, value);
+    check(value[3:0] == 4'h0, $sformatf("%s: STATUS %08h, expected idle", what, value));
+  endtask
+
+  // For each of E1 and E2, after a reset of minimum length: an hclk register
+  // write (read back at once, back to back), a register read, a wrong size
+  // and a misaligned address (ERROR, no effect), a table write and a table
+  // read, and a start command, with hresetn alone; then with both resets a
+  // register write followed by a second one, a table access (ERROR) and a
+  // start command (OKAY, but lost while the core is in reset)
+  task automatic test_reset_edges();
+    localparam int REG_DONE  = 4;    // OKAY from an hclk register at E4
+    localparam int CORE_DONE = 43;   // a core access, carried out from E3
+    edge_resp_t  r1;
+    edge_resp_t  r2;
+    edge_req_t   none;
+    real         phase;
+    logic [31:0] value;
+    none = edge_req(1'b0, REG_ID, 32'h0, 3'd2);
+    power_up();
+    for (int e = 1; e <= 2; e++) begin
+      string       at        = $sformatf("E%0d", e);
+      logic [31:0] search_a  = (e == 1) ? 32'h0A15_F307 : 32'h0D2B_9C11;
+      logic [31:0] search_b  = (e == 1) ? 32'h0312_0A04 : 32'h0C01_4D02;
+      logic [11:0] tbl_w     = REG_TABLE + 12'(8 * (20 + e) + 4);
+      logic [11:0] tbl_r     = REG_TABLE + 12'(8 * (40 + e) + 4);
+      logic [31:0] tbl_wdata = (e == 1) ? 32'hC3A5_5A3C : 32'h3C5A_A5C3;
+      logic [31:0] tbl_rdata = (e == 1) ? 32'h2468_ACE1 : 32'h1357_9BDF;
+      string       what;
+
+      // hresetn alone
+      what = $sformatf("hresetn alone, SEARCH write at %s", at);
+      phase = (e == 1) ? 0.7 : 13.7;
+      edge_trial(what, 1'b0, e, phase, edge_req(1'b1, REG_SEARCH, search_a, 3'd2),
+                 1'b1, edge_req(1'b0, REG_SEARCH, 32'h0, 3'd2), r1, r2);
+      expect_edge(what, 1'b1, r1, 1'b0, 1'b0, 32'h0, REG_DONE);
+      expect_edge({what, ", SEARCH read back to back"}, 1'b0, r2, 1'b0, 1'b1, search_a, r1.done_edge + 1);
+      expect_read(REG_SEARCH, search_a, {what, ": SEARCH afterwards"});
+      expect_read(REG_DETECT, DETECT_RESET, {what, ": DETECT afterwards"});
+      expect_read(REG_LOOP, LOOP_RESET, {what, ": LOOP afterwards"});
+
+      what = $sformatf("hresetn alone, %s read at %s", e == 1 ? string'("LOOP") : string'("DETECT"), at);
+      edge_trial(what, 1'b0, e, 6.7, edge_req(1'b0, e == 1 ? REG_LOOP : REG_DETECT, 32'h0, 3'd2),
+                 1'b1, edge_req(1'b0, REG_ID, 32'h0, 3'd2), r1, r2);
+      expect_edge(what, 1'b1, r1, 1'b0, 1'b1, e == 1 ? LOOP_RESET : DETECT_RESET, REG_DONE);
+      expect_edge({what, ", ID read back to back"}, 1'b0, r2, 1'b0, 1'b1, ID_VALUE, r1.done_edge + 1);
+
+      what = (e == 1) ? "hresetn alone, halfword read of ID at E1" : "hresetn alone, byte write of DETECT at E2";
+      edge_trial(what, 1'b0, e, 0.7, e == 1 ? edge_req(1'b0, REG_ID, 32'h0, 3'd1)
+                                            : edge_req(1'b1, REG_DETECT, 32'hFFFF_FFFF, 3'd0),
+                 1'b1, edge_req(1'b0, REG_DETECT, 32'h0, 3'd2), r1, r2);
+      expect_edge(what, 1'b1, r1, 1'b1, 1'b0, 32'h0, REG_DONE + 1);
+      expect_edge({what, ", DETECT read back to back"}, 1'b0, r2, 1'b0, 1'b1, DETECT_RESET, r1.done_edge + 1);
+
+      what = (e == 1) ? "hresetn alone, misaligned write of SEARCH at E1" : "hresetn alone, misaligned table read at E2";
+      edge_trial(what, 1'b0, e, (e == 1) ? 6.7 : 13.7,
+                 e == 1 ? edge_req(1'b1, REG_SEARCH + 12'd2, 32'hFFFF_FFFF, 3'd2)
+                        : edge_req(1'b0, REG_TABLE + 12'd1, 32'h0, 3'd2),
+                 1'b1, edge_req(1'b0, REG_SEARCH, 32'h0, 3'd2), r1, r2);
+      expect_edge(what, 1'b1, r1, 1'b1, 1'b0, 32'h0, REG_DONE + 1);
+      expect_edge({what, ", SEARCH read back to back"}, 1'b0, r2, 1'b0, 1'b1, SEARCH_RESET, r1.done_edge + 1);
+
+      expect_idle_core({at, " table write"});
+      what = $sformatf("hresetn alone, table write at %s", at);
+      edge_trial(what, 1'b0, e, (e == 1) ? 0.7 : 6.7, edge_req(1'b1, tbl_w, tbl_wdata, 3'd2),
+                 1'b1, edge_req(1'b0, tbl_w, 32'h0, 3'd2), r1, r2);
+      expect_edge(what, 1'b1, r1, 1'b0, 1'b0, 32'h0, CORE_DONE);
+      expect_edge({what, ", read back to back"}, 1'b0, r2, 1'b0, 1'b1, tbl_wdata, r1.done_edge + 40);
+      expect_read(tbl_w, tbl_wdata, {what, ": the word afterwards"});
+
+      ahb_write(tbl_r, tbl_rdata);
+      what = $sformatf("hresetn alone, table read at %s", at);
+      edge_trial(what, 1'b0, e, (e == 1) ? 6.7 : 0.7, edge_req(1'b0, tbl_r, 32'h0, 3'd2),
+                 1'b0, none, r1, r2);
+      expect_edge(what, 1'b1, r1, 1'b0, 1'b1, tbl_rdata, CORE_DONE);
+
+      west_quiet = 1'b0;
+      east_quiet = 1'b0;
+      expect_idle_core({at, " start command"});
+      what = $sformatf("hresetn alone, start command at %s", at);
+      edge_trial(what, 1'b0, e, (e == 1) ? 0.7 : 13.7, edge_req(1'b1, REG_CMD, CMD_START, 3'd2),
+                 1'b0, none, r1, r2);
+      expect_edge(what, 1'b1, r1, 1'b0, 1'b0, 32'h0, REG_DONE);
+      expect_tready(1'b1, 40, {what, ": ingest must open"});
+      ahb_write(REG_CMD, CMD_STOP);
+      expect_tready(1'b0, 40, {what, ": stop"});
+      expect_idle_core({what, ": after stop"});
+
+      // Both resets together
+      what = $sformatf("both resets, SEARCH write at %s", at);
+      edge_trial(what, 1'b1, e, 6.7, edge_req(1'b1, REG_SEARCH, search_a, 3'd2),
+                 1'b1, edge_req(1'b1, REG_SEARCH, search_b, 3'd2), r1, r2);
+      expect_edge(what, 1'b1, r1, 1'b0, 1'b0, 32'h0, REG_DONE);
+      expect_edge({what, ", second write back to back"}, 1'b0, r2, 1'b0, 1'b0, 32'h0, r1.done_edge + 1);
+      expect_read(REG_SEARCH, search_b, {what, ": SEARCH must hold the second write"});
+      wait_core_up(what);
+
+      what = $sformatf("both resets, table %s at %s", e == 1 ? string'("read") : string'("write"), at);
+      edge_trial(what, 1'b1, e, (e == 1) ? 0.7 : 13.7,
+                 edge_req(e == 2, tbl_r, 32'hFFFF_FFFF, 3'd2),
+                 1'b1, edge_req(1'b0, REG_ID, 32'h0, 3'd2), r1, r2);
+      expect_edge(what, 1'b1, r1, 1'b1, 1'b0, 32'h0, CORE_DONE);
+      expect_edge({what, ", ID read back to back"}, 1'b0, r2, 1'b0, 1'b1, ID_VALUE, r1.done_edge + 1);
+      wait_core_up(what);
+
+      what = $sformatf("both resets, start command at %s", at);
+      edge_trial(what, 1'b1, e, (e == 1) ? 6.7 : 0.7, edge_req(1'b1, REG_CMD, CMD_START, 3'd2),
+                 1'b0, none, r1, r2);
+      expect_edge(what, 1'b1, r1, 1'b0, 1'b0, 32'h0, REG_DONE);
+      wait_core_up(what);
+      core_cycles(300);
+      hclk_cycles(100);
+      check(!s_axis_tready, {what, ": ingest open, so a start written while the core was in reset was taken"});
+      expect_idle_core({what, ": afterwards"});
+      ahb_read(REG_TABLE + 12'(8 * (40 + e)), value);
+      check(value[13:12] == 2'd0, $sformatf("%s: table entry %0d is %08h, not FREE", what, 40 + e, value));
+    end
+    expect_read(REG_ID, ID_VALUE, "ID after the reset edges");
+  endtask
+
   task automatic run_test(input string name);
     case (name)
       "workload":       test_workload();
@@ -1911,6 +2248,7 @@ module markab_desp_tb;
       "double_drop":    test_double_drop();
       "framing":        test_framing();
       "ahb":            test_ahb();
+      "reset_edges":    test_reset_edges();
       default:          fail($sformatf("unknown test %s", name));
     endcase
   endtask
