@@ -177,11 +177,13 @@ checks-revb-layout: $(REVB_CHAINS) $(REVB_FINAL)/markab_desp.def
 	$(MAKE) --no-print-directory macro-placement $(REVB_LAYOUT_VARS) || failed=1; \
 	$(MAKE) --no-print-directory leaf-arrival LEAF_LEVEL=top LEAF_FROZEN_DB=$(REVB_BASE_RESULTS)/6_final.odb \
 	  LEAF_ECO_DB=$(REVB_RESULTS)/6_final.odb LEAF_BUILD=$(REVB_CHECK_BUILD)/leaf_arrival \
-	  LEAF_LIB_FILES_slow='$(REVB_SLOW_LIBS)' LEAF_LIB_FILES_fast='$(REVB_FAST_LIBS)' $(ECO_LEAF_RULES) || failed=1; \
-	$(FLOW_PYTHON) scripts/check_floorplan.py --level top --def $(REVB_FINAL)/markab_desp.def \
-	  --floorplan $(TOP_BUILD)/floorplan/floorplan.json --scan $(REVB_CHAINS) \
-	  --lane-scan $(LANE_BUILD)/scan/chains.json --cells $(TOP_BUILD)/cells_placed.json \
-	  --config $(TOP_CONFIG) --lef $(FLOW_TECH_LEF) $(FLOW_SC_LEF) $(FLOW_SRAM_LEFS) $(LANE_VIEWS)/desp_lane.lef || failed=1; \
+	  LEAF_LIB_FILES_slow='$(REVB_SLOW_LIBS)' LEAF_LIB_FILES_fast='$(REVB_FAST_LIBS)' $(ECO_LEAF_RULES) \
+	  LEAF_ARGS='--added u_regs/u_ahb/started*' || failed=1; \
+	$(FLOW_PYTHON) scripts/floorplan_against_base.py --base-def $(REVB_BASE_DEF) --def $(REVB_FINAL)/markab_desp.def \
+	  --base-scan $(TOP_BUILD)/scan/chains.json --scan $(REVB_CHAINS) -- \
+	  --floorplan $(TOP_BUILD)/floorplan/floorplan.json --lane-scan $(LANE_BUILD)/scan/chains.json \
+	  --cells $(TOP_BUILD)/cells_placed.json --config $(TOP_CONFIG) \
+	  --lef $(FLOW_TECH_LEF) $(FLOW_SC_LEF) $(FLOW_SRAM_LEFS) $(LANE_VIEWS)/desp_lane.lef || failed=1; \
 	exit $$failed
 
 # Flat timing reads the revision's whole sign-off run

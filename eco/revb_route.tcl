@@ -43,6 +43,26 @@ proc over_new_cell {x0 y0 x1 y1} {
   }
   return 0
 }
+# A held clock net keeps new wires off its tracks on met2 to met4. The router
+# applies a net's non-default spacing only to the nets that it routes, and
+# new wires beside the trees' wires at the least spacing slowed a branch of
+# core_clk by 0.12 ns at the slow corner in a first trial. The held wires are
+# made wider by the rule's extra spacing, and by one pitch at least.
+proc held_margin {net layer} {
+  if {[$net getSigType] ne "CLOCK" || [$layer getName] ni {met2 met3 met4}} {
+    return 0
+  }
+  set margin [$layer getPitch]
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL"} {
+    set layer_rule [$rule getLayerRule $layer]
+    if {$layer_rule ne "NULL"} {
+      set margin [expr {max($margin, [$layer_rule getSpacing] - [$layer getSpacing])}]
+    }
+  }
+  return $margin
+}
+
 # Held nets
 set held 0
 set held_nets {}
@@ -95,7 +115,10 @@ foreach net [$block getNets] {
       odb::dbSBox_create $special $via $x $y NONE
     } else {
       set box [$shape getBox]
-      odb::dbSBox_create $special [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
+      set layer [$shape getTechLayer]
+      set extra [held_margin $net $layer]
+      odb::dbSBox_create $special $layer [expr {[$box xMin] - $extra}] [expr {[$box yMin] - $extra}] \
+        [expr {[$box xMax] + $extra}] [expr {[$box yMax] + $extra}] NONE
     }
   }
   odb::dbWire_destroy $wire

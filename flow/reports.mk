@@ -71,8 +71,9 @@ leaf_sessions = $(foreach corner,$(LEAF_CORNERS), \
   $(call leaf_session,$(1),frozen,$(LEAF_FROZEN_DB),$(corner),$(LEAF_FROZEN_SPEF_$(corner)),) \
   $(call leaf_session,$(1),eco,$(2),$(corner),$(LEAF_ECO_SPEF_$(corner)),$(3)))
 
+LEAF_ARGS ?=
 leaf_compare = $(PYTHON) scripts/leaf_arrival.py --dir $(1) --corners $(LEAF_CORNERS) \
-  --tolerance $(LEAF_TOLERANCE_NS)
+  --tolerance $(LEAF_TOLERANCE_NS) $(LEAF_ARGS)
 
 leaf-arrival:
 	@test -n "$(LEAF_ECO_DB)" || { echo "FAIL leaf-arrival: LEAF_ECO_DB names no database"; exit 1; }

@@ -1,6 +1,6 @@
 # Hand-off views of both levels for chip integration, and their pin tables
 
-.PHONY: views views-grade views-eco pin-tables pin-tables-eco pin-docs pin-compare pin-compare-fault
+.PHONY: views views-grade views-eco views-revb pin-tables pin-tables-eco pin-docs pin-compare pin-compare-fault
 
 VIEWS_BUILD   := $(abspath $(BUILD))/views
 VIEWS_WORK    := $(abspath $(BUILD))/views_work
@@ -79,10 +79,29 @@ GRADE_TOP_SDC    = $(FLOW_SOURCES)/constraints/markab_desp_115$(if $(filter func
 GRADE_TOP_RULES  = $(call views_kit_rules,$(1))
 GRADE_TOP_LIBS   = $(call corner_lib,$(1)) $(call views_sram_libs,$(1)) $(VIEWS_BUILD)/desp_lane_115/desp_lane_$(1).lib
 
+# Revision B of the ECO top, on the ECO lane's hand-off views
+REVB_TOP_CELL  := markab_desp
+REVB_TOP_DB    ?= $(FLOW_BUILD)/flow_top/results/sky130hd/markab_desp/revb/6_final.odb
+REVB_TOP_GDS   ?= $(FLOW_BUILD)/flow_top/final_revb/markab_desp.gds
+REVB_TOP_SETRC ?= $(KIT_SETRC)
+REVB_TOP_SDC    = $(call TOP_MODE_SDC,$(1))
+REVB_TOP_RULES  = $(call views_kit_rules,$(1))
+REVB_TOP_LIBS   = $(ECO_TOP_LIBS)
+
+# Revision B of the grade top, on the grade lane's hand-off views
+GRADE_REVB_TOP_CELL  := markab_desp
+GRADE_REVB_TOP_DB    ?= $(FLOW_BUILD)/flow_top_115/results/sky130hd/markab_desp/revb/6_final.odb
+GRADE_REVB_TOP_GDS   ?= $(FLOW_BUILD)/flow_top_115/final_revb/markab_desp.gds
+GRADE_REVB_TOP_SETRC ?= $(KIT_SETRC)
+GRADE_REVB_TOP_SDC    = $(GRADE_TOP_SDC)
+GRADE_REVB_TOP_RULES  = $(call views_kit_rules,$(1))
+GRADE_REVB_TOP_LIBS   = $(GRADE_TOP_LIBS)
+
 # Each hand-off folder is named after its database, and its files after the cell
 VIEWS_DATABASES       := desp_lane:FROZEN_LANE markab_desp:FROZEN_TOP
 VIEWS_GRADE_DATABASES := desp_lane_115:GRADE_LANE markab_desp_115:GRADE_TOP
 VIEWS_ECO_DATABASES   := desp_lane_eco:ECO_LANE markab_desp_eco:ECO_TOP
+VIEWS_REVB_DATABASES  := markab_desp_revb:REVB_TOP markab_desp_115_revb:GRADE_REVB_TOP
 
 views_name   = $(word 1,$(subst :, ,$(1)))
 views_prefix = $(word 2,$(subst :, ,$(1)))
@@ -159,7 +178,7 @@ $(VIEWS_BUILD)/$(1)/$($(2)_CELL)_$(3).lib $(VIEWS_BUILD)/$(1)/$($(2)_CELL)_$(3).
 	$$(call layout-script,flow/write_handoff.tcl,$(VIEWS_WORK)/$(1)/corner_$(3).log,$(VIEWS_THREADS))
 endef
 
-$(foreach database,$(VIEWS_DATABASES) $(VIEWS_GRADE_DATABASES) $(VIEWS_ECO_DATABASES), \
+$(foreach database,$(VIEWS_DATABASES) $(VIEWS_GRADE_DATABASES) $(VIEWS_ECO_DATABASES) $(VIEWS_REVB_DATABASES), \
   $(eval $(call handoff,$(call views_name,$(database)),$(call views_prefix,$(database)))) \
   $(foreach mode,$(VIEWS_MODES),$(eval $(call handoff_sdc,$(call views_name,$(database)),$(call views_prefix,$(database)),$(mode)))) \
   $(foreach corner,$(VIEWS_CORNERS),$(eval $(call handoff_corner,$(call views_name,$(database)),$(call views_prefix,$(database)),$(corner)))))
@@ -179,8 +198,10 @@ endef
 views: $(call views_files,$(VIEWS_DATABASES) $(VIEWS_GRADE_DATABASES))
 	$(call views_manifest,$^)
 
-views-eco: $(call views_files,$(VIEWS_DATABASES) $(VIEWS_GRADE_DATABASES) $(VIEWS_ECO_DATABASES))
+views-eco: $(call views_files,$(VIEWS_DATABASES) $(VIEWS_GRADE_DATABASES) $(VIEWS_ECO_DATABASES) $(VIEWS_REVB_DATABASES))
 	$(call views_manifest,$^)
+
+views-revb: $(call views_files,$(VIEWS_REVB_DATABASES))
 
 views-grade: $(call views_files,$(VIEWS_GRADE_DATABASES))
 
@@ -202,8 +223,10 @@ pin-docs:
 	  --included --out doc/pins_markab_desp.rst
 
 # Each ECO and grade database must place every pin as its frozen one does
-pin-compare: $(call views_defs,$(VIEWS_DATABASES) $(VIEWS_ECO_DATABASES) $(VIEWS_GRADE_DATABASES))
+pin-compare: $(call views_defs,$(VIEWS_DATABASES) $(VIEWS_ECO_DATABASES) $(VIEWS_GRADE_DATABASES) $(VIEWS_REVB_DATABASES))
 	failed=0; \
+	$(FLOW_PYTHON) scripts/pin_table.py --def $(word 7,$^) --compare $(word 2,$^) || failed=1; \
+	$(FLOW_PYTHON) scripts/pin_table.py --def $(word 8,$^) --compare $(word 2,$^) || failed=1; \
 	$(FLOW_PYTHON) scripts/pin_table.py --def $(word 3,$^) --compare $(word 1,$^) || failed=1; \
 	$(FLOW_PYTHON) scripts/pin_table.py --def $(word 4,$^) --compare $(word 2,$^) || failed=1; \
 	$(FLOW_PYTHON) scripts/pin_table.py --def $(word 5,$^) --compare $(word 1,$^) || failed=1; \

@@ -2,6 +2,7 @@
 """Comparison of the clock arrival at every sink of a frozen and an ECO database, per corner and class."""
 
 import argparse
+import fnmatch
 import json
 import sys
 from pathlib import Path
@@ -87,7 +88,7 @@ def means(sinks):
     return {key: total / number for key, (total, number) in sums.items()}
 
 
-def compare(frozen, eco, tolerance, relative=False):
+def compare(frozen, eco, tolerance, relative=False, added=()):
     """Failures, per-class figures and moved sinks of one corner. Relative
     arrivals count from the mean of the clock's sinks on each side, so that
     a shift of the whole tree is left out and only the spread is judged."""
@@ -100,6 +101,10 @@ def compare(frozen, eco, tolerance, relative=False):
     new = eco["sinks"]
     lost = sorted(set(old) - set(new))
     gained = sorted(set(new) - set(old))
+    for pattern in added:
+        if not any(fnmatch.fnmatchcase(pin, pattern) for pin in gained):
+            failures.append(f"no new sink matches {pattern}, which the ECO adds")
+    gained = [pin for pin in gained if not any(fnmatch.fnmatchcase(pin, pattern) for pattern in added)]
     if lost:
         failures.append(f"{count(len(lost), 'sink')} of the frozen database missing in the ECO one (first: {', '.join(lost[:3])})")
     if gained:
@@ -155,6 +160,8 @@ def main():
     parser.add_argument("--relative", action="store_true",
                         help="judge each rising arrival, the registers' active edge, against its clock's mean on "
                              "each side, leaving out a shift of the whole tree, which the timing sign-off judges")
+    parser.add_argument("--added", action="append", default=[],
+                        help="sinks (a glob) that the ECO adds on purpose; each must match a new sink")
     parser.add_argument("--expect-fault", action="store_true",
                         help="pass only when every corner fails on the sinks of the planted fault")
     args = parser.parse_args()
@@ -172,7 +179,7 @@ def main():
             summary["failures"].append(f"{corner}: {error}")
             lines.append(f"{corner}: not read")
             continue
-        failures, classes, moves, reclassed, lost, gained = compare(frozen, eco, args.tolerance, args.relative)
+        failures, classes, moves, reclassed, lost, gained = compare(frozen, eco, args.tolerance, args.relative, args.added)
         if args.relative:
             old_means = means(frozen["sinks"])
             new_means = means(eco["sinks"])
