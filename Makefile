@@ -77,6 +77,7 @@ ci: model bench-top-mutants bench-lane bench-115
 	[ $$checks -eq 0 ] && [ $$flow -eq 0 ]
 	$(MAKE) --no-print-directory ci-eco
 	$(MAKE) --no-print-directory early-115 checks-115-ci
+	$(MAKE) --no-print-directory ci-revb
 
 # The 115 MHz grade takes the 105 MHz databases' floorplan and pins, so its
 # flow starts once theirs has routed, beside the 105 MHz checks, which share
@@ -110,6 +111,8 @@ signoff:
 	$(MAKE) --no-print-directory xcheck xcheck-gates scanflush equiv flat-timing census crossbar-report || failed=1; \
 	$(MAKE) --no-print-directory signoff-eco SO_JOBS=$(SO_JOBS) || failed=1; \
 	$(MAKE) --no-print-directory signoff-115 SO_JOBS=$(SO_JOBS) || failed=1; \
+	$(MAKE) --no-print-directory signoff-revb SO_JOBS=$(SO_JOBS) || failed=1; \
+	$(MAKE) --no-print-directory signoff-revb GRADE=115 SO_JOBS=$(SO_JOBS) || failed=1; \
 	exit $$failed
 
 # The ECO of both levels, its sign-off and our checks on its databases
@@ -177,4 +180,23 @@ signoff-115:
 	$(SIGNOFF) run signoff/desp_lane_115.toml -j $(SO_JOBS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/desp_lane_115 || failed=1; \
 	$(SIGNOFF) run signoff/markab_desp_115.toml -j $(SO_JOBS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/markab_desp_115 || failed=1; \
 	$(MAKE) --no-print-directory checks-115 || failed=1; \
+	exit $$failed
+
+# Revision B of both production tops. CI builds the 115 MHz revision's ECO,
+# whose base it has built, with the slave's own test and the checks that
+# need no sign-off run; the 105 MHz revision, whose base CI leaves to make
+# signoff, runs there, as do both revisions' whole sign-off runs.
+.PHONY: ci-revb signoff-revb
+
+ci-revb:
+	$(MAKE) --no-print-directory ahb-unit ahb-unit-released-fails
+	$(GRADE_MAKE) revb
+	$(GRADE_MAKE) checks-revb-ci
+
+signoff-revb:
+	$(MAKE) --no-print-directory revb
+	failed=0; \
+	$(SIGNOFF) run signoff/markab_desp$(GRADE_SUFFIX)_revb.toml -j $(SO_JOBS) $(SIGNOFF_ARGS) \
+	  --out $(BUILD)/signoff/markab_desp$(GRADE_SUFFIX)_revb || failed=1; \
+	$(MAKE) --no-print-directory checks-revb ahb-unit ahb-unit-released-fails || failed=1; \
 	exit $$failed

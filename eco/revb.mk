@@ -190,3 +190,22 @@ checks-revb-layout: $(REVB_CHAINS) $(REVB_FINAL)/markab_desp.def
 checks-revb: checks-revb-ci checks-revb-layout
 	$(MAKE) --no-print-directory flat-timing FLAT_BUILD=$(REVB_CHECK_BUILD)/flat \
 	  FLAT_LANE_DIR=$(REVB_LANE_SIGNOFF) FLAT_TOP_DIR=$(BUILD)/signoff/$(REVB_NAME) FLAT_LANE_VIEWS=$(REVB_LANE_VIEWS)
+
+# Masks that the revision changes, layer by layer, from the two GDS files
+.PHONY: revb-masks revb-masks-fault
+REVB_MASK_THREADS ?= 4
+ifeq ($(GRADE),)
+REVB_BASE_GDS = $(ECO_TOP_FINAL)/markab_desp.gds
+else
+REVB_BASE_GDS = $(GRADE_ECO_FINAL)/markab_desp.gds
+endif
+
+revb-masks: $(REVB_FINAL)/markab_desp.gds
+	$(GDS_PYTHON) scripts/mask_diff.py --base $(REVB_BASE_GDS) --revised $(REVB_FINAL)/markab_desp.gds \
+	  --top markab_desp --out $(REVB_BUILD)/mask_diff --threads $(REVB_MASK_THREADS)
+
+# A top cell that is not in the file must fail the report
+revb-masks-fault: $(REVB_FINAL)/markab_desp.gds
+	$(GDS_PYTHON) scripts/mask_diff.py --base $(REVB_BASE_GDS) --revised $(REVB_FINAL)/markab_desp.gds \
+	  --top markab_desp_missing --out $(REVB_BUILD)/mask_diff_fault --threads 1 2>&1 \
+	  | grep "has no cell markab_desp_missing"
