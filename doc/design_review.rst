@@ -166,14 +166,47 @@ Found by the gate-level four-state check
 
 The four-state bench run on the routed netlists (``make xcheck-gates``,
 written after the clean sign-off of release 1.1) found one fault that the
-RTL run had hidden. It is open.
+RTL run had hidden. Revision B fixes it. The databases of releases 1.0 and
+1.1 keep it as an erratum.
 
 ====  ========  ============================================  ==============================================  ============================================
 #     severity  failing case                                  fix                                             covered by
 ====  ========  ============================================  ==============================================  ============================================
-X1    high      The AHB slave keeps its reset-wait state and  Open: the reset branch must set the state and   xcheck-gates (fails on all three tops,
-                the transfer it holds through reset, so a     clear the held transfer from values that the    listed in signoff/pending); xcheck-probe
-                power-up or scan state in it is answered      reset itself defines. It changes the RTL of     (ERROR response on the idle bus after
-                after reset: an ERROR response on an idle     every database and is left to a later           reset, RTL); firmware workaround in the
-                bus, or a register, command or core access    release                                         integration notes
+X1    high      The AHB slave keeps its reset-wait state and  Closed for markab_desp_revb and                 xcheck-gates passes on both revisions
+                the transfer it holds through reset, so a     markab_desp_115_revb by revision B, whose       (key xcheck_gates_revb) and fails on the
+                power-up or scan state in it is answered      reset defines the state from a record of the    three released tops (listed in
+                after reset: an ERROR response on an idle     starts at the last reset edges. Open for the    signoff/pending); the probe with
+                bus, or a register, command or core access    released databases, with the firmware           --expect-idle passes on both revisions;
+                                                              workaround in the integration notes             make ahb-unit and ahb-unit-released-fails
+====  ========  ============================================  ==============================================  ============================================
+
+Review of revision B
+====================
+
+The plan's section "Revision B: the AHB slave's reset" was reviewed against
+the requirements, the released slave's RTL, the interface and integration
+notes and the sign-off command's description of its frozen and equivalence
+checks. The plan was changed as stated.
+
+====  ========  ============================================  ==============================================  ============================================
+#     severity  failing case                                  fix                                             covered by
+====  ========  ============================================  ==============================================  ============================================
+B1    medium    hresetn rises inside the setup window of      A record of the starts at the last two reset    ahb-unit: the synchronized reset forced
+                edge E1 and the synchronized reset ends       edges, with the start itself, holds a           one edge late with a transfer at the first
+                after E3, not E2. A transfer taken at E1      transfer from any of the last three reset       edge after hresetn rises, and a transfer
+                would be dropped by a record of two reset     edges. Only the synchronized reset is read      at each of the last three reset edges
+                edges
+B2    medium    [frozen] without wires lets the router move   Every other net is held as special wiring       [frozen] with every layer in each
+                neighbouring nets and clock trunks, which     while the patch's nets are routed, and their    revision's configuration; leaf arrival
+                shifts leaf arrivals and grows the mask       wiring is spliced in                            against the base (checks-revb); the mask
+                change                                                                                        change report of run 016
+B3    low       The top's mutant score stands at the release  The testbench takes transfers at each reset     mutants in each revision's sign-off and
+                bar, and a mutant drawn in the new logic      edge after hresetn rises, and the mutant draw   release runs, and the draw of each fixed
+                could survive the locked bench                of each fixed RTL ran before sign-off         RTL in run 016
+B4    low       A claim that every register is defined        The claim covers the state register, the        ahb-unit: bounded proof from a free and
+                cannot be proved, since the write and read    held-transfer registers and the outputs         from an unknown start state, on both
+                data registers have no reset                                                                  RTLs
+B5    low       The revisions' own checks left out flat       The revisions run the grade's own checks,       checks-revb of both revisions in make
+                timing, the banned-cell census and the        with leaf arrival against the base              signoff
+                floorplan and scan check
 ====  ========  ============================================  ==============================================  ============================================

@@ -238,7 +238,9 @@ Erratum: the AHB slave's state through reset
 --------------------------------------------
 
 This applies to every database of releases 1.0 and 1.1, frozen, ECO and
-115 MHz alike. In its reset branch the AHB slave keeps its reset-wait state,
+115 MHz alike. Revision B of the two production tops fixes it (see
+"Revision B of the production tops" below), and the released databases keep
+it. In its reset branch the AHB slave keeps its reset-wait state,
 the state that holds a transfer taken in the last cycles of a reset, and
 does not clear that transfer's address and type. If the slave's state
 register powers up, or is left by a scan test, in that state, a reset does
@@ -255,8 +257,8 @@ held transfer as if the bus had just issued it, whatever the bus does:
 A warm reset is not affected, since the slave is in the reset-wait state
 only between a reset and its end. The gate-level four-state check, which
 starts every register unknown, shows hreadyout and hresp unknown after
-reset on the routed netlists of all three tops (``signoff/pending``,
-``xcheck_gates``). Until the RTL is fixed in a later release, firmware
+reset on the routed netlists of all three released tops
+(``signoff/pending``, ``xcheck_gates``). On a released database, firmware
 should treat every register as unknown after a power-up or a scan test:
 wait for the slave to be idle, write the stop and clear table commands,
 clear IRQ_STATUS (write ones) and write every register before the start
@@ -589,6 +591,65 @@ patterns must be generated again for the grade. A pattern takes about 1,631
 shift cycles. The lane is the 105 MHz lane's RTL on the updated kit, so its
 chains keep their lengths. The grade's power is measured on the same workload
 and basis as above, at its own clock.
+
+Revision B of the production tops
+=================================
+
+Revision B replaces the AHB slave in the two tops that the chip is built
+from: ``markab_desp_revb``, a functional ECO on ``markab_desp_eco``, and
+``markab_desp_115_revb``, one on ``markab_desp_115`` after its timing ECO.
+A reset of the specification's minimum length now defines the slave from any
+state, and a transfer taken at one of the last three edges of the
+synchronized reset is still held and carried out (Markab-DESP interface,
+"Reset of the slave"). The erratum above is closed for these two databases.
+Each is its base's routed database with the patch copied in and only the
+patch's nets routed again (Markab-DESP plan, "Revision B: the AHB slave's
+reset"), and each keeps its base's lane, whose views, GDS and sign-off
+report it reads.
+
+========================  =====================================================  =======================================
+database                  routed database, then GDS and DEF                      sign-off configuration
+========================  =====================================================  =======================================
+``markab_desp_revb``      ``build/flow_top/results/sky130hd/markab_desp/``       ``signoff/markab_desp_revb.toml``
+                          ``revb/6_final.odb``, ``build/flow_top/final_revb/``
+``markab_desp_115_revb``  ``build/flow_top_115/results/sky130hd/``               ``signoff/markab_desp_115_revb.toml``
+                          ``markab_desp/revb/6_final.odb``,
+                          ``build/flow_top_115/final_revb/``
+========================  =====================================================  =======================================
+
+The configurations include the locked limits of markab_desp and
+markab_desp_115. Their ``[frozen]`` table against the base database keeps
+ports, pins, pin order, outline, placement, the clock tree and the wires and
+vias of every layer, with only the patch's removed cells, its two new
+registers and its rerouted nets excepted by name, and it passes on both.
+``make revb`` (with ``GRADE=115`` for the grade) rebuilds a revision from its
+base, ``make signoff-revb`` signs it off with our own checks, and ``make
+views-eco`` writes the hand-off views of both to
+``build/views/markab_desp_revb`` and ``build/views/markab_desp_115_revb``.
+
+What differs for the chip
+-------------------------
+
+=======================================  =====================================================
+item                                     revision B against its base
+=======================================  =====================================================
+AHB slave                                reset defines it from any state (the erratum closed)
+top scan chain 15 (hclk)                 338 flops, two more: ``u_regs/u_ahb/started[0]`` and
+                                         ``[1]`` follow ``u_regs/u_ahb/legal_q``
+flip-flops, top with lanes               24,526 (105 MHz), 24,798 (115 MHz)
+timing views                             the AHB ports' arcs and the hclk latency change by a
+                                         few ps, so the views must be taken again
+masks                                    front-end and local layers in the patch window on the
+                                         north edge, met1 to met4 along the rerouted nets; met5,
+                                         via4 and nwell unchanged (table below)
+=======================================  =====================================================
+
+The pins, pin order, outline, the places of every macro and cell outside the
+patch, the clock tree but for the two new sinks, the lane and its views do
+not change, which the ``[frozen]`` table and ``make checks-revb`` (macros,
+die and pins against the base, clock arrival at every leaf) show. The chip's
+scan patterns must be generated again for chain 15.
+
 
 Metal fill
 ==========

@@ -140,6 +140,29 @@ comes from a register, because the AHB input and output budgets leave no time
 for a path from hresetn to an output. Where hresetn changes within the setup
 time before an edge, that edge may or may not count.
 
+Reset of the slave
+------------------
+
+The synchronized reset ends two rising edges of hclk after hresetn rises, or
+three where hresetn rises inside the setup window of an edge and the first
+synchronizer stage resolves late. A transfer that the master starts after
+hresetn rises is therefore taken at one of the last three edges of the
+synchronized reset. The slave holds it with hreadyout low and carries it out
+with its normal response when the reset ends. Nothing older is held.
+
+At every other edge of the synchronized reset the slave goes idle, from any
+state: its state register, the held transfer's address and type, hreadyout
+(1), hresp (0), the core request and any register write or command. The
+write-data and read-data registers have no reset, since each is written
+before it is read. This needs hresetn sampled low at three rising edges of
+hclk, which four hclk periods (80 ns) always give. The minimum length of
+the fabric reset stays 120 ns (see Resets).
+
+This is the behaviour of revision B (``markab_desp_revb`` and
+``markab_desp_115_revb``). The slave of releases 1.0 and 1.1 keeps its
+reset-wait state through a reset, as the Markab-DESP integration notes,
+section "Erratum: the AHB slave's state through reset", describe.
+
 While the core is in reset, and for 4 hclk cycles after the fabric domain sees
 its reset end, an access to a core resource gets an ERROR response with no
 effect. An access to a core resource that sees a core reset at any point ends

@@ -1123,3 +1123,114 @@ takes out the buffers on the way (the inverters stay, in pairs). The nets are
 then buffered anew for 0.15 ns of setup margin, only they are routed again,
 and the gaps are filled. On the grade's top this took 24 buffers off three
 report pins.
+
+Revision B: the AHB slave's reset
+=================================
+
+The gate-level four-state check found a fault in every database of releases
+1.0 and 1.1. In its reset branch the released AHB slave keeps its reset-wait
+state, and the transfer that it holds, whenever it is already in that state.
+A slave that powers up in reset-wait, or is left there by a scan test,
+therefore survives any reset and then answers the held transfer whatever the
+bus does. Every tested chip goes from scan to a functional reset, so the
+fault is not only a power-up one.
+
+Revision B replaces the slave (``rtl/revb/desp_ahb.sv``, in place of
+``rtl/desp_ahb.sv`` in the revisions' file lists and design descriptions).
+The released databases keep the RTL that they were built from and rebuild
+to their checksums.
+
+Behaviour of record
+-------------------
+
+The Markab-DESP interface, section "AHB-Lite slave", gives the behaviour.
+In short, a reset of the specification's minimum length defines the slave's
+state register, its held-transfer registers and its outputs from any state,
+and leaves it idle. A transfer taken at any of the last three edges of the
+synchronized reset is held and carried out when the reset ends, and nothing
+older is held. The write-data and read-data registers have no reset, since
+each is written before it is read.
+
+The slave cannot read hresetn or the synchronizer's first stage, so it keeps
+a record of the transfers taken at the last two edges of its synchronized
+reset, two flip-flops (``started``) that shift in the start of a transfer at
+each edge of the reset and a zero at every other edge. At each edge of the
+reset the slave enters reset-wait and keeps its held transfer if a transfer
+starts at that edge or the record holds one, and otherwise goes idle and
+clears the held transfer. While hresetn is low the bus is idle, so the
+record is zero and defined from the third edge after hresetn falls. A
+counter would not do, because it stays unknown in a four-state run.
+
+The least reset that this needs is hresetn sampled low at three rising
+edges of hclk: two fill the record with zeros and the third is the first
+edge of the synchronized reset. An edge inside the setup window may not
+count, so hresetn low for four hclk periods (80 ns) always gives three. The
+specification's minimum of 120 ns, which the rest of the fabric domain
+needs, covers it with 5 to 7 edges of synchronized reset.
+
+Databases
+---------
+
+The chip is built from the 105 MHz kit-update ECO top and the 115 MHz grade
+top, so these two are revised: ``markab_desp_revb`` from markab_desp_eco
+and ``markab_desp_115_revb`` from markab_desp_115 after its timing ECO.
+Their levels and locked limits stay those of markab_desp and
+markab_desp_115. The slave lies in the top only, so both read the same lane
+views, GDS and sign-off reports as their bases. The 1.0 frozen top, on the
+kit before the update, stays as released with its erratum.
+
+The ECO
+-------
+
+Each revision is a functional ECO, a scripted stage on its base's signed-off
+routed database (``eco/revb.mk``, ``make revb`` and ``make revb GRADE=115``).
+
+#. Synthesis of the fixed RTL with the updated kit's banned cells gives the
+   reference netlist for equivalence.
+#. ``eco/revb_extract.tcl`` takes from it the fan-in cones of the registers
+   whose next state the fix changes (state, hreadyout, the held address and
+   type) and of the two new ones, down to registers, blocks and ports.
+#. ``eco/revb.tcl`` copies the cones into the database. The changed
+   registers keep their names, places and scan wiring and take the new
+   data and enable nets. The new registers are scan flip-flops, stitched
+   into chain 15 behind ``legal_q`` and clocked from its hclk leaf net. The
+   old logic that no longer drives anything is swept. Only the new cells are
+   legalized, in a window where fillers give way, with every other cell
+   locked, and repair then sizes the patch's drivers with every other cell
+   and net held.
+#. ``eco/revb_route.tcl`` routes, in a scratch session on the patched DEF,
+   every net whose pins changed. The router moves neighbouring wires and
+   clock trunks unless they are held, so every other net becomes special
+   wiring there, fixed metal to the router. A held net with wire on li1 or
+   met1 over a new cell would shut in its pins, and is routed too.
+   ``scripts/def_splice.py`` takes the routed nets' wiring into the patched
+   DEF, and ``eco/revb_final.tcl`` reads it back, checks the wiring and
+   timing and writes the database that the flow's final report and GDS
+   steps take.
+
+The revision's [frozen] table keeps ports, pins, pin order, outline,
+placement, the clock tree and the wires and vias of every layer against its
+base. Its except list, written by ``scripts/revb_frozen.py`` from the ECO's
+change list (``make revb-frozen``), names the removed cells, the added
+registers and the rerouted nets, so a cell moved or a wire changed outside
+the patch fails. ``make revb-frozen-check`` fails when the committed table
+no longer matches the ECO.
+
+Tests and checks
+----------------
+
+* The top-level testbench takes a transfer at each edge after hresetn rises
+  that the synchronized reset still covers, on both RTLs and at both core
+  periods.
+* ``make ahb-unit`` tests the slave alone: every state code with each kind
+  of held transfer through a reset of minimum length, the synchronizer
+  ending one edge late with a transfer at the first edge after hresetn
+  rises, and a bounded proof from a free and from an unknown start state.
+  ``make ahb-unit-released-fails`` shows that the released slave fails it.
+* ``make checks-revb`` (with ``GRADE=115`` for the grade) runs the grade's
+  own checks on a revision: no banned cell, scan flush through every chain
+  from func mode, the gate-level four-state run, equivalence with the fixed
+  RTL, the AHB probe, macro and pin places and clock arrival at every leaf
+  against the base, the floorplan and scan check and flat timing.
+* ``scripts/mask_diff.py`` reports the masks that changed between the base's
+  GDS and the revision's, layer by layer, with the area of the change.
