@@ -125,13 +125,13 @@ else
 REVB_FROZEN_ARGS = --start build/flow_top_115/final_timing/markab_desp.def --base "the 115 MHz grade's top after its timing ECO"
 endif
 
-revb-frozen: $(REVB_RESULTS)/6_1_fill.odb
+revb-frozen: $(REVB_FINAL)/markab_desp.def
 	$(PYTHON) scripts/revb_frozen.py --changes $(REVB_BUILD)/changes.txt --routed $(REVB_BUILD)/routed.txt \
-	  $(REVB_FROZEN_ARGS) --out $(REVB_FROZEN_TOML)
+	  --base-def $(REVB_BASE_DEF) --revised-def $(REVB_FINAL)/markab_desp.def $(REVB_FROZEN_ARGS) --out $(REVB_FROZEN_TOML)
 
-revb-frozen-check: $(REVB_RESULTS)/6_1_fill.odb
+revb-frozen-check: $(REVB_FINAL)/markab_desp.def
 	$(PYTHON) scripts/revb_frozen.py --changes $(REVB_BUILD)/changes.txt --routed $(REVB_BUILD)/routed.txt \
-	  $(REVB_FROZEN_ARGS) --out $(REVB_FROZEN_TOML) --check
+	  --base-def $(REVB_BASE_DEF) --revised-def $(REVB_FINAL)/markab_desp.def $(REVB_FROZEN_ARGS) --out $(REVB_FROZEN_TOML) --check
 
 # Own checks
 # As on the grade: no banned cell, scan flush through every chain from func

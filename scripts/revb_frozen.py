@@ -2,7 +2,8 @@
 change list: the cells removed, the registers added (which join the clock
 tree) and every net whose wiring the ECO changed go under except, by name,
 so that anything else that moved fails. Other added cells change nothing
-that the table keeps, and the check refuses a name that matches no change.
+that the table keeps, and the check refuses a name that matches no change,
+so a rerouted net whose wiring came out as before in both DEFs is left out.
 
 With --check the table is compared with the committed file instead, and a
 difference fails.
@@ -71,6 +72,34 @@ def read_changes(changes, routed):
     return sorted(cells), sorted(nets)
 
 
+def net_wiring(path, names):
+    """The NETS statements of the named nets, with spaces normalized."""
+    wanted = set(names)
+    found = {}
+    inside = False
+    current = []
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("NETS "):
+                inside = True
+                continue
+            if line.startswith("END NETS"):
+                break
+            if not inside:
+                continue
+            if not current and not line.lstrip().startswith("- "):
+                continue
+            current.append(line.strip())
+            if line.rstrip().endswith(";"):
+                name = printed(current[0].split()[1])
+                if name in wanted:
+                    found[name] = " ".join(" ".join(current).split())
+                current = []
+    if not inside:
+        sys.exit(f"revb_frozen: {path} has no NETS section")
+    return found
+
+
 def quoted(name):
     return '"' + name.replace("\\", "\\\\").replace('"', '\\"') + '"'
 
@@ -102,10 +131,18 @@ def main():
     parser.add_argument("--start", required=True, help="the base's DEF, as the configuration names it")
     parser.add_argument("--base", required=True, help="the base's name, for the reason")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--base-def", required=True, help="the base's DEF, read")
+    parser.add_argument("--revised-def", required=True, help="the revision's final DEF, read")
     parser.add_argument("--check", action="store_true", help="compare with --out instead of writing it")
     args = parser.parse_args()
 
     cells, nets = read_changes(args.changes, args.routed)
+    before = net_wiring(args.base_def, nets)
+    after = net_wiring(args.revised_def, nets)
+    same = [name for name in nets if name in before and name in after and before[name] == after[name]]
+    nets = [name for name in nets if name not in same]
+    if same:
+        print(f"revb_frozen: {len(same)} rerouted nets came out as before and are left out: {', '.join(same[:5])}")
     text = table(args.start, args.base, cells, nets)
     if args.check:
         try:

@@ -76,7 +76,6 @@ except = [
   "_0536_",
   "_0537_",
   "_0538_",
-  "_1318_",
   "_1320_",
   "_1321_",
   "_1450_",
@@ -93,7 +92,6 @@ except = [
   "_1885_",
   "_1937_",
   "_2029_",
-  "_2036_",
   "clknet_leaf_10_hclk",
   "clknet_leaf_9_hclk",
   "net10441",
