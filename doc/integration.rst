@@ -63,7 +63,7 @@ Hand-off views
 --------------
 
 ``make views`` writes the views of both frozen databases and of both grade
-databases, and ``make views-eco`` those of all six. Each database gets a folder of its own under
+databases, and ``make views-eco`` those of all six and of both revisions. Each database gets a folder of its own under
 ``build/views/`` (``desp_lane``, ``markab_desp``, ``desp_lane_eco`` and
 ``markab_desp_eco``), whose files are named after the cell. A manifest of
 every file with its size and SHA-256 hash is written to
@@ -109,7 +109,7 @@ target                what it does
                       of its frozen routed database, with the updated kit
                       derived first under ``build/kit/``
 ``make views``        the hand-off views of the frozen and grade databases
-``make views-eco``    the same for all six databases (variables as above)
+``make views-eco``    the same for all six databases and both revisions
 ``make flow-115``     both levels of the 115 MHz grade, with the top's
                       timing ECO
 ``make signoff-115``  the grade's flow, sign-off and our own checks
@@ -637,11 +637,14 @@ AHB slave                                reset defines it from any state (the er
 top scan chain 15 (hclk)                 338 flops, two more: ``u_regs/u_ahb/started[0]`` and
                                          ``[1]`` follow ``u_regs/u_ahb/legal_q``
 flip-flops, top with lanes               24,526 (105 MHz), 24,798 (115 MHz)
-timing views                             the AHB ports' arcs and the hclk latency change by a
-                                         few ps, so the views must be taken again
-masks                                    front-end and local layers in the patch window on the
-                                         north edge, met1 to met4 along the rerouted nets; met5,
-                                         via4 and nwell unchanged (table below)
+timing views                             written again from the revision; the slow view's
+                                         entries of 232 of the 264 pins differ from the
+                                         base's (run 016, sizes not tabulated), so the chip
+                                         must take the revision's views
+masks                                    24 of 54 layers: front-end and local layers in the
+                                         patch window on the north edge, met1 to met4 along
+                                         the rerouted nets; met5, via4 and nwell unchanged
+                                         (run 016 gives the area of each)
 =======================================  =====================================================
 
 The pins, pin order, outline, the places of every macro and cell outside the
