@@ -96,6 +96,26 @@ markab_desp_115,setup_slack_ns,0.198772
 markab_desp_115,synth_cells,23632
 markab_desp_115,timed_endpoints,34039
 markab_desp_115,wire_length_um,4.13357e+06
+markab_desp_115_revb,bench_fft_cycles,5247
+markab_desp_115_revb,bench_frame_cycles,459370
+markab_desp_115_revb,bench_lane_pass_cycles,8192
+markab_desp_115_revb,bench_pass_cycles,8478
+markab_desp_115_revb,bench_symbol_latency_cycles,7
+markab_desp_115_revb,bench_writeback_cycles,6
+markab_desp_115_revb,bench_writeback_spread,0
+markab_desp_115_revb,cell_area_um2,422724
+markab_desp_115_revb,core_area_um2,1.08259e+07
+markab_desp_115_revb,die_area_um2,1.11105e+07
+markab_desp_115_revb,excepted_endpoints,584
+markab_desp_115_revb,exceptions,12
+markab_desp_115_revb,hold_slack_ns,0.135725
+markab_desp_115_revb,max_delays_ns,8.7
+markab_desp_115_revb,period_ns,8.7
+markab_desp_115_revb,power_mw,123.736
+markab_desp_115_revb,setup_slack_ns,0.198379
+markab_desp_115_revb,synth_cells,23696
+markab_desp_115_revb,timed_endpoints,34047
+markab_desp_115_revb,wire_length_um,4.13555e+06
 markab_desp_eco,bench_fft_cycles,5238
 markab_desp_eco,bench_frame_cycles,458347
 markab_desp_eco,bench_lane_pass_cycles,8192
@@ -116,3 +136,23 @@ markab_desp_eco,setup_slack_ns,0.244892
 markab_desp_eco,synth_cells,22331
 markab_desp_eco,timed_endpoints,32951
 markab_desp_eco,wire_length_um,4.18425e+06
+markab_desp_revb,bench_fft_cycles,5238
+markab_desp_revb,bench_frame_cycles,458347
+markab_desp_revb,bench_lane_pass_cycles,8192
+markab_desp_revb,bench_pass_cycles,8478
+markab_desp_revb,bench_symbol_latency_cycles,7
+markab_desp_revb,bench_writeback_cycles,6
+markab_desp_revb,bench_writeback_spread,0
+markab_desp_revb,cell_area_um2,404699
+markab_desp_revb,core_area_um2,1.08259e+07
+markab_desp_revb,die_area_um2,1.11105e+07
+markab_desp_revb,excepted_endpoints,584
+markab_desp_revb,exceptions,12
+markab_desp_revb,hold_slack_ns,0.113467
+markab_desp_revb,max_delays_ns,9.52
+markab_desp_revb,period_ns,9.52
+markab_desp_revb,power_mw,115.59
+markab_desp_revb,setup_slack_ns,0.244892
+markab_desp_revb,synth_cells,22808
+markab_desp_revb,timed_endpoints,32959
+markab_desp_revb,wire_length_um,4.18619e+06
