@@ -39,3 +39,5 @@ run,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 015,2026-12-24,markab_desp_eco,signoff,0.245,,0.113,,0,404513,clean make signoff of all six at 26af4c8; SIGNOFF PASS (31 checks); 115.58 mW; leaf arrival fails as listed; flat timing passes
 015,2026-12-24,desp_lane_115,signoff,0.206,,0.142,,0,336408,clean make signoff of all six at 26af4c8; same database as run 013; SIGNOFF PASS (29 checks)
 015,2026-12-24,markab_desp_115,signoff,0.199,,0.136,,0,422526,clean make signoff of all six at 26af4c8; timing ECO database of run 013; SIGNOFF PASS (31 checks); 123.73 mW; own checks and flat timing pass
+016,2026-12-25,markab_desp_revb,signoff,0.245,,0.113,,0,404699,revision B on the ECO top's routed database (functional ECO of the AHB slave's reset); SIGNOFF PASS (31 checks) and release run PASS (32 checks); 86 cells added and 57 removed; 244 nets rerouted; own checks and flat timing pass
+016,2026-12-25,markab_desp_115_revb,signoff,0.198,,0.136,,0,422724,revision B on the 115 MHz top's timing ECO database; SIGNOFF PASS (31 checks) and release run PASS (32 checks); 86 cells added and 57 removed; 260 nets rerouted; own checks and flat timing pass
