@@ -211,5 +211,5 @@ Not done in this run
 
 A first ``make signoff SIGNOFF_ARGS=--record`` of all eight configurations
 from that clean clone was started and stopped after its first lane
-sign-off, since it could not end within the session; it is still to run,
-and release 1.2 is not tagged until it has passed.
+sign-off, since it could not end within the session; it ran as
+run 017 (``runs/017_release_1_2.rst``), after which release 1.2 was tagged.
