@@ -142,6 +142,15 @@ hand-off views of all eight databases from 09:02:00 to 09:04:35 UTC (exit
 shape of the other six databases equal to the frozen lane's (306 shapes)
 or the frozen top's (604 shapes), exit 0.
 
+CI
+==
+
+A trial of ``.ci/run`` from a clean clone at ``03f7521``, with an empty HOME
+and an empty build folder, ran from 09:03:34 to 09:30:34 UTC beside the
+hand-off views and passed every step (exit 0), ``ci-revb`` included, with
+the four-state run on the routed netlists of the released tops open as
+listed.
+
 Not run here
 ============
 
