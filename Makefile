@@ -15,6 +15,7 @@ all: flow
 # Tool commands and the flow's own targets
 include tools/tools.mk
 include flow/flow.mk
+-include eco/sources.mk
 -include flow/checks.mk
 -include flow/flat.mk
 -include flow/kit.mk

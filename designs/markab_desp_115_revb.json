@@ -1,39 +1,39 @@
 {
   "top": "markab_desp",
   "files": [
-    "rtl/sram_512x32.sv",
-    "rtl/sram_256x32.sv",
-    "rtl/clock_gate.sv",
-    "rtl/sync_bit.sv",
-    "rtl/sync_reset.sv",
-    "rtl/revb/desp_ahb.sv",
-    "rtl/desp_regs.sv",
-    "rtl/desp_cdc.sv",
-    "rtl/desp_ingest.sv",
-    "rtl/desp_frame_bank.sv",
-    "rtl/desp_frame_rxbar.sv",
-    "rtl/desp_frame_lane.sv",
-    "rtl/desp_frame.sv",
-    "rtl/desp_code.sv",
-    "rtl/desp_fft_twiddle.sv",
-    "rtl/g115/desp_fft_butterfly.sv",
-    "rtl/g115/desp_fft_control.sv",
-    "rtl/desp_fft.sv",
-    "rtl/desp_peak.sv",
-    "rtl/desp_users.sv",
-    "rtl/desp_sched.sv",
-    "rtl/desp_seq.sv",
-    "rtl/desp_lane_trig.sv",
-    "rtl/desp_lane_mult.sv",
-    "rtl/desp_lane_cordic.sv",
-    "rtl/desp_lane_despread.sv",
-    "rtl/desp_lane_loop.sv",
-    "rtl/desp_lane_store.sv",
-    "rtl/desp_lane_regen.sv",
-    "rtl/desp_lane.sv",
-    "rtl/desp_out_fifo.sv",
-    "rtl/desp_out.sv",
-    "rtl/markab_desp.sv"
+    "build/eco_rtl/revb/rtl/sram_512x32.sv",
+    "build/eco_rtl/revb/rtl/sram_256x32.sv",
+    "build/eco_rtl/revb/rtl/clock_gate.sv",
+    "build/eco_rtl/revb/rtl/sync_bit.sv",
+    "build/eco_rtl/revb/rtl/sync_reset.sv",
+    "build/eco_rtl/revb/rtl/desp_ahb.sv",
+    "build/eco_rtl/revb/rtl/desp_regs.sv",
+    "build/eco_rtl/revb/rtl/desp_cdc.sv",
+    "build/eco_rtl/revb/rtl/desp_ingest.sv",
+    "build/eco_rtl/revb/rtl/desp_frame_bank.sv",
+    "build/eco_rtl/revb/rtl/desp_frame_rxbar.sv",
+    "build/eco_rtl/revb/rtl/desp_frame_lane.sv",
+    "build/eco_rtl/revb/rtl/desp_frame.sv",
+    "build/eco_rtl/revb/rtl/desp_code.sv",
+    "build/eco_rtl/revb/rtl/desp_fft_twiddle.sv",
+    "build/eco_rtl/revb/rtl/g115/desp_fft_butterfly.sv",
+    "build/eco_rtl/revb/rtl/g115/desp_fft_control.sv",
+    "build/eco_rtl/revb/rtl/desp_fft.sv",
+    "build/eco_rtl/revb/rtl/desp_peak.sv",
+    "build/eco_rtl/revb/rtl/desp_users.sv",
+    "build/eco_rtl/revb/rtl/desp_sched.sv",
+    "build/eco_rtl/revb/rtl/desp_seq.sv",
+    "build/eco_rtl/revb/rtl/desp_lane_trig.sv",
+    "build/eco_rtl/revb/rtl/desp_lane_mult.sv",
+    "build/eco_rtl/revb/rtl/desp_lane_cordic.sv",
+    "build/eco_rtl/revb/rtl/desp_lane_despread.sv",
+    "build/eco_rtl/revb/rtl/desp_lane_loop.sv",
+    "build/eco_rtl/revb/rtl/desp_lane_store.sv",
+    "build/eco_rtl/revb/rtl/desp_lane_regen.sv",
+    "build/eco_rtl/revb/rtl/desp_lane.sv",
+    "build/eco_rtl/revb/rtl/desp_out_fifo.sv",
+    "build/eco_rtl/revb/rtl/desp_out.sv",
+    "build/eco_rtl/revb/rtl/markab_desp.sv"
   ],
   "inc": [],
   "clocks": [

@@ -1135,10 +1135,12 @@ therefore survives any reset and then answers the held transfer whatever the
 bus does. Every tested chip goes from scan to a functional reset, so the
 fault is not only a power-up one.
 
-Revision B replaces the slave (``rtl/revb/desp_ahb.sv``, in place of
-``rtl/desp_ahb.sv`` in the revisions' file lists and design descriptions).
-The released databases keep the RTL that they were built from and rebuild
-to their checksums.
+Revision B replaces the slave by a patch of ``rtl/desp_ahb.sv``
+(``eco/patches/revb/desp_ahb.patch``), which make applies to a copy of
+``rtl/`` under ``build/eco_rtl/revb``. The revisions' synthesis, simulation
+and design descriptions read that copy. ``rtl/`` itself stays frozen, so the
+released databases keep the RTL that they were built from and rebuild to
+their checksums.
 
 Behaviour of record
 -------------------

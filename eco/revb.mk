@@ -6,8 +6,8 @@
 .PHONY: revb revb-synth revb-eco
 
 REVB_BUILD    := $(TOP_BUILD)/revb
-REVB_FILELIST := $(FLOW_SOURCES)/rtl/files$(GRADE_SUFFIX)_revb.f
-REVB_RTL       = $(addprefix $(FLOW_SOURCES)/,$(shell sed -e 's|#.*||' -e 's|//.*||' $(REVB_FILELIST) 2>/dev/null | grep -v '^ *+'))
+REVB_FILELIST := $(ECO_RTL)/revb/files$(GRADE_SUFFIX).f
+REVB_RTL       = $(shell sed -e 's|#.*||' -e 's|//.*||' $(REVB_FILELIST) 2>/dev/null | grep -v '^ *+')
 REVB_SYNTH    := $(REVB_BUILD)/synth/markab_desp.v
 REVB_RESULTS  := $(TOP_BUILD)/results/sky130hd/markab_desp/revb
 REVB_FINAL    := $(TOP_BUILD)/final_revb
@@ -24,7 +24,7 @@ REVB_LANE_GDS     := $(LANE_BUILD)/final/desp_lane.gds
 endif
 
 # Synthesis of the fixed RTL on the updated kit, with its banned cells
-$(REVB_BUILD)/synth/inputs.sha: $(FLOW_SRAM_SLOW_LIBS) $(REVB_LANE_VIEWS)/desp_lane_slow.lib $(KIT_MANIFEST) FORCE
+$(REVB_BUILD)/synth/inputs.sha: $(ECO_RTL)/revb/files.f $(FLOW_SRAM_SLOW_LIBS) $(REVB_LANE_VIEWS)/desp_lane_slow.lib $(KIT_MANIFEST) FORCE
 	$(call stamp,$(REVB_FILELIST) $(REVB_RTL) $(TOP_SYNTH_SDC) $(SYNTH_SCRIPT) $(FLOW_SLOW_LIB) $(FLOW_SRAM_SLOW_LIBS) \
 	  $(REVB_LANE_VIEWS)/desp_lane_slow.lib $(KIT_TECH_LEF) $(KIT_DONT_USE),$(SYNTH_EFFORT))
 
@@ -155,7 +155,7 @@ REVB_LANE_SIGNOFF = $(BUILD)/signoff/desp_lane_115
 endif
 REVB_CHECK_VARS = CHECK_BUILD=$(REVB_CHECK_BUILD) CHECK_LANE_DB=$(REVB_LANE_DB) CHECK_TOP_DB=$(REVB_RESULTS)/6_final.odb \
   SCAN_TOP_CHAINS=$(REVB_CHAINS) XCHECK_FILES=$(REVB_XCHECK_FILES) XCHECK_GATES_KEY=xcheck_gates_revb \
-  EQUIV_TOP_FILELIST=rtl/files$(GRADE_SUFFIX)_revb.f
+  EQUIV_TOP_FILELIST=$(REVB_FILELIST)
 REVB_LAYOUT_VARS = ECO_LEVELS=top ECO_TOP_DEF=$(REVB_FINAL)/markab_desp.def FROZEN_TOP_DEF=$(REVB_BASE_DEF) \
   CENSUS_BUILD=$(REVB_CHECK_BUILD)
 

@@ -120,8 +120,8 @@ equiv-fault:
 # by simulation and by proof. Revision B must pass; the released slave fails
 # (its reset-wait state survives the reset), which the second target shows.
 .PHONY: ahb-unit ahb-unit-released
-ahb-unit:
-	$(CHECK_TOOL_ENV) bash tests/unit/ahb/run.sh --rtl rtl/revb/desp_ahb.sv --out $(abspath $(BUILD))/ahb_unit/revb
+ahb-unit: $(ECO_RTL)/revb/files.f
+	$(CHECK_TOOL_ENV) bash tests/unit/ahb/run.sh --rtl $(ECO_RTL)/revb/rtl/desp_ahb.sv --out $(abspath $(BUILD))/ahb_unit/revb
 
 ahb-unit-released:
 	$(CHECK_TOOL_ENV) bash tests/unit/ahb/run.sh --rtl rtl/desp_ahb.sv --out $(abspath $(BUILD))/ahb_unit/released

@@ -1,4 +1,4 @@
 // Top RTL of revision B of the 115 MHz grade with the SRAM models, from the project root
--f rtl/files_115_revb.f
+-f build/eco_rtl/revb/files_115.f
 tests/models/sram_models.sv
 tests/xcheck/xcheck_tb.sv

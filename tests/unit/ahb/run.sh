@@ -4,7 +4,7 @@ set -u
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 here=$root/tests/unit/ahb
-rtl=rtl/revb/desp_ahb.sv
+rtl=build/eco_rtl/revb/rtl/desp_ahb.sv
 out=${BUILD:-$root/build}/ahb_unit
 jobs=4
 
