@@ -16,7 +16,12 @@ module markab_desp_tb;
   localparam logic [11:0] REG_FRAMES     = 12'h024;
   localparam logic [11:0] REG_TABLE      = 12'h400;
 
-  localparam logic [31:0] ID_VALUE       = 32'h4D44_0001;
+  // Each revision's design description can give its own ID as a bench
+  // define. Without one the bench expects the released databases' value.
+`ifndef MARKAB_DESP_ID
+`define MARKAB_DESP_ID 32'h4D44_0001
+`endif
+  localparam logic [31:0] ID_VALUE       = `MARKAB_DESP_ID;
   localparam logic [31:0] SEARCH_RESET   = 32'h0220_FE05;
   localparam logic [31:0] DETECT_RESET   = 32'h0000_0060;
   localparam logic [31:0] LOOP_RESET     = 32'h0001_8063;
