@@ -122,6 +122,100 @@ def prove(args):
     return status
 
 
+def compare(args):
+    # Two netlists, register by register: registers and boxes pair by name
+    # and are cut points. The differences go to points.json with the
+    # checker's own verdict.
+    work = os.path.realpath(args.work)
+    golden = os.path.relpath(os.path.realpath(args.golden), work)
+    netlist = os.path.relpath(os.path.realpath(args.netlist), work)
+    for path in (golden, netlist):
+        if path.startswith("..") or os.path.dirname(path) == "":
+            sys.exit(f"check_tools: {path} must lie in a folder below {work}")
+
+    lines = [
+        f"input_paths: ['{golden}', '{netlist}']",
+        f"verilog_design1_top: {args.top}",
+        f"verilog_design2_top: {args.top}",
+        "liberty_files: " + quoted(os.path.realpath(path) for path in args.lib),
+        "registers: paired",
+        "clock: " + quoted(args.clock),
+    ]
+    if len(args.clock) > 1:
+        lines.append("control_rule: off")
+    if args.constant:
+        lines.append("constants: {" + ", ".join('"%s": %s' % tuple(item.split("=")) for item in args.constant) + "}")
+    # The checker lists 16 differences unless told otherwise, and flags the
+    # cut as truncated
+    lines += [
+        f"max_reported_differences: {args.limit}",
+        f"budget_wall_s: {args.budget}",
+        f"threads: {args.threads}",
+        "report_json: report.json",
+        "log_file: checker.log",
+    ]
+    with open(os.path.join(work, "job.yaml"), "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    for name in ("report.json", "points.json"):
+        if os.path.exists(os.path.join(work, name)):
+            os.remove(os.path.join(work, name))
+
+    status = run([EQUIV_EXE, "--config", "job.yaml"], args.log, cwd=work)
+
+    try:
+        with open(os.path.join(work, "report.json")) as handle:
+            report = json.load(handle)
+    except (OSError, ValueError):
+        report = {}
+    verdict = report.get("verdict", "none")
+    comparison = report.get("comparison", {})
+    differences = comparison.get("differences", [])
+    diagnosis = report.get("diagnosis") or {}
+
+    # A point left out of the comparison makes it undecided. A list of
+    # differences that is cut short is not: the caller takes those points
+    # off and runs again until the rest is proved.
+    gaps = []
+    for design in report.get("designs", []):
+        points = design.get("compare_points", {})
+        counts = {key: points.get(key, 0) for key in ("one_sided", "open", "agreed_open", "broken")}
+        counts.update(points.get("skipped", {}))
+        for key, count in counts.items():
+            if count:
+                gaps.append(f"{design.get('role')}: {count} points {key.replace('_', ' ')}")
+    if diagnosis.get("undecided"):
+        gaps.append(f"{diagnosis['undecided']} points undecided")
+
+    compared = comparison.get("compare_points_compared")
+    if status == 0 and verdict == "EQUIVALENT" and not differences and not gaps and compared and \
+            compared == comparison.get("compare_points_comparable"):
+        result = "equal"
+    elif status == 1 and verdict == "NOT-EQUIVALENT" and differences and not gaps:
+        result = "differ"
+    else:
+        result = "undecided"
+    summary = {
+        "result": result,
+        "exit": status,
+        "verdict": verdict,
+        "why": report.get("why", ""),
+        "assumptions": report.get("assumes", []),
+        "compared": compared,
+        "listed_all": bool(diagnosis) and not comparison.get("differences_truncated")
+        and comparison.get("differences_found", 0) == len(differences),
+        "gaps": gaps,
+        "differences": [{"golden": item.get("golden", "?"), "netlist": item.get("candidate", "?")}
+                        for item in differences],
+        "unpaired": [{"design": item.get("design"), "register": item.get("register"), "cause": item.get("cause")}
+                     for item in diagnosis.get("unmatched", [])],
+        "wall_s": (report.get("resources") or {}).get("wall_s"),
+    }
+    with open(os.path.join(work, "points.json"), "w") as handle:
+        json.dump(summary, handle, indent=1)
+    print(f"check_tools: exit {status}, {verdict}, {len(differences)} differences, result {result}")
+    return {"equal": 0, "differ": 1}.get(result, 2)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
@@ -159,6 +253,20 @@ def main():
     proof.add_argument("--budget", type=int, default=1200)
     proof.add_argument("--threads", type=int, default=3)
     proof.set_defaults(handler=prove)
+
+    pair = commands.add_parser("compare")
+    pair.add_argument("--work", required=True)
+    pair.add_argument("--top", required=True)
+    pair.add_argument("--golden", required=True)
+    pair.add_argument("--netlist", required=True)
+    pair.add_argument("--log", required=True)
+    pair.add_argument("--lib", action="append", default=[])
+    pair.add_argument("--clock", action="append", required=True)
+    pair.add_argument("--constant", action="append", default=[])
+    pair.add_argument("--limit", type=int, default=1000000)
+    pair.add_argument("--budget", type=int, default=900)
+    pair.add_argument("--threads", type=int, default=3)
+    pair.set_defaults(handler=compare)
 
     args = parser.parse_args()
     sys.exit(args.handler(args))
