@@ -1,10 +1,11 @@
 --- /dev/null
 +++ b/rtl/desp_revision.sv
-@@ -0,0 +1,23 @@
+@@ -0,0 +1,24 @@
 +// Revision field of the ID register. Each bit is the HI or LO output of its
 +// own tie cell, so that a metal revision can change it with mcon and met1
-+// alone. Synthesis keeps this module whole, so no constant leaves it and
-+// every bit stays a wire into the read multiplexer.
++// alone. The attribute keeps the module's borders in synthesis, so no
++// constant leaves it and every bit stays a wire into the read multiplexer.
++(* keep_hierarchy *)
 +module desp_revision (
 +  output logic [15:0] revision
 +);
