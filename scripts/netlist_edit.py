@@ -106,3 +106,27 @@ def tie_pin(text, instance, pin, value="1'b0"):
         raise ValueError(f"{name} has no pin {pin}")
     cell = cell[:found.start()] + ".%s(%s)" % (pin, value) + cell[found.end():]
     return text[:match.end()] + cell + text[end:], found.group(1).strip()
+
+
+def fold_bus_bit(text, module, instance, pin, bit, value):
+    """Reads a constant where the given output bit of an instance was read.
+
+    The instance keeps its net, which then drives nothing, as when synthesis
+    folds a constant output into its readers.
+    """
+    header, end = module_span(text, module)
+    body = text[header.end():end]
+    match = re.search(r"\s%s\s*\(\s*\.%s\s*\(\s*\{([^}]*)\}\s*\)" % (re.escape(instance), re.escape(pin)), body)
+    if not match:
+        raise ValueError(f"no bus connection .{pin} of {instance} in {module}")
+    nets = [name.strip() for name in match.group(1).split(",")]
+    net = nets[len(nets) - 1 - bit]
+    pattern = re.compile(r"(\.\w+\s*\(\s*)%s(\s*\))" % re.escape(net))
+    before = body[:match.start()]
+    after = body[match.end():]
+    before, count_before = pattern.subn(r"\g<1>%s\g<2>" % value, before)
+    after, count_after = pattern.subn(r"\g<1>%s\g<2>" % value, after)
+    if count_before + count_after == 0:
+        raise ValueError(f"net {net} of {instance}.{pin}[{bit}] has no reader in {module}")
+    body = before + body[match.start():match.end()] + after
+    return text[:header.end()] + body + text[end:], net, count_before + count_after
