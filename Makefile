@@ -22,6 +22,7 @@ include flow/flow.mk
 -include eco/eco.mk
 -include eco/grade_eco.mk
 -include eco/revb.mk
+-include eco/revc.mk
 -include flow/census.mk
 -include flow/reports.mk
 -include flow/views.mk
@@ -79,6 +80,7 @@ ci: model bench-top-mutants bench-lane bench-115
 	$(MAKE) --no-print-directory ci-eco
 	$(MAKE) --no-print-directory early-115 checks-115-ci
 	$(MAKE) --no-print-directory ci-revb
+	$(GRADE_MAKE) ci-revc
 
 # The 115 MHz grade takes the 105 MHz databases' floorplan and pins, so its
 # flow starts once theirs has routed, beside the 105 MHz checks, which share
@@ -98,9 +100,9 @@ ci-eco: kit-check kit-check-fault census-fault
 	$(MAKE) --no-print-directory eco-no-banned ECO_TOP_DEF=
 
 # Whole sign-off of both levels from the sources, lane first, then the
-# project's own checks, and then the same for the kit-update ECO of both
-# levels. It runs outside CI and takes about three hours. SIGNOFF_ARGS can
-# add --record.
+# project's own checks, and then the same for the kit-update ECO, the 115
+# MHz grade and revisions B and C of both grades, with the test of the
+# metal-only ECO stage. It runs outside CI. SIGNOFF_ARGS can add --record.
 SIGNOFF_ARGS ?=
 
 signoff: SO_JOBS = 6
@@ -114,6 +116,9 @@ signoff:
 	$(MAKE) --no-print-directory signoff-115 SO_JOBS=$(SO_JOBS) || failed=1; \
 	$(MAKE) --no-print-directory signoff-revb SO_JOBS=$(SO_JOBS) || failed=1; \
 	$(MAKE) --no-print-directory signoff-revb GRADE=115 SO_JOBS=$(SO_JOBS) || failed=1; \
+	$(MAKE) --no-print-directory signoff-revc SO_JOBS=$(SO_JOBS) || failed=1; \
+	$(MAKE) --no-print-directory signoff-revc GRADE=115 SO_JOBS=$(SO_JOBS) || failed=1; \
+	$(MAKE) --no-print-directory metal-test GRADE=115 || failed=1; \
 	exit $$failed
 
 # The ECO of both levels, its sign-off and our checks on its databases

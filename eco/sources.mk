@@ -9,6 +9,7 @@ ECO_RTL := $(BUILD)/eco_rtl
 ECO_PATCHES_revb     := eco/patches/revb/desp_ahb.patch
 ECO_PATCHES_revc     := $(ECO_PATCHES_revb) eco/patches/revc/desp_regs.patch eco/patches/revc/revision_105.patch
 ECO_PATCHES_revc_115 := $(ECO_PATCHES_revb) eco/patches/revc/desp_regs.patch eco/patches/revc/revision_115.patch
+ECO_PATCHES_metal_test := $(ECO_PATCHES_revc_115) tests/metal_eco/revision_next.patch tests/metal_eco/irq_hold.patch
 
 ECO_RTL_SOURCES := $(sort $(wildcard rtl/*.sv rtl/*.f rtl/g115/*.sv))
 

@@ -42,7 +42,7 @@ def tcl_words(line):
     return words
 
 
-def read_changes(changes, routed):
+def read_changes(changes, routed, spares, added_cells):
     cells = set()
     nets = set()
     with open(changes) as handle:
@@ -50,9 +50,11 @@ def read_changes(changes, routed):
             words = tcl_words(line.strip())
             if not words:
                 continue
-            if words[0] == "removed" or (words[0] == "added" and re.search(r"__s?e?dfx", words[2])):
+            if spares and words[0] == "added" and words[1].startswith("spare_"):
+                continue
+            if words[0] == "removed" or (words[0] == "added" and (added_cells or re.search(r"__s?e?dfx", words[2]))):
                 cells.add(printed(words[1]))
-            elif words[0] == "added":
+            elif words[0] in ("added", "clock_sink"):
                 continue
             elif words[0] in ("net", "net_removed"):
                 nets.add(printed(words[1]))
@@ -67,6 +69,8 @@ def read_changes(changes, routed):
             if len(words) != 2 or words[0] != "net":
                 sys.exit(f"revb_frozen: unknown line in {routed}: {line.strip()}")
             nets.add(printed(words[1].strip()))
+    if spares:
+        cells.add("spare_*")
     if not cells or not nets:
         sys.exit("revb_frozen: the change list names no cell or no net")
     return sorted(cells), sorted(nets)
@@ -104,11 +108,11 @@ def quoted(name):
     return '"' + name.replace("\\", "\\\\").replace('"', '\\"') + '"'
 
 
-def table(start, base, cells, nets):
+def table(start, base, cells, nets, revision, reason):
     lines = [
-        "# Frozen table of a revision B configuration against its base database.",
+        f"# Frozen table of a revision {revision} configuration against its base database.",
         "# Written by scripts/revb_frozen.py from the ECO's change list (make",
-        "# revb-frozen); make revb-frozen-check compares it with a new one.",
+        f"# rev{revision.lower()}-frozen); make rev{revision.lower()}-frozen-check compares it with a new one.",
         "[frozen]",
         f"start = {quoted(start)}",
         "keep = [" + ", ".join(quoted(item) for item in KEEP) + "]",
@@ -118,6 +122,7 @@ def table(start, base, cells, nets):
     lines += [f"  {quoted(name)}," for name in cells + nets]
     lines += [
         "]",
+        f'reason = "{reason}"' if reason else
         f'reason = "the fixed AHB slave on {base}: the cells that its patch removed, the registers '
         f'that it added to the hclk tree and the nets that it rerouted"',
     ]
@@ -134,16 +139,20 @@ def main():
     parser.add_argument("--base-def", required=True, help="the base's DEF, read")
     parser.add_argument("--revised-def", required=True, help="the revision's final DEF, read")
     parser.add_argument("--check", action="store_true", help="compare with --out instead of writing it")
+    parser.add_argument("--revision", default="B")
+    parser.add_argument("--reason", default="", help="the exceptions' reason, where not revision B's")
+    parser.add_argument("--spares", action="store_true", help="every spare_* cell under one entry")
+    parser.add_argument("--added-cells", action="store_true", help="every added cell by name, not the registers alone")
     args = parser.parse_args()
 
-    cells, nets = read_changes(args.changes, args.routed)
+    cells, nets = read_changes(args.changes, args.routed, args.spares, args.added_cells)
     before = net_wiring(args.base_def, nets)
     after = net_wiring(args.revised_def, nets)
     same = [name for name in nets if name in before and name in after and before[name] == after[name]]
     nets = [name for name in nets if name not in same]
     if same:
         print(f"revb_frozen: {len(same)} rerouted nets came out as before and are left out: {', '.join(same[:5])}")
-    text = table(args.start, args.base, cells, nets)
+    text = table(args.start, args.base, cells, nets, args.revision, args.reason)
     if args.check:
         try:
             with open(args.out) as handle:

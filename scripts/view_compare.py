@@ -583,22 +583,28 @@ class Corner:
                 self.fail(f"{what}: index_{axis} is {ours['variable']} in the base, "
                           f"{theirs['variable']} in the revision")
                 return
+        # A table on the base's index points is compared value by value. The
+        # timing model puts the load index of an output at the port net's own
+        # capacitance upward, so a neighbour's new wire moves the index; such
+        # a table is judged by the revision's values interpolated at the
+        # base's index points, which compare the arc at the same loads.
         lengths = [[len(axis["values"]) for axis in table["axes"]] for table in (base, revised)]
-        if lengths[0] != lengths[1]:
-            self.regridded += 1
-            self.failing_arcs.add(arc)
-            self.fail(f"{what}: index of {lengths[0]} points in the base, {lengths[1]} in the revision")
+        same_grid = lengths[0] == lengths[1] and all(
+            first == second for ours, theirs in zip(base["axes"], revised["axes"])
+            for first, second in zip(ours["values"], theirs["values"]))
+        if not same_grid:
+            if lengths[0] != lengths[1]:
+                self.regridded += 1
+            else:
+                self.moved += 1
+            grid = [axis["values"] for axis in base["axes"]]
+            for row, values in enumerate(base["values"]):
+                for column, value in enumerate(values):
+                    point = [grid[0][column]] if len(grid) == 1 else [grid[0][row], grid[1][column]]
+                    self.number(kind, f"{what} values[{row}][{column}] at the base's index", "time", value,
+                                interpolate(revised, point), arc=arc, table=kind, position=[row, column])
             self.regridded_table(arc, kind, base, revised)
             return
-        moved = False
-        for axis, (ours, theirs) in enumerate(zip(base["axes"], revised["axes"]), 1):
-            for position, (first, second) in enumerate(zip(ours["values"], theirs["values"])):
-                moved |= self.number(f"index of {ours['variable']}", f"{what} index_{axis}[{position}]",
-                                     ours["kind"], first, second, arc=arc, table=kind,
-                                     position=[axis, position])
-        if moved:
-            self.moved += 1
-            self.regridded_table(arc, kind, base, revised)
         for row, (ours, theirs) in enumerate(zip(base["values"], revised["values"])):
             for column, (first, second) in enumerate(zip(ours, theirs)):
                 self.number(kind, f"{what} values[{row}][{column}]", "time", first, second,
@@ -682,9 +688,35 @@ def lef_lines(path):
     return lines
 
 
+def pins_in_name_order(lines):
+    """The abstract with its PIN blocks sorted by name. The writer gives
+    them in the database's pin order, which a DEF read again can change
+    without any change of the pins."""
+    head, blocks, tail = [], [], []
+    index = 0
+    while index < len(lines):
+        words = lines[index][1].split()
+        if words[:1] == ["PIN"] and len(words) > 1:
+            name = words[1]
+            end = index
+            while end < len(lines) and lines[end][1].split()[:2] != ["END", name]:
+                end += 1
+            if end == len(lines):
+                raise ViewError(f"PIN {name} has no END")
+            blocks.append((name, lines[index:end + 1]))
+            index = end + 1
+            continue
+        (tail if blocks else head).append(lines[index])
+        index += 1
+    ordered = list(head)
+    for _, block in sorted(blocks, key=lambda item: item[0]):
+        ordered += block
+    return ordered + tail
+
+
 def compare_lef(base_path, revised_path):
-    base = lef_lines(base_path)
-    revised = lef_lines(revised_path)
+    base = pins_in_name_order(lef_lines(base_path))
+    revised = pins_in_name_order(lef_lines(revised_path))
     matcher = difflib.SequenceMatcher(None, [line for _, line in base], [line for _, line in revised],
                                       autojunk=False)
     differences = []
