@@ -28,8 +28,8 @@ $(REVB_BUILD)/synth/inputs.sha: $(ECO_RTL)/revb/files.f $(FLOW_SRAM_SLOW_LIBS) $
 	$(call stamp,$(REVB_FILELIST) $(REVB_RTL) $(TOP_SYNTH_SDC) $(SYNTH_SCRIPT) $(FLOW_SLOW_LIB) $(FLOW_SRAM_SLOW_LIBS) \
 	  $(REVB_LANE_VIEWS)/desp_lane_slow.lib $(KIT_TECH_LEF) $(KIT_DONT_USE),$(SYNTH_EFFORT))
 
-$(REVB_SYNTH): export SYNTH_DONT_USE = $(shell cat $(KIT_DONT_USE))
-$(REVB_SYNTH): FLOW_TECH_LEF = $(KIT_TECH_LEF)
+$(REVB_SYNTH): private export SYNTH_DONT_USE = $(shell cat $(KIT_DONT_USE))
+$(REVB_SYNTH): private FLOW_TECH_LEF = $(KIT_TECH_LEF)
 $(REVB_SYNTH): $(REVB_BUILD)/synth/inputs.sha
 	$(call synthesize,markab_desp,$(REVB_FILELIST),$(TOP_SYNTH_SDC),$@,$(FLOW_SLOW_LIB) $(FLOW_SRAM_SLOW_LIBS) $(REVB_LANE_VIEWS)/desp_lane_slow.lib,desp_lane,,$(FLOW_THREADS))
 

@@ -115,8 +115,8 @@ $(TOP_BUILD)/views/%.lef: $(FLOW_KIT)/sky130_sram_macros/lef/%.lef flow/antenna_
 # for a touched but unchanged input. A missing input stops the stage.
 define stamp
 	@mkdir -p $(dir $@)
-	@set -o pipefail; sha256sum $(1) | sed 's|$(CURDIR)/||' > $@.new && echo '$(2)' >> $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "Inputs changed: $@"; fi
+	@set -o pipefail; new=$@.new.$$$$; sha256sum $(1) | sed 's|$(CURDIR)/||' > $$new && echo '$(2)' >> $$new; \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "Inputs changed: $@"; fi
 endef
 
 # ORFS stages
