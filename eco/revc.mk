@@ -23,8 +23,8 @@ $(REVC_TOP_BUILD)/synth/inputs.sha: $(ECO_RTL)/$(REVC_NAME)/files.f $(FLOW_SRAM_
 	$(call stamp,$(REVC_FILELIST) $(REVC_RTL) $(TOP_SYNTH_SDC) $(SYNTH_SCRIPT) $(FLOW_SLOW_LIB) $(FLOW_SRAM_SLOW_LIBS) \
 	  $(REVB_LANE_VIEWS)/desp_lane_slow.lib $(KIT_TECH_LEF) $(KIT_DONT_USE),$(SYNTH_EFFORT))
 
-$(REVC_SYNTH): export SYNTH_DONT_USE = $(shell cat $(KIT_DONT_USE))
-$(REVC_SYNTH): FLOW_TECH_LEF = $(KIT_TECH_LEF)
+$(REVC_SYNTH): private export SYNTH_DONT_USE = $(shell cat $(KIT_DONT_USE))
+$(REVC_SYNTH): private FLOW_TECH_LEF = $(KIT_TECH_LEF)
 $(REVC_SYNTH): $(REVC_TOP_BUILD)/synth/inputs.sha
 	$(call synthesize,markab_desp,$(REVC_FILELIST),$(TOP_SYNTH_SDC),$@,$(FLOW_SLOW_LIB) $(FLOW_SRAM_SLOW_LIBS) $(REVB_LANE_VIEWS)/desp_lane_slow.lib,desp_lane,,$(FLOW_THREADS))
 
@@ -65,23 +65,32 @@ REVC_LANE_VIEWS   := $(LANE_BUILD)/views_revc
 REVC_SOURCES = scripts/spare_plan.py eco/spares.tcl eco/revc_route.tcl tools/eco_route.tcl scripts/route_release.py eco/revb_final.tcl scripts/def_splice.py \
   tools/eco_check.tcl tools/extract.tcl flow/hooks/detail_place_setup.tcl
 
-# $(call revc-route,FOLDER,ENVIRONMENT): rounds of routing, each with the
-# held nets that the last one could not pass released, until no violation
-# touches a routed net
+# $(call revc-route,FOLDER,ENVIRONMENT): the routing of FOLDER/patched.def
+# in its two stages, each in rounds that release the held nets that the
+# last round could not pass, until no violation touches a routed net; each
+# stage's nets are spliced in, to FOLDER/spliced.def, and FOLDER/routed.txt
+# lists every routed net
 REVC_ROUTE_ROUNDS ?= 4
 define revc-route
-	: > $(1)/release.txt
-	: > $(1)/hotspots.txt
-	set -e; for round in $$(seq $(REVC_ROUTE_ROUNDS)); do \
-	  $(2) REVC_DEF_IN=$(1)/patched.def REVC_CHANGES=$(1)/changes.txt REVC_RELEASE=$(1)/release.txt REVC_HOTSPOTS=$(1)/hotspots.txt \
-	  REVC_DEF_OUT=$(1)/routed.def REVC_DRC_REPORT=$(1)/route_drc.rpt REVC_ROUTED=$(1)/routed.txt \
-	  $(LAYOUT_EXE) -exit -no_init -threads $(FLOW_THREADS) eco/revc_route.tcl > $(1)/route_$$round.log 2>&1 \
-	    || { tail -20 $(1)/route_$$round.log; exit 1; }; \
-	  status=0; $(PYTHON) scripts/route_release.py --drc $(1)/route_drc.rpt --routed $(1)/routed.txt \
-	    --release $(1)/release.txt --hotspots $(1)/hotspots.txt || status=$$?; \
-	  if [ $$status -eq 0 ]; then break; fi; \
-	  if [ $$status -ne 3 ] || [ $$round -eq $(REVC_ROUTE_ROUNDS) ]; then echo "routing of $(1) left violations"; exit 1; fi; \
+	set -e; for stage in nets leaves; do \
+	  if [ $$stage = nets ]; then input=$(1)/patched.def; output=$(1)/patched_nets.def; \
+	  else input=$(1)/patched_nets.def; output=$(1)/spliced.def; fi; \
+	  : > $(1)/release_$$stage.txt; : > $(1)/hotspots_$$stage.txt; : > $(1)/routed_$$stage.txt; \
+	  if [ $$stage = leaves ] && ! grep -q '^clock_sink ' $(1)/changes.txt; then cp $$input $$output; continue; fi; \
+	  for round in $$(seq $(REVC_ROUTE_ROUNDS)); do \
+	    $(2) REVC_ROUTE_STAGE=$$stage REVC_DEF_IN=$$input REVC_CHANGES=$(1)/changes.txt \
+	    REVC_RELEASE=$(1)/release_$$stage.txt REVC_HOTSPOTS=$(1)/hotspots_$$stage.txt \
+	    REVC_DEF_OUT=$(1)/routed_$$stage.def REVC_DRC_REPORT=$(1)/route_drc_$$stage.rpt REVC_ROUTED=$(1)/routed_$$stage.txt \
+	    $(LAYOUT_EXE) -exit -no_init -threads $(FLOW_THREADS) eco/revc_route.tcl > $(1)/route_$${stage}_$$round.log 2>&1 \
+	      || { tail -20 $(1)/route_$${stage}_$$round.log; exit 1; }; \
+	    status=0; $(PYTHON) scripts/route_release.py --drc $(1)/route_drc_$$stage.rpt --routed $(1)/routed_$$stage.txt \
+	      --release $(1)/release_$$stage.txt --hotspots $(1)/hotspots_$$stage.txt || status=$$?; \
+	    if [ $$status -eq 0 ]; then break; fi; \
+	    if [ $$status -ne 3 ] || [ $$round -eq $(REVC_ROUTE_ROUNDS) ]; then echo "routing of $(1), $$stage, left violations"; exit 1; fi; \
+	  done; \
+	  $(PYTHON) scripts/def_splice.py --target $$input --routed $(1)/routed_$$stage.def --nets $(1)/routed_$$stage.txt --out $$output; \
 	done
+	cat $(1)/routed_nets.txt $(1)/routed_leaves.txt > $(1)/routed.txt
 endef
 
 REVC_LANE_ENV = REVC_TECH_LEF=$(KIT_TECH_LEF) REVC_CELL_LEF=$(FLOW_SC_LEF) REVC_MACRO_LEFS= ECO_ROUTE_TCL=$(CURDIR)/tools/eco_route.tcl \
@@ -105,8 +114,6 @@ $(REVC_LANE_RESULTS)/6_1_fill.odb: $(REVC_LANE_BUILD)/eco.sha
 	SPARE_CHANGES=$(REVC_LANE_BUILD)/changes.txt SPARE_DB_OUT=$(REVC_LANE_BUILD)/patched.odb SPARE_DEF_OUT=$(REVC_LANE_BUILD)/patched.def \
 	$(call layout-script,eco/spares.tcl,$(REVC_LANE_BUILD)/spares.log,$(FLOW_THREADS))
 	$(call revc-route,$(REVC_LANE_BUILD),$(REVC_LANE_ENV))
-	$(PYTHON) scripts/def_splice.py --target $(REVC_LANE_BUILD)/patched.def --routed $(REVC_LANE_BUILD)/routed.def \
-	  --nets $(REVC_LANE_BUILD)/routed.txt --out $(REVC_LANE_BUILD)/spliced.def
 	$(REVC_LANE_ENV) REVB_DEF_IN=$(REVC_LANE_BUILD)/spliced.def ECO_DB_OUT=$@ ECO_SDC_OUT=$(REVC_LANE_RESULTS)/6_1_fill.sdc \
 	$(call layout-script,eco/revb_final.tcl,$(REVC_LANE_BUILD)/final.log,$(FLOW_THREADS))
 
@@ -242,8 +249,6 @@ $(REVC_TOP_RESULTS)/6_1_fill.odb: $(REVC_TOP_BUILD)/eco.sha
 	$(call layout-script,eco/spares.tcl,$(REVC_TOP_BUILD)/spares.log,$(FLOW_THREADS))
 	cat $(REVC_TOP_BUILD)/changes_patch.txt $(REVC_TOP_BUILD)/changes_spares.txt > $(REVC_TOP_BUILD)/changes.txt
 	$(call revc-route,$(REVC_TOP_BUILD),$(REVC_TOP_ENV))
-	$(PYTHON) scripts/def_splice.py --target $(REVC_TOP_BUILD)/patched.def --routed $(REVC_TOP_BUILD)/routed.def \
-	  --nets $(REVC_TOP_BUILD)/routed.txt --out $(REVC_TOP_BUILD)/spliced.def
 	$(REVC_TOP_ENV) REVB_DEF_IN=$(REVC_TOP_BUILD)/spliced.def ECO_DB_OUT=$@ ECO_SDC_OUT=$(REVC_TOP_RESULTS)/6_1_fill.sdc \
 	$(call layout-script,eco/revb_final.tcl,$(REVC_TOP_BUILD)/final.log,$(FLOW_THREADS))
 
@@ -477,8 +482,8 @@ $(METAL_BUILD)/synth/inputs.sha: $(ECO_RTL)/metal_test/files.f $(FLOW_SRAM_SLOW_
 	$(call stamp,$(METAL_FILELIST) $(METAL_RTL) $(TOP_SYNTH_SDC) $(SYNTH_SCRIPT) $(FLOW_SLOW_LIB) $(FLOW_SRAM_SLOW_LIBS) \
 	  $(REVB_LANE_VIEWS)/desp_lane_slow.lib $(KIT_TECH_LEF),$(SYNTH_EFFORT) $(METAL_KEEP_CELLS))
 
-$(METAL_SYNTH): export SYNTH_DONT_USE = $(METAL_DONT_USE)
-$(METAL_SYNTH): FLOW_TECH_LEF = $(KIT_TECH_LEF)
+$(METAL_SYNTH): private export SYNTH_DONT_USE = $(METAL_DONT_USE)
+$(METAL_SYNTH): private FLOW_TECH_LEF = $(KIT_TECH_LEF)
 $(METAL_SYNTH): $(METAL_BUILD)/synth/inputs.sha
 	$(call synthesize,markab_desp,$(METAL_FILELIST),$(TOP_SYNTH_SDC),$@,$(FLOW_SLOW_LIB) $(FLOW_SRAM_SLOW_LIBS) $(REVB_LANE_VIEWS)/desp_lane_slow.lib,desp_lane,,$(FLOW_THREADS))
 
@@ -509,8 +514,6 @@ $(METAL_RESULTS)/6_1_fill.odb: $(METAL_BUILD)/eco.sha
 	METAL_DB_OUT=$(METAL_BUILD)/patched.odb METAL_DEF_OUT=$(METAL_BUILD)/patched.def \
 	$(call layout-script,eco/metal.tcl,$(METAL_BUILD)/metal.log,$(FLOW_THREADS))
 	$(call revc-route,$(METAL_BUILD),$(REVC_TOP_ENV))
-	$(PYTHON) scripts/def_splice.py --target $(METAL_BUILD)/patched.def --routed $(METAL_BUILD)/routed.def \
-	  --nets $(METAL_BUILD)/routed.txt --out $(METAL_BUILD)/spliced.def
 	$(REVC_TOP_ENV) REVB_DEF_IN=$(METAL_BUILD)/spliced.def ECO_DB_OUT=$@ ECO_SDC_OUT=$(METAL_RESULTS)/6_1_fill.sdc \
 	$(call layout-script,eco/revb_final.tcl,$(METAL_BUILD)/final.log,$(FLOW_THREADS))
 

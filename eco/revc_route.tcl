@@ -5,6 +5,13 @@
 # metal. Only the changed nets are then routed; eco/def_splice.py takes
 # their wiring into the patched DEF. A held net that a routed net could not
 # pass in an earlier round is named in the release list and routed too.
+#
+# It runs in two stages. The first routes the new and changed nets whole,
+# with the spare flip-flops' clock pins off their leaf nets. The second,
+# on the first one's result, routes the leaf nets that take those pins as
+# one incremental edit, in which the router keeps their wires and adds the
+# branches. Both at once at the top left the router with 1,192 violations.
+set stage $::env(REVC_ROUTE_STAGE)
 
 read_lef $::env(REVC_TECH_LEF)
 read_lef $::env(REVC_CELL_LEF)
@@ -53,6 +60,8 @@ proc protected {name} {
 set routed [dict create]
 set added {}
 set clock_sinks {}
+set changed_nets {}
+set released {}
 set handle [open $::env(REVC_RELEASE)]
 foreach line [split [string trim [read $handle]] "\n"] {
   if {$line ne ""} {
@@ -64,7 +73,7 @@ foreach line [split [string trim [read $handle]] "\n"] {
       puts "Held: $line of a port path or a clock tree stays as it is"
       continue
     }
-    dict set routed $line 1
+    lappend released $line
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
@@ -75,7 +84,7 @@ set handle [open $::env(REVC_CHANGES)]
 foreach line [split [string trim [read $handle]] "\n"] {
   lassign $line kind name
   if {$kind eq "net"} {
-    dict set routed $name 1
+    lappend changed_nets $name
   } elseif {$kind eq "clock_sink"} {
     lappend clock_sinks [lrange $line 1 2]
   } elseif {$kind eq "added"} {
@@ -83,6 +92,32 @@ foreach line [split [string trim [read $handle]] "\n"] {
   }
 }
 close $handle
+
+# The nets of this stage; in the first, the spare flip-flops' clock pins
+# come off their leaf nets, which are then held with the rest
+set leaf_names [lsort -unique [lmap pair $clock_sinks {lindex $pair 1}]]
+if {$stage eq "nets"} {
+  foreach name $changed_nets {
+    if {$name ni $leaf_names} {
+      dict set routed $name 1
+    }
+  }
+  foreach pair $clock_sinks {
+    [[$block findInst [lindex $pair 0]] findITerm CLK] disconnect
+  }
+  set clock_sinks {}
+} elseif {$stage eq "leaves"} {
+  set routed [dict create]
+  foreach name $leaf_names {
+    dict set routed $name 1
+  }
+  set added {}
+} else {
+  utl::error FLW 999 "Unknown routing stage $stage"
+}
+foreach name $released {
+  dict set routed $name 1
+}
 
 # The new cells sit where fillers were, under wires that may shut in their
 # pins. A net with wire or via on li1 or met1 over a new cell is routed too,
@@ -236,41 +271,43 @@ set_global_routing_layer_adjustment met4 0.08
 # route and their sinks arrived up to 0.041 ns later at the slow corner.
 set_routing_layers -signal met1-met4 -clock met1-met4
 
-# The routing is one incremental edit. A leaf net that takes a spare
-# flip-flop keeps its wires, and the router goes on from them; every other
-# routed net has none and is routed whole. The edit is made again inside
-# the session: the new clock pins are taken off and put back, and each other
-# net has one pin taken off and put back.
-set joins {}
-foreach pair $clock_sinks {
-  lassign $pair inst_name net_name
-  set iterm [[$block findInst $inst_name] findITerm CLK]
-  set net [$block findNet $net_name]
-  if {[$iterm getNet] ne $net} {
-    utl::error FLW 997 "$inst_name/CLK is not on $net_name"
+# The first stage routes its nets whole. The second is one incremental
+# edit, made again inside the session: the new clock pins are taken off and
+# put back, and any net released in an earlier round has one pin taken off
+# and put back. The leaf nets keep their wires, and the router goes on from
+# them.
+if {$stage eq "nets"} {
+  global_route -congestion_iterations 30 -allow_congestion -verbose
+} else {
+  set joins {}
+  foreach pair $clock_sinks {
+    lassign $pair inst_name net_name
+    set iterm [[$block findInst $inst_name] findITerm CLK]
+    set net [$block findNet $net_name]
+    if {[$iterm getNet] ne $net} {
+      utl::error FLW 997 "$inst_name/CLK is not on $net_name"
+    }
+    $iterm disconnect
+    lappend joins [list $iterm $net]
   }
-  $iterm disconnect
-  lappend joins [list $iterm $net]
-}
-global_route -start_incremental -congestion_iterations 30 -allow_congestion
-foreach join $joins {
-  lassign $join iterm net
-  $iterm connect $net
-}
-set leaf_names [lmap pair $clock_sinks {lindex $pair 1}]
-foreach name [dict keys $routed] {
-  if {$name in $leaf_names} {
-    continue
+  global_route -start_incremental -congestion_iterations 30 -allow_congestion
+  foreach join $joins {
+    lassign $join iterm net
+    $iterm connect $net
   }
-  set net [$block findNet $name]
-  set iterm [lindex [$net getITerms] 0]
-  if {$iterm eq ""} {
-    continue
+  foreach name [dict keys $routed] {
+    if {$name in $leaf_names} {
+      continue
+    }
+    set net [$block findNet $name]
+    set iterm [lindex [$net getITerms] 0]
+    if {$iterm ne ""} {
+      $iterm disconnect
+      $iterm connect $net
+    }
   }
-  $iterm disconnect
-  $iterm connect $net
+  global_route -end_incremental -congestion_iterations 30 -allow_congestion -verbose
 }
-global_route -end_incremental -congestion_iterations 30 -allow_congestion -verbose
 source $::env(ECO_ROUTE_TCL)
 eco_detailed_route $::env(REVC_DRC_REPORT)
 

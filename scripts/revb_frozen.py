@@ -76,6 +76,16 @@ def read_changes(changes, routed, spares, added_cells):
     return sorted(cells), sorted(nets)
 
 
+def normalized(statement):
+    """A NETS statement with its pins and its wire pieces in sorted order,
+    since the same wiring can be written in another order."""
+    text = " ".join(statement.split())
+    head, _, wiring = text.partition("+ ROUTED")
+    pins = sorted(re.findall(r"\(\s*\S+\s+\S+\s*\)", head.split("+", 1)[0]))
+    pieces = sorted(piece.strip().rstrip(";").strip() for piece in re.split(r"\bNEW\b", wiring))
+    return " ".join(pins) + " | " + " | ".join(pieces)
+
+
 def net_wiring(path, names):
     """The NETS statements of the named nets, with spaces normalized."""
     wanted = set(names)
@@ -97,7 +107,7 @@ def net_wiring(path, names):
             if line.rstrip().endswith(";"):
                 name = printed(current[0].split()[1])
                 if name in wanted:
-                    found[name] = " ".join(" ".join(current).split())
+                    found[name] = normalized(" ".join(current))
                 current = []
     if not inside:
         sys.exit(f"revb_frozen: {path} has no NETS section")
