@@ -201,12 +201,46 @@ B2    medium    [frozen] without wires lets the router move   Every other net is
                 shifts leaf arrivals and grows the mask       wiring is spliced in                            against the base (checks-revb); the mask
                 change                                                                                        change report of run 016
 B3    low       The top's mutant score stands at the release  The testbench takes transfers at each reset     mutants in each revision's sign-off and
-                bar, and a mutant drawn in the new logic      edge after hresetn rises, and the mutant draw   release runs, and the draw of each fixed
-                could survive the locked bench                of each fixed RTL ran before sign-off         RTL in run 016
+                bar, and a mutant drawn in the new logic      edge after hresetn rises, and the mutant        release runs, and the draw of each fixed
+                could survive the locked bench                draw of each fixed RTL ran before sign-off      RTL in run 016
 B4    low       A claim that every register is defined        The claim covers the state register, the        ahb-unit: bounded proof from a free and
                 cannot be proved, since the write and read    held-transfer registers and the outputs         from an unknown start state, on both
                 data registers have no reset                                                                  RTLs
 B5    low       The revisions' own checks left out flat       The revisions run the grade's own checks,       checks-revb of both revisions in make
                 timing, the banned-cell census and the        with leaf arrival against the base              signoff
                 floorplan and scan check
+====  ========  ============================================  ==============================================  ============================================
+
+Review of revision C
+====================
+
+The plan's section "Revision C: a revision field and spare cells" was
+read against the requirements, the released register file and AHB
+slave, revision B's ECO scripts and run record, the top's placement regions
+and the sign-off command's description of its structure, constraint,
+frozen and equivalence checks. The plan was changed as stated.
+
+====  ========  ============================================  ==============================================  ============================================
+#     severity  failing case                                  fix                                             covered by
+====  ========  ============================================  ==============================================  ============================================
+C1    high      The ID reaches hrdata with no register on     The patch is rooted at every changed register   make revc: the roots of the comparison
+                the way, so a patch rooted at changed         and output, found by comparing the base's       (hrdata[4] and [8] at 105 MHz) and the
+                registers alone is empty and the top still    routed netlist with the resynthesized one,      outputs that the tie cells reach; the
+                reads 0x4D44_0001                             and at every output that a tie cell reaches     testbench's ID reads on each revision C
+                                                                                                              configuration; equivalence with the RTL
+C2    high      A spare flip-flop with its clock tied is an   Each spare flip-flop's clock joins the leaf     whole sign-off of each revision C
+                unclocked register, which the constraint      net of the nearest register; the flops are      database; leaf arrival against the base
+                check refuses                                 added sinks in [frozen] and leaf arrival        with spare_* as added sinks; spare-pins
+C3    medium    A spare group outside a placement region      A spare inside a region joins the region's      spare-coverage on each final DEF, and its
+                cannot serve a cell inside it, whose          group; the plan places every spare wholly       planted gap; the router's placement check
+                region gives its sites to members alone       inside a region or wholly outside
+C4    medium    Spares under held wires leave pins that the   Every net routed again is under except in       [frozen] of each revision C database;
+                router cannot reach, and a rerouted lane      [frozen], written from the change list; lane    revc-views-compare (LEF equal, Liberty
+                port net moves a timing arc                   spares keep off the port register rows and      arc by arc); top sign-off on the new lane
+                                                              the wires of the port paths, and no spare       views
+                                                              flip-flop joins a port register's clock
+C5    medium    Synthesis folds the revision field's          The module carries keep_hierarchy, so           tie-check after each synthesis, and
+                constants into the read multiplexer and the   synthesis keeps its borders, and the tie        tie-check-fault on a copy with bit 3
+                tie cells drive nothing                       check reads each bit's net to its gate and      folded; the metal-only stage's test
+                                                              its hrdata output
 ====  ========  ============================================  ==============================================  ============================================

@@ -174,7 +174,7 @@ Register map
 =======  ============  ======  =============================================
 offset   name          access  content
 =======  ============  ======  =============================================
-0x000    ID            RO      0x4D44_0001
+0x000    ID            RO      31:16 0x4D44, 15:0 revision field (below)
 0x004    CMD           WO      bit 0 start, bit 1 stop, bit 2 clear table
 0x008    STATUS        RO      core: 2:0 phase, 3 running, 11:4 users in
                                table, 15:12 iteration, 19:16 pass in group
@@ -198,6 +198,38 @@ offset   name          access  content
 Other offsets read 0 and ignore writes, with OKAY. Out-of-range SEARCH fields
 are clamped when the configuration is copied (hyp_count 0 as 1 and above 16
 as 16, segments 0 as 1 and above 32 as 32, max_iter 0 as 1).
+
+ID and its revision field
+-------------------------
+
+ID[31:16] reads 0x4D44 in every database. ID[15:0] is the revision field.
+From revision C on, each of its bits is the HI or LO output of a tie cell of
+its own, so a later metal revision can change any bit with mcon and met1
+alone. The field is encoded as follows.
+
+=======  ==========================================================
+bits     content
+=======  ==========================================================
+3:0      design version, 1
+7:4      metal revision: 0 none (releases 1.0 to 1.2, revisions A
+         and B), 1 revision C, 2 the next metal revision, and so on
+11:8     speed grade: 0 not given, 1 105 MHz, 2 115 MHz
+15:12    0
+=======  ==========================================================
+
+========================================  ===========
+database                                  ID
+========================================  ===========
+markab_desp, markab_desp_eco              0x4D44_0001
+markab_desp_115                           0x4D44_0001
+markab_desp_revb, markab_desp_115_revb    0x4D44_0001
+markab_desp_revc                          0x4D44_0111
+markab_desp_115_revc                      0x4D44_0211
+========================================  ===========
+
+Revision B cannot be told from the released tops by its ID. A field of
+0x0001 therefore means that the AHB slave's reset erratum may apply, and a
+metal revision of 1 or more means that the slave is fixed.
 
 Counters saturate at 65,535 and are cleared by core reset. Phase codes: 0
 idle, 1 ingest, 2 search, 3 detect, 4 report, 5 pass.
