@@ -102,8 +102,11 @@ if {$stage eq "nets"} {
       dict set routed $name 1
     }
   }
+  set spare_clock_pins {}
   foreach pair $clock_sinks {
-    [[$block findInst [lindex $pair 0]] findITerm CLK] disconnect
+    set iterm [[$block findInst [lindex $pair 0]] findITerm CLK]
+    lappend spare_clock_pins [list $iterm [$iterm getNet]]
+    $iterm disconnect
   }
   set clock_sinks {}
 } elseif {$stage eq "leaves"} {
@@ -193,7 +196,10 @@ foreach net [$block getNets] {
     continue
   }
   set bounds [$wire getBBox]
-  if {[over_new_cell [$bounds xMin] [$bounds yMin] [$bounds xMax] [$bounds yMax]]} {
+  # In the first stage a leaf net that takes a spare's clock pin stays
+  # held over new cells too: it keeps its wires and gains its branches in
+  # the second, and goes only if a round's violations name it
+  if {!($stage eq "nets" && [$net getName] in $leaf_names) && [over_new_cell [$bounds xMin] [$bounds yMin] [$bounds xMax] [$bounds yMax]]} {
     set blocking 0
     $shapes begin $wire
     while {$blocking != 1 && [$shapes next $shape]} {
@@ -316,5 +322,13 @@ eco_detailed_route $::env(REVC_DRC_REPORT)
 # some of the router's patches are.
 foreach net $held_nets {
   $net destroySWires
+}
+# The spare flip-flops' clock pins go back onto their leaf nets, so that
+# each net keeps its pins in the splice; the second stage adds their wires
+if {$stage eq "nets"} {
+  foreach pair $spare_clock_pins {
+    lassign $pair iterm net
+    $iterm connect $net
+  }
 }
 write_def $::env(REVC_DEF_OUT)
