@@ -120,6 +120,14 @@ if {$stage eq "nets"} {
 }
 foreach name $released {
   dict set routed $name 1
+  if {$stage eq "nets" && $name in $leaf_names} {
+    foreach pair $spare_clock_pins {
+      lassign $pair iterm leaf
+      if {[$leaf getName] eq $name && [$iterm getNet] eq "NULL"} {
+        $iterm connect $leaf
+      }
+    }
+  }
 }
 
 # The new cells sit where fillers were, under wires that may shut in their
@@ -196,10 +204,7 @@ foreach net [$block getNets] {
     continue
   }
   set bounds [$wire getBBox]
-  # In the first stage a leaf net that takes a spare's clock pin stays
-  # held over new cells too: it keeps its wires and gains its branches in
-  # the second, and goes only if a round's violations name it
-  if {!($stage eq "nets" && [$net getName] in $leaf_names) && [over_new_cell [$bounds xMin] [$bounds yMin] [$bounds xMax] [$bounds yMax]]} {
+  if {[over_new_cell [$bounds xMin] [$bounds yMin] [$bounds xMax] [$bounds yMax]]} {
     set blocking 0
     $shapes begin $wire
     while {$blocking != 1 && [$shapes next $shape]} {
@@ -225,6 +230,16 @@ foreach net [$block getNets] {
     }
     if {$blocking && ![protected [$net getName]]} {
       dict set routed [$net getName] 1
+      # A leaf net that shuts in a new cell's pins is routed whole in the
+      # first stage, with its spares' clock pins back on it
+      if {$stage eq "nets" && [$net getName] in $leaf_names} {
+        foreach pair $spare_clock_pins {
+          lassign $pair iterm leaf
+          if {$leaf eq $net && [$iterm getNet] eq "NULL"} {
+            $iterm connect $net
+          }
+        }
+      }
       odb::dbWire_destroy $wire
       incr released
       continue
@@ -328,7 +343,9 @@ foreach net $held_nets {
 if {$stage eq "nets"} {
   foreach pair $spare_clock_pins {
     lassign $pair iterm net
-    $iterm connect $net
+    if {[$iterm getNet] eq "NULL"} {
+      $iterm connect $net
+    }
   }
 }
 write_def $::env(REVC_DEF_OUT)

@@ -244,9 +244,26 @@ class Rows:
                 return
         raise ValueError("site not free")
 
-    def nearest(self, x, y, width, pad, blocked, limit, regions=()):
-        """blocked: keep-out boxes by the rows that they touch"""
-        """Left edge and row of the free place nearest to (x, y) for a cell."""
+    def give(self, y, start, end):
+        """Gives back a stretch that take() took"""
+        spans = self.free[y]
+        spans.append([start, end])
+        spans.sort()
+        merged = [spans[0]]
+        for span in spans[1:]:
+            if span[0] <= merged[-1][1]:
+                merged[-1][1] = max(merged[-1][1], span[1])
+            else:
+                merged.append(span)
+        spans[:] = merged
+
+    def nearest(self, x, y, width, pad, blocked, limit, regions=(), slide=False):
+        """Left edge and row of the free place nearest to (x, y) for a cell.
+
+        blocked: keep-out boxes by the rows that they touch. With slide, a
+        free stretch whose place nearest to x is blocked is tried at the
+        edges of its keep-outs too.
+        """
         best = None
         need = width + 2 * pad
         lower = numpy.searchsorted(self.ys, y - limit)
@@ -259,22 +276,28 @@ class Rows:
             for start, end in self.free[row_y]:
                 if end - start < need:
                     continue
-                left = min(max(x - width // 2, start + pad), end - pad - width)
-                left = start + pad + ((left - start - pad) // self.site) * self.site
-                if left + width + pad > end:
-                    continue
-                distance = abs(left + width // 2 - x) + dy
-                if best is not None and distance >= best[0]:
-                    continue
-                if any(left < box[2] and left + width > box[0] and row_y < box[3] and
-                       row_y + self.height > box[1] for box in blocked.get(row_y, ())):
-                    continue
-                # A cell lies wholly inside a placement region or wholly out
-                if any(left < box[2] and left + width > box[0] and row_y < box[3] and row_y + self.height > box[1]
-                       and not (box[0] <= left and left + width <= box[2] and box[1] <= row_y and
-                                row_y + self.height <= box[3]) for box in regions):
-                    continue
-                best = (distance, left, row_y)
+                wanted = [x - width // 2]
+                if slide:
+                    for box in blocked.get(row_y, ()):
+                        if box[0] < end and box[2] > start:
+                            wanted.extend((box[2] + self.site, box[0] - width - self.site))
+                for want in wanted:
+                    left = min(max(want, start + pad), end - pad - width)
+                    left = start + pad + ((left - start - pad) // self.site) * self.site
+                    if left + width + pad > end:
+                        continue
+                    distance = abs(left + width // 2 - x) + dy
+                    if best is not None and distance >= best[0]:
+                        continue
+                    if any(left < box[2] and left + width > box[0] and row_y < box[3] and
+                           row_y + self.height > box[1] for box in blocked.get(row_y, ())):
+                        continue
+                    # A cell lies wholly inside a placement region or wholly out
+                    if any(left < box[2] and left + width > box[0] and row_y < box[3] and row_y + self.height > box[1]
+                           and not (box[0] <= left and left + width <= box[2] and box[1] <= row_y and
+                                    row_y + self.height <= box[3]) for box in regions):
+                        continue
+                    best = (distance, left, row_y)
         return best
 
 
@@ -367,55 +390,97 @@ def main():
         fail("no free room for a group")
     estimate = round(args.estimate_um * units)
 
-    covered = numpy.zeros(len(cells), dtype=bool)
-    alive = numpy.ones(len(candidates), dtype=bool)
     order = sorted(mix, key=lambda master: -sizes[master][0])
-    groups = []
-    index = args.first_group
-    while not covered.all():
-        remaining = cells[~covered]
-        scores = numpy.zeros(len(candidates), dtype=numpy.int64)
-        for start in range(0, len(candidates), 256):
-            part = candidates[start:start + 256]
-            distance = numpy.abs(part[:, None, 0] - remaining[None, :, 0]) + \
-                numpy.abs(part[:, None, 1] - remaining[None, :, 1])
-            scores[start:start + 256] = (distance <= estimate).sum(axis=1)
-        scores[~alive] = -1
-        best = int(numpy.argmax(scores))
-        if scores[best] <= 0:
-            break
-        alive[best] = False
-        centre_x, centre_y = (int(value) for value in candidates[best])
 
+    def place_group(rows_free, centre_x, centre_y, limit, slide):
+        """The group's members nearest the centre, or None"""
         members = []
+        taken = []
         for master in order:
             width = round(sizes[master][0] * units)
             pad = site if master == args.tie else 0
-            place = free.nearest(centre_x, centre_y, width, pad, by_row, 40 * units, regions)
-            if place is None:
-                members = None
-                break
-            distance, left, row_y = place
-            orient = free.orient(left, row_y)
+            place = rows_free.nearest(centre_x, centre_y, width, pad, by_row, limit, regions, slide=slide)
+            orient = None if place is None else rows_free.orient(place[1], place[2])
             if orient is None:
-                members = None
-                break
-            free.take(row_y, left - pad, left + width + pad)
+                for row_y, start, end in taken:
+                    rows_free.give(row_y, start, end)
+                return None
+            distance, left, row_y = place
+            rows_free.take(row_y, left - pad, left + width + pad)
+            taken.append((row_y, left - pad, left + width + pad))
             members.append((master, left, row_y, orient))
-        if members is None:
-            continue
+        return members
 
-        member_xy = numpy.array([(x, y) for _, x, y, _ in members], dtype=numpy.int64)
-        worst = numpy.zeros(len(cells), dtype=numpy.int64)
-        for x, y in member_xy:
-            worst = numpy.maximum(worst, numpy.abs(cells[:, 0] - x) + numpy.abs(cells[:, 1] - y))
-        newly = (~covered) & (worst <= reach)
-        covered |= newly
-        groups.append({"group": index, "centre": [centre_x, centre_y], "covers": int(newly.sum()),
-                       "cells": [{"name": "spare_%d_%s" % (index, master.replace("sky130_fd_sc_hd__", "")),
-                                  "master": master, "x": x, "y": y, "orient": orient}
-                                 for master, x, y, orient in members]})
-        index += 1
+    def plan(seeds):
+        """Groups centred on the seed cells first, then the greedy choice,
+        then a group centred on each cell left over"""
+        rows_free = Rows(rows, components, sizes, units, site)
+        covered = numpy.zeros(len(cells), dtype=bool)
+        alive = numpy.ones(len(candidates), dtype=bool)
+        groups = []
+        centred = 0
+
+        def add(members, centre_x, centre_y):
+            """Keeps a group that covers a cell not yet covered, and gives
+            back the sites of one that covers none"""
+            worst = numpy.zeros(len(cells), dtype=numpy.int64)
+            for _, x, y, _ in members:
+                worst = numpy.maximum(worst, numpy.abs(cells[:, 0] - x) + numpy.abs(cells[:, 1] - y))
+            newly = (~covered) & (worst <= reach)
+            if not newly.any():
+                for master, left, row_y, _ in members:
+                    pad = site if master == args.tie else 0
+                    rows_free.give(row_y, left - pad, left + round(sizes[master][0] * units) + pad)
+                return False
+            covered[newly] = True
+            index = args.first_group + len(groups)
+            groups.append({"group": index, "centre": [centre_x, centre_y], "covers": int(newly.sum()),
+                           "cells": [{"name": "spare_%d_%s" % (index, master.replace("sky130_fd_sc_hd__", "")),
+                                      "master": master, "x": x, "y": y, "orient": orient}
+                                     for master, x, y, orient in members]})
+            return True
+
+        def centred_on(indices):
+            count = 0
+            for cell_index in indices:
+                if covered[cell_index]:
+                    continue
+                centre_x, centre_y = (int(value) for value in cells[cell_index])
+                members = place_group(rows_free, centre_x, centre_y, reach, True)
+                if members is not None and add(members, centre_x, centre_y):
+                    count += 1
+            return count
+
+        centred += centred_on(seeds)
+        while not covered.all():
+            remaining = cells[~covered]
+            scores = numpy.zeros(len(candidates), dtype=numpy.int64)
+            for start in range(0, len(candidates), 256):
+                part = candidates[start:start + 256]
+                distance = numpy.abs(part[:, None, 0] - remaining[None, :, 0]) + \
+                    numpy.abs(part[:, None, 1] - remaining[None, :, 1])
+                scores[start:start + 256] = (distance <= estimate).sum(axis=1)
+            scores[~alive] = -1
+            best = int(numpy.argmax(scores))
+            if scores[best] <= 0:
+                break
+            alive[best] = False
+            centre_x, centre_y = (int(value) for value in candidates[best])
+            members = place_group(rows_free, centre_x, centre_y, 40 * units, False)
+            if members is not None:
+                add(members, centre_x, centre_y)
+        centred += centred_on(numpy.flatnonzero(~covered))
+        return groups, covered, centred
+
+    # Cells at the edge of the free room or among keep-outs can be left
+    # over once the greedy choice has used the room around them. The plan
+    # is then made again with groups centred on those cells first.
+    groups, covered, centred = plan([])
+    if not covered.all():
+        again = plan(numpy.flatnonzero(~covered))
+        if (~again[1]).sum() < (~covered).sum():
+            groups, covered, centred = again
+    fallback = centred
 
     uncovered = int((~covered).sum())
     with open(args.out, "w") as handle:
@@ -432,9 +497,10 @@ def main():
                 handle.write("%d %s %s %d %d %s\n" % (group["group"], cell["name"], cell["master"],
                                                         cell["x"], cell["y"], cell["orient"]))
     print("spare_plan: %d groups (%d cells) over %d cells of own logic, %d port keep-outs, %d port wire keep-outs, "
-          "%d clock wire keep-outs on %d clock nets, %d protected nets, %d not covered"
+          "%d clock wire keep-outs on %d clock nets, %d protected nets, %d groups centred on a cell left over, "
+          "%d not covered"
           % (len(groups), len(groups) * len(mix), len(cells), keepout_count, port_boxes - keepout_count,
-             clock_boxes, clock_nets, len(protected), uncovered))
+             clock_boxes, clock_nets, len(protected), fallback, uncovered))
     if uncovered:
         sys.exit(1)
 
