@@ -114,7 +114,10 @@ if {$stage eq "nets"} {
   foreach name $leaf_names {
     dict set routed $name 1
   }
-  set added {}
+  # The first stage's nets may pass over a spare flip-flop's clock pin,
+  # which was off its net there: a net with li1 or met1 over a spare
+  # flip-flop that joins a leaf is routed again
+  set added [lsort -unique [lmap pair $clock_sinks {lindex $pair 0}]]
 } else {
   utl::error FLW 999 "Unknown routing stage $stage"
 }
