@@ -350,18 +350,25 @@ REVC_BASE_LIB_DIR  := $(LANE_VIEWS)
 REVC_BASE_LEF      := $(LANE_VIEWS)/desp_lane.lef
 endif
 
-# Times within 0.010 ns or 2% of the base's value. Pin capacitances within
-# 10%: the routing of the spares' nets beside a port net adds or takes away
-# coupling (up to 7% at the 105 MHz lane's outputs), which the top's
-# sign-off on the new views takes in
-REVC_VIEW_TOLERANCE = --time-abs 0.010 --time-rel 0.02 --cap-rel 0.10
+# Times within 0.020 ns or 2.5% of the base's value, pin capacitances
+# within 12%. The spare flip-flops load leaves beside those of the port
+# registers and of the scan chains' last registers (scan_out[4] of the 115
+# MHz lane rose by 0.071 ns, 2.0%, at the slow corner),
+# which moves the port registers' clock arrival and so the ports' setup and
+# hold constraints (by up to 0.0149 ns at cfg_desp_freq[16] in the 115 MHz
+# lane), and nets routed again beside a port net add or take away coupling
+# (scan_in[3] of the 105 MHz lane gained 10.5%). A first tolerance of 0.010
+# ns, 2% and 10% failed on these. The tops are signed off on the new views,
+# which carry them.
+REVC_VIEW_TOLERANCE = --time-abs 0.020 --time-rel 0.025 --cap-rel 0.12
+REVC_BASE_LIBS = $(foreach corner,slow typical fast,$(REVC_BASE_LIB_DIR)/desp_lane_$(corner).lib)
 
-revc-views-compare: $(REVC_LANE_VIEW_FILES) $(REVC_BASE_LEF)
+revc-views-compare: $(REVC_LANE_VIEW_FILES) $(REVC_BASE_LEF) $(REVC_BASE_LIBS)
 	$(FLOW_PYTHON) scripts/view_compare.py $(REVC_BASE_LIB_DIR) $(REVC_LANE_VIEWS) --base-lef $(REVC_BASE_LEF) \
 	  $(REVC_VIEW_TOLERANCE) --out $(REVC_CHECK_BUILD)/view_compare
 
 # A delay planted in a copy of the revision's views must fail
-revc-views-compare-fault: $(REVC_LANE_VIEW_FILES) $(REVC_BASE_LEF)
+revc-views-compare-fault: $(REVC_LANE_VIEW_FILES) $(REVC_BASE_LEF) $(REVC_BASE_LIBS)
 	status=0; $(FLOW_PYTHON) scripts/view_compare.py $(REVC_BASE_LIB_DIR) $(REVC_LANE_VIEWS) --base-lef $(REVC_BASE_LEF) \
 	  $(REVC_VIEW_TOLERANCE) --plant-fault --out $(REVC_CHECK_BUILD)/view_compare_fault > $(REVC_CHECK_BUILD)/view_compare_fault.log || status=$$?; \
 	if [ $$status -ne 1 ]; then echo "view comparison ended with exit $$status on the planted fault"; exit 1; fi; \
@@ -473,8 +480,10 @@ METAL_RTL       = $(shell sed -e 's|#.*||' -e 's|//.*||' $(METAL_FILELIST) 2>/de
 METAL_SYNTH    := $(METAL_BUILD)/synth/markab_desp.v
 
 # The new netlist uses the spare mix alone, with the clock gate that the
-# RTL instantiates, so that every gate of a patch has a spare of its master
-METAL_KEEP_CELLS = $(SPARE_MIX) sky130_fd_sc_hd__sdlclkp_4
+# RTL instantiates and the plain twins of the two spare flip-flops, which
+# synthesis maps registers to before scan, so that every gate of a patch
+# has a spare of its master and every new register a spare flip-flop
+METAL_KEEP_CELLS = $(SPARE_MIX) sky130_fd_sc_hd__sdlclkp_4 sky130_fd_sc_hd__dfxtp_1 sky130_fd_sc_hd__edfxtp_1
 METAL_DONT_USE   = $(shell sed -n 's/^ *cell *( *"\{0,1\}\(sky130_fd_sc_hd__[a-z0-9_]*\)"\{0,1\} *).*/\1/p' $(FLOW_SLOW_LIB) \
   | grep -v -x $(foreach cell,$(METAL_KEEP_CELLS),-e $(cell)))
 

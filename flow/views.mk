@@ -1,6 +1,6 @@
 # Hand-off views of both levels for chip integration, and their pin tables
 
-.PHONY: views views-grade views-eco views-revb pin-tables pin-tables-eco pin-docs pin-compare pin-compare-fault
+.PHONY: views views-grade views-eco views-revb views-revc pin-tables pin-tables-eco pin-docs pin-compare pin-compare-fault
 
 VIEWS_BUILD   := $(abspath $(BUILD))/views
 VIEWS_WORK    := $(abspath $(BUILD))/views_work
@@ -97,11 +97,47 @@ GRADE_REVB_TOP_SDC    = $(GRADE_TOP_SDC)
 GRADE_REVB_TOP_RULES  = $(call views_kit_rules,$(1))
 GRADE_REVB_TOP_LIBS   = $(GRADE_TOP_LIBS)
 
+# Revision C lanes, on the updated kit
+REVC_LANE_CELL  := desp_lane
+REVC_LANE_DB    ?= $(FLOW_BUILD)/flow_lane/results/sky130hd/desp_lane/revc/6_final.odb
+REVC_LANE_GDS   ?= $(FLOW_BUILD)/flow_lane/final_revc/desp_lane.gds
+REVC_LANE_SETRC ?= $(KIT_SETRC)
+REVC_LANE_SDC    = $(call LANE_MODE_SDC,$(1))
+REVC_LANE_RULES  = $(call views_kit_rules,$(1))
+REVC_LANE_LIBS   = $(call corner_lib,$(1))
+
+GRADE_REVC_LANE_CELL  := desp_lane
+GRADE_REVC_LANE_DB    ?= $(FLOW_BUILD)/flow_lane_115/results/sky130hd/desp_lane/revc/6_final.odb
+GRADE_REVC_LANE_GDS   ?= $(FLOW_BUILD)/flow_lane_115/final_revc/desp_lane.gds
+GRADE_REVC_LANE_SETRC ?= $(KIT_SETRC)
+GRADE_REVC_LANE_SDC    = $(call GRADE_LANE_SDC,$(1))
+GRADE_REVC_LANE_RULES  = $(call views_kit_rules,$(1))
+GRADE_REVC_LANE_LIBS   = $(call corner_lib,$(1))
+
+# Revision C tops, on their grade's revision C lane's hand-off views
+REVC_TOP_CELL  := markab_desp
+REVC_TOP_DB    ?= $(FLOW_BUILD)/flow_top/results/sky130hd/markab_desp/revc/6_final.odb
+REVC_TOP_GDS   ?= $(FLOW_BUILD)/flow_top/final_revc/markab_desp.gds
+REVC_TOP_SETRC ?= $(KIT_SETRC)
+REVC_TOP_SDC    = $(call TOP_MODE_SDC,$(1))
+REVC_TOP_RULES  = $(call views_kit_rules,$(1))
+REVC_TOP_LIBS   = $(call corner_lib,$(1)) $(call views_sram_libs,$(1)) $(VIEWS_BUILD)/desp_lane_revc/desp_lane_$(1).lib
+
+GRADE_REVC_TOP_CELL  := markab_desp
+GRADE_REVC_TOP_DB    ?= $(FLOW_BUILD)/flow_top_115/results/sky130hd/markab_desp/revc/6_final.odb
+GRADE_REVC_TOP_GDS   ?= $(FLOW_BUILD)/flow_top_115/final_revc/markab_desp.gds
+GRADE_REVC_TOP_SETRC ?= $(KIT_SETRC)
+GRADE_REVC_TOP_SDC    = $(GRADE_TOP_SDC)
+GRADE_REVC_TOP_RULES  = $(call views_kit_rules,$(1))
+GRADE_REVC_TOP_LIBS   = $(call corner_lib,$(1)) $(call views_sram_libs,$(1)) $(VIEWS_BUILD)/desp_lane_115_revc/desp_lane_$(1).lib
+
 # Each hand-off folder is named after its database, and its files after the cell
 VIEWS_DATABASES       := desp_lane:FROZEN_LANE markab_desp:FROZEN_TOP
 VIEWS_GRADE_DATABASES := desp_lane_115:GRADE_LANE markab_desp_115:GRADE_TOP
 VIEWS_ECO_DATABASES   := desp_lane_eco:ECO_LANE markab_desp_eco:ECO_TOP
 VIEWS_REVB_DATABASES  := markab_desp_revb:REVB_TOP markab_desp_115_revb:GRADE_REVB_TOP
+VIEWS_REVC_DATABASES  := desp_lane_revc:REVC_LANE desp_lane_115_revc:GRADE_REVC_LANE \
+  markab_desp_revc:REVC_TOP markab_desp_115_revc:GRADE_REVC_TOP
 
 views_name   = $(word 1,$(subst :, ,$(1)))
 views_prefix = $(word 2,$(subst :, ,$(1)))
@@ -178,7 +214,7 @@ $(VIEWS_BUILD)/$(1)/$($(2)_CELL)_$(3).lib $(VIEWS_BUILD)/$(1)/$($(2)_CELL)_$(3).
 	$$(call layout-script,flow/write_handoff.tcl,$(VIEWS_WORK)/$(1)/corner_$(3).log,$(VIEWS_THREADS))
 endef
 
-$(foreach database,$(VIEWS_DATABASES) $(VIEWS_GRADE_DATABASES) $(VIEWS_ECO_DATABASES) $(VIEWS_REVB_DATABASES), \
+$(foreach database,$(VIEWS_DATABASES) $(VIEWS_GRADE_DATABASES) $(VIEWS_ECO_DATABASES) $(VIEWS_REVB_DATABASES) $(VIEWS_REVC_DATABASES), \
   $(eval $(call handoff,$(call views_name,$(database)),$(call views_prefix,$(database)))) \
   $(foreach mode,$(VIEWS_MODES),$(eval $(call handoff_sdc,$(call views_name,$(database)),$(call views_prefix,$(database)),$(mode)))) \
   $(foreach corner,$(VIEWS_CORNERS),$(eval $(call handoff_corner,$(call views_name,$(database)),$(call views_prefix,$(database)),$(corner)))))
@@ -198,10 +234,13 @@ endef
 views: $(call views_files,$(VIEWS_DATABASES) $(VIEWS_GRADE_DATABASES))
 	$(call views_manifest,$^)
 
-views-eco: $(call views_files,$(VIEWS_DATABASES) $(VIEWS_GRADE_DATABASES) $(VIEWS_ECO_DATABASES) $(VIEWS_REVB_DATABASES))
+views-eco: $(call views_files,$(VIEWS_DATABASES) $(VIEWS_GRADE_DATABASES) $(VIEWS_ECO_DATABASES) $(VIEWS_REVB_DATABASES) \
+  $(VIEWS_REVC_DATABASES))
 	$(call views_manifest,$^)
 
 views-revb: $(call views_files,$(VIEWS_REVB_DATABASES))
+
+views-revc: $(call views_files,$(VIEWS_REVC_DATABASES))
 
 views-grade: $(call views_files,$(VIEWS_GRADE_DATABASES))
 

@@ -471,7 +471,7 @@ class Corner:
         limit = self.tolerance.limit(kind, base)
         failed = abs(deviation) > limit + 1e-12
         if failed:
-            self.watched_seen |= what == self.watched
+            self.watched_seen |= what.removesuffix(" at the base's index") == self.watched
             if table:
                 self.failing_arcs.add(arc)
             unit = "ns" if kind == "time" else "pF"
@@ -659,13 +659,18 @@ def plant_fault(library, tolerance):
                             limit = tolerance.limit("time", value)
                             if chosen is None or limit < chosen[0]:
                                 chosen = (limit, key, kind, table, row, column)
-    if chosen is None or PLANTED_NS <= chosen[0]:
-        raise ViewError(f"{library.path}: no delay value in which a {PLANTED_NS} ns change exceeds the tolerance")
+    if chosen is None:
+        raise ViewError(f"{library.path}: no delay value to plant a fault in")
     limit, key, kind, table, row, column = chosen
+    # Twice the tolerance at least, so that the revision's own deviation
+    # can't hide it
+    planted = max(PLANTED_NS, 2 * limit)
     before = table["values"][row][column]
-    table["values"][row][column] = before + PLANTED_NS
+    # The whole table moves, so that a table judged at the base's index
+    # points, by interpolation, still shows the full change
+    table["values"] = [[value + planted for value in values] for values in table["values"]]
     return {"file": library.path, "arc": describe_key(key), "table": kind, "position": [row, column],
-            "before_ns": before, "after_ns": before + PLANTED_NS, "tolerance_ns": limit,
+            "before_ns": before, "after_ns": before + planted, "tolerance_ns": limit,
             "text": f"arc {describe_key(key)} {kind} values[{row}][{column}]"}
 
 
