@@ -185,6 +185,13 @@ REVC_TOP_BASE_DEF := $(REVB_FINAL)/markab_desp.def
 REVC_TOP_RESULTS  := $(TOP_BUILD)/results/sky130hd/markab_desp/revc
 REVC_TOP_FINAL    := $(TOP_BUILD)/final_revc
 
+# Feed buffers of the top's spare flip-flops: a group whose flip-flops
+# would take a leaf branch longer than 50 um, as do those in channels and
+# beside the lanes, gets a clock buffer of its own beside the leaf's
+# nearest sink (eco/spares.tcl). The lane's branches are 80 um at most and
+# take none.
+SPARE_TOP_LEAF_VARS = SPARE_FEED_UM=50 SPARE_FEED_MASTER=sky130_fd_sc_hd__clkbuf_4
+
 # Slew and capacitance margin of the patch's repair, in percent, and the
 # window in which fill gives way to its cells
 REVC_REPAIR_MARGIN ?= 30
@@ -224,7 +231,7 @@ $(REVC_TOP_BUILD)/eco.sha: $(REVC_SYNTH) $(REVC_TOP_BUILD)/base.v $(REVC_TOP_BAS
                            $(REVB_LANE_VIEWS)/desp_lane_fast.lib FORCE
 	$(call stamp,$(REVC_SYNTH) $(REVC_TOP_BUILD)/base.v $(REVC_TOP_BASE)/6_final.odb $(REVC_TOP_BASE_DEF) $(REVC_TOP_SOURCES) \
 	  $(TOP_SDC) $(REVC_TOP_SLOW_LIBS) $(REVC_TOP_FAST_LIBS) $(LANE_VIEWS)/desp_lane.lef $(FLOW_SRAM_LAYOUT_LEFS) $(KIT_MANIFEST),\
-	  $(SPARE_MIX) $(SPARE_REACH_UM) $(REVC_WINDOW_UM) $(REVC_REPAIR_MARGIN) $(FLOW_THREADS))
+	  $(SPARE_MIX) $(SPARE_REACH_UM) $(SPARE_TOP_LEAF_VARS) $(REVC_WINDOW_UM) $(REVC_REPAIR_MARGIN) $(FLOW_THREADS))
 
 # Roots, patch, spares, routing with the rest held, splice and the routed
 # database, each step's files kept in the revision's folder
@@ -244,7 +251,7 @@ $(REVC_TOP_RESULTS)/6_1_fill.odb: $(REVC_TOP_BUILD)/eco.sha
 	$(call layout-script,eco/revc_patch.tcl,$(REVC_TOP_BUILD)/patch.log,$(FLOW_THREADS))
 	$(PYTHON) scripts/spare_plan.py --def $(REVC_TOP_BUILD)/logic.def $(SPARE_PLAN_ARGS) \
 	  --out $(REVC_TOP_BUILD)/plan.json --cells $(REVC_TOP_BUILD)/plan.txt > $(REVC_TOP_BUILD)/plan.log
-	$(REVC_TOP_ENV) SPARE_DB_IN=$(REVC_TOP_BUILD)/logic.odb SPARE_PLAN=$(REVC_TOP_BUILD)/plan.txt \
+	$(REVC_TOP_ENV) $(SPARE_TOP_LEAF_VARS) SPARE_DB_IN=$(REVC_TOP_BUILD)/logic.odb SPARE_PLAN=$(REVC_TOP_BUILD)/plan.txt \
 	SPARE_CHANGES=$(REVC_TOP_BUILD)/changes_spares.txt SPARE_DB_OUT=$(REVC_TOP_BUILD)/patched.odb SPARE_DEF_OUT=$(REVC_TOP_BUILD)/patched.def \
 	$(call layout-script,eco/spares.tcl,$(REVC_TOP_BUILD)/spares.log,$(FLOW_THREADS))
 	cat $(REVC_TOP_BUILD)/changes_patch.txt $(REVC_TOP_BUILD)/changes_spares.txt > $(REVC_TOP_BUILD)/changes.txt

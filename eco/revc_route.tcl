@@ -86,7 +86,9 @@ foreach line [split [string trim [read $handle]] "\n"] {
   if {$kind eq "net"} {
     lappend changed_nets $name
   } elseif {$kind eq "clock_sink"} {
-    lappend clock_sinks [lrange $line 1 2]
+    # instance, leaf net and pin (CLK, or A of a feed buffer)
+    set pin [expr {[llength $line] > 3 ? [lindex $line 3] : "CLK"}]
+    lappend clock_sinks [list {*}[lrange $line 1 2] $pin]
   } elseif {$kind eq "added"} {
     lappend added $name
   }
@@ -104,7 +106,7 @@ if {$stage eq "nets"} {
   }
   set spare_clock_pins {}
   foreach pair $clock_sinks {
-    set iterm [[$block findInst [lindex $pair 0]] findITerm CLK]
+    set iterm [[$block findInst [lindex $pair 0]] findITerm [lindex $pair 2]]
     lappend spare_clock_pins [list $iterm [$iterm getNet]]
     $iterm disconnect
   }
@@ -305,11 +307,11 @@ if {$stage eq "nets"} {
 } else {
   set joins {}
   foreach pair $clock_sinks {
-    lassign $pair inst_name net_name
-    set iterm [[$block findInst $inst_name] findITerm CLK]
+    lassign $pair inst_name net_name pin
+    set iterm [[$block findInst $inst_name] findITerm $pin]
     set net [$block findNet $net_name]
     if {[$iterm getNet] ne $net} {
-      utl::error FLW 997 "$inst_name/CLK is not on $net_name"
+      utl::error FLW 997 "$inst_name/$pin is not on $net_name"
     }
     $iterm disconnect
     lappend joins [list $iterm $net]

@@ -141,6 +141,7 @@ proc nearest_leaf {x y} {
           if {$best eq "" || $score < $best_score} {
             set best $net
             set best_score $score
+            set ::leaf_sink [list $sx $sy [expr {abs($sx - $x) + abs($sy - $y)}]]
           }
         }
       }
@@ -153,12 +154,202 @@ proc nearest_leaf {x y} {
   return $best
 }
 
+# Feed buffers
+# Many of the top's groups stand in channels and beside the lanes, up to
+# 1.2 mm from the nearest register. A branch that long on a leaf delayed its
+# sinks by up to 1.8 ns behind a one-drive leaf buffer, and by 0.5 ns behind
+# stronger ones. Where the nearest sink of the chosen leaf lies more than
+# SPARE_FEED_UM away, the group's flip-flops are clocked by a feed buffer
+# of their own (spare_N_clkfeed, SPARE_FEED_MASTER) on the free sites
+# nearest that sink, so that the leaf takes one input pin and a short
+# branch, and the buffer drives the long wire.
+set feed_um [expr {[info exists ::env(SPARE_FEED_UM)] ? $::env(SPARE_FEED_UM) : 0}]
+set feed_master_name [expr {[info exists ::env(SPARE_FEED_MASTER)] ? $::env(SPARE_FEED_MASTER) : "sky130_fd_sc_hd__clkbuf_4"}]
+set site_width [expr {round(0.46 * $dbu)}]
+set row_height [expr {round(2.72 * $dbu)}]
+
+# Free stretches of each row, from its fill cells, and the li1 and met1 of
+# clock nets, which no feed buffer may sit under
+set fill_runs [dict create]
+if {$feed_um > 0} {
+  set by_row [dict create]
+  foreach inst [$block getInsts] {
+    if {[string match sky130_fd_sc_hd__fill_* [[$inst getMaster] getName]]} {
+      set box [$inst getBBox]
+      dict lappend by_row [$box yMin] [list [$box xMin] [$box xMax] [$inst getOrient]]
+    }
+  }
+  dict for {y fills} $by_row {
+    set runs {}
+    foreach fill [lsort -integer -index 0 $fills] {
+      lassign $fill x0 x1 orient
+      if {[llength $runs] && [lindex $runs end 1] == $x0} {
+        lset runs end 1 $x1
+      } else {
+        lappend runs [list $x0 $x1 $orient]
+      }
+    }
+    dict set fill_runs $y $runs
+  }
+  # The planned spares take their sites first
+  dict for {index cells} $groups {
+    foreach cell $cells {
+      set width [[$db findMaster [dict get $cell master]] getWidth]
+      set x [dict get $cell x]
+      set y [dict get $cell y]
+      if {![dict exists $fill_runs $y]} {
+        continue
+      }
+      set runs {}
+      foreach run [dict get $fill_runs $y] {
+        lassign $run x0 x1 orient
+        if {$x0 < $x + $width && $x < $x1} {
+          if {$x0 < $x} {
+            lappend runs [list $x0 $x $orient]
+          }
+          if {$x + $width < $x1} {
+            lappend runs [list [expr {$x + $width}] $x1 $orient]
+          }
+        } else {
+          lappend runs $run
+        }
+      }
+      dict set fill_runs $y $runs
+    }
+  }
+  # A feed buffer lies wholly inside a placement region or wholly out
+  set feed_regions {}
+  foreach group [$block getGroups] {
+    set region [$group getRegion]
+    if {$region ne "NULL"} {
+      foreach box [$region getBoundaries] {
+        lappend feed_regions [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  set clock_boxes [dict create]
+  set shape [odb::dbShape]
+  set shapes [odb::dbWireShapeItr]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} {
+      continue
+    }
+    $shapes begin [$net getWire]
+    while {[$shapes next $shape]} {
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set layer [[$via getBottomLayer] getName]
+      } else {
+        set layer [[$shape getTechLayer] getName]
+      }
+      if {$layer ni {li1 met1}} {
+        continue
+      }
+      set box [$shape getBox]
+      for {set row [expr {([$box yMin] - $row_height) / $row_height}]} {$row <= [$box yMax] / $row_height} {incr row} {
+        dict lappend clock_boxes $row [list [expr {[$box xMin] - $site_width}] [expr {[$box xMax] + $site_width}]]
+      }
+    }
+  }
+}
+
+# The left edge, row and orientation of the free place nearest (x, y) for a
+# cell of the given width, with a site of room on each side
+proc feed_site {x y width} {
+  global fill_runs clock_boxes site_width row_height dbu feed_regions
+  set best ""
+  set best_distance 0
+  dict for {row_y runs} $fill_runs {
+    set dy [expr {abs($row_y - $y)}]
+    if {$dy > 60 * $dbu || ($best ne "" && $dy >= $best_distance)} {
+      continue
+    }
+    set blocked {}
+    set row_index [expr {$row_y / $row_height}]
+    if {[dict exists $clock_boxes $row_index]} {
+      set blocked [dict get $clock_boxes $row_index]
+    }
+    foreach run $runs {
+      lassign $run x0 x1 orient
+      set start [expr {$x0 + $site_width}]
+      set end [expr {$x1 - $site_width - $width}]
+      if {$end < $start} {
+        continue
+      }
+      set wanted [list [expr {$x - $width / 2}]]
+      foreach box $blocked {
+        lappend wanted [expr {[lindex $box 1]}] [expr {[lindex $box 0] - $width}]
+      }
+      foreach want $wanted {
+        set left [expr {min(max($want, $start), $end)}]
+        set left [expr {$x0 + (($left - $x0) / $site_width) * $site_width}]
+        if {$left < $start} {
+          incr left $site_width
+        }
+        if {$left > $end} {
+          continue
+        }
+        set distance [expr {abs($left + $width / 2 - $x) + $dy}]
+        if {$best ne "" && $distance >= $best_distance} {
+          continue
+        }
+        set clear 1
+        foreach box $blocked {
+          if {[lindex $box 0] < $left + $width && [lindex $box 1] > $left} {
+            set clear 0
+            break
+          }
+        }
+        foreach box $feed_regions {
+          lassign $box rx0 ry0 rx1 ry1
+          set overlaps [expr {$left < $rx1 && $left + $width > $rx0 && $row_y < $ry1 && $row_y + $row_height > $ry0}]
+          set inside [expr {$rx0 <= $left && $left + $width <= $rx1 && $ry0 <= $row_y && $row_y + $row_height <= $ry1}]
+          if {$overlaps && !$inside} {
+            set clear 0
+            break
+          }
+        }
+        if {$clear} {
+          set best [list $left $row_y $orient]
+          set best_distance $distance
+        }
+      }
+    }
+  }
+  return $best
+}
+
+# Takes a placed cell's stretch out of its row's free runs
+proc take_site {left row_y width} {
+  global fill_runs site_width
+  set runs {}
+  foreach run [dict get $fill_runs $row_y] {
+    lassign $run x0 x1 orient
+    if {$x0 <= $left && $left + $width <= $x1} {
+      if {$x0 < $left - $site_width} {
+        lappend runs [list $x0 [expr {$left - $site_width}] $orient]
+      }
+      if {$left + $width + $site_width < $x1} {
+        lappend runs [list [expr {$left + $width + $site_width}] $x1 $orient]
+      }
+    } else {
+      lappend runs $run
+    }
+  }
+  dict set fill_runs $row_y $runs
+}
+
 # Groups
 set tie_master sky130_fd_sc_hd__conb_1
 set added {}
 set new_insts {}
 set clock_joins {}
+set feeds 0
 dict for {index cells} $groups {
+  unset -nocomplain feed_net
   set members {}
   set tie ""
   foreach cell $cells {
@@ -198,7 +389,39 @@ dict for {index cells} $groups {
       set pin [[$iterm getMTerm] getName]
       if {$pin eq "CLK"} {
         lassign [$inst getLocation] x y
+        if {[info exists feed_net]} {
+          $iterm connect $feed_net
+          continue
+        }
         set leaf [nearest_leaf $x $y]
+        lassign $::leaf_sink sink_x sink_y sink_distance
+        if {$feed_um > 0 && $sink_distance > $feed_um * $dbu} {
+          set feed_master [$db findMaster $feed_master_name]
+          set width [$feed_master getWidth]
+          set site [feed_site $sink_x $sink_y $width]
+          if {$site eq ""} {
+            utl::error FLW 989 "No free site for the feed buffer of group $index near ([expr {$sink_x / $dbu}], [expr {$sink_y / $dbu}])"
+          }
+          lassign $site left row_y orient
+          take_site $left $row_y $width
+          set feed [odb::dbInst_create $block $feed_master "spare_${index}_clkfeed"]
+          $feed setOrient $orient
+          $feed setLocation $left $row_y
+          $feed setPlacementStatus PLACED
+          lappend new_insts $feed
+          lappend added [$feed getName]
+          set feed_net [odb::dbNet_create $block "spare_${index}_clk"]
+          $feed_net setSigType CLOCK
+          [$feed findITerm A] connect $leaf
+          [$feed findITerm X] connect $feed_net
+          $iterm connect $feed_net
+          mark $leaf
+          mark $feed_net
+          lappend clock_joins [list [$feed getName] [$leaf getName] A]
+          incr feeds
+          puts "Spares: group $index clocked by [$feed getName] at ([expr {$left / $dbu}], [expr {$row_y / $dbu}]) on [$leaf getName], [expr {$sink_distance / $dbu}] um from its nearest sink"
+          continue
+        }
         $iterm connect $leaf
         mark $leaf
         lappend clock_joins [list [$inst getName] [$leaf getName]]
@@ -208,7 +431,7 @@ dict for {index cells} $groups {
     }
   }
 }
-puts "Spares: [llength $new_insts] cells in [dict size $groups] groups, [llength $clock_joins] flip-flops on leaf nets"
+puts "Spares: [llength $new_insts] cells in [dict size $groups] groups, [llength $clock_joins] clock pins on leaf nets, $feeds of them feed buffers"
 
 # Fill gives way under the new cells
 set removed_fill 0

@@ -251,6 +251,10 @@ def group_spares(spares, mix):
     for spare in spares:
         index, _, cell = spare.name[len(SPARE_PREFIX):].partition("_")
         canonical = index.isdigit() and str(int(index)) == index
+        # A group's clock feed buffer (spare_<G>_clkfeed) is no member of the
+        # mix; it is counted among the spare cells
+        if canonical and cell == "clkfeed" and "clkbuf" in spare.master:
+            continue
         if not canonical or cell not in mix:
             findings.append(f"{spare.name} ({spare.master}, line {spare.line}): name is not "
                             f"spare_<G>_<cell> with a decimal G and a cell of the mix")

@@ -4,7 +4,9 @@
 Every input of a spare is on its group's tie net (spare_G_low), but a
 flip-flop's clock, which must be on a clock net; the tie cell's LO drives
 that net and its HI nothing; no other output of a spare drives anything,
-so no spare flip-flop is in a scan chain.
+so no spare flip-flop is in a scan chain. A group's feed buffer
+(spare_G_clkfeed) takes its input from a clock net and drives its group's
+clock net (spare_G_clk), which must be a clock net too.
 """
 
 import argparse
@@ -98,8 +100,16 @@ def main():
             findings.append(f"{name}: no group index or unknown master {master}")
             continue
         low = f"spare_{match.group(1)}_low"
+        feed = name.endswith("_clkfeed")
         for pin, direction in pins[master].items():
             net, clock = nets.get((name, pin), (None, False))
+            if feed:
+                wanted = f"spare_{match.group(1)}_clk"
+                if direction == "INPUT" and (net is None or not clock):
+                    findings.append(f"{name}/{pin} is on {net}, not a clock net")
+                elif direction == "OUTPUT" and (net != wanted or not clock):
+                    findings.append(f"{name}/{pin} drives {net}, not the clock net {wanted}")
+                continue
             if master.endswith("conb_1"):
                 if pin == "LO" and net != low:
                     findings.append(f"{name}/LO is on {net}, not {low}")
