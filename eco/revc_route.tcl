@@ -48,7 +48,11 @@ proc protected {name} {
   if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
     return 0
   }
+  # A spare's feed buffer on a leaf leaves it a leaf
   foreach iterm [$net getITerms] {
+    if {[string match spare_* [[$iterm getInst] getName]]} {
+      continue
+    }
     if {[$iterm isInputSignal] && ![[[$iterm getInst] getMaster] isBlock]
         && ![regexp {__(s?e?dfx|s?e?dfr|s?e?dfs|dlx|dlr)} [[[$iterm getInst] getMaster] getName]]} {
       return 1

@@ -4,7 +4,8 @@
 Reads the router's violation report of a round. A violation between a
 routed net and a held one is released for the next round by naming the held
 net in the release list. A violation between routed nets alone gives a
-hot spot, around which the next round releases every held net. Exit 0 when
+hot spot, around which the next round releases every held net; a spot
+seen again comes back 10 um wider. Exit 0 when
 no violation touches a routed net, 3 when the lists grew, 1 when a
 violation can't be answered so (a supply net, or nothing new to release).
 """
@@ -62,7 +63,15 @@ def main():
             known = {line.strip() for line in handle}
     except FileNotFoundError:
         known = set()
-    new_spots = sorted(set(spots) - known)
+    # A spot that an earlier round knew already comes back 10 um wider, so
+    # that the next round releases the held nets around it too
+    new_spots = set(spots) - known
+    for spot in set(spots) & known:
+        x0, y0, x1, y1 = (float(value) for value in spot.split())
+        wider = "%.4f %.4f %.4f %.4f" % (x0 - 10, y0 - 10, x1 + 10, y1 + 10)
+        if wider not in known:
+            new_spots.add(wider)
+    new_spots = sorted(new_spots)
     print(f"route_release: {touching} violations touch routed nets, {len(new)} held nets to release, "
           f"{len(new_spots)} new hot spots, {len(stuck)} not answerable")
     for line in stuck[:20]:
