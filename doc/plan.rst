@@ -1236,3 +1236,117 @@ Tests and checks
   against the base, the floorplan and scan check and flat timing.
 * ``scripts/mask_diff.py`` reports the masks that changed between the base's
   GDS and the revision's, layer by layer, with the area of the change.
+
+Revision C: a revision field and spare cells
+============================================
+
+Revision B reads the released ID (0x4D44_0001), so software cannot tell
+whether the AHB slave's erratum applies, and no database has a spare cell,
+so any fix after tape-out needs every mask. Revision C adds a revision field
+in the ID register and spare groups at both levels, as functional ECOs on
+the production databases. It changes no other function, no pin and no
+outline.
+
+Behaviour of record
+-------------------
+
+ID[31:16] stays 0x4D44. ID[15:0] is a revision field whose bits each come
+from the HI or LO output of a tie cell of their own
+(``sky130_fd_sc_hd__conb_1``) inside ``desp_revision``, which carries
+``keep_hierarchy`` so that synthesis keeps its borders and no constant
+reaches the read multiplexer. Both outputs of the tie cell are li1 pins, so
+a later metal revision changes a bit with mcon and met1 alone. The encoding
+and each database's value are in the Markab-DESP interface, section "ID and
+its revision field": 0x4D44_0111 for the 105 MHz revision C top and
+0x4D44_0211 for the 115 MHz one. The changes are patches
+(``eco/patches/revc``) applied after revision B's slave patch.
+
+Spare groups of one mix stand at both levels: ``inv_1``, ``inv_4``,
+``buf_1``, ``buf_4``, ``nand2_1``, ``nor2_1``, ``a21oi_1``, ``o21ai_1``,
+``xor2_1``, ``mux2_1``, ``sdfxtp_1``, ``sedfxtp_1`` and a ``conb_1`` that
+ties the group's inputs, thirteen cells of the updated kit's allowed set.
+Outputs are open. A spare flip-flop's clock joins a leaf net of the clock
+that its neighbours use, directly or through its group's feed buffer (see
+below), since a tied clock would leave an unclocked register; its data, scan
+input and enables are tied. Every spare's name
+starts with ``spare_``. Every standard cell of a level's own logic has a
+complete group within 150 um (Manhattan distance between cell origins) on
+the legalized DEF.
+
+Databases
+---------
+
+``desp_lane_revc`` from desp_lane_eco, ``desp_lane_115_revc`` from
+desp_lane_115, ``markab_desp_revc`` from markab_desp_revb and
+``markab_desp_115_revc`` from markab_desp_115_revb. Each revision C top
+holds its grade's revision C lanes and is timed and signed off on their
+views. Levels and locked limits stay those of desp_lane, desp_lane_115,
+markab_desp and markab_desp_115. The lanes change no function, so their
+synthesis stays the reference for equivalence.
+
+The ECO
+-------
+
+``eco/revc.mk`` (``make revc``, ``make revc GRADE=115``) runs each step on
+the base's signed-off routed database.
+
+#. Synthesis of the patched RTL with the updated kit's banned cells.
+#. ``scripts/eco_roots.py`` compares the base's routed netlist with the new
+   one, register by register and output by output, with registers and
+   macro pins as cut points and scan held off. The ID reaches hrdata with no
+   register on the way, and at 105 MHz only hrdata[4] and hrdata[8] change
+   value, so every output that a tie cell reaches is a root as well
+   (``scripts/tie_check.tcl`` lists them).
+#. ``eco/revc_extract.tcl`` and ``eco/revc_patch.tcl`` copy the roots'
+   fan-in cones into the database, sweep the dead logic and legalize the new
+   cells in a window where fill gives way, every other cell locked.
+#. ``scripts/spare_plan.py`` chooses the groups greedily until every cell
+   of the level's own logic is covered, and packs each group into the free
+   sites nearest its centre, wholly inside a placement region or wholly
+   outside. Lane groups keep 10 um off the port registers in their rows and
+   off every port path's wires, and no group sits under a clock net's li1
+   or met1. ``eco/spares.tcl`` places the groups, ties their inputs and
+   joins each spare flip-flop to a leaf of the clock root that its nearest
+   register uses, the leaf with the nearest sink, counting 25 um for each
+   spare already on it. Many of the top's groups stand in channels and
+   beside the lanes, up to 1.2 mm from the nearest register; there a group
+   whose flip-flops would take a branch longer than 50 um gets a clock feed
+   buffer of its own (``spare_N_clkfeed``, ``clkbuf_4``) on the free sites
+   nearest the leaf's nearest sink, so that the leaf takes one input pin
+   and the buffer drives the long wire. Without them, the first routed top
+   had leaves up to 1.4 mm longer and missed setup by 0.79 ns at 105 MHz and
+   hold by 0.81 ns at 115 MHz.
+#. ``eco/revc_route.tcl`` routes in a scratch session on the patched DEF,
+   every other net held as special wiring, in two stages: first the patch's
+   nets and the tie nets, with the spare flip-flops' clock pins off their
+   leaves; then the leaves that take those pins, as one incremental edit in
+   which each leaf keeps its wires and gains its branches. A held net whose
+   li1 or met1 wire shuts in a new cell's pins is routed too, and each round
+   releases the held nets that its violations name, until none touches a
+   routed net. Nets of the lane's port paths and clock nets above the
+   leaves are never routed again. ``scripts/def_splice.py`` takes each
+   stage's routed nets into the DEF, and ``eco/revb_final.tcl`` writes the
+   database that the flow's final report and GDS steps take.
+
+The [frozen] table of each configuration, written by
+``scripts/revb_frozen.py`` from the change list (``make revc-frozen``),
+keeps ports, pins, pin order, outline, placement, the clock tree and every
+routing layer against the base, with the patch's cells, the spares and every
+net routed again under except. A revision C lane's abstract must equal its
+base's, and its Liberty views are compared with the base's arc by arc
+(``make revc-views-compare``, tolerance in the integration notes).
+
+The metal-only ECO stage
+------------------------
+
+``eco/metal.tcl`` turns a changed netlist into a metal-only change of a
+revision C database: revision bits move between the outputs of their tie
+cells, the patch's gates take the nearest free spares of their masters, a
+new register takes a spare flip-flop on a leaf of its clock and joins that
+clock's scan chain after the nearest chain register, and the changed nets
+are routed as above. The new netlist is synthesized with the spare mix alone
+allowed. ``make metal-test GRADE=115`` tests the stage on a copy of
+markab_desp_115_revc with the revision field set to 0x0221 and one planted
+fix, a register that holds the interrupt line high for two cycles
+(``tests/metal_eco``). The copy is a test of the stage; it is never signed
+off and delivered as no database.

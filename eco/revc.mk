@@ -70,7 +70,7 @@ REVC_SOURCES = scripts/spare_plan.py eco/spares.tcl eco/revc_route.tcl tools/eco
 # last round could not pass, until no violation touches a routed net; each
 # stage's nets are spliced in, to FOLDER/spliced.def, and FOLDER/routed.txt
 # lists every routed net
-REVC_ROUTE_ROUNDS ?= 4
+REVC_ROUTE_ROUNDS ?= 6
 define revc-route
 	set -e; for stage in nets leaves; do \
 	  if [ $$stage = nets ]; then input=$(1)/patched.def; output=$(1)/patched_nets.def; \

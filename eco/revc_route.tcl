@@ -121,8 +121,8 @@ if {$stage eq "nets"} {
     dict set routed $name 1
   }
   # The first stage's nets may pass over a spare flip-flop's clock pin,
-  # which was off its net there: a net with li1 or met1 over a spare
-  # flip-flop that joins a leaf is routed again
+  # which was off its net there: a net with li1 or met1 on such a pin is
+  # routed again
   set added [lsort -unique [lmap pair $clock_sinks {lindex $pair 0}]]
 } else {
   utl::error FLW 999 "Unknown routing stage $stage"
@@ -144,11 +144,25 @@ foreach name $released {
 # as is one within 3 um of a spot where two routed nets met in an earlier
 # round.
 set boxes {}
-foreach name $added {
-  set box [[$block findInst $name] getBBox]
-  lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-}
 set dbu [$block getDbUnitsPerMicron]
+if {$stage eq "leaves"} {
+  # Only what lies on a new clock pin, with half a micron round it: taking
+  # every net over the spare flip-flops and feed buffers rerouted 531 nets
+  # of the 105 MHz top again and released 2,451 in all through the
+  # violations that followed, and a path that crossed them lost 0.6 ns
+  set margin [expr {$dbu / 2}]
+  foreach pair $clock_sinks {
+    lassign $pair inst_name net_name pin
+    set box [[[$block findInst $inst_name] findITerm $pin] getBBox]
+    lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+      [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+  }
+} else {
+  foreach name $added {
+    set box [[$block findInst $name] getBBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
 set spots {}
 if {[file exists $::env(REVC_HOTSPOTS)]} {
   set handle [open $::env(REVC_HOTSPOTS)]
