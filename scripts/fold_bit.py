@@ -1,7 +1,11 @@
 #!/usr/bin/env python3
 """A copy of a synthesized netlist in which one bit of the ID register's
 revision field is folded: its readers take a constant, and the tie cell's
-net drives nothing."""
+net drives nothing.
+
+The bit is cut at its tie cell inside desp_revision, since synthesis may
+carry the field through module ports before the read multiplexer reads it.
+"""
 
 import argparse
 import os
@@ -20,12 +24,12 @@ def main():
     with open(args.netlist) as handle:
         text = handle.read()
     try:
-        text, net, readers = netlist_edit.fold_bus_bit(text, "desp_regs", "u_revision", "revision", args.bit, "1'b0")
+        text, net = netlist_edit.fold_tie_output(text, "desp_revision", "revision", args.bit, "1'b0")
     except ValueError as error:
         sys.exit(f"fold_bit: {error}")
     with open(args.out, "w") as handle:
         handle.write(text)
-    print(f"fold_bit: revision bit {args.bit} (net {net}) folded to 0 at {readers} readers")
+    print(f"fold_bit: revision bit {args.bit} folded to 0, its tie cell now drives {net} alone")
 
 
 if __name__ == "__main__":

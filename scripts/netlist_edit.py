@@ -130,3 +130,21 @@ def fold_bus_bit(text, module, instance, pin, bit, value):
         raise ValueError(f"net {net} of {instance}.{pin}[{bit}] has no reader in {module}")
     body = before + body[match.start():match.end()] + after
     return text[:header.end()] + body + text[end:], net, count_before + count_after
+
+
+def fold_tie_output(text, module, port, bit, value):
+    """Cuts the tie cell that drives a bit of a module's output bus off it.
+
+    The tie cell's output goes to a new net that drives nothing, and the bit
+    is assigned the constant, as when synthesis folds the constant into its
+    readers.
+    """
+    header, end = module_span(text, module)
+    body = text[header.end():end]
+    pattern = re.compile(r"(\.(?:HI|LO)\s*\(\s*)%s\s*\[\s*%d\s*\](\s*\))" % (re.escape(port), bit))
+    wire = f"folded_{port}_{bit}"
+    body, count = pattern.subn(r"\g<1>%s\g<2>" % wire, body)
+    if count != 1:
+        raise ValueError(f"{count} tie outputs drive {port}[{bit}] in {module}, not one")
+    body = f"\n  wire {wire};\n  assign {port}[{bit}] = {value};" + body
+    return text[:header.end()] + body + text[end:], wire
