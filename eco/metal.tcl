@@ -264,7 +264,8 @@ dict for {name connections} $new_pins {
     utl::error FLW 966 "No clock for the new register $name"
   }
   set clock [dict get $clocks $name]
-  set master [dict get $new_masters $name]
+  # A plain register of the new netlist takes the scan twin among the spares
+  set master [string map {__dfxtp_1 __sdfxtp_1 __edfxtp_1 __sedfxtp_1} [dict get $new_masters $name]]
   set ::wanted_clock $clock
   set spare [nearest_free $master $centre_x $centre_y on_clock]
   take_spare $spare $connections

@@ -37,6 +37,25 @@ desp_lane_115,setup_slack_ns,0.206079
 desp_lane_115,synth_cells,22062
 desp_lane_115,timed_endpoints,33490
 desp_lane_115,wire_length_um,986051
+desp_lane_115_revc,bench_fft_cycles,5247
+desp_lane_115_revc,bench_frame_cycles,459370
+desp_lane_115_revc,bench_lane_pass_cycles,8192
+desp_lane_115_revc,bench_pass_cycles,8478
+desp_lane_115_revc,bench_symbol_latency_cycles,7
+desp_lane_115_revc,bench_writeback_cycles,6
+desp_lane_115_revc,bench_writeback_spread,0
+desp_lane_115_revc,cell_area_um2,342163
+desp_lane_115_revc,core_area_um2,491733
+desp_lane_115_revc,die_area_um2,507243
+desp_lane_115_revc,excepted_endpoints,0
+desp_lane_115_revc,exceptions,4
+desp_lane_115_revc,hold_slack_ns,0.140239
+desp_lane_115_revc,period_ns,8.7
+desp_lane_115_revc,power_mw,2.90797
+desp_lane_115_revc,setup_slack_ns,0.195193
+desp_lane_115_revc,synth_cells,22062
+desp_lane_115_revc,timed_endpoints,33490
+desp_lane_115_revc,wire_length_um,992387
 desp_lane_eco,bench_fft_cycles,5238
 desp_lane_eco,bench_frame_cycles,458347
 desp_lane_eco,bench_lane_pass_cycles,8192
@@ -56,6 +75,25 @@ desp_lane_eco,setup_slack_ns,0.195064
 desp_lane_eco,synth_cells,20826
 desp_lane_eco,timed_endpoints,33490
 desp_lane_eco,wire_length_um,988619
+desp_lane_revc,bench_fft_cycles,5238
+desp_lane_revc,bench_frame_cycles,458347
+desp_lane_revc,bench_lane_pass_cycles,8192
+desp_lane_revc,bench_pass_cycles,8478
+desp_lane_revc,bench_symbol_latency_cycles,7
+desp_lane_revc,bench_writeback_cycles,6
+desp_lane_revc,bench_writeback_spread,0
+desp_lane_revc,cell_area_um2,333405
+desp_lane_revc,core_area_um2,491733
+desp_lane_revc,die_area_um2,507243
+desp_lane_revc,excepted_endpoints,0
+desp_lane_revc,exceptions,4
+desp_lane_revc,hold_slack_ns,0.165533
+desp_lane_revc,period_ns,9.52
+desp_lane_revc,power_mw,2.72355
+desp_lane_revc,setup_slack_ns,0.20192
+desp_lane_revc,synth_cells,20826
+desp_lane_revc,timed_endpoints,33490
+desp_lane_revc,wire_length_um,993916
 markab_desp,bench_fft_cycles,5238
 markab_desp,bench_frame_cycles,458347
 markab_desp,bench_lane_pass_cycles,8192

@@ -14,6 +14,7 @@ except = [
   "_0070_",
   "_0094_",
   "_0095_",
+  "_0098_",
   "_0099_",
   "_0135_",
   "_0150_",
@@ -22,8 +23,7 @@ except = [
   "_0225_",
   "_0260_",
   "_0293_",
-  "_0325_",
-  "_0326_",
+  "_0307_",
   "_0334_",
   "_0335_",
   "_0336_",
@@ -32,12 +32,7 @@ except = [
   "_0372_",
   "_0375_",
   "_0376_",
-  "_0434_",
-  "_0438_",
-  "_0475_",
-  "_0497_",
   "_0522_",
-  "_0525_",
   "_0529_",
   "_0531_",
   "_0535_",
@@ -45,14 +40,9 @@ except = [
   "_0552_",
   "_0555_",
   "_0557_",
-  "_0683_",
   "_0701_",
   "_0702_",
   "_0705_",
-  "_0706_",
-  "_0707_",
-  "_0708_",
-  "_0710_",
   "_0716_",
   "_0722_",
   "_0742_",
@@ -71,7 +61,6 @@ except = [
   "clkbuf_leaf_176__0341__eco_net",
   "clkbuf_leaf_202__0341__eco_net",
   "clkbuf_leaf_47__0341__eco_net",
-  "clknet_leaf_0__0341_",
   "clknet_leaf_107__0341_",
   "clknet_leaf_115__0341_",
   "clknet_leaf_117__0341_",
@@ -85,9 +74,7 @@ except = [
   "clknet_leaf_137__0341_",
   "clknet_leaf_138__0341_",
   "clknet_leaf_13__0341_",
-  "clknet_leaf_143__0341_",
   "clknet_leaf_144__0341_",
-  "clknet_leaf_147__0341_",
   "clknet_leaf_149__0341_",
   "clknet_leaf_14__0341_",
   "clknet_leaf_151__0341_",
@@ -138,7 +125,6 @@ except = [
   "clknet_leaf_5__0341_",
   "clknet_leaf_60__0341_",
   "clknet_leaf_61__0341_",
-  "clknet_leaf_64__0341_",
   "clknet_leaf_67__0341_",
   "clknet_leaf_69__0341_",
   "clknet_leaf_6__0341_",
@@ -152,17 +138,16 @@ except = [
   "clknet_leaf_95__0341_",
   "clknet_leaf_96__0341_",
   "clknet_leaf_97__0341_",
-  "held_kp[1]",
   "net1002",
   "net1006",
   "net1008",
   "net1025",
+  "net1064",
   "net1070",
   "net1075",
   "net1077",
   "net1081",
   "net109",
-  "net1117",
   "net1120",
   "net1123",
   "net113",
@@ -172,14 +157,13 @@ except = [
   "net1162",
   "net1177",
   "net1180",
+  "net1203",
   "net1211",
   "net1215",
   "net1222",
   "net1223",
   "net1224",
-  "net1225",
   "net1233",
-  "net1237",
   "net1242",
   "net1259",
   "net1268",
@@ -189,11 +173,11 @@ except = [
   "net135",
   "net136",
   "net1369",
-  "net1395",
   "net1396",
   "net142",
   "net1478",
   "net1501",
+  "net1503",
   "net1513",
   "net1519",
   "net1537",
@@ -208,11 +192,13 @@ except = [
   "net1584",
   "net1588",
   "net16",
+  "net1601",
   "net1624",
   "net1626",
   "net1629",
   "net1631",
   "net1635",
+  "net1638",
   "net1648",
   "net1649",
   "net1650",
@@ -226,6 +212,7 @@ except = [
   "net1693",
   "net1695",
   "net1699",
+  "net1704",
   "net1708",
   "net1718",
   "net1720",
@@ -266,7 +253,6 @@ except = [
   "net1885",
   "net1890",
   "net1895",
-  "net1901",
   "net1936",
   "net1938",
   "net2007",
@@ -279,12 +265,10 @@ except = [
   "net2140",
   "net2192",
   "net2194",
-  "net2195",
   "net2222",
   "net2692",
   "net2721",
   "net2722",
-  "net2727",
   "net2746",
   "net2757",
   "net2758",
@@ -297,13 +281,12 @@ except = [
   "net400",
   "net405",
   "net406",
-  "net413",
   "net432",
+  "net451",
   "net454",
   "net474",
   "net491",
   "net498",
-  "net52",
   "net525",
   "net562",
   "net564",
@@ -316,12 +299,9 @@ except = [
   "net662",
   "net663",
   "net664",
-  "net68",
-  "net681",
   "net692",
   "net694",
   "net700",
-  "net701",
   "net715",
   "net738",
   "net744",
@@ -329,9 +309,10 @@ except = [
   "net762",
   "net764",
   "net768",
+  "net779",
   "net781",
   "net786",
-  "net793",
+  "net804",
   "net807",
   "net808",
   "net814",
@@ -343,18 +324,18 @@ except = [
   "net888",
   "net893",
   "net899",
-  "net922",
   "net924",
   "net937",
+  "net943",
   "net962",
   "net964",
   "net975",
   "net987",
   "net989",
+  "net994",
   "read_wrap_valid",
   "residual_copy[13]",
   "residual_copy[5]",
-  "smp_data_pin[15]",
   "spare_0_low",
   "spare_10_low",
   "spare_11_low",
@@ -392,9 +373,6 @@ except = [
   "spare_40_low",
   "spare_41_low",
   "spare_42_low",
-  "spare_43_low",
-  "spare_44_low",
-  "spare_45_low",
   "spare_4_low",
   "spare_5_low",
   "spare_6_low",
@@ -410,7 +388,6 @@ except = [
   "u_despread._00018_",
   "u_despread._00165_",
   "u_despread._00264_",
-  "u_despread._00266_",
   "u_despread._00267_",
   "u_despread._00274_",
   "u_despread._00302_",
@@ -426,7 +403,7 @@ except = [
   "u_despread._00606_",
   "u_despread._00607_",
   "u_despread._00609_",
-  "u_despread._00683_",
+  "u_despread._00680_",
   "u_despread._00694_",
   "u_despread._00697_",
   "u_despread._00704_",
@@ -440,31 +417,24 @@ except = [
   "u_despread._01075_",
   "u_despread._01403_",
   "u_despread._01407_",
-  "u_despread._01408_",
+  "u_despread._01410_",
   "u_despread._02608_",
   "u_despread._02614_",
-  "u_despread._02634_",
   "u_despread._02753_",
   "u_despread._02757_",
   "u_despread._02759_",
-  "u_despread._02760_",
   "u_despread._02765_",
   "u_despread._02766_",
-  "u_despread._02770_",
   "u_despread._02771_",
   "u_despread._02794_",
   "u_despread._02831_",
-  "u_despread._02902_",
   "u_despread._02905_",
-  "u_despread._02935_",
   "u_despread._02953_",
   "u_despread._02956_",
-  "u_despread._03003_",
   "u_despread._03004_",
   "u_despread._03065_",
   "u_despread._03102_",
   "u_despread._03103_",
-  "u_despread._03104_",
   "u_despread._03119_",
   "u_despread._03147_",
   "u_despread._03156_",
@@ -482,29 +452,23 @@ except = [
   "u_despread._04110_",
   "u_despread._04130_",
   "u_despread._04131_",
-  "u_despread._04186_",
   "u_despread._04312_",
   "u_despread._04323_",
-  "u_despread._04458_",
-  "u_despread._04584_",
   "u_despread.catch_chip[11]",
   "u_despread.catch_chip[14]",
   "u_despread.catch_phase[10]",
   "u_despread.catch_phase[11]",
   "u_despread.catch_phase[14]",
-  "u_despread.catch_phase[15]",
   "u_despread.catch_phase[9]",
   "u_despread.catch_y_q[8]",
-  "u_despread.early_chip[11][8]",
+  "u_despread.early_chip[0][6]",
   "u_despread.early_chip[13][11]",
   "u_despread.early_chip[14][11]",
   "u_despread.early_chip[16][11]",
   "u_despread.early_chip[18][11]",
   "u_despread.early_chip[19][0]",
   "u_despread.early_chip[19][11]",
-  "u_despread.early_chip[1][4]",
   "u_despread.early_chip[5][11]",
-  "u_despread.early_chip[6][0]",
   "u_despread.early_chip[7][11]",
   "u_despread.early_chip[7][5]",
   "u_despread.early_chip[9][14]",
@@ -519,36 +483,36 @@ except = [
   "u_despread.sum_q[4]",
   "u_despread.symbol_word[9]",
   "u_despread.symbol_wrap_product[17]",
+  "u_despread.symbol_wrap_product[6]",
   "u_despread.theta_active[7]",
   "u_despread.theta_active[9]",
   "u_despread.u_code._019_",
   "u_despread.u_code._034_",
-  "u_despread.u_code._045_",
   "u_despread.u_code._048_",
   "u_despread.u_code._142_",
   "u_despread.u_code._169_",
   "u_despread.u_code.jump_bits[10]",
-  "u_despread.u_code.jump_bits[5]",
+  "u_despread.u_code.jump_bits[1]",
+  "u_despread.u_code.jump_bits[2]",
+  "u_despread.u_code.jump_bits[4]",
   "u_despread.u_code.jumping",
   "u_despread.u_code.state_b[3]",
   "u_despread.u_code.state_b[7]",
   "u_despread.u_code.state_b[8]",
+  "u_despread.u_step_product._016_",
   "u_despread.u_step_product._411_",
   "u_despread.u_step_product.shifted[11]",
   "u_despread.u_wrap_product._0148_",
   "u_despread.u_wrap_product._0414_",
   "u_despread.u_wrap_product.busy",
-  "u_despread.u_wrap_product.count[1]",
   "u_despread.u_wrap_product.count[2]",
   "u_despread.u_wrap_product.shifted[19]",
   "u_despread.u_wrap_product.shifted[20]",
   "u_despread.word_start[16]",
-  "u_despread.word_start[17]",
   "u_despread.word_start[18]",
   "u_despread.word_start[22]",
   "u_despread.y_i_b[2]",
   "u_loop._0002_",
-  "u_loop._0003_",
   "u_loop._0041_",
   "u_loop._0042_",
   "u_loop._0044_",
@@ -561,38 +525,23 @@ except = [
   "u_loop._0098_",
   "u_loop._0107_",
   "u_loop._0109_",
-  "u_loop._0131_",
-  "u_loop._0143_",
-  "u_loop._0147_",
-  "u_loop._0155_",
-  "u_loop._0156_",
-  "u_loop._0160_",
-  "u_loop._0179_",
-  "u_loop._0182_",
-  "u_loop._0184_",
-  "u_loop._0186_",
   "u_loop._0202_",
-  "u_loop._0203_",
-  "u_loop._0211_",
-  "u_loop._0236_",
-  "u_loop._0241_",
-  "u_loop._0246_",
-  "u_loop._0257_",
-  "u_loop._0258_",
+  "u_loop._0205_",
+  "u_loop._0207_",
+  "u_loop._0229_",
   "u_loop._0260_",
-  "u_loop._0263_",
-  "u_loop._0323_",
-  "u_loop._0328_",
+  "u_loop._0371_",
   "u_loop._0385_",
   "u_loop._0401_",
   "u_loop._0408_",
   "u_loop._0409_",
   "u_loop._0410_",
+  "u_loop._0423_",
   "u_loop._0426_",
   "u_loop._0433_",
   "u_loop._0447_",
+  "u_loop._0448_",
   "u_loop._0449_",
-  "u_loop._0471_",
   "u_loop._0495_",
   "u_loop._0499_",
   "u_loop._0508_",
@@ -608,21 +557,14 @@ except = [
   "u_loop._1025_",
   "u_loop._1287_",
   "u_loop._1363_",
-  "u_loop._1479_",
   "u_loop._1494_",
-  "u_loop._1499_",
-  "u_loop._1501_",
   "u_loop._1521_",
-  "u_loop._1522_",
   "u_loop._1866_",
   "u_loop._2473_",
-  "u_loop._2521_",
   "u_loop._2635_",
   "u_loop._2646_",
-  "u_loop._2650_",
   "u_loop._2672_",
-  "u_loop.amplitude_sum[5]",
-  "u_loop.amplitude_sum[6]",
+  "u_loop.amplitude_sum[13]",
   "u_loop.dot[0]",
   "u_loop.dot[20]",
   "u_loop.dot[2]",
@@ -632,13 +574,9 @@ except = [
   "u_loop.u_cordic._0163_",
   "u_loop.u_cordic._0171_",
   "u_loop.u_cordic._0172_",
-  "u_loop.u_cordic._0173_",
-  "u_loop.u_cordic._0188_",
   "u_loop.u_cordic._0189_",
   "u_loop.u_cordic._0190_",
   "u_loop.u_cordic._0193_",
-  "u_loop.u_cordic._0195_",
-  "u_regen._0026_",
   "u_regen._0027_",
   "u_regen._0071_",
   "u_regen._0101_",
@@ -650,7 +588,6 @@ except = [
   "u_regen._0178_",
   "u_regen._0181_",
   "u_regen._0200_",
-  "u_regen._0201_",
   "u_regen._0259_",
   "u_regen._0322_",
   "u_regen._0549_",
@@ -659,19 +596,17 @@ except = [
   "u_regen._0633_",
   "u_regen._0634_",
   "u_regen._0639_",
-  "u_regen._0656_",
   "u_regen._0658_",
-  "u_regen._0659_",
   "u_regen._0674_",
   "u_regen._1731_",
   "u_regen._1745_",
   "u_regen._1746_",
-  "u_regen._1750_",
   "u_regen._1824_",
   "u_regen._2177_",
   "u_regen.current[34]",
   "u_regen.current[72]",
   "u_regen.current[74]",
+  "u_regen.u_start_phase._003_",
   "u_regen.u_start_phase._181_",
   "u_regen.u_start_phase._238_",
   "u_regen.u_start_phase.remaining[6]",
@@ -679,153 +614,87 @@ except = [
   "u_store._00012_",
   "u_store._00029_",
   "u_store._00040_",
-  "u_store._00044_",
   "u_store._00051_",
   "u_store._00055_",
   "u_store._00101_",
-  "u_store._00105_",
   "u_store._00107_",
   "u_store._00109_",
   "u_store._00112_",
   "u_store._00113_",
-  "u_store._00116_",
   "u_store._00123_",
   "u_store._00124_",
-  "u_store._00152_",
   "u_store._00163_",
   "u_store._00165_",
-  "u_store._00167_",
-  "u_store._00169_",
-  "u_store._00203_",
-  "u_store._00204_",
-  "u_store._00230_",
-  "u_store._00231_",
   "u_store._00309_",
   "u_store._00313_",
   "u_store._00326_",
   "u_store._00327_",
   "u_store._00342_",
-  "u_store._00353_",
   "u_store._00381_",
+  "u_store._00395_",
   "u_store._00401_",
-  "u_store._00504_",
-  "u_store._00507_",
-  "u_store._00509_",
   "u_store._00696_",
   "u_store._00697_",
-  "u_store._01056_",
   "u_store._01057_",
   "u_store._01061_",
-  "u_store._01128_",
-  "u_store._01129_",
   "u_store._01130_",
-  "u_store._01156_",
   "u_store._01162_",
-  "u_store._01166_",
   "u_store._01249_",
   "u_store._01250_",
-  "u_store._01332_",
   "u_store._01347_",
   "u_store._01377_",
   "u_store._01378_",
   "u_store._01428_",
   "u_store._01440_",
-  "u_store._01448_",
-  "u_store._01466_",
   "u_store._01756_",
   "u_store._01948_",
   "u_store._01998_",
-  "u_store._02001_",
   "u_store._02080_",
   "u_store._02089_",
-  "u_store._02090_",
   "u_store._02098_",
   "u_store._02100_",
-  "u_store._02101_",
   "u_store._02107_",
   "u_store._02122_",
+  "u_store._02129_",
   "u_store._02267_",
   "u_store._02272_",
-  "u_store._02274_",
   "u_store._02276_",
   "u_store._02357_",
   "u_store._02359_",
-  "u_store._02360_",
   "u_store._02372_",
-  "u_store._02400_",
   "u_store._02440_",
   "u_store._02442_",
   "u_store._02449_",
-  "u_store._02464_",
   "u_store._02472_",
   "u_store._02481_",
-  "u_store._02498_",
   "u_store._02510_",
-  "u_store._02511_",
-  "u_store._02634_",
   "u_store._02635_",
   "u_store._02649_",
   "u_store._02683_",
   "u_store._02717_",
-  "u_store._02731_",
-  "u_store._03003_",
   "u_store._03004_",
   "u_store._03005_",
-  "u_store._03008_",
   "u_store._03012_",
-  "u_store._03243_",
-  "u_store._03261_",
-  "u_store._03281_",
   "u_store._03310_",
-  "u_store.cancel_map[12][5]",
-  "u_store.cancel_map[13][3]",
-  "u_store.cancel_map[13][5]",
-  "u_store.cancel_map[14][0]",
-  "u_store.cancel_map[15][4]",
   "u_store.cancel_map[18][0]",
   "u_store.cancel_map[19][0]",
   "u_store.cancel_map[19][4]",
   "u_store.cancel_map[23][2]",
-  "u_store.cancel_map[28][0]",
-  "u_store.cancel_map[28][1]",
-  "u_store.cancel_map[28][3]",
-  "u_store.cancel_map[29][2]",
-  "u_store.cancel_map[29][3]",
-  "u_store.cancel_map[29][4]",
-  "u_store.cancel_map[30][0]",
-  "u_store.cancel_map[30][1]",
-  "u_store.cancel_map[30][2]",
-  "u_store.cancel_map[30][3]",
-  "u_store.cancel_map[30][4]",
-  "u_store.cancel_map[31][0]",
-  "u_store.cancel_map[31][1]",
-  "u_store.cancel_map[31][2]",
-  "u_store.cancel_map[31][3]",
-  "u_store.cancel_map[31][4]",
-  "u_store.cancel_map[31][5]",
   "u_store.cancel_map[4][0]",
   "u_store.cancel_map[5][0]",
   "u_store.cancel_map[5][1]",
   "u_store.cancel_map[5][3]",
   "u_store.cancel_map[5][5]",
-  "u_store.cancel_map[6][1]",
   "u_store.cancel_map[6][3]",
   "u_store.cancel_map[6][4]",
-  "u_store.cancel_map[6][5]",
   "u_store.cancel_map[7][1]",
   "u_store.cancel_map[7][5]",
   "u_store.despread_map[21][1]",
   "u_store.despread_map[6][0]",
-  "u_store.despread_map[7][2]",
+  "u_store.despread_map[7][1]",
   "u_store.despread_map[7][4]",
   "u_store.entry[10][50]",
-  "u_store.entry[10][76]",
-  "u_store.entry[10][80]",
-  "u_store.entry[10][88]",
-  "u_store.entry[10][8]",
-  "u_store.entry[11][1]",
   "u_store.entry[11][92]",
-  "u_store.entry[12][17]",
   "u_store.entry[12][33]",
   "u_store.entry[12][36]",
   "u_store.entry[12][79]",
@@ -834,62 +703,46 @@ except = [
   "u_store.entry[13][92]",
   "u_store.entry[15][1]",
   "u_store.entry[15][37]",
-  "u_store.entry[15][80]",
-  "u_store.entry[16][73]",
-  "u_store.entry[16][79]",
   "u_store.entry[16][8]",
-  "u_store.entry[17][28]",
   "u_store.entry[17][33]",
   "u_store.entry[17][38]",
   "u_store.entry[17][80]",
   "u_store.entry[18][46]",
   "u_store.entry[18][4]",
-  "u_store.entry[18][51]",
-  "u_store.entry[19][17]",
   "u_store.entry[19][29]",
-  "u_store.entry[19][3]",
   "u_store.entry[19][50]",
   "u_store.entry[19][85]",
   "u_store.entry[19][92]",
   "u_store.entry[19][94]",
-  "u_store.entry[1][80]",
   "u_store.entry[1][81]",
-  "u_store.entry[20][33]",
   "u_store.entry[20][73]",
   "u_store.entry[20][8]",
-  "u_store.entry[21][4]",
   "u_store.entry[22][29]",
-  "u_store.entry[22][46]",
   "u_store.entry[22][5]",
   "u_store.entry[22][76]",
   "u_store.entry[23][17]",
   "u_store.entry[23][38]",
   "u_store.entry[23][42]",
-  "u_store.entry[23][46]",
   "u_store.entry[24][36]",
   "u_store.entry[24][51]",
   "u_store.entry[24][57]",
   "u_store.entry[26][1]",
   "u_store.entry[27][29]",
   "u_store.entry[27][38]",
-  "u_store.entry[27][92]",
   "u_store.entry[28][36]",
   "u_store.entry[28][46]",
   "u_store.entry[28][76]",
-  "u_store.entry[28][81]",
   "u_store.entry[29][1]",
   "u_store.entry[29][22]",
   "u_store.entry[29][33]",
   "u_store.entry[29][38]",
   "u_store.entry[29][50]",
   "u_store.entry[30][46]",
-  "u_store.entry[30][4]",
   "u_store.entry[30][7]",
   "u_store.entry[30][88]",
   "u_store.entry[31][37]",
   "u_store.entry[31][38]",
   "u_store.entry[31][3]",
-  "u_store.entry[31][92]",
   "u_store.entry[32][36]",
   "u_store.entry[32][8]",
   "u_store.entry[32][94]",
@@ -901,11 +754,9 @@ except = [
   "u_store.entry[6][50]",
   "u_store.entry[6][81]",
   "u_store.entry[6][94]",
-  "u_store.entry[8][63]",
-  "u_store.entry[9][1]",
+  "u_store.entry[8][81]",
   "u_store.entry[9][28]",
   "u_store.entry[9][51]",
-  "u_store.entry[9][86]",
   "u_store.free_entry[1]",
 ]
 reason = "revision C on the kit-update ECO lane: the spare groups, whose flip-flops join leaf nets of the clock tree, and every net routed again (tie nets, those leaf nets, and held nets whose wires shut in a new cell's pins)"
