@@ -202,7 +202,7 @@ REVC_WINDOW_UM     ?= 10
 # report and the sign-off read the revision C lane's views
 REVC_TOP_SLOW_LIBS = $(FLOW_SLOW_LIB) $(FLOW_SRAM_SLOW_LIBS) $(REVB_LANE_VIEWS)/desp_lane_slow.lib
 REVC_TOP_FAST_LIBS = $(FLOW_FAST_LIB) $(FLOW_SRAM_FAST_LIBS) $(REVB_LANE_VIEWS)/desp_lane_fast.lib
-REVC_TOP_SOURCES   = $(REVC_SOURCES) eco/revc_extract.tcl eco/revc_patch.tcl scripts/eco_roots.py scripts/tie_check.tcl
+REVC_TOP_SOURCES   = $(REVC_SOURCES) eco/revc_extract.tcl eco/revc_patch.tcl eco/revc_supplies.tcl scripts/eco_roots.py scripts/tie_check.tcl
 
 REVC_TOP_ENV = REVC_TECH_LEF=$(KIT_TECH_LEF) REVC_CELL_LEF=$(FLOW_SC_LEF) ECO_ROUTE_TCL=$(CURDIR)/tools/eco_route.tcl \
   REVC_MACRO_LEFS='$(FLOW_SRAM_LAYOUT_LEFS) $(LANE_VIEWS)/desp_lane.lef' \
@@ -254,6 +254,8 @@ $(REVC_TOP_RESULTS)/6_1_fill.odb: $(REVC_TOP_BUILD)/eco.sha
 	$(REVC_TOP_ENV) $(SPARE_TOP_LEAF_VARS) SPARE_DB_IN=$(REVC_TOP_BUILD)/logic.odb SPARE_PLAN=$(REVC_TOP_BUILD)/plan.txt \
 	SPARE_CHANGES=$(REVC_TOP_BUILD)/changes_spares.txt SPARE_DB_OUT=$(REVC_TOP_BUILD)/patched.odb SPARE_DEF_OUT=$(REVC_TOP_BUILD)/patched.def \
 	$(call layout-script,eco/spares.tcl,$(REVC_TOP_BUILD)/spares.log,$(FLOW_THREADS))
+	SUPPLY_DB_IN=$(REVC_TOP_BUILD)/patched.odb SUPPLY_DB_OUT=$(REVC_TOP_BUILD)/patched.odb SUPPLY_DEF_OUT=$(REVC_TOP_BUILD)/patched.def \
+	$(call layout-script,eco/revc_supplies.tcl,$(REVC_TOP_BUILD)/supplies.log,$(FLOW_THREADS))
 	cat $(REVC_TOP_BUILD)/changes_patch.txt $(REVC_TOP_BUILD)/changes_spares.txt > $(REVC_TOP_BUILD)/changes.txt
 	$(call revc-route,$(REVC_TOP_BUILD),$(REVC_TOP_ENV))
 	$(REVC_TOP_ENV) REVB_DEF_IN=$(REVC_TOP_BUILD)/spliced.def ECO_DB_OUT=$@ ECO_SDC_OUT=$(REVC_TOP_RESULTS)/6_1_fill.sdc \
