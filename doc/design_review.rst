@@ -244,3 +244,8 @@ C5    medium    Synthesis folds the revision field's          The module carries
                 tie cells drive nothing                       check reads each bit's net to its gate and      folded; the metal-only stage's test
                                                               its hrdata output
 ====  ========  ============================================  ==============================================  ============================================
+
+Run 018 built all four revision C databases and ran the tests above as far
+as its record says: both lanes passed sign-off, and the tops' sign-off runs
+and several of the own checks named here are open (README, "Open items and
+weaknesses").

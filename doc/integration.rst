@@ -654,6 +654,163 @@ die and pins against the base, clock arrival at every leaf) show. The chip's
 scan patterns must be generated again for chain 15.
 
 
+Revision C of the production tops and their lanes
+=================================================
+
+Revision C adds a revision field to the ID register and spare cells at
+both levels, as functional ECOs on the databases that the chip is built
+from (Markab-DESP plan, "Revision C: a revision field and spare cells"). It
+changes no other function, no pin and no outline.
+
+========================  =====================================================  =======================================
+database                  routed database, then GDS and DEF                      sign-off configuration
+========================  =====================================================  =======================================
+``desp_lane_revc``        ``build/flow_lane/results/sky130hd/desp_lane/``        ``signoff/desp_lane_revc.toml``
+                          ``revc/6_final.odb``, ``build/flow_lane/final_revc/``
+``desp_lane_115_revc``    ``build/flow_lane_115/results/sky130hd/``              ``signoff/desp_lane_115_revc.toml``
+                          ``desp_lane/revc/6_final.odb``,
+                          ``build/flow_lane_115/final_revc/``
+``markab_desp_revc``      ``build/flow_top/results/sky130hd/markab_desp/``       ``signoff/markab_desp_revc.toml``
+                          ``revc/6_final.odb``, ``build/flow_top/final_revc/``
+``markab_desp_115_revc``  ``build/flow_top_115/results/sky130hd/``               ``signoff/markab_desp_115_revc.toml``
+                          ``markab_desp/revc/6_final.odb``,
+                          ``build/flow_top_115/final_revc/``
+========================  =====================================================  =======================================
+
+``desp_lane_revc`` is built on the kit-update ECO lane and
+``desp_lane_115_revc`` on the grade's lane; ``markab_desp_revc`` on
+``markab_desp_revb`` and ``markab_desp_115_revc`` on
+``markab_desp_115_revb``. Each revision C top holds its grade's revision C
+lanes and is signed off on their views. The configurations include the
+locked limits of desp_lane, desp_lane_115, markab_desp and markab_desp_115.
+``make revc`` (``GRADE=115`` for the grade) rebuilds both levels from their
+bases, ``make signoff-revc`` signs them off with our own checks, and ``make
+views-revc`` (and ``make views-eco``) writes their hand-off views.
+
+What firmware learns from ID
+----------------------------
+
+ID[15:0] is the revision field (Markab-DESP interface, "ID and its revision
+field"). A value of 0x0001 is a released top or revision B, whose AHB slave
+may carry the reset erratum above; firmware on such a part keeps the
+workaround. A metal revision of 1 or more (ID[7:4]) means the fixed slave,
+and ID[11:8] gives the speed grade, 1 for 105 MHz and 2 for 115 MHz, so
+that firmware can choose the core clock without a board strap.
+
+========================================  ===========
+database                                  ID
+========================================  ===========
+markab_desp, markab_desp_eco              0x4D44_0001
+markab_desp_115                           0x4D44_0001
+markab_desp_revb, markab_desp_115_revb    0x4D44_0001
+markab_desp_revc                          0x4D44_0111
+markab_desp_115_revc                      0x4D44_0211
+========================================  ===========
+
+Spare cells
+-----------
+
+Each group holds thirteen cells of the updated kit's allowed set, chosen from
+the functions that the netlists use most: ``inv_1``, ``inv_4``, ``buf_1``,
+``buf_4``, ``nand2_1``, ``nor2_1``, ``a21oi_1``, ``o21ai_1``, ``xor2_1``,
+``mux2_1``, ``sdfxtp_1``, ``sedfxtp_1`` and the ``conb_1`` whose LO output
+ties the group's inputs (net ``spare_N_low``). Outputs are open. Instance
+names are ``spare_N_CELL``. Each spare flip-flop's clock is on a leaf net of
+the clock that the registers around it use; at the top, a group whose
+flip-flops would take a branch longer than 50 um has a feed buffer
+(``spare_N_clkfeed``, ``clkbuf_4``) on that leaf, beside its nearest sink,
+which drives the group's clock net ``spare_N_clk``. No spare is in a scan
+chain.
+
+=======================  ======  ===========  ==============  ============  ==========================
+database                 groups  spare cells  of which feed   share of      map
+                                              buffers         placed cells
+=======================  ======  ===========  ==============  ============  ==========================
+desp_lane_revc           43      559          none            2.37%         ``doc/spares_desp_lane_revc.png``
+desp_lane_115_revc       46      598          none            2.33%         ``doc/spares_desp_lane_115_revc.png``
+markab_desp_revc         229     3,130        153             7.65%         ``doc/spares_markab_desp_revc.png``
+markab_desp_115_revc     216     2,945        137             6.94%         ``doc/spares_markab_desp_115_revc.png``
+=======================  ======  ===========  ==============  ============  ==========================
+
+Figures from run 018. The lanes keep their spares off the port registers'
+rows (10 um each side) and off every port path's li1 and met1, so that no
+port net is routed again; no group at either level sits under a clock
+net's li1 or met1.
+
+Every standard cell of a level's own logic has a complete group within 150
+um (Manhattan distance between cell origins), measured on the final DEF by
+``scripts/spare_coverage.py`` (``make spare-coverage``), which fails on a
+planted gap. Its maps, written by the same script, show the groups as
+squares over the cells:
+
+.. image:: spares_desp_lane_revc.png
+   :width: 300
+
+.. image:: spares_markab_desp_revc.png
+   :width: 600
+
+Using a spare: the metal-only ECO
+---------------------------------
+
+``eco/metal.tcl``, with the targets of ``eco/revc.mk``, turns a changed RTL
+into a metal-only change of a revision C top.
+
+#. Write the change as a patch of the RTL and list it after revision C's
+   patches in ``eco/sources.mk``.
+#. Synthesize the patched RTL with the spare mix alone allowed (with the
+   clock gate and the plain twins of the two spare flip-flops); a gate that
+   the mix lacks cannot be placed.
+#. ``scripts/eco_roots.py`` compares the revision C netlist with the new
+   one; the revision field's outputs are left to the tie cells. Each bit of
+   the field that changes moves from one output of its tie cell to the other
+   (mcon and met1 only).
+#. ``eco/revc_extract.tcl`` takes the roots' cones from the new netlist, and
+   ``eco/metal.tcl`` maps each gate onto the nearest free spare of its
+   master, each new register onto a free spare flip-flop on a leaf of its
+   own clock, stitched into that clock's scan chain after the nearest chain
+   register. No cell is added, moved or resized.
+#. The changed nets are routed with every other wire held
+   (``eco/revc_route.tcl``), and the layer report
+   (``scripts/mask_diff.py``) must show no mask below li1 changed.
+
+``make metal-test GRADE=115`` runs this on a copy of
+``markab_desp_115_revc``: the revision field set to 0x0221 and one planted
+fix of the size of a metal change (``tests/metal_eco``). The copy is a test
+of the stage. It is never signed off and is delivered as no database.
+
+The stage and its test are written (``eco/metal.tcl``, ``make metal-test``)
+but were not run to the end in run 018: the new netlist synthesizes with
+the spare mix, and the steps after it have not run. The test's result,
+equivalence, layer report, router check and timing, is open.
+
+What differs for the chip
+-------------------------
+
+=======================================  =====================================================
+item                                     revision C against its base
+=======================================  =====================================================
+ID                                       0x4D44_0111 (105 MHz), 0x4D44_0211 (115 MHz)
+pins, pin order, outline                 unchanged ([frozen] of each configuration)
+placement and clock tree                 every start cell in place; the spares, feed
+                                         buffers and the patch's cells added, their clock
+                                         pins on existing leaves
+lane views                               abstract equal to the base's; Liberty within
+                                         0.020 ns or 2.5% and 12% of capacitance of the
+                                         base's at its index points, so the chip takes the
+                                         revision's views
+masks                                    the front-end and local layers where the groups
+                                         and the patch stand, and the metal and via layers
+                                         along the rerouted nets; ``make revc-masks``
+                                         reports each layer against the base
+scan                                     no spare is in a chain (the spare connection
+                                         check), so no chain changes; patterns must be
+                                         generated again for the revision's netlist
+=======================================  =====================================================
+
+A metal fix that uses a spare flip-flop adds it to a chain and needs new
+patterns for that chain.
+
+
 Metal fill
 ==========
 
