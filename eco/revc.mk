@@ -315,12 +315,12 @@ REVC_TOP_TITLE  := revision B of the 115 MHz top
 endif
 REVC_LANE_FROZEN_ARGS = --changes $(REVC_LANE_BUILD)/changes.txt --routed $(REVC_LANE_BUILD)/routed.txt \
   --base-def $(REVC_LANE_BASE_DEF) --revised-def $(REVC_LANE_FINAL)/desp_lane.def \
-  --start $(REVC_LANE_START) --base "$(REVC_LANE_TITLE)" --revision C --spares --added-cells \
+  --start $(REVC_LANE_START) --base "$(REVC_LANE_TITLE)" --revision C --spares \
   --reason "revision C on $(REVC_LANE_TITLE): the spare groups, whose flip-flops join leaf nets of the clock tree, and every net routed again (tie nets, those leaf nets, and held nets whose wires shut in a new cell's pins)" \
   --out $(REVC_LANE_FROZEN)
 REVC_TOP_FROZEN_ARGS = --changes $(REVC_TOP_BUILD)/changes.txt --routed $(REVC_TOP_BUILD)/routed.txt \
   --base-def $(REVC_TOP_BASE_DEF) --revised-def $(REVC_TOP_FINAL)/markab_desp.def \
-  --start $(REVC_TOP_START) --base "$(REVC_TOP_TITLE)" --revision C --spares --added-cells \
+  --start $(REVC_TOP_START) --base "$(REVC_TOP_TITLE)" --revision C --spares \
   --reason "revision C on $(REVC_TOP_TITLE): the revision field's patch (its cells and the cells that it removed), the spare groups, whose flip-flops join leaf nets of the clock trees, and every net routed again (the patch's, tie nets, those leaf nets, and held nets whose wires shut in a new cell's pins)" \
   --out $(REVC_TOP_FROZEN)
 

@@ -131,36 +131,43 @@ table moved by twice its tolerance) fails at both grades.
 Sign-off
 ========
 
-All four ran ``signoff run --record`` whole, both modes, one lane and then
-two tops side by side at -j 6 each.
+All four ran ``signoff run --record`` whole, both modes: the lanes side by
+side at -j 4, the tops side by side at -j 6 and, the second time, -j 5.
 
 ======================  ===================================  ==================  ==================
 configuration           verdict                              setup, slow (base)  hold, fast (base)
 ======================  ===================================  ==================  ==================
 desp_lane_revc          SIGNOFF PASS, 29 checks              +0.202 (+0.195)     +0.166 (+0.162)
 desp_lane_115_revc      SIGNOFF PASS, 29 checks              +0.195 (+0.206)     +0.140 (+0.142)
-markab_desp_revc        FAIL: slack, electrical, grid;       -0.253 (+0.245)     not read
-                        stopped after its timing checks
-markab_desp_115_revc    ERROR: ir; stopped after its timing  passed (+0.198)     passed (+0.136)
-                        checks, all of which passed
+markab_desp_revc        FAIL: slack, electrical, clocks,     -0.253 (+0.245)     passed (+0.113)
+                        frozen
+markab_desp_115_revc    FAIL: clocks, frozen                 passed (+0.198)     passed (+0.136)
 ======================  ===================================  ==================  ==================
 
 The lanes' port skew was 0.100 ns (base 0.086) and 0.040 ns (base 0.036),
 their power 2.72 and 2.91 mW (base 2.69 and 2.87), and their mutant draws
 28 of 30 and 18 of 20. Their ``--record`` wrote ``runs/signoff.csv``.
 
-At the 105 MHz top, the slack check failed on one endpoint (sum_im[27] to
-out_b[23] in the butterfly, -0.253 ns), the electrical check on slew (22
-pins, worst 1.993 ns against 1.5) and capacitance (rebuffer7487/X 460.2 fF
-and load_slew11721/X 413.3 fF against 353.4), all on nets that the ECO
-routed again, and the grid check found 33,456 supply pins of new cells on
-no net. At the 115 MHz top the IR check could not count 3,036 new cells'
-current for the same reason; structure, equivalence, bench (16 of 16 with
-ID 0x4D44_0211), crossings, placement, antenna, parasitics, electrical,
-corners and slack passed. Both top runs were stopped once these were known,
-so their frozen, DRC, LVS and clock checks did not run, and neither wrote
-a record. ``eco/revc_supplies.tcl`` now joins the new cells' supply pins,
-and both tops are being built again.
+The tops ran twice. The first runs found the new cells' supply pins on no
+net (grid at 105 MHz, IR at 115 MHz), since the base tops come back from
+DEF without global connection rules; ``eco/revc_supplies.tcl`` joins them,
+both tops were built again (same routing, 33,456 and 32,440 pins joined),
+and the second runs give the verdicts above. At the 105 MHz top the slack
+check fails on one endpoint (sum_im[27] to out_b[23] in the butterfly,
+-0.253 ns), and the electrical check on slew (22 pins, worst 1.993 ns
+against 1.5) and capacitance (rebuffer7487/X 460.2 fF and load_slew11721/X
+413.3 fF against 353.4), all on nets that the ECO routed again. At both
+tops the clocks check fails on the clock slew limit of 150 ps at the
+typical corner, on spare flip-flops that a feed buffer drives over a long
+wire (642.18 ps at spare_175_sdfxtp_1, 141 pins; 625.72 ps at
+spare_159_sedfxtp_1, 115 pins). Both frozen checks failed on except names
+that match no change: the patch's added logic cells, which change no kept
+item, and the tie cells' unused outputs, which have no wiring. The tables
+are now written without them (``--spares`` without ``--added-cells``, and
+new nets without wiring left out), and ``signoff run --only frozen`` passes
+on both tops. Every other check that had ended passed, LVS and the
+gate-level simulation among them; the DRC runs had not ended when this
+record was written, and neither run has written a record.
 
 Own checks
 ==========
@@ -182,9 +189,10 @@ revision C roots, planted fault caught    not run                pass (CI target
 Left open
 =========
 
-* Sign-off of both revision C tops on the databases built with the supply
-  pins joined, and the 105 MHz top's setup and electrical misses
-  (``signoff/pending``, ``revc_setup_105``).
+* Both revision C tops: the clock slew of the spare flip-flops behind feed
+  buffers (repeaters on the feed, or the buffer beside its group), and the
+  105 MHz top's setup and electrical misses (``signoff/pending``,
+  ``revc_setup_105``).
 * The ``--release`` runs of all four.
 * Own checks not run on revision C: four-state runs, scan flush, our
   equivalence run, flat timing, leaf arrival against the base, the

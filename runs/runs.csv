@@ -51,5 +51,5 @@ run,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 017,2026-12-25,markab_desp_115_revb,signoff,0.198,,0.136,,0,422724,clean make signoff of all eight at 03f7521; same database as run 016; SIGNOFF PASS (31 checks); 123.74 mW; checks-revb and the slave's test pass
 018,2026-12-25,desp_lane_revc,signoff,0.202,,0.166,,0,333405,revision C on desp_lane_eco: 43 spare groups (559 cells); SIGNOFF PASS (29 checks); 2.72 mW
 018,2026-12-25,desp_lane_115_revc,signoff,0.195,,0.140,,0,342163,revision C on desp_lane_115: 46 spare groups (598 cells); SIGNOFF PASS (29 checks); 2.91 mW
-018,2026-12-25,markab_desp_revc,signoff,-0.253,,,,,,revision C on markab_desp_revb: 229 spare groups and 153 feed buffers (3130 cells); FAIL on slack (one endpoint); electrical and grid; run stopped before DRC and LVS
-018,2026-12-25,markab_desp_115_revc,signoff,,,,,,,revision C on markab_desp_115_revb: 216 spare groups and 137 feed buffers (2945 cells); slack passed; ERROR on ir (new cells' supply pins on no net); run stopped before DRC and LVS
+018,2026-12-25,markab_desp_revc,signoff,-0.253,,,,,,revision C on markab_desp_revb: 229 spare groups and 153 feed buffers (3130 cells); second run: FAIL on slack (one endpoint); electrical; clocks (spare clock slew 642 ps); frozen (except names); LVS passed
+018,2026-12-25,markab_desp_115_revc,signoff,,,,,,,revision C on markab_desp_115_revb: 216 spare groups and 137 feed buffers (2945 cells); second run: slack passed; FAIL on clocks (spare clock slew 626 ps) and frozen (except names); LVS passed

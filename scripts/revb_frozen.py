@@ -158,10 +158,15 @@ def main():
     cells, nets = read_changes(args.changes, args.routed, args.spares, args.added_cells)
     before = net_wiring(args.base_def, nets)
     after = net_wiring(args.revised_def, nets)
-    same = [name for name in nets if name in before and name in after and before[name] == after[name]]
+    # A new net without wiring, such as a tie cell's unused output, changes
+    # no layer either
+    same = [name for name in nets if name in after and
+            ((name in before and before[name] == after[name]) or
+             (name not in before and after[name].split(" | ", 1)[1].strip() == ""))]
     nets = [name for name in nets if name not in same]
     if same:
-        print(f"revb_frozen: {len(same)} rerouted nets came out as before and are left out: {', '.join(same[:5])}")
+        print(f"revb_frozen: {len(same)} rerouted nets came out as before, or new without wiring, and are left out: "
+              f"{', '.join(same[:5])}")
     text = table(args.start, args.base, cells, nets, args.revision, args.reason)
     if args.check:
         try:

@@ -11,17 +11,14 @@ except = [
   "_2077_",
   "_2078_",
   "_2084_",
-  "_2085_",
   "_2086_",
   "_2087_",
-  "_2088_",
   "_2089_",
   "_2090_",
   "_2092_",
   "_2093_",
   "_2094_",
   "_2095_",
-  "_2097_",
   "_2099_",
   "_2100_",
   "_2101_",
@@ -37,23 +34,13 @@ except = [
   "_2111_",
   "_2112_",
   "_2113_",
-  "_2116_",
   "_2117_",
   "_2118_",
   "_2119_",
   "_2120_",
   "_2121_",
-  "_2122_",
   "_2123_",
-  "_2124_",
   "_2125_",
-  "_2126_",
-  "_2131_",
-  "_2133_",
-  "_2135_",
-  "_2139_",
-  "_2142_",
-  "load_slew1",
   "load_slew10493",
   "load_slew10494",
   "load_slew10496",
@@ -101,86 +88,7 @@ except = [
   "remap17028",
   "remap17029",
   "remap17030",
-  "revc_2083_",
-  "revc_2084_",
-  "revc_2086_",
-  "revc_2087_",
-  "revc_2089_",
-  "revc_2093_",
-  "revc_2094_",
-  "revc_2095_",
-  "revc_2096_",
-  "revc_2098_",
-  "revc_2099_",
-  "revc_2100_",
-  "revc_2101_",
-  "revc_2102_",
-  "revc_2103_",
-  "revc_2104_",
-  "revc_2105_",
-  "revc_2106_",
-  "revc_2107_",
-  "revc_2108_",
-  "revc_2109_",
-  "revc_2110_",
-  "revc_2111_",
-  "revc_2112_",
-  "revc_2115_",
-  "revc_2117_",
-  "revc_2118_",
-  "revc_2119_",
-  "revc_2120_",
-  "revc_2121_",
-  "revc_2123_",
-  "revc_2125_",
-  "revc_2127_",
-  "revc_2128_",
-  "revc_2129_",
-  "revc_2130_",
-  "revc_2132_",
-  "revc_2134_",
-  "revc_2136_",
-  "revc_2137_",
-  "revc_2138_",
-  "revc_2140_",
-  "revc_2141_",
-  "revc_2143_",
-  "revc_2144_",
-  "revc_2145_",
-  "revc_2148_",
-  "revc_2149_",
-  "revc_2150_",
-  "revc_2151_",
-  "revc_2152_",
-  "revc_2153_",
-  "revc_2154_",
-  "revc_2155_",
-  "revc_2156_",
-  "revc_2157_",
-  "revc_2158_",
-  "revc_2159_",
-  "revc_2160_",
-  "revc_2161_",
-  "revc_2162_",
-  "revc_2163_",
-  "revc_2164_",
   "spare_*",
-  "u_regs.u_revision.g_bit[0].u_tie",
-  "u_regs.u_revision.g_bit[10].u_tie",
-  "u_regs.u_revision.g_bit[11].u_tie",
-  "u_regs.u_revision.g_bit[12].u_tie",
-  "u_regs.u_revision.g_bit[13].u_tie",
-  "u_regs.u_revision.g_bit[14].u_tie",
-  "u_regs.u_revision.g_bit[15].u_tie",
-  "u_regs.u_revision.g_bit[1].u_tie",
-  "u_regs.u_revision.g_bit[2].u_tie",
-  "u_regs.u_revision.g_bit[3].u_tie",
-  "u_regs.u_revision.g_bit[4].u_tie",
-  "u_regs.u_revision.g_bit[5].u_tie",
-  "u_regs.u_revision.g_bit[6].u_tie",
-  "u_regs.u_revision.g_bit[7].u_tie",
-  "u_regs.u_revision.g_bit[8].u_tie",
-  "u_regs.u_revision.g_bit[9].u_tie",
   "_0001_",
   "_0002_",
   "_0003_",
@@ -2646,22 +2554,6 @@ except = [
   "u_regs.u_ahb.revb_055_",
   "u_regs.u_ahb.revb_056_",
   "u_regs.u_ahb.revb_057_",
-  "u_regs.u_revision._01_",
-  "u_regs.u_revision._02_",
-  "u_regs.u_revision._03_",
-  "u_regs.u_revision._04_",
-  "u_regs.u_revision._05_",
-  "u_regs.u_revision._06_",
-  "u_regs.u_revision._07_",
-  "u_regs.u_revision._08_",
-  "u_regs.u_revision._09_",
-  "u_regs.u_revision._10_",
-  "u_regs.u_revision._11_",
-  "u_regs.u_revision._12_",
-  "u_regs.u_revision._13_",
-  "u_regs.u_revision._14_",
-  "u_regs.u_revision._15_",
-  "u_regs.u_revision._16_",
   "u_sched._0072_",
   "u_sched._0233_",
   "u_sched._0235_",

@@ -47,10 +47,6 @@ except = [
   "_2115_",
   "_2117_",
   "_2118_",
-  "_2150_",
-  "_2168_",
-  "_2170_",
-  "load_slew1",
   "load_slew10259",
   "load_slew10260",
   "load_slew10261",
@@ -62,11 +58,6 @@ except = [
   "load_slew10282",
   "load_slew10285",
   "load_slew18301",
-  "load_slew2",
-  "load_slew3",
-  "load_slew4",
-  "load_slew5",
-  "load_slew6",
   "load_slew8343",
   "load_slew8345",
   "load_slew8346",
@@ -77,94 +68,7 @@ except = [
   "rebuffer13916",
   "rebuffer13917",
   "rebuffer13918",
-  "revc_2091_",
-  "revc_2092_",
-  "revc_2096_",
-  "revc_2097_",
-  "revc_2098_",
-  "revc_2101_",
-  "revc_2102_",
-  "revc_2103_",
-  "revc_2104_",
-  "revc_2105_",
-  "revc_2106_",
-  "revc_2107_",
-  "revc_2108_",
-  "revc_2109_",
-  "revc_2110_",
-  "revc_2111_",
-  "revc_2112_",
-  "revc_2113_",
-  "revc_2114_",
-  "revc_2115_",
-  "revc_2116_",
-  "revc_2117_",
-  "revc_2118_",
-  "revc_2119_",
-  "revc_2120_",
-  "revc_2123_",
-  "revc_2124_",
-  "revc_2125_",
-  "revc_2126_",
-  "revc_2127_",
-  "revc_2128_",
-  "revc_2129_",
-  "revc_2130_",
-  "revc_2131_",
-  "revc_2132_",
-  "revc_2133_",
-  "revc_2134_",
-  "revc_2135_",
-  "revc_2136_",
-  "revc_2137_",
-  "revc_2138_",
-  "revc_2139_",
-  "revc_2140_",
-  "revc_2141_",
-  "revc_2142_",
-  "revc_2143_",
-  "revc_2144_",
-  "revc_2145_",
-  "revc_2146_",
-  "revc_2147_",
-  "revc_2148_",
-  "revc_2149_",
-  "revc_2151_",
-  "revc_2152_",
-  "revc_2153_",
-  "revc_2154_",
-  "revc_2155_",
-  "revc_2156_",
-  "revc_2157_",
-  "revc_2158_",
-  "revc_2159_",
-  "revc_2160_",
-  "revc_2161_",
-  "revc_2162_",
-  "revc_2163_",
-  "revc_2164_",
-  "revc_2165_",
-  "revc_2166_",
-  "revc_2167_",
-  "revc_2169_",
-  "revc_2171_",
   "spare_*",
-  "u_regs.u_revision.g_bit[0].u_tie",
-  "u_regs.u_revision.g_bit[10].u_tie",
-  "u_regs.u_revision.g_bit[11].u_tie",
-  "u_regs.u_revision.g_bit[12].u_tie",
-  "u_regs.u_revision.g_bit[13].u_tie",
-  "u_regs.u_revision.g_bit[14].u_tie",
-  "u_regs.u_revision.g_bit[15].u_tie",
-  "u_regs.u_revision.g_bit[1].u_tie",
-  "u_regs.u_revision.g_bit[2].u_tie",
-  "u_regs.u_revision.g_bit[3].u_tie",
-  "u_regs.u_revision.g_bit[4].u_tie",
-  "u_regs.u_revision.g_bit[5].u_tie",
-  "u_regs.u_revision.g_bit[6].u_tie",
-  "u_regs.u_revision.g_bit[7].u_tie",
-  "u_regs.u_revision.g_bit[8].u_tie",
-  "u_regs.u_revision.g_bit[9].u_tie",
   "_0001_",
   "_0002_",
   "_0003_",
@@ -2643,22 +2547,6 @@ except = [
   "u_regs.u_ahb.revb_039_",
   "u_regs.u_ahb.revb_055_",
   "u_regs.u_ahb.revb_059_",
-  "u_regs.u_revision._01_",
-  "u_regs.u_revision._02_",
-  "u_regs.u_revision._03_",
-  "u_regs.u_revision._04_",
-  "u_regs.u_revision._05_",
-  "u_regs.u_revision._06_",
-  "u_regs.u_revision._07_",
-  "u_regs.u_revision._08_",
-  "u_regs.u_revision._09_",
-  "u_regs.u_revision._10_",
-  "u_regs.u_revision._11_",
-  "u_regs.u_revision._12_",
-  "u_regs.u_revision._13_",
-  "u_regs.u_revision._14_",
-  "u_regs.u_revision._15_",
-  "u_regs.u_revision._16_",
   "u_sched._0025_",
   "u_sched._0072_",
   "u_sched._0150_",
