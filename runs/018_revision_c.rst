@@ -84,7 +84,7 @@ cells added (spares, patch)     559 (559, 0)     598 (598, 0)        3,226 (3,13
 cells removed                   0                0                   62                82
 start cells resized or moved    0                0                   0                 0
 nets routed again               875              953                 2,659             2,648
-nets under except in [frozen]   751              791                 2,545             2,554
+nets under except in [frozen]   751              791                 2,529             2,538
 spare clock pins on leaves      86               92                  313               298
 ==============================  ===============  ==================  ================  ====================
 
