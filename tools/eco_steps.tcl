@@ -26,3 +26,9 @@ proc eco_repair {} {
     -extract_args [list -ext_model_file $::env(KIT_RCX_MAX)] \
     -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN)
 }
+
+# Opens the edit session on a routed design that holds no global routes,
+# such as one read back from a spliced DEF
+proc eco_open_detailed {} {
+  follow_edits -detailed -extract_args [list -ext_model_file $::env(KIT_RCX_MAX)]
+}
