@@ -455,9 +455,17 @@ Timing estimates
 The SRAMs have a typical Liberty view only (TT, 1.8 V, 25 C). The flow uses
 copies of it for the slow and fast corners, and sign-off the copy without
 power (see "SRAM power") at all three. Both derate the SRAMs' own delays by
-10% each way, and hold the SRAMs' address and mask pins to
-the 1.5 ns slew limit of the cells instead of the view's 0.04 ns. Every slack
-of a path that passes an SRAM is therefore an estimate. The capture class
+10% each way. The view holds the address and mask pins (addr0, addr1,
+wmask0) to 0.04 ns of slew, which no cell of the kit drives over a placed
+wire, and its setup and hold tables at these pins are indexed by input slew
+up to 0.04 ns only, with one flat value (setup 0.103 ns and hold -0.056 ns
+for the 512-word macro). Sign-off holds these pins to 0.5 ns, the view's
+default_max_transition, which its other inputs have. Revision D meets that
+limit. The released databases and revision B were laid out against the
+cells' 1.5 ns at these pins and do not, which is listed in the sign-off's
+open items with each database's worst pin. Setup and hold at these pins
+therefore come from tables that end below the slew that reaches them, and
+every slack of a path that passes an SRAM is an estimate. The capture class
 below comes from ``make kit-timing``, our own timing by path class on
 extracted wires (frozen on the installed kit, ECO on the
 updated kit, on the databases of run 010). Paths from registers into the

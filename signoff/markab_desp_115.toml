@@ -47,7 +47,11 @@ sdc = ["constraints/markab_desp_115_shift.sdc"]
 # gate area of a small cell, so the antenna check sees the nets into them.
 # Timing and power read a copy of the kit's typical Liberty view without its
 # internal and leakage power (make sram-power-views), so that each SRAM
-# counts with its macro_mw alone. Its timing groups are the kit's.
+# counts with its macro_mw alone. Its timing groups are the kit's. The copy
+# holds addr0, addr1 and wmask0 to 0.5 ns of slew, the views' own limit for
+# their other inputs, in place of 0.04 ns, which no cell of the kit drives
+# over a placed wire. Their setup and hold tables end at 0.04 ns and are
+# flat, so timing at these pins is an estimate.
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 model = ["tb/sram_models.sv"]
@@ -60,12 +64,6 @@ model = ["tb/sram_models.sv"]
 lef = "build/flow_top_115/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 lib = "build/power/views/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib"
 
-# The SRAMs' views hold address and mask pins to a 0.04 ns slew, which no
-# cell of the kit can drive over a placed wire. These pins are held to the
-# SDC's 1.5 ns limit instead, which the macros' timing tables cover.
-[[timing.macro_pin]]
-name = ["*/u_macro/addr0[*]", "*/u_macro/addr1[*]", "*/u_macro/wmask0[*]"]
-reason = "0.04 ns slew limit of the SRAM views, below what any cell drives; held to the SDC's max transition"
 
 [[macro]]
 name = "desp_lane"
