@@ -10,6 +10,7 @@ ECO_PATCHES_revb     := eco/patches/revb/desp_ahb.patch
 ECO_PATCHES_revc     := $(ECO_PATCHES_revb) eco/patches/revc/desp_regs.patch eco/patches/revc/revision_105.patch
 ECO_PATCHES_revc_115 := $(ECO_PATCHES_revb) eco/patches/revc/desp_regs.patch eco/patches/revc/revision_115.patch
 ECO_PATCHES_metal_test := $(ECO_PATCHES_revc_115) tests/metal_eco/revision_next.patch tests/metal_eco/irq_hold.patch
+ECO_PATCHES_revd     := $(ECO_PATCHES_revb) eco/patches/revd/stop_rule.patch eco/patches/revd/lock_reset.patch
 
 ECO_RTL_SOURCES := $(sort $(wildcard rtl/*.sv rtl/*.f rtl/g115/*.sv))
 
@@ -33,4 +34,4 @@ $(ECO_RTL)/%/files.f: $(ECO_RTL)/%/sources.sha
 	  mv $(ECO_RTL)/$*/$$list.f.new $(ECO_RTL)/$*/$$list.f; \
 	done
 
-eco-rtl: $(ECO_RTL)/revb/files.f $(ECO_RTL)/revc/files.f $(ECO_RTL)/revc_115/files.f
+eco-rtl: $(ECO_RTL)/revb/files.f $(ECO_RTL)/revd/files.f
