@@ -22,6 +22,7 @@ include flow/flow.mk
 -include eco/eco.mk
 -include eco/grade_eco.mk
 -include eco/revb.mk
+-include eco/revd.mk
 -include eco/revc.mk
 -include flow/census.mk
 -include flow/reports.mk
@@ -80,7 +81,7 @@ ci: model bench-top-mutants bench-lane bench-115
 	$(MAKE) --no-print-directory ci-eco
 	$(MAKE) --no-print-directory early-115 checks-115-ci
 	$(MAKE) --no-print-directory ci-revb
-	$(GRADE_MAKE) ci-revc
+	$(MAKE) --no-print-directory ci-revd
 
 # The 115 MHz grade takes the 105 MHz databases' floorplan and pins, so its
 # flow starts once theirs has routed, beside the 105 MHz checks, which share
@@ -101,8 +102,8 @@ ci-eco: kit-check kit-check-fault census-fault
 
 # Whole sign-off of both levels from the sources, lane first, then the
 # project's own checks, and then the same for the kit-update ECO, the 115
-# MHz grade and revisions B and C of both grades, with the test of the
-# metal-only ECO stage. It runs outside CI. SIGNOFF_ARGS can add --record.
+# MHz grade and revisions B and D of both grades. It runs outside CI.
+# SIGNOFF_ARGS can add --record.
 SIGNOFF_ARGS ?=
 
 signoff: SO_JOBS = 6
@@ -116,9 +117,8 @@ signoff:
 	$(MAKE) --no-print-directory signoff-115 SO_JOBS=$(SO_JOBS) || failed=1; \
 	$(MAKE) --no-print-directory signoff-revb SO_JOBS=$(SO_JOBS) || failed=1; \
 	$(MAKE) --no-print-directory signoff-revb GRADE=115 SO_JOBS=$(SO_JOBS) || failed=1; \
-	$(MAKE) --no-print-directory signoff-revc SO_JOBS=$(SO_JOBS) || failed=1; \
-	$(MAKE) --no-print-directory signoff-revc GRADE=115 SO_JOBS=$(SO_JOBS) || failed=1; \
-	$(MAKE) --no-print-directory metal-test GRADE=115 || failed=1; \
+	$(MAKE) --no-print-directory signoff-revd SO_JOBS=$(SO_JOBS) || failed=1; \
+	$(MAKE) --no-print-directory signoff-revd GRADE=115 SO_JOBS=$(SO_JOBS) || failed=1; \
 	exit $$failed
 
 # The ECO of both levels, its sign-off and our checks on its databases
@@ -205,4 +205,26 @@ signoff-revb:
 	$(SIGNOFF) run signoff/markab_desp$(GRADE_SUFFIX)_revb.toml -j $(SO_JOBS) $(SIGNOFF_ARGS) \
 	  --out $(BUILD)/signoff/markab_desp$(GRADE_SUFFIX)_revb || failed=1; \
 	$(MAKE) --no-print-directory checks-revb ahb-unit ahb-unit-released-fails || failed=1; \
+	exit $$failed
+
+# Revision D of both production tops. CI runs the bench of both revisions,
+# with the tests of the stop rule and the lock threshold's reset copy, the
+# crossing unit test on the revision's RTL and on the released RTL, and the
+# 115 MHz revision's ECO with the checks that need no sign-off run; make
+# signoff runs the rest, as for revision B.
+.PHONY: ci-revd signoff-revd
+
+ci-revd:
+	$(SIGNOFF) run signoff/markab_desp_revd.toml -j $(SO_JOBS) --only lock,design,bench --out $(BUILD)/signoff/bench_top_revd
+	$(SIGNOFF) run signoff/markab_desp_115_revd.toml -j $(SO_JOBS) --only lock,design,bench --out $(BUILD)/signoff/bench_top_115_revd
+	$(MAKE) --no-print-directory cdc-unit-revd cdc-unit-released-fails
+	$(GRADE_MAKE) revd
+	$(GRADE_MAKE) checks-revd-ci
+
+signoff-revd:
+	$(MAKE) --no-print-directory revd
+	failed=0; \
+	$(SIGNOFF) run signoff/markab_desp$(GRADE_SUFFIX)_revd.toml -j $(SO_JOBS) $(SIGNOFF_ARGS) \
+	  --out $(BUILD)/signoff/markab_desp$(GRADE_SUFFIX)_revd || failed=1; \
+	$(MAKE) --no-print-directory checks-revd cdc-unit-revd cdc-unit-released-fails || failed=1; \
 	exit $$failed

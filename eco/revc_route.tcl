@@ -39,10 +39,15 @@ if {[info exists ::env(REVC_PROTECTED)] && $::env(REVC_PROTECTED) ne ""} {
 # A held net of a clock tree above its leaves is never routed again either,
 # so that the tree's wires and layers stay as the flow built them. A leaf
 # net, which drives clock pins of registers and blocks alone, may be.
+# Revision D, like revision B, lets every tree net be routed again
+# (REVC_HOLD_TREES=0).
 proc protected {name} {
   global protected block
   if {[dict exists $protected [string map {\\ {}} $name]]} {
     return 1
+  }
+  if {[info exists ::env(REVC_HOLD_TREES)] && $::env(REVC_HOLD_TREES) eq "0"} {
+    return 0
   }
   set net [$block findNet $name]
   if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {

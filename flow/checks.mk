@@ -136,3 +136,17 @@ ahb-unit-released-fails:
 	  && grep -q '^FAIL  proof-minimum: counterexample' $(abspath $(BUILD))/ahb_unit_released.log \
 	  && grep -q '^FAIL  verilator-run: exit 1' $(abspath $(BUILD))/ahb_unit_released.log \
 	  && echo "released slave fails as recorded"
+
+# The crossing unit alone, with the registers and the slave: revision D
+# must pass; the released RTL fails, since its core-side reset copy of
+# lock_threshold is 256, and must fail on that check and not on a build
+.PHONY: cdc-unit-revd cdc-unit-released-fails
+cdc-unit-revd: $(ECO_RTL)/revd/files.f
+	$(MAKE) --no-print-directory -C tests/unit/cdc run BUILD=$(abspath $(BUILD))/cdc_unit/revd RTL_DIR=$(abspath $(ECO_RTL))/revd/rtl
+
+cdc-unit-released-fails:
+	$(MAKE) --no-print-directory -C tests/unit/cdc run BUILD=$(abspath $(BUILD))/cdc_unit/released \
+	  > $(abspath $(BUILD))/cdc_unit_released.log 2>&1; code=$$?; cat $(abspath $(BUILD))/cdc_unit_released.log; \
+	[ $$code -ne 0 ] && test -x $(abspath $(BUILD))/cdc_unit/released/obj/Vcdc_tb \
+	  && grep -q 'shadow configuration not at reset values after a core reset' $(abspath $(BUILD))/cdc_unit_released.log \
+	  && echo "released crossing fails as recorded"

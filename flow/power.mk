@@ -28,7 +28,7 @@ sram-power-views-fault: $(POWER_SRAM_LIBS)
 
 # The top's sign-off configurations name these views, so every run of them
 # needs them first
-signoff signoff-eco signoff-115 early-top early-ci early-115 bench-top bench-top-mutants bench-115: \
+signoff signoff-eco signoff-115 signoff-revb signoff-revd ci-revd early-top early-ci early-115 bench-top bench-top-mutants bench-115: \
   $(POWER_SRAM_LIBS)
 
 ci: sram-power-views-check sram-power-views-fault

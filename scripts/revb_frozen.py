@@ -54,7 +54,9 @@ def read_changes(changes, routed, spares, added_cells):
                 continue
             if words[0] == "removed" or (words[0] == "added" and (added_cells or re.search(r"__s?e?dfx", words[2]))):
                 cells.add(printed(words[1]))
-            elif words[0] in ("added", "clock_sink"):
+            elif words[0] == "renamed":
+                cells.update(printed(name) for name in words[1:3])
+            elif words[0] in ("added", "clock_sink", "chained", "unchained"):
                 continue
             elif words[0] in ("net", "net_removed"):
                 nets.add(printed(words[1]))
@@ -80,6 +82,8 @@ def normalized(statement):
     """A NETS statement with its pins and its wire pieces in sorted order,
     since the same wiring can be written in another order."""
     text = " ".join(statement.split())
+    # TAPER on a piece that is a via alone changes no metal
+    text = re.sub(r"(\b\w+) TAPER (\( \S+ \S+ \) \w+)(?= NEW | ;|$)", r"\1 \2", text)
     head, _, wiring = text.partition("+ ROUTED")
     pins = sorted(re.findall(r"\(\s*\S+\s+\S+\s*\)", head.split("+", 1)[0]))
     pieces = sorted(piece.strip().rstrip(";").strip() for piece in re.split(r"\bNEW\b", wiring))
@@ -87,8 +91,9 @@ def normalized(statement):
 
 
 def net_wiring(path, names):
-    """The NETS statements of the named nets, with spaces normalized."""
-    wanted = set(names)
+    """The NETS statements of the named nets (every net for None), with
+    spaces normalized."""
+    wanted = None if names is None else set(names)
     found = {}
     inside = False
     current = []
@@ -106,7 +111,7 @@ def net_wiring(path, names):
             current.append(line.strip())
             if line.rstrip().endswith(";"):
                 name = printed(current[0].split()[1])
-                if name in wanted:
+                if wanted is None or name in wanted:
                     found[name] = normalized(" ".join(current))
                 current = []
     if not inside:
@@ -153,15 +158,28 @@ def main():
     parser.add_argument("--reason", default="", help="the exceptions' reason, where not revision B's")
     parser.add_argument("--spares", action="store_true", help="every spare_* cell under one entry")
     parser.add_argument("--added-cells", action="store_true", help="every added cell by name, not the registers alone")
+    parser.add_argument("--every-changed-net", action="store_true",
+                        help="also every net whose wiring differs between the DEFs, for a stage that routes without a list")
     args = parser.parse_args()
 
     cells, nets = read_changes(args.changes, args.routed, args.spares, args.added_cells)
-    before = net_wiring(args.base_def, nets)
-    after = net_wiring(args.revised_def, nets)
+    if args.every_changed_net:
+        before = net_wiring(args.base_def, None)
+        after = net_wiring(args.revised_def, None)
+        # By wiring alone, since a renamed register changes a net's pin
+        # list and not its wires
+        def wiring(statement):
+            return statement.split(" | ", 1)[1] if statement and " | " in statement else statement
+        differing = {name for name in after if wiring(before.get(name)) != wiring(after[name])}
+        differing |= {name for name in before if name not in after}
+        nets = sorted(set(nets) | differing)
+    else:
+        before = net_wiring(args.base_def, nets)
+        after = net_wiring(args.revised_def, nets)
     # A new net without wiring, such as a tie cell's unused output, changes
     # no layer either
     same = [name for name in nets if name in after and
-            ((name in before and before[name] == after[name]) or
+            ((name in before and before[name].split(" | ", 1)[-1] == after[name].split(" | ", 1)[-1]) or
              (name not in before and after[name].split(" | ", 1)[1].strip() == ""))]
     nets = [name for name in nets if name not in same]
     if same:
