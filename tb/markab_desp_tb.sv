@@ -152,8 +152,12 @@ module markab_desp_tb;
   bit      fabric_quiet = 1'b0;
   bit      core_down    = 1'b0;
 
+  // Set once STATUS has read idle and cleared by the next start, so that
+  // tready can be checked against the phase that software saw
+  bit      stop_idle_read = 1'b0;
+
   // The reset starts 0.7 ns late so that it never falls on a clock edge
-  task automatic apply_reset(input bit core, input bit fabric);
+  task automatic apply_reset(input bit core, input bit fabric, input realtime length = RESET_NS);
     realtime begun;
     #(0.7);
     begun = $realtime;
@@ -183,7 +187,7 @@ module markab_desp_tb;
         end
       end
     join
-    #(RESET_NS - ($realtime - begun));
+    #(length - ($realtime - begun));
     if (core) begin
       core_rst_n = 1'b1;
       core_rise.push_back($realtime);
@@ -220,6 +224,10 @@ module markab_desp_tb;
   always @(negedge core_clk) begin
     if (west_quiet && s_axis_tready) begin
       fail($sformatf("s_axis_tready high at cycle %0d after a core reset and before start", cycle_now()));
+    end
+    if (stop_idle_read && s_axis_tready) begin
+      fail($sformatf("s_axis_tready high at cycle %0d after STATUS read idle", cycle_now()));
+      stop_idle_read = 1'b0;
     end
     if (east_quiet && (m_axis_sym_tvalid || m_axis_rpt_tvalid)) begin
       fail($sformatf("east tvalid high at cycle %0d after a core reset and before start", cycle_now()));
@@ -682,8 +690,9 @@ module markab_desp_tb;
   endtask
 
   task automatic start_core();
-    west_quiet = 1'b0;
-    east_quiet = 1'b0;
+    west_quiet     = 1'b0;
+    east_quiet     = 1'b0;
+    stop_idle_read = 1'b0;
     ahb_write(REG_CMD, CMD_START);
   endtask
 
@@ -2237,6 +2246,514 @@ module markab_desp_tb;
     expect_read(REG_ID, ID_VALUE, "ID after the reset edges");
   endtask
 
+  // Stop against ingest
+  //
+  // Each trial starts from a fresh core. Once the stop has acted, either no
+  // beat has transferred since the point given and ingest is closed, or
+  // every beat belongs to a frame that is taken whole and processed as the
+  // case predicts.
+
+  longint stop_pairs_from = 0;
+
+  task automatic read_status(output logic [31:0] value);
+    ahb_read(REG_STATUS, value);
+    if (value[3:0] == 4'h0) stop_idle_read = 1'b1;
+  endtask
+
+  task automatic stop_fresh_core(input string what);
+    west_flush();
+    apply_reset(1'b1, 1'b0);
+    wait_core_up(what);
+    core_cycles(300);
+    init();
+    east_clear();
+    stop_idle_read = 1'b0;
+    ahb_write(REG_IRQ_STATUS, 32'hF);
+  endtask
+
+  // Called before the frame's first pair can be written, after the last
+  // write of anything sent earlier
+  task automatic stop_track_frame();
+    for (int m = 0; m < PAIRS; m++) frame_pair_written[m] = 1'b0;
+    stop_pairs_from = ingest_writes;
+  endtask
+
+  // Wait while the west queue drains, up to a stall of the given length
+  task automatic west_wait_drained(input int stall_cycles);
+    int still = 0;
+    while ((west_queue.size() > 0 || west_busy) && still < stall_cycles) begin
+      @(posedge core_clk);
+      if (west_transfer) still = 0;
+      else still++;
+    end
+  endtask
+
+  // A frame taken whole is processed to its end only with whole set. Without
+  // it the trial ends once the frame is stored as sent and the core is past
+  // ingest with running clear. The stop held over a frame is judged to its
+  // end by every case run, which writes stop once ingest has ended.
+  task automatic stop_outcome(input string what, input longint from_accepted, input int frames_before,
+                              input int framing_errors, input bit whole, output bit taken);
+    logic [31:0] value;
+    logic [31:0] status;
+    longint      beats;
+    int          dropped;
+    int          missing = 0;
+    longint      waited = 0;
+    taken = 1'b0;
+    core_cycles(200);
+    beats = west_accepted - from_accepted;
+    if (beats == 0) begin
+      check(!s_axis_tready, {what, ": no sample taken, but ingest is still open"});
+      read_status(value);
+      check(value[3:0] == 4'h0, $sformatf("%s: no sample taken, STATUS %08h, expected idle", what, value));
+      hclk_cycles(100);
+      check(west_accepted == from_accepted,
+            $sformatf("%s: %0d beats transferred after STATUS read idle", what, west_accepted - from_accepted));
+      ahb_read(REG_FRAMES, value);
+      check(value == {16'(framing_errors), 16'(frames_before)},
+            $sformatf("%s: FRAMES %08h with no frame taken", what, value));
+      note($sformatf("%s: no sample taken, ingest closed", what));
+      return;
+    end
+
+    west_wait_drained(2000);
+    beats = west_accepted - from_accepted;
+    if (beats != SAMPLES) begin
+      read_status(value);
+      fail($sformatf("%s: %0d beats of the frame transferred, the last at cycle %0d (%0.1f ns), then ingest stayed shut for 2000 cycles (STATUS %08h)",
+                     what, beats, west_last_cycle, (west_last_cycle + 0.5) * core_period, value));
+      return;
+    end
+    taken = 1'b1;
+
+    if (!whole) begin
+      core_cycles(100);
+      foreach (frame_pair_written[m]) if (!frame_pair_written[m]) missing++;
+      check(missing == 0 && ingest_writes - stop_pairs_from == PAIRS,
+            $sformatf("%s: %0d pairs of the frame not stored, %0d ingest writes", what, missing,
+                      ingest_writes - stop_pairs_from));
+      ahb_read(REG_STATUS, status);
+      while (status[2:0] == 3'd1 && waited < 4000) begin
+        core_cycles(100);
+        waited += 100;
+        ahb_read(REG_STATUS, status);
+      end
+      check(status[2:0] >= 3'd2 && status[2:0] <= 3'd5 && !status[3],
+            $sformatf("%s: STATUS %08h once the frame is in, expected search or later with running clear", what,
+                      status));
+      check(!s_axis_tready, {what, ": ingest open again once the frame is in"});
+      ahb_read(REG_FRAMES, value);
+      check(value == {16'(framing_errors), 16'(frames_before)},
+            $sformatf("%s: FRAMES %08h once the frame is in", what, value));
+      note($sformatf("%s: frame taken whole and stored, STATUS %08h FRAMES %08h", what, status, value));
+      return;
+    end
+
+    wait_irq_bit(IRQ_FRAME_DONE, case_frame_limit(), {what, ": frame done"});
+    east_wait_quiet(600, 200000);
+    read_status(value);
+    check(value[3:0] == 4'h0, $sformatf("%s: STATUS %08h after the frame, expected idle", what, value));
+    check(!s_axis_tready, {what, ": ingest open after the frame"});
+    ahb_read(REG_FRAMES, value);
+    check(value == {16'(framing_errors), 16'(frames_before + 1)},
+          $sformatf("%s: FRAMES %08h after the frame", what, value));
+    // The reports carry the count of frames completed before this one
+    for (int i = 0; i < case_counts[0]; i++) case_reports[i][63:52] = 12'(frames_before);
+    compare_reports(what);
+    for (int i = 0; i < case_counts[0]; i++) case_reports[i][63:52] = 12'd0;
+    compare_symbols(what, 1'b0, dropped);
+    compare_table(what);
+    note($sformatf("%s: frame taken whole and processed", what));
+  endtask
+
+  // Cycles from the end of a start write until tready rises, and from the end
+  // of a stop write until it falls, on an idle core
+  task automatic stop_latencies(output int open_cycles, output int close_cycles, output int write_cycles);
+    longint mark;
+    stop_fresh_core("stop latencies");
+    start_core();
+    mark = cycle_now();
+    while (!s_axis_tready && cycle_now() - mark < 200) @(posedge core_clk);
+    open_cycles = int'(cycle_now() - mark);
+    core_cycles(20);
+    mark = cycle_now();
+    ahb_write(REG_CMD, CMD_STOP);
+    write_cycles = int'(cycle_now() - mark);
+    mark = cycle_now();
+    while (s_axis_tready && cycle_now() - mark < 200) @(posedge core_clk);
+    close_cycles = int'(cycle_now() - mark);
+    check(open_cycles < 200 && close_cycles < 200,
+          $sformatf("stop latencies: ingest opened after %0d and closed after %0d cycles", open_cycles, close_cycles));
+    note($sformatf("ingest opens %0d cycles after a start write, closes %0d after a stop write, a write takes %0d",
+                   open_cycles, close_cycles, write_cycles));
+  endtask
+
+  // Start, then stop as the next transfer, with the frame offered from
+  // offset cycles after the start write
+  task automatic stop_at_first_samples(input int offset);
+    string  what = $sformatf("stop after start, frame offered from cycle %0d", offset);
+    longint mark;
+    longint from;
+    bit     taken;
+    stop_fresh_core(what);
+    configure_case();
+    stop_track_frame();
+    start_core();
+    mark = cycle_now();
+    from = west_accepted;
+    fork
+      begin
+        wait_core_cycle(mark + offset);
+        queue_case_frame();
+      end
+    join_none
+    ahb_write(REG_CMD, CMD_STOP);
+    wait_core_cycle(mark + offset + 1);
+    stop_outcome(what, from, 0, 0, 1'b0, taken);
+  endtask
+
+  // A running core whose front end offers the next frame before ingest
+  // reopens, with the stop placed round the reopening. The first frame is
+  // silent, searched on one segment, to keep the trial short. The first
+  // trial of the sweep that takes the frame processes it to its end.
+  task automatic stop_at_reopen(input int offset, input int close_cycles, input int write_cycles,
+                                inout int reopen_cycles, inout bit processed);
+    string       what = $sformatf("stop %0d cycles from the reopening of ingest", offset);
+    longint      last;
+    longint      from;
+    longint      mark;
+    bit          taken;
+    stop_fresh_core(what);
+    ahb_write(REG_SEARCH, 32'h0101_0001);
+    ahb_write(REG_DETECT, case_regs[1][31:0]);
+    ahb_write(REG_LOOP, case_regs[2][31:0]);
+    start_core();
+    for (int n = 0; n < SAMPLES; n++) west_push(16'h0000, n == SAMPLES - 1, n);
+    west_wait_idle(4 * SAMPLES, what);
+    last = west_last_cycle;
+    // The copy has ended some cycles before STATUS can show search
+    wait_phase(2, 4000, what);
+    hclk_cycles(20);
+    configure_case();
+    if (reopen_cycles < 0) begin
+      what = "reopening of ingest";
+      while (!s_axis_tready && cycle_now() - last < 200000) @(posedge core_clk);
+      reopen_cycles = int'(cycle_now() - last);
+      note($sformatf("ingest reopens %0d cycles after the last sample of a silent frame", reopen_cycles));
+      ahb_write(REG_CMD, CMD_STOP);
+      expect_tready(1'b0, 40, {what, ": stop with no sample"});
+      return;
+    end
+    stop_track_frame();
+    for (int n = 0; n < SAMPLES; n++) west_push(case_frame[n][15:0], n == SAMPLES - 1, n);
+    from = west_accepted;
+    mark = last + reopen_cycles + offset - close_cycles - write_cycles;
+    check(mark > cycle_now(), $sformatf("%s: the stop write would start in the past", what));
+    wait_core_cycle(mark);
+    ahb_write(REG_CMD, CMD_STOP);
+    wait_irq_bit(IRQ_FRAME_DONE, 200000, {what, ": silent frame done"});
+    stop_outcome(what, from, 1, 0, !processed, taken);
+    if (taken) processed = 1'b1;
+  endtask
+
+  // Early tlast on sample last_index, sample 0 of the next frame at the
+  // following edge, the stop gap cycles later, then the rest of the frame
+  task automatic stop_after_early_tlast(input int last_index, input int gap);
+    string  what = $sformatf("stop %0d cycles after sample 0 that followed tlast on sample %0d", gap, last_index);
+    longint from;
+    longint mark;
+    bit     taken;
+    stop_fresh_core(what);
+    configure_case();
+    start_core();
+    from = west_accepted;
+    for (int n = 0; n <= last_index; n++) west_push(16'($urandom), n == last_index, n);
+    west_push(case_frame[0][15:0], 1'b0, 0);
+    mark = cycle_now();
+    while (west_accepted - from < last_index + 2 && cycle_now() - mark < 4 * SAMPLES) @(posedge core_clk);
+    check(west_accepted - from == last_index + 2, $sformatf("%s: the first %0d beats did not transfer", what,
+                                                            last_index + 2));
+    from = west_accepted - 1;
+    core_cycles(gap);
+    ahb_write(REG_CMD, CMD_STOP);
+    core_cycles(100);
+    stop_track_frame();
+    for (int n = 1; n < SAMPLES; n++) west_push(case_frame[n][15:0], n == SAMPLES - 1, n);
+    stop_outcome(what, from, 0, 1, 1'b0, taken);
+  endtask
+
+  // tlast missing on sample 8,191, then extra beats of which the last has
+  // tlast. With during set, the stop comes while beats are still discarded,
+  // and the next frame follows the end of the discard back to back.
+  task automatic stop_after_discard(input int extra, input int gap, input bit during);
+    string       what = during ? $sformatf("stop during a discard of %0d beats", extra)
+                               : $sformatf("stop %0d cycles after a discard of %0d beats", gap, extra);
+    logic [31:0] value;
+    longint      from;
+    longint      mark;
+    bit          taken;
+    int          first_part = during ? extra / 2 : extra;
+    stop_fresh_core(what);
+    configure_case();
+    start_core();
+    from = west_accepted;
+    for (int n = 0; n < SAMPLES; n++) west_push(16'($urandom), 1'b0, n);
+    for (int k = 0; k < first_part; k++) west_push(16'($urandom), k == extra - 1, -1);
+    mark = cycle_now();
+    while (west_accepted - from < SAMPLES + first_part && cycle_now() - mark < 4 * SAMPLES) @(posedge core_clk);
+    core_cycles(gap);
+    ahb_write(REG_CMD, CMD_STOP);
+    if (during) begin
+      core_cycles(100);
+      check(s_axis_tready, {what, ": ingest closed before the discard ended"});
+      stop_track_frame();
+      for (int k = first_part; k < extra; k++) west_push(16'($urandom), k == extra - 1, -1);
+      for (int n = 0; n < SAMPLES; n++) west_push(case_frame[n][15:0], n == SAMPLES - 1, n);
+      while (west_accepted - from < SAMPLES + extra && cycle_now() - mark < 4 * SAMPLES) @(posedge core_clk);
+      stop_outcome(what, from + SAMPLES + extra, 0, 1, 1'b0, taken);
+      return;
+    end
+
+    core_cycles(100);
+    check(!s_axis_tready, {what, ": ingest still open with no sample taken"});
+    read_status(value);
+    check(value[3:0] == 4'h0, $sformatf("%s: STATUS %08h, expected idle", what, value));
+    if (value[3:0] != 4'h0) begin
+      ahb_write(REG_CMD, CMD_STOP);
+      hclk_cycles(40);
+      read_status(value);
+      check(value[3:0] == 4'h0, $sformatf("%s: STATUS %08h after a second stop", what, value));
+    end
+    ahb_write(REG_TABLE + 12'h02C, 32'h5A5A_0000 | 32'(gap));
+    expect_read(REG_TABLE + 12'h02C, 32'h5A5A_0000 | 32'(gap), {what, ": table write in idle"});
+    ahb_write(REG_TABLE + 12'h028, 32'h0000_1123);
+    ahb_write(REG_CMD, CMD_CLEAR);
+    hclk_cycles(200);
+    ahb_read(REG_TABLE + 12'h028, value);
+    check(value[13:12] == 2'd0, $sformatf("%s: entry 5 is %08h after clear", what, value));
+    check(west_accepted - from == SAMPLES + extra,
+          $sformatf("%s: %0d beats transferred, %0d sent", what, west_accepted - from, SAMPLES + extra));
+  endtask
+
+  // A start after the stop, while the frame is still in ingest, cancels the stop
+  task automatic stop_then_start();
+    string  what = "start after stop in mid-ingest";
+    longint from;
+    int     dropped;
+    stop_fresh_core(what);
+    configure_case();
+    start_core();
+    from = west_accepted;
+    queue_case_frame();
+    while (west_accepted - from < 1000) @(posedge core_clk);
+    ahb_write(REG_CMD, CMD_STOP);
+    ahb_write(REG_CMD, CMD_START);
+    west_wait_idle(4 * SAMPLES, what);
+    wait_irq_bit(IRQ_FRAME_DONE, case_frame_limit(), {what, ": frame done"});
+    expect_tready(1'b1, 2000, {what, ": ingest must reopen, the stop was cancelled"});
+    ahb_write(REG_CMD, CMD_STOP);
+    expect_tready(1'b0, 40, {what, ": stop with no sample"});
+    east_wait_quiet(600, 200000);
+    compare_reports(what);
+    compare_symbols(what, 1'b0, dropped);
+    compare_table(what);
+  endtask
+
+  // The stop write is aligned to hclk, so neighbouring offsets of the reopen
+  // sweep often give the same stop edge. The default of -3 to 5 holds the
+  // outcome boundary of revision D (between -1 and 2) and the partial frames
+  // of revision B (0 to 4), both of which move with the phase of hclk.
+  task automatic test_stop_rule();
+    string name = first_case();
+    int    open_cycles;
+    int    close_cycles;
+    int    write_cycles;
+    int    reopen_cycles = -1;
+    bit    processed = 1'b0;
+    int    span = 8;
+    int    reopen_from = -3;
+    int    reopen_to = 5;
+    void'($value$plusargs("stop_case=%s", name));
+    void'($value$plusargs("stop_span=%d", span));
+    void'($value$plusargs("reopen_from=%d", reopen_from));
+    void'($value$plusargs("reopen_to=%d", reopen_to));
+    load_case(name);
+    if (case_loaded == "") return;
+    power_up();
+    stop_latencies(open_cycles, close_cycles, write_cycles);
+
+    for (int k = (open_cycles > 3 ? open_cycles - 3 : 0); k <= open_cycles + span; k++) begin
+      stop_at_first_samples(k);
+    end
+
+    stop_at_reopen(0, close_cycles, write_cycles, reopen_cycles, processed);
+    for (int d = reopen_from; d <= reopen_to; d++) begin
+      stop_at_reopen(d, close_cycles, write_cycles, reopen_cycles, processed);
+    end
+    check(processed, "no trial of the reopen sweep took the frame, so none was processed to its end");
+
+    stop_after_early_tlast(150, 20);
+    stop_after_early_tlast(2047, 117);
+    stop_after_early_tlast(8190, 220);
+
+    stop_after_discard(1, 20, 1'b0);
+    stop_after_discard(7, 93, 1'b0);
+    stop_after_discard(20, 220, 1'b0);
+    stop_after_discard(12, 0, 1'b1);
+
+    stop_then_start();
+  endtask
+
+  // A fabric reset over the configuration copy, from power-up, so that the
+  // frame runs on the core's reset copy. The case's registers must be the
+  // reset values and its users must lock only with lock_threshold 384.
+  //
+  // The reset copy searches five hypotheses on 32 segments before the first
+  // pass (about 5 million cycles), so the test stops at the end of the
+  // stream of the first user that locks. It compares the reports and
+  // symbols up to there and that user's table entry, then resets the core.
+  task automatic test_lock_reset();
+    string       folder = "tb/cases/lock_reset";
+    string       root = "";
+    string       name;
+    string       saved_root = case_root;
+    logic [31:0] value;
+    logic [31:0] word;
+    longint      from;
+    realtime     hold;
+    longint      rise_cycle;
+    longint      waited = 0;
+    int          first_locked = -1;
+    int          stream_end = -1;
+    int          user;
+    int          lock_only = 0;
+    int          shown = 0;
+    void'($value$plusargs("lock_case=%s", folder));
+    while (folder.len() > 1 && folder[folder.len() - 1] == "/") folder = folder.substr(0, folder.len() - 2);
+    name = folder;
+    for (int i = folder.len() - 1; i >= 0; i--) begin
+      if (folder[i] == "/") begin
+        root = folder.substr(0, i);
+        name = folder.substr(i + 1, folder.len() - 1);
+        break;
+      end
+    end
+    case_root = root;
+    load_case(name);
+    case_root = saved_root;
+    if (case_loaded == "") return;
+    check(case_regs[0][31:0] == SEARCH_RESET && case_regs[1][31:0] == DETECT_RESET &&
+          case_regs[2][31:0] == LOOP_RESET,
+          $sformatf("%s: SEARCH, DETECT and LOOP are not the reset values, so the case cannot judge the reset copy",
+                    name));
+    for (int i = 0; i < case_counts[1]; i++) begin
+      if (case_symbols[i][44]) begin
+        first_locked = i;
+        break;
+      end
+    end
+    if (first_locked < 0) begin
+      fail($sformatf("%s: no symbol of the case is locked", name));
+      return;
+    end
+    user = case_symbols[first_locked][43:37];
+    for (int i = first_locked; i < case_counts[1] && stream_end < 0; i++) begin
+      if (case_symbols[i][43:37] == user && case_symbols[i][36:32] == 5'd31) stream_end = i;
+    end
+    if (stream_end < 0) begin
+      fail($sformatf("%s: user %0d has no symbol 31 in the case", name, user));
+      return;
+    end
+
+    west_flush();
+    power_up();
+    init();
+    east_clear();
+    start_core();
+    from = west_accepted;
+    queue_case_frame();
+    while (west_accepted - from < SAMPLES - 200) @(posedge core_clk);
+
+    // hresetn from 200 samples before the last one to 3 us after it
+    hold = 200.0 * core_period + 3000.0;
+    step("fabric reset over the end of ingest");
+    apply_reset(1'b0, 1'b1, hold);
+    rise_cycle = cycle_now();
+    check(west_accepted - from == SAMPLES && west_last_tlast,
+          $sformatf("%s: %0d samples in before hresetn rose", name, west_accepted - from));
+    check(rise_cycle - west_last_cycle > 250,
+          $sformatf("%s: hresetn rose only %0d cycles after the last sample", name, rise_cycle - west_last_cycle));
+    check(first_fft_access > west_last_cycle && first_fft_access < rise_cycle,
+          $sformatf("%s: search began at cycle %0d, not inside the fabric reset (last sample %0d, rise %0d)",
+                    name, first_fft_access, west_last_cycle, rise_cycle));
+    first_access_after_fabric_reset(name);
+    ahb_write(REG_CMD, CMD_STOP);
+
+    // Up to symbol 31 of the first user that locks
+    step($sformatf("waiting for symbol 31 of user %0d, symbol %0d in port order", user, stream_end));
+    while (sym_beats.size() <= stream_end && waited < case_frame_limit()) begin
+      core_cycles(256);
+      waited += 256;
+    end
+    if (sym_beats.size() <= stream_end) begin
+      fail($sformatf("%s: %0d symbols within %0d cycles, expected %0d", name, sym_beats.size(), waited,
+                     stream_end + 1));
+      return;
+    end
+
+    check(rpt_beats.size() > 0 && rpt_beats.size() <= case_counts[0],
+          $sformatf("%s: %0d reports before the end of the first locked stream, the case has %0d", name,
+                    rpt_beats.size(), case_counts[0]));
+    for (int i = 0; i < rpt_beats.size() && i < case_counts[0]; i++) begin
+      check(rpt_beats[i].data === case_reports[i][63:0] && rpt_beats[i].last === report_last_expected(i),
+            $sformatf("%s: report %0d is %016h last %0d, expected %016h last %0d", name, i, rpt_beats[i].data,
+                      rpt_beats[i].last, case_reports[i][63:0], report_last_expected(i)));
+    end
+    for (int i = 0; i <= stream_end; i++) begin
+      logic [47:0] got  = sym_beats[i].data[47:0];
+      logic [47:0] want = case_symbols[i][47:0];
+      if ((got ^ want) == 48'h1000_0000_0000) lock_only++;
+      if (got !== want || sym_beats[i].last !== (want[36:32] == 5'd31)) begin
+        if (shown < 8) begin
+          fail($sformatf("%s: symbol %0d in port order is %012h last %0d, expected %012h", name, i, got,
+                         sym_beats[i].last, want));
+        end else begin
+          error_count++;
+        end
+        shown++;
+      end
+    end
+
+    // The entry is written once the stream ends. Its state goes on to
+    // CANCELLED later in the frame, where the case has it, so state is not
+    // compared.
+    waited = 0;
+    ahb_read(REG_TABLE + 12'(8 * user), word);
+    while (word[13:12] < 2'd2 && waited < 20000) begin
+      core_cycles(100);
+      waited += 100;
+      ahb_read(REG_TABLE + 12'(8 * user), word);
+    end
+    check(word[13:12] >= 2'd2, $sformatf("%s: entry %0d word 0 is %08h, not despread", name, user, word));
+    if (((word ^ case_table[2 * user][31:0]) & 32'hFFFF_CFFF) == 32'h0000_0400) lock_only++;
+    check(((word ^ case_table[2 * user][31:0]) & 32'hFFFF_CFFF) == 32'h0,
+          $sformatf("%s: entry %0d word 0 is %08h, expected %08h apart from the state", name, user, word,
+                    case_table[2 * user][31:0]));
+    ahb_read(REG_TABLE + 12'(8 * user + 4), value);
+    check(value === case_table[2 * user + 1][31:0],
+          $sformatf("%s: entry %0d word 1 is %08h, expected %08h", name, user, value, case_table[2 * user + 1][31:0]));
+    check(lock_only == 0,
+          $sformatf("%s: %0d symbols and table words differ from the case in the lock flag alone, so the frame did not run on lock_threshold %0d",
+                    name, lock_only, LOOP_RESET[23:8]));
+    note($sformatf("%s: %0d reports and %0d symbols compared, up to symbol 31 of user %0d at cycle %0d", name,
+                   rpt_beats.size(), stream_end + 1, user, cycle_now()));
+
+    step("core reset, the rest of the frame is not needed");
+    apply_reset(1'b1, 1'b0);
+    wait_core_up(name);
+  endtask
+
   task automatic run_test(input string name);
     case (name)
       "workload":       test_workload();
@@ -2254,6 +2771,8 @@ module markab_desp_tb;
       "framing":        test_framing();
       "ahb":            test_ahb();
       "reset_edges":    test_reset_edges();
+      "stop_rule":      test_stop_rule();
+      "lock_reset":     test_lock_reset();
       default:          fail($sformatf("unknown test %s", name));
     endcase
   endtask

@@ -1,13 +1,19 @@
 # Unit test of desp_regs, desp_ahb and desp_cdc
-ROOT   := $(abspath ../../..)
-BUILD  ?= $(ROOT)/build/cdc
-SEEDS  ?= 1 2 3 4
-ROUNDS ?= 6000
-RTL    := $(addprefix $(ROOT)/rtl/,desp_regs.sv desp_ahb.sv desp_cdc.sv sync_bit.sv sync_reset.sv)
+#
+# RTL_DIR picks the sources, rtl/ by default. A revision's copy is run with,
+# for example, make RTL_DIR=$(ROOT)/build/eco_rtl/revd/rtl BUILD=/tmp/cdc_revd.
+ROOT    := $(abspath ../../..)
+BUILD   ?= $(ROOT)/build/cdc
+SEEDS   ?= 1 2 3 4
+ROUNDS  ?= 6000
+RTL_DIR ?= $(ROOT)/rtl
+SOURCES := desp_regs.sv desp_ahb.sv desp_cdc.sv sync_bit.sv sync_reset.sv
+RTL     := $(addprefix $(abspath $(RTL_DIR))/,$(SOURCES))
 
-.PHONY: run build broken clean
+.PHONY: run build broken clean FORCE
 
 run: build
+	@echo "cdc_tb on $(abspath $(RTL_DIR))"
 	@set -e; for seed in $(SEEDS); do \
 	  echo "cdc_tb seed $$seed"; \
 	  $(BUILD)/obj/Vcdc_tb +rounds=$(ROUNDS) +verilator+seed+$$seed > $(BUILD)/seed$$seed.log 2>&1 \
@@ -17,14 +23,20 @@ run: build
 
 build: $(BUILD)/obj/Vcdc_tb
 
-$(BUILD)/obj/Vcdc_tb: cdc_tb.sv $(RTL)
-	mkdir -p $(BUILD)
+# The folder in use is kept in the build, so that a run on another folder
+# into the same build rebuilds the model
+$(BUILD)/rtl_dir: FORCE
+	@mkdir -p $(BUILD)
+	@echo "$(abspath $(RTL_DIR))" | cmp -s - $@ || echo "$(abspath $(RTL_DIR))" > $@
+
+$(BUILD)/obj/Vcdc_tb: cdc_tb.sv $(RTL) $(BUILD)/rtl_dir
+	@for source in $(RTL); do test -f $$source || { echo "missing $$source"; exit 1; }; done
 	verilator --binary --timing -j 2 -Wno-fatal --top-module cdc_tb -Mdir $(BUILD)/obj cdc_tb.sv $(RTL) > $(BUILD)/build.log 2>&1 \
 	  || { tail -20 $(BUILD)/build.log; exit 1; }
 
 # Each broken copy of the RTL must make the testbench fail
 broken:
-	python3 broken.py --root $(ROOT) --build $(BUILD)/broken
+	python3 broken.py --root $(ROOT) --rtl $(abspath $(RTL_DIR)) --build $(BUILD)/broken
 
 clean:
 	rm -rf $(BUILD)

@@ -125,12 +125,14 @@ SOURCES = ["desp_regs.sv", "desp_ahb.sv", "desp_cdc.sv", "sync_bit.sv", "sync_re
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--root", required=True)
+    parser.add_argument("--rtl", help="folder of the sources to break, rtl/ under the root by default")
     parser.add_argument("--build", required=True)
     parser.add_argument("--seed", default="1")
     parser.add_argument("names", nargs="*")
     args = parser.parse_args()
 
     root = pathlib.Path(args.root)
+    rtl = pathlib.Path(args.rtl) if args.rtl else root / "rtl"
     names = args.names or list(BREAKS)
     survivors = []
     for name in names:
@@ -139,7 +141,7 @@ def main():
         shutil.rmtree(folder, ignore_errors=True)
         (folder / "rtl").mkdir(parents=True)
         for source in SOURCES:
-            shutil.copy(root / "rtl" / source, folder / "rtl" / source)
+            shutil.copy(rtl / source, folder / "rtl" / source)
         text = (folder / "rtl" / file_name).read_text()
         originals = original if isinstance(original, list) else [original]
         brokens = broken if isinstance(broken, list) else [broken]

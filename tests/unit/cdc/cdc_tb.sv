@@ -24,7 +24,7 @@ module cdc_tb;
   localparam logic [11:0] A_FRAMES     = 12'h024;
   localparam logic [11:0] A_TABLE      = 12'h400;
 
-  localparam logic [54:0] CFG_RESET = {16'd256, 4'd6, 4'd3, 8'h60, 4'd2, 6'd32, 8'hFE, 5'd5};
+  localparam logic [54:0] CFG_RESET = {16'd384, 4'd6, 4'd3, 8'h60, 4'd2, 6'd32, 8'hFE, 5'd5};
 
   // Clocks and raw resets
   logic core_clk = 1'b0;
