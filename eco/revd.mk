@@ -73,7 +73,7 @@ REVD_SRAM_SLEW ?= 0.35
 REVD_SLOW_LIBS = $(FLOW_SLOW_LIB) $(REVD_SRAM_SLOW_LIBS) $(REVB_LANE_VIEWS)/desp_lane_slow.lib
 REVD_FAST_LIBS = $(FLOW_FAST_LIB) $(REVD_SRAM_FAST_LIBS) $(REVB_LANE_VIEWS)/desp_lane_fast.lib
 REVD_SOURCES   = eco/revd_netlist.tcl scripts/write_netlist.tcl scripts/eco_match.py eco/revd_extract.tcl eco/revd.tcl eco/revc_route.tcl tools/eco_route.tcl scripts/route_release.py \
-  eco/revd_final.tcl eco/revd_timing.tcl tools/eco_steps.tcl scripts/def_splice.py \
+  eco/revd_final.tcl eco/revd_timing.tcl tools/eco_steps.tcl eco/revc_supplies.tcl scripts/def_splice.py \
   tools/eco_check.tcl tools/extract.tcl flow/hooks/detail_place_setup.tcl
 
 REVD_MACRO_LEFS = $(FLOW_SRAM_LAYOUT_LEFS) $(LANE_VIEWS)/desp_lane.lef
@@ -90,8 +90,11 @@ $(REVD_BUILD)/eco.sha: $(REVD_SYNTH) $(REVB_RESULTS)/6_final.odb $(REVB_LANE_VIE
 	  $(LANE_VIEWS)/desp_lane.lef $(FLOW_SRAM_LAYOUT_LEFS) $(KIT_MANIFEST),$(REVD_REGISTERS) $(REVD_DROPPED) $(REVD_CHANGED) $(REVD_CHAIN_AFTER) \
 	  $(REVD_WINDOW_UM) $(REVD_REPAIR_MARGIN) $(REVD_SETUP_MARGIN) $(REVD_SRAM_SLEW) $(REVD_ROUTED_SETUP_MARGIN) $(REVD_ROUTED_HOLD_MARGIN) $(REVC_ROUTE_ROUNDS) $(FLOW_THREADS))
 
-# Patch, placement and repair, routing with the rest held, splice and the
-# routed database, each step's files kept in the revision's folder
+# Patch, placement and repair, routing with the rest held, splice, repair on
+# extracted wires and the routed database, each step's files kept in the
+# revision's folder. The database comes back from DEF with no global
+# connection rules, so the supply pins of new cells and fillers join their
+# nets by revision C's supply step.
 REVD_ROUTE_ENV = REVC_TECH_LEF=$(KIT_TECH_LEF) REVC_CELL_LEF=$(FLOW_SC_LEF) REVC_MACRO_LEFS='$(REVD_MACRO_LEFS)' \
   ECO_ROUTE_TCL=$(CURDIR)/tools/eco_route.tcl REVC_PROTECTED= REVC_HOLD_TREES=0
 
@@ -117,8 +120,10 @@ $(REVD_RESULTS)/6_1_fill.odb: $(REVD_BUILD)/eco.sha
 	$(REVD_ENV) ECO_DB_IN=$(REVD_BUILD)/spliced.odb REVD_CHANGES=$(REVD_BUILD)/changes.txt REVD_ROUTED=$(REVD_BUILD)/routed.txt \
 	KIT_DONT_USE=$(KIT_DONT_USE) ECO_STEPS_TCL=$(CURDIR)/tools/eco_steps.tcl \
 	ECO_SETUP_MARGIN=$(REVD_ROUTED_SETUP_MARGIN) ECO_HOLD_MARGIN=$(REVD_ROUTED_HOLD_MARGIN) \
-	ECO_DB_OUT=$@ ECO_SDC_OUT=$(REVD_RESULTS)/6_1_fill.sdc \
+	ECO_DB_OUT=$(REVD_BUILD)/timed.odb ECO_SDC_OUT=$(REVD_RESULTS)/6_1_fill.sdc \
 	$(call layout-script,eco/revd_timing.tcl,$(REVD_BUILD)/timing.log,$(FLOW_THREADS))
+	SUPPLY_DB_IN=$(REVD_BUILD)/timed.odb SUPPLY_DB_OUT=$@ SUPPLY_DEF_OUT=$(REVD_BUILD)/supplied.def \
+	$(call layout-script,eco/revc_supplies.tcl,$(REVD_BUILD)/supplies.log,$(FLOW_THREADS))
 
 revd-eco: $(REVD_RESULTS)/6_1_fill.odb
 

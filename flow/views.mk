@@ -1,6 +1,6 @@
 # Hand-off views of both levels for chip integration, and their pin tables
 
-.PHONY: views views-grade views-eco views-revb views-revc pin-tables pin-tables-eco pin-docs pin-compare pin-compare-fault
+.PHONY: views views-grade views-eco views-revb views-revc views-revd pin-tables pin-tables-eco pin-docs pin-compare pin-compare-fault
 
 VIEWS_BUILD   := $(abspath $(BUILD))/views
 VIEWS_WORK    := $(abspath $(BUILD))/views_work
@@ -131,11 +131,29 @@ GRADE_REVC_TOP_SDC    = $(GRADE_TOP_SDC)
 GRADE_REVC_TOP_RULES  = $(call views_kit_rules,$(1))
 GRADE_REVC_TOP_LIBS   = $(call corner_lib,$(1)) $(call views_sram_libs,$(1)) $(VIEWS_BUILD)/desp_lane_115_revc/desp_lane_$(1).lib
 
+# Revision D tops, on their bases' lanes
+REVD_TOP_CELL  := markab_desp
+REVD_TOP_DB    ?= $(FLOW_BUILD)/flow_top/results/sky130hd/markab_desp/revd/6_final.odb
+REVD_TOP_GDS   ?= $(FLOW_BUILD)/flow_top/final_revd/markab_desp.gds
+REVD_TOP_SETRC ?= $(KIT_SETRC)
+REVD_TOP_SDC    = $(call TOP_MODE_SDC,$(1))
+REVD_TOP_RULES  = $(call views_kit_rules,$(1))
+REVD_TOP_LIBS   = $(ECO_TOP_LIBS)
+
+GRADE_REVD_TOP_CELL  := markab_desp
+GRADE_REVD_TOP_DB    ?= $(FLOW_BUILD)/flow_top_115/results/sky130hd/markab_desp/revd/6_final.odb
+GRADE_REVD_TOP_GDS   ?= $(FLOW_BUILD)/flow_top_115/final_revd/markab_desp.gds
+GRADE_REVD_TOP_SETRC ?= $(KIT_SETRC)
+GRADE_REVD_TOP_SDC    = $(GRADE_TOP_SDC)
+GRADE_REVD_TOP_RULES  = $(call views_kit_rules,$(1))
+GRADE_REVD_TOP_LIBS   = $(GRADE_TOP_LIBS)
+
 # Each hand-off folder is named after its database, and its files after the cell
 VIEWS_DATABASES       := desp_lane:FROZEN_LANE markab_desp:FROZEN_TOP
 VIEWS_GRADE_DATABASES := desp_lane_115:GRADE_LANE markab_desp_115:GRADE_TOP
 VIEWS_ECO_DATABASES   := desp_lane_eco:ECO_LANE markab_desp_eco:ECO_TOP
 VIEWS_REVB_DATABASES  := markab_desp_revb:REVB_TOP markab_desp_115_revb:GRADE_REVB_TOP
+VIEWS_REVD_DATABASES  := markab_desp_revd:REVD_TOP markab_desp_115_revd:GRADE_REVD_TOP
 VIEWS_REVC_DATABASES  := desp_lane_revc:REVC_LANE desp_lane_115_revc:GRADE_REVC_LANE \
   markab_desp_revc:REVC_TOP markab_desp_115_revc:GRADE_REVC_TOP
 
@@ -214,7 +232,7 @@ $(VIEWS_BUILD)/$(1)/$($(2)_CELL)_$(3).lib $(VIEWS_BUILD)/$(1)/$($(2)_CELL)_$(3).
 	$$(call layout-script,flow/write_handoff.tcl,$(VIEWS_WORK)/$(1)/corner_$(3).log,$(VIEWS_THREADS))
 endef
 
-$(foreach database,$(VIEWS_DATABASES) $(VIEWS_GRADE_DATABASES) $(VIEWS_ECO_DATABASES) $(VIEWS_REVB_DATABASES) $(VIEWS_REVC_DATABASES), \
+$(foreach database,$(VIEWS_DATABASES) $(VIEWS_GRADE_DATABASES) $(VIEWS_ECO_DATABASES) $(VIEWS_REVB_DATABASES) $(VIEWS_REVD_DATABASES) $(VIEWS_REVC_DATABASES), \
   $(eval $(call handoff,$(call views_name,$(database)),$(call views_prefix,$(database)))) \
   $(foreach mode,$(VIEWS_MODES),$(eval $(call handoff_sdc,$(call views_name,$(database)),$(call views_prefix,$(database)),$(mode)))) \
   $(foreach corner,$(VIEWS_CORNERS),$(eval $(call handoff_corner,$(call views_name,$(database)),$(call views_prefix,$(database)),$(corner)))))
@@ -235,12 +253,14 @@ views: $(call views_files,$(VIEWS_DATABASES) $(VIEWS_GRADE_DATABASES))
 	$(call views_manifest,$^)
 
 views-eco: $(call views_files,$(VIEWS_DATABASES) $(VIEWS_GRADE_DATABASES) $(VIEWS_ECO_DATABASES) $(VIEWS_REVB_DATABASES) \
-  $(VIEWS_REVC_DATABASES))
+  $(VIEWS_REVD_DATABASES))
 	$(call views_manifest,$^)
 
 views-revb: $(call views_files,$(VIEWS_REVB_DATABASES))
 
 views-revc: $(call views_files,$(VIEWS_REVC_DATABASES))
+
+views-revd: $(call views_files,$(VIEWS_REVD_DATABASES))
 
 views-grade: $(call views_files,$(VIEWS_GRADE_DATABASES))
 
