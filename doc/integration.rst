@@ -266,6 +266,38 @@ command. The number of
 hclk cycles for which the slave may be busy with the held transfer has not
 been worked out.
 
+Erratum: a stop near the start of a frame
+-----------------------------------------
+
+This applies to every database before revision D. The sequencer decides
+whether a stop closes ingest only in the stop's own cycle, from a flag that
+lags the west port by two edges, and tready stays high for one cycle after
+ingest closes. So:
+
+* a stop that meets the first one to three samples of a frame (right after
+  a start, or when the front end already offers the next frame as ingest
+  reopens) lets them transfer and then closes ingest, and they are lost;
+* a stop after an early tlast, once sample 0 of the next frame has
+  transferred, closes ingest and loses that sample;
+* a stop after a discard (a missing tlast) that has ended leaves tready
+  high and STATUS at phase 1 for good, and a second stop, table writes and
+  clear table are ignored until a whole frame arrives or a core reset.
+
+Firmware on these databases should write stop only while the front end
+holds tvalid low, and read STATUS for the idle phase afterwards, applying a
+core reset if it stays at phase 1.
+
+Erratum: the core's reset copy of lock_threshold
+------------------------------------------------
+
+This applies to every database before revision D. After a core reset the
+core's copy of LOOP's lock_threshold is 256, not the register's 384, so a
+frame that runs on the reset copy (a fabric reset over the end of ingest,
+which interrupts the copy) judges lock against 256. Only frames before the
+first completed copy after a core reset are affected, since each completed
+copy takes the register's value. Avoiding a fabric reset during the first
+frame after a core reset avoids it.
+
 Test mode and scan
 ==================
 
@@ -662,8 +694,58 @@ die and pins against the base, clock arrival at every leaf) show. The chip's
 scan patterns must be generated again for chain 15.
 
 
+Revision D of the production tops
+=================================
+
+Revision D mends the stop rule and the core's reset copy of lock_threshold
+(the two errata above) in the two tops that the chip is built from:
+``markab_desp_revd``, a functional ECO on ``markab_desp_revb``, and
+``markab_desp_115_revd``, one on ``markab_desp_115_revb`` (Markab-DESP
+plan, "Revision D: the stop rule and the lock threshold's reset copy"). It
+also puts a buffer beside each SRAM address and mask pin that the base
+drove slower than 0.35 ns, so that every such pin meets the views' 0.5 ns.
+It keeps the released ID, 0x4D44_0001, so firmware cannot tell it from
+revision B by ID.
+
+========================  =====================================================  =======================================
+database                  routed database, then GDS and DEF                      sign-off configuration
+========================  =====================================================  =======================================
+``markab_desp_revd``      ``build/flow_top/results/sky130hd/markab_desp/``       ``signoff/markab_desp_revd.toml``
+                          ``revd/6_final.odb``, ``build/flow_top/final_revd/``
+``markab_desp_115_revd``  ``build/flow_top_115/results/sky130hd/``               ``signoff/markab_desp_115_revd.toml``
+                          ``markab_desp/revd/6_final.odb``,
+                          ``build/flow_top_115/final_revd/``
+========================  =====================================================  =======================================
+
+Each keeps its base's lane, whose views, GDS and sign-off report it reads,
+and the locked limits of markab_desp and markab_desp_115. ``make revd``
+(``GRADE=115`` for the grade) rebuilds a revision from its base, ``make
+signoff-revd`` signs it off with our own checks, and ``make views-revd``
+(and ``make views-eco``) writes its hand-off views.
+
+=======================================  =====================================================
+item                                     revision D against revision B
+=======================================  =====================================================
+stop rule, reset copy of lock_threshold  as the Markab-DESP interface gives them (errata closed)
+SRAM address and mask pins               at most 0.353 ns (105 MHz) and 0.354 ns (115 MHz)
+                                         of slew at the slow corner, against 0.674 and
+                                         0.708 ns before
+scan chains                              ``u_seq/started`` and ``ingest_beat`` leave chain 0
+                                         (105 MHz) or 2 (115 MHz), ``u_seq/clear_held``
+                                         joins chain 5 or 6 behind ``u_seq/running``
+pins, pin order, outline, macros, lane   unchanged
+=======================================  =====================================================
+
+The chip's scan patterns must be generated again for the changed chains,
+and the chip takes the revision's timing views.
+
 Revision C of the production tops and their lanes
 =================================================
+
+Revision C was built and did not pass sign-off (run 018), so the chip is
+not built from it. Its flow stays in the tree outside ``make signoff`` and
+CI and runs at commit ``ca9f851``; this section describes it as built
+there.
 
 Revision C adds a revision field to the ID register and spare cells at
 both levels, as functional ECOs on the databases that the chip is built

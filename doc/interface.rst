@@ -3,8 +3,9 @@ Markab-DESP interface
 ========================
 
 This is what Markab-DESP shows at its ports and registers. The algorithms
-behind the figures are in the Markab-DESP plan. ``LANES`` is a parameter of
-the top (2 to 8); the value built is given in the plan.
+behind the figures are in the Markab-DESP plan. The block has three lanes
+(``LANES`` = 3). The top writes its lanes out one by one and asserts
+``LANES`` == 3, so it is built with that value only.
 
 Ports
 =====
@@ -79,7 +80,8 @@ bits     field
 31:16    Q, two's complement
 36:32    symbol index, 0 to 31
 43:37    user index (table entry), 0 to 127
-44       lock flag of the lane at this symbol
+44       lock flag of the lane before this symbol's own loop
+         update, so symbol 9 is the first that can carry it
 47:45    lane index
 =======  ====================================================
 
@@ -87,10 +89,11 @@ tlast is high on symbol 31 of each user. A user's symbols leave in symbol
 order. Symbols of different lanes interleave in the order in which the lanes
 finish them. With tready high and the FIFO empty, a symbol is valid 7 cycles
 after the read of its last sample (limit 8, testbench figure
-``symbol_latency_cycles``). Under backpressure up to 16 symbols queue, of
-which one per lane is reserved for its last symbol. A symbol other than a
-last one that finds no free unreserved entry is dropped, counted in DROPS and
-raises the symbol-drop event. A last symbol is never dropped.
+``symbol_latency_cycles``). Under backpressure up to 16 symbols queue, the
+one on the port included, and one entry per lane is reserved for its last
+symbol. A symbol other than a last one that finds no free unreserved entry is
+dropped, counted in DROPS and raises the symbol-drop event. A last symbol is
+never dropped.
 
 Reports out
 ===========
@@ -106,8 +109,9 @@ bits     field
 39:32    hypothesis, two's complement bins
 46:40    user index, 0 to 127
 47       0
-51:48    iteration, 0 to 15
-63:52    frame count, modulo 4,096
+51:48    iteration, from 0
+63:52    frame count: frames completed since core reset
+         before this one, modulo 4,096
 =======  ====================================================
 
 tlast is high on the last report of an iteration. Reports wait in an 8-entry
@@ -177,7 +181,9 @@ offset   name          access  content
 0x000    ID            RO      31:16 0x4D44, 15:0 revision field (below)
 0x004    CMD           WO      bit 0 start, bit 1 stop, bit 2 clear table
 0x008    STATUS        RO      core: 2:0 phase, 3 running, 11:4 users in
-                               table, 15:12 iteration, 19:16 pass in group
+                               table (entries not FREE), 15:12 iteration
+                               (from 0), 19:16 pass of the iteration (from
+                               0, modulo 16)
 0x00C    IRQ_STATUS    RW1C    0 frame done, 1 symbol drop, 2 table full,
                                3 framing error
 0x010    IRQ_ENABLE    RW      same bits, reset 0
@@ -195,9 +201,12 @@ offset   name          access  content
 0x400    TABLE         RW      core: user table, words 0x400 to 0x7FC
 =======  ============  ======  =============================================
 
-Other offsets read 0 and ignore writes, with OKAY. Out-of-range SEARCH fields
-are clamped when the configuration is copied (hyp_count 0 as 1 and above 16
-as 16, segments 0 as 1 and above 32 as 32, max_iter 0 as 1).
+Other offsets read 0 and ignore writes, with OKAY. CMD and every reserved
+bit read 0, and a write to ID is ignored, with OKAY. Out-of-range SEARCH
+fields are clamped when the configuration is copied (hyp_count 0 as 1 and
+above 16 as 16, segments 0 as 1 and above 32 as 32, max_iter 0 as 1). The
+hypotheses ``hyp_first + n`` are computed in 8 bits, so a search that goes
+past +127 continues at -128.
 
 ID and its revision field
 -------------------------
@@ -239,11 +248,20 @@ Commands
 
 CMD bits cross to the core as toggles, one event per write. start makes the
 core run: it opens ingest, processes the frame and opens ingest again until
-stop. stop lets the frame in progress finish and then idles the core (an
-ingest that has not received its first sample is closed at once). clear table
-sets every entry FREE; it is taken only in the idle phase and ignored
-otherwise. A command written while the fabric domain sees the core in
-reset, or within 4 hclk cycles after it sees the reset end, is lost.
+stop. stop lets the frame in progress finish and then idles the core. A frame
+is in progress once one of its samples has transferred, or while beats are
+discarded after a missing tlast. An ingest with no frame in progress closes
+within a few cycles of the stop. tready is withdrawn first, and a beat that
+still transfers at that edge starts a frame, which is then taken whole and
+processed. A stop written during a discard closes ingest when the discard
+ends. A start written after a stop, before the frame has finished, cancels
+the stop, while stop and start in one write idle the core. This stop rule is
+that of revision D.
+
+clear table sets every entry FREE. It is taken in the idle phase or in the
+same write as a stop that closes an empty ingest, and ignored otherwise. A
+command written while the fabric domain sees the core in reset, or within 4
+hclk cycles after it sees the reset end, is lost.
 
 Configuration
 -------------
@@ -270,7 +288,8 @@ word      bits   field
 1         31:24  hypothesis, two's complement
 ========  =====  ==========================================================
 
-Other bits read 0. Software may read the table at any time and write it in
+Other bits read 0. After a core reset and after clear table, both words of
+every entry read 0. Software may read the table at any time and write it in
 the idle phase. A write outside the idle phase is ignored (OKAY). A new frame
 starts from the table as it stands, so software clears it between frames
 (clear table) when each frame is independent. Entries from earlier frames in
@@ -294,8 +313,15 @@ read and write of one word        cannot happen (schedule rule 2); the
 two lanes finishing a symbol      cannot happen (schedule rule 3)
 symbol FIFO full                  as under Symbols out
 report FIFO full                  the report step waits
-commands during a frame           start while running has no effect; stop
-                                  takes effect at frame end; clear is ignored
+commands during a frame           start has no effect, unless it follows a
+                                  stop (see Commands). stop takes effect at
+                                  frame end. clear is ignored.
+clear table, then a table access  For an access right behind the CMD
+                                  write, the order is free. The access may
+                                  be served before the clear starts (a read
+                                  returns the old word and a write is then
+                                  cleared) or wait until the clear has
+                                  ended.
 two commands in one CMD write     taken in the order start, stop, clear
 configuration written mid-frame   takes effect at the next frame
 ================================  ==========================================
@@ -314,7 +340,9 @@ hresetn low                 From the third rising edge of hclk after the
                             fall, hreadyout is high, hresp OKAY and irq low,
                             and the hclk registers hold their reset values.
                             The core finishes its frame with the
-                            configuration it took.
+                            configuration it took. An interrupt event
+                            raised meanwhile sets its IRQ_STATUS bit once
+                            the reset has ended.
 ==========================  =================================================
 
 After core_rst_n rises the core sets every table entry FREE (256 cycles) and

@@ -235,12 +235,13 @@ its energy there. It comes from element 512 of lag block 1, which is still a
 valid lag, and the engine keeps it in a register next to the accumulator
 banks.
 
-For each peak in bin order the table is searched for an entry of this frame
-within one chip (``|p - p_entry| <= 1``):
+For each peak in bin order the table is searched in index order for an entry
+that is not FREE and lies within one chip (``|p - p_entry| <= 1``). The first
+such entry, the one of lowest index, decides:
 
 * none, and the table has a free entry: the lowest free entry gets state
-  DETECTED, ``p``, the amplitude, the hypothesis and its frequency word
-  ``h << 14``;
+  DETECTED, lock flag 0, ``p``, the amplitude, the hypothesis and its
+  frequency word ``h << 14``;
 * none, and the table is full: the peak is dropped and counted, and the
   table-full event is raised;
 * an entry in state DETECTED of this iteration whose amplitude is lower: the
@@ -288,7 +289,9 @@ Despread NCO
 ------------
 
 The despread NCO starts each pass at phase 0 with the user's frequency word
-``F`` from the table. It adds ``F`` after every chip. When the lane reads
+``F`` from the table. It adds ``F`` after every chip. The add into a
+symbol's first chip uses the previous symbol's ``F_i``, and the adds after
+that chip use the new ``F`` from the loop. When the lane reads
 sample 0 (read index ``w = 8192 - p``, for ``p > 0``) the phase is set by the
 wrap rule below instead.
 
@@ -306,11 +309,13 @@ is::
     F    = F + (en << kp) + rate
 
 with ``rate`` 24-bit, both reset to 0 at pass start, and ``kp`` and ``ki``
-from the configuration. The new ``F`` applies from the next symbol's first
-chip. The loop does not update after the symbol that contains the wrap and the
-one after it, because their phases straddle the wrap step. The lane is locked
-after 8 consecutive symbols with ``|en| < lock_threshold``; the lock flag is
-sticky for the rest of the pass.
+from the configuration. The new ``F`` applies to the next symbol (see
+Despread NCO). The loop does not update after the symbol that contains the
+wrap and the one after it, because their phases straddle the wrap step. The
+lane is locked after 8 consecutive symbols with ``|en| < lock_threshold``,
+and the lock flag is sticky for the rest of the pass. A symbol without an
+update (symbol 0 and the two at the wrap) neither counts toward the 8 nor
+breaks the run.
 
 Wrap rule
 ---------
@@ -417,13 +422,30 @@ the fields given in the interface specification.
 Pass timing
 ===========
 
-The scheduler plans the next pass while the current one runs. A pass has a
-set-up of 256 cycles (code jump-ahead, cancel phase and lane configuration),
-after which lanes start at their ``s_k`` (at most 255) and read for 8,192
-cycles. The pass ends 8 cycles after the last read, when the last write-back
-has landed. One pass so takes 8,192 + 256 + 8 = 8,456 cycles (testbench
-figure ``pass_cycles``, not a limit). With ``N`` users in an iteration there
-are ``ceil(N / LANES) + 1`` passes.
+The scheduler plans the next pass while the current one runs. Each pass
+takes the next ``LANES`` DETECTED entries of the iteration in index order,
+and the k-th of them goes to lane k. A pass has a set-up of 256 cycles (code
+jump-ahead, cancel phase and lane configuration), after which lanes start at
+their ``s_k`` (at most 255) and read for 8,192 cycles. The pass ends at its
+cycle 8,202 + max ``s_k``, when the last write-back has landed, and lane
+``k`` returns its end-of-pass results at cycle 8,208 + ``s_k``.
+
+The next set-up waits until the scheduler has written these results and the
+cancellations into the user table. It writes them one at a time, results
+first. A result takes 3 cycles (both words) and can start in the cycle after
+it arrives, and a cancellation takes 2 cycles (the state byte) and can start
+in the cycle after the pass ends. The next set-up starts 3 cycles after the
+last write ends, so the pass period is 8,458 + max ``s_k`` cycles plus the
+time from the end of the pass to that point. For example, with three despread
+users, no cancel user and ``s_k`` = 1, 3 and 7, the results arrive 0, 2 and 6
+cycles after the pass ends and are written back to back from the cycle after,
+the next set-up starts 12 cycles after the end, and the period is 8,477
+cycles. With three despread and three cancel users and ``s_k`` = 0, 2 and 1,
+the next set-up starts 18 cycles after the end and the period is 8,478
+cycles. The testbench figure ``pass_cycles`` counts from first read to first
+read, so it also moves with the next pass's smallest ``s_k``. It is not a
+limit. With ``N`` users in an iteration there are ``ceil(N / LANES) + 1``
+passes.
 
 Symbol FIFO
 -----------
@@ -433,8 +455,11 @@ of the schedule means no two lanes finish a symbol in the same cycle. One
 entry is reserved for each lane's last symbol (tlast) of the pass: a symbol
 that is not a user's last is dropped, counted and raises the symbol-drop
 event unless more entries are free than there are lanes with a despread user
-still to send their last symbol, so a packet never loses its end. A pass starts only when
-the FIFO has at least ``LANES`` free entries.
+still to send their last symbol, so a packet never loses its end. The set-up
+of a pass runs in any case, and the lanes start reading (cycle 0 of the pass)
+only once the FIFO has at least ``LANES`` free entries, the one on the port
+counted. A set-up that waits for them lengthens the pass period by the
+wait.
 
 Clocks, resets and modes
 ========================
@@ -452,10 +477,14 @@ test_mode = 1). Every flip-flop has a synchronous reset or none.
 Each reset input is brought into its own domain by a two-stage
 ``sync_reset``. The other domain takes its copy from that synchronized reset
 through a second two-stage ``sync_reset``, so a raw reset pin meets one
-synchronizer only. A crossing's
-receiver ignores events while either reset it sees is active and for two
-cycles after (the synchronizer depth), while its last-seen registers follow
-the synchronizer outputs.
+synchronizer only. The receivers of the configuration copy, the commands and
+the status and table accesses ignore their inputs while either reset they
+see is active and for two cycles after (the synchronizer depth), while their
+last-seen registers follow the synchronizer outputs. The interrupt crossing
+drops no event. The core holds each event's request until the fabric
+side acknowledges it, which it does only once out of reset and past the same
+two cycles, so an event raised during a fabric reset sets its IRQ_STATUS bit
+after the reset ends.
 
 Port budgets
 ------------
@@ -822,13 +851,17 @@ desp_ingest
 
 Ingest packs two samples into a word and writes it on frame port 0 at the
 second of them (mask 1111). ``open`` is high in the ingest phase; tready is
-``open`` while the unit is not in reset.
+``open`` while the unit is not in reset, but for the cycle after the last
+sample and, in revision D, while ``stop`` and ``empty`` are both high.
 
 ==============  ====  ====  ==================================================
 port            dir   bits  function
 ==============  ====  ====  ==================================================
 clk, rst_n      in    1     gated core clock, synchronous reset
 open            in    1     ingest phase
+stop            in    1     revision D: the core is stopped
+empty           out   1     revision D: no sample of a frame taken and no
+                            discard running
 s_axis_*        -     -     the west port
 wr_en           out   1     frame port 0 write
 wr_bank         out   3
@@ -1240,6 +1273,11 @@ Tests and checks
 Revision C: a revision field and spare cells
 ============================================
 
+Revision C was built on both grades and did not pass sign-off (run 018), so
+the chip is not built from it. Its flow, the metal-only stage included,
+stays in the tree outside ``make signoff`` and CI, and runs at commit
+``ca9f851``. This section describes it as built there.
+
 Revision B reads the released ID (0x4D44_0001), so software cannot tell
 whether the AHB slave's erratum applies, and no database has a spare cell,
 so any fix after tape-out needs every mask. Revision C adds a revision field
@@ -1350,3 +1388,101 @@ markab_desp_115_revc with the revision field set to 0x0221 and one planted
 fix, a register that holds the interrupt line high for two cycles
 (``tests/metal_eco``). The copy is a test of the stage; it is never signed
 off and delivered as no database.
+
+
+Revision D: the stop rule and the lock threshold's reset copy
+==============================================================
+
+Revision D mends two faults of the revision B tops, and of every released
+top, that the top-level testbench found. A stop written in the first cycles
+of an ingest, or after an early tlast or a discard, could lose samples or
+leave ingest open for good, because the sequencer decided the close only in
+the stop's own cycle and from a flag that lagged the port by two edges. And
+the core's reset copy of LOOP's lock_threshold was 256, where the register
+resets to 384. It also brings every SRAM address and mask pin within 0.5 ns
+of slew (see "Timing estimates" in the integration notes).
+
+Behaviour of record
+-------------------
+
+The Markab-DESP interface, section "Commands", gives the stop rule. Ingest
+keeps a flag of its own, ``empty``, which is high while no sample of a frame
+has transferred and no discard runs. While the core is stopped ingest
+withdraws tready as soon as ``empty`` is high, and the sequencer closes
+ingest at an edge where ``empty`` is high and tready was low in the cycle
+before, so no beat transfers at the closing edge and tready can't rise at
+it. A beat that transfers at the edge where tready falls starts a frame,
+which then runs to its end. The decision holds in every cycle while the core
+is stopped, so a stop written during a discard closes ingest when the discard
+ends, and a start written before then cancels it. A clear written together
+with the stop is taken once the empty ingest has closed. The reset copy of
+lock_threshold in ``desp_cdc`` is 384.
+
+The changes are patches (``eco/patches/revd``) applied after revision B's
+slave patch, to ``desp_seq``, ``desp_ingest``, ``markab_desp`` and
+``desp_cdc``. The registers ``started`` of the sequencer and ``ingest_beat``
+of the top go, and ``clear_held`` of the sequencer is new.
+
+Databases
+---------
+
+``markab_desp_revd`` is a functional ECO on ``markab_desp_revb`` and
+``markab_desp_115_revd`` one on ``markab_desp_115_revb``, with the locked
+limits of markab_desp and markab_desp_115 and the lanes and lane views of
+their bases. Revision D keeps the released ID (0x4D44_0001), so software
+cannot tell it from revision B.
+
+The ECO
+-------
+
+``eco/revd.mk`` (``make revd``, ``make revd GRADE=115``) builds each one on
+its base's routed database.
+
+#. Synthesis of the patched RTL with the updated kit's banned cells gives the
+   reference netlist for equivalence.
+#. ``scripts/eco_match.py`` simulates the base's netlist and the patched
+   one on 4,096 random patterns with equal values on registers, blocks and
+   ports, and names the patched netlist's nets whose values equal a base
+   net's. Only nets with no register of the changed units in their fan-in
+   are matched, since random patterns can miss a change that shows on few
+   input combinations, such as a state decode. The equivalence runs prove
+   the result.
+#. ``eco/revd_extract.tcl`` takes the fan-in cones of the changed registers
+   (the sequencer's state, clr_addr and clear_held, ingest's tready and the
+   reset copy's bit 7), down to registers, blocks, ports and matched nets.
+   Without the matches the cone rebuilt the OR of all 128 fresh bits, and
+   the first trial missed setup by 1.0 ns on it.
+#. ``eco/revd.tcl`` copies the cones into the database as revision B's ECO
+   does, with these additions. Registers whose synthesized name changed
+   with their type take the new name. Each leaf and matched net reaches the
+   patch through a buffer beside its driver, so that no kept net carries
+   the patch's wires. The dropped registers leave their chains, which take
+   their scan inputs. ``clear_held`` is stitched behind ``running`` in its
+   chain. The base's wires are extracted, and each SRAM address or mask pin over
+   0.35 ns gets a buffer beside it. Repair then sizes the patch for slew,
+   capacitance and setup, with every other cell and net held.
+#. ``eco/revc_route.tcl`` routes the changed nets with every other net held,
+   in rounds that release the held nets that a round could not pass, as
+   for revision C, and ``eco/revd_final.tcl`` reads the spliced DEF back and
+   checks its wiring, timing and SRAM pin slew.
+#. ``eco/revd_timing.tcl`` repairs the patch once more on extracted wires,
+   with the base held, and routes what it changed.
+
+The [frozen] table keeps ports, pins, pin order, outline, placement, the
+clock tree and every routing layer against the revision B base. Its except
+list (``make revd-frozen``) names the removed cells, the registers added to
+or taken off a leaf net, and every net whose wiring differs from the base's.
+
+Tests and checks
+----------------
+
+* The top-level testbench's runs ``stop_rule`` and ``lock_reset`` fail on
+  revision B's RTL and pass on revision D's (``tb/README.rst``).
+* ``make cdc-unit-revd`` runs the crossing's unit test on revision D, and
+  ``make cdc-unit-released-fails`` shows that the released RTL fails it on
+  the reset copy.
+* ``make checks-revd`` runs the checks of revision B on a revision D top:
+  no banned cell, scan flush, the gate-level four-state run, our own
+  equivalence run, macro and pin places and clock arrival at every leaf
+  against the base, the floorplan and scan check, flat timing and the
+  [frozen] table's source.
