@@ -196,13 +196,17 @@ checks-revd-ci: $(REVD_CHAINS) $(REVD_FINAL)/markab_desp.def
 	$(MAKE) --no-print-directory eco-no-banned $(REVD_LAYOUT_VARS)
 	$(MAKE) --no-print-directory revd-frozen-check
 
-checks-revd-layout: $(REVD_CHAINS) $(REVD_FINAL)/markab_desp.def
+# The clock sinks that the patch adds and takes out; the two registers
+# renamed with their type are paired by signal
+REVD_LEAF_ARGS = --added u_seq/clear_held* --dropped u_seq/started* --dropped ingest_beat* --same-signal
+
+checks-revd-layout: $(REVD_CHAINS) $(REVD_FINAL)/markab_desp.def $(TOP_BUILD)/cells_placed.json
 	failed=0; \
 	$(MAKE) --no-print-directory macro-placement $(REVD_LAYOUT_VARS) || failed=1; \
 	$(MAKE) --no-print-directory leaf-arrival LEAF_LEVEL=top LEAF_FROZEN_DB=$(REVB_RESULTS)/6_final.odb \
 	  LEAF_ECO_DB=$(REVD_RESULTS)/6_final.odb LEAF_BUILD=$(REVD_CHECK_BUILD)/leaf_arrival \
 	  LEAF_LIB_FILES_slow='$(REVD_SLOW_LIBS)' LEAF_LIB_FILES_fast='$(REVD_FAST_LIBS)' $(ECO_LEAF_RULES) \
-	  LEAF_ARGS='--added u_seq/clear_held*' || failed=1; \
+	  LEAF_ARGS='$(REVD_LEAF_ARGS)' || failed=1; \
 	$(FLOW_PYTHON) scripts/floorplan_against_base.py --base-def $(REVB_FINAL)/markab_desp.def --def $(REVD_FINAL)/markab_desp.def \
 	  --base-scan $(REVB_CHAINS) --scan $(REVD_CHAINS) -- \
 	  --floorplan $(TOP_BUILD)/floorplan/floorplan.json --lane-scan $(LANE_BUILD)/scan/chains.json \

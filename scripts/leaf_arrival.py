@@ -88,7 +88,7 @@ def means(sinks):
     return {key: total / number for key, (total, number) in sums.items()}
 
 
-def compare(frozen, eco, tolerance, relative=False, added=()):
+def compare(frozen, eco, tolerance, relative=False, added=(), dropped=(), same_signal=False):
     """Failures, per-class figures and moved sinks of one corner. Relative
     arrivals count from the mean of the clock's sinks on each side, so that
     a shift of the whole tree is left out and only the spread is judged."""
@@ -97,9 +97,29 @@ def compare(frozen, eco, tolerance, relative=False, added=()):
     shift_new = means(eco["sinks"]) if relative else {}
     if frozen["header"]["level"] != eco["header"]["level"]:
         failures.append(f"levels differ: {frozen['header']['level']} and {eco['header']['level']}")
-    old = frozen["sinks"]
+    old = dict(frozen["sinks"])
     new = eco["sinks"]
+    # Synthesis names a register after its signal and its type ("x$_DFF_P_"),
+    # so a register whose type the ECO changed is the same sink under a new
+    # name: a lost and a new sink of one signal and pin are paired
+    if same_signal:
+        def signal(pin):
+            cell, _, name = pin.rpartition("/")
+            return cell.split("$", 1)[0] + "/" + name if "$" in cell else None
+        lost_by = {}
+        for pin in set(old) - set(new):
+            lost_by.setdefault(signal(pin), []).append(pin)
+        gained_by = {}
+        for pin in set(new) - set(old):
+            gained_by.setdefault(signal(pin), []).append(pin)
+        for key, pins in lost_by.items():
+            if key is not None and len(pins) == 1 and len(gained_by.get(key, [])) == 1:
+                old[gained_by[key][0]] = old.pop(pins[0])
     lost = sorted(set(old) - set(new))
+    for pattern in dropped:
+        if not any(fnmatch.fnmatchcase(pin, pattern) for pin in lost):
+            failures.append(f"no lost sink matches {pattern}, which the ECO takes out")
+    lost = [pin for pin in lost if not any(fnmatch.fnmatchcase(pin, pattern) for pattern in dropped)]
     gained = sorted(set(new) - set(old))
     for pattern in added:
         if not any(fnmatch.fnmatchcase(pin, pattern) for pin in gained):
@@ -162,6 +182,10 @@ def main():
                              "each side, leaving out a shift of the whole tree, which the timing sign-off judges")
     parser.add_argument("--added", action="append", default=[],
                         help="sinks (a glob) that the ECO adds on purpose; each must match a new sink")
+    parser.add_argument("--dropped", action="append", default=[],
+                        help="sinks (a glob) that the ECO takes out on purpose; each must match a lost sink")
+    parser.add_argument("--same-signal", action="store_true",
+                        help="pair a lost and a new register of one signal (the name before its $), renamed with its type")
     parser.add_argument("--expect-fault", action="store_true",
                         help="pass only when every corner fails on the sinks of the planted fault")
     args = parser.parse_args()
@@ -179,7 +203,8 @@ def main():
             summary["failures"].append(f"{corner}: {error}")
             lines.append(f"{corner}: not read")
             continue
-        failures, classes, moves, reclassed, lost, gained = compare(frozen, eco, args.tolerance, args.relative, args.added)
+        failures, classes, moves, reclassed, lost, gained = compare(frozen, eco, args.tolerance, args.relative, args.added,
+                                                                 args.dropped, args.same_signal)
         if args.relative:
             old_means = means(frozen["sinks"])
             new_means = means(eco["sinks"])
