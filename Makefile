@@ -214,7 +214,7 @@ signoff-revb:
 # signoff runs the rest, as for revision B.
 .PHONY: ci-revd signoff-revd
 
-ci-revd:
+ci-revd: $(ECO_RTL)/revd/files.f
 	$(SIGNOFF) run signoff/markab_desp_revd.toml -j $(SO_JOBS) --only lock,design,bench --out $(BUILD)/signoff/bench_top_revd
 	$(SIGNOFF) run signoff/markab_desp_115_revd.toml -j $(SO_JOBS) --only lock,design,bench --out $(BUILD)/signoff/bench_top_115_revd
 	$(MAKE) --no-print-directory cdc-unit-revd cdc-unit-released-fails
