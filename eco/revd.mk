@@ -224,3 +224,14 @@ checks-revd: checks-revd-ci checks-revd-layout
 revd-masks: $(REVD_FINAL)/markab_desp.gds
 	$(GDS_PYTHON) scripts/mask_diff.py --base $(REVB_FINAL)/markab_desp.gds --revised $(REVD_FINAL)/markab_desp.gds \
 	  --top markab_desp --out $(REVD_BUILD)/mask_diff --threads $(REVB_MASK_THREADS)
+
+# Picture of the routed revision, as the flow draws its tops
+.PHONY: revd-picture
+REVD_PICTURE_WIDTH ?= 1600
+$(TOP_BUILD)/pictures/markab_desp_revd.png: $(REVD_FINAL)/markab_desp.def flow/picture.tcl
+	mkdir -p $(dir $@)
+	QT_QPA_PLATFORM=offscreen FLOW_TECH_LEF=$(FLOW_TECH_LEF) FLOW_SC_LEF=$(FLOW_SC_LEF) \
+	PICTURE_WIDTH=$(REVD_PICTURE_WIDTH) PICTURE_LEFS='$(FLOW_SRAM_LEFS) $(LANE_VIEWS)/desp_lane.lef' PICTURE_DEF=$< PICTURE_PNG=$@ \
+	$(PICTURE_EXE) -no_init -exit flow/picture.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+
+revd-picture: $(TOP_BUILD)/pictures/markab_desp_revd.png

@@ -53,3 +53,5 @@ run,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 018,2026-12-25,desp_lane_115_revc,signoff,0.195,,0.140,,0,342163,revision C on desp_lane_115: 46 spare groups (598 cells); SIGNOFF PASS (29 checks); 2.91 mW
 018,2026-12-25,markab_desp_revc,signoff,-0.253,,,,,,revision C on markab_desp_revb: 229 spare groups and 153 feed buffers (3130 cells); second run: FAIL on slack (one endpoint); electrical; clocks (spare clock slew 642 ps); frozen (except names); LVS passed
 018,2026-12-25,markab_desp_115_revc,signoff,,,,,,,revision C on markab_desp_115_revb: 216 spare groups and 137 feed buffers (2945 cells); second run: slack passed; FAIL on clocks (spare clock slew 626 ps) and frozen (except names); LVS passed
+019,2026-12-26,markab_desp_revd,signoff,0.237,,0.113,,0,406330,revision D on markab_desp_revb (stop rule and reset copy of lock_threshold; 132 SRAM pin buffers; 400 cells added; 84 removed); SIGNOFF PASS (31 checks); 115.54 mW; SRAM pin slew 0.353 ns; own leaf arrival and floorplan checks listed as misses
+019,2026-12-26,markab_desp_115_revd,signoff,0.049,,0.136,,0,424640,revision D on markab_desp_115_revb (132 SRAM pin buffers; 412 cells added; 83 removed); SIGNOFF PASS (31 checks); 123.78 mW; SRAM pin slew 0.354 ns; own leaf arrival and floorplan checks listed as misses

@@ -154,6 +154,26 @@ markab_desp_115_revb,setup_slack_ns,0.198379
 markab_desp_115_revb,synth_cells,23696
 markab_desp_115_revb,timed_endpoints,34047
 markab_desp_115_revb,wire_length_um,4.13555e+06
+markab_desp_115_revd,bench_fft_cycles,5247
+markab_desp_115_revd,bench_frame_cycles,459370
+markab_desp_115_revd,bench_lane_pass_cycles,8192
+markab_desp_115_revd,bench_pass_cycles,8478
+markab_desp_115_revd,bench_symbol_latency_cycles,7
+markab_desp_115_revd,bench_writeback_cycles,6
+markab_desp_115_revd,bench_writeback_spread,0
+markab_desp_115_revd,cell_area_um2,424639
+markab_desp_115_revd,core_area_um2,1.08259e+07
+markab_desp_115_revd,die_area_um2,1.11105e+07
+markab_desp_115_revd,excepted_endpoints,584
+markab_desp_115_revd,exceptions,12
+markab_desp_115_revd,hold_slack_ns,0.136039
+markab_desp_115_revd,max_delays_ns,8.7
+markab_desp_115_revd,period_ns,8.7
+markab_desp_115_revd,power_mw,123.778
+markab_desp_115_revd,setup_slack_ns,0.049361
+markab_desp_115_revd,synth_cells,23618
+markab_desp_115_revd,timed_endpoints,34043
+markab_desp_115_revd,wire_length_um,4.17402e+06
 markab_desp_eco,bench_fft_cycles,5238
 markab_desp_eco,bench_frame_cycles,458347
 markab_desp_eco,bench_lane_pass_cycles,8192
@@ -194,3 +214,23 @@ markab_desp_revb,setup_slack_ns,0.244892
 markab_desp_revb,synth_cells,22808
 markab_desp_revb,timed_endpoints,32959
 markab_desp_revb,wire_length_um,4.18619e+06
+markab_desp_revd,bench_fft_cycles,5238
+markab_desp_revd,bench_frame_cycles,458347
+markab_desp_revd,bench_lane_pass_cycles,8192
+markab_desp_revd,bench_pass_cycles,8478
+markab_desp_revd,bench_symbol_latency_cycles,7
+markab_desp_revd,bench_writeback_cycles,6
+markab_desp_revd,bench_writeback_spread,0
+markab_desp_revd,cell_area_um2,406327
+markab_desp_revd,core_area_um2,1.08259e+07
+markab_desp_revd,die_area_um2,1.11105e+07
+markab_desp_revd,excepted_endpoints,584
+markab_desp_revd,exceptions,12
+markab_desp_revd,hold_slack_ns,0.113315
+markab_desp_revd,max_delays_ns,9.52
+markab_desp_revd,period_ns,9.52
+markab_desp_revd,power_mw,115.544
+markab_desp_revd,setup_slack_ns,0.237267
+markab_desp_revd,synth_cells,22501
+markab_desp_revd,timed_endpoints,32955
+markab_desp_revd,wire_length_um,4.22416e+06
