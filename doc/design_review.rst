@@ -249,3 +249,28 @@ Run 018 built all four revision C databases and ran the tests above as far
 as its record says: both lanes passed sign-off, and the tops' sign-off runs
 and several of the own checks named here are open (README, "Open items and
 weaknesses").
+
+Defects found after release, mended in revision D
+=================================================
+
+These were found by cases run against the released design, outside the
+testbench, and are mended in revision D (plan, "Revision D: the stop rule
+and the lock threshold's reset copy").
+
+====  ========  ============================================  ==============================================  ============================================
+#     severity  failing case                                  fix                                             covered by
+====  ========  ============================================  ==============================================  ============================================
+D1    high      A stop that meets the first samples of a      Ingest keeps an empty flag, withdraws tready    the testbench's stop_rule on both RTLs (it
+                frame, or comes after an early tlast, loses   while stopped and empty, and the sequencer      fails on revision B's); sign-off's bench,
+                samples; one after a finished discard leaves  closes ingest in any cycle while stopped,       mutants and equivalence on both revision D
+                ingest open for good                          once empty with tready low at the edge          tops
+D2    medium    After a core reset the core's copy of         The reset copy is 384, as LOOP resets           the testbench's lock_reset; the crossing
+                lock_threshold is 256, so a frame whose                                                       unit test's reset vector, which fails on
+                copy a reset interrupts judges lock against                                                   the released RTL (cdc-unit-released-fails)
+                256
+D3    medium    SRAM address and mask pins were held to       Sign-off holds them to the views' 0.5 ns; the   sign-off's electrical check on both
+                1.5 ns of slew on a false reason: the views'  ECO buffers every pin over 0.35 ns on the       revision D tops; the released tops' misses
+                tables end at 0.04 ns                         base's extracted wires                          listed with their figures
+====  ========  ============================================  ==============================================  ============================================
+
+Run 019 built both revision D tops and ran these tests; both pass sign-off.
