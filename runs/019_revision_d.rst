@@ -120,6 +120,7 @@ static IR drop                         0.43%                   0.49%
 power at the workload                  115.54 mW               123.78 mW
 mutants, all and control               86.7%, 90%              86.7%, 90%
 bench run time (sign-off's count)      42 s                    43 s
+flat timing (ours), setup and hold     +0.194, +0.113 ns       +0.048, +0.136 ns
 DRC, LVS                               clean                   clean
 =====================================  ======================  ======================
 
