@@ -170,5 +170,7 @@ RTL copy was made ("there is no file build/eco_rtl/revd/rtl/sram_512x32.sv").
 Not run
 =======
 
-The hand-off views of revision D, the ``--release`` runs, and the clean
-``make signoff`` of all ten configurations.
+The ``--release`` runs and the clean ``make signoff`` of all ten
+configurations. ``make views-revd`` wrote both tops' hand-off views (GDS,
+abstract LEF, Liberty and SPEF at each corner, netlists and SDC of each
+mode) into ``build/views``.
