@@ -165,7 +165,12 @@ A trial of CI from a clean clone at ``283505f`` with an empty HOME passed
 every step before ``ci-revd`` in 1,881 s (31 minutes, beside both sign-off
 runs) and stopped in ``ci-revd``: revision D's bench ran before the patched
 RTL copy was made ("there is no file build/eco_rtl/revd/rtl/sram_512x32.sv").
-``ci-revd`` now depends on the copy (``36a8952``). @@CI2@@
+``ci-revd`` now depends on the copy (``36a8952``). A second trial from a
+clean clone at ``36a8952`` with an empty HOME passed every step in 2,441 s
+(41 minutes, beside the flat timing, view and release runs). Its
+``markab_desp_115_revd`` database has the working build's checksum,
+``3f4858efe0850538``; the 105 MHz one, which CI does not build, is
+``033ea12f5a54e471``.
 
 Not run
 =======
