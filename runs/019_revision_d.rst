@@ -25,7 +25,7 @@ The faults and the patches
 ==========================
 
 The testbench's new runs were written from the specification and the
-defect report, by an author other than the RTL's. On revision B's RTL:
+failing cases, by an author other than the RTL's. On revision B's RTL:
 
 * ``stop_rule`` fails with 16 or 17 failures: beats that transferred and
   were dropped after a start and stop ("3 beats of the frame transferred ...
