@@ -124,6 +124,10 @@ flat timing (ours), setup and hold     +0.194, +0.113 ns       +0.048, +0.136 ns
 DRC, LVS                               clean                   clean
 =====================================  ======================  ======================
 
+Both ``--release`` runs then passed too (``build/signoff/release_revd``
+and ``release_115_revd``, three jobs each, about 62 minutes): SIGNOFF PASS,
+32 checks, the record's 22 figures equal to those kept.
+
 The grade's worst setup path is the patch's: from ``u_users/fresh[30]``
 through a matched OR of the fresh bits and the sequencer's new state logic
 to ``u_seq/state[0]``, with 0.049 ns to spare. The sign-off command notes
@@ -175,7 +179,6 @@ clean clone at ``36a8952`` with an empty HOME passed every step in 2,441 s
 Not run
 =======
 
-The ``--release`` runs and the clean ``make signoff`` of all ten
-configurations. ``make views-revd`` wrote both tops' hand-off views (GDS,
+The clean ``make signoff`` of all ten configurations. ``make views-revd`` wrote both tops' hand-off views (GDS,
 abstract LEF, Liberty and SPEF at each corner, netlists and SDC of each
 mode) into ``build/views``.
