@@ -46,18 +46,26 @@ frozen synthesis netlist stays the reference for equivalence.
 
 The verdict of each database is that of its sign-off record in ``runs/``.
 The 115 MHz grade's two databases are described in "The 115 MHz grade"
-below.
+below, and the revisions of the production tops after it. Since run 019
+sign-off holds the SRAMs' address and mask pins to the views' 0.5 ns (see
+"Timing estimates"), which every top before revision D misses; each such
+miss is listed in the sign-off's open items. A chip should take the
+revision D tops.
 
-===================  ==========  ==========
-database             verdict     run
-===================  ==========  ==========
-``desp_lane``        PASS        010
-``markab_desp``      PASS        010
-``desp_lane_eco``    PASS        010
-``markab_desp_eco``  PASS        010, 014
-``desp_lane_115``    PASS        013, 014
-``markab_desp_115``  PASS        013
-===================  ==========  ==========
+==========================  ==========================  ==========
+database                    verdict                     run
+==========================  ==========================  ==========
+``desp_lane``               PASS                        010
+``markab_desp``             open: SRAM pin slew         010, 019
+``desp_lane_eco``           PASS                        010, 019
+``markab_desp_eco``         open: SRAM pin slew         010, 014, 019
+``desp_lane_115``           PASS                        013, 014, 019
+``markab_desp_115``         open: SRAM pin slew         013, 019
+``markab_desp_revb``        open: SRAM pin slew         016, 019
+``markab_desp_115_revb``    open: SRAM pin slew         016, 019
+``markab_desp_revd``        PASS                        019
+``markab_desp_115_revd``    PASS                        019
+==========================  ==========================  ==========
 
 Hand-off views
 --------------
