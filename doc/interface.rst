@@ -182,8 +182,9 @@ offset   name          access  content
 0x004    CMD           WO      bit 0 start, bit 1 stop, bit 2 clear table
 0x008    STATUS        RO      core: 2:0 phase, 3 running, 11:4 users in
                                table (entries not FREE), 15:12 iteration
-                               (from 0), 19:16 pass of the iteration (from
-                               0, modulo 16)
+                               (from 0), 19:16 passes of the iteration
+                               ended so far, modulo 16 (the number of the
+                               pass that runs, from 0)
 0x00C    IRQ_STATUS    RW1C    0 frame done, 1 symbol drop, 2 table full,
                                3 framing error
 0x010    IRQ_ENABLE    RW      same bits, reset 0
