@@ -209,7 +209,8 @@ signoff-revb:
 
 # Revision D of both production tops. CI runs the bench of both revisions,
 # with the tests of the stop rule and the lock threshold's reset copy, the
-# crossing unit test on the revision's RTL and on the released RTL, and the
+# crossing unit test on the revision's RTL and on the released RTL, the
+# bench on a planted fault of the west port's tready, and the
 # 115 MHz revision's ECO with the checks that need no sign-off run; make
 # signoff runs the rest, as for revision B.
 .PHONY: ci-revd signoff-revd
@@ -217,7 +218,7 @@ signoff-revb:
 ci-revd: $(ECO_RTL)/revd/files.f
 	$(SIGNOFF) run signoff/markab_desp_revd.toml -j $(SO_JOBS) --only lock,design,bench --out $(BUILD)/signoff/bench_top_revd
 	$(SIGNOFF) run signoff/markab_desp_115_revd.toml -j $(SO_JOBS) --only lock,design,bench --out $(BUILD)/signoff/bench_top_115_revd
-	$(MAKE) --no-print-directory cdc-unit-revd cdc-unit-released-fails
+	$(MAKE) --no-print-directory cdc-unit-revd cdc-unit-released-fails bench-fault
 	$(GRADE_MAKE) revd
 	$(GRADE_MAKE) checks-revd-ci
 
@@ -226,5 +227,5 @@ signoff-revd:
 	failed=0; \
 	$(SIGNOFF) run signoff/markab_desp$(GRADE_SUFFIX)_revd.toml -j $(SO_JOBS) $(SIGNOFF_ARGS) \
 	  --out $(BUILD)/signoff/markab_desp$(GRADE_SUFFIX)_revd || failed=1; \
-	$(MAKE) --no-print-directory checks-revd cdc-unit-revd cdc-unit-released-fails || failed=1; \
+	$(MAKE) --no-print-directory checks-revd cdc-unit-revd cdc-unit-released-fails bench-fault || failed=1; \
 	exit $$failed

@@ -150,3 +150,13 @@ cdc-unit-released-fails:
 	[ $$code -ne 0 ] && test -x $(abspath $(BUILD))/cdc_unit/released/obj/Vcdc_tb \
 	  && grep -q 'shadow configuration not at reset values after a core reset' $(abspath $(BUILD))/cdc_unit_released.log \
 	  && echo "released crossing fails as recorded"
+
+# The testbench on revision D's RTL with one planted fault: the west port's
+# tready high while the core is stopped and ingest closed. It passes only
+# when the bench fails with the miss of its monitor of tready after STATUS
+# reads idle. BENCH_FAULT=none runs the RTL unchanged, which must fail.
+BENCH_FAULT ?= idle_tready
+.PHONY: bench-fault
+bench-fault: $(ECO_RTL)/revd/files.f
+	$(CHECK_TOOL_ENV) $(PYTHON) scripts/bench_fault.py --design designs/markab_desp_revd.json --model tb/sram_models.sv \
+	  --fault $(BENCH_FAULT) --out $(abspath $(BUILD))/bench_fault/$(BENCH_FAULT)
