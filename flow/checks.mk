@@ -143,6 +143,7 @@ ahb-unit-released-fails:
 .PHONY: cdc-unit-revd cdc-unit-released-fails
 cdc-unit-revd: $(ECO_RTL)/revd/files.f
 	$(MAKE) --no-print-directory -C tests/unit/cdc run BUILD=$(abspath $(BUILD))/cdc_unit/revd RTL_DIR=$(abspath $(ECO_RTL))/revd/rtl
+	$(CHECK_TOOL_ENV) $(MAKE) --no-print-directory -C tests/unit/cdc run-four-state BUILD=$(abspath $(BUILD))/cdc_unit/revd RTL_DIR=$(abspath $(ECO_RTL))/revd/rtl
 
 cdc-unit-released-fails:
 	$(MAKE) --no-print-directory -C tests/unit/cdc run BUILD=$(abspath $(BUILD))/cdc_unit/released \

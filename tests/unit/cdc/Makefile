@@ -10,7 +10,7 @@ RTL_DIR ?= $(ROOT)/rtl
 SOURCES := desp_regs.sv desp_ahb.sv desp_cdc.sv sync_bit.sv sync_reset.sv
 RTL     := $(addprefix $(abspath $(RTL_DIR))/,$(SOURCES))
 
-.PHONY: run build broken clean FORCE
+.PHONY: run run-four-state build broken clean FORCE
 
 run: build
 	@echo "cdc_tb on $(abspath $(RTL_DIR))"
@@ -22,6 +22,25 @@ run: build
 	done
 
 build: $(BUILD)/obj/Vcdc_tb
+
+# The same seeds in four states, on the simulator that the project's own
+# checks use, reached through CHECK_TOOL (set by the top Makefile's
+# CHECK_TOOL_ENV). The bench's last line decides with the simulator's exit.
+run-four-state:
+	@test -n "$(CHECK_TOOL)" || { echo "CHECK_TOOL is not set"; exit 1; }
+	@for source in $(RTL); do test -f $$source || { echo "missing $$source"; exit 1; }; done
+	@mkdir -p $(BUILD)/four_state
+	@printf '%s\n' $(abspath cdc_tb.sv) $(RTL) > $(BUILD)/four_state/files.f
+	@echo "cdc_tb in four states on $(abspath $(RTL_DIR))"
+	@set -e; for seed in $(SEEDS); do \
+	  echo "cdc_tb four-state seed $$seed"; \
+	  $(CHECK_TOOL) simulate --top cdc_tb --files $(BUILD)/four_state/files.f --seed $$seed \
+	    --plusarg rounds=$(ROUNDS) --log $(BUILD)/four_state/seed$$seed.log > /dev/null \
+	    || { grep -E 'ERROR at|failed' $(BUILD)/four_state/seed$$seed.log | head -20; exit 1; }; \
+	  grep -q '^[0-9][0-9]* passed, 0 failed$$' $(BUILD)/four_state/seed$$seed.log \
+	    || { echo "no passing last line in $(BUILD)/four_state/seed$$seed.log"; exit 1; }; \
+	  grep -E '^[0-9]+ passed' $(BUILD)/four_state/seed$$seed.log | tail -1; \
+	done
 
 # The folder in use is kept in the build, so that a run on another folder
 # into the same build rebuilds the model
