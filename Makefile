@@ -204,7 +204,8 @@ signoff-revb:
 	failed=0; \
 	$(SIGNOFF) run signoff/markab_desp$(GRADE_SUFFIX)_revb.toml -j $(SO_JOBS) $(SIGNOFF_ARGS) \
 	  --out $(BUILD)/signoff/markab_desp$(GRADE_SUFFIX)_revb || failed=1; \
-	$(MAKE) --no-print-directory checks-revb ahb-unit ahb-unit-released-fails || failed=1; \
+	$(MAKE) --no-print-directory checks-revb || failed=1; \
+	$(MAKE) --no-print-directory ahb-unit ahb-unit-released-fails || failed=1; \
 	exit $$failed
 
 # Revision D of both production tops. CI runs the bench of both revisions,
@@ -227,5 +228,8 @@ signoff-revd:
 	failed=0; \
 	$(SIGNOFF) run signoff/markab_desp$(GRADE_SUFFIX)_revd.toml -j $(SO_JOBS) $(SIGNOFF_ARGS) \
 	  --out $(BUILD)/signoff/markab_desp$(GRADE_SUFFIX)_revd || failed=1; \
-	$(MAKE) --no-print-directory checks-revd cdc-unit-revd cdc-unit-released-fails bench-fault || failed=1; \
+	$(MAKE) --no-print-directory checks-revd || failed=1; \
+	$(MAKE) --no-print-directory cdc-unit-revd || failed=1; \
+	$(MAKE) --no-print-directory cdc-unit-released-fails || failed=1; \
+	$(MAKE) --no-print-directory bench-fault || failed=1; \
 	exit $$failed

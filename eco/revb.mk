@@ -187,9 +187,15 @@ checks-revb-layout: $(REVB_CHAINS) $(REVB_FINAL)/markab_desp.def
 	exit $$failed
 
 # Flat timing reads the revision's whole sign-off run
-checks-revb: checks-revb-ci checks-revb-layout
+# Each part runs whatever the others give, so that a listed miss in one
+# does not leave the rest unrun; the target fails if any part does.
+checks-revb:
+	failed=0; \
+	$(MAKE) --no-print-directory checks-revb-ci || failed=1; \
+	$(MAKE) --no-print-directory checks-revb-layout || failed=1; \
 	$(MAKE) --no-print-directory flat-timing FLAT_BUILD=$(REVB_CHECK_BUILD)/flat \
-	  FLAT_LANE_DIR=$(REVB_LANE_SIGNOFF) FLAT_TOP_DIR=$(BUILD)/signoff/$(REVB_NAME) FLAT_LANE_VIEWS=$(REVB_LANE_VIEWS)
+	  FLAT_LANE_DIR=$(REVB_LANE_SIGNOFF) FLAT_TOP_DIR=$(BUILD)/signoff/$(REVB_NAME) FLAT_LANE_VIEWS=$(REVB_LANE_VIEWS) || failed=1; \
+	exit $$failed
 
 # Masks that the revision changes, layer by layer, from the two GDS files
 .PHONY: revb-masks revb-masks-fault

@@ -215,9 +215,15 @@ checks-revd-layout: $(REVD_CHAINS) $(REVD_FINAL)/markab_desp.def $(TOP_BUILD)/ce
 	exit $$failed
 
 # Flat timing reads the revision's whole sign-off run
-checks-revd: checks-revd-ci checks-revd-layout
+# Each part runs whatever the others give, so that a listed miss in one
+# does not leave the rest unrun; the target fails if any part does.
+checks-revd:
+	failed=0; \
+	$(MAKE) --no-print-directory checks-revd-ci || failed=1; \
+	$(MAKE) --no-print-directory checks-revd-layout || failed=1; \
 	$(MAKE) --no-print-directory flat-timing FLAT_BUILD=$(REVD_CHECK_BUILD)/flat \
-	  FLAT_LANE_DIR=$(REVD_LANE_SIGNOFF) FLAT_TOP_DIR=$(BUILD)/signoff/$(REVD_NAME) FLAT_LANE_VIEWS=$(REVB_LANE_VIEWS)
+	  FLAT_LANE_DIR=$(REVD_LANE_SIGNOFF) FLAT_TOP_DIR=$(BUILD)/signoff/$(REVD_NAME) FLAT_LANE_VIEWS=$(REVB_LANE_VIEWS) || failed=1; \
+	exit $$failed
 
 # Masks that the revision changes, layer by layer, from the two GDS files
 .PHONY: revd-masks
