@@ -55,3 +55,13 @@ run,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 018,2026-12-25,markab_desp_115_revc,signoff,,,,,,,revision C on markab_desp_115_revb: 216 spare groups and 137 feed buffers (2945 cells); second run: slack passed; FAIL on clocks (spare clock slew 626 ps) and frozen (except names); LVS passed
 019,2026-12-26,markab_desp_revd,signoff,0.237,,0.113,,0,406330,revision D on markab_desp_revb (stop rule and reset copy of lock_threshold; 132 SRAM pin buffers; 400 cells added; 84 removed); SIGNOFF PASS (31 checks); 115.54 mW; SRAM pin slew 0.353 ns; own leaf arrival and floorplan checks listed as misses
 019,2026-12-26,markab_desp_115_revd,signoff,0.049,,0.136,,0,424640,revision D on markab_desp_115_revb (132 SRAM pin buffers; 412 cells added; 83 removed); SIGNOFF PASS (31 checks); 123.78 mW; SRAM pin slew 0.354 ns; own leaf arrival and floorplan checks listed as misses
+020,2026-12-26,desp_lane,signoff,0.322,,0.153,,0,327916,clean make signoff of all ten at d76387f; same database as earlier runs; SIGNOFF PASS (28 checks)
+020,2026-12-26,markab_desp,signoff,0.307,,0.128,,0,405439,"clean make signoff of all ten at d76387f; same database as earlier runs; SIGNOFF OPEN (29 passed; electrical open: SRAM pin slew, listed); 113.84 mW"
+020,2026-12-26,desp_lane_eco,signoff,0.195,,0.162,,0,328025,clean make signoff of all ten at d76387f; same database as earlier runs; SIGNOFF PASS (29 checks)
+020,2026-12-26,markab_desp_eco,signoff,0.245,,0.113,,0,404513,"clean make signoff of all ten at d76387f; same database as earlier runs; SIGNOFF OPEN (30 passed; electrical open: SRAM pin slew, listed); 115.58 mW"
+020,2026-12-26,desp_lane_115,signoff,0.206,,0.142,,0,336408,clean make signoff of all ten at d76387f; same database as earlier runs; SIGNOFF PASS (29 checks)
+020,2026-12-26,markab_desp_115,signoff,0.199,,0.136,,0,422526,"clean make signoff of all ten at d76387f; same database as earlier runs; SIGNOFF OPEN (30 passed; electrical open: SRAM pin slew, listed); 123.73 mW"
+020,2026-12-26,markab_desp_revb,signoff,0.245,,0.113,,0,404699,"clean make signoff of all ten at d76387f; same database as earlier runs; SIGNOFF OPEN (30 passed; electrical open: SRAM pin slew, listed); 115.59 mW"
+020,2026-12-26,markab_desp_115_revb,signoff,0.198,,0.136,,0,422724,"clean make signoff of all ten at d76387f; same database as earlier runs; SIGNOFF OPEN (30 passed; electrical open: SRAM pin slew, listed); 123.74 mW"
+020,2026-12-26,markab_desp_revd,signoff,0.237,,0.113,,0,406327,clean make signoff of all ten at d76387f; same database as earlier runs; SIGNOFF PASS (31 checks); 115.54 mW
+020,2026-12-26,markab_desp_115_revd,signoff,0.049,,0.136,,0,424639,clean make signoff of all ten at d76387f; same database as earlier runs; SIGNOFF PASS (31 checks); 123.78 mW
